@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan of the engine was reviewed before design work began, by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it step by step and recomputed its budgets.
+Each row below gives a failing case that was worked through, its severity, the change made to the specification or the reason for making none, and the testbench run or flow run that covers it.
+The testbench runs are named as in the Verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The weight stream stalls at a unit boundary, so the bias beats of unit j+1 come late. Unit j's result is then ready before its write slot, and a second result arrives before the first is written. A bank feeder with room for one result drops one.
+     - high
+     - Each bank feeder holds two pending results with their held h and writes each at the first bias beat 1 or gap cycle after it is ready.
+     - ``stalls``, with gaps in ``wgt_tvalid`` at unit and step boundaries and every output beat checked, and an assertion in the bank feeder that it never holds more than two results.
+   * - R2
+     - Two sequences run back to back while ``out_tready`` is held low. The first steps of the second sequence write the parity of bank L-1 that still holds unread output of the first.
+     - high
+     - A step waits until the output of the step two before it has been read, across sequences too, and the engine counts as idle only when all output has been sent.
+     - ``backpressure``, two sequences back to back with ``out_tready`` low for several steps.
+   * - R3
+     - The last global step of a sequence has no following step whose free cycles the output reader can use. With L = 1 and S = 1 followed by a configuration packet, the packet waits for idle, idle waits for the output and the engine hangs.
+     - high
+     - A drain phase after the last global step gives the output reader every cycle of bank L-1 until the beat with ``out_tlast`` is accepted.
+     - ``config_in_sequence`` (L = 1, S = 1, then a configuration packet) and ``idle`` (L = 8, S = 1, then no traffic).
+   * - R4
+     - The multiplier cycle also carried the operand broadcast from the tile's south edge across about 60 um of lanes, which left about 33 ps for the broadcast in an 833 ps cycle.
+     - high
+     - An operand register beside the lanes ends the broadcast. The accumulate loop and the handoff count do not change.
+     - Placed slow-corner timing of ``lstm_tile`` with scan flip-flops, clock gates, on-chip variation and uncertainty, within 5% of the period at the trial netlist, then sign-off timing of the tile.
+   * - R5
+     - The write of unit H-2's result was planned for the bias beats of unit H, which does not exist. It would have waited about 60 cycles into the next step, and after the last step of a sequence it would never have been written.
+     - medium
+     - The gap writes unit H-2's result at gap cycle 1, then unit H-1's within the handoff.
+     - ``workload`` and ``h256``, with units H-2 and H-1 of every step checked, the last step of a sequence included, and an assertion on the handoff of the last unit against 22 cycles.
+   * - R6
+     - c_prev of unit j+1 was read at bias beat 0 of unit j+1, about nine cycles before unit j's cell update, which then used the wrong c in every unit.
+     - medium
+     - c_prev of unit j is read in the cycle after unit j's last weight beat and reaches the tile with the gate sums, whatever the timing of the next unit's beats.
+     - ``workload``, and ``stalls``, in which late bias beats must not move c_prev.
+   * - R7
+     - A configuration packet sent inside an open sequence is not accepted until idle, while the rest of the sequence waits behind the packet, and the engine hangs.
+     - medium
+     - A configuration beat in an open sequence closes it after the last complete step. The engine drains and then accepts the packet.
+     - ``config_in_sequence``, with the outputs of the complete steps and of the next sequence checked.
+   * - R8
+     - A misplaced ``wgt_tlast``, or a weight source that was not reset with the engine, leaves the stream out of step with the schedule for good.
+     - medium
+     - The engine frames the weights by counting beats. After the last counted beat of a sequence, beats are discarded up to and including the next ``wgt_tlast``.
+     - ``tlast_fault``, with an early and a late ``wgt_tlast``, and ``reset_mid_traffic``, each followed by a sequence that must be bit-exact.
+   * - R9
+     - At ``SLOTS = 2``, four layers with two active slots keep every active tile fully busy, so partial load is at least 50% of full load against a limit of 40%.
+     - medium
+     - ``SLOTS`` stays 4 unless a power estimate from trial synthesis shows partial load within 40% at a lower value. The top gates its weight registers by field.
+     - ``partial``, with the power script of the project at the chosen ``SLOTS``.
+   * - R10
+     - A top tree of 350 ps and a tile tree of about 250 ps, with gates in series, exceed the insertion limit of 595 ps.
+     - medium
+     - The split is set from the first tile clock tree, and the top's trunk runs on upper layers under a non-default rule.
+     - The project's insertion and skew script, flat through both levels, on the first full pass.
+   * - R11
+     - By the macro estimates the SRAM row draws 3 to 4 W/mm2, about twice the tiles, so a uniform grid that meets 2% over the tiles misses it over the SRAM row.
+     - medium
+     - The M7 and M8 straps and the bumps are denser over the SRAM row, and the static drop is checked at the floorplan stage.
+     - Static IR analysis at the floorplan stage with the macro powers, then sign-off IR at both levels.
+   * - R12
+     - An embedding ring of 256 positions does not return to element 0 at the end of a unit's input half when H is below 256, so unit 1 reads the wrong elements.
+     - low
+     - The ring's length is H.
+     - ``workload`` (H = 32), ``h256`` and ``odd_h`` (a multiple of 8 that is not a power of two).
+   * - R13
+     - A bias saturated to 26 bits plus 512 products of up to 2^14 overflows the 26-bit accumulator at H = 256.
+     - low
+     - The bias is clamped to plus or minus 2^24 when it is loaded, so the sum stays within 2^24 + 2^23.
+     - ``h256``, with a model-generated case of clamped biases and extreme products.
+   * - R14
+     - The top's flip-flops (at least 11,000, of which 8,192 are in the embedding ring) exceed the area planned for all top cells, and the die had been sized as if it were the core.
+     - low
+     - The die is recomputed from synthesized areas with a core margin, about 433 x 270 um, and fixed at RTL freeze.
+     - The project's utilization script at the trial netlist and at RTL freeze, and the floorplan check in CI.
+   * - not taken
+     - The clock insertion delay was charged to the output budget, so that ``out_tdata`` at 375 ps would miss by 190 ps.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the registers, as for a neighbour on the same balanced tree, so insertion delay is not part of the port path. What remains is that the registers on port paths must be clocked close to the mean arrival.
+     - The clocks check of sign-off at the top.
