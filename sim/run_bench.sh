@@ -1,0 +1,40 @@
+#!/bin/sh
+set -e
+cd "$(dirname "$0")/.."
+
+build=build/sim/bench
+mkdir -p "$build"
+
+if [ -f design.json ]; then
+  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+  rtl="rtl/lstm_pkg.sv rtl/lstm_act_pkg.sv $(ls rtl/*.sv | grep -v '_pkg.sv')"
+fi
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module lstm_engine_tb --Mdir "$build/obj" \
+  $rtl sim/models/*.sv tb/lstm_engine_tb.sv > "$build/build.log" 2>&1 || {
+  grep -E '^%Error' "$build/build.log" | head -20
+  exit 1
+}
+
+if [ $# -eq 0 ]; then
+  set -- "+test=workload" "+test=partial" "+test=idle" "+test=h256" "+test=odd" \
+         "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=backpressure" "+test=config" \
+         "+test=tlast" "+test=reset +seed=1" "+test=reset +seed=2"
+fi
+
+status=0
+for run in "$@"; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log="$build/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/Vlstm_engine_tb" $run +period_ns=0.833 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  [ "$verdict" = "BENCH PASS" ] || status=1
+  printf '%-24s %-11s %6.2f s  %s\n' "$name" "${verdict:-no verdict}" "$seconds" \
+    "$(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
+done
+exit $status
