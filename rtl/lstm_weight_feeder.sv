@@ -1,0 +1,315 @@
+module lstm_weight_feeder
+  import lstm_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset_n,
+  input  logic                               gate_reset_n,
+  input  logic                               scan_en,
+
+  input  logic                               wgt_tvalid,
+  output logic                               wgt_tready,
+  input  logic [WEIGHT_WIDTH-1:0]            wgt_tdata,
+  input  logic                               wgt_tlast,
+
+  input  logic [3:0]                         layers,
+  input  logic [LAYERS-1:0]                  layer_enable,
+  input  logic [INDEX_WIDTH-1:0]             hidden_last,
+  input  logic                               sequence_open,
+  input  logic                               length_known,
+  input  logic [5:0]                         step_count,
+  input  logic                               any_step,
+
+  output logic                               read_available,
+  input  logic                               read_issue,
+  input  logic [LAYERS-1:0]                  field_enable_s2,
+  input  logic [LAYERS-1:0]                  field_enable_s3,
+  output logic [WEIGHT_WIDTH-1:0]            weight_data,
+
+  output logic [1:0]                         buffer_chip_enable,
+  output logic [1:0]                         buffer_write_enable,
+  output logic [1:0][INDEX_WIDTH-1:0]        buffer_address,
+  output logic [WEIGHT_WIDTH-1:0]            buffer_write_data,
+  input  logic [1:0][WEIGHT_WIDTH-1:0]       buffer_read_data
+);
+
+  localparam int CHUNK_LAST = 255;
+
+  logic                               tready_q;
+  logic                               tready_next;
+  logic [LAYERS-1:0]                  field_enable_q;
+  logic [LAYERS-1:0]                  field_clk;
+  logic [WEIGHT_WIDTH-1:0]            input_data;
+
+  logic                               fill_q;
+  logic                               discard_q;
+  logic                               accepted_any_q;
+  logic                               last_tlast_q;
+  logic [5:0]                         step_q;
+  logic [INDEX_WIDTH-1:0]             unit_q;
+  logic [9:0]                         beat_q;
+  logic                               write_select_q;
+  logic [INDEX_WIDTH-1:0]             write_address_q;
+  logic [1:0]                         ready_q;
+  logic [1:0][8:0]                    length_q;
+  logic                               read_select_q;
+  logic [INDEX_WIDTH-1:0]             read_address_q;
+
+  logic                               read_select_s1;
+  logic                               read_select_s2;
+  logic [1:0]                         chip_enable_q;
+  logic [1:0]                         write_enable_q;
+  logic [1:0][INDEX_WIDTH-1:0]        address_q;
+
+  logic                               accept;
+  logic [9:0]                         unit_beats_last;
+  logic                               unit_end;
+  logic                               step_end;
+  logic [5:0]                         final_step;
+  logic [5:0]                         step_offset;
+  logic                               at_start;
+  logic                               exact;
+  logic                               beyond;
+  logic                               empty;
+  logic                               settle;
+  logic                               start_discard;
+  logic                               discard_active;
+  logic                               end_discard;
+  logic                               discard_next;
+  logic                               fill_next;
+  logic                               writing;
+  logic                               write_now;
+  logic                               last_counted;
+  logic                               chunk_full;
+  logic                               close_now;
+  logic                               close_settled;
+  logic                               next_select;
+  logic                               read_end;
+  logic [1:0]                         write_request;
+  logic [1:0]                         read_request;
+  logic [1:0]                         ready_next;
+
+  // input register, gated by field
+  assign accept = wgt_tvalid & tready_q;
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      field_enable_q[layer] <= !gate_reset_n | (tready_next & layer_enable[layer]);
+    end
+  end
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_input_field
+    logic [FIELD_WIDTH-1:0] field_q;
+
+    lstm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (field_enable_q[layer]),
+      .test_enable(scan_en),
+      .gated_clk  (field_clk[layer])
+    );
+
+    always_ff @(posedge field_clk[layer]) begin
+      field_q <= wgt_tdata[FIELD_WIDTH*layer +: FIELD_WIDTH];
+    end
+
+    assign input_data[FIELD_WIDTH*layer +: FIELD_WIDTH] = field_q;
+  end
+
+  // framing by count
+  // Steps are counted modulo 64 from the start of the sequence. That is
+  // enough because the count is only compared once the sequence length is
+  // known, and the writer is then within eight steps of its last one.
+  assign unit_beats_last = {1'b0, hidden_last, 1'b0} + 10'd5;
+  assign unit_end = beat_q == unit_beats_last;
+  assign step_end = unit_end & unit_q == hidden_last;
+  assign final_step = step_count + 6'(layers) - 6'd2;
+  assign step_offset = step_q - final_step;
+  assign at_start = unit_q == '0 && beat_q == '0;
+
+  // A sequence closed by a configuration beat can find the writer already
+  // past its new last counted beat. Those beats are dropped with the chunk,
+  // and discarding runs up to the next beat with wgt_tlast.
+  assign exact = length_known & any_step & step_offset == 6'd1 & at_start;
+  assign beyond = length_known & (any_step ? ((step_offset == 6'd1 & !at_start) | (step_offset >= 6'd2 & step_offset < 6'd32)) : accepted_any_q);
+  assign empty = length_known & !any_step & !accepted_any_q;
+  assign settle = fill_q & (exact | beyond | empty);
+
+  assign start_discard = settle & (beyond | (exact & !last_tlast_q));
+  assign discard_active = discard_q | start_discard;
+  assign end_discard = discard_active & accept & wgt_tlast;
+  assign discard_next = discard_active & !end_discard;
+  assign fill_next = sequence_open | (fill_q & !settle);
+
+  assign writing = fill_q & !settle & !discard_q;
+  assign write_now = accept & writing;
+  assign last_counted = write_now & length_known & any_step & step_q == final_step & step_end;
+
+  // chunks
+  assign chunk_full = write_now & write_address_q == 8'(CHUNK_LAST);
+  assign close_now = chunk_full | last_counted;
+  assign close_settled = settle & write_address_q != '0;
+  assign next_select = write_select_q ^ (close_now | close_settled);
+  assign read_end = read_address_q == 8'(length_q[read_select_q] - 9'd1);
+
+  // The reader gives a buffer back in the cycle that issues its last read,
+  // and the first write to it reaches the macro one edge after that read.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_ready
+    assign ready_next[buffer] = (ready_q[buffer] & !(read_issue & read_end & read_select_q == buffer[0])) | ((close_now | close_settled) & write_select_q == buffer[0]);
+  end
+
+  assign tready_next = reset_n & (discard_next | (fill_next & !settle & !last_counted & !ready_next[next_select]));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tready_q <= 1'b0;
+      fill_q <= 1'b0;
+      discard_q <= 1'b0;
+      accepted_any_q <= 1'b0;
+      last_tlast_q <= 1'b0;
+      step_q <= '0;
+      unit_q <= '0;
+      beat_q <= '0;
+      write_select_q <= 1'b0;
+      write_address_q <= '0;
+      ready_q <= '0;
+      read_select_q <= 1'b0;
+      read_address_q <= '0;
+    end else begin
+      tready_q <= tready_next;
+      fill_q <= fill_next;
+      discard_q <= discard_next;
+
+      if (write_now) begin
+        accepted_any_q <= 1'b1;
+        last_tlast_q <= wgt_tlast;
+        if (!unit_end) begin
+          beat_q <= beat_q + 10'd1;
+        end else begin
+          beat_q <= '0;
+          if (step_end) begin
+            unit_q <= '0;
+            step_q <= step_q + 6'd1;
+          end else begin
+            unit_q <= unit_q + 8'd1;
+          end
+        end
+      end
+
+      if (write_now) begin
+        write_address_q <= write_address_q + 8'd1;
+      end
+      if (close_now || close_settled) begin
+        write_address_q <= '0;
+        write_select_q <= next_select;
+      end
+
+      ready_q <= ready_next;
+
+      if (read_issue) begin
+        read_address_q <= read_address_q + 8'd1;
+        if (read_end) begin
+          read_address_q <= '0;
+          read_select_q <= !read_select_q;
+        end
+      end
+
+      if (sequence_open) begin
+        accepted_any_q <= 1'b0;
+        step_q <= '0;
+        unit_q <= '0;
+        beat_q <= '0;
+        write_select_q <= 1'b0;
+        write_address_q <= '0;
+        ready_q <= '0;
+        read_select_q <= 1'b0;
+        read_address_q <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_now) begin
+      length_q[write_select_q] <= {1'b0, write_address_q} + 9'd1;
+    end else if (close_settled) begin
+      length_q[write_select_q] <= {1'b0, write_address_q};
+    end
+  end
+
+  assign read_available = ready_q[read_select_q];
+
+  // buffer ports
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      chip_enable_q <= '0;
+      write_enable_q <= '0;
+    end else begin
+      chip_enable_q <= write_request | read_request;
+      write_enable_q <= write_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_select_s1 <= read_select_q;
+    read_select_s2 <= read_select_s1;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      address_q[buffer] <= write_request[buffer] ? write_address_q : read_address_q;
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    assign write_request[buffer] = write_now & write_select_q == buffer[0];
+    assign read_request[buffer] = read_issue & read_select_q == buffer[0];
+  end
+
+  assign buffer_chip_enable = chip_enable_q;
+  assign buffer_write_enable = write_enable_q;
+  assign buffer_address = address_q;
+  assign buffer_write_data = input_data;
+
+  // read data, gated by field
+  // The data is registered beside the buffers and once more on its way
+  // west or east to the tiles.
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_read_field
+    logic                   read_clk;
+    logic                   transport_clk;
+    logic [FIELD_WIDTH-1:0] field_q;
+    logic [FIELD_WIDTH-1:0] transport_q;
+
+    lstm_clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (field_enable_s2[layer]),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk)
+    );
+
+    lstm_clock_gate u_transport_gate (
+      .clk        (clk),
+      .enable     (field_enable_s3[layer]),
+      .test_enable(scan_en),
+      .gated_clk  (transport_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      if (read_select_s2) begin
+        field_q <= buffer_read_data[1][FIELD_WIDTH*layer +: FIELD_WIDTH];
+      end else begin
+        field_q <= buffer_read_data[0][FIELD_WIDTH*layer +: FIELD_WIDTH];
+      end
+    end
+
+    always_ff @(posedge transport_clk) begin
+      transport_q <= field_q;
+    end
+
+    assign weight_data[FIELD_WIDTH*layer +: FIELD_WIDTH] = transport_q;
+  end
+
+  assign wgt_tready = tready_q;
+
+  // A chunk is written only while the read side is done with its buffer.
+  buffer_collision : assert property (@(posedge clk) disable iff (!reset_n)
+    (write_request & read_request) == 2'b00);
+
+  chunk_overrun : assert property (@(posedge clk) disable iff (!reset_n)
+    !read_issue || read_available);
+
+endmodule
