@@ -67,6 +67,7 @@
   "spec": "doc/spec.rst",
   "model": "model/lstm_model.py",
   "macros": [
+    "lstm_tile",
     "fakeram7_256x256",
     "fakeram_256x128"
   ],

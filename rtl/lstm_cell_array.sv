@@ -5,9 +5,9 @@ module lstm_cell_array
   input  logic                                               scan_en,
   input  logic                                               capture_enable,
   input  logic                                               shift_enable,
-  input  logic                                               scale_enable,
   input  logic                                               lookup_enable,
   input  logic                                               slope_enable,
+  input  logic                                               rise_enable,
   input  logic                                               multiplicand_enable,
   input  logic                                               multiplier_enable,
   input  logic                                               partial_enable,
@@ -33,9 +33,9 @@ module lstm_cell_array
 
   logic capture_clock;
   logic shift_clock;
-  logic scale_clock;
   logic lookup_clock;
   logic slope_clock;
+  logic rise_clock;
   logic multiplicand_clock;
   logic multiplier_clock;
   logic partial_clock;
@@ -61,13 +61,6 @@ module lstm_cell_array
     .gated_clk  (shift_clock)
   );
 
-  lstm_clock_gate u_scale_gate (
-    .clk        (root_clock),
-    .enable     (scale_enable),
-    .test_enable(scan_en),
-    .gated_clk  (scale_clock)
-  );
-
   lstm_clock_gate u_lookup_gate (
     .clk        (root_clock),
     .enable     (lookup_enable),
@@ -80,6 +73,13 @@ module lstm_cell_array
     .enable     (slope_enable),
     .test_enable(scan_en),
     .gated_clk  (slope_clock)
+  );
+
+  lstm_clock_gate u_rise_gate (
+    .clk        (root_clock),
+    .enable     (rise_enable),
+    .test_enable(scan_en),
+    .gated_clk  (rise_clock)
   );
 
   lstm_clock_gate u_multiplicand_gate (
@@ -149,9 +149,9 @@ module lstm_cell_array
     lstm_cell_pipe u_pipe (
       .capture_clock      (capture_clock),
       .shift_clock        (shift_clock),
-      .scale_clock        (scale_clock),
       .lookup_clock       (lookup_clock),
       .slope_clock        (slope_clock),
+      .rise_clock         (rise_clock),
       .multiplicand_clock (multiplicand_clock),
       .multiplier_clock   (multiplier_clock),
       .partial_clock      (partial_clock),

@@ -3,9 +3,9 @@ module lstm_cell_pipe
 (
   input  logic                                     capture_clock,
   input  logic                                     shift_clock,
-  input  logic                                     scale_clock,
   input  logic                                     lookup_clock,
   input  logic                                     slope_clock,
+  input  logic                                     rise_clock,
   input  logic                                     multiplicand_clock,
   input  logic                                     multiplier_clock,
   input  logic                                     forget_clock,
@@ -45,7 +45,6 @@ module lstm_cell_pipe
   logic                                    shift_above_q;
   logic                                    shift_below_q;
   logic signed [FIXED_WIDTH-1:0]           scaled;
-  logic signed [FIXED_WIDTH-1:0]           scaled_q;
   logic signed [FIXED_WIDTH-1:0]           activation_input;
   logic signed [ACTIVATION_WIDTH-1:0]      activation;
   logic signed [FIXED_WIDTH-1:0]           multiplicand_q;
@@ -120,16 +119,15 @@ module lstm_cell_pipe
     .result   (scaled)
   );
 
-  always_ff @(posedge scale_clock) begin
-    scaled_q <= scaled;
-  end
-
   // sigmoid of i, f, o and tanh of g and c
-  assign activation_input = cell_select ? cell_q : scaled_q;
+  // The lookup registers take the scaled gate sums, and c straight from the
+  // cell stage in the cycle that it is written.
+  assign activation_input = cell_select ? cell_value : scaled;
 
   lstm_act_unit u_act (
     .lookup_clock(lookup_clock),
     .slope_clock (slope_clock),
+    .rise_clock  (rise_clock),
     .tanh_select (tanh_select),
     .value       (activation_input),
     .activation  (activation)

@@ -32,9 +32,9 @@ module lstm_tile
   logic                                               load_bias;
   logic                                               capture_enable;
   logic                                               shift_enable;
-  logic                                               scale_enable;
   logic                                               lookup_enable;
   logic                                               slope_enable;
+  logic                                               rise_enable;
   logic                                               multiplicand_enable;
   logic                                               multiplier_enable;
   logic                                               partial_enable;
@@ -80,9 +80,9 @@ module lstm_tile
     .load_bias          (load_bias),
     .capture_enable     (capture_enable),
     .shift_enable       (shift_enable),
-    .scale_enable       (scale_enable),
     .lookup_enable      (lookup_enable),
     .slope_enable       (slope_enable),
+    .rise_enable        (rise_enable),
     .multiplicand_enable(multiplicand_enable),
     .multiplier_enable  (multiplier_enable),
     .partial_enable     (partial_enable),
@@ -135,9 +135,9 @@ module lstm_tile
     .scan_en            (scan_en),
     .capture_enable     (capture_enable),
     .shift_enable       (shift_enable),
-    .scale_enable       (scale_enable),
     .lookup_enable      (lookup_enable),
     .slope_enable       (slope_enable),
+    .rise_enable        (rise_enable),
     .multiplicand_enable(multiplicand_enable),
     .multiplier_enable  (multiplier_enable),
     .partial_enable     (partial_enable),

@@ -20,9 +20,9 @@ module lstm_tile_control
   output logic                        load_bias,
   output logic                        capture_enable,
   output logic                        shift_enable,
-  output logic                        scale_enable,
   output logic                        lookup_enable,
   output logic                        slope_enable,
+  output logic                        rise_enable,
   output logic                        multiplicand_enable,
   output logic                        multiplier_enable,
   output logic                        partial_enable,
@@ -57,9 +57,9 @@ module lstm_tile_control
   logic                        bias_enable_q;
   logic                        capture_enable_q;
   logic                        shift_enable_q;
-  logic                        scale_enable_q;
   logic                        lookup_enable_q;
   logic                        slope_enable_q;
+  logic                        rise_enable_q;
   logic                        multiplicand_enable_q;
   logic                        multiplier_enable_q;
   logic                        partial_enable_q;
@@ -133,9 +133,9 @@ module lstm_tile_control
   always_ff @(posedge root_clock) begin
     capture_enable_q <= reset_q | phase_q[3];
     shift_enable_q <= reset_q | (|phase_q[7:4]);
-    scale_enable_q <= reset_q | (|phase_q[8:5]);
-    lookup_enable_q <= reset_q | (|phase_q[9:6]) | phase_q[14];
-    slope_enable_q <= reset_q | (|phase_q[10:7]) | phase_q[15];
+    lookup_enable_q <= reset_q | (|phase_q[8:5]) | phase_q[13];
+    slope_enable_q <= reset_q | (|phase_q[9:6]) | phase_q[14];
+    rise_enable_q <= reset_q | (|phase_q[10:7]) | phase_q[15];
     multiplier_enable_q <= reset_q | phase_q[8] | phase_q[9] | phase_q[11];
     multiplicand_enable_q <= reset_q | feed_cprev_valid | phase_q[10] | phase_q[16];
     partial_enable_q <= reset_q | phase_q[9] | phase_q[11] | phase_q[17];
@@ -155,9 +155,9 @@ module lstm_tile_control
   assign load_bias = product_bias_q;
   assign capture_enable = capture_enable_q;
   assign shift_enable = shift_enable_q;
-  assign scale_enable = scale_enable_q;
   assign lookup_enable = lookup_enable_q;
   assign slope_enable = slope_enable_q;
+  assign rise_enable = rise_enable_q;
   assign multiplier_enable = multiplier_enable_q;
   assign multiplicand_enable = multiplicand_enable_q;
   assign partial_enable = partial_enable_q;
@@ -173,8 +173,8 @@ module lstm_tile_control
   assign scale_select[GATE_I] = phase_q[6];
   assign scale_select[GATE_G] = phase_q[7];
   assign scale_select[GATE_O] = phase_q[8];
-  assign tanh_select = phase_q[9] | phase_q[15];
-  assign cell_select = phase_q[15];
+  assign tanh_select = phase_q[8] | phase_q[14];
+  assign cell_select = phase_q[14];
   assign multiplicand_select = phase_q[11] | phase_q[17];
   assign forget_select = phase_q[11];
 
