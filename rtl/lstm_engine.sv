@@ -87,6 +87,7 @@ module lstm_engine
   logic [LAYERS-1:0]                   active_s1;
   logic [LAYERS-1:0]                   first_s1;
   logic                                parity_s1;
+  logic [LAYERS-1:0]                   field_enable_s1;
   logic [LAYERS-1:0]                   field_enable_s2;
   logic [LAYERS-1:0]                   field_enable_s3;
   logic [LAYERS-1:0]                   tile_valid_s4;
@@ -196,6 +197,7 @@ module lstm_engine
     .any_step           (any_step),
     .read_available     (read_available),
     .read_issue         (read_issue),
+    .field_enable_s1    (field_enable_s1),
     .field_enable_s2    (field_enable_s2),
     .field_enable_s3    (field_enable_s3),
     .weight_data        (weight_data),
@@ -256,6 +258,7 @@ module lstm_engine
     .active_s1        (active_s1),
     .first_s1         (first_s1),
     .parity_s1        (parity_s1),
+    .field_enable_s1  (field_enable_s1),
     .field_enable_s2  (field_enable_s2),
     .field_enable_s3  (field_enable_s3),
     .tile_valid_s4    (tile_valid_s4),

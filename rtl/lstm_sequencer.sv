@@ -37,6 +37,7 @@ module lstm_sequencer
   output logic [LAYERS-1:0]           first_s1,
   output logic                        parity_s1,
 
+  output logic [LAYERS-1:0]           field_enable_s1,
   output logic [LAYERS-1:0]           field_enable_s2,
   output logic [LAYERS-1:0]           field_enable_s3,
 
@@ -318,8 +319,10 @@ module lstm_sequencer
   end
 
   // gate enables, open during reset
+  assign field_enable_s1 = {LAYERS{!gate_reset_n}} | ({LAYERS{issue_s1}} & active_s1);
+
   always_ff @(posedge clk) begin
-    field_enable_s2 <= {LAYERS{!gate_reset_n}} | ({LAYERS{issue_s1}} & active_s1);
+    field_enable_s2 <= field_enable_s1;
     field_enable_s3 <= {LAYERS{!gate_reset_n}} | ({LAYERS{issue_s2}} & active_s2);
     tile_enable_s4 <= {LAYERS{!gate_reset_n}} | valid_s3;
     element_enable_s4 <= {LAYERS{!gate_reset_n}} | element_s3;

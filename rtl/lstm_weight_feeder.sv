@@ -21,6 +21,7 @@ module lstm_weight_feeder
 
   output logic                               read_available,
   input  logic                               read_issue,
+  input  logic [LAYERS-1:0]                  field_enable_s1,
   input  logic [LAYERS-1:0]                  field_enable_s2,
   input  logic [LAYERS-1:0]                  field_enable_s3,
   output logic [WEIGHT_WIDTH-1:0]            weight_data,
@@ -55,7 +56,6 @@ module lstm_weight_feeder
   logic [INDEX_WIDTH-1:0]             read_address_q;
 
   logic                               read_select_s1;
-  logic                               read_select_s2;
   logic [1:0]                         chip_enable_q;
   logic [1:0]                         write_enable_q;
   logic [1:0][INDEX_WIDTH-1:0]        address_q;
@@ -249,7 +249,6 @@ module lstm_weight_feeder
 
   always_ff @(posedge clk) begin
     read_select_s1 <= read_select_q;
-    read_select_s2 <= read_select_s1;
     for (int buffer = 0; buffer < 2; buffer++) begin
       address_q[buffer] <= write_request[buffer] ? write_address_q : read_address_q;
     end
@@ -273,6 +272,7 @@ module lstm_weight_feeder
     logic                   transport_clk;
     logic [FIELD_WIDTH-1:0] field_q;
     logic [FIELD_WIDTH-1:0] transport_q;
+    logic                   select_q;
 
     lstm_clock_gate u_read_gate (
       .clk        (clk),
@@ -288,8 +288,17 @@ module lstm_weight_feeder
       .gated_clk  (transport_clk)
     );
 
+    // Each field keeps its own copy of the buffer select, loaded only in the
+    // cycles that load the field, so that synthesis cannot merge the copies
+    // into one register driving all 256 multiplexers across the channel.
+    always_ff @(posedge clk) begin
+      if (field_enable_s1[layer]) begin
+        select_q <= read_select_s1;
+      end
+    end
+
     always_ff @(posedge read_clk) begin
-      if (read_select_s2) begin
+      if (select_q) begin
         field_q <= buffer_read_data[1][FIELD_WIDTH*layer +: FIELD_WIDTH];
       end else begin
         field_q <= buffer_read_data[0][FIELD_WIDTH*layer +: FIELD_WIDTH];
