@@ -1,0 +1,84 @@
+source /opt/signoff/sdc.tcl
+
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# clk
+set period [dict get {func 833 shift 10000 flow 833} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs have a typical view only, so they get twice the cell derate
+set srams [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# test mode
+if {$mode eq "func"} {
+    # scan_en is held low in functional mode, so scan muxes pass D and clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # scan_en is held high in shift mode, so only the chains and the open clock gates are timed
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "flow"} {
+    # The flow leaves scan_en free, so that shift paths get hold repair. Its setup is waived here
+    # because it settles over several shift cycles before a capture and is timed in shift mode.
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+proc port_budget {outside ports budget} {
+    set inputs {}
+    set outputs {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $budget $inputs
+        set_input_delay {*}$outside -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $budget $outputs
+        set_output_delay {*}$outside -min 0 $outputs
+    }
+}
+
+set shift [expr {$mode eq "shift"}]
+
+# weight stream, south edge
+port_budget $outside [get_ports wgt_*] [expr {$shift ? 3000 : 415}]
+
+# embedding and configuration stream, west edge
+port_budget $outside [get_ports emb_*] [expr {$shift ? 3000 : 335}]
+
+# output stream, east edge
+port_budget $outside [get_ports out_*] [expr {$shift ? 3000 : 375}]
+
+# reset and scan, south-west corner and west edge
+set others {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![regexp {^(wgt|emb|out)_} [get_name $port]]} {
+        lappend others $port
+    }
+}
+port_budget $outside $others [expr {$shift ? 3000 : 415}]

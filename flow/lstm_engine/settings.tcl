@@ -1,0 +1,54 @@
+# cells
+set vt_tags {L R SL}
+set tap_cell TAPCELL_ASAP7_75t_L
+set macro_lefs [list build/lstm_tile/views/lstm_tile.lef \
+    $platform/lef/fakeram7_256x256.lef \
+    $platform/lef/fakeram_256x128.lef]
+set macro_libs [list build/lstm_tile/views/lstm_tile_$role.lib \
+    $platform/lib/NLDM/fakeram7_256x256.lib \
+    $platform/lib/NLDM/fakeram_256x128.lib]
+
+# floorplan
+set site asap7sc7p5t
+set core_utilization 54.0
+set aspect_ratio 1.6
+set core_margin 4.32
+set width_step 0.216
+
+# macros
+set tile_channel 10.0
+set macro_halo 2.0
+set pin_channel 8.0
+set weight_channel 30.0
+
+# pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set pin_depth 0.216
+set stream_pin_pitch 0.48
+set scan_pin_pitch 0.192
+
+# power grid
+set supply_pin_layer M9
+set m7_pitch 10.8
+set mesh_pitch 21.6
+set sram_m5_pitch 2.7
+set bump_pitch 35.0
+set bump_size 16.0
+
+# static drop estimate
+# the tile figure is an estimate at about half the SRAM row's power density
+set macro_power_mw {fakeram7_256x256 12.0 fakeram_256x128 6.0 lstm_tile 15.0}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# scan
+set scan_chains 16
+set scan_column_width 20.0
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+
+# placement
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L

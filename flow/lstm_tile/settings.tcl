@@ -1,0 +1,32 @@
+# cells
+set vt_tags {L R SL}
+set tap_cell TAPCELL_ASAP7_75t_L
+set macro_lefs {}
+set macro_libs {}
+
+# floorplan
+set site asap7sc7p5t
+set core_utilization 60.0
+set core_height 140.4
+set core_margin 1.08
+set width_step 0.216
+
+# pins
+set pin_layer M3
+set pin_depth 0.216
+
+# power grid
+set supply_pin_layer M6
+set strap_pitch 5.4
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# scan
+set scan_chains 2
+set scan_column_width 10.0
+set port_buffer BUFx2_ASAP7_75t_L
+
+# placement
+set place_density 0.70

@@ -1,0 +1,33 @@
+include = "signoff/lstm_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lstm_engine/1_synth.v"
+odb = "build/lstm_engine/6_final.odb"
+gds = "build/lstm_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lstm_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lstm_engine.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops, stitches the chains through the tiles and adds lockup latches after synthesis; scan_en also drives every clock gate's test enable"
+
+[[macro]]
+name = "lstm_tile"
+lef = "build/lstm_tile/views/lstm_tile.lef"
+gds = "build/lstm_tile/6_final.gds"
+lib = { slow = "build/lstm_tile/views/lstm_tile_slow.lib", typical = "build/lstm_tile/views/lstm_tile_typical.lib", fast = "build/lstm_tile/views/lstm_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
