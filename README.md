@@ -1,0 +1,53 @@
+# Alvaldi-LSTM engine
+
+Alvaldi-LSTM is the eight-layer LSTM wavefront engine of a data-center translation accelerator, built on the ASAP7 kit for a 1.2 GHz core clock (833 ps at SS, 0.63 V, 100 C).
+Eight copies of one hardened tile, `lstm_tile`, each run one layer for four sentence slots with 16 INT8 multiply-accumulate lanes, piecewise-linear sigmoid and tanh and the Q4.12 cell update.
+The top, `lstm_engine`, holds the two 256x256 weight buffers, the eight 256x128 state banks, the stream interfaces, the sequencer and the embedding ring.
+The specification is doc/spec.rst, the port-level interface doc/interface.rst, and the review result doc/design_review.rst.
+
+![placed top level](runs/engine_place.png)
+
+**Status: not signed off.** The RTL, the testbench and both levels through placement exist. Clock trees, routing, GDS and a whole sign-off run have not been made yet.
+
+## Targets and measured results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | bench run workload, commit fe69b5e |
+| bench runs on RTL | all pass | 12 of 12 | signoff --only bench, commit fe69b5e |
+| mutants, lstm_tile | 26 of 30, 14 of 20 control | passed | signoff --only mutants, commit 4587275 |
+| mutants, lstm_engine | 26 of 30, 14 of 20 control | 23 of 30, control passed (open) | signoff --only mutants, commit fe69b5e |
+| placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | -29.0 ps | runs/tile_place_1.rst |
+| placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | -687.5 ps (open) | runs/engine_place_1.rst |
+| synthesized cells, lstm_tile | about 24,000 planned | 31,768 | runs/tile_place_1.rst |
+| synthesized cells, top's own | about 17,000 planned | 44,253 | runs/engine_place_1.rst |
+| starting utilization | 60% tile, 54% top | 59.8%, 54.0% | runs/tile_place_1.rst, runs/engine_place_1.rst |
+| insertion delay, skew | 595 ps, 100 ps | not built yet | |
+| power at idle, partial load | 15%, 40% of full load | not measured yet | |
+| clock-gated flip-flops | at least 90% | 99.9% tile, 93.8% top (RTL count) | runs/tile_place_1.rst |
+| SLVT share | at most 35% of cells | not measured yet | |
+| static IR drop | 2% top, 1% tile | floorplan estimate only | runs/engine_place_1.rst |
+
+## Open
+
+- lstm_engine placed timing is far from the 5% target. The first cause, one select register driving 256 read multiplexers, is fixed in commit c3a15e0 and has not been placed again. The weight-stream input paths from wgt_tvalid miss by about 78 ps before timing repair.
+- lstm_engine mutants: 23 of 30 caught, 26 needed (signoff/pending).
+- SLOTS stays 4, although the tile synthesizes to 31,768 cells against 24,000 planned. A lower value needs a power estimate at partial load first (review R9), and that estimate has not been made.
+- Scan chains are swapped but not stitched. Clock trees, routing, GDS, hand-off views, power, IR drop and flat timing are not built.
+
+## Use
+
+The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
+
+| command | what it does |
+|---|---|
+| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make tile-place`, `make engine-place` | synthesis and the project's floorplan, grid, scan-swap and placement stages, with placed timing |
+| `make tile-views` | the tile's LEF and Liberty for the top |
+| `make ci` | what CI runs |
+
+The test command that CI runs is:
+
+    make ci
+
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and `signoff run --early` on both levels.
