@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow that decided something.
+WNS, TNS and hold are at the slow corner (SS) in mode func, after placement, with estimated parasitics and ideal clocks.
+Overflow and DRC counts are empty until global and detailed routing are run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile_place_0
+     - lstm_tile
+     - placement
+     - -801.4
+     - -489,047
+     - -3.7
+     - not run
+     - not run
+     - 4,354
+     - tile_place_1.rst (before)
+   * - tile_place_1
+     - lstm_tile
+     - placement
+     - -29.0
+     - -186.5
+     - -10.8
+     - not run
+     - not run
+     - 3,935
+     - tile_place_1.rst
+   * - engine_place_1
+     - lstm_engine
+     - placement
+     - -687.5
+     - -35,380
+     - -3.5
+     - not run
+     - not run
+     - 6,327 (own cells)
+     - engine_place_1.rst
