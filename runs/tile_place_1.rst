@@ -3,17 +3,17 @@ Tile placement, first trial netlist
 
 The first placement of ``lstm_tile`` (tile_place_0) missed the 833 ps period by 801 ps.
 Two causes stood out in the worst paths.
-``scan_en`` fanned out unbuffered to every lane register, because the flow left the scan enable without a transition limit before the flops were swapped.
-The activation and cell pipeline also carried its 16 x 13 multiplies and the PWL multiply-add in single stages, and a 22-bit phase register drove the stage selects of all four slots.
+In the flow's own mode, which leaves ``scan_en`` free so that shift paths get hold repair, ``scan_en`` was timed as a functional input into every scan multiplexer.
+In mode func the worst paths ran from the pipeline's phase register through the single-stage multiplies of the activation and cell pipeline.
 
 ::
 
    tile_place_0   wns_ps -801.4   from scan_en  to g_gate[3].g_slot[2].u_lane/prod[13]
-   tile_place_0   mode func: wns_ps -204.8  from u_control/phase_q[10]  to u_cells/g_slot[1].u_pipe/product_q[29]
+   tile_place_0   mode func corner SS   wns_ps -204.8  from u_control/phase_q[10]  to u_cells/g_slot[1].u_pipe/product_q[29]
 
 The fixes were put in together.
-The flow constrains ``scan_en`` in both modes and repairs its fan-out.
-The RTL splits the PWL multiply into two partial products on the slope stage and the cell multiplies into two 6-bit partial products with a carry-save sum, keeps one element register per slot beside the lanes, and drives each stage's clock gate from its own enable register.
+The flow's own mode no longer times the setup of ``scan_en`` (sign-off holds it by case analysis in both modes).
+The RTL splits the PWL multiply into two partial products on the slope stage and the cell multiplies into two 6-bit partial products with a carry-save sum, and keeps one element register per slot beside the lanes.
 The result latency stayed at 22 cycles, and all bench runs still pass.
 
 ::
