@@ -29,7 +29,7 @@ The testbench runs are named as in the Verification document.
      - The last global step of a sequence has no following step whose free cycles the output reader can use. With L = 1 and S = 1 followed by a configuration packet, the packet waits for idle, idle waits for the output and the engine hangs.
      - high
      - A drain phase after the last global step gives the output reader every cycle of bank L-1 until the beat with ``out_tlast`` is accepted.
-     - ``config_in_sequence`` (L = 1, S = 1, then a configuration packet) and ``idle`` (L = 8, S = 1, then no traffic).
+     - ``odd`` (L = 1, S = 1, then a configuration packet) and ``idle`` (L = 8, S = 1, then no traffic).
    * - R4
      - The multiplier cycle also carried the operand broadcast from the tile's south edge across about 60 um of lanes, which left about 33 ps for the broadcast in an 833 ps cycle.
      - high
@@ -49,12 +49,12 @@ The testbench runs are named as in the Verification document.
      - A configuration packet sent inside an open sequence is not accepted until idle, while the rest of the sequence waits behind the packet, and the engine hangs.
      - medium
      - A configuration beat in an open sequence closes it after the last complete step. The engine drains and then accepts the packet.
-     - ``config_in_sequence``, with the outputs of the complete steps and of the next sequence checked.
+     - ``config``, with the outputs of the complete steps and of the next sequence checked.
    * - R8
      - A misplaced ``wgt_tlast``, or a weight source that was not reset with the engine, leaves the stream out of step with the schedule for good.
      - medium
      - The engine frames the weights by counting beats. After the last counted beat of a sequence, beats are discarded up to and including the next ``wgt_tlast``.
-     - ``tlast_fault``, with an early and a late ``wgt_tlast``, and ``reset_mid_traffic``, each followed by a sequence that must be bit-exact.
+     - ``tlast``, with an early and a late ``wgt_tlast``, and ``reset``, each followed by a sequence that must be bit-exact.
    * - R9
      - At ``SLOTS = 2``, four layers with two active slots keep every active tile fully busy, so partial load is at least 50% of full load against a limit of 40%.
      - medium
@@ -74,7 +74,7 @@ The testbench runs are named as in the Verification document.
      - An embedding ring of 256 positions does not return to element 0 at the end of a unit's input half when H is below 256, so unit 1 reads the wrong elements.
      - low
      - The ring's length is H.
-     - ``workload`` (H = 32), ``h256`` and ``odd_h`` (a multiple of 8 that is not a power of two).
+     - ``workload`` (H = 32), ``h256`` and ``odd`` (a multiple of 8 that is not a power of two).
    * - R13
      - A bias saturated to 26 bits plus 512 products of up to 2^14 overflows the 26-bit accumulator at H = 256.
      - low
