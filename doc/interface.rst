@@ -129,6 +129,8 @@ The engine frames steps by its own count of H/2 beats.
 ``emb_tlast`` is expected on the last beat of each step and is not checked.
 ``emb_tuser[1]`` is read on the last beat of a step, and marks that step as the last of its sequence.
 Values of inactive slots are accepted and replaced by zero.
+While the engine is idle, ``emb_tready`` is high except in the cycle after a step beat or the last beat of a packet.
+Inside a sequence, step beats are accepted at most every second cycle, which loads a step in about H + 3 cycles of its H + 68 cycle window.
 
 The output stream carries the top layer's h of each sentence step in the same element-major order, H/2 beats a step.
 Values of inactive slots are zero.
