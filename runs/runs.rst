@@ -48,3 +48,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 6,327 (own cells)
      - engine_place_1.rst
+   * - engine_place_2
+     - lstm_engine
+     - placement
+     - -394.0
+     - -22,184
+     - 0.0
+     - not run
+     - not run
+     - 6,325 (own cells)
+     - engine_place_2.rst

@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops, stitches the chains through the tiles and adds lockup latches after synthesis; scan_en also drives every clock gate's test enable"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain enters its tile through a lockup latch, because the tile's registers are clocked later than the top's"
+
 [[macro]]
 name = "lstm_tile"
 lef = "build/lstm_tile/views/lstm_tile.lef"

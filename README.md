@@ -18,7 +18,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 | mutants, lstm_tile | 26 of 30, 14 of 20 control | passed | signoff --only mutants, commit 4587275 |
 | mutants, lstm_engine | 26 of 30, 14 of 20 control | 23 of 30, control passed (open) | signoff --only mutants, commit fe69b5e |
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | -29.0 ps | runs/tile_place_1.rst |
-| placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | -687.5 ps (open) | runs/engine_place_1.rst |
+| placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | -394.0 ps (open) | runs/engine_place_2.rst, commit c3a15e0 |
 | synthesized cells, lstm_tile | about 24,000 planned | 31,768 | runs/tile_place_1.rst |
 | synthesized cells, top's own | about 17,000 planned | 44,253 | runs/engine_place_1.rst |
 | starting utilization | 60% tile, 54% top | 59.8%, 54.0% | runs/tile_place_1.rst, runs/engine_place_1.rst |
@@ -30,10 +30,11 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ## Open
 
-- lstm_engine placed timing is far from the 5% target. The first cause, one select register driving 256 read multiplexers, is fixed in commit c3a15e0 and has not been placed again. The weight-stream input paths from wgt_tvalid miss by about 78 ps before timing repair.
+- lstm_engine placed timing is far from the 5% target (-394 ps). The weight buffers' read data reaches field registers that the placer spreads up to about 120 um from the channel between the buffers (runs/engine_place_2.rst). The weight-stream input paths from wgt_tvalid missed by about 78 ps before timing repair in the first placement.
 - lstm_engine mutants: 23 of 30 caught, 26 needed (signoff/pending).
+- The SRAM row has denser M5 straps and bumps but not the denser M7 and M8 straps of review R11, and the floorplan IR estimate assumes 15 mW per tile, which is not measured.
 - SLOTS stays 4, although the tile synthesizes to 31,768 cells against 24,000 planned. A lower value needs a power estimate at partial load first (review R9), and that estimate has not been made.
-- Scan chains are swapped but not stitched. Clock trees, routing, GDS, hand-off views, power, IR drop and flat timing are not built.
+- Scan chains are stitched by location at placement (two in the tile, sixteen at the top through the tile chains with lockup latches), and no shift simulation has been run on them yet. Clock trees, routing, GDS, hand-off views, power, IR drop and flat timing are not built.
 
 ## Use
 
