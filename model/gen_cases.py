@@ -4,6 +4,8 @@ import os
 import random
 import sys
 
+import numpy
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lstm_model as model
 
@@ -17,6 +19,8 @@ OP_MARK = 0x06
 OP_STEP_BEATS = 0x07
 OP_POLICY = 0x08
 OP_MEASURE = 0x09
+OP_CRAFT = 0x0A
+OP_PAUSE = 0x0B
 
 FLAG_EXTREME_WEIGHTS = 1 << 0
 FLAG_EXTREME_EMBEDDING = 1 << 1
@@ -33,6 +37,140 @@ NO_EARLY_TLAST = 0xFFFFFFFF
 
 def word(opcode, value=0):
     return (opcode << 56) | value
+
+
+# crafted units
+# A crafted unit has zero weights, so each gate sum is its bias and every
+# narrowing can be steered onto a chosen rounding case. The other gates of
+# the unit are set so that the case changes h in the layer's first step.
+
+ACTIVATION_RANGE = numpy.arange(-32768, 32768)
+SIGMOID_TABLE = numpy.array([model.sig(int(a)) for a in ACTIVATION_RANGE], dtype=numpy.int64)
+TANH_TABLE = numpy.array([model.tnh(int(a)) for a in ACTIVATION_RANGE], dtype=numpy.int64)
+
+
+def rne_array(values, shift):
+    if shift == 0:
+        return values
+    quotient = values >> shift
+    remainder = values - (quotient << shift)
+    half = 1 << (shift - 1)
+    return quotient + ((remainder > half) | ((remainder == half) & (quotient & 1 == 1)))
+
+
+def rounding_cases(shift):
+    """(name, remainder, quotient parity, direction of a faulty result) for one
+    narrowing: ties with an even and an odd quotient, the value below a tie and
+    a tie with a single sticky bit at each position."""
+    if shift == 0:
+        return []
+    half = 1 << (shift - 1)
+    cases = [("tie even", half, 0, 1), ("tie odd", half, 1, -1)]
+    if shift >= 2:
+        cases.append(("below tie", half - 1, None, 1))
+    cases += [(f"sticky {bit}", half + (1 << bit), 0, -1) for bit in range(shift - 1)]
+    return cases
+
+
+def saturation_cases(shift, width, reach):
+    """(value, faulty result) pairs at the edges of the narrow range that lie
+    within reach of the wide value."""
+    top = 1 << (width - 1)
+    values = [(top << shift, -top), ((-top - 1) << shift, top - 1)]
+    if shift >= 1:
+        values.append((((top - 1) << shift) + (1 << (shift - 1)), -top))
+    return [(value, faulty) for value, faulty in values if abs(value) <= reach]
+
+
+class Crafter:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+
+    def widest(self, shift):
+        return min(32767, model.BIAS_LIMIT >> shift)
+
+    def output_gate(self, c_correct, c_faulty, acc_shift, h_shift):
+        """An output gate input that separates h of the two cell values."""
+        widest = self.widest(acc_shift)
+        span = ACTIVATION_RANGE[32768 - widest:32768 + widest + 1]
+        output = SIGMOID_TABLE[32768 - widest:32768 + widest + 1]
+        h = []
+        for c in (c_correct, c_faulty):
+            m = rne_array(output * model.tnh(c), 12)
+            h.append(numpy.clip(rne_array(m, h_shift), -128, 127))
+        usable = numpy.nonzero((h[0] != h[1]) & (numpy.abs(h[0]) < 127))[0]
+        if len(usable) == 0:
+            return None
+        return int(span[self.random.choice(list(usable))])
+
+    def scale_case(self, acc_shift, h_shift, remainder, parity, direction):
+        widest = self.widest(acc_shift)
+        input_a = widest
+        limit = min(widest, 4096)
+        quotients = list(range(-limit, limit))
+        self.random.shuffle(quotients)
+        for quotient in quotients[:400]:
+            if parity is not None and quotient % 2 != parity:
+                continue
+            value = (quotient << acc_shift) + remainder
+            if abs(value) > model.BIAS_LIMIT:
+                continue
+            correct = model.sat(model.rne(value, acc_shift), 16)
+            unit = self.gate_case(acc_shift, h_shift, input_a, value, correct, correct + direction)
+            if unit:
+                return unit
+        return None
+
+    def gate_case(self, acc_shift, h_shift, input_a, value, correct, faulty):
+        cells = [model.cell_output([input_a, 0, a, 0], 0)[1] for a in (correct, faulty)]
+        if cells[0] == cells[1]:
+            return None
+        output_a = self.output_gate(cells[0], cells[1], acc_shift, h_shift)
+        if output_a is None:
+            return None
+        return [input_a << acc_shift, 0, value, output_a << acc_shift]
+
+    def hidden_case(self, acc_shift, h_shift, target):
+        """Biases that give o * tanh(c) = target in the first step."""
+        widest = self.widest(acc_shift)
+        span = ACTIVATION_RANGE[32768 - widest:32768 + widest + 1]
+        output = SIGMOID_TABLE[32768 - widest:32768 + widest + 1]
+        candidates = list(range(widest, 0, -max(1, widest // 64)))
+        for magnitude in candidates:
+            candidate = magnitude if target >= 0 else -magnitude
+            c = model.cell_output([widest, 0, candidate, 0], 0)[1]
+            m = rne_array(output * model.tnh(c), 12)
+            usable = numpy.nonzero(m == target)[0]
+            if len(usable):
+                output_a = int(span[self.random.choice(list(usable))])
+                return [widest << acc_shift, 0, candidate << acc_shift, output_a << acc_shift]
+        return None
+
+    def layer_cases(self, acc_shift, h_shift):
+        """Every rounding and saturation case of the layer's two narrowings
+        that its shifts allow, one crafted unit each."""
+        units = []
+        for _, remainder, parity, direction in rounding_cases(acc_shift):
+            units.append(self.scale_case(acc_shift, h_shift, remainder, parity, direction))
+        widest = self.widest(acc_shift)
+        for value, faulty in saturation_cases(acc_shift, 16, model.BIAS_LIMIT):
+            correct = model.sat(model.rne(value, acc_shift), 16)
+            for _ in range(8):
+                unit = self.gate_case(acc_shift, h_shift, widest, value, correct, faulty)
+                if unit:
+                    break
+            units.append(unit)
+        for _, remainder, parity, _ in rounding_cases(h_shift):
+            for quotient in (0, -1, 1, -2, 2):
+                if parity is not None and quotient % 2 != parity:
+                    continue
+                unit = self.hidden_case(acc_shift, h_shift, (quotient << h_shift) + remainder)
+                if unit:
+                    break
+            units.append(unit)
+        for target, _ in saturation_cases(h_shift, 8, 3000):
+            units.append(self.hidden_case(acc_shift, h_shift, target))
+        return [unit for unit in units if unit]
 
 
 class Run:
@@ -60,10 +198,16 @@ class Run:
 
     # embedding stream
 
-    def config(self, layers, slot_mask, hidden, acc_shift, h_shift, extra=0, beats=None):
+    def config(self, layers, slot_mask, hidden, acc_shift, h_shift, extra=0, beats=None,
+               decoys=0):
         if beats is None:
             beats = model.Config(layers, slot_mask, hidden, acc_shift, h_shift).beats()
             beats += [0x5A5A5A5A5A5A5A5A ^ index for index in range(extra)]
+            # beats after the second that would make a legal packet of their own
+            decoy = model.Config(layers % 8 + 1, slot_mask ^ 0x5, 40 if hidden != 40 else 48,
+                                 [(shift + 5) % 16 for shift in acc_shift],
+                                 [(shift + 3) % 16 for shift in h_shift]).beats()
+            beats += [decoy[index % 2] for index in range(decoys)]
         epoch = self.epochs[-1]
         for index, data in enumerate(beats):
             epoch["embedding"].append((data, 1, int(index == len(beats) - 1)))
@@ -82,14 +226,41 @@ class Run:
             epoch["embedding"].append(((high << 32) | low, 0, 0))
         return self.command([word(OP_STEP_BEATS, (seed << 16) | count)], f"{count} loose step beats")
 
+    def craft(self, config, layers, seed):
+        """Crafted units of the given layers: every unit but each fourth one."""
+        crafted = {}
+        crafter = Crafter(seed)
+        units = [unit for unit in range(config.hidden) if unit % 4]
+        for layer in layers:
+            cases = []
+            while len(cases) < len(units):
+                cases += crafter.layer_cases(config.acc_shift[layer], config.h_shift[layer])
+            crafted[layer] = dict(zip(units, cases))
+        entries = [(layer << 42) | (unit << 34) | (gate << 32) | (bias & model.MASK32)
+                   for layer, table in crafted.items()
+                   for unit, biases in table.items()
+                   for gate, bias in enumerate(biases)]
+        self.command([word(OP_CRAFT, len(entries))] + entries,
+                     f"crafted units in layers {list(crafted)}")
+        return crafted
+
     def sequence(self, steps, weight_seed, embedding_seed, sent=None, partial=0, mark_last=True,
                  bias_shift=14, extreme=False, early_tlast=None, junk=0, no_weights=False,
-                 weights_after=0, count_only=False, idle_check=True):
+                 weights_after=0, count_only=False, idle_check=True, craft=(), pauses=()):
         config = self.held
         hidden = config.hidden
         layers = config.layers
         sent = steps if sent is None else sent
         epoch = self.epochs[-1]
+
+        # weight plan
+        if craft == "top":
+            craft = [layers - 1]
+        crafted = self.craft(config, craft, weight_seed) if craft else {}
+        for beat, cycles in pauses:
+            self.command([word(OP_PAUSE, (cycles << 32) | beat)],
+                         f"weight stream paused for {cycles} cycles before beat {beat}")
+            self.cycles += cycles
 
         # embedding beats
         count = sent * hidden // 2 + partial
@@ -102,7 +273,8 @@ class Run:
 
         # weight beats
         if not no_weights:
-            fields = [model.layer_fields(weight_seed, layer, hidden, extreme, bias_shift)
+            fields = [model.layer_fields(weight_seed, layer, hidden, extreme, bias_shift,
+                                         crafted.get(layer))
                       for layer in range(model.MAX_LAYERS)]
             global_step = model.step_beats(fields)
             stream = global_step * (steps + layers - 1)
@@ -230,8 +402,7 @@ def shifts(layers, acc, h):
 
 def workload():
     run = Run("workload")
-    acc, h = shifts(8, 3, 4)
-    run.config(8, 0xF, 32, acc, h)
+    run.config(8, 0xF, 32, [3, 2, 4, 1, 5, 3, 2, 3], [4, 5, 3, 5, 4, 6, 5, 4])
     run.measure(step_period(32))
     run.sequence(10, weight_seed=0x1001, embedding_seed=0x2001)
     return run
@@ -239,8 +410,7 @@ def workload():
 
 def partial():
     run = Run("partial")
-    acc, h = shifts(4, 3, 4)
-    run.config(4, 0x3, 32, acc, h)
+    run.config(4, 0x3, 32, [2, 4, 3, 1], [5, 4, 6, 6])
     run.measure(step_period(32))
     run.sequence(8, weight_seed=0x1101, embedding_seed=0x2101)
     return run
@@ -248,22 +418,19 @@ def partial():
 
 def idle():
     run = Run("idle")
-    acc, h = shifts(8, 3, 4)
-    run.config(8, 0xF, 32, acc, h)
+    run.config(8, 0xF, 32, [3, 4, 2, 5, 3, 6, 2, 13], [4, 5, 5, 4, 6, 3, 5, 5])
     run.wait(200)
     run.mark(MARK_IDLE_START, "idle stretch")
     run.wait(8000)
     run.mark(MARK_IDLE_END, "end of the idle stretch")
     offered = run.wait(400)
-    run.sequence(1, weight_seed=0x1201, embedding_seed=0x2201, weights_after=offered)
+    run.sequence(1, weight_seed=0x1201, embedding_seed=0x2201, weights_after=offered, craft="top")
     run.wait(1000, idle_first=True)
     return run
 
 
 def hidden_256():
     run = Run("h256")
-    run.config(1, 0xF, 256, [6], [4])
-    run.sequence(1, weight_seed=0x1301, embedding_seed=0x2301, bias_shift=11)
     run.config(1, 0xF, 256, [12], [0])
     run.sequence(1, weight_seed=0x1302, embedding_seed=0x2302, extreme=True)
     return run
@@ -271,12 +438,12 @@ def hidden_256():
 
 def odd_hidden():
     run = Run("odd")
-    run.config(1, 0xF, 40, [3], [4])
-    run.sequence(1, weight_seed=0x1401, embedding_seed=0x2401)
-    run.config(2, 0xB, 72, [3, 3], [4, 5])
-    run.sequence(2, weight_seed=0x1402, embedding_seed=0x2402)
+    run.config(1, 0xF, 40, [11], [6])
+    run.sequence(1, weight_seed=0x1401, embedding_seed=0x2401, craft="top")
+    run.config(2, 0xB, 72, [2, 9], [5, 12])
+    run.sequence(1, weight_seed=0x1402, embedding_seed=0x2402, craft="top")
     run.config(2, 0x6, 40, [3, 2], [5, 4])
-    run.sequence(3, weight_seed=0x1403, embedding_seed=0x2403)
+    run.sequence(2, weight_seed=0x1403, embedding_seed=0x2403)
     return run
 
 
@@ -284,24 +451,43 @@ def stalls():
     run = Run("stalls")
     run.policy(weight_gap=12, unit_gap=64, step_gap=128, longest_gap=40, embedding_gap=40,
                output_stall=64)
-    acc, h = shifts(5, 3, 4)
-    run.config(5, 0xF, 32, acc, h)
-    run.sequence(4, weight_seed=0x1501, embedding_seed=0x2501)
-    run.sequence(3, weight_seed=0x1502, embedding_seed=0x2502)
+    run.config(6, 0xF, 32, [3, 2, 4, 1, 3, 8], [4, 5, 4, 5, 4, 2])
+    run.sequence(3, weight_seed=0x1501, embedding_seed=0x2501, craft="top")
+
+    # Pauses longer than the weight buffers hold stop the tiles at chunk ends.
+    # At H = 40 the chunk end at beat 5376 is also the end of unit 63, so two
+    # results queue in the bank feeder.
+    run.config(1, 0xF, 40, [3], [5])
+    run.sequence(2, weight_seed=0x1503, embedding_seed=0x2503, pauses=[(3360, 800), (5376, 900)])
     return run
 
 
 def backpressure():
     run = Run("backpressure")
-    acc, h = shifts(4, 3, 4)
-    run.config(4, 0xF, 32, acc, h)
+    run.config(4, 0xF, 32, [4, 2, 3, 1], [5, 6, 4, 7])
     period = step_period(32)
     run.hold(0, 4 * period)
-    run.sequence(3, weight_seed=0x1601, embedding_seed=0x2601)
+    run.sequence(3, weight_seed=0x1601, embedding_seed=0x2601, craft="top")
+
+    # holds that leave one to four beats queued at a step end or at the drain,
+    # the last two with a configuration packet waiting
+    run.hold(14, 200)
+    run.hold(29, 150)
+    run.hold(44, 200)
+    run.hold(47, 100)
     run.hold(3 * 16 + 8, 3 * period)
     run.sequence(3, weight_seed=0x1602, embedding_seed=0x2602)
+    run.hold(76, 200)
+    run.hold(94, 400)
+
+    # small gate inputs and h_shift 1 in the top layer, so that a one-lsb
+    # change of o * tanh(c) reaches the output
+    run.config(7, 0xF, 32, [1, 5, 2, 6, 3, 4, 8], [6, 4, 5, 3, 4, 5, 1])
     run.policy(output_stall=160)
-    run.sequence(2, weight_seed=0x1603, embedding_seed=0x2603)
+    run.sequence(2, weight_seed=0x1603, embedding_seed=0x2603, craft="top")
+    run.hold(124, 300)
+    run.hold(127, 200)
+    run.config(4, 0xF, 32, [3, 3, 3, 3], [4, 4, 4, 4])
     return run
 
 
@@ -329,21 +515,25 @@ def configuration():
                  no_weights=True, idle_check=False)
     run.config(2, 0x9, 32, [3, 3], [5, 4])
     run.sequence(2, weight_seed=0x1708, embedding_seed=0x2708, weights_after=run.ordinal)
+
+    # long packets, each followed by a one-layer sequence of crafted units
+    for index, (acc, h) in enumerate([(0, 12), (2, 10), (6, 9), (15, 3), (14, 1)]):
+        run.config(1, 0xF, 32, [acc], [h], decoys=[1, 2, 4, 0, 3][index])
+        run.sequence(1, weight_seed=0x1710 + index, embedding_seed=0x2710 + index, craft="top")
     return run
 
 
 def wgt_tlast():
     run = Run("tlast")
-    acc, h = shifts(3, 3, 4)
-    run.config(3, 0xF, 32, acc, h)
+    run.config(2, 0xF, 32, [3, 10], [5, 4])
     beats = 32 * 68
     run.sequence(3, weight_seed=0x1801, embedding_seed=0x2801, early_tlast=beats - 1, junk=5,
                  idle_check=False)
-    run.sequence(2, weight_seed=0x1802, embedding_seed=0x2802)
+    run.sequence(2, weight_seed=0x1802, embedding_seed=0x2802, craft="top")
     run.sequence(2, weight_seed=0x1803, embedding_seed=0x2803, junk=37, idle_check=False)
-    run.sequence(2, weight_seed=0x1804, embedding_seed=0x2804, early_tlast=beats * 3 + 1000,
+    run.sequence(2, weight_seed=0x1804, embedding_seed=0x2804, early_tlast=beats * 2 + 1000,
                  junk=1, idle_check=False)
-    run.sequence(2, weight_seed=0x1805, embedding_seed=0x2805)
+    run.sequence(2, weight_seed=0x1805, embedding_seed=0x2805, craft="top")
     return run
 
 
@@ -351,25 +541,25 @@ def reset():
     run = Run("reset")
     randomness = random.Random(0x5EED)
     period = step_period(32)
-    acc, h = shifts(3, 3, 4)
-    run.config(3, 0xF, 32, acc, h)
+    run.config(3, 0xF, 32, [2, 5, 3], [6, 3, 5])
     first = run.sequence(4, weight_seed=0x1901, embedding_seed=0x2901)
     run.reset(first, 4 * period + 300, 6)
-    run.config(2, 0xD, 32, [3, 3], [4, 5])
+    run.config(2, 0xD, 32, [4, 1], [4, 7])
     second = run.sequence(3, weight_seed=0x1902, embedding_seed=0x2902, idle_check=False)
     run.reset(second, 2 * period + 1200, 4, source_reset=False)
-    run.config(2, 0xD, 32, [3, 3], [4, 5])
+    run.config(2, 0xD, 32, [4, 1], [4, 7])
     run.sequence(5, weight_seed=0x1903, embedding_seed=0x2903, count_only=True, idle_check=False)
     run.sequence(2, weight_seed=0x1904, embedding_seed=0x2904)
     run.wait(20, idle_first=True)
     packet = run.config(1, 0xF, 32, [3], [5], extra=2)
     run.reset(packet, 1, 4)
-    for index in range(3):
-        run.config(1, 0xF, 32, [3], [5])
-        interrupted = run.sequence(2, weight_seed=0x1910 + index, embedding_seed=0x2910 + index)
+    for index, (acc, h) in enumerate([(1, 8), (5, 11), (12, 2)]):
+        run.config(1, 0xF, 32, [acc], [h])
+        interrupted = run.sequence(2, weight_seed=0x1910 + index, embedding_seed=0x2910 + index,
+                                   craft="top")
         run.reset(interrupted, randomness.randrange(0, 2 * period), 4, jitter=period)
-    run.config(2, 0x7, 32, [3, 3], [5, 4])
-    run.sequence(2, weight_seed=0x1920, embedding_seed=0x2920)
+    run.config(2, 0x7, 32, [3, 10], [5, 11])
+    run.sequence(2, weight_seed=0x1920, embedding_seed=0x2920, craft="top")
     return run
 
 

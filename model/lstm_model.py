@@ -109,19 +109,24 @@ class Xorshift:
         return state
 
 
-def layer_fields(seed, layer, hidden, extreme=False, bias_shift=0):
-    """One global step of one layer's 32-bit fields, in beat order."""
-    if extreme:
-        unit = list(EXTREME_BIAS) + [EXTREME_WEIGHT] * (2 * hidden)
-        return unit * hidden
+def layer_fields(seed, layer, hidden, extreme=False, bias_shift=0, crafted=None):
+    """One global step of one layer's 32-bit fields, in beat order.
+
+    With extreme, even units carry the extreme pattern. A crafted unit carries
+    its own four biases and zero weights.
+    """
+    crafted = crafted or {}
     generator = Xorshift(seed, layer)
     fields = []
-    for _ in range(hidden):
-        for _ in range(GATES):
-            bias = signed(generator.next(), 32) >> bias_shift
-            fields.append(bias & MASK32)
-        for _ in range(2 * hidden):
-            fields.append(generator.next())
+    for unit in range(hidden):
+        draws = [generator.next() for _ in range(2 * hidden + GATES)]
+        if extreme and unit % 2 == 0:
+            fields += list(EXTREME_BIAS) + [EXTREME_WEIGHT] * (2 * hidden)
+        elif unit in crafted:
+            fields += [bias & MASK32 for bias in crafted[unit]] + [0] * (2 * hidden)
+        else:
+            fields += [(signed(draw, 32) >> bias_shift) & MASK32 for draw in draws[:GATES]]
+            fields += draws[GATES:]
     return fields
 
 
@@ -137,14 +142,16 @@ def step_beats(fields_by_layer):
 
 
 def embedding_beats(seed, count, extreme=False):
-    if extreme:
-        return [int.from_bytes(bytes([EXTREME_ELEMENT] * 8), "little")] * count
+    """Embedding beats; with extreme, every value of slot 0 is -128."""
     generator = Xorshift(seed, EMBEDDING_LANE)
     beats = []
     for _ in range(count):
         low = generator.next()
         high = generator.next()
-        beats.append((high << 32) | low)
+        beat = (high << 32) | low
+        if extreme:
+            beat = (beat & ~0xFF000000FF) | (EXTREME_ELEMENT << 32) | EXTREME_ELEMENT
+        beats.append(beat)
     return beats
 
 
@@ -296,14 +303,24 @@ def layer_parameters(step_beats_list, layer, hidden):
 
 def unit_update(z, c_previous, acc_shift, h_shift):
     a = [sat(rne(int(value), acc_shift), 16) for value in z]
+    return gate_update(a, c_previous, h_shift)
+
+
+def gate_update(a, c_previous, h_shift):
+    """h and c of one unit from its scaled gate inputs."""
+    m, c = cell_output(a, c_previous)
+    return sat(rne(m, h_shift), 8), c
+
+
+def cell_output(a, c_previous):
+    """o * tanh(c) in Q4.12 and c, before the requantization of h."""
     input_gate = sig(a[0])
     forget_gate = sig(a[1])
     candidate = tnh(a[2])
     output_gate = sig(a[3])
     c = sat(rne(forget_gate * c_previous + input_gate * candidate, 12), 16)
     m = sat(rne(output_gate * tnh(c), 12), 16)
-    h = sat(rne(m, h_shift), 8)
-    return h, c
+    return m, c
 
 
 class Statistics:

@@ -3,13 +3,16 @@ module lstm_engine_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SCRIPT_DEPTH = 2048;
+  localparam int SCRIPT_DEPTH = 8192;
   localparam int EXPECTED_DEPTH = 8192;
   localparam int COMMAND_DEPTH = 256;
   localparam int SEGMENT_DEPTH = 64;
   localparam int STEP_DEPTH = 64;
   localparam int LAYERS = 8;
   localparam int ERROR_LIMIT = 10;
+  localparam int UNITS = 256;
+  localparam int GATES = 4;
+  localparam int PAUSE_DEPTH = 8;
 
   // script opcodes and sequence flags
   localparam logic [7:0] OP_END = 8'h00;
@@ -22,6 +25,8 @@ module lstm_engine_tb;
   localparam logic [7:0] OP_STEP_BEATS = 8'h07;
   localparam logic [7:0] OP_POLICY = 8'h08;
   localparam logic [7:0] OP_MEASURE = 8'h09;
+  localparam logic [7:0] OP_CRAFT = 8'h0A;
+  localparam logic [7:0] OP_PAUSE = 8'h0B;
 
   localparam int FLAG_EXTREME_WEIGHTS = 0;
   localparam int FLAG_EXTREME_EMBEDDING = 1;
@@ -39,7 +44,7 @@ module lstm_engine_tb;
   localparam int JUNK_LANE = 9;
   localparam int LOOSE_LANE = 10;
   localparam logic [31:0] EXTREME_WEIGHT = 32'h80808080;
-  localparam logic [63:0] EXTREME_ELEMENTS = 64'h8080808080808080;
+  localparam logic [7:0] EXTREME_ELEMENT = 8'h80;
 
   logic         clk;
   logic         rst_n;
@@ -225,7 +230,7 @@ module lstm_engine_tb;
       command_address[command_total] = address;
       command_segment[command_total] = segment_total;
       case (opcode)
-        OP_CONFIG: address += 1 + int'(script[address][15:0]);
+        OP_CONFIG, OP_CRAFT: address += 1 + int'(script[address][15:0]);
         OP_SEQUENCE: begin
           segment_base[segment_total] = base;
           segment_count[segment_total] = int'(script[address][55:32]);
@@ -332,12 +337,12 @@ module lstm_engine_tb;
         user[1] = mark_last && step == sent - 1;
         last = position == hidden / 2 - 1;
       end
+      low = xorshift(state);
+      high = xorshift(state);
+      data = {high, low};
       if (extreme) begin
-        data = EXTREME_ELEMENTS;
-      end else begin
-        low = xorshift(state);
-        high = xorshift(state);
-        data = {high, low};
+        data[7:0] = EXTREME_ELEMENT;
+        data[39:32] = EXTREME_ELEMENT;
       end
       embedding_send(data, user, last, index == 0);
     end
@@ -445,6 +450,31 @@ module lstm_engine_tb;
   int unsigned unit_gap;
   int unsigned step_gap;
   int unsigned longest_gap;
+  bit          crafted [LAYERS][UNITS];
+  logic [31:0] crafted_bias [LAYERS][UNITS][GATES];
+  int          pause_beat [PAUSE_DEPTH];
+  int          pause_cycles [PAUSE_DEPTH];
+  int          pause_total;
+
+  task automatic weight_plan_clear();
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int unit = 0; unit < UNITS; unit++) crafted[layer][unit] = 1'b0;
+    pause_total = 0;
+  endtask
+
+  // crafted units: the given biases and zero weights
+  task automatic weight_craft(input int address);
+    logic [63:0] entry;
+    int layer;
+    int unit;
+    for (int index = 0; index < int'(script[address][15:0]); index++) begin
+      entry = script[address + 1 + index];
+      layer = int'(entry[44:42]);
+      unit = int'(entry[41:34]);
+      crafted[layer][unit] = 1'b1;
+      crafted_bias[layer][unit][int'(entry[33:32])] = entry[31:0];
+    end
+  endtask
 
   function automatic bit weight_aborted();
     return reset_started != weight_epoch && !source_kept;
@@ -504,8 +534,12 @@ module lstm_engine_tb;
     for (int index = 0; index < total; index++) begin
       int offset;
       int column;
+      int unit;
       offset = index % step_length;
       column = offset % unit_length;
+      unit = offset / unit_length;
+      for (int pause = 0; pause < pause_total; pause++)
+        if (pause_beat[pause] == index) weight_idle(pause_cycles[pause]);
       if (offset == 0) begin
         for (int layer = 0; layer < LAYERS; layer++) state[layer] = seed_state(weight_seed, layer);
         if (chance(weight_random, step_gap)) weight_idle(gap_length(weight_random, longest_gap));
@@ -515,12 +549,14 @@ module lstm_engine_tb;
       if (chance(weight_random, weight_gap)) weight_idle(gap_length(weight_random, 4));
       if (weight_aborted()) return;
       for (int layer = 0; layer < LAYERS; layer++) begin
-        if (extreme) begin
+        draw = xorshift(state[layer]);
+        if (extreme && unit % 2 == 0) begin
           if (column < 4) draw = (column == 2) ? 32'h80000000 : 32'h7FFFFFFF;
           else draw = EXTREME_WEIGHT;
-        end else begin
-          draw = xorshift(state[layer]);
-          if (column < 4) draw = $signed(draw) >>> bias_shift;
+        end else if (crafted[layer][unit]) begin
+          draw = (column < 4) ? crafted_bias[layer][unit][column] : 32'h0;
+        end else if (column < 4) begin
+          draw = $signed(draw) >>> bias_shift;
         end
         beat[32*layer +: 32] = draw;
       end
@@ -543,6 +579,7 @@ module lstm_engine_tb;
     logic [7:0] opcode;
     weight_random = seed_state(seed, 2);
     weight_epoch = 1;
+    weight_plan_clear();
     while (reset_released < 1) tick();
     ordinal = 0;
     forever begin
@@ -553,6 +590,15 @@ module lstm_engine_tb;
           if (!script[address][FLAG_NO_WEIGHTS]) begin
             while (embedding_command < int'(script[address + 5][31:0]) && !weight_aborted()) tick();
             if (!weight_aborted()) weight_sequence(address);
+          end
+          weight_plan_clear();
+        end
+        OP_CRAFT: weight_craft(address);
+        OP_PAUSE: begin
+          if (pause_total < PAUSE_DEPTH) begin
+            pause_beat[pause_total] = int'(script[address][31:0]);
+            pause_cycles[pause_total] = int'(script[address][55:32]);
+            pause_total++;
           end
         end
         OP_RESET: begin
@@ -578,6 +624,7 @@ module lstm_engine_tb;
       if (weight_aborted()) begin
         int pulse;
         wgt_valid_next = 1'b0;
+        weight_plan_clear();
         pulse = reset_started - 2;
         ordinal = reset_command[pulse];
         while (reset_released < pulse + 2) tick();
@@ -778,6 +825,9 @@ module lstm_engine_tb;
 
         while (segment < released && segment_count[segment] == 0) complete_segment();
         if (output_fire) check_output(coming);
+        if (embedding_fire && emb_tuser[0] && segment < released)
+          error($sformatf("configuration beat accepted with sequence %0d at output beat %0d of %0d",
+                          segment, segment_beat, segment_count[segment]));
 
         if (weight_fire && idle_check && opened == closed)
           error("weight beat accepted while the engine is idle");

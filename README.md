@@ -15,8 +15,8 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 |---|---|---|---|
 | step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | bench run workload, commit fe69b5e |
 | bench runs on RTL | all pass | 12 of 12 | signoff --only bench, commit fe69b5e |
-| mutants, lstm_tile | 26 of 30, 14 of 20 control | passed | signoff --only mutants, commit 4587275 |
-| mutants, lstm_engine | 26 of 30, 14 of 20 control | 23 of 30, control passed (open) | signoff --only mutants, commit fe69b5e |
+| mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | signoff --only bench,mutants on the bench of the last commit |
+| mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff --only bench,mutants on the bench of the last commit |
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | -29.0 ps | runs/tile_place_1.rst |
 | placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | -394.0 ps (open) | runs/engine_place_2.rst, commit c3a15e0 |
 | synthesized cells, lstm_tile | about 24,000 planned | 31,768 | runs/tile_place_1.rst |
@@ -31,7 +31,6 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 ## Open
 
 - lstm_engine placed timing is far from the 5% target (-394 ps). The weight buffers' read data reaches field registers that the placer spreads up to about 120 um from the channel between the buffers (runs/engine_place_2.rst). The weight-stream input paths from wgt_tvalid missed by about 78 ps before timing repair in the first placement.
-- lstm_engine mutants: 23 of 30 caught, 26 needed (signoff/pending).
 - The SRAM row has denser M5 straps and bumps but not the denser M7 and M8 straps of review R11, and the floorplan IR estimate assumes 15 mW per tile, which is not measured.
 - SLOTS stays 4, although the tile synthesizes to 31,768 cells against 24,000 planned. A lower value needs a power estimate at partial load first (review R9), and that estimate has not been made.
 - Scan chains are stitched by location at placement (two in the tile, sixteen at the top through the tile chains with lockup latches), and no shift simulation has been run on them yet. Clock trees, routing, GDS, hand-off views, power, IR drop and flat timing are not built.
