@@ -90,3 +90,34 @@ The testbench runs are named as in the Verification document.
      - none
      - No change. Port budgets count from the mean clock arrival at the registers, as for a neighbour on the same balanced tree, so insertion delay is not part of the port path. What remains is that the registers on port paths must be clocked close to the mean arrival.
      - The clocks check of sign-off at the top.
+
+Second review of the stream handling
+------------------------------------
+
+A second review, under the same rules, worked cases of the stream handling at the ports through the plan and found three faults.
+The fixes changed the rules of the Interface document for the drain, the weight stream and reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - The plan ends the drain at the first accepted ``out_tlast``. With L = 1, S = 2 and ``out_tready`` low through global step 1, step 1 still runs, because only step 2 waits for the output of step 0. The drain then starts with two steps of output unsent, the engine turns idle after the first ``out_tlast`` and the output of step 1 is lost. A sequence closed by a packet after 5 of the 16 beats of its first step has no step and no ``out_tlast``, so the engine never turns idle and the packet waits for good.
+     - high
+     - The drain ends when the outputs of all S steps of the sequence have been accepted. A sequence closed before its first complete step drops the partial step, runs no global step and sends nothing, and the engine turns idle at once and applies the packet.
+     - ``backpressure`` (L = 1, S = 2 with ``out_tready`` low through global step 1) and ``config`` (5 beats of a first step, then a packet), each with a packet that must be accepted within 32 cycles once the output is sent.
+   * - R16
+     - With L = 1, H = 32 and S = 1 (2176 beats), a ``wgt_tlast`` one beat early on beat 2175 leaves the last counted beat without one, so the discard runs through the next ``wgt_tlast``, which ends all of the next sequence's weights, and the engine hangs. If the engine alone is reset while the source has six steps of a sequence left, a two-step sequence after it takes two old steps, four are discarded up to the old ``wgt_tlast``, and every later sequence runs on the weights of the one before.
+     - high
+     - ``wgt_tlast`` ends a sequence's weights. The engine accepts no weight beat after it until the sequence has closed, counted beats after an early ``wgt_tlast`` read as zero, and the next sequence starts at the beat after it. After reset the engine accepts and discards weight beats until a configuration packet has been applied, and the weight source must finish its sequence through ``wgt_tlast`` before that packet.
+     - ``tlast`` (``wgt_tlast`` on beat 2175, and inside global step 1 of an L = 2 sequence whose length is still open) and ``reset`` (the engine alone reset with about six steps left at the source, and a stray weight beat after each reset of both), every following sequence exact.
+   * - R17
+     - With one layer, H = 32 and ten steps at the weight source, a packet that closes the sequence after three steps, once global step 2 has ended, finds 384 beats of step 3 already in the buffers, and the next sequence reads them. Flushing them in every case is also wrong, because with ``wgt_tlast`` on beat 6528 those 384 beats would be the next sequence's weights.
+     - medium
+     - Because the writer stops at ``wgt_tlast``, beats past the new last counted beat belong to the closed sequence. They are flushed, and the discard runs through the next ``wgt_tlast`` unless the writer has already accepted it.
+     - ``config``, with the ten-step source and with a source that ends the sequence with ``wgt_tlast`` on beat 6528, each followed by an exact sequence.

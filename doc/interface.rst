@@ -158,13 +158,36 @@ Columns k >= H multiply the layer's own h from the previous step, element k - H.
 A sequence of S sentence steps uses S + L - 1 global steps, and the weight source sends the same weights in each.
 Fields of layers at or above L are not used.
 
-The engine counts beats from the start of a sequence.
-``wgt_tlast`` is expected on the last counted beat, the last beat of global step S + L - 2.
-If that beat has ``wgt_tlast``, the stream is aligned.
-If it has not, every later beat is accepted and discarded up to and including the next beat with ``wgt_tlast``.
-A ``wgt_tlast`` on any other counted beat is ignored.
-The same discarding starts if a sequence is closed early (see below) after the engine has already accepted beats beyond its new last counted beat.
-Beats are accepted only while a sequence is open or while beats are being discarded.
+The engine frames the stream by its own count of beats from the start of a sequence.
+The last counted beat is the last beat of global step S + L - 2, and ``wgt_tlast`` is expected on it.
+Within an open sequence the beats are written in order.
+A beat with ``wgt_tlast`` is the last weight beat of its sequence.
+The engine accepts it and then holds ``wgt_tready`` low until the next sequence opens, so the next sequence's beats stay at the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wgt_tlast``
+     - outcome
+   * - on the last counted beat
+     - The stream is aligned, and the next sequence starts at the next beat.
+   * - on an earlier beat
+     - Every counted beat after it reads as zero, bias and weights in every field. The sequence completes with defined results, and the next sequence starts at the beat after the ``wgt_tlast``.
+   * - after the last counted beat
+     - The beats after the last counted beat are accepted and discarded up to and including the next beat with ``wgt_tlast``.
+
+An early ``wgt_tlast`` is handled in the same way whether S is known when it arrives or not.
+While S is unknown, the engine supplies zero beats for further global steps for as long as the sequence stays open.
+
+A sequence closed by a configuration beat (see Sequences and the wavefront) gets its last counted beat only when it closes.
+The engine may by then have accepted beats beyond that beat, and with S = 0 every accepted beat lies beyond it.
+Those beats are flushed and are never read, by this or by a later sequence.
+Discarding then continues up to and including the next beat with ``wgt_tlast``, unless a beat with ``wgt_tlast`` was among the flushed ones.
+If the engine has stopped at a ``wgt_tlast`` at or before the new last counted beat, the table above applies.
+With S = 0 and no beat accepted, nothing is flushed or discarded.
+
+Outside reset, beats are accepted only while a sequence is open or while beats are being discarded.
+After reset, beats are discarded until a configuration packet has been applied (see Reset).
 
 Arithmetic
 ----------
@@ -218,11 +241,16 @@ A step is started only when its embedding step has been received (for T < S), an
 Missing weight beats delay the step's work without changing its result.
 In steady state at full rate on every stream, a global step takes exactly H(2H + 4) + 64 cycles.
 
+After the sequence's last global step the engine drains.
+The drain ends when the outputs of all S steps of the sequence have been accepted on ``out_``, that is with the S-th beat of the sequence that carries ``out_tlast``, and the engine is then idle.
+The outputs of several steps can be pending when the drain starts.
+For example, with L = 1, S = 2 and ``out_tready`` low throughout global step 1, step 1 still runs, because only step 2 would have to wait for the output of step 0.
+
 A configuration beat that appears on ``emb_`` while a sequence is open is not accepted.
 It closes the sequence after the last complete step received, which becomes step S - 1.
 A step of which only some beats were received is dropped.
-If no complete step was received, the sequence ends with no output.
-The engine then finishes the sequence, sends all output, becomes idle and accepts the packet.
+The engine then finishes the sequence, drains, becomes idle and accepts the packet.
+If no complete step was received (S = 0), no global step runs and no output is sent, and the engine becomes idle at once and accepts the packet.
 
 Ordering and contention
 -----------------------
@@ -238,16 +266,26 @@ Ordering and contention
      - results unchanged; the step takes longer
    * - ``out_tready`` held low
      - output waits; the engine holds step T+1 until the output of step T-1 is read; no output is lost, across sequences too
+   * - outputs of several steps unsent when the drain starts
+     - the drain ends only when the outputs of all S steps have been accepted
    * - configuration beat in an open sequence
      - closes the sequence as described above, then the packet is accepted when the engine is idle
+   * - configuration beat before the sequence's first complete step
+     - the partial step is dropped, no output is sent, and the packet is accepted at once
    * - ``wgt_tlast`` early (before the last counted beat)
-     - ignored; the last counted beat has no ``wgt_tlast``, so the beats after it are discarded up to the next ``wgt_tlast``
-   * - ``wgt_tlast`` late (beats beyond the last counted beat)
-     - the extra beats are discarded up to and including the ``wgt_tlast``
+     - the remaining counted beats read as zero, and the next sequence starts at the beat after the ``wgt_tlast``
+   * - ``wgt_tlast`` late (after the last counted beat)
+     - the beats after the last counted beat are discarded up to and including the ``wgt_tlast``
+   * - weight beats offered after ``wgt_tlast`` in an open sequence
+     - not accepted until the next sequence opens
+   * - sequence closed by a configuration beat after the engine has accepted weight beats beyond its new last counted beat
+     - those beats are flushed, and discarding continues up to and including the next ``wgt_tlast`` unless one was among them
    * - step beats before a configuration
      - accepted and discarded
-   * - weight beats while idle
-     - not accepted
+   * - weight beats after reset, before a configuration packet is applied
+     - accepted and discarded
+   * - weight beats while idle at other times
+     - not accepted, except while beats are discarded after a late ``wgt_tlast`` or a flush
 
 Reset
 -----
@@ -256,9 +294,17 @@ Reset
 It reaches every register through a pipeline and acts two cycles after the pin is sampled low.
 From then until three cycles after the pin is sampled high, ``wgt_tready`` and ``emb_tready`` are low, ``out_tvalid`` is low, and every clock gate is open.
 Reset clears the configuration, any open sequence and all output not yet sent.
-A beat offered in the first cycle after reset is accepted as soon as ``tready`` rises.
 After reset the engine is idle and not configured, and waits for a configuration packet.
-A weight source that was not reset with the engine is realigned by the ``wgt_tlast`` rule within one sequence.
+
+After reset the engine accepts weight beats with ``wgt_tready`` high and discards them, whatever their ``wgt_tlast``, until a configuration packet has been applied.
+``wgt_tready`` is low from the second cycle after the packet's first beat is accepted, so no weight beat is accepted after the cycle that accepts the last beat of a packet that is applied.
+If the packet is not applied, discarding resumes.
+Once a packet has been applied, weight beats wait for a sequence to open.
+A weight source must therefore finish any sequence that it had started, through its ``wgt_tlast``, before the configuration packet is accepted, and must not offer the next sequence's beats before that.
+This realigns a weight source that was not reset with the engine without losing a sequence.
+
+The access in the first cycle after reset is a configuration beat on ``emb_``, which is accepted as soon as ``emb_tready`` rises.
+A weight beat offered in that cycle is discarded.
 
 Tile ports
 ----------

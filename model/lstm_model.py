@@ -259,27 +259,31 @@ def frame_embedding(beats, config=None):
 def frame_weights(beats, sequences):
     """Give each sequence the global steps of weight beats that the engine counts.
 
-    beats holds (data, last) pairs. sequences holds (config, step_count) pairs.
-    After a sequence's last counted beat without tlast, beats are discarded up
-    to and including the next beat with tlast.
+    beats holds (data, last) pairs. sequences holds (config, step_count, offered)
+    triples, offered telling whether the writer took any beat of a sequence that
+    was closed before its first complete step.
+
+    A sequence is written up to and including its first beat with tlast. Counted
+    beats after that beat read as zero, and beats between the last counted beat
+    and the tlast are discarded, so the next sequence starts at the beat after it.
     """
     position = 0
     framed = []
-    for config, step_count in sequences:
-        if step_count == 0:
+    for config, step_count, offered in sequences:
+        if step_count == 0 and not offered:
             framed.append([])
             continue
         per_step = config.unit_beats()
-        global_steps = step_count + config.layers - 1
-        taken = beats[position:position + per_step * global_steps]
-        if len(taken) < per_step * global_steps:
+        global_steps = step_count + config.layers - 1 if step_count else 0
+        end = position
+        while end < len(beats) and not beats[end][1]:
+            end += 1
+        if end == len(beats):
             raise ValueError("weight stream ends inside a sequence")
-        position += per_step * global_steps
-        if not taken[-1][1]:
-            while not beats[position][1]:
-                position += 1
-            position += 1
-        framed.append([[data for data, _ in taken[step * per_step:(step + 1) * per_step]]
+        counted = [data for data, _ in beats[position:end + 1]][:per_step * global_steps]
+        counted += [0] * (per_step * global_steps - len(counted))
+        position = end + 1
+        framed.append([counted[step * per_step:(step + 1) * per_step]
                        for step in range(global_steps)])
     return framed, position
 
@@ -422,23 +426,26 @@ def run_sequence(config, steps, weight_steps, statistics=None):
     return beats
 
 
-def run_streams(embedding, weights, config=None, statistics=None):
+def run_streams(embedding, weights, config=None, statistics=None, offered=None, discarded=0):
     """Stream-level engine: embedding (data, user, last) and weight (data, last) beats
-    in, one list of output beats (data, last) per sequence out."""
+    in, one list of output beats (data, last) per sequence out.
+
+    offered gives, for each sequence, whether its weights were offered. The first
+    discarded weight beats arrive after a reset and before the first configuration
+    is applied, and the engine drops them whatever their tlast.
+    """
     events = frame_embedding(embedding, config)
-    sequences = [(event[1], len(event[2])) for event in events if event[0] == "sequence"]
-    framed, _ = frame_weights(weights, sequences)
+    sequences = [event for event in events if event[0] == "sequence"]
+    if offered is None:
+        offered = [True] * len(sequences)
+    framing = [(event[1], len(event[2]), sent) for event, sent in zip(sequences, offered)]
+    framed, _ = frame_weights(weights[discarded:], framing)
     outputs = []
-    index = 0
-    for event in events:
-        if event[0] != "sequence":
-            continue
-        _, sequence_config, steps = event
+    for (_, sequence_config, steps), weight_steps in zip(sequences, framed):
         if steps:
-            outputs.append(run_sequence(sequence_config, steps, framed[index], statistics))
+            outputs.append(run_sequence(sequence_config, steps, weight_steps, statistics))
         else:
             outputs.append([])
-        index += 1
     return outputs
 
 
@@ -463,6 +470,7 @@ def selftest():
         (unit_update([1 << 14] * 4, 4096, 0, 4), (127, 8041)),
         (fmix32(1), 0x514E28B7), (xorshift_step(1), 0x42021),
     ]
+    checks += framing_checks()
     failed = 0
     for index, (seen, expected) in enumerate(checks):
         if seen != expected:
@@ -470,6 +478,71 @@ def selftest():
             failed += 1
     print("selftest " + ("FAILED" if failed else "passed") + f" ({len(checks)} checks)")
     return failed == 0
+
+
+class ShortSteps:
+    """A configuration with global steps of a few beats, for framing checks."""
+
+    def __init__(self, layers, beats):
+        self.layers = layers
+        self.beats = beats
+
+    def unit_beats(self):
+        return self.beats
+
+
+def numbered(first, count, tlast=None):
+    tlast = count - 1 if tlast is None else tlast
+    return [(first + index, int(index == tlast)) for index in range(count)]
+
+
+def framing(beats, sequences):
+    try:
+        return frame_weights(beats, sequences)[0]
+    except ValueError as failure:
+        return str(failure)
+
+
+def framing_checks():
+    one = ShortSteps(1, 4)
+    two = ShortSteps(2, 4)
+    beats_b = numbered(100, 4)
+
+    # aligned, early, late, closed early, closed before any step
+    aligned = framing(numbered(1, 8) + beats_b, [(one, 2, True), (one, 1, True)])
+    early = framing(numbered(1, 6) + beats_b, [(one, 2, True), (one, 1, True)])
+    early_layers = framing(numbered(1, 3) + beats_b, [(two, 1, True), (one, 1, True)])
+    late = framing(numbered(1, 7, tlast=6) + beats_b, [(one, 1, True), (one, 1, True)])
+    closed = framing(numbered(1, 12) + beats_b, [(one, 1, True), (one, 1, True)])
+    empty_taken = framing(numbered(1, 8) + beats_b, [(one, 0, True), (one, 1, True)])
+    empty_idle = framing(beats_b, [(one, 0, False), (one, 1, True)])
+
+    # beats offered after a reset and before the configuration, one with tlast
+    config = Config(1, 0xF, 32, [3], [4])
+    embedding = [(beat, 1, index) for index, beat in enumerate(config.beats())]
+    embedding += [(beat, 2 if index == 15 else 0, int(index == 15))
+                  for index, beat in enumerate(embedding_beats(7, 16))]
+    fields = [layer_fields(7, layer, 32) for layer in range(MAX_LAYERS)]
+    weights = [(beat, int(index == 2175)) for index, beat in enumerate(step_beats(fields))]
+    stale = [(index * 0x01010101, int(index == 3)) for index in range(6)]
+    clean = run_streams(embedding, weights)
+    after_reset = run_streams(embedding, stale + weights, discarded=len(stale))
+
+    partial = frame_embedding([(beat, 1, index) for index, beat in enumerate(config.beats())]
+                              + [(index, 0, 0) for index in range(5)]
+                              + [(beat, 1, index) for index, beat in enumerate(config.beats())])
+    return [
+        (aligned, [[[1, 2, 3, 4], [5, 6, 7, 8]], [[100, 101, 102, 103]]]),
+        (early, [[[1, 2, 3, 4], [5, 6, 0, 0]], [[100, 101, 102, 103]]]),
+        (early_layers, [[[1, 2, 3, 0], [0, 0, 0, 0]], [[100, 101, 102, 103]]]),
+        (late, [[[1, 2, 3, 4]], [[100, 101, 102, 103]]]),
+        (closed, [[[1, 2, 3, 4]], [[100, 101, 102, 103]]]),
+        (empty_taken, [[], [[100, 101, 102, 103]]]),
+        (empty_idle, [[], [[100, 101, 102, 103]]]),
+        (after_reset, clean),
+        ([event[0] for event in partial], ["config", "sequence", "config"]),
+        (len(partial[1][2]), 0),
+    ]
 
 
 def xorshift_step(state):

@@ -21,6 +21,7 @@ module lstm_embed_input
   output logic                    length_known,
   output logic [5:0]              step_count,
   output logic                    any_step,
+  output logic                    realign,
 
   output logic                    ring_shift,
   output logic                    ring_load,
@@ -300,6 +301,11 @@ module lstm_embed_input
   assign ring_shift = load_beat | first_half_q;
   assign ring_load = first_half_q | second_half_q;
   assign ring_data = (first_half_q ? data_q[VECTOR_WIDTH-1:0] : upper_q) & slot_bytes;
+
+  // Weight beats are discarded from reset until a packet is applied. A packet
+  // in progress pauses the discarding, so that beats of the next sequence,
+  // which the weight source may offer once the packet is accepted, are kept.
+  assign realign = !configured_q & !config_beat & packet_beat_q == 2'd0 & !apply_q;
 
   assign sequence_open = opening;
   assign ring_ready = ring_ready_q;

@@ -51,6 +51,7 @@ module lstm_engine
   logic                                length_known;
   logic [5:0]                          step_count;
   logic                                any_step;
+  logic                                realign;
   logic                                ring_consume;
   logic                                ring_release;
   logic                                ring_rotate;
@@ -153,6 +154,7 @@ module lstm_engine
     .length_known (length_known),
     .step_count   (step_count),
     .any_step     (any_step),
+    .realign      (realign),
     .ring_shift   (ring_fill),
     .ring_load    (ring_load),
     .ring_data    (ring_data),
@@ -191,6 +193,7 @@ module lstm_engine
     .layers             (layers),
     .layer_enable       (layer_enable),
     .hidden_last        (hidden_last),
+    .realign            (realign),
     .sequence_open      (sequence_open),
     .length_known       (length_known),
     .step_count         (step_count),
@@ -642,5 +645,26 @@ module lstm_engine
     .res_h           (res_h[7]),
     .res_c           (res_c[7])
   );
+
+  // drain checks
+  // The drain ends only when the outputs of all the sequence's steps have
+  // been accepted, counted by out_tlast, and several may be pending at its start.
+  logic [5:0] steps_sent_q;
+  logic       idle_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[CENTRE] || sequence_open) begin
+      steps_sent_q <= '0;
+    end else if (out_tvalid && out_tready && out_tlast) begin
+      steps_sent_q <= steps_sent_q + 6'd1;
+    end
+    idle_q <= engine_idle;
+  end
+
+  drain_complete : assert property (@(posedge clk) disable iff (!reset_n[CENTRE])
+    !(engine_idle && !idle_q) || steps_sent_q == step_count);
+
+  idle_without_output : assert property (@(posedge clk) disable iff (!reset_n[CENTRE])
+    !engine_idle || !out_tvalid);
 
 endmodule

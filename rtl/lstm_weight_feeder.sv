@@ -14,6 +14,7 @@ module lstm_weight_feeder
   input  logic [3:0]                         layers,
   input  logic [LAYERS-1:0]                  layer_enable,
   input  logic [INDEX_WIDTH-1:0]             hidden_last,
+  input  logic                               realign,
   input  logic                               sequence_open,
   input  logic                               length_known,
   input  logic [5:0]                         step_count,
@@ -37,6 +38,9 @@ module lstm_weight_feeder
 
   logic                               tready_q;
   logic                               tready_next;
+  logic                               room_next;
+  logic                               pad_q;
+  logic                               take_next;
   logic [LAYERS-1:0]                  field_enable_q;
   logic [LAYERS-1:0]                  field_clk;
   logic [WEIGHT_WIDTH-1:0]            input_data;
@@ -44,7 +48,8 @@ module lstm_weight_feeder
   logic                               fill_q;
   logic                               discard_q;
   logic                               accepted_any_q;
-  logic                               last_tlast_q;
+  logic                               stop_q;
+  logic                               stop_next;
   logic [5:0]                         step_q;
   logic [INDEX_WIDTH-1:0]             unit_q;
   logic [9:0]                         beat_q;
@@ -52,10 +57,13 @@ module lstm_weight_feeder
   logic [INDEX_WIDTH-1:0]             write_address_q;
   logic [1:0]                         ready_q;
   logic [1:0][8:0]                    length_q;
+  logic [8:0]                         blank_address_q;
+  logic [1:0][8:0]                    blank_start_q;
   logic                               read_select_q;
   logic [INDEX_WIDTH-1:0]             read_address_q;
 
   logic                               read_select_s1;
+  logic                               blank_s1;
   logic [1:0]                         chip_enable_q;
   logic [1:0]                         write_enable_q;
   logic [1:0][INDEX_WIDTH-1:0]        address_q;
@@ -78,22 +86,28 @@ module lstm_weight_feeder
   logic                               fill_next;
   logic                               writing;
   logic                               write_now;
+  logic                               tlast_written;
+  logic                               pad_now;
+  logic                               advance;
   logic                               last_counted;
   logic                               chunk_full;
   logic                               close_now;
   logic                               close_settled;
   logic                               next_select;
   logic                               read_end;
+  logic                               read_blank;
+  logic [8:0]                         blank_here;
   logic [1:0]                         write_request;
   logic [1:0]                         read_request;
   logic [1:0]                         ready_next;
+  logic                               sealed_q;
 
   // input register, gated by field
   assign accept = wgt_tvalid & tready_q;
 
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      field_enable_q[layer] <= !gate_reset_n | (tready_next & layer_enable[layer]);
+      field_enable_q[layer] <= !gate_reset_n | (take_next & layer_enable[layer]);
     end
   end
 
@@ -127,24 +141,30 @@ module lstm_weight_feeder
 
   // A sequence closed by a configuration beat can find the writer already
   // past its new last counted beat. Those beats are dropped with the chunk,
-  // and discarding runs up to the next beat with wgt_tlast.
+  // and unless the sequence's wgt_tlast has been written, discarding runs up
+  // to the next beat with wgt_tlast.
   assign exact = length_known & any_step & step_offset == 6'd1 & at_start;
   assign beyond = length_known & (any_step ? ((step_offset == 6'd1 & !at_start) | (step_offset >= 6'd2 & step_offset < 6'd32)) : accepted_any_q);
   assign empty = length_known & !any_step & !accepted_any_q;
   assign settle = fill_q & (exact | beyond | empty);
 
-  assign start_discard = settle & (beyond | (exact & !last_tlast_q));
+  assign start_discard = settle & !stop_q & (exact | beyond);
   assign discard_active = discard_q | start_discard;
   assign end_discard = discard_active & accept & wgt_tlast;
   assign discard_next = discard_active & !end_discard;
   assign fill_next = sequence_open | (fill_q & !settle);
 
+  // After the sequence's wgt_tlast the writer takes no more beats and pads
+  // the remaining counted beats, which the read side turns into zeros.
   assign writing = fill_q & !settle & !discard_q;
   assign write_now = accept & writing;
-  assign last_counted = write_now & length_known & any_step & step_q == final_step & step_end;
+  assign tlast_written = write_now & wgt_tlast;
+  assign pad_now = pad_q & writing;
+  assign advance = write_now | pad_now;
+  assign last_counted = advance & length_known & any_step & step_q == final_step & step_end;
 
   // chunks
-  assign chunk_full = write_now & write_address_q == 8'(CHUNK_LAST);
+  assign chunk_full = advance & write_address_q == 8'(CHUNK_LAST);
   assign close_now = chunk_full | last_counted;
   assign close_settled = settle & write_address_q != '0;
   assign next_select = write_select_q ^ (close_now | close_settled);
@@ -156,15 +176,21 @@ module lstm_weight_feeder
     assign ready_next[buffer] = (ready_q[buffer] & !(read_issue & read_end & read_select_q == buffer[0])) | ((close_now | close_settled) & write_select_q == buffer[0]);
   end
 
-  assign tready_next = reset_n & (discard_next | (fill_next & !settle & !last_counted & !ready_next[next_select]));
+  // beats are taken only while the write side has room
+  assign stop_next = !sequence_open & (stop_q | tlast_written);
+  assign room_next = fill_next & !settle & !last_counted & !ready_next[next_select];
+  assign take_next = room_next & !stop_next;
+  assign tready_next = gate_reset_n & (discard_next | realign | take_next);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tready_q <= 1'b0;
+      pad_q <= 1'b0;
+      stop_q <= 1'b0;
       fill_q <= 1'b0;
       discard_q <= 1'b0;
       accepted_any_q <= 1'b0;
-      last_tlast_q <= 1'b0;
+      blank_address_q <= 9'h100;
       step_q <= '0;
       unit_q <= '0;
       beat_q <= '0;
@@ -175,12 +201,13 @@ module lstm_weight_feeder
       read_address_q <= '0;
     end else begin
       tready_q <= tready_next;
+      pad_q <= room_next & stop_next;
+      stop_q <= stop_next;
       fill_q <= fill_next;
       discard_q <= discard_next;
 
-      if (write_now) begin
+      if (advance) begin
         accepted_any_q <= 1'b1;
-        last_tlast_q <= wgt_tlast;
         if (!unit_end) begin
           beat_q <= beat_q + 10'd1;
         end else begin
@@ -194,12 +221,16 @@ module lstm_weight_feeder
         end
       end
 
-      if (write_now) begin
+      if (advance) begin
         write_address_q <= write_address_q + 8'd1;
+      end
+      if (tlast_written) begin
+        blank_address_q <= {1'b0, write_address_q} + 9'd1;
       end
       if (close_now || close_settled) begin
         write_address_q <= '0;
         write_select_q <= next_select;
+        blank_address_q <= stop_next ? 9'h000 : 9'h100;
       end
 
       ready_q <= ready_next;
@@ -219,6 +250,7 @@ module lstm_weight_feeder
         beat_q <= '0;
         write_select_q <= 1'b0;
         write_address_q <= '0;
+        blank_address_q <= 9'h100;
         ready_q <= '0;
         read_select_q <= 1'b0;
         read_address_q <= '0;
@@ -226,15 +258,22 @@ module lstm_weight_feeder
     end
   end
 
+  // a chunk reads as zero from its blank start on
+  assign blank_here = tlast_written ? {1'b0, write_address_q} + 9'd1 : blank_address_q;
+
   always_ff @(posedge clk) begin
     if (close_now) begin
       length_q[write_select_q] <= {1'b0, write_address_q} + 9'd1;
     end else if (close_settled) begin
       length_q[write_select_q] <= {1'b0, write_address_q};
     end
+    if (close_now || close_settled) begin
+      blank_start_q[write_select_q] <= blank_here;
+    end
   end
 
   assign read_available = ready_q[read_select_q];
+  assign read_blank = {1'b0, read_address_q} >= blank_start_q[read_select_q];
 
   // buffer ports
   always_ff @(posedge clk) begin
@@ -249,6 +288,7 @@ module lstm_weight_feeder
 
   always_ff @(posedge clk) begin
     read_select_s1 <= read_select_q;
+    blank_s1 <= read_blank;
     for (int buffer = 0; buffer < 2; buffer++) begin
       address_q[buffer] <= write_request[buffer] ? write_address_q : read_address_q;
     end
@@ -273,6 +313,8 @@ module lstm_weight_feeder
     logic [FIELD_WIDTH-1:0] field_q;
     logic [FIELD_WIDTH-1:0] transport_q;
     logic                   select_q;
+    logic                   blank_q;
+    logic [1:0]             pick;
 
     lstm_clock_gate u_read_gate (
       .clk        (clk),
@@ -294,15 +336,18 @@ module lstm_weight_feeder
     always_ff @(posedge clk) begin
       if (field_enable_s1[layer]) begin
         select_q <= read_select_s1;
+        blank_q <= blank_s1;
       end
     end
 
+    // A blank beat clears both select terms, so the read data still passes
+    // a single AND-OR level on its way into field_q.
+    assign pick[1] = select_q & !blank_q;
+    assign pick[0] = !select_q & !blank_q;
+
     always_ff @(posedge read_clk) begin
-      if (select_q) begin
-        field_q <= buffer_read_data[1][FIELD_WIDTH*layer +: FIELD_WIDTH];
-      end else begin
-        field_q <= buffer_read_data[0][FIELD_WIDTH*layer +: FIELD_WIDTH];
-      end
+      field_q <= ({FIELD_WIDTH{pick[1]}} & buffer_read_data[1][FIELD_WIDTH*layer +: FIELD_WIDTH])
+               | ({FIELD_WIDTH{pick[0]}} & buffer_read_data[0][FIELD_WIDTH*layer +: FIELD_WIDTH]);
     end
 
     always_ff @(posedge transport_clk) begin
@@ -320,5 +365,17 @@ module lstm_weight_feeder
 
   chunk_overrun : assert property (@(posedge clk) disable iff (!reset_n)
     !read_issue || read_available);
+
+  // no weight beat is taken after the sequence's wgt_tlast until the next one opens
+  always_ff @(posedge clk) begin
+    if (!reset_n || sequence_open) begin
+      sealed_q <= 1'b0;
+    end else if (tlast_written) begin
+      sealed_q <= 1'b1;
+    end
+  end
+
+  tlast_ends_weights : assert property (@(posedge clk) disable iff (!reset_n)
+    !sealed_q || !(wgt_tvalid && wgt_tready));
 
 endmodule

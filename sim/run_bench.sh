@@ -3,6 +3,10 @@ set -e
 cd "$(dirname "$0")/.."
 
 build=build/sim/bench
+if [ "$1" = "--build" ]; then
+  build=$2
+  shift 2
+fi
 mkdir -p "$build"
 
 if [ -f design.json ]; then
@@ -18,10 +22,12 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 }
 
+bad=
 if [ $# -eq 0 ]; then
   set -- "+test=workload" "+test=partial" "+test=idle" "+test=h256" "+test=odd" \
          "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=backpressure" "+test=config" \
          "+test=tlast" "+test=reset +seed=1" "+test=reset +seed=2"
+  bad="bad_idle bad_stall bad_order"
 fi
 
 status=0
@@ -36,5 +42,19 @@ for run in "$@"; do
   [ "$verdict" = "BENCH PASS" ] || status=1
   printf '%-24s %-11s %6.2f s  %s\n' "$name" "${verdict:-no verdict}" "$seconds" \
     "$(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
+done
+
+# each of these cases must fail with the line named in its script
+for case in $bad; do
+  log="$build/$case.log"
+  failure=$(sed -n 's|^// failure: ||p' "tests/cases/$case/script.hex")
+  "$build/obj/Vlstm_engine_tb" "+test=$case" +period_ns=0.833 > "$log" 2>&1 || true
+  if [ -n "$failure" ] && grep -q '^BENCH FAIL' "$log" && grep -qF "$failure" "$log"; then
+    verdict="fails as it must"
+  else
+    verdict="did not fail"
+    status=1
+  fi
+  printf '%-24s %s\n' "test=$case" "$verdict"
 done
 exit $status

@@ -13,6 +13,7 @@ module lstm_engine_tb;
   localparam int UNITS = 256;
   localparam int GATES = 4;
   localparam int PAUSE_DEPTH = 8;
+  localparam int STALL_LIMIT = 20000;
 
   // script opcodes and sequence flags
   localparam logic [7:0] OP_END = 8'h00;
@@ -31,9 +32,8 @@ module lstm_engine_tb;
   localparam int FLAG_EXTREME_WEIGHTS = 0;
   localparam int FLAG_EXTREME_EMBEDDING = 1;
   localparam int FLAG_MARK_LAST = 2;
-  localparam int FLAG_COUNT_ONLY = 3;
+  localparam int FLAG_SHORT_STREAM = 3;
   localparam int FLAG_NO_WEIGHTS = 4;
-  localparam int FLAG_IDLE_CHECK = 5;
 
   localparam int MARK_IDLE_START = 1;
   localparam int MARK_IDLE_END = 2;
@@ -103,7 +103,6 @@ module lstm_engine_tb;
   int          command_total;
   int          segment_base [SEGMENT_DEPTH];
   int          segment_count [SEGMENT_DEPTH];
-  logic [7:0]  segment_flags [SEGMENT_DEPTH];
   int          segment_total;
   int          reset_command [COMMAND_DEPTH];
   int          reset_total;
@@ -127,6 +126,14 @@ module lstm_engine_tb;
   int unsigned embedding_gap;
   int unsigned output_stall;
   bit          idle_window;
+  int          hold_left;
+  int          weight_command;
+  int          weight_segment;
+  int          embedding_segment;
+  bit          segment_opened [SEGMENT_DEPTH];
+  int          config_limit;
+  int          config_waited;
+  longint      quiet_cycles;
 
   // transfers at the coming edge, sampled late in the cycle
   bit          embedding_fire;
@@ -138,9 +145,6 @@ module lstm_engine_tb;
   int          segment;
   int          segment_beat;
   int          total_beats;
-  int          opened;
-  int          closed;
-  bit          idle_check;
   longint      step_edge [STEP_DEPTH];
   real         step_time [STEP_DEPTH];
   int          step_total;
@@ -234,7 +238,6 @@ module lstm_engine_tb;
         OP_SEQUENCE: begin
           segment_base[segment_total] = base;
           segment_count[segment_total] = int'(script[address][55:32]);
-          segment_flags[segment_total] = script[address][7:0];
           base += segment_count[segment_total];
           segment_total++;
           address += 6;
@@ -349,11 +352,16 @@ module lstm_engine_tb;
     embedding_pause();
   endtask
 
+  // A packet with a limit must be accepted within that many cycles once all
+  // output sent before it has been accepted, because the engine is then idle.
   task automatic embedding_config(input int address);
     int count;
     count = int'(script[address][15:0]);
+    config_waited = 0;
+    config_limit = int'(script[address][47:32]);
     for (int index = 0; index < count && !embedding_aborted; index++)
       embedding_send(script[address + 1 + index], 2'b01, index == count - 1, 1'b0);
+    config_limit = 0;
     embedding_pause();
   endtask
 
@@ -389,6 +397,7 @@ module lstm_engine_tb;
         OP_CONFIG: embedding_config(address);
         OP_SEQUENCE: begin
           released = command_segment[ordinal] + 1;
+          embedding_segment = command_segment[ordinal];
           embedding_sequence(address);
         end
         OP_STEP_BEATS: embedding_loose(address);
@@ -402,8 +411,7 @@ module lstm_engine_tb;
           int pulse;
           pulse = 0;
           while (reset_command[pulse] != ordinal) pulse++;
-          while (reset_released < pulse + 2) tick();
-          embedding_epoch = pulse + 2;
+          embedding_after_reset(pulse);
         end
         OP_MARK: begin
           if (int'(script[address][7:0]) == MARK_IDLE_START) begin
@@ -427,10 +435,22 @@ module lstm_engine_tb;
         int pulse;
         pulse = reset_started - 2;
         ordinal = reset_command[pulse];
-        while (reset_released < pulse + 2) tick();
-        embedding_epoch = pulse + 2;
+        embedding_after_reset(pulse);
       end
       ordinal++;
+    end
+  endtask
+
+  // A weight source that was not reset must finish its sequence, through
+  // wgt_tlast, before the next configuration packet, because the engine
+  // discards weight beats only until a packet has been applied.
+  task automatic embedding_after_reset(input int pulse);
+    int address;
+    address = command_address[reset_command[pulse]];
+    while (reset_released < pulse + 2) tick();
+    embedding_epoch = pulse + 2;
+    if (script[address][40]) begin
+      while (weight_command < reset_command[pulse]) tick();
     end
   endtask
 
@@ -530,6 +550,7 @@ module lstm_engine_tb;
     unit_length = 2 * hidden + 4;
     step_length = hidden * unit_length;
     total = (steps + layers - 1) * step_length;
+    if (head[FLAG_SHORT_STREAM]) total = early + 1;
 
     for (int index = 0; index < total; index++) begin
       int offset;
@@ -573,6 +594,21 @@ module lstm_engine_tb;
     wgt_valid_next = 1'b0;
   endtask
 
+  // A source reset with the engine offers one stray beat in the first cycle
+  // after the reset, which the engine must discard.
+  task automatic weight_after_reset(input int pulse);
+    logic [31:0] state;
+    logic [255:0] beat;
+    while (reset_released < pulse + 2) tick();
+    weight_epoch = pulse + 2;
+    if (source_kept) return;
+    state = seed_state(32'(pulse), JUNK_LANE);
+    for (int layer = 0; layer < LAYERS; layer++) beat[32*layer +: 32] = xorshift(state);
+    weight_segment = -1;
+    weight_send(beat, 1'b0);
+    wgt_valid_next = 1'b0;
+  endtask
+
   task automatic weight_source();
     int ordinal;
     int address;
@@ -585,10 +621,12 @@ module lstm_engine_tb;
     forever begin
       address = command_address[ordinal];
       opcode = script[address][63:56];
+      weight_command = ordinal;
       case (opcode)
         OP_SEQUENCE: begin
           if (!script[address][FLAG_NO_WEIGHTS]) begin
             while (embedding_command < int'(script[address + 5][31:0]) && !weight_aborted()) tick();
+            weight_segment = command_segment[ordinal];
             if (!weight_aborted()) weight_sequence(address);
           end
           weight_plan_clear();
@@ -605,8 +643,7 @@ module lstm_engine_tb;
           int pulse;
           pulse = 0;
           while (reset_command[pulse] != ordinal) pulse++;
-          while (reset_released < pulse + 2) tick();
-          weight_epoch = pulse + 2;
+          weight_after_reset(pulse);
         end
         OP_POLICY: begin
           weight_gap = int'(script[address][7:0]);
@@ -627,8 +664,7 @@ module lstm_engine_tb;
         weight_plan_clear();
         pulse = reset_started - 2;
         ordinal = reset_command[pulse];
-        while (reset_released < pulse + 2) tick();
-        weight_epoch = pulse + 2;
+        weight_after_reset(pulse);
       end
       ordinal++;
     end
@@ -673,7 +709,6 @@ module lstm_engine_tb;
   task automatic output_sink();
     logic [31:0] state;
     int hold_index;
-    int hold_left;
     state = seed_state(seed, 4);
     hold_index = 0;
     hold_left = 0;
@@ -712,8 +747,6 @@ module lstm_engine_tb;
       $display("sequence %0d: %0d of %0d output beats seen by cycle %0d", segment, segment_beat,
                segment_count[segment], edges);
     if (segment == measure_segment) measure_steps();
-    idle_check = segment_flags[segment][FLAG_IDLE_CHECK];
-    closed++;
     segment++;
     segment_beat = 0;
   endfunction
@@ -738,6 +771,18 @@ module lstm_engine_tb;
     $display("FIGURE steady_end_ns %0d", longint'(step_time[step_total - 2]));
   endfunction
 
+  function automatic void report_stall();
+    if (wgt_tvalid && !wgt_tready)
+      $display("stalled: weight beat of sequence %0d offered, wgt_tready low", weight_segment);
+    if (emb_tvalid && !emb_tready)
+      $display("stalled: embedding beat of command %0d offered, emb_tready low", embedding_command);
+    if (segment < released)
+      $display("stalled: sequence %0d has sent %0d of %0d output beats, out_tvalid %0d",
+               segment, segment_beat, segment_count[segment], out_tvalid);
+    error($sformatf("no transfer on any stream for %0d cycles", STALL_LIMIT));
+    finish_run();
+  endfunction
+
   function automatic void check_output(input longint coming_edge);
     logic [67:0] entry;
     if (segment >= released) begin
@@ -745,8 +790,7 @@ module lstm_engine_tb;
       return;
     end
     entry = expected[segment_base[segment] + segment_beat];
-    if (out_tlast !== entry[64]
-        || (!segment_flags[segment][FLAG_COUNT_ONLY] && out_tdata !== entry[63:0]))
+    if (out_tlast !== entry[64] || out_tdata !== entry[63:0])
       error($sformatf("sequence %0d beat %0d: expected %016x last %0d, seen %016x last %0d",
                       segment, segment_beat, entry[63:0], entry[64], out_tdata, out_tlast));
     if (segment == measure_segment && out_tlast && step_total < STEP_DEPTH) begin
@@ -807,11 +851,9 @@ module lstm_engine_tb;
                      segment, segment_beat, segment_count[segment], low_start);
           segment = jump_segment;
           segment_beat = 0;
-          opened = 0;
-          closed = 0;
-          idle_check = 1'b1;
           output_waiting = 1'b0;
         end
+        quiet_cycles = 0;
         if (emb_tready || wgt_tready) error("tready high while the engine is in reset");
         if (out_tvalid) error("out_tvalid high while the engine is in reset");
       end else if (judged) begin
@@ -829,9 +871,24 @@ module lstm_engine_tb;
           error($sformatf("configuration beat accepted with sequence %0d at output beat %0d of %0d",
                           segment, segment_beat, segment_count[segment]));
 
-        if (weight_fire && idle_check && opened == closed)
-          error("weight beat accepted while the engine is idle");
-        if (embedding_fire && embedding_opens) opened++;
+        if (weight_fire && weight_segment >= 0 && !segment_opened[weight_segment])
+          error($sformatf("weight beat of sequence %0d accepted before the sequence opened",
+                          weight_segment));
+        if (embedding_fire && embedding_opens) segment_opened[embedding_segment] = 1'b1;
+
+        if (config_limit != 0 && emb_tvalid && !embedding_fire && segment >= released) begin
+          config_waited++;
+          if (config_waited == config_limit)
+            error($sformatf("configuration packet waited %0d cycles with all output sent, engine not idle",
+                            config_limit));
+        end
+
+        if (embedding_fire || weight_fire || output_fire || hold_left > 0
+            || !(emb_tvalid || wgt_tvalid || segment < released))
+          quiet_cycles = 0;
+        else
+          quiet_cycles++;
+        if (quiet_cycles == STALL_LIMIT) report_stall();
 
         if (idle_window) begin
           if (out_tvalid) error("out_tvalid high while idle");
@@ -874,7 +931,6 @@ module lstm_engine_tb;
     out_tready = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    idle_check = 1'b1;
 
     emb_valid_next = 1'b0;
     wgt_valid_next = 1'b0;
