@@ -38,6 +38,16 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 3,935
      - tile_place_1.rst
+   * - tile_place_2
+     - lstm_tile
+     - placement
+     - +11.0
+     - 0.0
+     - -10.8
+     - not run
+     - not run
+     - 4,113
+     - tile_place_2.rst
    * - engine_place_1
      - lstm_engine
      - placement
@@ -58,3 +68,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 6,325 (own cells)
      - engine_place_2.rst
+   * - engine_place_3
+     - lstm_engine
+     - placement
+     - -13.7
+     - -25.7
+     - -5.0
+     - not run
+     - not run
+     - 7,518 (own cells)
+     - engine_place_3.rst

@@ -20,6 +20,8 @@ set tile_channel 10.0
 set macro_halo 2.0
 set pin_channel 8.0
 set weight_channel 30.0
+set buffer_pin_channel 4.0
+set read_region_height 38.0
 
 # pins
 set horizontal_pin_layer M4
@@ -51,4 +53,6 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # placement
 set place_density 0.60
+set setup_margin 10.0
+set max_displacement {1000 500}
 set port_buffer BUFx2_ASAP7_75t_L

@@ -30,3 +30,4 @@ set port_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.70
+set setup_margin 10.0

@@ -192,9 +192,60 @@ foreach inst [concat [dict values $banks] [dict values $buffers]] {
         keep_out $east 0 [expr {$east + $macro_halo + $pin_channel}] $top
     }
 }
-keep_out [expr {$west_buffer + $buffer_width}] 0 $east_buffer [expr {$margin + [height [dict get $buffers 0]] + $macro_halo}]
+set buffer_top [expr {$margin + [height [dict get $buffers 0]] + $macro_halo}]
+keep_out [expr {$west_buffer + $buffer_width}] 0 [expr {$west_buffer + $buffer_width + $macro_halo + $buffer_pin_channel}] $buffer_top
+keep_out [expr {$east_buffer - $macro_halo - $buffer_pin_channel}] 0 $east_buffer $buffer_top
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# weight read registers
+# The read multiplexers and field registers are fenced into the channel beside the buffers'
+# read-data pins, so that only the registered fields travel to the tiles. Left to the placer,
+# they were spread up to 120 um from the pins and missed setup by 394 ps.
+set read_region [odb::dbRegion_create $block weight_read]
+$read_region setRegionType EXCLUSIVE
+odb::dbBox_create $read_region \
+    [dbu [snap_x [expr {$west_buffer + $buffer_width + $macro_halo + $buffer_pin_channel}]]] [dbu $margin] \
+    [dbu [snap_x [expr {$east_buffer - $macro_halo - $buffer_pin_channel}]]] [dbu [snap_y [expr {$margin + $read_region_height}]]]
+set read_group [odb::dbGroup_create $read_region weight_read]
+set fenced {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_weight_feeder/g_read_field\\?\[\d+\\?\]\.(field_q|select_q|blank_q)} [$inst getName]]} {
+        dict set fenced [$inst getName] $inst
+    }
+}
+set registers [dict size $fenced]
+if {$registers != 8 * 34} {
+    error "expected 272 weight read registers, found $registers"
+}
+
+# the logic in front of each register's D pin, three gates deep
+set front [lmap inst [dict values $fenced] {$inst findITerm D}]
+for {set depth 0} {$depth < 3} {incr depth} {
+    set inputs {}
+    foreach iterm $front {
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || ![string match u_weight_feeder/* [$inst getName]]} {
+            continue
+        }
+        dict set fenced [$inst getName] $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend inputs $input
+            }
+        }
+    }
+    set front $inputs
+}
+foreach inst [dict values $fenced] {
+    $read_group addInst $inst
+}
 
 # pins
 set tech [ord::get_db_tech]
@@ -260,6 +311,7 @@ puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "core_um [format %.3f $core_width] [format %.3f $core_height]"
 puts $report "die_um [format %.3f $die_width] [format %.3f $die_height]"
+puts $report "weight_read_fence_cells [dict size $fenced] registers $registers"
 puts $report "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
 foreach inst [concat [dict values $tiles] [dict values $buffers] [dict values $banks]] {
     set box [$inst getBBox]

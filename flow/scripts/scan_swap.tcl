@@ -17,8 +17,12 @@ foreach inst [$block getInsts] {
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    if {$group ne "NULL"} {
+        $group addInst $flop
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$flop findITerm $pin] connect $net
