@@ -13,12 +13,13 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | bench run workload, commit fe69b5e |
-| bench runs on RTL | all pass | 12 of 12 | signoff --only bench, commit fe69b5e |
-| mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | signoff --only bench,mutants on the bench of the last commit |
-| mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | signoff --only bench,mutants on the bench of the last commit |
-| placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | -29.0 ps | runs/tile_place_1.rst |
-| placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | -394.0 ps (open) | runs/engine_place_2.rst, commit c3a15e0 |
+| step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | bench run workload, commit 2b8dce6 |
+| bench runs on RTL | all pass | 12 of 12, and the 3 bad cases rejected | signoff --only bench, commit 2b8dce6 |
+| mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | signoff --only mutants, commit 2b8dce6 |
+| mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff --only mutants, commit 2b8dce6 |
+| line and branch coverage | at least 90% | 100%, 100% at both levels | signoff --only coverage, commit 2b8dce6 |
+| placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | +11.0 ps | runs/tile_place_2.rst, commit a7f2494 |
+| placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | -13.7 ps | runs/engine_place_3.rst, commit a7f2494 |
 | synthesized cells, lstm_tile | about 24,000 planned | 31,768 | runs/tile_place_1.rst |
 | synthesized cells, top's own | about 17,000 planned | 44,253 | runs/engine_place_1.rst |
 | starting utilization | 60% tile, 54% top | 59.8%, 54.0% | runs/tile_place_1.rst, runs/engine_place_1.rst |
@@ -30,10 +31,11 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ## Open
 
-- lstm_engine placed timing is far from the 5% target (-394 ps). The weight buffers' read data reaches field registers that the placer spreads up to about 120 um from the channel between the buffers (runs/engine_place_2.rst). The weight-stream input paths from wgt_tvalid missed by about 78 ps before timing repair in the first placement.
+- Clock trees, routing, GDS, hand-off views from the routed tile, power, IR drop with the bumps and flat timing are not built yet, and no whole sign-off run has been made.
 - The SRAM row has denser M5 straps and bumps but not the denser M7 and M8 straps of review R11, and the floorplan IR estimate assumes 15 mW per tile, which is not measured.
-- SLOTS stays 4, although the tile synthesizes to 31,768 cells against 24,000 planned. A lower value needs a power estimate at partial load first (review R9), and that estimate has not been made.
-- Scan chains are stitched by location at placement (two in the tile, sixteen at the top through the tile chains with lockup latches), and no shift simulation has been run on them yet. Clock trees, routing, GDS, hand-off views, power, IR drop and flat timing are not built.
+- SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,541 placed cells) stays above the 24,000 planned (runs/tile_place_2.rst).
+- Scan chains are stitched by location at placement (two in the tile, sixteen at the top through the tile chains with lockup latches), and no shift simulation has been run on them yet.
+- The bench's runs took 43 s (top) and 51 s (tile) at sign-off on commit 2b8dce6, over the 40 s the requirements allow, on a machine loaded by other runs; they have not been timed on an idle machine.
 
 ## Use
 
@@ -41,7 +43,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator, runs its twelve runs and checks that its three bad cases fail |
 | `make tile-place`, `make engine-place` | synthesis and the project's floorplan, grid, scan-swap and placement stages, with placed timing |
 | `make tile-views` | the tile's LEF and Liberty for the top |
 | `make ci` | what CI runs |
