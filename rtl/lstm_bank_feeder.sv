@@ -248,24 +248,40 @@ module lstm_bank_feeder
   assign write_data[EVEN_LOW +: VECTOR_WIDTH] = write_parity_q ? write_held : write_h;
   assign write_data[ODD_LOW +: VECTOR_WIDTH] = write_parity_q ? write_h : write_held;
 
-  access_one_hot : assert property (@(posedge clk) disable iff (!reset_n)
+  // Assertions are judged only once reset has acted, since every register
+  // holds an arbitrary value before it.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`else
+  logic checks_on;
+
+  assign checks_on = 1'b1;
+`endif
+
+  access_one_hot : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     3'(cell_read) + 3'(above_read) + 3'(own_read) + 3'(reader_read) + 3'(write) <= 3'd1);
 
-  pending_limit : assert property (@(posedge clk) disable iff (!reset_n)
+  pending_limit : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !allocate || allocated_q != 2'd2);
 
-  result_expected : assert property (@(posedge clk) disable iff (!reset_n)
+  result_expected : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !res_valid || results_q < allocated_q);
 
-  result_captured : assert property (@(posedge clk) disable iff (!reset_n)
+  result_captured : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !res_valid || result_enable_q);
 
-  step_written : assert property (@(posedge clk) disable iff (!reset_n)
+  step_written : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !step_start_s1 || allocated_q == 2'd0);
 
   // the last unit of a step is written in the cycle after its result is
   // captured, which keeps the handoff within 22 edges
-  last_unit_handoff : assert property (@(posedge clk) disable iff (!reset_n)
+  last_unit_handoff : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     results_q == 2'd0 || write_unit_q != hidden_last || write);
 
 endmodule

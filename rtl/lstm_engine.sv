@@ -661,10 +661,26 @@ module lstm_engine
     idle_q <= engine_idle;
   end
 
-  drain_complete : assert property (@(posedge clk) disable iff (!reset_n[CENTRE])
+  // Assertions are judged only once reset has acted, since every register
+  // holds an arbitrary value before it.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[CENTRE]) begin
+      checks_on <= 1'b1;
+    end
+  end
+`else
+  logic checks_on;
+
+  assign checks_on = 1'b1;
+`endif
+
+  drain_complete : assert property (@(posedge clk) disable iff (!reset_n[CENTRE] || !checks_on)
     !(engine_idle && !idle_q) || steps_sent_q == step_count);
 
-  idle_without_output : assert property (@(posedge clk) disable iff (!reset_n[CENTRE])
+  idle_without_output : assert property (@(posedge clk) disable iff (!reset_n[CENTRE] || !checks_on)
     !engine_idle || !out_tvalid);
 
 endmodule

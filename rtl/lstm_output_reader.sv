@@ -254,10 +254,26 @@ module lstm_output_reader
   assign out_tdata = out_data_q;
   assign out_tlast = out_last_q;
 
-  pending_limit : assert property (@(posedge clk) disable iff (!reset_n)
+  // Assertions are judged only once reset has acted, since every register
+  // holds an arbitrary value before it.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`else
+  logic checks_on;
+
+  assign checks_on = 1'b1;
+`endif
+
+  pending_limit : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !step_output || pending_q != 2'd2 || step_read);
 
-  fifo_room : assert property (@(posedge clk) disable iff (!reset_n)
+  fifo_room : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !push_s6 || count_q != 3'(FIFO_DEPTH) || pop);
 
 endmodule

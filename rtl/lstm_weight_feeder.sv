@@ -359,11 +359,26 @@ module lstm_weight_feeder
 
   assign wgt_tready = tready_q;
 
+  // Assertions are judged only once reset has acted, since every register
+  // holds an arbitrary value before it.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`else
+  logic checks_on;
+
+  assign checks_on = 1'b1;
+`endif
   // A chunk is written only while the read side is done with its buffer.
-  buffer_collision : assert property (@(posedge clk) disable iff (!reset_n)
+  buffer_collision : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     (write_request & read_request) == 2'b00);
 
-  chunk_overrun : assert property (@(posedge clk) disable iff (!reset_n)
+  chunk_overrun : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !read_issue || read_available);
 
   // no weight beat is taken after the sequence's wgt_tlast until the next one opens
@@ -375,7 +390,7 @@ module lstm_weight_feeder
     end
   end
 
-  tlast_ends_weights : assert property (@(posedge clk) disable iff (!reset_n)
+  tlast_ends_weights : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !sealed_q || !(wgt_tvalid && wgt_tready));
 
 endmodule

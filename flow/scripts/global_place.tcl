@@ -57,7 +57,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] "scan_lockup_$chain"]
         [$latch findITerm D] connect $previous
         [$latch findITerm CLK] connect [[$block findBTerm clk] getNet]
-        set into_tile [odb::dbNet_create $block "scan_lockup_$chain"]
+        set into_tile [odb::dbNet_create $block "scan_lockup_${chain}_q"]
         [$latch findITerm Q] connect $into_tile
         $tile_input connect $into_tile
         lassign [$tile_input getAvgXY] -> x y
