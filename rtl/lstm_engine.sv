@@ -661,15 +661,15 @@ module lstm_engine
     idle_q <= engine_idle;
   end
 
-  // Assertions are judged only once reset has acted, since every register
-  // holds an arbitrary value before it.
+  // Assertions are judged only from the cycle after reset has been seen,
+  // since every register holds an arbitrary value before it.
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n[CENTRE]) begin
-      checks_on <= 1'b1;
-    end
+    reset_seen <= reset_seen | !reset_n[CENTRE];
+    checks_on <= reset_seen;
   end
 `else
   logic checks_on;

@@ -359,15 +359,15 @@ module lstm_weight_feeder
 
   assign wgt_tready = tready_q;
 
-  // Assertions are judged only once reset has acted, since every register
-  // holds an arbitrary value before it.
+  // Assertions are judged only from the cycle after reset has been seen,
+  // since every register holds an arbitrary value before it.
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      checks_on <= 1'b1;
-    end
+    reset_seen <= reset_seen | !reset_n;
+    checks_on <= reset_seen;
   end
 `else
   logic checks_on;
