@@ -249,8 +249,8 @@ module lstm_bank_feeder
   assign write_data[ODD_LOW +: VECTOR_WIDTH] = write_parity_q ? write_h : write_held;
 
   // Assertions are judged only from the cycle after reset has been seen,
-  // since every register holds an arbitrary value before it.
-`ifndef SYNTHESIS
+  // since every register holds an arbitrary value before it. These two
+  // registers feed only the assertions, so synthesis removes them.
   logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
@@ -258,11 +258,6 @@ module lstm_bank_feeder
     reset_seen <= reset_seen | !reset_n;
     checks_on <= reset_seen;
   end
-`else
-  logic checks_on;
-
-  assign checks_on = 1'b1;
-`endif
 
   access_one_hot : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     3'(cell_read) + 3'(above_read) + 3'(own_read) + 3'(reader_read) + 3'(write) <= 3'd1);

@@ -662,8 +662,8 @@ module lstm_engine
   end
 
   // Assertions are judged only from the cycle after reset has been seen,
-  // since every register holds an arbitrary value before it.
-`ifndef SYNTHESIS
+  // since every register holds an arbitrary value before it. These two
+  // registers feed only the assertions, so synthesis removes them.
   logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
@@ -671,11 +671,6 @@ module lstm_engine
     reset_seen <= reset_seen | !reset_n[CENTRE];
     checks_on <= reset_seen;
   end
-`else
-  logic checks_on;
-
-  assign checks_on = 1'b1;
-`endif
 
   drain_complete : assert property (@(posedge clk) disable iff (!reset_n[CENTRE] || !checks_on)
     !(engine_idle && !idle_q) || steps_sent_q == step_count);

@@ -255,8 +255,8 @@ module lstm_output_reader
   assign out_tlast = out_last_q;
 
   // Assertions are judged only from the cycle after reset has been seen,
-  // since every register holds an arbitrary value before it.
-`ifndef SYNTHESIS
+  // since every register holds an arbitrary value before it. These two
+  // registers feed only the assertions, so synthesis removes them.
   logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
@@ -264,11 +264,6 @@ module lstm_output_reader
     reset_seen <= reset_seen | !reset_n;
     checks_on <= reset_seen;
   end
-`else
-  logic checks_on;
-
-  assign checks_on = 1'b1;
-`endif
 
   pending_limit : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !step_output || pending_q != 2'd2 || step_read);

@@ -360,8 +360,8 @@ module lstm_weight_feeder
   assign wgt_tready = tready_q;
 
   // Assertions are judged only from the cycle after reset has been seen,
-  // since every register holds an arbitrary value before it.
-`ifndef SYNTHESIS
+  // since every register holds an arbitrary value before it. These two
+  // registers feed only the assertions, so synthesis removes them.
   logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
@@ -369,11 +369,6 @@ module lstm_weight_feeder
     reset_seen <= reset_seen | !reset_n;
     checks_on <= reset_seen;
   end
-`else
-  logic checks_on;
-
-  assign checks_on = 1'b1;
-`endif
   // A chunk is written only while the read side is done with its buffer.
   buffer_collision : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     (write_request & read_request) == 2'b00);
