@@ -15,7 +15,7 @@ else
   rtl="rtl/lstm_pkg.sv rtl/lstm_act_pkg.sv $(ls rtl/*.sv | grep -v '_pkg.sv')"
 fi
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lstm_engine_tb --Mdir "$build/obj" \
   $rtl sim/models/*.sv tb/lstm_engine_tb.sv > "$build/build.log" 2>&1 || {
   grep -E '^%Error' "$build/build.log" | head -20
@@ -30,7 +30,11 @@ if [ $# -eq 0 ]; then
   bad="bad_idle bad_stall bad_order"
 fi
 
+# wall time varies with the machine's load, and cpu is the simulator's own figure
 status=0
+total_wall=0
+total_cpu=0
+cpu_missing=
 for run in "$@"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   log="$build/$name.log"
@@ -38,11 +42,21 @@ for run in "$@"; do
   # shellcheck disable=SC2086
   "$build/obj/Vlstm_engine_tb" $run +period_ns=0.833 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   [ "$verdict" = "BENCH PASS" ] || status=1
-  printf '%-24s %-11s %6.2f s  %s\n' "$name" "${verdict:-no verdict}" "$seconds" \
-    "$(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
+  if [ -n "$cpu" ]; then
+    total_cpu=$(echo "$total_cpu + $cpu" | bc)
+  else
+    cpu="?"
+    cpu_missing=1
+  fi
+  total_wall=$(echo "$total_wall + $seconds" | bc)
+  printf '%-24s %-11s %6.2f s wall %6s s cpu  %s\n' "$name" "${verdict:-no verdict}" \
+    "$seconds" "$cpu" "$(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
 done
+[ -z "$cpu_missing" ] || total_cpu="?"
+printf '%-36s %6.2f s wall %6s s cpu\n' "all runs" "$total_wall" "$total_cpu"
 
 # each of these cases must fail with the line named in its script
 for case in $bad; do

@@ -86,9 +86,10 @@ module lstm_engine_tb;
     .scan_out  (scan_out)
   );
 
-  // valids move a quarter cycle after the edge, later than every other input
+  // valids move an eighth of a cycle after every other input
   logic        emb_valid_next;
   logic        wgt_valid_next;
+  longint      valid_edge = -1;
 
   // run settings
   real         period_ns = 0.833;
@@ -213,8 +214,7 @@ module lstm_engine_tb;
   endfunction
 
   task automatic tick();
-    @(posedge clk);
-    #(period_ns / 8.0);
+    @(negedge clk);
   endtask
 
   // script scan
@@ -731,9 +731,9 @@ module lstm_engine_tb;
 
   // checker
 
-  longint low_start;
-  longint high_edge;
-  bit     reset_low;
+  longint low_start = 1;
+  longint high_edge = 0;
+  bit     reset_low = 1'b1;
   bit     early_emb_tready;
   bit     early_wgt_tready;
   bit     early_emb_tvalid;
@@ -803,109 +803,97 @@ module lstm_engine_tb;
     if (segment_beat == segment_count[segment]) complete_segment();
   endfunction
 
-  task automatic output_checker();
+  function automatic void check_cycle();
     longint coming;
     bit judged;
     bit window;
     bit exempt;
-    low_start = 1;
-    high_edge = 0;
-    reset_low = 1'b1;
-    forever begin
-      @(posedge clk);
-      edges++;
-      #(period_ns * 3.0 / 16.0);
-      early_emb_tready = emb_tready;
-      early_wgt_tready = wgt_tready;
-      early_emb_tvalid = emb_tvalid;
-      early_wgt_tvalid = wgt_tvalid;
-      #(period_ns * 11.0 / 16.0);
-      coming = edges + 1;
+    coming = edges + 1;
 
-      // reset window of the coming edge
-      if (!rst_n && !reset_low) begin
-        reset_low = 1'b1;
-        low_start = coming;
-      end else if (rst_n && reset_low) begin
-        reset_low = 1'b0;
-        high_edge = coming;
-      end
-      judged = coming >= 4;
-      window = coming >= low_start + 3 && (reset_low || coming <= high_edge + 2);
-      exempt = coming >= low_start && (reset_low || coming <= high_edge + 3);
-
-      embedding_fire = emb_tvalid && emb_tready;
-      weight_fire = wgt_tvalid && wgt_tready;
-      output_fire = out_tvalid && out_tready;
-
-      if (coming > watchdog_cycles) begin
-        error($sformatf("watchdog: sequence %0d beat %0d of %0d, %0d sequences released",
-                        segment, segment_beat, segment_count[segment], released));
-        finish_run();
-      end
-
-      if (window) begin
-        if (coming == low_start + 3) begin
-          if (segment < segment_total && segment_beat != 0)
-            $display("sequence %0d: %0d of %0d output beats seen before the reset at cycle %0d",
-                     segment, segment_beat, segment_count[segment], low_start);
-          segment = jump_segment;
-          segment_beat = 0;
-          output_waiting = 1'b0;
-        end
-        quiet_cycles = 0;
-        if (emb_tready || wgt_tready) error("tready high while the engine is in reset");
-        if (out_tvalid) error("out_tvalid high while the engine is in reset");
-      end else if (judged) begin
-        if ((emb_tvalid != early_emb_tvalid || wgt_tvalid != early_wgt_tvalid)
-            && (emb_tready != early_emb_tready || wgt_tready != early_wgt_tready))
-          error("tready changed in the cycle after tvalid changed");
-
-        if (output_waiting && !exempt
-            && (!out_tvalid || out_tdata !== waiting_data || out_tlast !== waiting_last))
-          error("out_ changed while out_tvalid was high and out_tready low");
-
-        while (segment < released && segment_count[segment] == 0) complete_segment();
-        if (output_fire) check_output(coming);
-        if (embedding_fire && emb_tuser[0] && segment < released)
-          error($sformatf("configuration beat accepted with sequence %0d at output beat %0d of %0d",
-                          segment, segment_beat, segment_count[segment]));
-
-        if (weight_fire && weight_segment >= 0 && !segment_opened[weight_segment])
-          error($sformatf("weight beat of sequence %0d accepted before the sequence opened",
-                          weight_segment));
-        if (embedding_fire && embedding_opens) segment_opened[embedding_segment] = 1'b1;
-
-        if (config_limit != 0 && emb_tvalid && !embedding_fire && segment >= released) begin
-          config_waited++;
-          if (config_waited == config_limit)
-            error($sformatf("configuration packet waited %0d cycles with all output sent, engine not idle",
-                            config_limit));
-        end
-
-        if (embedding_fire || weight_fire || output_fire || hold_left > 0
-            || !(emb_tvalid || wgt_tvalid || segment < released))
-          quiet_cycles = 0;
-        else
-          quiet_cycles++;
-        if (quiet_cycles == STALL_LIMIT) report_stall();
-
-        if (idle_window) begin
-          if (out_tvalid) error("out_tvalid high while idle");
-          if (!emb_tready) error("emb_tready low while idle");
-        end
-      end
-      if (!judged) begin
-        embedding_fire = 1'b0;
-        weight_fire = 1'b0;
-        output_fire = 1'b0;
-      end
-
-      output_waiting = out_tvalid && !out_tready && !window;
-      waiting_data = out_tdata;
-      waiting_last = out_tlast;
+    // reset window of the coming edge
+    if (!rst_n && !reset_low) begin
+      reset_low = 1'b1;
+      low_start = coming;
+    end else if (rst_n && reset_low) begin
+      reset_low = 1'b0;
+      high_edge = coming;
     end
-  endtask
+    judged = coming >= 4;
+    window = coming >= low_start + 3 && (reset_low || coming <= high_edge + 2);
+    exempt = coming >= low_start && (reset_low || coming <= high_edge + 3);
+
+    embedding_fire = emb_tvalid && emb_tready;
+    weight_fire = wgt_tvalid && wgt_tready;
+    output_fire = out_tvalid && out_tready;
+
+    if (coming > watchdog_cycles) begin
+      error($sformatf("watchdog: sequence %0d beat %0d of %0d, %0d sequences released",
+                      segment, segment_beat, segment_count[segment], released));
+      finish_run();
+    end
+
+    if (window) begin
+      if (coming == low_start + 3) begin
+        if (segment < segment_total && segment_beat != 0)
+          $display("sequence %0d: %0d of %0d output beats seen before the reset at cycle %0d",
+                   segment, segment_beat, segment_count[segment], low_start);
+        segment = jump_segment;
+        segment_beat = 0;
+        output_waiting = 1'b0;
+      end
+      quiet_cycles = 0;
+      if (emb_tready || wgt_tready) error("tready high while the engine is in reset");
+      if (out_tvalid) error("out_tvalid high while the engine is in reset");
+    end else if (judged) begin
+      if (valid_edge == edges
+          && (emb_tvalid != early_emb_tvalid || wgt_tvalid != early_wgt_tvalid)
+          && (emb_tready != early_emb_tready || wgt_tready != early_wgt_tready))
+        error("tready changed in the cycle after tvalid changed");
+
+      if (output_waiting && !exempt
+          && (!out_tvalid || out_tdata !== waiting_data || out_tlast !== waiting_last))
+        error("out_ changed while out_tvalid was high and out_tready low");
+
+      while (segment < released && segment_count[segment] == 0) complete_segment();
+      if (output_fire) check_output(coming);
+      if (embedding_fire && emb_tuser[0] && segment < released)
+        error($sformatf("configuration beat accepted with sequence %0d at output beat %0d of %0d",
+                        segment, segment_beat, segment_count[segment]));
+
+      if (weight_fire && weight_segment >= 0 && !segment_opened[weight_segment])
+        error($sformatf("weight beat of sequence %0d accepted before the sequence opened",
+                        weight_segment));
+      if (embedding_fire && embedding_opens) segment_opened[embedding_segment] = 1'b1;
+
+      if (config_limit != 0 && emb_tvalid && !embedding_fire && segment >= released) begin
+        config_waited++;
+        if (config_waited == config_limit)
+          error($sformatf("configuration packet waited %0d cycles with all output sent, engine not idle",
+                          config_limit));
+      end
+
+      if (embedding_fire || weight_fire || output_fire || hold_left > 0
+          || !(emb_tvalid || wgt_tvalid || segment < released))
+        quiet_cycles = 0;
+      else
+        quiet_cycles++;
+      if (quiet_cycles == STALL_LIMIT) report_stall();
+
+      if (idle_window) begin
+        if (out_tvalid) error("out_tvalid high while idle");
+        if (!emb_tready) error("emb_tready low while idle");
+      end
+    end
+    if (!judged) begin
+      embedding_fire = 1'b0;
+      weight_fire = 1'b0;
+      output_fire = 1'b0;
+    end
+
+    output_waiting = out_tvalid && !out_tready && !window;
+    waiting_data = out_tdata;
+    waiting_last = out_tlast;
+  endfunction
 
   initial begin
     string path;
@@ -936,15 +924,32 @@ module lstm_engine_tb;
     wgt_valid_next = 1'b0;
 
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      // The checker runs just before each rising edge, when every input has
+      // settled, so that it needs no time step of its own.
       forever begin
-        @(posedge clk);
-        #(period_ns / 4.0);
+        #(period_ns / 2.0);
+        check_cycle();
+        clk = 1'b1;
+        edges++;
+        #(period_ns / 2.0);
+        clk = 1'b0;
+      end
+      // Sources set the next valids at the falling edge only, so the delay ends
+      // at 5T/8. The driver sleeps through cycles in which no valid changes,
+      // because every time step with activity costs a full evaluation of the
+      // design.
+      forever begin
+        wait (emb_valid_next != emb_tvalid || wgt_valid_next != wgt_tvalid);
+        #(period_ns / 8.0);
+        early_emb_tready = emb_tready;
+        early_wgt_tready = wgt_tready;
+        early_emb_tvalid = emb_tvalid;
+        early_wgt_tvalid = wgt_tvalid;
         emb_tvalid = emb_valid_next;
         wgt_tvalid = wgt_valid_next;
+        valid_edge = edges;
       end
       reset_driver();
-      output_checker();
       embedding_source();
       weight_source();
       output_sink();
