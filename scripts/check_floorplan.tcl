@@ -246,14 +246,20 @@ if {$level eq "lstm_tile"} {
     set tiles [lsort -integer -index 0 $tiles]
     set widest 0.0
     set rows {}
+    if {[llength $tiles]} {
+        lappend rows [[[lindex $tiles 0 1] getBBox] yMin]
+    }
+    set channels {}
     for {set i 1} {$i < [llength $tiles]} {incr i} {
         set west [[lindex $tiles [expr {$i - 1}] 1] getBBox]
         set east [[lindex $tiles $i 1] getBBox]
-        set widest [expr {max($widest, [um [expr {[$east xMin] - [$west xMax]}]])}]
+        set channel [um [expr {[$east xMin] - [$west xMax]}]]
+        set widest [expr {max($widest, $channel)}]
+        lappend channels [format %.2f $channel]
         lappend rows [$east yMin]
     }
     result [expr {[llength $tiles] == 8 && $widest <= $maximum_channel && [llength [lsort -unique $rows]] == 1}] \
-        tile_channels "[llength $tiles] tiles in one row, widest channel [format %.2f $widest] um, limit $maximum_channel"
+        tile_channels "[llength $tiles] tiles, [llength [lsort -unique $rows]] row, channels $channels um from west to east, widest [format %.2f $widest] um, limit $maximum_channel"
 }
 
 # scan

@@ -31,3 +31,24 @@ set port_buffer BUFx2_ASAP7_75t_L
 # placement
 set place_density 0.70
 set setup_margin 10.0
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_cluster_size 20
+set clock_cluster_diameter 20
+set clock_port_window 10.0
+set clock_tree_options {}
+set clock_detached_macros {}
+set clock_macro_pin clk
+set min_clock_layer M4
+set hold_margin 10.0
+set hold_buffer_percent 20
+
+# routing
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15}
+set route_end_iteration 64
+
+# final
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,50 @@
+source flow/scripts/session.tcl
+source flow/scripts/stage_report.tcl
+source flow/scripts/fences.tcl
+
+read_db $build/5_1_cts.odb
+source flow/scripts/scenes.tcl
+set ::clock_tree_built 1
+read_sdc flow/constraints/$level.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $::env(FLOW_DONT_USE)
+
+# Capacity is held back most on the lower layers, where pin access crowds the router.
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_2_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report 5_2_grt_initial
+
+# electrical and timing repair on routed parasitics
+repair_design
+global_route -start_incremental
+join_fences
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
+    -max_buffer_percent $hold_buffer_percent -verbose
+global_route -start_incremental
+join_fences
+detailed_placement
+tee -file $build/reports/5_2_grt_overflow.txt {
+    global_route -end_incremental -verbose -congestion_report_file $build/reports/5_2_grt_congestion_final.rpt
+}
+check_placement -verbose
+
+# ASAP7 has no antenna rules and no diode cell, so this only confirms that nothing is found.
+check_antennas -report_file $build/reports/5_2_grt_antenna.rpt
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+estimate_parasitics -global_routing
+stage_report 5_2_grt
+write_guides $build/5_2_grt.guide
+write_db $build/5_2_grt.odb
