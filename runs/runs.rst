@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something.
-WNS, TNS and hold are at the slow corner (SS) in mode func, after placement, with estimated parasitics and ideal clocks.
+WNS and TNS are at the slow corner (SS) in mode func. Up to placement they use estimated parasitics and ideal clocks, and hold is at SS; from the clock tree on, hold is at the fast corner (FF), and final figures use extracted parasitics.
 Overflow and DRC counts are empty until global and detailed routing are run.
 
 .. list-table::
@@ -78,3 +78,23 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 7,518 (own cells)
      - engine_place_3.rst
+   * - tile_route_1
+     - lstm_tile
+     - final, GDS, sign-off
+     - +16.8 (extracted)
+     - 0.0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 4,344
+     - tile_route_1.rst
+   * - engine_cts_1
+     - lstm_engine
+     - clock tree (failed in hold repair)
+     - -243.8 (before repair)
+     - -8,732
+     - -349.2 (FF)
+     - not run
+     - not run
+     - 7,949 (own cells)
+     - engine_cts_1.rst
