@@ -2,6 +2,7 @@
 
 include flow/Makefile.inc
 include scripts/measure.mk
+include sim/gate/gate.mk
 
 # continuous integration
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants

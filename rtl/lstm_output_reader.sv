@@ -244,8 +244,12 @@ module lstm_output_reader
   );
 
   always_ff @(posedge out_clk) begin
-    if (pop) begin
+    if (!reset_n) begin
+      out_last_q <= 1'b0;
+    end else if (pop) begin
       out_last_q <= fifo_q[read_pointer_q][STREAM_WIDTH];
+    end
+    if (pop) begin
       out_data_q <= fifo_q[read_pointer_q][STREAM_WIDTH-1:0];
     end
   end

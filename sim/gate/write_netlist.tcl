@@ -1,0 +1,2 @@
+read_db $::env(GATE_ODB)
+write_verilog $::env(GATE_NETLIST)
