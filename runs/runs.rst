@@ -98,3 +98,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 7,949 (own cells)
      - engine_cts_1.rst
+   * - tile_route_2
+     - lstm_tile
+     - final, GDS, SIGNOFF PASS
+     - +21.4 (extracted)
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 4,345
+     - tile_route_2.rst
