@@ -180,13 +180,24 @@ module lstm_tile_control
 
   assign res_valid = phase_q[22];
 
+  // Assertions are judged only from the cycle after reset has been seen,
+  // since every register holds an arbitrary value before it. These two
+  // registers feed only the assertions, so synthesis removes them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | reset_q;
+    checks_on <= reset_seen;
+  end
+
   // feeder contract
   // The activation pipeline serves one unit at a time and multiplies c_prev
   // in the tenth cycle after feed_last.
-  unit_spacing : assert property (@(posedge clk) disable iff (reset_q)
+  unit_spacing : assert property (@(posedge clk) disable iff (reset_q || !checks_on)
     !(feed_valid && feed_last) || phase_q[21:1] == '0);
 
-  previous_window : assert property (@(posedge clk) disable iff (reset_q)
+  previous_window : assert property (@(posedge clk) disable iff (reset_q || !checks_on)
     !feed_cprev_valid || (|phase_q[8:1]));
 
 endmodule
