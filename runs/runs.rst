@@ -108,3 +108,23 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 4,345
      - tile_route_2.rst
+   * - engine_signoff_0
+     - lstm_engine
+     - sign-off on the placed top
+     - not timed
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - engine_signoff_0.rst
+   * - engine_cts_2
+     - lstm_engine
+     - clock tree trial (failed in legalization)
+     - -137.4 (after repair)
+     - -7,889
+     - +10.0 (FF, after repair)
+     - not run
+     - not run
+     - 
+     - engine_cts_2.rst
