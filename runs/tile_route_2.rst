@@ -50,7 +50,7 @@ The electrical check of tile_route_1 had failed on ``feed_bias`` and ``feed_vali
      -
      - 137
 
-The whole sign-off run (build/signoff/lstm_tile, with ``--record``, on the RTL of commit f57439f) passed every check.
+The whole sign-off run (build/signoff/lstm_tile, with ``--record``) passed every check on the RTL of commit f57439f, and again, with the same figures, on that of commit f0b4305, whose tile assertions wait for a reset.
 
 ::
 
