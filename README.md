@@ -32,7 +32,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 | SLVT share | at most 35% of cells | 3.6% tile (final); engine not final (open) | runs/tile_route_2.rst |
 | static IR drop | 2% top, 1% tile | 0.47% tile (sign-off); top not routed (open) | runs/tile_route_2.rst |
 | reset in four-state simulation | no unknown control output | passes (make reset-x) | commit 8d4fe29 |
-| scan shift through every chain | all chains shift | both tile chains on the placed tile; top chains open | commit 8d4fe29 |
+| scan shift through every chain | all chains shift | both tile chains on the final tile netlist (1398 and 1397 flops); top chains open | make scan-shift-tile, commit f0b4305 |
 
 ## Open
 
