@@ -168,6 +168,16 @@ foreach bterm [$block getBTerms] {
             emb_* {
                 set ok [expr {$edge eq "west"}]
             }
+            scan_out* {
+                # the north edge, in the channel (or side margin) east of the tile that ends the chain
+                regexp {\[(\d+)\]} $name -> bit
+                set tile [$block findInst "u_tile_[expr {$bit / 2}]"]
+                set ok [expr {$edge eq "north" && $tile ne "NULL"}]
+                if {$ok} {
+                    set east [um [[$tile getBBox] xMax]]
+                    set ok [expr {$x >= $east && $x <= $east + $tile_channel}]
+                }
+            }
             scan_* {
                 set ok [expr {$edge eq "west" && $y <= $die_height / 2}]
             }
@@ -194,11 +204,11 @@ if {$level eq "lstm_engine"} {
         lassign [pin_centre $bterm] x y
         if {[string match emb_* [$bterm getName]]} {
             set lowest_emb [expr {min($lowest_emb, $y)}]
-        } elseif {[string match scan_* [$bterm getName]]} {
+        } elseif {[string match scan_* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
             set highest_scan [expr {max($highest_scan, $y)}]
         }
     }
-    result [expr {$highest_scan < $lowest_emb}] scan_pins_south "scan_ pins end at $highest_scan um, emb_ pins start at $lowest_emb um"
+    result [expr {$highest_scan < $lowest_emb}] scan_pins_south "scan_en and scan_in pins end at $highest_scan um, emb_ pins start at $lowest_emb um"
 }
 
 # macros: orientation, halo and channels

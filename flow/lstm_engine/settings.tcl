@@ -65,11 +65,26 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_port_window 10.0
 set clock_tree_options {}
-set clock_detached_macros {fakeram7_256x256 fakeram_256x128}
+# The tiles are clocked by a trunk of repeaters about 195 um apart from the clock port, then a
+# balanced binary tree to their pins on a double-width, double-spacing rule, 12 um south of them.
+set clock_trunk_macros {lstm_tile}
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_step 195.0
+set clock_trunk_clearance 12.0
+# the top's registers are clocked this long after the tile pins, about 20 ps ahead of the tile's
+# own registers (mean insertion 328 ps at SS, runs/tile_route_2.rst)
+set clock_tile_offset 305.0
+# leaves earlier than the 99th percentile by more than the window get a delay buffer
+set clock_leaf_window 50.0
+set clock_delay_buffers {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
 set clock_macro_pin clk
 set min_clock_layer M4
-set hold_margin 10.0
-set hold_buffer_percent 20
+# Every one of the top's 14,000 flip-flops is a scan flip-flop whose SI input is fed straight from
+# the previous QN, and the flow times shift paths so that they get hold repair. At a margin of
+# 10 ps and 20% of the instances, hold repair stopped at 13,017 buffers with -32 ps left
+# (RSZ-0060). The top is signed off flat, so it keeps 5 ps of margin, against the tile's 10.
+set hold_margin 5.0
+set hold_buffer_percent 40
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}

@@ -261,6 +261,7 @@ proc pin_row {names layer_name edge first pitch} {
     foreach name $names {
         switch $edge {
             south {set location [list $position 0]; set size [list $width $pin_depth]}
+            north {set location [list $position $die_height]; set size [list $width $pin_depth]}
             west {set location [list 0 $position]; set size [list $pin_depth $width]}
             east {set location [list $die_width $position]; set size [list $pin_depth $width]}
         }
@@ -288,10 +289,21 @@ pin_row $weight $vertical_pin_layer south [expr {$centre - $span}] $step
 # clock and reset at the south-west corner
 pin_row {clk rst_n} $vertical_pin_layer south [expr {$margin + 1.0}] 1.0
 
-# scan at the south end of the west edge, embedding and configuration above it in the feeder strip
+# scan inputs at the south end of the west edge, embedding and configuration above them in the
+# feeder strip
 set strip_bottom [expr {$margin + [height [dict get $banks 0]] + $macro_halo}]
-set scan [concat scan_en [ports scan_in*] [ports scan_out*]]
+set scan [concat scan_en [ports scan_in*]]
 pin_row $scan $horizontal_pin_layer west [expr {$margin + 1.0}] $scan_pin_pitch
+
+# Each chain ends in its tile (scan_out[2t + b] is tile t's scan_out[b]), so its output leaves on
+# the north edge at the head of the channel east of that tile. On the west edge, the chains of the
+# eastern tiles crossed about 500 um of die to their pins and missed the 415 ps port budget by up
+# to 175 ps at placement (tile 7, scan_out[14]).
+for {set l 0} {$l < 8} {incr l} {
+    set east [expr {$tile_x + $l * ($tile_width + $tile_channel) + $tile_width}]
+    set pair [list "scan_out\[[expr {2 * $l}]\]" "scan_out\[[expr {2 * $l + 1}]\]"]
+    pin_row $pair $vertical_pin_layer north [expr {$east + $tile_channel / 2 - $scan_pin_pitch}] $scan_pin_pitch
+}
 set embedding [concat emb_tvalid emb_tready emb_tlast [ports emb_tuser*] [ports emb_tdata*]]
 pin_row $embedding $horizontal_pin_layer west $strip_bottom $stream_pin_pitch
 
