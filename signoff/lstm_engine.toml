@@ -1,5 +1,7 @@
-include = "signoff/lstm_engine.limits.toml"
+include = ["signoff/lstm_engine.limits.toml", "signoff/lstm_engine_bumps.toml"]
 design = "design.json"
+# the top reads eight routed tiles and ten SRAMs flat, so its tools get four times the usual time
+patience = 4
 
 [files]
 synth = "build/lstm_engine/1_synth.v"
