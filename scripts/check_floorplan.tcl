@@ -168,7 +168,7 @@ foreach bterm [$block getBTerms] {
             emb_* {
                 set ok [expr {$edge eq "west"}]
             }
-            scan_out* {
+            scan_in* - scan_out* {
                 # the north edge, in the channel (or side margin) east of the tile that ends the chain
                 regexp {\[(\d+)\]} $name -> bit
                 set tile [$block findInst "u_tile_[expr {$bit / 2}]"]
@@ -204,11 +204,11 @@ if {$level eq "lstm_engine"} {
         lassign [pin_centre $bterm] x y
         if {[string match emb_* [$bterm getName]]} {
             set lowest_emb [expr {min($lowest_emb, $y)}]
-        } elseif {[string match scan_* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+        } elseif {[$bterm getName] eq "scan_en"} {
             set highest_scan [expr {max($highest_scan, $y)}]
         }
     }
-    result [expr {$highest_scan < $lowest_emb}] scan_pins_south "scan_en and scan_in pins end at $highest_scan um, emb_ pins start at $lowest_emb um"
+    result [expr {$highest_scan < $lowest_emb}] scan_pins_south "scan_en ends at $highest_scan um, emb_ pins start at $lowest_emb um"
 }
 
 # macros: orientation, halo and channels

@@ -289,20 +289,22 @@ pin_row $weight $vertical_pin_layer south [expr {$centre - $span}] $step
 # clock and reset at the south-west corner
 pin_row {clk rst_n} $vertical_pin_layer south [expr {$margin + 1.0}] 1.0
 
-# scan inputs at the south end of the west edge, embedding and configuration above them in the
+# scan enable at the south end of the west edge, embedding and configuration above it in the
 # feeder strip
 set strip_bottom [expr {$margin + [height [dict get $banks 0]] + $macro_halo}]
-set scan [concat scan_en [ports scan_in*]]
-pin_row $scan $horizontal_pin_layer west [expr {$margin + 1.0}] $scan_pin_pitch
+pin_row scan_en $horizontal_pin_layer west [expr {$margin + 1.0}] $scan_pin_pitch
 
-# Each chain ends in its tile (scan_out[2t + b] is tile t's scan_out[b]), so its output leaves on
-# the north edge at the head of the channel east of that tile. On the west edge, the chains of the
-# eastern tiles crossed about 500 um of die to their pins and missed the 415 ps port budget by up
-# to 175 ps at placement (tile 7, scan_out[14]).
+# Chains 2t and 2t + 1 start at the north end of their bands and end in tile t, so their inputs
+# and outputs leave on the north edge at the head of the channel east of that tile. On the west
+# edge, the ports of the eastern chains were 400 to 500 um from their registers and missed the
+# 415 ps port budget by up to 175 ps (scan_out[14] at placement, scan_in[15] after the clock tree).
 for {set l 0} {$l < 8} {incr l} {
     set east [expr {$tile_x + $l * ($tile_width + $tile_channel) + $tile_width}]
-    set pair [list "scan_out\[[expr {2 * $l}]\]" "scan_out\[[expr {2 * $l + 1}]\]"]
-    pin_row $pair $vertical_pin_layer north [expr {$east + $tile_channel / 2 - $scan_pin_pitch}] $scan_pin_pitch
+    set group {}
+    foreach kind {scan_in scan_out} {
+        lappend group "${kind}\[[expr {2 * $l}]\]" "${kind}\[[expr {2 * $l + 1}]\]"
+    }
+    pin_row $group $vertical_pin_layer north [expr {$east + $tile_channel / 2 - 2 * $scan_pin_pitch}] $scan_pin_pitch
 }
 set embedding [concat emb_tvalid emb_tready emb_tlast [ports emb_tuser*] [ports emb_tdata*]]
 pin_row $embedding $horizontal_pin_layer west $strip_bottom $stream_pin_pitch

@@ -11,7 +11,8 @@ global_placement -density $place_density -timing_driven -routability_driven
 buffer_ports -inputs -buffer_cell $port_buffer
 
 # Scan chains are stitched by location. Each chain takes a band of the core from west to east
-# and snakes through an even number of columns in it, so it starts and ends at the south edge.
+# and snakes through an even number of columns in it, so it starts and ends at the same edge:
+# the south edge in the tile, and at the top the north edge, where the chain enters its tile.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
@@ -33,7 +34,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach member $members {
         lassign $member x y inst
         set column [expr {min($columns - 1, int(($x - $west) * $columns / $band))}]
-        set rank [expr {$column % 2 ? -$y : $y}]
+        set rank [expr {($column % 2) == ($level eq "lstm_engine") ? $y : -$y}]
         lappend keyed [list $column $rank $inst]
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
