@@ -18,6 +18,7 @@
     "rtl/lstm_reset_pipe.sv",
     "rtl/lstm_round_shift.sv",
     "rtl/lstm_saturate.sv",
+    "rtl/lstm_select_register.sv",
     "rtl/lstm_sequencer.sv",
     "rtl/lstm_sram_bank.sv",
     "rtl/lstm_sram_wbuf.sv",

@@ -121,3 +121,24 @@ The fixes changed the rules of the Interface document for the drain, the weight 
      - medium
      - Because the writer stops at ``wgt_tlast``, beats past the new last counted beat belong to the closed sequence. They are flushed, and the discard runs through the next ``wgt_tlast`` unless the writer has already accepted it.
      - ``config``, with the ten-step source and with a source that ends the sequence with ``wgt_tlast`` on beat 6528, each followed by an exact sequence.
+
+Port paths after the top's clock tree
+-------------------------------------
+
+The first clock tree of the top showed a fault that neither review had found, in how the stream ports meet the control logic.
+It is kept here in the same form, and the fix changed the cycle-level rules of the weight stream in the Interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - At the slow corner after the top's clock tree, setup failed on input-port paths alone, because about 250 ps of the period remains inside the block for a ``wgt_`` input. ``wgt_tvalid`` and ``wgt_tlast`` fed the weight feeder's framing logic through about eight gates (the accept term, then the beat, unit and step ends, the last counted beat and the chunk close) into about 100 control flip-flops, with slacks of -67.7 ps (``pad_q``), -67.2 ps (``step_q``), -66.0 ps (``field_enable_q``) and -60.7 ps (``wgt_tready``). ``out_tready`` selected the load of all 64 ``out_tdata`` flip-flops, -58.9 ps. The port budgets (415 ps and 375 ps) are the specification's and cannot change.
+     - high
+     - The weight stream enters an input buffer of two entries, and the framing logic works from its head, one cycle later. ``wgt_tready`` is set a cycle ahead from the buffer's room and stays low after a ``wgt_tlast`` beat until that beat is framed. Two output registers take turns at ``out_``, picked by a flip-flop, so ``out_tready`` reaches twelve control flip-flops and no data enable. The flip-flops that a port handshake selects sit in a module that synthesis keeps whole, so each ``wgt_`` input and ``out_tready`` passes at most two gates.
+     - Every testbench run, with ``workload`` at 2,240 cycles a step; the gate levels from each port counted on the synthesized top (at most two, from eight for ``wgt_tvalid``, seven for ``wgt_tlast`` and five for ``out_tready``); setup at the top's next clock tree.

@@ -189,6 +189,14 @@ With S = 0 and no beat accepted, nothing is flushed or discarded.
 Outside reset, beats are accepted only while a sequence is open or while beats are being discarded.
 After reset, beats are discarded until a configuration packet has been applied (see Reset).
 
+Accepted beats enter an input buffer of two entries, and the engine frames a beat at the earliest in the cycle after it is accepted.
+``wgt_tready`` is set one cycle ahead from the room in that buffer, as if the beat offered in the current cycle were accepted.
+When the engine stops taking beats, for example because both weight buffers hold unread beats, up to two accepted beats wait in the input buffer.
+``wgt_tready`` is low in the cycle after a beat with ``wgt_tlast`` is accepted, and it stays low until the engine has framed that beat.
+If the engine then takes further beats, which is the case where discarding ends at that beat in a sequence that is already open, ``wgt_tready`` rises in the cycle after the beat is framed.
+Otherwise it rises when the next sequence opens.
+During the discard after reset, ``wgt_tlast`` has no effect on ``wgt_tready``.
+
 Arithmetic
 ----------
 

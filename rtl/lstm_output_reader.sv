@@ -28,10 +28,11 @@ module lstm_output_reader
 );
 
   localparam int HALF = LAYERS / 2;
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 3;
+  localparam int BYTES = STREAM_WIDTH / 8;
 
-  // elements that the FIFO and the output register can hold
-  localparam logic [3:0] CAPACITY = 4'(2 * (FIFO_DEPTH + 1));
+  // elements that the FIFO and the two output registers can hold
+  localparam logic [3:0] CAPACITY = 4'(2 * (FIFO_DEPTH + 2));
 
   logic [1:0]                     pending_q;
   logic [INDEX_WIDTH-1:0]         index_q;
@@ -68,14 +69,23 @@ module lstm_output_reader
   logic [1:0]                     write_pointer_q;
   logic [1:0]                     read_pointer_q;
   logic [STREAM_WIDTH:0]          fifo_q [FIFO_DEPTH];
+  logic [1:0]                     stage_full_q;
+  logic [1:0][STREAM_WIDTH-1:0]   stage_data_q;
+  logic [1:0]                     stage_last_q;
+  logic                           stage_write_q;
+  logic [BYTES-1:0]               stage_read_q;
+  logic                           stage_read;
   logic                           out_valid_q;
-  logic [STREAM_WIDTH-1:0]        out_data_q;
-  logic                           out_last_q;
   logic                           out_enable_q;
 
   logic                           read;
   logic                           step_read;
   logic                           pop;
+  logic [1:0]                     stage_load;
+  logic [1:0]                     full_sent;
+  logic [1:0]                     full_held;
+  logic                           valid_sent;
+  logic                           valid_held;
   logic [2:0]                     count_next;
   logic [VECTOR_WIDTH-1:0]        west_pick;
   logic [VECTOR_WIDTH-1:0]        east_pick;
@@ -97,7 +107,6 @@ module lstm_output_reader
       index_q <= '0;
       parity_q <= 1'b0;
       outstanding_q <= '0;
-      departed_q <= 1'b0;
       reader_read_s1 <= 1'b0;
       read_s2 <= 1'b0;
       read_s3 <= 1'b0;
@@ -107,7 +116,6 @@ module lstm_output_reader
     end else begin
       pending_q <= pending_q + 2'(step_output) - 2'(step_read);
       outstanding_q <= outstanding_q + 4'(read) - {2'd0, departed_q, 1'b0};
-      departed_q <= out_valid_q & out_tready;
       if (step_read) begin
         index_q <= '0;
         parity_q <= !parity_q;
@@ -213,7 +221,7 @@ module lstm_output_reader
   end
 
   // output FIFO
-  assign pop = count_q != 3'd0 & (!out_valid_q | out_tready);
+  assign pop = count_q != 3'd0 & !stage_full_q[stage_write_q];
   assign count_next = count_q + 3'(push_s6) - 3'(pop);
 
   always_ff @(posedge clk) begin
@@ -221,18 +229,51 @@ module lstm_output_reader
       count_q <= '0;
       write_pointer_q <= '0;
       read_pointer_q <= '0;
-      out_valid_q <= 1'b0;
     end else begin
       count_q <= count_next;
       if (push_s6) begin
-        write_pointer_q <= write_pointer_q + 2'd1;
+        write_pointer_q <= write_pointer_q == 2'(FIFO_DEPTH - 1) ? 2'd0 : write_pointer_q + 2'd1;
       end
       if (pop) begin
-        read_pointer_q <= read_pointer_q + 2'd1;
-        out_valid_q <= 1'b1;
-      end else if (out_tready) begin
-        out_valid_q <= 1'b0;
+        read_pointer_q <= read_pointer_q == 2'(FIFO_DEPTH - 1) ? 2'd0 : read_pointer_q + 2'd1;
       end
+    end
+  end
+
+  // output registers
+  // Two registers alternate at the port, and out_tdata is picked between them
+  // by a flip-flop. A register is refilled only once it has been sent, so
+  // out_tready reaches a few control flip-flops and none of the data enables.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_stage
+    assign stage_load[entry] = pop & stage_write_q == entry[0];
+    assign full_sent[entry] = reset_n & ((stage_full_q[entry] & stage_read != entry[0]) | stage_load[entry]);
+    assign full_held[entry] = reset_n & (stage_full_q[entry] | stage_load[entry]);
+  end
+
+  assign stage_read = stage_read_q[0];
+  assign valid_sent = reset_n & (stage_full_q[!stage_read] | stage_load[!stage_read]);
+  assign valid_held = reset_n & (out_valid_q | stage_load[stage_read]);
+
+  // Kept as a module of its own, so that out_tready passes two gates at most.
+  // Each byte of out_tdata has its own copy of the register select, and
+  // each copy toggles from its own value, so that synthesis cannot merge
+  // them into one flip-flop that drives all 65 multiplexers.
+  lstm_select_register #(
+    .TERMS(2),
+    .WIDTH(4 + BYTES)
+  ) u_send (
+    .clk         (clk),
+    .select_terms({out_tready, out_valid_q}),
+    .selected    ({valid_sent, full_sent, {BYTES{reset_n}} & ~stage_read_q, reset_n}),
+    .otherwise   ({valid_held, full_held, {BYTES{reset_n}} & stage_read_q, 1'b0}),
+    .q           ({out_valid_q, stage_full_q, stage_read_q, departed_q})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_write_q <= 1'b0;
+    end else if (pop) begin
+      stage_write_q <= !stage_write_q;
     end
   end
 
@@ -244,19 +285,24 @@ module lstm_output_reader
   );
 
   always_ff @(posedge out_clk) begin
-    if (!reset_n) begin
-      out_last_q <= 1'b0;
-    end else if (pop) begin
-      out_last_q <= fifo_q[read_pointer_q][STREAM_WIDTH];
-    end
-    if (pop) begin
-      out_data_q <= fifo_q[read_pointer_q][STREAM_WIDTH-1:0];
+    for (int entry = 0; entry < 2; entry++) begin
+      if (!reset_n) begin
+        stage_last_q[entry] <= 1'b0;
+      end else if (stage_load[entry]) begin
+        stage_last_q[entry] <= fifo_q[read_pointer_q][STREAM_WIDTH];
+      end
+      if (stage_load[entry]) begin
+        stage_data_q[entry] <= fifo_q[read_pointer_q][STREAM_WIDTH-1:0];
+      end
     end
   end
 
   assign out_tvalid = out_valid_q;
-  assign out_tdata = out_data_q;
-  assign out_tlast = out_last_q;
+  for (genvar byte_index = 0; byte_index < BYTES; byte_index++) begin : g_byte
+    assign out_tdata[8*byte_index +: 8] = stage_read_q[byte_index] ? stage_data_q[1][8*byte_index +: 8] : stage_data_q[0][8*byte_index +: 8];
+  end
+
+  assign out_tlast = stage_read ? stage_last_q[1] : stage_last_q[0];
 
   // Assertions are judged only from the cycle after reset has been seen,
   // since every register holds an arbitrary value before it. These two
@@ -274,5 +320,9 @@ module lstm_output_reader
 
   fifo_room : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !push_s6 || count_q != 3'(FIFO_DEPTH) || pop);
+
+  // the register at the port is the one that holds the oldest beat
+  port_register : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
+    out_valid_q == stage_full_q[stage_read]);
 
 endmodule

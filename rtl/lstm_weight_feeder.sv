@@ -36,14 +36,39 @@ module lstm_weight_feeder
 
   localparam int CHUNK_LAST = 255;
 
-  logic                               tready_q;
-  logic                               tready_next;
+  logic                               port_ready_q;
+  logic                               port_ready_base;
+  logic                               tlast_hold_q;
+  logic                               realign_q;
+  logic [1:0]                         entry_valid_q;
+  logic [1:0]                         entry_last_q;
+  logic                               entry_write_q;
+  logic                               entry_read_q;
+  logic [1:0][LAYERS-1:0]             entry_enable_q;
+  logic                               write_pick_q;
+  logic [1:0]                         entry_fill;
+  logic [1:0]                         entry_keep;
+  logic [1:0]                         valid_taken;
+  logic [1:0]                         valid_held;
+  logic [1:0][LAYERS-1:0]             enable_taken;
+  logic [1:0][LAYERS-1:0]             enable_held;
+  logic                               head_valid;
+  logic                               head_last;
+  logic                               entries_empty;
+  logic                               entry_room;
+  logic                               hold_release;
+  logic                               hold_keep;
+  logic                               length_block;
+  logic                               admit;
+  logic                               load_next;
+  logic                               want_next;
+  logic [WEIGHT_WIDTH-1:0]            input_data;
+
+  logic                               take_q;
+  logic                               take_ready_next;
   logic                               room_next;
   logic                               pad_q;
   logic                               take_next;
-  logic [LAYERS-1:0]                  field_enable_q;
-  logic [LAYERS-1:0]                  field_clk;
-  logic [WEIGHT_WIDTH-1:0]            input_data;
 
   logic                               fill_q;
   logic                               discard_q;
@@ -102,30 +127,113 @@ module lstm_weight_feeder
   logic [1:0]                         ready_next;
   logic                               sealed_q;
 
-  // input register, gated by field
-  assign accept = wgt_tvalid & tready_q;
+  // port buffer
+  // The port writes a free entry of a two-entry buffer, and the framing
+  // logic below works from the buffer's head. wgt_tready is set one cycle
+  // ahead as if the beat in flight were taken.
+  assign head_valid = entry_valid_q[entry_read_q];
+  assign head_last = entry_last_q[entry_read_q];
+  assign accept = head_valid & take_q;
 
-  always_ff @(posedge clk) begin
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      field_enable_q[layer] <= !gate_reset_n | (take_next & layer_enable[layer]);
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry_state
+    assign entry_fill[entry] = port_ready_q & entry_write_q == entry[0];
+    assign entry_keep[entry] = entry_valid_q[entry] & !(accept & entry_read_q == entry[0]);
+  end
+
+  assign entries_empty = entry_keep == 2'b00;
+  assign entry_room = entries_empty | (!port_ready_q & entry_keep != 2'b11);
+
+  // After a beat with wgt_tlast the port stops until the framing logic has
+  // taken that beat and wants more, because the beats behind it may belong
+  // to a sequence that has not opened yet.
+  assign hold_release = entries_empty & want_next;
+  assign hold_keep = tlast_hold_q & !hold_release;
+
+  // Once a sequence's length is known with no step and no beat written, the
+  // port stops until the sequence settles, so that a beat taken just before
+  // still counts as written.
+  assign length_block = fill_q & length_known & !any_step & !accepted_any_q;
+
+  assign admit = entry_room & !hold_keep & !length_block;
+  assign want_next = discard_next | take_next;
+  assign load_next = take_next & admit;
+  assign port_ready_base = gate_reset_n & (realign | (want_next & admit));
+
+  // next state with and without a beat taken at the port
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry_next
+    assign valid_taken[entry] = reset_n & (entry_keep[entry] | entry_write_q == entry[0]);
+    assign valid_held[entry] = reset_n & entry_keep[entry];
+    for (genvar layer = 0; layer < LAYERS; layer++) begin : g_field
+      assign enable_taken[entry][layer] = !gate_reset_n | (layer_enable[layer] & load_next & entry_write_q != entry[0]);
+      assign enable_held[entry][layer] = !gate_reset_n | (layer_enable[layer] & load_next & entry_write_q == entry[0]);
     end
   end
 
+  // The flip-flops that follow the port handshake are kept in modules of
+  // their own, so that synthesis cannot fold a port input into the logic
+  // in front of them. Each port input then passes two gates at most.
+  lstm_select_register #(
+    .TERMS(2),
+    .WIDTH(3 + 2 * LAYERS)
+  ) u_accept (
+    .clk         (clk),
+    .select_terms({wgt_tvalid, port_ready_q}),
+    .selected    ({valid_taken, reset_n & !entry_write_q, enable_taken}),
+    .otherwise   ({valid_held, reset_n & entry_write_q, enable_held}),
+    .q           ({entry_valid_q, entry_write_q, entry_enable_q})
+  );
+
+  lstm_select_register #(
+    .TERMS(4),
+    .WIDTH(2)
+  ) u_tlast (
+    .clk         (clk),
+    .select_terms({wgt_tvalid, wgt_tlast, port_ready_q, !realign_q}),
+    .selected    ({1'b0, reset_n}),
+    .otherwise   ({port_ready_base, reset_n & hold_keep}),
+    .q           ({port_ready_q, tlast_hold_q})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_read_q <= 1'b0;
+    end else if (accept) begin
+      entry_read_q <= !entry_read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    realign_q <= realign;
+    write_pick_q <= entry_read_q;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (entry_fill[entry]) begin
+        entry_last_q[entry] <= wgt_tlast;
+      end
+    end
+  end
+
+  // entry registers, gated by entry and field
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_input_field
-    logic [FIELD_WIDTH-1:0] field_q;
+    logic [1:0][FIELD_WIDTH-1:0] entry_q;
 
-    lstm_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (field_enable_q[layer]),
-      .test_enable(scan_en),
-      .gated_clk  (field_clk[layer])
-    );
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic entry_clk;
 
-    always_ff @(posedge field_clk[layer]) begin
-      field_q <= wgt_tdata[FIELD_WIDTH*layer +: FIELD_WIDTH];
+      lstm_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (entry_enable_q[entry][layer]),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q[entry] <= wgt_tdata[FIELD_WIDTH*layer +: FIELD_WIDTH];
+      end
     end
 
-    assign input_data[FIELD_WIDTH*layer +: FIELD_WIDTH] = field_q;
+    // The entry taken in one cycle is written to the buffer in the next, and
+    // it cannot be refilled before the edge that ends that write.
+    assign input_data[FIELD_WIDTH*layer +: FIELD_WIDTH] = write_pick_q ? entry_q[1] : entry_q[0];
   end
 
   // framing by count
@@ -145,12 +253,12 @@ module lstm_weight_feeder
   // to the next beat with wgt_tlast.
   assign exact = length_known & any_step & step_offset == 6'd1 & at_start;
   assign beyond = length_known & (any_step ? ((step_offset == 6'd1 & !at_start) | (step_offset >= 6'd2 & step_offset < 6'd32)) : accepted_any_q);
-  assign empty = length_known & !any_step & !accepted_any_q;
+  assign empty = length_block & entry_valid_q == 2'b00 & !port_ready_q;
   assign settle = fill_q & (exact | beyond | empty);
 
   assign start_discard = settle & !stop_q & (exact | beyond);
   assign discard_active = discard_q | start_discard;
-  assign end_discard = discard_active & accept & wgt_tlast;
+  assign end_discard = discard_active & accept & head_last;
   assign discard_next = discard_active & !end_discard;
   assign fill_next = sequence_open | (fill_q & !settle);
 
@@ -158,7 +266,7 @@ module lstm_weight_feeder
   // the remaining counted beats, which the read side turns into zeros.
   assign writing = fill_q & !settle & !discard_q;
   assign write_now = accept & writing;
-  assign tlast_written = write_now & wgt_tlast;
+  assign tlast_written = write_now & head_last;
   assign pad_now = pad_q & writing;
   assign advance = write_now | pad_now;
   assign last_counted = advance & length_known & any_step & step_q == final_step & step_end;
@@ -180,11 +288,13 @@ module lstm_weight_feeder
   assign stop_next = !sequence_open & (stop_q | tlast_written);
   assign room_next = fill_next & !settle & !last_counted & !ready_next[next_select];
   assign take_next = room_next & !stop_next;
-  assign tready_next = gate_reset_n & (discard_next | realign | take_next);
+  // The discard after reset reaches the framing logic one cycle late, so
+  // that a beat that the port took in the last cycle of it is still dropped.
+  assign take_ready_next = gate_reset_n & (want_next | realign_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tready_q <= 1'b0;
+      take_q <= 1'b0;
       pad_q <= 1'b0;
       stop_q <= 1'b0;
       fill_q <= 1'b0;
@@ -200,7 +310,7 @@ module lstm_weight_feeder
       read_select_q <= 1'b0;
       read_address_q <= '0;
     end else begin
-      tready_q <= tready_next;
+      take_q <= take_ready_next;
       pad_q <= room_next & stop_next;
       stop_q <= stop_next;
       fill_q <= fill_next;
@@ -357,7 +467,7 @@ module lstm_weight_feeder
     assign weight_data[FIELD_WIDTH*layer +: FIELD_WIDTH] = transport_q;
   end
 
-  assign wgt_tready = tready_q;
+  assign wgt_tready = port_ready_q;
 
   // Assertions are judged only from the cycle after reset has been seen,
   // since every register holds an arbitrary value before it. These two
@@ -375,6 +485,10 @@ module lstm_weight_feeder
 
   chunk_overrun : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !read_issue || read_available);
+
+  // the port only writes a free entry
+  entry_overrun : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
+    !port_ready_q || !entry_valid_q[entry_write_q]);
 
   // no weight beat is taken after the sequence's wgt_tlast until the next one opens
   always_ff @(posedge clk) begin
