@@ -78,7 +78,9 @@ set clock_tile_offset 305.0
 set clock_leaf_window 50.0
 set clock_delay_buffers {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
 set clock_macro_pin clk
-set min_clock_layer M4
+# With the tree free to use M4, the register arrivals at global route were about 40 ps later than
+# the tree was sized for (mean 587 against 545 ps at SS), so the top's clock nets start at M5.
+set min_clock_layer M5
 # Every one of the top's 14,000 flip-flops is a scan flip-flop whose SI input is fed straight from
 # the previous QN, and the flow times shift paths so that they get hold repair. At a margin of
 # 10 ps and 20% of the instances, hold repair stopped at 13,017 buffers with -32 ps left
