@@ -128,3 +128,63 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 
      - engine_cts_2.rst
+   * - engine_cts_3 (first)
+     - lstm_engine
+     - clock tree with the tile trunk (failed in hold repair)
+     - -160.8 (after repair)
+     - -3,121
+     - -32.2 (FF, 13,017 buffers)
+     - not run
+     - not run
+     - 
+     - engine_cts_3.rst
+   * - engine_place_4
+     - lstm_engine
+     - placement, scan outputs on the north edge
+     - -18.5
+     - -18.5
+     - +0.7 (SS, ideal clock)
+     - not run
+     - not run
+     - 
+     - engine_cts_3.rst
+   * - engine_cts_3 (second)
+     - lstm_engine
+     - clock tree with the tile trunk
+     - -119.4
+     - -10,597
+     - +0.3 (FF)
+     - not run
+     - not run
+     - 8,707 (own cells)
+     - engine_cts_3.rst
+   * - engine_route_1 (global route)
+     - lstm_engine
+     - global route with repair
+     - -86.6
+     - -9,243
+     - +4.6 (FF)
+     - 0
+     - not run
+     - 8,792 (own cells)
+     - engine_route_1.rst
+   * - engine_route_1 (final)
+     - lstm_engine
+     - detailed route, final, GDS
+     - -53.8 (extracted)
+     - -5,001
+     - -32.7 (FF)
+     - 0
+     - 3
+     - 8,792 (own cells)
+     - engine_route_1.rst
+   * - engine_place_5
+     - lstm_engine
+     - placement, registered stream ports
+     - +16.4
+     - 0
+     - +19.7 (SS, ideal clock)
+     - not run
+     - not run
+     - 
+     - engine_place_5.rst

@@ -7,41 +7,43 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ![placed top level](runs/engine_place.png)
 
-**Status: not signed off.** `lstm_tile` is routed, has its GDS and hand-off views, and passes a whole sign-off run (SIGNOFF PASS, runs/tile_route_2.rst). The top, `lstm_engine`, is placed within 5% of the period, but its clock tree is not built yet (runs/engine_cts_1.rst, runs/engine_cts_2.rst), so it has no routed database or GDS, and its whole sign-off run fails on every layout check (runs/engine_signoff_0.rst). Each miss stands in signoff/pending. The RTL is not frozen.
+**Status: not signed off.** `lstm_tile` is routed, has its GDS and hand-off views, and passes a whole sign-off run (SIGNOFF PASS, runs/tile_route_2.rst). The top, `lstm_engine`, has its own clock trunk to the tile pins and has been routed to GDS once (runs/engine_route_1.rst, flow scripts of commit a770057, RTL of commit f0b4305), with setup misses on stream port paths, hold misses at FF on one late branch of the tree and three router markers. Those port paths called for an RTL change, which landed afterwards (commit e5752bf, review R18): the top placed with it meets setup at placement (runs/engine_place_5.rst), but it has not been routed. Each miss stands in signoff/pending. The RTL is not frozen.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | bench run workload, commit f0b4305 |
-| bench runs on RTL | all pass, under 40 s together | 12 of 12 and the 3 bad cases rejected, 24.2 s (top) and 22.9 s (tile) at sign-off | signoff --only bench, commit 296db76 |
+| step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | bench run workload, commit e5752bf |
+| bench runs on RTL | all pass, under 40 s together | 12 of 12 and the 3 bad cases rejected, 24.2 s (top) and 22.9 s (tile) at sign-off | signoff --only bench, commit 296db76; 12 of 12 again at commit e5752bf |
 | mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | runs/tile_route_2.rst (sign-off), commit f0b4305 |
-| mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | runs/engine_signoff_0.rst, commit f57439f |
-| line and branch coverage | at least 90% | 100%, 100% at both levels | signoff coverage, commit f57439f |
+| mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff --only mutants, commits f57439f and e5752bf |
+| line and branch coverage | at least 90% | 100%, 100% at both levels | signoff coverage, commit e5752bf |
 | whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/tile_route_2.rst, commit f0b4305 |
-| whole sign-off run, lstm_engine | SIGNOFF PASS | SIGNOFF FAIL, 7 passed, no routed database (open) | runs/engine_signoff_0.rst |
+| whole sign-off run, lstm_engine | SIGNOFF PASS | not signed off (open, see runs/engine_route_1.rst) | runs/engine_route_1.rst |
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | +11.0 ps | runs/tile_place_2.rst, commit a7f2494 |
-| placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | -13.7 ps | runs/engine_place_3.rst, commit a7f2494 |
+| placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | +16.4 ps | runs/engine_place_5.rst, commit f667e6c |
 | routed setup and hold, lstm_tile | 0 or better | +21.4 ps SS, +8.1 ps FF (sign-off and flat sta alike) | runs/tile_route_2.rst |
+| routed setup and hold, lstm_engine | 0 or better | -53.8 ps SS (port paths, RTL fixed since), -32.7 ps FF, flow's extraction (open) | runs/engine_route_1.rst |
 | synthesized cells, lstm_tile | about 24,000 planned | 31,768 | runs/tile_place_1.rst |
-| synthesized cells, top's own | about 17,000 planned | 44,652 | runs/engine_signoff_0.rst |
-| starting utilization | 60% tile, 54% top | 59.8%, 54.0% | runs/tile_place_1.rst, runs/engine_place_1.rst |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | tile alone 328 ps mean (381.9 ps late with derate), skew 44 to 48 ps; through the top not built (open) | runs/tile_route_2.rst |
+| synthesized cells, top's own | about 17,000 planned | 45,821 | runs/engine_place_5.rst |
+| starting utilization | 60% tile, 54% top | 59.8%, 54.0% | runs/tile_place_1.rst, runs/engine_place_5.rst |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | tile alone 328 ps mean (381.9 ps late with derate), skew 44 to 48 ps; top registers 456.7 to 595.8 ps at SS on the routed top, tile pins about 226 ps; not measured flat (open) | runs/tile_route_2.rst, runs/engine_route_1.rst |
 | power at idle, partial load | 15%, 40% of full load | not measured on the engine (open) | signoff/pending |
 | clock-gated flip-flops | at least 90% | 99.9% tile (final), 97.4% engine (scan stage) | runs/tile_route_2.rst |
 | SLVT share | at most 35% of cells | 3.6% tile (final); engine not final (open) | runs/tile_route_2.rst |
-| static IR drop | 2% top, 1% tile | 0.47% tile (sign-off); top not routed (open) | runs/tile_route_2.rst |
-| reset in four-state simulation | no unknown control output | passes (make reset-x) | commit 8d4fe29 |
-| scan shift through every chain | all chains shift | both tile chains on the final tile netlist (1398 and 1397 flops); top chains open | make scan-shift-tile, commit f0b4305 |
+| static IR drop | 2% top, 1% tile | 0.47% tile (sign-off); top not judged yet (open) | runs/tile_route_2.rst |
+| reset in four-state simulation | no unknown control output | passes (make reset-x) | commits 8d4fe29 and e5752bf |
+| scan shift through every chain | all chains shift | both tile chains on the final tile netlist (1398 and 1397 flops); all 16 top chains (2262 to 2271 flops, one lockup latch each) on the routed top's netlist | make scan-shift-tile, commit f0b4305; make scan-shift-engine on 5_2_grt, runs/engine_route_1.rst |
 
 ## Open
 
-- The top's clock tree. The stock tree builder balanced the top's registers to the tiles' 319 ps of internal insertion and reached 670 to 816 ps, over 595 ps, and hold repair ran out of buffers (runs/engine_cts_1.rst). A trunk built by script to the tile pins reached them at 226 ps and the top's registers at 486 to 573 ps, but legalization then failed on hold buffers in the weight read fence (runs/engine_cts_2.rst). Routing, GDS, views, IR drop with the bump sources, and the top's whole sign-off run follow from it.
-- The project's measurements that need the top's final netlist: flat timing and insertion through the hierarchy, power ratios, gating and SLVT over the whole engine, and the scan shift through the sixteen top chains (signoff/pending).
-- The tile database was built with the flow scripts of commit 090bd7f, which have not changed since, but `make signoff` has not yet been run from a clean checkout.
+- The top with the RTL of commit e5752bf: clock tree, routing and a whole sign-off run. Its placement meets setup (runs/engine_place_5.rst).
+- On the routed top (runs/engine_route_1.rst): hold at FF misses by up to 32.7 ps into the output reader and the lockup latches of chains 14 and 15, which hang on the latest branch of the tree; the three router markers sit on a via of the double-width trunk rule; repair cloned a clock gate whose name breaks the flow's SPEF read; and the top's registers reach 595.8 ps at SS, at the insertion target before the tile's share is added flat.
+- The project's measurements on the top's final netlist: flat timing and insertion through the hierarchy, power ratios, gating and SLVT over the whole engine (signoff/pending).
+- The tile database was built with the flow scripts of commit 090bd7f. Later commits changed shared scripts (global_place.tcl) only in ways that leave the tile's stages as they were, so its stamps now ask for a rebuild from global placement, and `make signoff` has not yet been run from a clean checkout.
 - The SRAM row has denser M5 straps and bumps but not the denser M7 and M8 straps of review R11.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,541 placed cells) stays above the 24,000 planned (runs/tile_place_2.rst).
-- RTL freeze and the outline in the specification are not declared yet, since the top's layout may still call for RTL changes.
+- RTL freeze and the outline in the specification are not declared, since the RTL changed after the first routed top. The outline of that RTL at 54% and 1.6:1 is 495.936 x 309.960 um (runs/engine_place_5.rst).
 
 ## Use
 
@@ -52,7 +54,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make bench` | builds the testbench with Verilator, runs its twelve runs and checks that its three bad cases fail |
 | `make tile-place`, `make engine-place` | synthesis and the project's floorplan, grid, scan-swap and placement stages, with placed timing |
 | `make tile-gds`, `make tile-views` | the tile through clock tree, routing and final to GDS, and its LEF and Liberty from the routed tile |
-| `make engine-gds` | the same stages for the top (its clock tree does not complete yet) |
+| `make engine-gds` | the same stages for the top, with its own clock trunk to the tile pins |
 | `make measure`, `make measure-fault` | the project's measurements (flat timing, insertion and skew, power ratios, gating, SLVT share, floorplan) and their failing cases |
 | `make reset-x`, `make scan-shift-tile`, `make scan-shift-engine`, `make gate-activity` | four-state reset simulation, scan shift through every chain, gate-level activity for power |
 | `make signoff` | rebuilds every level from a clean build folder to GDS and runs sign-off and the measurements (hours, outside CI) |
