@@ -72,3 +72,52 @@ GDS
 
 The merged GDS (252 MB) has the eight routed tiles and empty cells for the ten fakeram SRAMs, which have no layout.
 The stream's own check had failed on KLayout's warning for each cell that is allowed to stay empty, which it now allows.
+
+Sign-off and measurements
+-------------------------
+
+A whole ``signoff run --record`` of the top started on this database at 08:58 from commit cc270b5 (the same RTL, flow scripts and constraints, with the bump positions as power sources).
+These checks had reported when this record was written:
+
+::
+
+   PASS  size         2 of 2 items passed, 93 s
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 126 s
+   PASS  bench        15 of 15 items passed, 126 s
+   FAIL  structure    7 of 8 items passed, 139 s      (only its pending row, which is removed)
+   FAIL  antenna      0 of 1 items passed, 241 s      (only its pending row; the kit has no antenna rules)
+   OPEN  equiv        5 of 6 items passed, 726 s
+         fail macros: 16 of 2878 macro inputs differ from the synthesised netlist: u_tile_7/scan_in[0], ...
+   FAIL  crossings    2 of 3 items passed, 810 s      (only its pending row, which is removed)
+   OPEN  gatesim      0 of 24 items passed, 1016 s
+         fail synth/test=workload: fails from seed3, ones: %Error: lstm_tile_control.sv:200: Assertion failed
+         in lstm_engine_tb.dut.u_u_tile_4.u_control.previous_window
+   PASS  mutants      2 of 2 items passed, 1044 s
+
+The equivalence miss is the scan stitch: the tiles' ``scan_in`` pins are fed from the lockup latches, where the synthesized netlist has the ``scan_in`` ports, and the check compares macro inputs with ``scan_en`` at 0 only.
+The gate simulation fails on the synthesized top at a tile assertion that the tile's own gate simulation passes, and it was not diagnosed here.
+The layout, timing and deck checks had not reported, so the run's verdict is not recorded, and runs/signoff.csv keeps the tile's row only.
+
+The project's flat measurements on this database (make measure, from the flow's SPEF):
+
+::
+
+   FAIL flat_timing: flat setup at SS, WNS -39.6 ps; flat hold at FF, WNS -32.7 ps
+   FAIL parasitics: 8 drivers without parasitics
+   PASS clock_sinks: 36346 sinks reached from clk, 0 without a clock arrival
+   FAIL insertion_delay: 607.5 ps at u_tile_2/u_cells/g_slot[0].u_pipe/forget_q[21]$_SDFF_PN0_/CLK, limit 595.0
+   FAIL clock_skew: 120.3 ps from 487.3 at u_sequencer/element_zero_s4[5]$_DFF_P_/CLK to 607.5 at
+        u_tile_2/u_cells/g_slot[0].u_pipe/forget_q[21]$_SDFF_PN0_/CLK, limit 100.0
+
+The 8 drivers without parasitics are the nets of the cloned clock gate above.
+Through the hierarchy the latest registers are the tiles' (about 227 ps of trunk and up to 381 ps inside the tile with the late derate), so the top's share of the 595 ps is too large by some 13 ps, and its earliest registers are 120 ps ahead of them.
+The scan shift passed through all sixteen top chains on the netlist of this database at global route (5_2_grt), which detailed routing does not change:
+
+::
+
+   chain expected  traced inverted lockups      (0 to 15: 2262 to 2271 flip-flops, one lockup each)
+   16 chains, 4606 shift cycles, seeds 1 2
+   SCAN_SHIFT PASS lstm_engine in 1307 s
+
+The gate-level activity for the power ratios was recorded from the same netlists (``ACTIVITY PASS``, windows of 1,865 ns in the workload, partial and idle runs).

@@ -188,3 +188,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 
      - engine_place_5.rst
+   * - engine_cts_4
+     - lstm_engine
+     - clock tree, registered stream ports
+     - +11.7
+     - 0
+     - -1.3 (FF)
+     - not run
+     - not run
+     - 8,830 (own cells)
+     - engine_place_5.rst

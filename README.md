@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ![placed top level](runs/engine_place.png)
 
-**Status: not signed off.** `lstm_tile` is routed, has its GDS and hand-off views, and passes a whole sign-off run (SIGNOFF PASS, runs/tile_route_2.rst). The top, `lstm_engine`, has its own clock trunk to the tile pins and has been routed to GDS once (runs/engine_route_1.rst, flow scripts of commit a770057, RTL of commit f0b4305), with setup misses on stream port paths, hold misses at FF on one late branch of the tree and three router markers. Those port paths called for an RTL change, which landed afterwards (commit e5752bf, review R18): the top placed with it meets setup at placement (runs/engine_place_5.rst), but it has not been routed. Each miss stands in signoff/pending. The RTL is not frozen.
+**Status: not signed off.** `lstm_tile` is routed, has its GDS and hand-off views, and passes a whole sign-off run (SIGNOFF PASS, runs/tile_route_2.rst). The top, `lstm_engine`, has its own clock trunk to the tile pins and has been routed to GDS once (runs/engine_route_1.rst, flow scripts of commit a770057, RTL of commit f0b4305), with setup misses on stream port paths, hold misses at FF on one late branch of the tree and three router markers. Those port paths called for an RTL change, which landed afterwards (commit e5752bf, review R18): the top placed with it meets setup at placement and after its clock tree (+11.7 ps, hold -1.3 ps at FF, runs/engine_place_5.rst), but it has not been routed. Each miss stands in signoff/pending. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -19,15 +19,15 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 | mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff --only mutants, commits f57439f and e5752bf |
 | line and branch coverage | at least 90% | 100%, 100% at both levels | signoff coverage, commit e5752bf |
 | whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/tile_route_2.rst, commit f0b4305 |
-| whole sign-off run, lstm_engine | SIGNOFF PASS | not signed off (open, see runs/engine_route_1.rst) | runs/engine_route_1.rst |
+| whole sign-off run, lstm_engine | SIGNOFF PASS | on the routed top: size, design, bench, coverage and mutants pass; equiv (scan stitch at the tile pins) and gatesim (a tile assertion) open; the layout, timing and deck checks had not reported when recorded (open) | runs/engine_route_1.rst, commit cc270b5 |
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | +11.0 ps | runs/tile_place_2.rst, commit a7f2494 |
 | placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | +16.4 ps | runs/engine_place_5.rst, commit f667e6c |
 | routed setup and hold, lstm_tile | 0 or better | +21.4 ps SS, +8.1 ps FF (sign-off and flat sta alike) | runs/tile_route_2.rst |
-| routed setup and hold, lstm_engine | 0 or better | -53.8 ps SS (port paths, RTL fixed since), -32.7 ps FF, flow's extraction (open) | runs/engine_route_1.rst |
+| routed setup and hold, lstm_engine | 0 or better | -53.8 ps SS (port paths, RTL fixed since), -32.7 ps FF, flow's extraction; flat through both levels -39.6 ps SS, -32.7 ps FF (open) | runs/engine_route_1.rst |
 | synthesized cells, lstm_tile | about 24,000 planned | 31,768 | runs/tile_place_1.rst |
 | synthesized cells, top's own | about 17,000 planned | 45,821 | runs/engine_place_5.rst |
 | starting utilization | 60% tile, 54% top | 59.8%, 54.0% | runs/tile_place_1.rst, runs/engine_place_5.rst |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | tile alone 328 ps mean (381.9 ps late with derate), skew 44 to 48 ps; top registers 456.7 to 595.8 ps at SS on the routed top, tile pins about 226 ps; not measured flat (open) | runs/tile_route_2.rst, runs/engine_route_1.rst |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | flat on the routed top 607.5 ps and 120.3 ps (open); tile alone 328 ps mean (381.9 ps late with derate), skew 44 to 48 ps; top registers 456.7 to 595.8 ps at SS on the routed top, 497.4 to 594.4 ps after the tree of the new RTL, tile pins about 227 ps; not measured flat (open) | runs/tile_route_2.rst, runs/engine_route_1.rst, runs/engine_place_5.rst |
 | power at idle, partial load | 15%, 40% of full load | not measured on the engine (open) | signoff/pending |
 | clock-gated flip-flops | at least 90% | 99.9% tile (final), 97.4% engine (scan stage) | runs/tile_route_2.rst |
 | SLVT share | at most 35% of cells | 3.6% tile (final); engine not final (open) | runs/tile_route_2.rst |
@@ -37,8 +37,8 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ## Open
 
-- The top with the RTL of commit e5752bf: clock tree, routing and a whole sign-off run. Its placement meets setup (runs/engine_place_5.rst).
-- On the routed top (runs/engine_route_1.rst): hold at FF misses by up to 32.7 ps into the output reader and the lockup latches of chains 14 and 15, which hang on the latest branch of the tree; the three router markers sit on a via of the double-width trunk rule; repair cloned a clock gate whose name breaks the flow's SPEF read; and the top's registers reach 595.8 ps at SS, at the insertion target before the tile's share is added flat.
+- The top with the RTL of commit e5752bf: routing and a whole sign-off run. After its clock tree, setup is met (+11.7 ps) and hold misses by 1.3 ps at FF (runs/engine_place_5.rst).
+- On the routed top (runs/engine_route_1.rst): hold at FF misses by up to 32.7 ps into the output reader and the lockup latches of chains 14 and 15, which hang on the latest branch of the tree; the three router markers sit on a via of the double-width trunk rule; repair cloned a clock gate whose name breaks the flow's SPEF read; and flat through the hierarchy the insertion is 607.5 ps and the skew 120.3 ps, over 595 and 100 ps, at the tiles' registers.
 - The project's measurements on the top's final netlist: flat timing and insertion through the hierarchy, power ratios, gating and SLVT over the whole engine (signoff/pending).
 - The tile database was built with the flow scripts of commit 090bd7f. Later commits changed shared scripts (global_place.tcl) only in ways that leave the tile's stages as they were, so its stamps now ask for a rebuild from global placement, and `make signoff` has not yet been run from a clean checkout.
 - The SRAM row has denser M5 straps and bumps but not the denser M7 and M8 straps of review R11.
