@@ -19,7 +19,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 | mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff --only mutants, commits f57439f and e5752bf |
 | line and branch coverage | at least 90% | 100%, 100% at both levels | signoff coverage, commit e5752bf |
 | whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/tile_route_2.rst, commit f0b4305 |
-| whole sign-off run, lstm_engine | SIGNOFF PASS | on the routed top: size, design, bench, coverage and mutants pass; equiv (scan stitch at the tile pins) and gatesim (a tile assertion) open; the layout, timing and deck checks had not reported when recorded (open) | runs/engine_route_1.rst, commit cc270b5 |
+| whole sign-off run, lstm_engine | SIGNOFF PASS | on the routed top: size, design, bench, coverage, mutants and LVS pass; equiv (scan stitch at the tile pins) and gatesim (a tile assertion) open; the layout, timing and deck checks had not reported when recorded (open) | runs/engine_route_1.rst, commit cc270b5 |
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | +11.0 ps | runs/tile_place_2.rst, commit a7f2494 |
 | placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | +16.4 ps | runs/engine_place_5.rst, commit f667e6c |
 | routed setup and hold, lstm_tile | 0 or better | +21.4 ps SS, +8.1 ps FF (sign-off and flat sta alike) | runs/tile_route_2.rst |
