@@ -90,7 +90,9 @@ set hold_buffer_percent 40
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
-set route_end_iteration 64
+# In runs/engine_route_1.rst the last three markers stood from iteration 8 to 64, and those 56
+# iterations took most of the 10,519 s of detailed routing; later iterations only repeat them.
+set route_end_iteration 20
 
 # final
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 
 # timing repair on the extracted parasitics
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -skip_gate_cloning -verbose
 
 # Unchanged cells are locked, so that legalization moves only new and resized ones.
 set locked {}

@@ -16,6 +16,25 @@ set_dont_use $::env(FLOW_DONT_USE)
 # routed on M4 and above, so it is sized for the clock wire layer of the settings instead.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Timing repair at placement may clone a clock gate. The clone's name and its clock net's name
+# hold the hierarchy's '/' behind a prefix, and the final stage's SPEF read finds neither
+# (STA-1648, STA-1650 in runs/engine_route_1.rst), so they are renamed with '_' in its place.
+# Later repairs run with -skip_gate_cloning.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clone* [$inst getName]] && [string first / [$inst getName]] >= 0} {
+        $inst rename [string map {/ _} [$inst getName]]
+        incr renamed
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match clone* [$net getName]] && [string first / [$net getName]] >= 0} {
+        $net rename [string map {/ _} [$net getName]]
+        incr renamed
+    }
+}
+puts "cloned clock gates and nets renamed: $renamed"
+
 # The SRAM pin channels have no rows, and the hold buffers that repair puts at the SRAM pins need
 # a longer move than the legalizer's default (in a trial, 82 of 11,720 found no site within 100
 # rows and 500 sites). The top's placement limit is used here too. A failed legalization still
@@ -170,7 +189,12 @@ for {set distance $clock_trunk_step} {$distance < $length - 0.5 * $clock_trunk_s
 }
 trunk_branch [trunk_buffer $centre_x $trunk_y $net] $tile_pins $trunk_y
 
-create_ndr -name clock_trunk -spacing *2 -width *2
+# Double spacing at the default width. The technology's width tables allow only 0.024 or 0.12 um
+# on M5 and 0.032 or 0.16 um on M6 and M7, so a double width is no legal width; with it the
+# router left Rect Only markers at a via (runs/engine_route_1.rst). A wider legal width makes the
+# trunk slower, since its stages are limited by the wire's capacitance: at placement estimates,
+# a 0.16 um wire brought the tile pins from 242 to 255 to 286 ps (runs/engine_trunk_1.rst).
+create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
@@ -397,7 +421,7 @@ for {set round 0} {$round < 20} {incr round} {
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
-    -max_buffer_percent $hold_buffer_percent -verbose
+    -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose
 legalize repair
 optimize_mirroring
 check_placement -verbose

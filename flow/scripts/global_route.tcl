@@ -28,7 +28,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
-    -max_buffer_percent $hold_buffer_percent -verbose
+    -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose
 global_route -start_incremental
 join_fences
 detailed_placement
