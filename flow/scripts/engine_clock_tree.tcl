@@ -16,24 +16,22 @@ set_dont_use $::env(FLOW_DONT_USE)
 # routed on M4 and above, so it is sized for the clock wire layer of the settings instead.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Timing repair at placement may clone a clock gate. The clone's name and its clock net's name
-# hold the hierarchy's '/' behind a prefix, and the final stage's SPEF read finds neither
-# (STA-1648, STA-1650 in runs/engine_route_1.rst), so they are renamed with '_' in its place.
-# Later repairs run with -skip_gate_cloning.
-set renamed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clone* [$inst getName]] && [string first / [$inst getName]] >= 0} {
-        $inst rename [string map {/ _} [$inst getName]]
-        incr renamed
+# The tree builder and timing repair may clone a clock gate. The names of the clone, its clock
+# net and the buffers on that net keep the hierarchy's '/' (some as '\/') behind a prefix, and
+# the final stage's SPEF read finds them not (STA-1648, STA-1650 in runs/engine_route_1.rst), so
+# they are renamed with '_' in its place before the database is written. Repair here and later
+# runs with -skip_gate_cloning.
+proc rename_clones {} {
+    set renamed 0
+    foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+        set name [$object getName]
+        if {[string first clone $name] >= 0 && [string first / $name] >= 0} {
+            $object rename [string map {\\/ _ / _} $name]
+            incr renamed
+        }
     }
+    puts "cloned clock gates and nets renamed: $renamed"
 }
-foreach net [[ord::get_db_block] getNets] {
-    if {[string match clone* [$net getName]] && [string first / [$net getName]] >= 0} {
-        $net rename [string map {/ _} [$net getName]]
-        incr renamed
-    }
-}
-puts "cloned clock gates and nets renamed: $renamed"
 
 # The SRAM pin channels have no rows, and the hold buffers that repair puts at the SRAM pins need
 # a longer move than the legalizer's default (in a trial, 82 of 11,720 found no site within 100
@@ -341,6 +339,7 @@ legalize tree
 set ::clock_tree_built 1
 read_sdc flow/constraints/$level.sdc
 estimate_parasitics -placement
+rename_clones
 stage_report 5_1_cts_tree
 
 # the tree before repair, to restart analysis from
@@ -430,6 +429,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+rename_clones
 estimate_parasitics -placement
 stage_report 5_1_cts
 write_db $build/5_1_cts.odb
