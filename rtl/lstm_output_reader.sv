@@ -304,14 +304,19 @@ module lstm_output_reader
 
   assign out_tlast = stage_read ? stage_last_q[1] : stage_last_q[0];
 
-  // Assertions are judged only from the cycle after reset has been seen,
-  // since every register holds an arbitrary value before it. These two
-  // registers feed only the assertions, so synthesis removes them.
+  // Assertions are judged only from the cycle after reset has been seen for
+  // four cycles in a row, since every register holds an arbitrary value
+  // before it. The registers of the reset pipeline do too, and up to three of
+  // them lie between the reset pin and this reset, so a shorter run can be
+  // power-up noise. These registers feed only the assertions, so synthesis
+  // removes them.
+  logic [2:0] reset_run = '0;
   logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_seen <= reset_seen | !reset_n;
+    reset_run <= {reset_run[1:0], !reset_n};
+    reset_seen <= reset_seen | (&reset_run & !reset_n);
     checks_on <= reset_seen;
   end
 
