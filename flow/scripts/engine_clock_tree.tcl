@@ -187,11 +187,12 @@ for {set distance $clock_trunk_step} {$distance < $length - 0.5 * $clock_trunk_s
 }
 trunk_branch [trunk_buffer $centre_x $trunk_y $net] $tile_pins $trunk_y
 
-# Double spacing at the default width. The technology's width tables allow only 0.024 or 0.12 um
-# on M5 and 0.032 or 0.16 um on M6 and M7, so a double width is no legal width; with it the
-# router left Rect Only markers at a via (runs/engine_route_1.rst). A wider legal width makes the
-# trunk slower, since its stages are limited by the wire's capacitance: at placement estimates,
-# a 0.16 um wire brought the tile pins from 242 to 255 to 286 ps (runs/engine_trunk_1.rst).
+# Double spacing at the default width. The double width of runs/engine_route_1.rst is no legal
+# width: the technology's width tables allow 0.024 or 0.12 um on M5 and 0.032 or 0.16 um on M6
+# and M7, the platform's deck flags even multiples of the minimum width (M6.W.3), and the router
+# left Rect Only markers at one of its vias. It made the trunk about 48 ps faster at placement
+# estimates (tile pins at 227 against 276 ps, runs/engine_trunk_1.rst); with the probe's wire
+# values for a 0.16 um wire the pins came no earlier than 255 ps.
 create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
