@@ -198,3 +198,23 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 8,830 (own cells)
      - engine_place_5.rst
+   * - engine_trunk_1
+     - lstm_engine
+     - probe of trunk cells, stages and wire on engine_cts_4's tree
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - engine_trunk_1.rst
+   * - engine_cts_5
+     - lstm_engine
+     - clock tree, trunk at legal width
+     - -6.2
+     - -18.5
+     - -1.3 (FF)
+     - not run
+     - not run
+     - 8,836 (all cells)
+     - engine_cts_5.rst

@@ -17,10 +17,10 @@ name = "shift"
 sdc = ["flow/constraints/lstm_engine.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "lstm_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flip-flops, stitches the chains through the tiles and adds lockup latches after synthesis; scan_en also drives every clock gate's test enable"
+reason = "the flow swaps in scan flip-flops, stitches the chains through the tiles and adds lockup latches after synthesis; scan_en also drives every clock gate's test enable. The stitch feeds each tile's scan_in from a lockup latch in place of the scan_in port; with scan_en at 0 the tile's scan flip-flops read no scan_in, so it is held at 0 in both netlists"
 
 [[allow]]
 what = "latch"

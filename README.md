@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ![placed top level](runs/engine_place.png)
 
-**Status: not signed off.** `lstm_tile` is routed, has its GDS and hand-off views, and passes a whole sign-off run (SIGNOFF PASS, runs/tile_route_2.rst). The top, `lstm_engine`, has its own clock trunk to the tile pins and has been routed to GDS once (runs/engine_route_1.rst, flow scripts of commit a770057, RTL of commit f0b4305), with setup misses on stream port paths, hold misses at FF on one late branch of the tree and three router markers. Those port paths called for an RTL change, which landed afterwards (commit e5752bf, review R18): the top placed with it meets setup at placement and after its clock tree (+11.7 ps, hold -1.3 ps at FF, runs/engine_place_5.rst), but it has not been routed. Each miss stands in signoff/pending. The RTL is not frozen.
+**Status: not signed off.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test. `lstm_tile` is routed, has its GDS and hand-off views, and passes a whole sign-off run on the frozen RTL (SIGNOFF PASS, runs/engine_cts_5.rst; its layout is that of runs/tile_route_2.rst). The top, `lstm_engine`, was routed to GDS once with the RTL of commit f0b4305 (runs/engine_route_1.rst). With the frozen RTL it is placed (runs/engine_place_5.rst) and has its clock tree with a trunk of legal width (runs/engine_cts_5.rst: setup -6.2 ps, hold -1.3 ps at FF); its routing had not finished when these figures were written, so no whole sign-off run of it is recorded for this RTL. The insertion-delay and skew targets through the hierarchy are missed after three attempts, limited by the tile's own insertion delay (runs/engine_trunk_1.rst). Each miss stands in signoff/pending.
 
 ## Targets and measured results
 
@@ -18,7 +18,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 | mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | runs/tile_route_2.rst (sign-off), commit f0b4305 |
 | mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff --only mutants, commits f57439f and e5752bf |
 | line and branch coverage | at least 90% | 100%, 100% at both levels | signoff coverage, commit e5752bf |
-| whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/tile_route_2.rst, commit f0b4305 |
+| whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, frozen RTL | runs/engine_cts_5.rst, commit e973d7b (layout of runs/tile_route_2.rst) |
 | whole sign-off run, lstm_engine | SIGNOFF PASS | on the routed top: size, design, bench, coverage, mutants and LVS pass; equiv (scan stitch at the tile pins) and gatesim (a tile assertion) open; the layout, timing and deck checks had not reported when recorded (open) | runs/engine_route_1.rst, commit cc270b5 |
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | +11.0 ps | runs/tile_place_2.rst, commit a7f2494 |
 | placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | +16.4 ps | runs/engine_place_5.rst, commit f667e6c |
@@ -27,7 +27,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 | synthesized cells, lstm_tile | about 24,000 planned | 31,768 | runs/tile_place_1.rst |
 | synthesized cells, top's own | about 17,000 planned | 45,821 | runs/engine_place_5.rst |
 | starting utilization | 60% tile, 54% top | 59.8%, 54.0% | runs/tile_place_1.rst, runs/engine_place_5.rst |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | flat on the routed top 607.5 ps and 120.3 ps (open); tile alone 328 ps mean (381.9 ps late with derate), skew 44 to 48 ps; top registers 456.7 to 595.8 ps at SS on the routed top, 497.4 to 594.4 ps after the tree of the new RTL, tile pins about 227 ps; not measured flat (open) | runs/tile_route_2.rst, runs/engine_route_1.rst, runs/engine_place_5.rst |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | missed after three attempts (open): best flat figures 607.5 ps and 120.3 ps on the routed top of runs/engine_route_1.rst, whose trunk had an illegal double width; tile alone 381.9 ps late with derate, skew 44 to 48 ps; with a legal trunk the tile pins sit at 275.6 ps and the top's registers at 552.7 to 655.6 ps at SS after the tree; no trunk variant brings the tile pins earlier | runs/engine_trunk_1.rst, runs/engine_cts_5.rst, runs/tile_route_2.rst |
 | power at idle, partial load | 15%, 40% of full load | not measured on the engine (open) | signoff/pending |
 | clock-gated flip-flops | at least 90% | 99.9% tile (final), 97.4% engine (scan stage) | runs/tile_route_2.rst |
 | SLVT share | at most 35% of cells | 3.6% tile (final); engine not final (open) | runs/tile_route_2.rst |
@@ -37,13 +37,15 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ## Open
 
-- The top with the RTL of commit e5752bf: routing and a whole sign-off run. After its clock tree, setup is met (+11.7 ps) and hold misses by 1.3 ps at FF (runs/engine_place_5.rst).
-- On the routed top (runs/engine_route_1.rst): hold at FF misses by up to 32.7 ps into the output reader and the lockup latches of chains 14 and 15, which hang on the latest branch of the tree; the three router markers sit on a via of the double-width trunk rule; repair cloned a clock gate whose name breaks the flow's SPEF read; and flat through the hierarchy the insertion is 607.5 ps and the skew 120.3 ps, over 595 and 100 ps, at the tiles' registers.
+- The top with the frozen RTL: detailed routing, final, GDS and a whole sign-off run. After its clock tree (runs/engine_cts_5.rst) setup misses by 6.2 ps on a lockup latch's shift path into a tile and hold by 1.3 ps at FF; global and detailed routing were under way when these figures were written.
+- Insertion delay and skew through the hierarchy (open after three attempts, runs/engine_trunk_1.rst): the tile's own tree takes up to 381.9 ps with derate and a legal trunk at least 276 ps, so the tile's tree would have to lose about 80 ps. That needs a tile rebuild.
+- On the routed top of the old RTL (runs/engine_route_1.rst): hold at FF misses by up to 32.7 ps and setup by 53.8 ps on port paths (RTL fixed since). The three router markers sat on a via of the double-width trunk rule, which is no legal width; the trunk now has double spacing at the default width. A cloned clock gate broke the flow's SPEF read; clones are now renamed and repairs no longer clone gates.
 - The project's measurements on the top's final netlist: flat timing and insertion through the hierarchy, power ratios, gating and SLVT over the whole engine (signoff/pending).
-- The tile database was built with the flow scripts of commit 090bd7f. Later commits changed shared scripts (global_place.tcl) only in ways that leave the tile's stages as they were, so its stamps now ask for a rebuild from global placement, and `make signoff` has not yet been run from a clean checkout.
+- The gate simulations on the top's final netlist have not run for the frozen RTL; those on its synthesized netlist pass since commit e973d7b (runs/engine_cts_5.rst).
+- The tile database was built with the flow scripts of commit 090bd7f. Later commits changed shared scripts (global_place.tcl, global_route.tcl and eco.tcl, which no longer clone gates) in ways that the tile's stages did not use when it was built, so its stamps ask for a rebuild, and `make signoff` has not yet been run from a clean checkout.
+- The top's clock-tree database of runs/engine_cts_5.rst was built on the placement of commit f667e6c with `make -o build/lstm_engine/4_place.odb`; the stamps of the later commits ask for a rebuild from synthesis, which yields the same netlist only if the change of commit e973d7b (registers read only by assertions) leaves synthesis unchanged, and that was not checked by a new synthesis.
 - The SRAM row has denser M5 straps and bumps but not the denser M7 and M8 straps of review R11.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,541 placed cells) stays above the 24,000 planned (runs/tile_place_2.rst).
-- RTL freeze and the outline in the specification are not declared, since the RTL changed after the first routed top. The outline of that RTL at 54% and 1.6:1 is 495.936 x 309.960 um (runs/engine_place_5.rst).
 
 ## Use
 
