@@ -81,3 +81,24 @@ Conclusion
 The trunk cannot lose 30 ps at legal widths: the top alone cannot bring the tile registers under 595 ps.
 With a legal trunk the tile pins sit about 276 ps after the clock port at placement estimates, so the tile's own tree would need to stay under about 300 ps with derate, against 381.9 ps now.
 The insertion target is therefore pending with its best figure (607.5 ps, runs/engine_route_1.rst), after three attempts (the stock tree in runs/engine_cts_1.rst, the own trunk of runs/engine_cts_3.rst and engine_route_1, and this probe); what limits it is the tile's insertion delay, which a tile clock tree built for it (fewer levels below its clock gates) would have to cut by about 80 ps.
+
+The tile's tree
+---------------
+
+Since the top cannot close the gap, ``flow/probes/tile_tree_probe.tcl`` asked the same of the tile's tree, on the tile's clock-tree database (``5_1_cts.odb`` of runs/tile_route_2.rst, flow scripts of commit 090bd7f), at placement estimates with the 5% late derate.
+On the routed tile, the latest register's clock passes the port, two BUFx12 that each drive one load ahead of the root clock gate ``u_control/u_root_gate`` (ICGx1, 46 ps), three buffer levels to a unit's clock gate and three more below it: eleven stages.
+The ungated branch is delayed to match by a chain of 12 delay buffers.
+
+::
+
+   CHAIN 12 delaybuf_19_clk ... delaybuf_30_clk
+   LAT as built                       min 362.5 max 401.8 spread 39.3
+   LAT no buffers ahead of root gate  min 325.2 max 376.7 spread 51.5
+   LAT and 1 delay buffers removed    min 325.9 max 365.2 spread 39.3
+   LAT and 2 delay buffers removed    min 325.5 max 364.7 spread 39.3
+   LAT and 3 delay buffers removed    min 315.4 max 365.7 spread 50.4
+   LAT and 4 delay buffers removed    min 295.0 max 365.8 spread 70.8
+   LAT and root gate ICGx3            min 294.9 max 346.6 spread 51.7
+
+Taking out the two single-load buffers and one delay buffer, and sizing the root gate up, brings the latest tile register about 55 ps earlier (401.8 to 346.6 ps) with the spread about where it was.
+Together with the levels below the gates, whose fanouts are only 2 to 3 on the first levels, the 80 ps that the insertion target needs look within reach of a tile tree built for it; that is a rebuild of the tile from its clock tree, which was not started here.

@@ -38,12 +38,12 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 ## Open
 
 - The top with the frozen RTL: detailed routing, final, GDS and a whole sign-off run. After its clock tree (runs/engine_cts_5.rst) setup misses by 6.2 ps on a lockup latch's shift path into a tile and hold by 1.3 ps at FF; global and detailed routing were under way when these figures were written.
-- Insertion delay and skew through the hierarchy (open after three attempts, runs/engine_trunk_1.rst): the tile's own tree takes up to 381.9 ps with derate and a legal trunk at least 276 ps, so the tile's tree would have to lose about 80 ps. That needs a tile rebuild.
+- Insertion delay and skew through the hierarchy (open after three attempts, runs/engine_trunk_1.rst): the tile's own tree takes up to 381.9 ps with derate and a legal trunk at least 276 ps, so the tile's tree would have to lose about 80 ps. A probe of the tile's tree found about 55 ps in two buffers that each drive one load ahead of its root clock gate, one delay buffer and the root gate's size; the tile has not been rebuilt with such a tree.
 - On the routed top of the old RTL (runs/engine_route_1.rst): hold at FF misses by up to 32.7 ps and setup by 53.8 ps on port paths (RTL fixed since). The three router markers sat on a via of the double-width trunk rule, which is no legal width; the trunk now has double spacing at the default width. A cloned clock gate broke the flow's SPEF read; clones are now renamed and repairs no longer clone gates.
 - The project's measurements on the top's final netlist: flat timing and insertion through the hierarchy, power ratios, gating and SLVT over the whole engine (signoff/pending).
 - The gate simulations on the top's final netlist have not run for the frozen RTL; those on its synthesized netlist pass since commit e973d7b (runs/engine_cts_5.rst).
 - The tile database was built with the flow scripts of commit 090bd7f. Later commits changed shared scripts (global_place.tcl, global_route.tcl and eco.tcl, which no longer clone gates) in ways that the tile's stages did not use when it was built, so its stamps ask for a rebuild, and `make signoff` has not yet been run from a clean checkout.
-- The top's clock-tree database of runs/engine_cts_5.rst was built on the placement of commit f667e6c with `make -o build/lstm_engine/4_place.odb`; the stamps of the later commits ask for a rebuild from synthesis, which yields the same netlist only if the change of commit e973d7b (registers read only by assertions) leaves synthesis unchanged, and that was not checked by a new synthesis.
+- The top's clock-tree database of runs/engine_cts_5.rst was built on the placement of commit f667e6c with `make -o build/lstm_engine/4_place.odb`. Synthesis of the frozen RTL (commit d317f7e, in a build of its own) gave the tile's netlist unchanged apart from source paths, but the top's differs from the placed one in the sizes of some buffers and inverters (64 fewer lines, the same 14,245 flip-flop lines), so a clean rebuild places a slightly different, equivalent netlist; equivalence of the layout is judged against the netlist it was built from.
 - The SRAM row has denser M5 straps and bumps but not the denser M7 and M8 straps of review R11.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,541 placed cells) stays above the 24,000 planned (runs/tile_place_2.rst).
 
