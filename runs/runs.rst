@@ -218,3 +218,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 8,836 (all cells)
      - engine_cts_5.rst
+   * - tile_cts_3
+     - lstm_tile
+     - clock tree without single-load buffers ahead of the root gate
+     - +9.0
+     - 0
+     - +8.1 (FF)
+     - not run
+     - not run
+     - 
+     - tile_cts_3.rst

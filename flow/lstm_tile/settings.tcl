@@ -42,6 +42,8 @@ set clock_port_window 10.0
 set clock_tree_options {}
 set clock_detached_macros {}
 set clock_macro_pin clk
+# the clock gate fed straight from the clock port drives a tree of its own
+set clock_root_gate ICGx3_ASAP7_75t_R
 set min_clock_layer M4
 set hold_margin 10.0
 set hold_buffer_percent 20

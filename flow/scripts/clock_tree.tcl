@@ -112,6 +112,41 @@ proc bypass_buffer {buffer} {
     odb::dbNet_destroy $output
 }
 
+# The tree builder puts buffers that each drive a single clock gate between the clock port and
+# the root clock gate, and the root gate is the smallest ICG though it drives a tree of three
+# levels. The single-load buffers are taken out and the gate fed straight from the port is sized
+# to the settings' root gate (runs/engine_trunk_1.rst: the tile's latest register about 55 ps
+# earlier at placement estimates). The delay buffers of the ungated branch are then taken out as
+# below until its port registers are back in the window.
+set port_net [[$block findBTerm clk] getNet]
+for {set round 0} {$round < 10} {incr round} {
+    set single {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+        if {[llength $loads] == 1 && [string match ICG* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            lappend single $inst
+        }
+    }
+    if {![llength $single]} {
+        break
+    }
+    foreach inst $single {
+        puts "single-load clock buffer [$inst getName] taken out"
+        bypass_buffer $inst
+    }
+}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        puts "root clock gate [$inst getName] sized to $clock_root_gate"
+        $inst swapMaster [[ord::get_db] findMaster $clock_root_gate]
+    }
+}
+estimate_parasitics -placement
+
 # The tree builder delays every branch to the deepest one, which passes the root and a leaf clock
 # gate. The ungated branches, whose registers are mostly at the ports, then sit well after the mean
 # arrival and need hold buffers on every input. Their delay buffers are taken out one at a time
