@@ -50,6 +50,24 @@ Through the hierarchy the tile registers will then come at about 276 ps plus up 
 The worst setup path is the shift path from a lockup latch into a tile's scan_in, which opens half a cycle after the top's registers.
 Global and detailed routing of this database were started after this record was written; they had not finished.
 
+Scan shift
+----------
+
+``make scan-shift-engine GATE_ENGINE_STAGE=5_1_cts GATE_TILE_STAGE=6_final GATE_JOBS=3`` on this database's netlist and the routed tile's (runs/tile_route_2.rst):
+
+::
+
+   chain expected  traced inverted lockups
+       0     2289    2289      yes       1
+       1     2288    2288       no       1
+     ...
+      14     2289    2289      yes       1
+      15     2277    2277      yes       1
+   16 chains, 4642 shift cycles, seeds 1 2
+   SCAN_SHIFT PASS lstm_engine in 1639 s
+
+Every top chain, through its tile chain and one lockup latch, shifts on this netlist; the chains are 2277 to 2289 flip-flops long (2262 to 2271 on the old RTL).
+
 Gate simulation: the assertion guard
 ------------------------------------
 
