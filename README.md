@@ -33,7 +33,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 | SLVT share | at most 35% of cells | 3.6% tile (final); engine not final (open) | runs/tile_route_2.rst |
 | static IR drop | 2% top, 1% tile | 0.47% tile (sign-off); top not judged yet (open) | runs/tile_route_2.rst |
 | reset in four-state simulation | no unknown control output | passes (make reset-x) | commits 8d4fe29 and e5752bf |
-| scan shift through every chain | all chains shift | both tile chains on the final tile netlist (1398 and 1397 flops); all 16 top chains (2262 to 2271 flops, one lockup latch each) on the routed top's netlist | make scan-shift-tile, commit f0b4305; make scan-shift-engine on 5_2_grt, runs/engine_route_1.rst |
+| scan shift through every chain | all chains shift | both tile chains on the final tile netlist (1398 and 1397 flops); all 16 top chains (2277 to 2289 flops, one lockup latch each) on the frozen RTL's clock-tree netlist, and on the old RTL's routed top (2262 to 2271) | make scan-shift-tile, commit f0b4305; make scan-shift-engine on 5_1_cts, runs/engine_cts_5.rst; on 5_2_grt, runs/engine_route_1.rst |
 
 ## Open
 
