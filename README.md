@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ![placed top level](runs/engine_place.png)
 
-**Status: not signed off.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test. `lstm_tile` is routed, has its GDS and hand-off views, and passes a whole sign-off run on the frozen RTL (SIGNOFF PASS, runs/engine_cts_5.rst; its layout is that of runs/tile_route_2.rst). The top, `lstm_engine`, was routed to GDS once with the RTL of commit f0b4305 (runs/engine_route_1.rst). With the frozen RTL it is placed (runs/engine_place_5.rst) and has its clock tree with a trunk of legal width (runs/engine_cts_5.rst: setup -6.2 ps, hold -1.3 ps at FF); its routing had not finished when these figures were written, so no whole sign-off run of it is recorded for this RTL. The insertion-delay and skew targets through the hierarchy are missed after three attempts, limited by the tile's own insertion delay (runs/engine_trunk_1.rst). Each miss stands in signoff/pending.
+**Status: not signed off.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test. `lstm_tile` is routed, has its GDS and hand-off views, and passes a whole sign-off run on the frozen RTL (SIGNOFF PASS, runs/engine_cts_5.rst; its layout is that of runs/tile_route_2.rst). The top, `lstm_engine`, was routed to GDS once with the RTL of commit f0b4305 (runs/engine_route_1.rst). With the frozen RTL it is placed (runs/engine_place_5.rst) and has its clock tree with a trunk of legal width (runs/engine_cts_5.rst: setup -6.2 ps, hold -1.3 ps at FF); its routing had not finished when these figures were written, so no whole sign-off run of it is recorded for this RTL. The insertion-delay and skew targets through the hierarchy are missed after three attempts, limited by the tile's own insertion delay (runs/engine_trunk_1.rst); the tile's clock-tree stage now builds its tree 52 ps earlier (runs/tile_cts_3.rst), but the tile has not been routed with it. Each miss stands in signoff/pending.
 
 ## Targets and measured results
 
@@ -42,7 +42,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 - On the routed top of the old RTL (runs/engine_route_1.rst): hold at FF misses by up to 32.7 ps and setup by 53.8 ps on port paths (RTL fixed since). The three router markers sat on a via of the double-width trunk rule, which is no legal width; the trunk now has double spacing at the default width. A cloned clock gate broke the flow's SPEF read; clones are now renamed and repairs no longer clone gates.
 - The project's measurements on the top's final netlist: flat timing and insertion through the hierarchy, power ratios, gating and SLVT over the whole engine (signoff/pending).
 - The gate simulations on the top's final netlist have not run for the frozen RTL; those on its synthesized netlist pass since commit e973d7b (runs/engine_cts_5.rst).
-- The tile database was built with the flow scripts of commit 090bd7f. Later commits changed shared scripts (global_place.tcl, global_route.tcl and eco.tcl, which no longer clone gates) in ways that the tile's stages did not use when it was built, so its stamps ask for a rebuild, and `make signoff` has not yet been run from a clean checkout.
+- The tile database was built with the flow scripts of commit 090bd7f. Later commits changed its clock-tree stage (runs/tile_cts_3.rst) and shared scripts (global_place.tcl; global_route.tcl and eco.tcl, whose repairs no longer clone gates), so its stamps ask for a rebuild, and `make signoff` has not yet been run from a clean checkout.
 - The top's clock-tree database of runs/engine_cts_5.rst was built on the placement of commit f667e6c with `make -o build/lstm_engine/4_place.odb`. Synthesis of the frozen RTL (commit d317f7e, in a build of its own) gave the tile's netlist unchanged apart from source paths, but the top's differs from the placed one in the sizes of some buffers and inverters (64 fewer lines, the same 14,245 flip-flop lines), so a clean rebuild places a slightly different, equivalent netlist; equivalence of the layout is judged against the netlist it was built from.
 - The SRAM row has denser M5 straps and bumps but not the denser M7 and M8 straps of review R11.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,541 placed cells) stays above the 24,000 planned (runs/tile_place_2.rst).
