@@ -48,7 +48,22 @@ Clock tree
 The legal trunk is about 48 ps slower, and the top's registers follow it, since they are delayed to the tile registers' arrival.
 Through the hierarchy the tile registers will then come at about 276 ps plus up to 382 ps inside the tile, so the insertion target stays missed (signoff/pending, clock_tree).
 The worst setup path is the shift path from a lockup latch into a tile's scan_in, which opens half a cycle after the top's registers.
-Global and detailed routing of this database were started after this record was written; they had not finished.
+Global routing
+--------------
+
+Global routing with repair followed at 10 threads (flow scripts of commit 070287d; the global-route script's repairs skip gate cloning):
+
+::
+
+   Total  12310086  1177572  9.57%   0 / 0 / 0                       (overflow: none)
+   [INFO RSZ-0032] Inserted 944 hold buffers.
+   setup_wns_ps -60.4   setup_tns_ps -216.0   hold_wns_fast_ps 0.6   hold_tns_fast_ps 0.0   (reports/5_2_grt.txt)
+   latency clk slow registers 14261 min_ps 570.5 mean_ps 612.4 max_ps 683.0 spread_ps 112.5
+   cells 60013   cell_area_um2 8969.0   utilization_pct 55.99
+
+The worst setup paths run from the ``scan_in`` ports on the north edge to the first SI of their chains in the feeder strip, below the tile row: three BUFx12f that repair put on the wire take 92 to 150 ps each, and the SI pin sees a 169 ps slew (``scan_in[10]`` to ``g_column[2].u_operand_feeder/feed_valid``, -60.4 ps; ``scan_in[12]``, -58.6 ps).
+The chain's first flip-flop sits about 150 um from its port, across the tile row's channel; the port's 415 ps input delay leaves too little for that wire.
+Detailed routing started at 14:51 with an iteration limit of 20; it had not finished when this record was written.
 
 Scan shift
 ----------

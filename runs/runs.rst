@@ -228,3 +228,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 
      - tile_cts_3.rst
+   * - engine_cts_5 (global route)
+     - lstm_engine
+     - global route with repair
+     - -60.4
+     - -216.0
+     - +0.6 (FF)
+     - 0
+     - not run
+     - 8,969 (all cells)
+     - engine_cts_5.rst

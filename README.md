@@ -37,7 +37,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ## Open
 
-- The top with the frozen RTL: detailed routing, final, GDS and a whole sign-off run. After its clock tree (runs/engine_cts_5.rst) setup misses by 6.2 ps on a lockup latch's shift path into a tile and hold by 1.3 ps at FF; global and detailed routing were under way when these figures were written.
+- The top with the frozen RTL: detailed routing, final, GDS and a whole sign-off run. After its clock tree setup misses by 6.2 ps on a lockup latch's shift path into a tile and hold by 1.3 ps at FF; at global route (0 overflow) setup misses by 60.4 ps on the wires from the north-edge scan_in ports to the first flip-flop of each chain in the feeder strip, and hold is met (+0.6 ps at FF) (runs/engine_cts_5.rst). Detailed routing was under way when these figures were written. Those scan_in wires need better buffering or chain starts nearer the ports.
 - Insertion delay and skew through the hierarchy (open after three attempts, runs/engine_trunk_1.rst): the tile's own tree took up to 381.9 ps with derate and a legal trunk takes at least 276 ps. The tile's clock-tree stage now takes out the single-load buffers ahead of its root clock gate and sizes that gate up, which brings the tile's registers 52 ps earlier after its tree at the same spread and slack (runs/tile_cts_3.rst); with it the estimate is still about 25 ps over 595 ps. The tile has not been routed with that tree, so its signed-off database and views (runs/tile_route_2.rst) predate the committed clock-tree script.
 - On the routed top of the old RTL (runs/engine_route_1.rst): hold at FF misses by up to 32.7 ps and setup by 53.8 ps on port paths (RTL fixed since). The three router markers sat on a via of the double-width trunk rule, which is no legal width; the trunk now has double spacing at the default width. A cloned clock gate broke the flow's SPEF read; clones are now renamed and repairs no longer clone gates.
 - The project's measurements on the top's final netlist: flat timing and insertion through the hierarchy, power ratios, gating and SLVT over the whole engine (signoff/pending).
