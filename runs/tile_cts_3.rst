@@ -39,4 +39,13 @@ The change follows the tile tree probe of runs/engine_trunk_1.rst, which found t
 The tile's registers come 52 ps earlier at the same spread and slack.
 On the routed tile the latest register was 381.9 ps with the late derate; if routing keeps the 52 ps, about 330 ps, and with the legal trunk of runs/engine_cts_5.rst (about 290 ps with derate) the tile's registers would reach about 620 ps, still some 25 ps over the 595 ps limit.
 The tree below the root gate, whose first levels drive only two or three loads each, is the next place to look.
+Global routing with repair followed at 4 threads (flow scripts of this commit):
+
+::
+
+   setup_wns_ps 8.7   setup_tns_ps 0.0   hold_wns_fast_ps 10.0   hold_tns_fast_ps 0.0      (reports/5_2_grt.txt)
+   latency clk slow registers 2795 min_ps 294.7 mean_ps 312.4 max_ps 334.2 spread_ps 39.5
+
+Against the tile of runs/tile_route_2.rst at the same stage (349.0 / 366.8 / 397.5 ps, spread 48.5 ps, setup +9.3 ps, hold +10.0 ps at FF), the registers come 54 to 63 ps earlier with a smaller spread and the same slack.
+Detailed routing of this tile was running when this record was written.
 The tile has not yet been routed with this tree: its routed database, views and sign-off stay those of runs/tile_route_2.rst, and the tile's committed scripts now build a tile that differs from it in the clock tree.
