@@ -72,8 +72,9 @@ set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_step 195.0
 set clock_trunk_clearance 12.0
 # the top's registers are clocked this long after the tile pins, about 20 ps ahead of the tile's
-# own registers (mean insertion 328 ps at SS, runs/tile_route_2.rst)
-set clock_tile_offset 305.0
+# own registers (mean insertion 275.3 ps at SS on the tile of runs/tile_route_3.rst; 305 ps served
+# the tile of runs/tile_route_2.rst, whose mean was 328 ps)
+set clock_tile_offset 255.0
 # leaves earlier than the 99th percentile by more than the window get a delay buffer
 set clock_leaf_window 50.0
 set clock_delay_buffers {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}

@@ -1,6 +1,7 @@
 source flow/scripts/session.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/fences.tcl
+source flow/scripts/lockup_clock.tcl
 
 read_db $build/6_eco_input.odb
 source flow/scripts/scenes.tcl
@@ -20,9 +21,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# timing repair on the extracted parasitics
 global_route -start_incremental
+
+# timing repair on the extracted parasitics
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -skip_gate_cloning -verbose
+
+# Lockup latches on the clock of the tile that they feed (lockup_clock.tcl). This comes after the
+# repair: on the trunk the latches borrow time at their D pins, which the repair reads as slack 0
+# within its margin and tried to rebuffer, and the rebuffering stopped on a net whose guides the
+# incremental router had not rebuilt (RSZ-0074, runs/engine_route_2.rst).
+set reclocked [clock_lockups_from_tiles $clock_macro_pin]
 
 # Unchanged cells are locked, so that legalization moves only new and resized ones.
 set locked {}
@@ -35,19 +43,74 @@ foreach inst [$block getInsts] {
     }
 }
 join_fences
-detailed_placement
+# New cells keep a site free on either side: abutting untouched flip-flops, two hold buffers left
+# the scan-enable pins beside them without an access point, and the detailed router stopped
+# (DRT-1231, runs/engine_route_2.rst), even with the neighbours' wires taken up.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend new_cells [sta::find_instance [$inst getName]]
+    }
+}
+if {[llength $new_cells]} {
+    set_placement_padding -instances $new_cells -left 1 -right 1
+}
+# The SRAM pin channels have no rows, so a hold buffer that repair puts at an SRAM pin needs a
+# longer move than the legalizer's default (DPL-0036 on the routed top of runs/engine_route_2.rst):
+# the level's placement limit is used, as in the top's clock-tree stage. Should a new cell still
+# find no free site among the locked ones, all cells are freed, and the loop below reroutes every
+# net on a cell that moved.
+set displacement {}
+if {[info exists max_displacement]} {
+    set displacement [list -max_displacement $max_displacement]
+}
+if {[catch {detailed_placement {*}$displacement} message]} {
+    puts "eco: legalization with unchanged cells locked failed ($message); all cells freed"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement {*}$displacement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are taken up, so that both routers redo them.
-set touched {}
+# Wires of every net on a new, resized or moved cell are taken up, so that both routers redo them,
+# and so are those of the cells beside them in their rows: with their wires left in place, the
+# detailed router found no access point on the scan-enable pins of two untouched flip-flops next
+# to new hold buffers and stopped (DRT-1231, runs/engine_route_2.rst).
+set touched $reclocked
+set changed {}
+set buckets {}
+set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend buckets [list [$box yMin] [expr {[$box xMin] / $bucket}]] $inst
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed $inst
     }
+}
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set nearby {}
+foreach inst $changed {
+    dict set nearby [$inst getName] $inst
+    set box [$inst getBBox]
+    for {set column [expr {([$box xMin] - $reach) / $bucket - 1}]} {$column <= ([$box xMax] + $reach) / $bucket} {incr column} {
+        if {![dict exists $buckets [list [$box yMin] $column]]} {
+            continue
+        }
+        foreach other [dict get $buckets [list [$box yMin] $column]] {
+            set near [$other getBBox]
+            if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach && [$other isCore]} {
+                dict set nearby [$other getName] $other
+            }
+        }
+    }
+}
+dict for {name inst} $nearby {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -60,6 +123,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $nearby] with their neighbours"
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 

@@ -4,6 +4,7 @@
 source flow/scripts/session.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/fences.tcl
+source flow/scripts/lockup_clock.tcl
 
 read_db $build/4_place.odb
 source flow/scripts/scenes.tcl
@@ -332,6 +333,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "sram clock pins: [join $srams {, }]"
+
+# lockup latches on the clock of the tile that they feed (lockup_clock.tcl)
+clock_lockups_from_tiles $clock_macro_pin
 estimate_parasitics -placement
 legalize tree
 
