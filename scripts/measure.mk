@@ -150,7 +150,8 @@ measure-clock-tree-fault: $(MEASURE_STAGE_NETLISTS)
 # Full load runs first, because idle and partial load are measured as its shares.
 POWER_CASES = workload idle partial
 POWER_VCDS ?= build/gate/activity/%.vcd
-POWER_SCOPE ?= TOP/lstm_engine_tb/dut
+# the scope of the VCDs that scripts/gate_activity.sh writes from its replay bench
+POWER_SCOPE ?= TOP/activity_replay_tb/dut
 
 # $(1) case, $(2) VCD files, $(3) folder
 power_env = $(call flat_env,TT,$(MEASURE_TILE_NETLIST),$(call measure_spef,lstm_tile,TT)) MEASURE_CASE=$(1) \
