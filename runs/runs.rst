@@ -238,3 +238,33 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 8,969 (all cells)
      - engine_cts_5.rst
+   * - tile_route_3
+     - lstm_tile
+     - final, GDS and views (tree of tile_cts_3)
+     - +19.8
+     - 0.0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 4,336
+     - tile_route_3.rst
+   * - engine_cts_6 (global route)
+     - lstm_engine
+     - global route, on the tile of tile_route_3
+     - -121.5 (flow mode, scan_in ports only)
+     - -322.7
+     - +1.4 (FF)
+     - 0
+     - not run
+     - 8,924 (all cells)
+     - engine_cts_6.rst
+   * - engine_route_2
+     - lstm_engine
+     - final and GDS, whole sign-off run
+     - -1.3 (sign-off)
+     - -2.6 (flow)
+     - -7.7 (FF, sign-off)
+     - 0
+     - 0
+     - 8,969 (all cells)
+     - engine_route_2.rst
