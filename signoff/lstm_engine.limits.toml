@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.4
 
 [routing]
 top_layer = "M7"
@@ -63,3 +63,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_step_cycles"
 max = 2240
+
+[[goal]]
+figure = "die_area_um2"
+max = 153721

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
@@ -20,3 +20,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6991
