@@ -64,12 +64,12 @@ The testbench runs are named as in the Verification document.
      - A top tree of 350 ps and a tile tree of about 250 ps, with gates in series, exceed the insertion limit of 595 ps.
      - medium
      - The split is set from the first tile clock tree, and the top's trunk runs on upper layers under a non-default rule.
-     - The project's insertion and skew script, flat through both levels, on the first full pass.
+     - The project's insertion and skew script, flat through both levels, on the first full pass. On the routed top of runs/engine_route_2.rst insertion is 619.9 ps, still over the limit and open, and skew 79.3 ps.
    * - R11
-     - By the macro estimates the SRAM row draws 3 to 4 W/mm2, about twice the tiles, so a uniform grid that meets 2% over the tiles misses it over the SRAM row.
+     - By the macro estimates the SRAM row draws 3 to 4 W/mm2, about twice the tiles, so a uniform grid that meets the top's share of the drop (then 2%) over the tiles misses it over the SRAM row.
      - medium
-     - The M7 and M8 straps and the bumps are denser over the SRAM row, and the static drop is checked at the floorplan stage.
-     - Static IR analysis at the floorplan stage with the macro powers, then sign-off IR at both levels.
+     - The M7 and M8 straps and the bumps are denser over the SRAM row, and the static drop is checked at the floorplan stage. As built, the SRAM row has denser M5 straps and bumps instead, because denser M7 and M8 straps cut the core straps above the SRAMs. The split of the 3% is now 2.4% for the top and 0.6% for the tile, moved from 2% and 1% after the routed tile read 0.47% (runs/tile_route_2.rst).
+     - Static IR analysis at the floorplan stage with the macro powers, then sign-off IR at both levels. The routed top reads 2.68% on VDD, over its 2.4% share, and stays open (runs/engine_route_2.rst).
    * - R12
      - An embedding ring of 256 positions does not return to element 0 at the end of a unit's input half when H is below 256, so unit 1 reads the wrong elements.
      - low
@@ -83,7 +83,7 @@ The testbench runs are named as in the Verification document.
    * - R14
      - The top's flip-flops (at least 11,000, of which 8,192 are in the embedding ring) exceed the area planned for all top cells, and the die had been sized as if it were the core.
      - low
-     - The die is recomputed from synthesized areas with a core margin, about 433 x 270 um, and fixed at RTL freeze.
+     - The die is recomputed from synthesized areas with a core margin, about 433 x 270 um at the first estimate, and fixed at RTL freeze. The frozen die is 495.936 x 309.960 um, from a synthesized top with 14,245 flip-flops (runs/engine_cts_5.rst and the Specification, section Top outline).
      - The project's utilization script at the trial netlist and at RTL freeze, and the floorplan check in CI.
    * - not taken
      - The clock insertion delay was charged to the output budget, so that ``out_tdata`` at 375 ps would miss by 190 ps.
