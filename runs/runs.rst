@@ -268,3 +268,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 8,969 (all cells)
      - engine_route_2.rst
+   * - tile_route_3 sign-off
+     - lstm_tile
+     - whole sign-off run, SIGNOFF PASS
+     - +19.8 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,336
+     - tile_route_3.rst

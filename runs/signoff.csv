@@ -21,15 +21,15 @@ lstm_tile,bench_idle_start_ns,178
 lstm_tile,bench_steady_end_ns,30129
 lstm_tile,bench_steady_start_ns,17052
 lstm_tile,bench_step_cycles,2240
-lstm_tile,cell_area_um2,4344.61
+lstm_tile,cell_area_um2,4335.98
 lstm_tile,core_area_um2,6580.83
 lstm_tile,die_area_um2,6990
 lstm_tile,excepted_endpoints,0
 lstm_tile,exceptions,2
-lstm_tile,hold_slack_ns,0.008084
+lstm_tile,hold_slack_ns,0.004177
 lstm_tile,period_ns,0.833
-lstm_tile,power_mw,6.62557
-lstm_tile,setup_slack_ns,0.02141
+lstm_tile,power_mw,6.56579
+lstm_tile,setup_slack_ns,0.019764
 lstm_tile,synth_cells,31768
 lstm_tile,timed_endpoints,11460
-lstm_tile,wire_length_um,124177
+lstm_tile,wire_length_um,123808

@@ -40,3 +40,39 @@ The tree on the latest path now reads: port 40.3 ps, root gate ICGx3 51.8 ps, th
 
 What this run did not do: the tile's whole sign-off run on this database had not been made when this record was written, so the signed-off tile stays that of runs/tile_route_2.rst, and the top routed in runs/engine_route_2.rst reads the views of that tile.
 The top's tree with these views and a register offset to match is runs/engine_cts_6.rst.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/lstm_tile.toml --record -j 4`` was run on this database from a checkout of commit 7602c0f, which carries the split drop budget (0.6% inside the tile), with this tile's build folder and the tile's synthesized netlist of the frozen RTL (about 45 minutes, build/signoff/lstm_tile_3):
+
+::
+
+   SIGNOFF PASS lstm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   slack    setup/func/SS 0.019764 ns (u_cells/g_slot[0].u_pipe/multiplier_q[5] to partial_low_q[21])
+            hold/func/FF  0.004177 ns
+   ir       drop/VDD 0.46614 % (at most 0.6), drop/VSS 0.45757 % (at most 0.6)
+   clocks   slew/func/TT 25.486 ps (at most 60); port skew 6.4 ps at SS
+   power    6.566 mW on the workload run at TT (100% of 118,718 pins annotated)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - runs/tile_route_2.rst
+     - this run
+   * - setup slack, func, SS (ps)
+     - +21.4
+     - +19.8
+   * - hold slack (ps)
+     - +8.1
+     - +4.2
+   * - static drop, VDD / VSS (limit)
+     - 0.47% (1%)
+     - 0.466% / 0.458% (0.6%)
+   * - power at TT, workload (mW)
+     - 6.63
+     - 6.57
+
+This tile replaces that of runs/tile_route_2.rst as the signed-off tile.
+Its hold slack is 4 ps less than the old tile's, and flat timing through both levels can read hold inside a block a few picoseconds worse than the block alone, so the top's flat run must show that this margin holds.
