@@ -2,6 +2,7 @@
 
 include flow/Makefile.inc
 include scripts/measure.mk
+include scripts/handoff.mk
 include sim/gate/gate.mk
 
 # continuous integration
@@ -27,20 +28,50 @@ ci-early: tile-place
 ci: model-selftest ci-function ci-flow ci-early
 
 # sign-off
-# A whole rebuild from a clean build folder to GDS, then sign-off of each level and the project's
-# own measurement scripts. It takes hours and runs outside CI. Every step runs even when an earlier
-# one fails, and the target fails if any did.
-SIGNOFF_SCRIPTS = measure
+# A whole rebuild from a clean build folder to GDS, the ECO on the routed top included, then the
+# sign-off run of each level and the project's own scripts. It takes hours and runs outside CI.
+# Work that does not wait on the other runs beside it: the tile's sign-off and scan shift beside the
+# top's flow, and the gate-level activity, measurements and the top's scan shift beside the top's
+# sign-off. Every part runs even when an earlier one fails, its wall time goes to
+# build/signoff_times.txt, and the target fails if any part did.
+SIGNOFF_TIMES = build/signoff_times.txt
+SIGNOFF_TILE_THREADS ?= 14
+SIGNOFF_ENGINE_THREADS ?= 11
+SIGNOFF_JOBS ?= 3
 
-.PHONY: signoff
+# $(1) part, $(2) command
+define signoff_part
+start=$$(date +%s); $(2) > build/signoff_$(1).log 2>&1; part=$$?; \
+echo "$(1) $$(( $$(date +%s) - start )) s exit $$part" >> $(SIGNOFF_TIMES); \
+tail -3 build/signoff_$(1).log; test $$part -eq 0
+endef
+
+.PHONY: signoff signoff-tile-side signoff-engine-side
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory tile-gds tile-views tile-timing engine-gds engine-timing
+	@rm -rf build/signoff build/gate build/measure build/signoff_*.log; mkdir -p build; \
+	date -u +"start %Y-%m-%dT%H:%M:%SZ" > $(SIGNOFF_TIMES); status=0; \
+	$(call signoff_part,tile_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-gds tile-views tile-timing) || status=1; \
+	$(MAKE) --no-print-directory signoff-tile-side & tile_side=$$!; \
+	$(call signoff_part,engine_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) engine-gds engine-eco) || status=1; \
+	wait $$tile_side || status=1; \
+	$(MAKE) --no-print-directory signoff-engine-side & engine_side=$$!; \
+	$(call signoff_part,engine_signoff,signoff run signoff/lstm_engine.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine) || status=1; \
+	wait $$engine_side || status=1; \
+	date -u +"end %Y-%m-%dT%H:%M:%SZ exit $$status" >> $(SIGNOFF_TIMES); \
+	cat $(SIGNOFF_TIMES); exit $$status
+
+signoff-tile-side:
 	@status=0; \
-	signoff run signoff/lstm_tile.toml --out build/signoff/lstm_tile || status=1; \
-	signoff run signoff/lstm_engine.toml --out build/signoff/lstm_engine || status=1; \
-	for target in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory -k $$target || status=1; \
-	done; \
+	$(call signoff_part,tile_signoff,signoff run signoff/lstm_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile) || status=1; \
+	$(call signoff_part,scan_shift_tile,$(MAKE) --no-print-directory scan-shift-tile GATE_JOBS=1) || status=1; \
+	exit $$status
+
+signoff-engine-side:
+	@status=0; \
+	$(call signoff_part,gate_activity,$(MAKE) --no-print-directory gate-activity GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_part,measure,$(MAKE) --no-print-directory -k measure) || status=1; \
+	$(call signoff_part,scan_shift_engine,$(MAKE) --no-print-directory scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_part,reset_x,$(MAKE) --no-print-directory reset-x) || status=1; \
 	exit $$status

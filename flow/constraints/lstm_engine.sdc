@@ -8,7 +8,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # clk
-set period [dict get {func 833 shift 10000 flow 833} $mode]
+set period [dict get {func 833 shift 10000 flow 833 views 833} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -32,13 +32,26 @@ if {$mode eq "func"} {
     # scan_en is held high in shift mode, so only the chains and the open clock gates are timed
     set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode eq "flow"} {
-    # The flow leaves scan_en free, so that shift paths get hold repair. Its setup is waived here
-    # because it settles over several shift cycles before a capture and is timed in shift mode.
-    set_false_path -setup -from [get_ports scan_en]
+    # The flow leaves scan_en free, so that shift paths get hold repair. Paths from scan_en itself
+    # are waived: both sign-off modes hold it constant by case analysis, and it changes only with
+    # the clock stopped or several shift cycles ahead of a capture.
+    set_false_path -from [get_ports scan_en]
+
+    # Setup into the scan flip-flops' SI is waived too. SI is selected only while scan_en is high,
+    # which is shift mode with its 10 ns period, and sign-off's func mode holds scan_en low, so no
+    # sign-off mode times these paths at 833 ps. Timed here, the scan_in ports showed misses of up
+    # to 121 ps that sign-off does not have (runs/engine_cts_6.rst).
+    set scan_inputs [get_pins -quiet -hierarchical -filter "lib_pin_name == SI"]
+    if {[llength $scan_inputs]} {
+        set_false_path -setup -to $scan_inputs
+    }
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the abstract views are written without a driving cell, because write_timing_model adds it to every arc
+if {$mode ne "views"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]

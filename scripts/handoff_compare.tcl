@@ -1,0 +1,385 @@
+set failures 0
+set tolerance 5.0
+
+proc fail {text} {
+    global failures
+    puts "FAIL $text"
+    incr failures
+}
+
+# liberty
+# The timing model writer puts one statement on a line. Any other line stops the comparison,
+# because a figure read from a line that is half understood is worse than none.
+proc read_liberty_pins {path} {
+    set pins {}
+    set stack {}
+    set units {}
+    set number 0
+    set pending ""
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[string index [string trimright $line] end] eq "\\"} {
+            append pending [string range [string trimright $line] 0 end-1]
+            continue
+        }
+        set line [string trim "$pending$line"]
+        set pending ""
+        if {$line eq "" || [regexp {^/\*.*\*/$} $line]} {
+            continue
+        }
+        if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $line -> kind name]} {
+            lappend stack [list $kind $name]
+            if {$kind eq "timing"} {
+                set timing [dict create]
+            }
+            continue
+        }
+        if {$line eq "\}"} {
+            if {![llength $stack]} {
+                close $channel
+                error "$path line $number: unbalanced brace"
+            }
+            lassign [lindex $stack end] kind name
+            if {$kind eq "timing"} {
+                set pin [lindex [lindex $stack end-1] 1]
+                dict lappend pins $pin $timing
+            } elseif {$kind eq "pin" && ![dict exists $pins $name]} {
+                dict set pins $name {}
+            }
+            set stack [lrange $stack 0 end-1]
+            continue
+        }
+        if {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $line -> key value]} {
+            if {[lindex $stack end 0] eq "timing"} {
+                dict set timing $key $value
+            } elseif {$key in {time_unit}} {
+                dict set units $key $value
+            } elseif {$key in {direction clock} && [lindex $stack end 0] eq "pin"} {
+                dict set units $key,[lindex $stack end 1] $value
+            }
+            continue
+        }
+        if {[regexp {^(\w+)\s*\((.*)\)\s*;$} $line -> key value]} {
+            set table [lindex $stack end]
+            if {[lindex $stack end-1 0] eq "timing"} {
+                dict set timing table,[lindex $table 0],$key [split [string map {\" "" " " ""} $value] ,]
+            } elseif {$key eq "capacitive_load_unit"} {
+                dict set units $key [string map {" " ""} $value]
+            }
+            continue
+        }
+        close $channel
+        error "$path line $number: cannot parse '$line'"
+    }
+    close $channel
+    if {[llength $stack]} {
+        error "$path: ends inside [lindex $stack end 0] [lindex $stack end 1]"
+    }
+    return [list $pins $units]
+}
+
+proc interpolate {indices values load} {
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    set last [expr {[llength $indices] - 1}]
+    for {set i 0} {$i < $last - 1 && $load > [lindex $indices $i+1]} {incr i} {}
+    set x0 [lindex $indices $i]
+    set x1 [lindex $indices $i+1]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values $i+1]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# The worst figure of a port group and the bit that sets it: the largest setup or hold constraint,
+# or the latest clock-to-output delay at the load.
+proc liberty_figure {pins group check edge load} {
+    set edge [dict get {rise rising fall falling} $edge]
+    set type [dict get [dict create setup setup_$edge hold hold_$edge output ${edge}_edge] $check]
+    set worst ""
+    set worst_bit ""
+    dict for {pin timings} $pins {
+        if {[regsub {\[[0-9]+\]$} $pin {}] ne $group} {
+            continue
+        }
+        foreach timing $timings {
+            if {![dict exists $timing timing_type] || [dict get $timing timing_type] ne $type} {
+                continue
+            }
+            if {$check eq "output"} {
+                set tables {cell_rise cell_fall}
+            } else {
+                set tables {rise_constraint fall_constraint}
+            }
+            foreach table $tables {
+                if {![dict exists $timing table,$table,values]} {
+                    continue
+                }
+                set values [dict get $timing table,$table,values]
+                set indices {}
+                if {[dict exists $timing table,$table,index_1]} {
+                    set indices [dict get $timing table,$table,index_1]
+                }
+                if {[llength $values] > 1 && [llength $indices] != [llength $values]} {
+                    error "$pin $type $table: [llength $values] values on [llength $indices] loads"
+                }
+                set value [interpolate $indices $values $load]
+                if {$worst eq "" || $value > $worst} {
+                    set worst $value
+                    set worst_bit $pin
+                }
+            }
+        }
+    }
+    return [list $worst $worst_bit]
+}
+
+# flat paths
+# Every line of a report_checks path is recognised, or the report is rejected. The clock is
+# expanded, so that the delay of the driving cell on clk, which the flow's SDC sets and the
+# Liberty leaves out, can be taken off: figures count from the clk pin, as in the Liberty.
+proc path_figure {lines check} {
+    set start ""
+    set end ""
+    set section data
+    foreach side {data required} {
+        set edge($side) ""
+        set clock_pin($side) ""
+        set last_pin($side) ""
+    }
+    set external ""
+    set port_time ""
+    set arrival ""
+    set margin ""
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Delay\s+Time\s+Description$} $line]
+            || [regexp {^(Path Group|Path Type):} $line] || [regexp {^\(.*\)$} $line]} {
+            continue
+        }
+        if {[regexp {^Startpoint: (\S+)} $line -> start] || [regexp {^Endpoint: (\S+)} $line -> end]
+            || [regexp {^-?[0-9.]+\s+(slack \((MET|VIOLATED)\)|data required time)$} $line]} {
+            continue
+        }
+        if {[regexp {^(-?[0-9.]+)\s+data arrival time$} $line -> time]} {
+            if {$section eq "data"} {
+                set arrival $time
+                set section required
+            }
+            continue
+        }
+        if {![regexp {^(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:[v^]\s+)?(.+)$} $line -> increment time description]
+            && ![regexp {^(-?[0-9.]+)\s+(?:[v^]\s+)?(.+)$} $line -> time description]} {
+            error "cannot parse '$line'"
+        }
+        switch -regexp -matchvar match -- $description {
+            {^clock \S+ \((rise|fall) edge\)$} {
+                set edge($section) [list [lindex $match 1] $time]
+            }
+            {^input external delay$} {
+                set external $time
+            }
+            {^(library|clock gating) (setup|hold) time$} {
+                set margin [expr {[lindex $match 2] eq "setup" ? -$increment : $increment}]
+            }
+            {^(clock source latency|output external delay|clock uncertainty|clock reconvergence pessimism)$} {}
+            {^\S+ \((in|out|[A-Za-z0-9_]+)\)$} {
+                if {$clock_pin($section) eq "" && [lindex $match 1] eq "in"} {
+                    set clock_pin($section) $time
+                } elseif {$external ne "" && $port_time eq "" && $section eq "data"} {
+                    set port_time $time
+                }
+                set last_pin($section) $time
+            }
+            default {
+                error "cannot parse '$line'"
+            }
+        }
+    }
+    if {$arrival eq "" || $edge(data) eq "" || $clock_pin(data) eq ""} {
+        error "path from $start has no data arrival or no expanded launch clock"
+    }
+    if {$check eq "output"} {
+        return [list [expr {$arrival - $clock_pin(data)}] [lindex $edge(data) 0] $end]
+    }
+    if {$port_time eq "" || $margin eq "" || $edge(required) eq "" || $clock_pin(required) eq ""} {
+        error "path from $start lacks an input delay, a check or an expanded capture clock"
+    }
+    set data [expr {$arrival - $port_time}]
+    set capture [expr {$last_pin(required) - $clock_pin(required)}]
+    if {$check eq "setup"} {
+        return [list [expr {$data - $capture + $margin}] [lindex $edge(required) 0] $start]
+    }
+    return [list [expr {$capture + $margin - $data}] [lindex $edge(required) 0] $start]
+}
+
+# {group {direction check load constant {figure edge bit}}}
+proc read_paths {path corner} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+
+    if {![regexp -line {^corner (\S+)$} $text -> found] || $found ne $corner} {
+        error "$path is not a report at $corner"
+    }
+    if {![regexp -line {^time_unit (\S+)$} $text -> unit] || abs($unit - 1e-12) > 1e-15} {
+        error "$path is not in picoseconds"
+    }
+
+    set groups {}
+    set current ""
+    set lines {}
+    foreach line [concat [lrange [split $text \n] 2 end] [list "group end"]] {
+        if {![string match "group *" $line]} {
+            if {$current eq ""} {
+                if {[string trim $line] ne ""} {
+                    error "$path: '$line' before the first group"
+                }
+                continue
+            }
+            lappend lines $line
+            continue
+        }
+        if {$current ne ""} {
+            lassign $current group direction side load
+            set check [expr {$direction eq "output" ? "output" : ($side eq "max" ? "setup" : "hold")}]
+            if {$side eq "constant"} {
+                dict set groups $group constant [list constant $load]
+            } else {
+                set worst ""
+                set path_lines {}
+                foreach entry [concat $lines [list Startpoint:]] {
+                    set trimmed [string trim $entry]
+                    if {[string match "Startpoint:*" $trimmed]} {
+                        if {[llength $path_lines]} {
+                            set figure [path_figure $path_lines $check]
+                            if {$worst eq "" || [lindex $figure 0] > [lindex $worst 0]} {
+                                set worst $figure
+                            }
+                        }
+                        set path_lines [list $entry]
+                    } elseif {[llength $path_lines]} {
+                        lappend path_lines $entry
+                    } elseif {$trimmed ni {"" "No paths found."}} {
+                        error "$path: '$trimmed' outside a path"
+                    }
+                }
+                dict set groups $group $check [list paths $load $worst]
+            }
+        }
+        if {$line eq "group end"} {
+            break
+        }
+        if {[regexp {^group (\S+) (input) (max|min|constant) ?(\S*)$} $line -> group direction side load]} {
+        } elseif {[regexp {^group (\S+) (output) (max) load_fF (\S+)$} $line -> group direction side load]} {
+        } else {
+            error "$path: cannot parse '$line'"
+        }
+        set current [list $group $direction $side $load]
+        set lines {}
+    }
+    return $groups
+}
+
+# comparison
+if {[llength $argv] == 0 || [llength $argv] % 3} {
+    puts "usage: tclsh scripts/handoff_compare.tcl CORNER LIBERTY PATHS ..."
+    exit 2
+}
+
+set rows {}
+set compared 0
+set over 0
+foreach {corner liberty paths} $argv {
+    foreach file [list $liberty $paths] {
+        if {![file exists $file]} {
+            fail "inputs: $file is missing"
+        }
+    }
+    if {$failures} {
+        continue
+    }
+    if {[catch {read_liberty_pins $liberty} result]} {
+        fail "liberty $corner: $result"
+        continue
+    }
+    lassign $result pins units
+    if {[dict get $units time_unit] ne "1ps" || [dict get $units capacitive_load_unit] ne "1,fF"} {
+        fail "liberty $corner: units [dict get $units time_unit] and [dict get $units capacitive_load_unit], not 1ps and 1,fF"
+        continue
+    }
+    if {[catch {read_paths $paths $corner} groups]} {
+        fail "paths $corner: $groups"
+        continue
+    }
+
+    # every Liberty port in the flat report, and the other way round
+    # The timing model lists the database's supply ports as inputs without arcs.
+    set supplies {VDD VSS}
+    set liberty_groups {}
+    dict for {pin timings} $pins {
+        set group [regsub {\[[0-9]+\]$} $pin {}]
+        if {[dict exists $units clock,$pin] || ($pin in $supplies && ![llength $timings])} {
+            continue
+        }
+        if {[dict exists $units direction,$pin] && [dict get $units direction,$pin] ne "internal"} {
+            dict set liberty_groups $group 1
+        }
+    }
+    foreach group [dict keys $liberty_groups] {
+        if {![dict exists $groups $group]} {
+            fail "$corner $group: in the Liberty, not in the flat report"
+        }
+    }
+
+    dict for {group checks} $groups {
+        if {![dict exists $liberty_groups $group]} {
+            fail "$corner $group: in the flat report, not in the Liberty"
+            continue
+        }
+        dict for {check entry} $checks {
+            lassign $entry kind load worst
+            if {$kind eq "constant"} {
+                lappend rows [list $group "all" $corner "" "" "" "held at $load in func mode, not compared"]
+                continue
+            }
+            if {$worst eq ""} {
+                fail "$corner $group $check: no flat path"
+                continue
+            }
+            lassign $worst flat edge flat_bit
+            if {$check ne "output"} {
+                set load 0.0
+            }
+            lassign [liberty_figure $pins $group $check $edge $load] model model_bit
+            if {$model eq ""} {
+                fail "$corner $group $check: no ${edge} arc in the Liberty"
+                continue
+            }
+            set difference [expr {$flat - $model}]
+            incr compared
+            set flag ""
+            if {abs($difference) > $tolerance} {
+                set flag "over $tolerance ps"
+                incr over
+            }
+            lappend rows [list $group $check $corner [format %.1f $model] [format %.1f $flat] [format %+.1f $difference] \
+                "$flag" $model_bit $flat_bit]
+        }
+    }
+}
+
+set format "%-16s %-6s %-6s %10s %8s %10s  %-14s %-14s %s"
+puts [format $format "port group" check corner "Liberty" flat "flat - lib" "Liberty bit" "flat bit" ""]
+foreach row $rows {
+    lassign $row group check corner model flat difference flag model_bit flat_bit
+    puts [format $format $group $check $corner $model $flat $difference $model_bit $flat_bit $flag]
+}
+puts "figures in ps; flags mark differences over $tolerance ps"
+set summary "$compared figures compared, $over differ by more than $tolerance ps"
+if {$failures || !$compared} {
+    puts "FAIL handoff_compare: $summary, $failures faults"
+    exit 1
+}
+puts "PASS handoff_compare: $summary"

@@ -59,6 +59,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make measure`, `make measure-fault` | the project's measurements (flat timing, insertion and skew, power ratios, gating, SLVT share, floorplan) and their failing cases |
 | `make reset-x`, `make scan-shift-tile`, `make scan-shift-engine`, `make gate-activity` | four-state reset simulation, scan shift through every chain, gate-level activity for power |
 | `make signoff` | rebuilds every level from a clean build folder to GDS and runs sign-off and the measurements (hours, outside CI) |
+| `make handoff`, `make handoff-compare` | the hand-off views of both levels from their routed databases (GDS, LEF, Liberty, netlists, SPEF, resolved SDC) with a manifest, and the top's Liberty against flat timing on its ports (outside CI) |
 | `make ci` | what CI runs |
 
 The test command that CI runs is:
