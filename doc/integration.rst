@@ -1,148 +1,723 @@
 Integration notes
 =================
 
-The engine is handed to the accelerator's top level as one hardened block, ``lstm_engine``, which contains eight copies of the hardened tile ``lstm_tile`` and ten SRAMs.
-It has one clock, one synchronous reset, three AXI4-Stream ports and sixteen scan chains.
-Its outline is 495.936 x 309.960 um, fixed at RTL freeze (Specification, Floorplan, Outlines at RTL freeze).
-Port behaviour is defined in the Interface document, and the design in the Specification.
+The engine is handed to the accelerator's top level as one hardened block, ``lstm_engine``, of 495.936 x 309.960 um on ASAP7 for a 1.2 GHz core clock.
+It contains eight copies of the hardened tile ``lstm_tile``, one per LSTM layer, and ten SRAMs (two fakeram7_256x256 weight buffers and eight fakeram_256x128 state banks).
+Seen from outside it has one clock, one synchronous reset, three AXI4-Stream ports, one supply pair and sixteen scan chains.
+The accelerator places 32 engines.
+Port behaviour is defined in the Interface document and the design in the Specification.
 
-Status
-------
-
-The tile ``lstm_tile`` passes sign-off, and its LEF, Liberty and GDS are built from its routed database (runs/tile_route_2.rst, runs/engine_cts_5.rst).
-The top with the frozen RTL is routed to GDS and has final netlist and SPEF, and was run whole through sign-off (runs/engine_route_2.rst); it has not passed: setup and hold miss by up to 7.7 ps, and slew, unbuffered ports and static drop stay open. Its LEF and Liberty for the chip are written by ``make handoff`` from that database.
-Figures in these notes that no run names are the specification's targets and first estimates, not measured results.
-Measured standard-cell power of the routed top at TT from gate-level activity: 111.0 mW at full load, 7.8% of it at idle and 37.8% at partial load, with the SRAMs' 33.6 mW besides (runs/engine_route_2.rst).
+The views describe the routed top of runs/engine_route_2.rst, which contains the tile of runs/tile_route_2.rst.
+That top is not signed off.
+Its whole sign-off run passed all checks but slack, clocks, electrical and ir, and the open items are listed under Open items with their best figures.
+A figure in these notes names the run that made it.
+A figure without a run is the specification's target or a setting of the flow, and no run has measured it.
 
 Views
 -----
 
-.. list-table::
+``make handoff`` writes the views of both levels into ``build/handoff/lstm_engine/`` and ``build/handoff/lstm_tile/`` (scripts/handoff.mk).
+It runs after both levels have been routed and extracted (``make tile-gds``, ``make engine-gds`` or ``make signoff``).
+It reads each level's routed database, GDS and SPEF under ``build/`` and never rebuilds them.
+A stamp of the inputs' and scripts' checksums makes a second run redo only the views whose inputs changed.
+A session that fails, that leaves an output empty or whose log reports an object as not found stops the target.
+
+.. list-table:: Files of each level, ``<level>`` being ``lstm_engine`` or ``lstm_tile``
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 26 44 30
 
-   * - view
+   * - file
      - contents
-     - status
-   * - GDS
-     - ``lstm_engine`` with the eight tiles merged and empty SRAM cells, and ``lstm_tile`` alone
-     - built for both levels; the tile's signed off, the top's not
-   * - LEF
-     - abstract of ``lstm_engine`` for the chip's floorplan, and of ``lstm_tile``
-     - built for both levels; the tile's signed off, the top's not
-   * - Liberty
-     - timing models of ``lstm_engine`` and of ``lstm_tile`` at the slow, typical and fast corners, one corner per file
-     - built for both levels; the tile's signed off, the top's not
-   * - netlist
-     - final Verilog netlists of ``lstm_engine`` and ``lstm_tile``, with scan
-     - built for both levels; the tile's signed off, the top's not
-   * - SPEF
-     - extracted parasitics of each level at each corner
-     - built for both levels; the tile's signed off, the top's not
-   * - SDC
-     - ``flow/constraints/lstm_engine.sdc`` and ``flow/constraints/lstm_tile.sdc``, each serving the modes ``func`` and ``shift`` through ``SIGNOFF_MODE``, and a resolved file of each mode for each level
-     - written, not yet signed off
+     - written by
+   * - ``<level>.gds``
+     - the level's final layout, as the flow streamed it. The top's GDS holds the eight tiles merged. Its fakeram cells are empty, because the kit has LEF and Liberty views of its fakeram macros but no layout.
+     - copied from ``6_final.gds``
+   * - ``<level>.lef``
+     - the abstract, with the outline, the signal and supply pins and an obstruction of all routing layers over the whole outline
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``<level>.v``
+     - the final netlist with scan, lockup latches and hold buffers, without filler, tap and endcap cells. The top's netlist instantiates ``lstm_tile`` and the two fakeram masters.
+     - ``write_verilog``
+   * - ``<level>_pwr.v``
+     - the same netlist with the VDD and VSS connections
+     - ``write_verilog -include_pwr_gnd``
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one corner per file. It holds setup and hold arcs on each input, clock-to-output arcs on each output, and the minimum and maximum clock-tree path on ``clk``.
+     - ``write_timing_model``, one corner per session
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics of the level's nets at each corner
+     - copied from ``6_final_<corner>.spef``
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the project's constraints of each mode, resolved to plain SDC
+     - ``write_sdc`` at SS
+   * - ``build/handoff/MANIFEST.txt``
+     - each file above with its SHA-256 checksum and size, the commit (``git describe --always --dirty``), the checksums of the databases that the views came from, and notes on what each view leaves out
+     - scripts/handoff_manifest.py, on each run
 
-All views are generated by the Makefile at the repository root from a clean checkout and the installed tools, and are written under ``build/``.
-``make signoff`` rebuilds both levels to GDS and runs sign-off on each.
-``make handoff`` then collects the views of both levels from their routed and extracted databases into ``build/handoff/lstm_tile/`` and ``build/handoff/lstm_engine/``.
-It reads the databases and never rebuilds them.
-``build/handoff/MANIFEST.txt`` lists every file with its SHA-256 checksum and the commit that it was built from, and notes what each view leaves out.
+The SRAMs' LEF and Liberty views are the kit's (``fakeram7_256x256`` and ``fakeram_256x128`` in the ASAP7 platform) and are not copied into the hand-off.
 
-The Liberty models are written in the SDC's ``views`` mode, one corner per session.
-That mode sets no driving cell, because the timing-model writer would add it to every arc.
-The models contain no clock uncertainty and no on-chip-variation derate, which the resolved SDC files carry.
-The resolved SDC files are written by ``write_sdc`` from the design, its parasitics and the project's SDC in each mode, so that they can be read without the sign-off tool's SDC library.
-Their port delays count from the clock pin of the register nearest the mean clock arrival.
-The fakeram SRAMs have no layout in the kit, so their cells in the top's GDS are empty.
-The LEF of the top obstructs M1 to M9 over the whole outline, because its M8 and M9 carry the power mesh.
+Each Liberty file is written in a session of its own, because with several corners loaded the timing model mixes them.
+The session reads the constraints in their ``views`` mode, which sets no driving cell on any input, the clock port included.
+The reason is that ``write_timing_model`` adds a driving cell's delay to each arc of the model.
+A driven ``clk`` would therefore shift all setup, hold and clock-to-output figures.
+The constraints are read ahead of the parasitics, because once the 10 fF port loads are in the reduced parasitics the writer cannot take them off, and the clock-to-output tables would count them twice.
+The model carries no clock uncertainty and no on-chip-variation derate.
 
-``make handoff-compare`` compares the setup and hold constraints and the clock-to-output delays of the top's Liberty at SS and FF with flat timing of both levels on the same ports, and flags differences over 5 ps.
+The project's constraints, flow/constraints/lstm_engine.sdc and flow/constraints/lstm_tile.sdc, serve both modes through ``SIGNOFF_MODE``.
+The SDC files are written by ``write_sdc`` from the routed database with its SS parasitics and those constraints in mode ``func`` or ``shift``.
+They contain the clock, its uncertainty, the propagated clock, the case analysis on ``scan_en``, the derates, the driving cell, the port loads and the port delays, and they can be read without the sign-off tool's SDC library, which flow/constraints/lstm_engine.sdc sources.
+The port delays are resolved against the clock pin of the register nearest the mean clock arrival, chosen with the wire delays of the extracted layout.
+In the views written from the routed top of runs/engine_route_2.rst, that register is ``g_column[1].u_operand_feeder/feed_elem[19]`` in ``func`` and ``u_sequencer/last_s4[0]`` in ``shift``.
+
+The manifest fails on a missing or empty file, and on a GDS whose top cell is not the level's name.
+Its notes are read from the files themselves.
+They list the empty cells of each GDS, the metal layers that each LEF obstructs, whether any signal pin lies off the die edge, and the layer of the supply pins.
+
+The top's views must be used with the tile views of the tile inside it.
+The tile of runs/tile_route_3.rst, with a faster clock tree, has passed a whole sign-off run.
+No top has been routed with it, and it is not the tile in the top's GDS, netlist or Liberty.
+The manifest's list of source checksums shows which tile database a run of ``make handoff`` read.
+The tile's abstract is 49.032 x 142.560 um and obstructs M1 to M6, with its 251 signal pins on M3 along its south edge and its supply pins on M6 (flow/lstm_tile/settings.tcl).
+The tile's views are needed only to read the top's netlist and GDS down to the tiles' cells, or to time the engine flat.
+
+Outline, pins and layers
+------------------------
+
+.. list-table:: Outline (frozen at RTL freeze, runs/engine_cts_5.rst, section Outlines at RTL freeze)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die, origin at the lower-left corner
+     - 495.936 x 309.960 um
+   * - core
+     - 487.296 x 301.320 um, 4.32 um inside the die on each side
+   * - LEF class
+     - ``BLOCK``, foreign origin 0 0
+   * - signal routing inside the block
+     - M1 to M7
+   * - supply
+     - M8 and M9 mesh, supply pins on M9
+   * - LEF obstruction
+     - M1 to M9 over the whole outline
+
+The abstract obstructs all metals from M1 to M9 over the whole outline, because the engine's M8 and M9 carry its supply mesh and M7 carries its signals and straps.
+It obstructs the threshold-voltage layers in the same way.
+No wire of the parent may cross the block.
+Inside, the tiles stand in a row along the north edge, the feeder strip runs through the middle, and the SRAM row lies along the south edge from y = 4.32 to 88.32 um.
+The engine's internal blockages are covered by that obstruction and do not appear in the abstract.
+They are the rows cut around each SRAM and out of the SRAMs' pin channels, and the fence that holds the weight-read registers beside the weight buffers.
+
+.. list-table:: Signal pins (the LEF that ``make handoff`` wrote from the routed top of runs/engine_route_2.rst)
+   :header-rows: 1
+   :widths: 30 12 10 28 20
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+     - pitch
+   * - ``clk``
+     - south
+     - M5
+     - x = 5.340
+     -
+   * - ``rst_n``
+     - south
+     - M5
+     - x = 6.348
+     -
+   * - ``wgt_tvalid``, ``wgt_tready``, ``wgt_tlast``, ``wgt_tdata[0]`` to ``[255]``
+     - south
+     - M5
+     - x = 233.004 to 257.772, in that order
+     - 0.096 um (every second M5 track)
+   * - ``scan_en``
+     - west
+     - M4
+     - y = 5.340
+     -
+   * - ``emb_tvalid``, ``emb_tready``, ``emb_tlast``, ``emb_tuser[1:0]``, ``emb_tdata[0]`` to ``[63]``
+     - west
+     - M4
+     - y = 90.348 to 122.988
+     - 0.48 um
+   * - ``out_tvalid``, ``out_tready``, ``out_tlast``, ``out_tdata[0]`` to ``[63]``
+     - east
+     - M4
+     - y = 90.348 to 122.028
+     - 0.48 um
+   * - ``scan_in[2t]``, ``scan_in[2t+1]``, ``scan_out[2t]``, ``scan_out[2t+1]`` for tile t
+     - north
+     - M5
+     - at the head of the channel east of tile t, from x = 70.524 (t = 0) to 484.332 (t = 7), a group about every 59 um
+     - 0.192 um
+
+Every signal pin is 0.024 um wide and 0.216 um deep, at the die edge.
+The ``wgt_`` pins sit in the channel between the two weight buffers at the centre of the south edge, and the ``emb_`` and ``out_`` pins face the feeder strip.
+The clock and reset pins are at the south-west corner, beside the HBM controller that supplies the clock.
+The positions follow from flow/scripts/engine_floorplan.tcl and the pin settings in flow/lstm_engine/settings.tcl (``stream_pin_pitch`` 0.48 um, ``scan_pin_pitch`` 0.192 um, ``pin_depth`` 0.216 um).
+The 259 ``wgt_`` pins would need 62 um at the stream pitch, more than the 30 um channel.
+The script therefore spreads them over the channel in steps of whole M5 tracks.
+
+.. list-table:: Supply pins (the same LEF)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - net
+     - layer
+     - shapes
+   * - ``VDD``
+     - M9
+     - 23 vertical straps 1.6 um wide, centres at x = 9.52 + 21.6k um, from y = 4.311 to 305.649 um
+   * - ``VSS``
+     - M9
+     - 23 vertical straps 1.6 um wide, centres at x = 6.32 + 21.6k um, from y = 4.311 to 305.649 um
+
+Keep-out
+~~~~~~~~
+
+No run has measured the keep-out that the engine needs around it, and it has not been placed in a parent yet.
+What the views fix is the following.
+
+* The parent's wires and supply mesh must stop at the outline on all layers from M1 to M9.
+* The engine's rows, cells and grid end at its core, 4.32 um inside the outline.
+* Every pin needs free tracks of its layer outside the edge. The ``wgt_`` pins use every second M5 track over 24.8 um.
+  The parent must therefore bring 259 wires to the south edge in about 25 um on M5 or route them down from the layers above at a distance.
+* The engine's bumps must land on the positions under Power grid, over the engine's outline.
+
+Inside the engine the SRAMs keep a halo of 2.0 um and a pin channel of 8.0 um on their pin side, and the tiles stand about 10 um apart (flow/lstm_engine/settings.tcl).
+These settings say nothing about the parent.
 
 Clock
 -----
 
-``clk`` enters at the south-west corner of the block.
-The engine's clock tree delivers it to every register, flat through both levels, within 595 ps of the pin and with a skew of at most 100 ps.
-The chip's clock tree should treat the ``clk`` pin as a sink with that insertion delay, so that the engine's registers are balanced with its neighbours on the NoC and the HBM controller.
-On the routed top of runs/engine_route_2.rst the latest register is clocked 619.9 ps after the pin at SS, flat through both levels, which is over the 595 ps limit, and the skew is 79.3 ps.
-The top's Liberty model, which will state the latency, is not built yet.
+``clk`` is the only clock.
+It is taken from the HBM3 controller at a quarter of its 4.8 Gb/s pin rate, so no port of the engine crosses a clock domain.
+Its pin is on M5 at the south-west corner, and the top's Liberty gives it an input capacitance of 3.80 fF at SS (views written from runs/engine_route_2.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 15 15 20 50
 
    * - mode
      - period
      - ``scan_en``
+     - use
    * - ``func``
      - 833 ps
      - held 0
+     - mission mode at 1.2 GHz
    * - ``shift``
      - 10 ns
      - held 1
+     - scan shift at 100 MHz
 
-``rst_n`` is synchronous to ``clk`` and active low, and must be held low for at least 4 cycles.
-The chip must deliver it already synchronized, within its port budget.
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes.
+Timing uses 5% on-chip variation on cells and nets (early 0.95, late 1.05) and 10% on the SRAMs, whose models have a typical view only.
+
+Inside the engine a trunk of BUFx12f repeaters runs from the clock pin up the west edge and along the tile row to each tile's clock pin at the centre of its south edge.
+The trunk is routed at double spacing, and the top's clock nets use M5 and above.
+The top's registers are delayed to arrive with the tiles' registers.
+The figures below are arrivals at SS on the routed top.
+
+.. list-table:: Clock figures through both levels at SS
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - figure
+     - the specification's limit
+     - measured
+     - run
+   * - insertion delay, ``clk`` pin to the latest register, flat, late arrival with the 5% derate
+     - 595 ps
+     - 619.9 ps at ``u_weight_feeder/g_read_field[0].field_q[24]``, open
+     - runs/engine_route_2.rst (``make measure``). It supersedes 607.5 ps of runs/engine_route_1.rst.
+   * - skew between any two sinks, flat, late arrivals
+     - 100 ps
+     - 79.3 ps (540.6 to 619.9 ps), met
+     - runs/engine_route_2.rst
+   * - tile registers, flat, late arrivals
+     -
+     - 544.1 to 599.6 ps, 48.1 ps within each tile
+     - runs/engine_route_2.rst
+   * - top's 14,261 register clock pins, midway between early and late arrival
+     -
+     - 506.7 / 545.1 / 613.9 ps (min / mean / max)
+     - runs/engine_route_2.rst (flow's final report). It supersedes 570.5 / 612.4 / 683.0 ps at global routing in runs/engine_cts_5.rst.
+   * - ``clk`` pin to a tile's clock pin, no derate
+     - about 350 ps (first estimate)
+     - 275.6 ps (mean of the eight pins)
+     - runs/engine_cts_5.rst, clock-tree stage. The routed top has no figure of its own.
+   * - tile clock pin to a tile register, tile alone
+     - 200 to 250 ps (first estimate)
+     - 309.7 to 354.0 ps, mean 328.2 ps
+     - runs/tile_route_2.rst, the tile inside the handed-off top
+
+The insertion delay misses the specification's 595 ps after three attempts (runs/engine_trunk_1.rst).
+The tiles' registers are the latest sinks, reached through about 276 ps of trunk and the tile's tree, and all other sinks are balanced to them.
+The tile of runs/tile_route_3.rst clocks its registers 53 ps earlier (mean 275.3 ps at SS), and the top's tree on it put the latest register at 561.1 ps after the clock-tree stage and 594.7 ps at global routing (runs/engine_cts_6.rst).
+That top was not routed, and its figures are not those of the views.
+
+Balancing against neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the engine's registers, as for a neighbour on the same balanced tree.
+The parent's clock tree should therefore treat the ``clk`` pin as a sink whose insertion delay is that mean, and balance it so that the engine's registers are clocked with the neighbours' registers on the NoC and the HBM controller.
+On the routed top of runs/engine_route_2.rst the mean is 545.1 ps at SS, midway between early and late arrival, over the top's registers, which are balanced to the tiles' registers.
+No run has recorded the mean at TT or FF for the routed top.
+
+The Liberty files also carry a minimum and a maximum clock-tree path on ``clk`` (rise figures 208.8 and 565.1 ps at SS, 367.9 and 436.3 ps at TT, 305.9 and 170.5 ps at FF, in the views written from runs/engine_route_2.rst).
+These have not been traced to their sinks.
+At FF the minimum exceeds the maximum, and the SS minimum is far earlier than any register in the flat report.
+The parent should therefore balance to the mean given above and not to these attributes.
 
 Port budgets
 ------------
 
-Each budget is the part of the period that lies outside the engine.
-It is counted from the mean clock arrival at the engine's registers, as for a neighbour on the same balanced tree.
+A budget is the part of the period that lies outside the engine.
+It is counted from the mean clock arrival at the engine's registers, which the resolved SDC represents by the clock pin of the register named under Views.
+The parent's launch and wire to an input must fit within the input budget after that arrival, and the parent's capture of an output must need no more than the output budget before the next edge.
 The minimum input and output delay is 0 ps.
-The budgets assume a BUFx2_ASAP7_75t_R driver and a load of 10 fF on each port.
+The budgets assume that each input is driven by a BUFx2_ASAP7_75t_R cell and that each output drives 10 fF.
 
-.. list-table::
+.. list-table:: The specification's port budgets
    :header-rows: 1
-   :widths: 30 30 20 20
+   :widths: 34 22 14 14 16
 
    * - ports
-     - edge of the block
-     - ``func``
-     - ``shift``
+     - edge
+     - ``func`` input
+     - ``func`` output
+     - ``shift``, all ports
    * - ``wgt_``
      - south, centre
+     - 415 ps
      - 415 ps
      - 3 ns
    * - ``emb_``
      - west
      - 335 ps
+     - 335 ps
      - 3 ns
    * - ``out_``
      - east
+     - 375 ps
      - 375 ps
      - 3 ns
    * - ``rst_n``
      - south-west corner
      - 415 ps
+     -
      - 3 ns
    * - ``scan_en``
      - west, south end
      - 415 ps
+     -
      - 3 ns
    * - ``scan_in``, ``scan_out``
-     - north, in the channel east of each tile (chains 2t and 2t+1 beside tile t)
+     - north, east of each tile
+     - 415 ps
      - 415 ps
      - 3 ns
+
+Inside the engine each ``wgt_`` input and ``out_tready`` reaches a flip-flop through at most two gates, and the ``emb_`` inputs through at most three.
+Every output comes from a flip-flop, except ``out_tdata`` and ``out_tlast``, which pass one multiplexer with a registered select (Specification, section Logic behind the top ports).
+
+Sign-off of the routed top (runs/engine_route_2.rst) misses hold by 7.5 ps at SS and 2.0 ps at TT from ``emb_tuser[1]`` to ``u_embed_input/final_step_q``, because the embedding ports' registers are clocked up to 60 ps after the mean arrival.
+The miss is listed under Open items.
+
+Liberty against flat timing
+---------------------------
+
+``make handoff-compare`` times the top's ports flat through both levels at SS and FF in mode ``func``, with both final netlists, the top's SPEF, the tile's SPEF on each copy and the project's constraints, derates and uncertainty included.
+It sets each port group's worst setup, hold and clock-to-output against the same arc of the top's Liberty at that corner and flags differences over 5 ps.
+``scan_en`` is held at 0 in that mode and is not compared.
+
+On the routed top of runs/engine_route_2.rst all 52 figures differ by more than 5 ps, and the flat figure is the more pessimistic in all of them.
+The differences below are flat minus Liberty, in ps.
+
+.. list-table:: Inputs, setup and hold constraint at the port
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``wgt_tdata``
+     - 19.2
+     - 38.6
+     - 8.6
+     - 23.6
+   * - ``wgt_tvalid``
+     - 24.2
+     - 41.4
+     - 13.8
+     - 27.3
+   * - ``wgt_tlast``
+     - 22.1
+     - 41.4
+     - 8.9
+     - 31.5
+   * - ``emb_tdata``
+     - 30.9
+     - 43.2
+     - 19.2
+     - 23.6
+   * - ``emb_tuser``
+     - 33.5
+     - 38.5
+     - 21.6
+     - 22.1
+   * - ``emb_tvalid``
+     - 34.3
+     - 40.7
+     - 21.6
+     - 24.0
+   * - ``emb_tlast``
+     - 31.6
+     - 40.1
+     - 20.5
+     - 22.7
+   * - ``out_tready``
+     - 30.5
+     - 42.7
+     - 20.0
+     - 24.3
+   * - ``rst_n``
+     - 30.3
+     - 42.5
+     - 18.8
+     - 24.2
+   * - ``scan_in``
+     - 31.9
+     - 36.5
+     - 23.2
+     - 23.8
+
+.. list-table:: Outputs, clock-to-output delay from the ``clk`` pin
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ports
+     - Liberty, SS
+     - flat, SS
+     - Liberty, FF
+     - flat, FF
+   * - ``wgt_tready``
+     - 647.0
+     - 723.6
+     - 400.3
+     - 451.4
+   * - ``emb_tready``
+     - 746.6
+     - 823.1
+     - 461.6
+     - 513.6
+   * - ``out_tvalid``
+     - 691.9
+     - 751.1
+     - 421.8
+     - 454.8
+   * - ``out_tdata``
+     - 823.8
+     - 880.3
+     - 483.6
+     - 514.5
+   * - ``out_tlast``
+     - 819.9
+     - 882.0
+     - 484.4
+     - 517.3
+   * - ``scan_out``
+     - 710.8
+     - 818.4
+     - 478.4
+     - 553.7
+
+In all, the inputs differ by 19 to 43 ps at SS and 9 to 32 ps at FF, and the outputs by 56 to 108 ps at SS and 31 to 75 ps at FF.
+
+Most of the input differences come from what the timing model leaves out.
+``write_timing_model`` writes neither the SDC's 5% derates nor the clock uncertainty, and with the derates taken out of the flat session the input differences fell to -19 to +11 ps.
+The output differences are not fully explained.
+The outputs with the longest port nets inside the engine keep the largest differences (``scan_out`` 19.4 fF, ``emb_tready`` 13.0 fF, ``wgt_tready`` 10.5 fF), and the model's output tables appear to leave out the delay of those nets.
+That has not been confirmed.
+
+The owner should time the engine with its Liberty under the owner's SDC, with the same 5% derates and clock uncertainty applied to the paths through the block.
+The flat figures above are the bound.
+A port path whose slack under the Liberty is smaller than its difference in the tables must be checked against the flat figure instead.
+The outputs should be checked against the flat figures in all cases until their differences are explained.
+
+Power grid
+----------
+
+The engine has one supply pair, ``VDD`` and ``VSS``, and no power domains.
+The tile has M1 and M2 rails, M5 and M6 straps and its supply pins on M6.
+The top adds M7 straps at 10.8 um pitch, which also drop onto the tile pins, and an M8 and M9 mesh of 1.6 um straps at 21.6 um pitch (flow/scripts/engine_pdn.tcl, flow/lstm_engine/settings.tcl).
+Over the SRAM row the M5 straps run at 2.7 um pitch, half the core pitch, because the SRAMs draw about twice the tiles' power density by the macro estimates (review R11).
+
+The mesh is fed only at bump positions on M9, which the chip's bump plan must match.
+signoff/lstm_engine_bumps.toml lists them, written from the floorplan by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl).
+The positions are those that sign-off's drop check used on the routed top of runs/engine_route_2.rst.
+
+.. list-table:: Bump positions on M9, relative to the engine's origin
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - region
+     - rows (y, um)
+     - bumps per row
+     - spacing along a row
+   * - over the SRAM row
+     - 8.75, 26.25, 43.75, 61.25, 78.75 (17.5 um apart)
+     - 14 VDD, 14 VSS
+     - 17.5 um between neighbours, 35 um between bumps of one net
+   * - over the feeder strip and the tiles
+     - 96.25, then 131.25 to 271.25 every 35 um, and 305.649
+     - 7 VDD, 7 VSS
+     - 35 um between neighbours, 70 um between bumps of one net
+
+The bump pitch is 35 um and the bump size 16 um (``bump_pitch``, ``bump_size``), and the pitch is halved over the SRAM row.
+VDD and VSS alternate along a row and from row to row.
+Each bump is moved to the nearest M9 strap of its net.
+The listed x positions are therefore strap centres, and bumps of one net lie 21.6 or 43.2 um apart in the dense rows and 64.8 or 86.4 um apart in the others.
+The top row sits at 305.649 um, the straps' end, in place of 306.25 um, because sign-off found no wire under a bump beyond the straps (runs/engine_route_2.rst).
+There are 119 bumps on each net, 238 in all.
+
+Static drop
+~~~~~~~~~~~
+
+The specification limits static drop to 3% per rail for both levels together, counted from the bumps, because their drops add.
+It is shared as 2.4% for the top, from the bumps to the tile pins and the top's cells, and 0.6% inside the tile.
+The first split, 2% and 1%, was moved after the routed tile read 0.47%.
+The analysis uses 12 mW for each fakeram7_256x256 and 6 mW for each fakeram_256x128 (72 mW for the ten macros), which are estimates.
+The top's drop figures below are therefore estimates too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 30 26
+
+   * - level
+     - share
+     - measured
+     - run
+   * - top, bumps to the tile pins and the top's cells
+     - 2.4%
+     - 2.68% VDD, 2.61% VSS (estimate), worst at the weight-read registers between the weight buffers, open
+     - runs/engine_route_2.rst (``signoff run --only ir``)
+   * - top at the floorplan, cells at default activity
+     - 2.4%
+     - 1.54% VDD, 1.48% VSS (estimate)
+     - runs/engine_route_2.rst (``reports/3_ir.txt``)
+   * - tile inside the handed-off top
+     - 0.6%
+     - 0.47%, judged against the former 1% share
+     - runs/tile_route_2.rst
+   * - tile of runs/tile_route_3.rst, in no routed top
+     - 0.6%
+     - 0.466% VDD, 0.458% VSS
+     - runs/tile_route_3.rst, whole sign-off run
+
+The two levels take the whole 3% between them.
+The parent's grid therefore has no share of it.
+The engine's figures assume ideal sources at its bump positions.
+The chip must therefore hold VDD and VSS at their nominal values at each bump, and any drop between the chip's supply and those positions falls outside the engine's budget and must be budgeted by the chip.
+If the chip feeds the engine's M9 pins through wiring of its own rather than a bump at each position, the drop in that wiring adds to the engine's and is covered by no budget.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``.
-The engine routes its signals on M1 to M7 and carries its power on M7 straps and an M8 and M9 mesh.
-The mesh is fed at bump positions on M9, which the chip's bump plan must match.
-Static IR drop is limited to 3% per rail, counted from the bumps, and is shared as 2.4% for the top (bumps to the tile pins and the top's cells) and 0.6% inside each tile.
-The first split, 2% and 1%, was moved after the routed tile read 0.47% (runs/tile_route_2.rst).
-The routed top reads 2.68% on VDD and 2.61% on VSS, over its share (runs/engine_route_2.rst).
-The SRAM row along the south edge draws 3 to 4 W/mm2 by the macro estimates, about twice the tiles, and has bumps at twice the density of the rest of the die.
-The block's measured standard-cell power is given under Status.
+Standard-cell power was measured at TT by the project's script (``make measure``, scripts/power_ratio.tcl) on the final netlists and typical parasitics of the routed top of runs/engine_route_2.rst.
+The activity comes from the testbench's runs on the RTL at H = 32, replayed edge for edge on the gate-level netlists (``make gate-activity``), with 99.2% of the 332,551 net drivers annotated in each case.
+The top's activity was taken from its netlist at global routing, which detailed routing leaves unchanged.
+The tiles' cells are counted in each copy.
+The SRAMs are reported apart and rest on the kit's typical-only models, and their figure is an estimate.
+
+.. list-table:: Power at TT (runs/engine_route_2.rst)
+   :header-rows: 1
+   :widths: 12 36 14 14 12 12
+
+   * - case
+     - testbench run
+     - standard cells
+     - share of full load
+     - the specification's limit
+     - SRAMs (estimate)
+   * - full load
+     - ``workload``, L = 8, four slots, H = 32, ten steps at full rate
+     - 111.0 mW
+     - 100%
+     -
+     - 33.6 mW
+   * - partial load
+     - ``partial``, L = 4, slots 0 and 1, H = 32, eight steps at full rate
+     - 42.0 mW
+     - 37.8%
+     - 40%
+     - 33.6 mW
+   * - idle
+     - ``idle``, configured, 8,000 cycles with the clock running and nothing queued
+     - 8.6 mW
+     - 7.8%
+     - 15%
+     - 33.6 mW
+
+Both ratios meet the specification's limits.
+The SRAM figure changes by less than 0.01 mW between the three cases.
+The sign-off command's power check recorded 125.0 mW for the top in the whole run of runs/engine_route_2.rst (runs/signoff.csv).
+That figure is computed by the sign-off command, not from these three runs.
+
+On the final netlists 97.4% of the engine's 36,605 flip-flops sit behind a clock gate (93.4% of the top's 14,245, 99.9% in each tile), and SLVT cells are 3.4% of the engine's 330,669 cells (runs/engine_route_2.rst).
 
 Scan
 ----
 
-The engine has sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` high.
-Chain c runs through a share of the top's flip-flops and one of the two chains of tile c/2 (rounded down), with a lockup latch where it crosses between the levels.
-All clock gates are open while ``scan_en`` is high.
-``scan_en`` must be held low in mission mode.
-On the final netlist of runs/engine_route_2.rst each chain holds 2,277 to 2,289 flip-flops and one lockup latch.
+The engine uses full scan with the kit's SDFH scan flip-flops, swapped in and stitched by the flow.
+``scan_en`` is the test enable of each clock gate, and all gates are open while it is high.
+It must be held low in mission mode.
+Chains shift at 100 MHz in mode ``shift``.
+
+.. list-table:: Scan chains (runs/engine_route_2.rst, final netlists)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - chains
+     - 16, from ``scan_in[c]`` to ``scan_out[c]``
+   * - path of chain c
+     - a share of the top's flip-flops, then one lockup latch, then chain c mod 2 of tile c/2 (rounded down)
+   * - length
+     - 2,277 to 2,289 flip-flops and one lockup latch per chain
+   * - tile chains
+     - 1,398 and 1,397 flip-flops on the final tile netlist (``make scan-shift-tile`` at commit f0b4305)
+   * - lockup latches
+     - ``scan_lockup_0`` to ``scan_lockup_15``, DLLx1_ASAP7_75t_L, transparent while the clock is low
+   * - shift
+     - 100 MHz, ``scan_en`` high, 3 ns port budgets
+   * - ports
+     - ``scan_en`` on the west edge, ``scan_in`` and ``scan_out`` of chains 2t and 2t+1 on the north edge east of tile t
+
+A lockup latch sits where each chain enters its tile, because the tile's registers can be clocked later than the top's by up to the skew.
+``make scan-shift-engine`` shifted two seeds through all sixteen chains of the final netlists in 4,642 shift cycles and passed (runs/engine_route_2.rst).
+The flip-flops' only output is inverted and each feeds the next flip-flop's SI.
+A chain may therefore invert the pattern between its ports.
+Chains 0, 14 and 15 invert and chain 1 does not, as the shift script traced them on the clock-tree netlist of runs/engine_cts_5.rst, which has the same chain lengths.
+The pattern generator must take each chain's polarity from the netlist.
+
+In the routed top the latches hang on a register leaf of the top's tree, clocked 652 ps after the pin at SS, which costs 1.3 ps of setup into the tiles' ``scan_in`` in mode ``func`` (open).
+The tree stage now hangs them on the tiles' trunk nets (runs/engine_cts_6.rst), but no routed top has them there yet.
+Shift timing of the routed top has 4,582.2 ps of setup slack at SS and misses hold by 1.6 ps at FF (flow's final report, runs/engine_route_2.rst).
+
+Reset
+-----
+
+``rst_n`` is a synchronous, active-low reset for the whole engine, with one reset domain.
+The chip must deliver it synchronized to ``clk``, within the 415 ps input budget.
+Its minimum length is 4 cycles low at the pin.
+The length is set by the clock gates, because a gated register is reset only once its gate has opened, and the tile has two gates in series (Specification, section Reset).
+
+.. list-table:: Reset at the ports (Interface document, section Reset)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - interval, counted at the pin
+     - behaviour
+   * - from two cycles after ``rst_n`` is sampled low until three cycles after it is sampled high
+     - ``wgt_tready``, ``emb_tready`` and ``out_tvalid`` low, all clock gates open
+   * - after that
+     - idle and not configured, waiting for a configuration packet
+
+Reset clears the configuration, any open sequence and all output not yet sent.
+Datapath registers, the embedding ring and the SRAMs are not cleared.
+The access in the first cycle after reset is a configuration beat on ``emb_``, which is accepted as soon as ``emb_tready`` rises.
+A weight beat offered in that cycle is discarded.
+Until a configuration packet has been applied, the engine accepts and discards all weight beats with ``wgt_tready`` high, which realigns a weight source that was not reset with it.
+A weight source must therefore finish any sequence it had started, through its ``wgt_tlast``, before the configuration packet is accepted.
+
+Open items
+----------
+
+The items that stand between the top and sign-off are also listed in signoff/pending, with the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 28
+
+   * - item
+     - best figure
+     - limit
+     - run
+   * - setup, sign-off, SS, ``func``
+     - -1.3 ps on 3 endpoints, lockup latches into the tiles' ``scan_in``
+     - 0 ps
+     - runs/engine_route_2.rst
+   * - hold, sign-off
+     - -7.5 ps at SS and -2.0 ps at TT (``emb_tuser[1]``), -7.7 ps at FF on 77 endpoints (bank feeders into the state banks' write data, embedding ports), the same in ``shift``
+     - 0 ps
+     - runs/engine_route_2.rst
+   * - flat timing through both levels
+     - setup -22.1 ps at SS on 16 lockup-latch paths, hold -7.7 ps at FF on 76 endpoints
+     - 0 ps
+     - runs/engine_route_2.rst
+   * - ECO for the timing misses
+     - hold +5.0 ps at FF on extracted parasitics after 584 to 589 hold buffers, but each attempt stopped before a routed database (DRT-1231 in the last three)
+     - 0 ps
+     - runs/engine_route_2.rst
+   * - insertion delay, flat
+     - 619.9 ps, missed after three attempts
+     - 595 ps
+     - runs/engine_route_2.rst, runs/engine_trunk_1.rst
+   * - clock slew at TT
+     - 63.4 ps on 4 of 14,261 clock pins
+     - 60 ps
+     - runs/engine_route_2.rst
+   * - data slew
+     - over 0.32 ns on 75 to 86 pins at each corner, worst 0.415 ns at SS and 0.459 ns at FF
+     - 0.32 ns
+     - runs/engine_route_2.rst
+   * - unbuffered ports
+     - 65 ports (``out_tdata`` and others) meet logic with no buffer between
+     - none
+     - runs/engine_route_2.rst
+   * - static drop, top (estimate)
+     - 2.68% VDD, 2.61% VSS
+     - 2.4%
+     - runs/engine_route_2.rst
+   * - drivers without parasitics
+     - 8 loadless delay buffers left on the SRAMs' former clock branches, which still toggle
+     - none
+     - runs/engine_route_2.rst
+   * - Liberty outputs against flat timing
+     - 56 to 108 ps at SS, 31 to 75 ps at FF, not fully explained
+     -
+     - ``make handoff-compare`` on runs/engine_route_2.rst
+   * - clean rebuild
+     - the routed top was built with ``make -o`` on older placement, tree and routing scripts, and ``make signoff`` has not been run from a clean checkout
+     -
+     - runs/engine_route_2.rst
+   * - tile of runs/tile_route_3.rst
+     - signed off, but no top has been routed with it
+     -
+     - runs/tile_route_3.rst, runs/engine_cts_6.rst
+   * - keep-out around the engine
+     - not measured
+     -
+     -
+
+Estimates from the SRAM models
+------------------------------
+
+The kit's fakeram macros have a typical view only (0.7 V, 25 C) and no layout.
+The following figures rest on them or on the macro power estimates and are estimates:
+
+* the SRAMs' power of 33.6 mW in all three load cases,
+* the top's static drop figures, which use 12 mW for each fakeram7_256x256 and 6 mW for each fakeram_256x128,
+* the timing of paths into or out of the SRAMs at SS and FF, which is covered by a 10% derate on the macros in place of a corner model, among them the hold miss of 7.7 ps at FF into the state banks' write data.
+
+The port arcs of the top's Liberty start or end at flip-flops and pass through no SRAM.
+The Liberty therefore does not rest on those models.
+Because the SRAM cells of the top's GDS are empty, DRC sees nothing inside the macros, and LVS traced the metal only to the macros' pins (runs/engine_route_2.rst).

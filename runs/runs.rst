@@ -278,3 +278,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 4,336
      - tile_route_3.rst
+   * - handoff_1
+     - lstm_engine
+     - hand-off views and Liberty against flat timing, on the top of engine_route_2
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_1.rst
