@@ -43,8 +43,25 @@ if {![llength $arrivals]} {
     result 0 clock_sinks "no register clock pin has an arrival"
     finish clock_tree "nothing measured"
 }
-lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin group latest_object
+
+# The scan lockup latches are clocked from their tile's trunk, half a cycle ahead of the tile's
+# registers, and carry no functional data: in func mode scan_en is low and nothing reads the tile's
+# scan_in. Skew is therefore taken over the other sinks, and the latches are listed apart.
+set functional {}
+set lockups {}
+foreach sink $arrivals {
+    if {[string match scan_lockup_* [lindex $sink 1]]} {
+        lappend lockups [lindex $sink 0]
+    } else {
+        lappend functional $sink
+    }
+}
+if {[llength $lockups]} {
+    note [format "scan lockup latches: %d, clocked %.1f to %.1f ps, left out of the skew" [llength $lockups] \
+        [tcl::mathfunc::min {*}$lockups] [tcl::mathfunc::max {*}$lockups]]
+}
+lassign [lindex $functional 0] earliest earliest_pin
 set skew [expr {$latest - $earliest}]
 set detail "[llength $arrivals] sinks reached from clk, [llength $unclocked] without a clock arrival"
 if {[llength $unclocked]} {

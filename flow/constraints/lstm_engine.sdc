@@ -45,6 +45,11 @@ if {$mode eq "func"} {
     if {[llength $scan_inputs]} {
         set_false_path -setup -to $scan_inputs
     }
+
+    # The bank feeders' selects (up to 132 pins a net) and the operand broadcast were repaired for
+    # slew alone, as long buffered wires that missed the limit again after routing. A fanout limit
+    # in the flow makes every electrical repair build them buffer trees.
+    set_max_fanout 24 [current_design]
 }
 
 # drivers and loads

@@ -32,6 +32,7 @@ set scan_pin_pitch 0.192
 
 # power grid
 set supply_pin_layer M9
+set strap_pitch 5.4
 set m7_pitch 10.8
 set mesh_pitch 21.6
 set sram_m5_pitch 2.7
@@ -54,8 +55,14 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 # placement
 set place_density 0.60
 set setup_margin 10.0
+# Slew and capacitance margin of electrical repair, in percent. Without one, the routed top of
+# runs/engine_route_2.rst had 75 to 86 pins over the 0.32 ns slew limit (worst 0.415 ns at SS),
+# on nets that met it at global route: the extracted wires load them more than the estimate.
+set slew_margin 20
 set max_displacement {1000 500}
 set port_buffer BUFx2_ASAP7_75t_L
+# 65 outputs of the routed top of runs/engine_route_2.rst met a register with no buffer between
+set buffer_outputs 1
 
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -71,6 +78,12 @@ set clock_trunk_macros {lstm_tile}
 set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_step 195.0
 set clock_trunk_clearance 12.0
+# The trunk's routing rule, given to create_ndr: double spacing at the default width. The double
+# width of runs/engine_route_1.rst is no legal width: the width tables allow 0.024 or 0.12 um on M5
+# and 0.032 or 0.16 um on M6 and M7, the deck flags even multiples of the minimum width (M6.W.3),
+# and the router left Rect Only markers at one of its vias. It made the trunk about 48 ps faster at
+# placement estimates (tile pins at 227 against 276 ps, runs/engine_trunk_1.rst).
+set clock_trunk_rule {-spacing *2}
 # the top's registers are clocked this long after the tile pins, about 20 ps ahead of the tile's
 # own registers (mean insertion 275.3 ps at SS on the tile of runs/tile_route_3.rst; 305 ps served
 # the tile of runs/tile_route_2.rst, whose mean was 328 ps)
@@ -79,15 +92,26 @@ set clock_tile_offset 255.0
 set clock_leaf_window 50.0
 set clock_delay_buffers {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
 set clock_macro_pin clk
+# clock pin slew at SS that the tree and global-route stages repair to, for sign-off's 60 ps at TT
+set clock_slew_limit 55.0
 # With the tree free to use M4, the register arrivals at global route were about 40 ps later than
 # the tree was sized for (mean 587 against 545 ps at SS), so the top's clock nets start at M5.
 set min_clock_layer M5
 # Every one of the top's 14,000 flip-flops is a scan flip-flop whose SI input is fed straight from
-# the previous QN, and the flow times shift paths so that they get hold repair. At a margin of
-# 10 ps and 20% of the instances, hold repair stopped at 13,017 buffers with -32 ps left
-# (RSZ-0060). The top is signed off flat, so it keeps 5 ps of margin, against the tile's 10.
-set hold_margin 5.0
+# the previous QN, and the flow times shift paths so that they get hold repair. Routed wires come
+# out faster than the estimates: from global route to the final database of runs/engine_route_3.rst
+# the latest register came 59 ps earlier and hold fell from +1.4 to -16.0 ps at FF, on the bank
+# feeders' paths into the SRAMs' write data and at the embedding ports. The tree stage therefore
+# repairs hold to 20 ps, on placement estimates, where repair is fast. Global route keeps 10 ps: at
+# 15 ps there, 8,007 endpoints needed repair on routed estimates, which had not ended after an hour.
+set hold_margin 20.0
 set hold_buffer_percent 40
+
+# global route
+set route_hold_margin 10.0
+
+# ECO on the extracted parasitics of the routed database
+set eco_hold_margin 5.0
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}

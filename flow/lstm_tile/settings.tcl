@@ -27,10 +27,13 @@ set max_routing_layer M6
 set scan_chains 2
 set scan_column_width 10.0
 set port_buffer BUFx2_ASAP7_75t_L
+set buffer_outputs 0
 
 # placement
 set place_density 0.70
 set setup_margin 10.0
+# slew and capacitance margin of electrical repair, in percent (the routed tile met the limits without one)
+set slew_margin 0
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -47,6 +50,8 @@ set clock_root_gate ICGx3_ASAP7_75t_R
 set min_clock_layer M4
 set hold_margin 10.0
 set hold_buffer_percent 20
+set route_hold_margin 10.0
+set eco_hold_margin 10.0
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15}

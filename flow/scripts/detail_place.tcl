@@ -8,7 +8,7 @@ set_dont_use $::env(FLOW_DONT_USE)
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_tie_fanout -separation 2 [get_lib_pins */TIELO*/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHI*/H]
 

@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# timing repair on the extracted parasitics
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -skip_gate_cloning -verbose
+# slew, capacitance and fanout, then timing, repaired on the extracted parasitics
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning -verbose
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # Lockup latches on the clock of the tile that they feed (lockup_clock.tcl). This comes after the
 # repair: on the trunk the latches borrow time at their D pins, which the repair reads as slack 0
@@ -127,10 +129,18 @@ puts "eco: [llength $changed] cells new, resized or moved, [dict size $nearby] w
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/5_4_eco_drc.rpt \
-    -droute_end_iter $route_end_iteration -verbose 1
+# cells that the round added, resized or moved, for the routing step's reports
+set list [open $build/reports/5_4_eco_changed.txt w]
+foreach inst $changed {
+    puts $list [$inst getName]
+}
+close $list
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-write_db $build/5_4_eco.odb
+# A round that changed nothing needs no routing, which costs about as much as the first route.
+file delete $build/5_4_eco.odb $build/5_4_eco_preroute.odb
+if {![llength $changed] && ![dict size $touched]} {
+    puts "eco: nothing to repair, the routed database stands"
+    write_db $build/5_4_eco.odb
+} else {
+    write_db $build/5_4_eco_preroute.odb
+}

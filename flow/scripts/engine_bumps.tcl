@@ -48,8 +48,13 @@ foreach net {VDD VSS} {
     dict set straps $net [lsort -real -unique [dict get $straps $net]]
 }
 
-# each bump feeds the M9 strap of its net nearest to its centre
+# Each bump sits on the M9 strap of its net nearest to its centre, and its pad of bump_size joins
+# that strap over its whole length: the feed points run along the strap under the pad, one every
+# 2 um. With one point at each pad's centre, all of a bump's current entered the 1.6 um strap at
+# one point, and sign-off read 2.68% where this estimate, which gave each point the pad's size,
+# read 1.54% (runs/engine_route_2.rst).
 set sources [dict create VDD {} VSS {}]
+set half [expr {$bump_size / 2}]
 set row 0
 for {set y [expr {$bump_pitch / 4}]} {$y < $height} {set y [expr {$y + $step}]} {
     set step [expr {$y < $sram_top ? $bump_pitch / 2 : $bump_pitch}]
@@ -57,13 +62,18 @@ for {set y [expr {$bump_pitch / 4}]} {$y < $height} {set y [expr {$y + $step}]} 
     for {set x [expr {$step / 2}]} {$x < $width} {set x [expr {$x + $step}]} {
         set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
         set nearest [lindex [lsort -real -index 0 [lmap strap [dict get $straps $net] {list [expr {abs($strap - $x)}] $strap}]] 0 1]
-        # A bump row beyond the straps' ends feeds them at their end, which its pad covers: the top
-        # row sat at 306.25 um, past the straps' end at the core's edge, and sign-off found no wire
-        # there (runs/engine_route_2.rst).
-        dict lappend sources $net [list $nearest [expr {min(max($y, $strap_bottom), $strap_top)}]]
+        # A pad beyond the straps' ends feeds them over what it covers: the top row sat at
+        # 306.25 um, past the straps' end at the core's edge (runs/engine_route_2.rst).
+        for {set offset -$half} {$offset <= $half} {set offset [expr {$offset + 2.0}]} {
+            set point_y [expr {min(max($y + $offset, $strap_bottom), $strap_top)}]
+            dict lappend sources $net [list $nearest $point_y]
+        }
         incr column
     }
     incr row
+}
+foreach net {VDD VSS} {
+    dict set sources $net [lsort -unique [lmap point [dict get $sources $net] {format {%.3f %.3f} {*}$point}]]
 }
 
 # feed points for the sign-off drop check
@@ -81,7 +91,7 @@ foreach net {VDD VSS} {
     set file $build/reports/bumps_$net.csv
     set out [open $file w]
     foreach point [dict get $sources $net] {
-        puts $out [format "%.3f,%.3f,%.1f,%.2f" {*}$point $bump_size [expr {$net eq "VDD" ? $supply : 0.0}]]
+        puts $out [format "%.3f,%.3f,%.1f,%.2f" {*}$point 2.0 [expr {$net eq "VDD" ? $supply : 0.0}]]
     }
     close $out
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
@@ -95,6 +105,6 @@ foreach net {VDD VSS} {
         set worst [expr {max($worst, $drop)}]
     }
     close $voltages
-    puts $report "$net worst_drop_mv [format %.2f [expr {1000 * $worst}]] drop_pct [format %.2f [expr {100 * $worst / $supply}]] bumps [llength [dict get $sources $net]]"
+    puts $report "$net worst_drop_mv [format %.2f [expr {1000 * $worst}]] drop_pct [format %.2f [expr {100 * $worst / $supply}]] feed_points [llength [dict get $sources $net]]"
 }
 close $report

@@ -188,13 +188,8 @@ for {set distance $clock_trunk_step} {$distance < $length - 0.5 * $clock_trunk_s
 }
 trunk_branch [trunk_buffer $centre_x $trunk_y $net] $tile_pins $trunk_y
 
-# Double spacing at the default width. The double width of runs/engine_route_1.rst is no legal
-# width: the technology's width tables allow 0.024 or 0.12 um on M5 and 0.032 or 0.16 um on M6
-# and M7, the platform's deck flags even multiples of the minimum width (M6.W.3), and the router
-# left Rect Only markers at one of its vias. It made the trunk about 48 ps faster at placement
-# estimates (tile pins at 227 against 276 ps, runs/engine_trunk_1.rst); with the probe's wire
-# values for a 0.16 um wire the pins came no earlier than 255 ps.
-create_ndr -name clock_trunk -spacing *2
+# trunk rule
+create_ndr -name clock_trunk {*}$clock_trunk_rule
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
@@ -318,10 +313,13 @@ foreach inst [$block getInsts] {
     $sram_net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $sram_net
+    set old [$pin getNet]
     $pin disconnect
     $pin connect $sram_net
     lappend srams [$inst getName]
     puts "[$inst getName]: clocked beside [$leaf getName]"
+    # the SRAM's branch of the macro tree, delay buffers and all, now drives nothing
+    prune_clock_net $old
 }
 estimate_parasitics -placement
 
@@ -421,8 +419,9 @@ for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
 }
 
-# setup and hold repair against the tree
-repair_design
+# clock pin slew, then setup and hold repair against the tree
+repair_clock_slew $clock_slew_limit -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose

@@ -7,8 +7,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 global_placement -density $place_density -timing_driven -routability_driven
 
-# Every input enters through a buffer at its pin, so that no port meets logic directly.
+# Every input enters through a buffer at its pin, so that no port meets logic directly, and at the
+# top every output leaves through one too.
 buffer_ports -inputs -buffer_cell $port_buffer
+if {$buffer_outputs} {
+    buffer_ports -outputs -buffer_cell $port_buffer
+}
 
 # Scan chains are stitched by location. Each chain takes a band of the core from west to east
 # and snakes through an even number of columns in it, so it starts and ends at the same edge:

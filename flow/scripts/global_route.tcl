@@ -1,6 +1,7 @@
 source flow/scripts/session.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/fences.tcl
+source flow/scripts/lockup_clock.tcl
 
 read_db $build/5_1_cts.odb
 source flow/scripts/scenes.tcl
@@ -21,14 +22,22 @@ estimate_parasitics -global_routing
 stage_report 5_2_grt_initial
 
 # electrical and timing repair on routed parasitics
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
+if {[info exists clock_slew_limit]} {
+    repair_clock_slew $clock_slew_limit {}
+}
 join_fences
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -repair_tns 100 \
     -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose
+
+# The hold buffers and the nets rebuffered for setup load some drivers past the slew limit again
+# (22 pins at the end of the stage on the top of runs/engine_cts_6.rst), so the electrical repair
+# runs once more.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 join_fences
 detailed_placement

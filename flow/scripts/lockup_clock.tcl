@@ -7,8 +7,7 @@
 # that edge, so the latch takes the data at the falling edge and the tile's registers take it at
 # the next rising one, with hundreds of picoseconds to spare on both sides. Clocked from the
 # feeding register's own leaf, a gated and later one, the latch missed by 52 ps (runs/engine_route_2.rst).
-# Clock buffers left without loads are taken out, up the tree. Returns the surviving nets whose
-# pins changed, by name.
+# Returns the nets whose pins changed, by name.
 proc clock_lockups_from_tiles {macro_pin} {
     set block [ord::get_db_block]
     set changed {}
@@ -36,31 +35,98 @@ proc clock_lockups_from_tiles {macro_pin} {
         dict set changed [$clock getName] $clock
         puts "[$inst getName] clocked from [$clock getName], the clock of $tile"
         # the old leaf, and its buffers up the tree while they drive nothing
-        set net $old
-        while {$net ne "NULL"} {
-            set loads 0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    incr loads
-                }
-            }
-            if {$loads || [llength [$net getBTerms]]} {
-                dict set changed [$net getName] $net
-                break
-            }
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-                dict set changed [$net getName] $net
-                break
-            }
-            set buffer [$driver getInst]
-            set next [[$buffer findITerm A] getNet]
-            puts "clock buffer [$buffer getName] left without loads, taken out"
-            dict unset changed [$net getName]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            set net $next
+        set changed [dict merge $changed [prune_clock_net $old]]
+    }
+    # a net kept for one latch may have lost its last load to a later one
+    set kept {}
+    dict for {name net} $changed {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set kept $name $net
         }
     }
+    return $kept
+}
+
+# Clock buffers left without loads are taken out, up the tree from the given net. Returns the
+# surviving net whose pins changed, by name.
+proc prune_clock_net {net} {
+    set changed {}
+    while {$net ne "NULL"} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads || [llength [$net getBTerms]]} {
+            dict set changed [$net getName] $net
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            dict set changed [$net getName] $net
+            break
+        }
+        set buffer [$driver getInst]
+        set next [[$buffer findITerm A] getNet]
+        puts "clock buffer [$buffer getName] left without loads, taken out"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $next
+    }
     return $changed
+}
+
+# Clock pins whose slew at SS is over the limit get a stronger driver on their net, the next size
+# of the same cell, in three rounds at most, each after a new estimate of the given kind; with no
+# estimate, one round. Sign-off holds clock pins to 60 ps at TT, which the
+# routed top of runs/engine_route_2.rst missed on 4 pins (63.4 ps) that no stage repaired.
+proc repair_clock_slew {limit_ps estimate} {
+    set block [ord::get_db_block]
+    set masters [dict create]
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^([A-Z]+)x([0-9]+)([a-z]*)_(ASAP7_.*)$} [$master getName] -> family drive variant suffix]} {
+                dict lappend masters [list $family $suffix] [list $drive $variant $master]
+            }
+        }
+    }
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach pin [get_pins -hierarchical -filter "lib_pin_name == CLK"] {
+            if {[get_property $pin slew_max] <= $limit_ps} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+        set resized 0
+        dict for {name inst} $drivers {
+            set current [[$inst getMaster] getName]
+            if {![regexp {^([A-Z]+)x([0-9]+)([a-z]*)_(ASAP7_.*)$} $current -> family drive variant suffix]} {
+                continue
+            }
+            set next {}
+            foreach candidate [lsort -integer -index 0 [dict get $masters [list $family $suffix]]] {
+                lassign $candidate size size_variant master
+                if {$size > $drive && $size_variant eq $variant} {
+                    set next $master
+                    break
+                }
+            }
+            if {$next ne ""} {
+                $inst swapMaster $next
+                incr resized
+            }
+        }
+        puts "clock slew round $round: [dict size $drivers] drivers of pins over $limit_ps ps at SS, $resized resized"
+        if {!$resized || $estimate eq ""} {
+            break
+        }
+        estimate_parasitics $estimate
+    }
 }
