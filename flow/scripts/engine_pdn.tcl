@@ -73,6 +73,5 @@ check_power_grid -net VSS
 
 write_db $build/3_pdn.odb
 
-# bump positions, and the drop of the macros alone from them
+# bump positions and the static drop estimate at the floorplan
 source flow/scripts/engine_bumps.tcl
-source flow/scripts/engine_ir_estimate.tcl
