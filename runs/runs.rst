@@ -288,3 +288,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      -
      -
      - handoff_1.rst
+   * - tile_rebuild_1
+     - lstm_tile
+     - empty build folder to GDS, whole sign-off run, SIGNOFF PASS, scan shift
+     - +19.8 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 4,336
+     - tile_rebuild_1.rst
