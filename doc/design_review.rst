@@ -68,7 +68,7 @@ The testbench runs are named as in the Verification document.
    * - R11
      - By the macro estimates the SRAM row draws 3 to 4 W/mm2, about twice the tiles, so a uniform grid that meets the top's share of the drop (then 2%) over the tiles misses it over the SRAM row.
      - medium
-     - The M7 and M8 straps and the bumps are denser over the SRAM row, and the static drop is checked at the floorplan stage. As built, the SRAM row has denser M5 straps and bumps instead, because denser M7 and M8 straps cut the core straps above the SRAMs. The split of the 3% is now 2.4% for the top and 0.6% for the tile, moved from 2% and 1% after the routed tile read 0.47% (runs/tile_route_2.rst).
+     - The M7 and M8 straps and the bumps are denser over the SRAM row, and the static drop is checked at the floorplan stage. As built, the SRAM row has denser M5 straps, bumps at twice the density, and a second set of M8 straps in the core grid, which halves the M8 pitch there; denser M7 and M8 straps in the SRAMs' macro grid cut the core straps above the SRAMs and are not used, and M7, which the top routes on, keeps its pitch. The weight-read fence, where the routed top's drop was worst (runs/engine_route_2.rst), has its M5 straps doubled. The split of the 3% is now 2.4% for the top and 0.6% for the tile, moved from 2% and 1% after the routed tile read 0.47% (runs/tile_route_2.rst).
      - Static IR analysis at the floorplan stage with the macro powers, then sign-off IR at both levels. The routed top reads 2.68% on VDD, over its 2.4% share, and stays open (runs/engine_route_2.rst).
    * - R12
      - An embedding ring of 256 positions does not return to element 0 at the end of a unit's input half when H is below 256, so unit 1 reads the wrong elements.

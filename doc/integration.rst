@@ -457,7 +457,8 @@ Power grid
 The engine has one supply pair, ``VDD`` and ``VSS``, and no power domains.
 The tile has M1 and M2 rails, M5 and M6 straps and its supply pins on M6.
 The top adds M7 straps at 10.8 um pitch, which also drop onto the tile pins, and an M8 and M9 mesh of 1.6 um straps at 21.6 um pitch (flow/scripts/engine_pdn.tcl, flow/lstm_engine/settings.tcl).
-Over the SRAM row the M5 straps run at 2.7 um pitch, half the core pitch, because the SRAMs draw about twice the tiles' power density by the macro estimates (review R11).
+Over the SRAM row the M5 straps run at 2.7 um pitch, half the core pitch, because the SRAMs draw about twice the tiles' power density by the macro estimates (review R11), and a second set of M8 straps midway between the mesh's halves the M8 pitch there.
+Over the weight-read fence between the two weight buffers the core's M5 straps are doubled too, to 2.7 um pitch across the fence's width.
 
 The mesh is fed only at bump positions on M9, which the chip's bump plan must match.
 signoff/lstm_engine_bumps.toml lists them, written from the floorplan by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl).
@@ -484,8 +485,10 @@ The bump pitch is 35 um and the bump size 16 um (``bump_pitch``, ``bump_size``),
 VDD and VSS alternate along a row and from row to row.
 Each bump is moved to the nearest M9 strap of its net.
 The listed x positions are therefore strap centres, and bumps of one net lie 21.6 or 43.2 um apart in the dense rows and 64.8 or 86.4 um apart in the others.
-The top row sits at 305.649 um, the straps' end, in place of 306.25 um, because sign-off found no wire under a bump beyond the straps (runs/engine_route_2.rst).
+The top row is centred at 306.25 um, and its pads reach the straps' end at 305.649 um.
 There are 119 bumps on each net, 238 in all.
+Each bump's 16 um pad joins its strap over the pad's length, so the bump file gives each bump feed points along the strap under its pad, one every 2 um (up to nine a bump; 1,029 points a net).
+The routed top of runs/engine_route_2.rst was judged with one point at each pad's centre, where a bump's current enters the strap at one point.
 
 Static drop
 ~~~~~~~~~~~
