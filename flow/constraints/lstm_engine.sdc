@@ -48,8 +48,13 @@ if {$mode eq "func"} {
 
     # The bank feeders' selects (up to 132 pins a net) and the operand broadcast were repaired for
     # slew alone, as long buffered wires that missed the limit again after routing. A fanout limit
-    # in the flow makes every electrical repair build them buffer trees.
-    set_max_fanout 24 [current_design]
+    # in the flow makes every electrical repair build them buffer trees. Global placement goes
+    # without it: its timing-driven rebuffering stopped the stage twice with it (RSZ-2008, 'wire
+    # step options empty', at a long-wire buffer; runs/engine_cts_7.rst), and the detailed
+    # placement stage repairs fanout first thing.
+    if {![info exists ::env(FLOW_STAGE)] || $::env(FLOW_STAGE) ne "4_global"} {
+        set_max_fanout 24 [current_design]
+    }
 }
 
 # drivers and loads

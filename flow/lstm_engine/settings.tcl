@@ -54,10 +54,6 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # placement
 set place_density 0.60
-# Timing-driven global placement keeps no repair of its passes. With the kept repairs of the first
-# pass, the second stopped the stage (RSZ-2008, 'wire step options empty', on the output of a
-# long-wire buffer that the first had inserted) on the grid of commit a65bde3 (runs/engine_cts_7.rst).
-set place_keep_resize_below_overflow 0.0
 set setup_margin 10.0
 # Slew and capacitance margin of electrical repair, in percent. Without one, the routed top of
 # runs/engine_route_2.rst had 75 to 86 pins over the 0.32 ns slew limit (worst 0.415 ns at SS),

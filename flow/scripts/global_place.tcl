@@ -5,13 +5,7 @@ read_sdc flow/constraints/$level.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# A level may keep none of the timing-driven passes' repairs (keep_resize_below_overflow 0): the
-# detailed placement stage repairs again in any case.
-set keep_resize {}
-if {[info exists place_keep_resize_below_overflow]} {
-    set keep_resize [list -keep_resize_below_overflow $place_keep_resize_below_overflow]
-}
-global_placement -density $place_density -timing_driven -routability_driven {*}$keep_resize
+global_placement -density $place_density -timing_driven -routability_driven
 
 # Every input enters through a buffer at its pin, so that no port meets logic directly, and at the
 # top every output leaves through one too.
