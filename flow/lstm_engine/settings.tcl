@@ -94,21 +94,22 @@ set clock_delay_buffers {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
 set clock_macro_pin clk
 # clock pin slew at SS that the tree and global-route stages repair to, for sign-off's 60 ps at TT
 set clock_slew_limit 55.0
+# electrical repair after the tree leaves the clock nets alone (repair_data_nets in lockup_clock.tcl)
+set repair_skips_clock_nets 1
 # With the tree free to use M4, the register arrivals at global route were about 40 ps later than
 # the tree was sized for (mean 587 against 545 ps at SS), so the top's clock nets start at M5.
 set min_clock_layer M5
 # Every one of the top's 14,000 flip-flops is a scan flip-flop whose SI input is fed straight from
-# the previous QN, and the flow times shift paths so that they get hold repair. Routed wires come
-# out faster than the estimates: from global route to the final database of runs/engine_route_3.rst
-# the latest register came 59 ps earlier and hold fell from +1.4 to -16.0 ps at FF, on the bank
-# feeders' paths into the SRAMs' write data and at the embedding ports. The tree stage therefore
-# repairs hold to 20 ps, on placement estimates, where repair is fast. Global route keeps 10 ps: at
-# 15 ps there, 8,007 endpoints needed repair on routed estimates, which had not ended after an hour.
-set hold_margin 20.0
+# the previous QN, and the flow times shift paths so that they get hold repair. The tree stage and
+# global route repair hold to 5 ps; the checks that lost hold after routing get 20 ps more in the
+# flow's constraints (flow/constraints/lstm_engine.sdc). A margin of 20 ps on every check took
+# 19,260 hold buffers at the tree stage and left -66.8 ps (runs/engine_cts_7.rst), and 15 ps at global
+# route had 8,007 endpoints to repair on routed estimates and had not ended after an hour.
+set hold_margin 5.0
 set hold_buffer_percent 40
 
 # global route
-set route_hold_margin 10.0
+set route_hold_margin 5.0
 
 # ECO on the extracted parasitics of the routed database
 set eco_hold_margin 5.0

@@ -24,9 +24,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # slew, capacitance and fanout, then timing, repaired on the extracted parasitics
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_data_nets $slew_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning -verbose
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_data_nets $slew_margin
 
 # Lockup latches on the clock of the tile that they feed (lockup_clock.tcl). This comes after the
 # repair: on the trunk the latches borrow time at their D pins, which the repair reads as slack 0

@@ -421,7 +421,7 @@ for {set round 0} {$round < 20} {incr round} {
 
 # clock pin slew, then setup and hold repair against the tree
 repair_clock_slew $clock_slew_limit -placement
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_data_nets $slew_margin
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose

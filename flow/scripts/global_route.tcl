@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 stage_report 5_2_grt_initial
 
 # electrical and timing repair on routed parasitics
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_data_nets $slew_margin
 global_route -start_incremental
 if {[info exists clock_slew_limit]} {
     repair_clock_slew $clock_slew_limit {}
@@ -37,7 +37,7 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_
 # The hold buffers and the nets rebuffered for setup load some drivers past the slew limit again
 # (22 pins at the end of the stage on the top of runs/engine_cts_6.rst), so the electrical repair
 # runs once more.
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_data_nets $slew_margin
 global_route -start_incremental
 join_fences
 detailed_placement

@@ -130,3 +130,25 @@ proc repair_clock_slew {limit_ps estimate} {
         estimate_parasitics $estimate
     }
 }
+
+# Electrical repair of the data nets. At a level that sets repair_skips_clock_nets, the clock nets
+# are held untouched meanwhile: at the top's tree stage repair_design put four long-wire buffers on
+# the net from the clock root and one on a leaf, whose clock pin then had 150 ps of slew, and the
+# reset pipe's first register missed hold by 94 ps behind that leaf (runs/engine_cts_7.rst).
+proc repair_data_nets {margin} {
+    global repair_skips_clock_nets
+    set held {}
+    if {[info exists repair_skips_clock_nets] && $repair_skips_clock_nets} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
+        }
+        puts "repair_design: [llength $held] clock nets held"
+    }
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
