@@ -46,15 +46,16 @@ if {$mode eq "func"} {
         set_false_path -setup -to $scan_inputs
     }
 
-    # Hold into the SRAMs and into the embedding input's registers fell by up to 17 ps from global
-    # route to the extracted routed top (runs/engine_route_3.rst: +1.4 to -16.0 ps at FF, on the
-    # bank feeders into the state banks' write data and from the emb_* ports), so the flow repairs
-    # those checks with 20 ps more hold uncertainty at their clock pins. A 20 ps margin on every
-    # hold check instead took 19,260 buffers at the tree stage, most on the scan inputs, and left
-    # -66.8 ps (runs/engine_cts_7.rst). Sign-off's modes keep the 8 ps above.
-    set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
-    set_clock_uncertainty -hold 28 [get_pins -quiet -of_objects $srams -filter "lib_pin_name == clk"]
-    set_clock_uncertainty -hold 28 [get_pins -quiet -of_objects [get_cells -quiet u_embed_input/*] -filter "is_clock"]
+    # Hold into the state banks and into the embedding input's registers fell by up to 17 ps from
+    # global route to the extracted routed top (runs/engine_route_3.rst: +1.4 to -16.0 ps at FF, on
+    # the bank feeders into the banks' write data and from the emb_* ports), so the flow repairs
+    # those checks with 15 ps more hold uncertainty at their clock pins. A 20 ps margin on every
+    # hold check took 19,260 buffers at the tree stage, most on the scan inputs, and left -66.8 ps;
+    # 20 ps more at all ten SRAMs took 13,248 and overfilled the weight-read fence
+    # (runs/engine_cts_7.rst). Sign-off's modes keep the 8 ps above.
+    set banks [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128"]
+    set_clock_uncertainty -hold 23 [get_pins -quiet -of_objects $banks -filter "lib_pin_name == clk"]
+    set_clock_uncertainty -hold 23 [get_pins -quiet -of_objects [get_cells -quiet u_embed_input/*] -filter "is_clock"]
 
     # The bank feeders' selects (up to 132 pins a net) and the operand broadcast were repaired for
     # slew alone, as long buffered wires that missed the limit again after routing. A fanout limit

@@ -101,7 +101,7 @@ set repair_skips_clock_nets 1
 set min_clock_layer M5
 # Every one of the top's 14,000 flip-flops is a scan flip-flop whose SI input is fed straight from
 # the previous QN, and the flow times shift paths so that they get hold repair. The tree stage and
-# global route repair hold to 5 ps; the checks that lost hold after routing get 20 ps more in the
+# global route repair hold to 5 ps; the checks that lost hold after routing get 15 ps more in the
 # flow's constraints (flow/constraints/lstm_engine.sdc). A margin of 20 ps on every check took
 # 19,260 hold buffers at the tree stage and left -66.8 ps (runs/engine_cts_7.rst), and 15 ps at global
 # route had 8,007 endpoints to repair on routed estimates and had not ended after an hour.
