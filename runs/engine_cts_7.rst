@@ -40,7 +40,7 @@ With the pass's repairs not kept (``-keep_resize_below_overflow 0``, commit 9962
 Without the flow mode's fanout limit during global placement (commit 5d48b5d) the stage passed in 933 s; the detailed placement stage then repaired 618 fanout violations with 1,659 buffers in 797 nets, and placement ended with setup met (WNS +20.5 ps in the repair's own report).
 
 Attempt 2: tree stage with 20 ps of hold margin (commit 5d48b5d)
------------------------------------------------------------------
+----------------------------------------------------------------
 
 ::
 
@@ -66,7 +66,7 @@ What it showed:
 The global-route stage of this attempt was stopped at its start.
 
 Attempt 3: 5 ps of hold margin, 20 ps more at the ten SRAMs and the embedding input (commit 238525d)
------------------------------------------------------------------------------------------------------
+----------------------------------------------------------------------------------------------------
 
 ::
 
@@ -86,4 +86,64 @@ What it showed:
 - Holding the clock nets took the long-wire buffer off the leaf: the reset pipe's register now met hold after repair. The four long-wire buffers on the root net stayed, since they already stood in the placed database, where the clock is ideal.
 - Most of the 13,248 buffers went to the SRAMs' inputs (20 ps on top of the SRAM's own hold time). Those of the weight buffers' write data and of the wgt_tdata ports landed in and around the weight-read fence, which global route's legalization could then not place.
 - From the tree stage to global route the registers' clock came 20 to 35 ps later on routed estimates, and hold at FF fell from +0.3 to -48.7 ps, worst from wgt_tdata into the weight feeder's input registers: the input ports' hold moves with the estimated tree.
-- The extra uncertainty is now 15 ps and only at the state banks and the embedding input, the two places where the routed top lost hold (commit of this record's attempt 4).
+- The extra uncertainty is now 15 ps and only at the state banks and the embedding input, the two places where the routed top lost hold (attempt 4).
+
+Attempt 4: 15 ps more only at the state banks and the embedding input (commit 5feba30)
+--------------------------------------------------------------------------------------
+
+::
+
+   [INFO RSZ-0046] Found 5886 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11790 hold buffers.
+   reports/5_1_cts.txt          setup_wns_ps 0.0   hold_wns_fast_ps -0.8   hold_wns_slow_ps 6.3
+                                latency clk slow registers 14261 min_ps 286.3 mean_ps 528.0 max_ps 566.8
+                                cells 62344   cell_area_um2 9120.8
+   reports/5_2_grt_initial.txt  setup_wns_ps -34.8   hold_wns_fast_ps -18.6   hold_wns_slow_ps -3.9
+                                latency clk slow registers 14261 min_ps 323.1 mean_ps 546.9 max_ps 601.7
+   repair at global route       setup WNS 0.000; hold: 1536 endpoints, 1497 buffers, +5.004 ps at FF
+   fence weight_read: 198 cells joined
+   [ERROR DPL-0036] Detailed placement failed.   (10 hold buffers, hold22111 to hold22533)
+
+Where the tree stage's 11,790 hold buffers end: 3,672 at scan flip-flops' SI, 575 at their D, 16 at the banks' write data, and the rest inside logic cones, most of them behind the input ports.
+The repair at global route met setup and hold with 1,497 buffers, but the cells that the repair had put inside the weight-read fence all joined it, and the last legalization found no site for ten of them.
+Fences now take in only what they have room for (flow/scripts/fences.tcl).
+
+Time budget of ``make signoff``
+-------------------------------
+
+The parts measured in this run and the last ones that were measured for the later stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+     - from
+   * - tile flow to GDS, views and timing (14 threads)
+     - 58 min
+     - runs/tile_rebuild_1.rst
+   * - top: synthesis, floorplan, grid, scan swap, global and detailed placement (11 threads)
+     - 34 to 36 min
+     - this run
+   * - top: tree stage
+     - 14 min
+     - this run
+   * - top: global route with repair
+     - about 35 min (GRT_TIME)
+     - this run
+   * - top: detailed route
+     - 1 h 46 min at 10 threads, 2 h 19 min at 8
+     - runs/engine_route_2.rst, runs/engine_route_3.rst
+   * - top: final, GDS and timing
+     - about 15 min
+     - estimate
+   * - top: ECO round with its detailed route
+     - about as long as a detailed route, when the round changes anything
+     - runs/engine_route_3.rst (not finished)
+   * - top: whole sign-off run
+     - 2 h 14 min at -j 6
+     - runs/engine_route_2.rst
+
+The tile's sign-off (43 min) and scan shift run beside the top's flow, and the measurements beside the top's sign-off.
+In sequence the rest adds up to about 8 h 30 min with an ECO round that needs routing and 6 h 45 min without one, against the 6 hours allowed.
+The detailed routes and the top's sign-off are two thirds of it.

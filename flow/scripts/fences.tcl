@@ -14,11 +14,11 @@ proc join_fences {} {
         set boxes [$region getBoundaries]
         set room 0.0
         foreach box $boxes {
-            set room [expr {$room + 0.90 * double([$box dx]) * [$box dy]}]
+            set room [expr {$room + 0.90 * double([$box getDX]) * [$box getDY]}]
         }
         foreach inst [$group getInsts] {
             set cell [$inst getBBox]
-            set room [expr {$room - double([$cell dx]) * [$cell dy]}]
+            set room [expr {$room - double([$cell getDX]) * [$cell getDY]}]
         }
         set connected {}
         set others {}
@@ -60,7 +60,7 @@ proc join_fences {} {
         set left 0
         foreach inst [concat $connected $others] {
             set cell [$inst getBBox]
-            set area [expr {double([$cell dx]) * [$cell dy]}]
+            set area [expr {double([$cell getDX]) * [$cell getDY]}]
             if {$area <= $room} {
                 $group addInst $inst
                 set room [expr {$room - $area}]
