@@ -129,7 +129,7 @@ The parts measured in this run and the last ones that were measured for the late
      - 14 min
      - this run
    * - top: global route with repair
-     - about 35 min (GRT_TIME)
+     - 28 to 30 min up to its last legalization
      - this run
    * - top: detailed route
      - 1 h 46 min at 10 threads, 2 h 19 min at 8
@@ -147,3 +147,18 @@ The parts measured in this run and the last ones that were measured for the late
 The tile's sign-off (43 min) and scan shift run beside the top's flow, and the measurements beside the top's sign-off.
 In sequence the rest adds up to about 8 h 30 min with an ECO round that needs routing and 6 h 45 min without one, against the 6 hours allowed.
 The detailed routes and the top's sign-off are two thirds of it.
+
+Attempt 5: fences that take in only what fits (commit 90dd92a)
+--------------------------------------------------------------
+
+The tree stage's database of attempt 4 was held with ``make -o`` (its fences had taken nothing in), and global route ran again:
+
+::
+
+   repair at global route       setup WNS 0.000; hold: 1536 endpoints, 1497 buffers, +5.004 ps at FF
+   fence weight_read: 198 cells joined, 0 left free for the legalizer to move out
+   [ERROR DPL-0036] Detailed placement failed.   (the same 10 hold buffers, hold22111 to hold22533)
+
+The fence had room for all 198 cells by area, and the same ten hold buffers failed, so the fence is not the cause.
+The worst hold endpoints before this repair were the tiles' input pins (u_tile_0/feed_cprev_valid, -8.5 ps), and the ten buffers are likely among those inserted at the tiles' pins, over the hard tiles, where no free site lies within the legalizer's reach of 500 sites across and 100 rows up or down; that was not checked before the session's end.
+Timing at global route is met (setup 0.0 ps, hold +5.0 ps at FF after repair), and this stage failure is what stops the top from reaching detailed routing.

@@ -298,3 +298,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 4,336
      - tile_rebuild_1.rst
+   * - engine_cts_7
+     - lstm_engine
+     - empty build folder to global route, five attempts; last: repair met, final legalization failed (DPL-0036)
+     - 0.0 (global route, after repair)
+     - 0
+     - +5.0 (FF, global route)
+     - 0
+     - not run
+     - 9,121 (after the tree)
+     - engine_cts_7.rst

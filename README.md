@@ -10,7 +10,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 **Status: not signed off.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test.
 
 - Closed: `lstm_tile`, rebuilt from an empty build folder at commit a65bde3, passes its whole sign-off run (SIGNOFF PASS, 27 checks, IR drop 0.466% against its 0.6% share) and the scan shift through both chains, with every recorded figure equal to that of the tile first signed off (runs/tile_rebuild_1.rst, runs/tile_route_3.rst).
-- Open: the top, `lstm_engine`. Its last whole sign-off run (runs/engine_route_2.rst, commit e33c588) failed slack, clocks, electrical and ir. A later top routed on the faster tile (runs/engine_route_3.rst, built with `make -o` and not from committed files) met the insertion limit flat, 574.0 ps against 595, before its ECO round, whose routing did not finish. The stage fixes for each class of miss are committed and the top was rebuilt from them to global route (runs/engine_cts_7.rst, GRT_SUMMARY); it has not been routed from committed files, so no top figure in the table below comes from the committed flow.
+- Open: the top, `lstm_engine`. Its last whole sign-off run (runs/engine_route_2.rst, commit e33c588) failed slack, clocks, electrical and ir. A later top routed on the faster tile (runs/engine_route_3.rst, built with `make -o` and not from committed files) met the insertion limit flat, 574.0 ps against 595, before its ECO round, whose routing did not finish. The stage fixes for each class of miss are committed and the top was rebuilt from them to global route (runs/engine_cts_7.rst): after repair at global route setup and hold are met on routed estimates (0.0 ps, +5.0 ps at FF with 1,497 hold buffers, no overflow), but the stage's last legalization leaves ten hold buffers without a site (DPL-0036), so the top has not reached detailed routing; it has not been routed from committed files, so no top figure in the table below comes from the committed flow.
 - Not run: `make signoff` from a clean checkout. Its parts measured so far take about 9 hours in sequence (runs/engine_cts_7.rst), over the 6 hours it is allowed.
 
 Figures come from the runs named in each row; the newest are from commits a65bde3 to the commit that adds runs/engine_cts_7.rst. Each miss stands in signoff/pending.
@@ -47,6 +47,7 @@ Figures come from the runs named in each row; the newest are from commits a65bde
 Each class of the top's misses, with the last measured figure and what the committed stages now do about it (runs/engine_cts_7.rst for the rebuild to global route):
 
 - Hold (runs/engine_route_2.rst: -7.5 ps at SS at the embedding ports, -7.7 ps at FF on the bank feeders into the state banks' write data; runs/engine_route_3.rst: -16.0 ps at FF before its ECO). The tree stage and global route repair hold to 5 ps, and in the flow mode the state banks' and the embedding input's clock pins carry 15 ps more hold uncertainty. A 20 ps margin everywhere and 20 ps more at all ten SRAMs were both tried and failed (19,260 and 13,248 hold buffers). Input ports' hold moves with the estimated tree: from the tree stage to global route the clock came 20 to 35 ps later and hold at FF fell to -48.7 ps at the wgt_tdata ports.
+- Global route of the top stops in its last legalization (DPL-0036 on ten hold buffers, runs/engine_cts_7.rst), after its repair met setup and hold on routed estimates. The likely cause, hold buffers at the tiles' input pins with no free site within the legalizer's reach, was not checked.
 - ECO routing: the ECO's detailed routing stopped with DRT-1231 on untouched pins in every attempt on the top of runs/engine_route_2.rst; the stage now routes in fresh sessions, each rerouting the nets around the pins that the previous one named (flow/scripts/eco_route.tcl). It has not yet run on a real database. Why the router loses those pins' access points was not found.
 - Electrical (86 pins over the slew limit, 65 unbuffered ports, 4 clock pins at 63.4 ps at TT, runs/engine_route_2.rst): the stages repair with a 20% slew and capacitance margin and a fanout limit of 24 after global placement, buffer every output port, repair clock pin slew to 55 ps at SS, and keep electrical repair off the clock nets. Not yet measured on a routed top.
 - Static drop of the top (2.68% VDD, 2.61% VSS against 2.4%, runs/engine_route_2.rst): the grid now has doubled M5 straps over the weight-read fence and doubled M8 straps over the SRAM row, and each bump is fed along its strap under its 16 um pad. The floorplan estimate reads 1.49% and 1.46% but places no cells; the new grid has had no sign-off run.
