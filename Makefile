@@ -21,7 +21,7 @@ ci-function:
 	signoff run signoff/lstm_engine.toml --only $(SIGNOFF_FUNCTION)
 
 ci-early: tile-place
-	$(MAKE) --no-print-directory engine-synth TILE_VIEWS_STAGE=4_place
+	$(MAKE) --no-print-directory engine-synth TILE_VIEWS_STAGE=4_place ENGINE_PLACE_VIEWS=views
 	signoff run signoff/lstm_tile.toml --early $(TILE)/4_place.odb
 	signoff run signoff/lstm_engine.toml --early $(ENGINE)/1_synth.v
 
@@ -30,14 +30,19 @@ ci: model-selftest ci-function ci-flow ci-early
 # sign-off
 # A whole rebuild from a clean build folder to GDS, the ECO on the routed top included, then the
 # sign-off run of each level and the project's own scripts. It takes hours and runs outside CI.
-# Work that does not wait on the other runs beside it: the tile's sign-off and scan shift beside the
-# top's flow, and the gate-level activity, measurements and the top's scan shift beside the top's
-# sign-off. Every part runs even when an earlier one fails, its wall time goes to
-# build/signoff_times.txt, and the target fails if any part did.
+# The tile runs to its tree stage and writes views from it; the top's synthesis, floorplan, grid
+# and placement then run on those views beside the tile's routing, and the top goes on to its tree
+# stage once the routed tile's views are written. The tile's sign-off and scan shift run beside the
+# top's later stages, and the gate-level activity, measurements and the top's scan shift beside the
+# top's sign-off. The second make of each pair is given the first one's targets as old (-o), so
+# that the two never build the same file. Every part runs even when an earlier one fails, its wall
+# time goes to build/signoff_times.txt, and the target fails if any part did.
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_TILE_THREADS ?= 14
 SIGNOFF_ENGINE_THREADS ?= 11
 SIGNOFF_JOBS ?= 3
+SIGNOFF_TILE_VIEWS = -o build/lstm_tile/views_cts/lstm_tile.lef -o build/lstm_tile/views/lstm_tile.lef \
+                     -o build/lstm_tile/6_final.gds
 
 # $(1) part, $(2) command
 define signoff_part
@@ -46,21 +51,29 @@ echo "$(1) $$(( $$(date +%s) - start )) s exit $$part" >> $(SIGNOFF_TIMES); \
 tail -3 build/signoff_$(1).log; test $$part -eq 0
 endef
 
-.PHONY: signoff signoff-tile-side signoff-engine-side
+.PHONY: signoff signoff-tile-flow signoff-tile-side signoff-engine-side
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	@rm -rf build/signoff build/gate build/measure build/signoff_*.log; mkdir -p build; \
 	date -u +"start %Y-%m-%dT%H:%M:%SZ" > $(SIGNOFF_TIMES); status=0; \
-	$(call signoff_part,tile_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-gds tile-views tile-timing) || status=1; \
+	$(call signoff_part,tile_tree,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-views-cts) || status=1; \
+	$(MAKE) --no-print-directory signoff-tile-flow & tile_flow=$$!; \
+	$(call signoff_part,engine_place,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) \
+	  -o build/lstm_tile/views_cts/lstm_tile.lef engine-place) || status=1; \
+	wait $$tile_flow || status=1; \
 	$(MAKE) --no-print-directory signoff-tile-side & tile_side=$$!; \
-	$(call signoff_part,engine_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) engine-gds engine-eco) || status=1; \
+	$(call signoff_part,engine_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) \
+	  $(SIGNOFF_TILE_VIEWS) engine-gds engine-eco) || status=1; \
 	wait $$tile_side || status=1; \
 	$(MAKE) --no-print-directory signoff-engine-side & engine_side=$$!; \
 	$(call signoff_part,engine_signoff,signoff run signoff/lstm_engine.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine) || status=1; \
 	wait $$engine_side || status=1; \
 	date -u +"end %Y-%m-%dT%H:%M:%SZ exit $$status" >> $(SIGNOFF_TIMES); \
 	cat $(SIGNOFF_TIMES); exit $$status
+
+signoff-tile-flow:
+	@$(call signoff_part,tile_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-gds tile-views tile-timing)
 
 signoff-tile-side:
 	@status=0; \

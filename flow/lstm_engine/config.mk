@@ -7,11 +7,13 @@ export VERILOG_INCLUDE_DIRS ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/lstm_engine.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# hardened tile and SRAMs, blackboxed by their Liberty views
-export ADDITIONAL_LEFS = $(PROJECT_ROOT)/build/lstm_tile/views/lstm_tile.lef \
+# hardened tile and SRAMs, blackboxed by their Liberty views; the project's make passes the tile's
+# views of its tree stage as TILE_VIEWS
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/lstm_tile/views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/lstm_tile.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(PROJECT_ROOT)/build/lstm_tile/views/lstm_tile_slow.lib \
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/lstm_tile_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 

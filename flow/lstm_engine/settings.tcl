@@ -1,10 +1,16 @@
 # cells
 set vt_tags {L R SL}
 set tap_cell TAPCELL_ASAP7_75t_L
-set macro_lefs [list build/lstm_tile/views/lstm_tile.lef \
+# The top's placement stages read the tile's views of its tree stage (FLOW_TILE_VIEWS), the later
+# stages the routed tile's.
+set tile_views build/lstm_tile/views
+if {[info exists ::env(FLOW_TILE_VIEWS)]} {
+    set tile_views $::env(FLOW_TILE_VIEWS)
+}
+set macro_lefs [list $tile_views/lstm_tile.lef \
     $platform/lef/fakeram7_256x256.lef \
     $platform/lef/fakeram_256x128.lef]
-set macro_libs [list build/lstm_tile/views/lstm_tile_$role.lib \
+set macro_libs [list $tile_views/lstm_tile_$role.lib \
     $platform/lib/NLDM/fakeram7_256x256.lib \
     $platform/lib/NLDM/fakeram_256x128.lib]
 

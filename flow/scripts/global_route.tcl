@@ -4,6 +4,23 @@ source flow/scripts/fences.tcl
 source flow/scripts/lockup_clock.tcl
 
 read_db $build/5_1_cts.odb
+# The SRAM pin channels have no rows, so a hold buffer that repair puts at an SRAM pin needs a
+# longer move than the legalizer's default (+/- 500 sites, 100 rows): at global route of the top of
+# runs/engine_cts_7.rst, ten such buffers found no site (DPL-0036). The level's placement limit is
+# used, as in the top's clock-tree and ECO stages. A failed legalization writes the database, for
+# the failing cells to be read.
+proc legalize_route {name} {
+    global build
+    set displacement {}
+    if {[info exists ::max_displacement]} {
+        set displacement [list -max_displacement $::max_displacement]
+    }
+    join_fences
+    if {[catch {detailed_placement {*}$displacement} message]} {
+        write_db $build/5_2_grt_${name}_unlegal.odb
+        error $message
+    }
+}
 source flow/scripts/scenes.tcl
 set ::clock_tree_built 1
 read_sdc flow/constraints/$level.sdc
@@ -27,8 +44,7 @@ global_route -start_incremental
 if {[info exists clock_slew_limit]} {
     repair_clock_slew $clock_slew_limit {}
 }
-join_fences
-detailed_placement
+legalize_route repair_design
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -repair_tns 100 \
@@ -39,8 +55,7 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_
 # runs once more.
 repair_data_nets $slew_margin
 global_route -start_incremental
-join_fences
-detailed_placement
+legalize_route repair_timing
 tee -file $build/reports/5_2_grt_overflow.txt {
     global_route -end_incremental -verbose -congestion_report_file $build/reports/5_2_grt_congestion_final.rpt
 }
