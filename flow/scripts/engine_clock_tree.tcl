@@ -242,10 +242,13 @@ for {set round 0} {$round < 40} {incr round} {
 }
 
 # Each SRAM gets a copy of the leaf buffer that clocks most of the ungated registers driving its
-# inputs, fed from the same parent net and placed at the SRAM's clock pin, so that hold at the SRAM
+# inputs, fed from the same parent net and placed beside that leaf buffer, so that hold at the SRAM
 # needs no more than the macro's own hold time. Hung on the leaf itself, the 25 fF pin and its wire
-# made the leaf and the SRAM late. A gated leaf would stop the SRAM with the register's enable and
-# is never used.
+# made the leaf and the SRAM late. Placed at the SRAM's clock pin, the copy hung a long branch on
+# the parent net: on a placement from the tile's tree-stage views two state banks were clocked
+# 110 and 160 ps after their feeders' leaves at SS (u_bank_5 646.4 ps, u_bank_7 686.7 ps), and
+# hold repair stopped at -51 ps on u_bank_7's write data. Beside the leaf, the copy drives that
+# wire itself. A gated leaf would stop the SRAM with the register's enable and is never used.
 set srams {}
 proc ungated {net} {
     for {set hops 0} {$hops < 50} {incr hops} {
@@ -305,9 +308,8 @@ foreach inst [$block getInsts] {
     set leaf [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
     set driver [[$leaf getFirstOutput] getInst]
     set pin [$inst findITerm $clock_macro_pin]
-    set box [$pin getBBox]
     set buffer [odb::dbInst_create $block [$driver getMaster] clock_sram_[llength $srams]]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block clock_sram_[llength $srams]_clk]
     $sram_net setSigType CLOCK
