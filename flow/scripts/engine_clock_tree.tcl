@@ -315,6 +315,22 @@ foreach inst [$block getInsts] {
     $sram_net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $sram_net
+    # A pin more than 20 um away gets a second buffer at the pin, so that the wire carries a buffer
+    # input rather than the macro's clock pin: driving u_bank_7's pin 100 um away, the copy gave
+    # 205 ps of slew and 90 ps of wire delay at SS on placement estimates.
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 20 * $dbu} {
+        set repeater [odb::dbInst_create $block [$driver getMaster] clock_sram_[llength $srams]_pin]
+        $repeater setLocation $pin_x $pin_y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $sram_net
+        set sram_net [odb::dbNet_create $block clock_sram_[llength $srams]_pin_clk]
+        $sram_net setSigType CLOCK
+        [$repeater findITerm Y] connect $sram_net
+    }
     set old [$pin getNet]
     $pin disconnect
     $pin connect $sram_net
