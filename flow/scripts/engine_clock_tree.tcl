@@ -241,14 +241,14 @@ for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
 }
 
-# Each SRAM gets a copy of the leaf buffer that clocks most of the ungated registers driving its
-# inputs, fed from the same parent net and placed beside that leaf buffer, so that hold at the SRAM
-# needs no more than the macro's own hold time. Hung on the leaf itself, the 25 fF pin and its wire
-# made the leaf and the SRAM late. Placed at the SRAM's clock pin, the copy hung a long branch on
-# the parent net: on a placement from the tile's tree-stage views two state banks were clocked
-# 110 and 160 ps after their feeders' leaves at SS (u_bank_5 646.4 ps, u_bank_7 686.7 ps), and
-# hold repair stopped at -51 ps on u_bank_7's write data. Beside the leaf, the copy drives that
-# wire itself. A gated leaf would stop the SRAM with the register's enable and is never used.
+# Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed from the same parent net and
+# placed beside that leaf buffer, so that the SRAM is clocked with the registers about it and hold
+# at its inputs needs little more than the macro's own hold time. Hung on the leaf itself, the
+# 25 fF pin and its wire made the leaf and the SRAM late. Placed at the SRAM's clock pin, the copy
+# hung a long branch on the parent net: on a placement from the tile's tree-stage views two state
+# banks were clocked 110 and 160 ps after the leaves of their feeders at SS (u_bank_5 646.4 ps,
+# u_bank_7 686.7 ps), and hold repair stopped at -51 ps on u_bank_7's write data. A gated leaf
+# would stop the SRAM with the register's enable and is never used.
 set srams {}
 proc ungated {net} {
     for {set hops 0} {$hops < 50} {incr hops} {
@@ -264,23 +264,18 @@ proc ungated {net} {
     return 0
 }
 
-proc launching_register {net} {
-    for {set hops 0} {$hops < 10 && $net ne "NULL"} {incr hops} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return {}
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] || [string match DFF* $master]} {
-            return $inst
-        }
-        if {![string match BUF* $master] && ![string match INV* $master]} {
-            return {}
-        }
-        set net [[$inst findITerm A] getNet]
+# the ungated leaves of the register tree, by their drivers' locations
+set register_leaves {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} {
+        continue
     }
-    return {}
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [dict exists $register_leaves [$leaf getName]]} {
+        continue
+    }
+    dict set register_leaves [$leaf getName] [expr {[ungated $leaf] ? [$leaf getFirstOutput] : "NULL"}]
 }
 
 foreach inst [$block getInsts] {
@@ -288,24 +283,30 @@ foreach inst [$block getInsts] {
     if {![$master isBlock] || [$master getName] in $clock_trunk_macros} {
         continue
     }
-    set leaves {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq $clock_macro_pin} {
+    # The leaf nearest the SRAM's clock pin. The leaf of the registers that drive the SRAM's inputs
+    # lay up to 150 um away on a placement from the tile's tree-stage views, and its copy, even
+    # with a second buffer at the pin, clocked u_bank_7 at 651.8 ps at SS against 523.6 ps for the
+    # registers' mean; the leaves are balanced, so the nearest one serves as well.
+    set box [[$inst findITerm $clock_macro_pin] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf ""
+    set nearest 0
+    dict for {name driver} $register_leaves {
+        if {$driver eq "NULL"} {
             continue
         }
-        set register [launching_register [$iterm getNet]]
-        if {$register ne ""} {
-            set leaf [[$register findITerm CLK] getNet]
-            if {[ungated $leaf]} {
-                dict incr leaves [$leaf getName]
-            }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$leaf eq "" || $distance < $nearest} {
+            set leaf [$block findNet $name]
+            set nearest $distance
         }
     }
-    if {![dict size $leaves]} {
-        puts "[$inst getName]: no ungated register drives it, clock left on the tree"
+    if {$leaf eq ""} {
+        puts "[$inst getName]: no ungated leaf, clock left on the tree"
         continue
     }
-    set leaf [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
     set driver [[$leaf getFirstOutput] getInst]
     set pin [$inst findITerm $clock_macro_pin]
     set buffer [odb::dbInst_create $block [$driver getMaster] clock_sram_[llength $srams]]
