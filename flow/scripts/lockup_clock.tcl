@@ -82,6 +82,62 @@ proc prune_clock_net {net} {
 # of the same cell, in three rounds at most, each after a new estimate of the given kind; with no
 # estimate, one round. Sign-off holds clock pins to 60 ps at TT, which the
 # routed top of runs/engine_route_2.rst missed on 4 pins (63.4 ps) that no stage repaired.
+# A clock buffer at its largest size that still leaves a pin over the limit has sinks too far
+# apart: on the routed top of runs/engine_route_4.rst ten such leaves (BUFx24 among them) left
+# clock pins at up to 109.7 ps at TT, against 60. Its sinks are split in two along the longer side
+# of their box; a copy of the buffer, fed from the same net, drives the far half from that half's
+# centre, and the buffer moves to the centre of the near half. Both stay at the same depth of the
+# tree. The stage's legalization places them.
+proc split_clock_driver {inst} {
+    set block [ord::get_db_block]
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {[llength $sinks] < 2} {
+        return 0
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sinks [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set far [lrange $sinks $half end]
+    set master [$inst getMaster]
+    set name [$inst getName]_split
+    for {set count 1} {[$block findInst $name] ne "NULL"} {incr count} {
+        set name [$inst getName]_split$count
+    }
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block ${name}_clk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $far {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    foreach {part cell} [list $near $inst $far $copy] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part] - [$master getWidth] / 2}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part] - [$master getHeight] / 2}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    return 1
+}
+
 proc repair_clock_slew {limit_ps estimate} {
     set block [ord::get_db_block]
     set masters [dict create]
@@ -105,6 +161,7 @@ proc repair_clock_slew {limit_ps estimate} {
             }
         }
         set resized 0
+        set split 0
         dict for {name inst} $drivers {
             set current [[$inst getMaster] getName]
             if {![regexp {^([A-Z]+)x([0-9]+)([a-z]*)_(ASAP7_.*)$} $current -> family drive variant suffix]} {
@@ -121,9 +178,12 @@ proc repair_clock_slew {limit_ps estimate} {
             if {$next ne ""} {
                 $inst swapMaster $next
                 incr resized
+            } elseif {[split_clock_driver $inst]} {
+                incr split
             }
         }
-        puts "clock slew round $round: [dict size $drivers] drivers of pins over $limit_ps ps at SS, $resized resized"
+        puts "clock slew round $round: [dict size $drivers] drivers of pins over $limit_ps ps at SS, $resized resized, $split split"
+        set resized [expr {$resized + $split}]
         if {!$resized || $estimate eq ""} {
             break
         }
