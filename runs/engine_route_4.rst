@@ -81,6 +81,19 @@ Clock tree through the hierarchy (``make measure-clock-tree``, before the ECO)
 
 Class 1 is met on a top built from committed files: 568.3 ps against 595, 26.7 ps to spare, with skew 85.1 ps; the flow's own figure for the top's registers (without the derate) fell from 603.6 ps at global route to 529.7 ps on the extracted wires, so a tree that reads up to about 600 ps at global route is within the limit once routed. The ECO adds no clock buffer, so these figures hold after it.
 
+Flat timing through both levels (``make measure-flat-timing``, before the ECO)
+------------------------------------------------------------------------------
+
+::
+
+   PASS setup_SS: WNS 0.0 ps, TNS 0.0 ps, 0 violating endpoints
+   FAIL hold_FF: WNS -2.5 ps, TNS -8.0 ps, 11 violating endpoints
+   PASS constrained_SS, constrained_FF: 0 unconstrained endpoints
+   PASS parasitics_SS, parasitics_FF: 0 drivers without parasitics
+   FAIL flat_timing: flat setup at SS, WNS 0.0 ps; flat hold at FF, WNS -2.5 ps
+
+Flat timing and sign-off now agree (-2.5 ps, 11 endpoints, 8.0 ps in all). The setup miss of runs/engine_route_2.rst (-22.1 ps into the tiles' first scan flip-flops) is gone with the lockup latches on the trunk.
+
 The ECO round (commit 500a6ec)
 ------------------------------
 

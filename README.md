@@ -49,7 +49,7 @@ Each class of the top's misses, with its last measured figure (runs/engine_route
 
 - Hold at FF: -2.5 ps on 11 endpoints at sign-off before the ECO round (the output reader's FIFO scan inputs); setup 0.0 ps at SS. The ECO round repairs hold to 5 ps on the extracted parasitics; what its routing reached is in runs/engine_route_4.rst.
 - Clock pin slew at TT: 10 of 14,261 pins over 60 ps, up to 109.7 ps, at leaves whose buffers were already at the largest size. The tree stage's slew repair now splits the sinks of such a leaf; at the tree stage of runs/engine_early_1.rst it split 9 leaves and left 3 drivers resized in its last round. Not yet routed.
-- Flat timing through both levels: see runs/engine_route_4.rst for the figure on the top routed from committed files.
+- Flat timing through both levels, before the ECO round: setup 0.0 ps at SS, hold -2.5 ps at FF on the same 11 endpoints as sign-off (runs/engine_route_4.rst).
 - ECO routing: the round of runs/engine_route_4.rst rips up the nets of 4,139 cells (the 1,081 changed ones and their row neighbours), so its detailed route is as long as a first route. It did not stop on a pin without access in the attempt that ran, which is the first ECO route on this design to get past that point.
 - `make signoff` from a clean checkout has not been run. By the part times of runs/engine_route_4.rst and runs/engine_early_1.rst it takes about 6 to 6.5 hours with a routed ECO round, over the 6 hours allowed: the top's detailed route (1 h 30 min at 11 threads), its ECO route (about as long when the round changes a thousand cells) and its sign-off (2 h 14 min at -j 11, the routing check last) are most of it.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,768 synthesized, 33,727 routed) stays above the requirements' 24,000. The specification plans the synthesized counts (doc/spec.rst, Size).
