@@ -5,7 +5,7 @@ Eight copies of one hardened tile, `lstm_tile`, each run one layer for four sent
 The top, `lstm_engine`, holds the two 256x256 weight buffers, the eight 256x128 state banks, the stream interfaces, the sequencer and the embedding ring.
 The specification is doc/spec.rst, the port-level interface doc/interface.rst, and the review result doc/design_review.rst.
 
-![routed top level, runs/engine_route_2.rst (scripts/layout_picture.py on 6_final.def)](runs/engine_route.png)
+![routed top level before its ECO round, runs/engine_route_4.rst (scripts/layout_picture.py on 6_final.def)](runs/engine_route.png)
 
 **Status: not signed off.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test.
 
