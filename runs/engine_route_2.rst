@@ -144,6 +144,6 @@ The ECO stage (flow/scripts/eco.tcl) was run on this database in a build folder 
 In every attempt that reached it, the repair inserted 584 to 589 hold buffers and brought hold at FF to +5.0 ps on the extracted parasitics.
 On the trunk, a lockup latch opens half a cycle after its tile's clock pin and closes with it; the top's registers launch 500 ps or more after the edge, long after the latch has closed on it, so the latch takes the data at the falling edge and the tile at the next rising one.
 
-The layout picture runs/engine_route.png was drawn from this database's 6_final.def by scripts/layout_picture.py.
+The layout picture drawn from this database (runs/engine_route.png) was replaced by that of runs/engine_route_4.rst.
 
 What this run leaves open: the ECO'd database, its sign-off and the flat figures on it; the electrical misses (data slew, port buffers) and the clock slew at TT, which no stage repairs yet; the drop over 2% at the weight-read registers; the dangling SRAM delay chains.
