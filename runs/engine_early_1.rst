@@ -74,4 +74,27 @@ Global route (attempt 4)
    register latency  mean 544.5, max 588.1 ps at SS on routed estimates
 
 Against the top of runs/engine_route_4.rst at the same stage (the routed tile's views throughout, the SRAM copies of attempt 1): 400 fewer hold buffers at global route, 370 fewer after the tree (11,420 against 11,790), 823 fewer cells, and a register latency 15.5 ps lower at its maximum.
-This flow is the one that ``make signoff`` now runs. It has not been routed.
+This flow is the one that ``make signoff`` now runs.
+
+Attempt 5: clock slew repair that splits leaves (commit da8faec)
+----------------------------------------------------------------
+
+The top of runs/engine_route_4.rst left 10 clock pins over 60 ps at TT, at leaves already at their largest size.
+The tree and global-route stages' slew repair now splits the sinks of such a leaf between it and a copy (flow/scripts/lockup_clock.tcl); the tree stage and global route ran again on this placement:
+
+::
+
+   tree stage        clock slew round 0: 30 drivers of pins over 55.0 ps at SS, 28 resized, 2 split
+                     clock slew round 1: 14 drivers of pins over 55.0 ps at SS, 7 resized, 7 split
+                     clock slew round 2: 3 drivers of pins over 55.0 ps at SS, 3 resized, 0 split
+                     setup 0.0 ps, hold -0.9 ps at FF; registers mean 525.2, max 588.0 ps at SS
+   global route      clock slew round 0: 10 drivers of pins over 55.0 ps at SS, 8 resized, 2 split
+                     before repair: setup -16.4 ps (TNS -188.4), hold -11.5 ps at FF (TNS -609.1)
+                     after repair: setup 0.0 ps, hold +2.1 ps at FF, +5.3 ps at SS; 1,070 hold buffers; no overflow; 62,642 cells, 9,149.3 um2
+                     registers mean 545.9, max 602.2 ps at SS on routed estimates (588.1 ps in attempt 4)
+   stage times       5_1_cts 575 s, 5_2_grt 2,056 s
+
+The repair's last round at the tree stage still found three drivers over the limit (on placement estimates), and it ends after three rounds, so whether the routed top meets the 60 ps limit at TT is not known until it is routed.
+The split leaves are 14 ps later at the registers' maximum; the top of runs/engine_route_4.rst read 603.6 ps there at global route and 568.3 ps through the hierarchy once routed, against 595.
+
+The routing of attempt 4 was stopped after 35 minutes to give its memory to the ECO round of runs/engine_route_4.rst (the kernel had killed that round's first routing attempt), and this flow has not been routed.
