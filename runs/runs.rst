@@ -308,3 +308,23 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 9,121 (after the tree)
      - engine_cts_7.rst
+   * - engine_route_4
+     - lstm_engine
+     - top from committed files through detailed route and final; whole sign-off run before the ECO round (FAIL: hold -2.5 ps at FF, 10 clock pins over 60 ps at TT; ir 0.95%, electrical clean); clock tree 568.3 ps, skew 85.1 ps; ECO round's routing not finished in the session
+     - 0.0 (sign-off)
+     - 0
+     - -2.5 (FF, sign-off)
+     - 0
+     - 0
+     - 9,242
+     - engine_route_4.rst
+   * - engine_early_1
+     - lstm_engine
+     - top placed on the tile's tree-stage views, to global route in five attempts; SRAM clocks from the nearest leaf, clock slew repair that splits leaves; last: setup 0.0, hold +2.1 at FF, no overflow
+     - 0.0 (global route)
+     - 0
+     - +2.1 (FF, global route)
+     - 0
+     - not run
+     - 9,149
+     - engine_early_1.rst
