@@ -111,3 +111,44 @@ The round ran by hand with the recipe of ``make engine-eco`` (the build's ``make
 The first routing attempt (4 threads) was killed by the kernel for memory after 31 minutes, when a second top's detailed route (runs/engine_early_1.rst) and the sign-off run stood beside it; that second route was stopped, and the round ran again at 8 threads.
 Its detailed route took up 8,423 nets, and its first iteration alone took 55 minutes with 11,652 violations left: taking up the nets of every changed cell's row neighbours, which kept the pins beside new hold buffers accessible, makes the round's route about as long as the first one.
 It did not stop on a pin without access (DRT-1231), the point where every earlier ECO route on this design had ended.
+
+Time budget of ``make signoff``
+-------------------------------
+
+Measured parts, the top's placement now beside the tile's routing (runs/engine_early_1.rst for the top's stages up to global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+     - from
+   * - tile to its tree stage and its tree-stage views (14 threads)
+     - about 21 min
+     - runs/tile_rebuild_1.rst stage times
+   * - tile's routing, final, GDS, views and timing, beside the top's synthesis to placement (26 min alone)
+     - about 41 to 45 min
+     - runs/tile_rebuild_1.rst, runs/engine_early_1.rst
+   * - top: tree stage and global route
+     - 35 to 44 min
+     - runs/engine_early_1.rst
+   * - top: detailed route (11 threads)
+     - 1 h 35 min
+     - this run
+   * - top: final, GDS and timing
+     - 10 min
+     - this run
+   * - top: ECO round without routing, then final, GDS and timing again
+     - about 16 min
+     - this run
+   * - top: ECO route
+     - over 1 h 40 min at 8 threads and not finished (8,423 nets taken up)
+     - this run
+   * - top: whole sign-off run (-j 11)
+     - 2 h 14 min
+     - this run
+
+Without an ECO route this adds up to about 6 hours; an ECO round that changes a thousand cells and takes up their neighbours' nets adds one and a half hours or more.
+The round of this run repaired hold to its 5 ps margin at 890 endpoints, where sign-off had 11 misses of at most 2.5 ps, and the neighbours' nets (taken up so that the pins beside new buffers keep their access) made its route a second full route.
+So ``make signoff`` fits its 6 hours only if the routed top needs a small ECO or none: hold repaired with more margin before routing, or an ECO margin and rip-up sized to the misses that sign-off sees.
+Neither was tried in this session.
