@@ -232,16 +232,16 @@ The figures below are arrivals at SS on the routed top.
      - run
    * - insertion delay, ``clk`` pin to the latest register, flat, late arrival with the 5% derate
      - 595 ps
-     - 619.9 ps at ``u_weight_feeder/g_read_field[0].field_q[24]``, open
-     - runs/engine_route_2.rst (``make measure``). It supersedes 607.5 ps of runs/engine_route_1.rst.
+     - 568.3 ps at ``u_weight_feeder/g_read_field[4].field_q[14]``, met
+     - runs/engine_route_4.rst (``make measure-clock-tree``, before its ECO round). It supersedes 619.9 ps of runs/engine_route_2.rst and 607.5 ps of runs/engine_route_1.rst.
    * - skew between any two sinks, flat, late arrivals
      - 100 ps
-     - 79.3 ps (540.6 to 619.9 ps), met
-     - runs/engine_route_2.rst
+     - 85.1 ps (483.2 to 568.3 ps, the sixteen lockup latches on the trunk left out), met
+     - runs/engine_route_4.rst. It supersedes 79.3 ps of runs/engine_route_2.rst.
    * - tile registers, flat, late arrivals
      -
-     - 544.1 to 599.6 ps, 48.1 ps within each tile
-     - runs/engine_route_2.rst
+     - 495.0 to 551.8 ps, 38.9 ps within each tile
+     - runs/engine_route_4.rst. It supersedes 544.1 to 599.6 ps of runs/engine_route_2.rst.
    * - top's 14,261 register clock pins, midway between early and late arrival
      -
      - 506.7 / 545.1 / 613.9 ps (min / mean / max)
@@ -509,12 +509,12 @@ The top's drop figures below are therefore estimates too.
      - run
    * - top, bumps to the tile pins and the top's cells
      - 2.4%
-     - 2.68% VDD, 2.61% VSS (estimate), worst at the weight-read registers between the weight buffers, open
-     - runs/engine_route_2.rst (``signoff run --only ir``)
+     - 0.89% VDD, 0.95% VSS, worst in the weight-read fence (u_weight_feeder), met
+     - runs/engine_route_4.rst (whole sign-off run, before its ECO round). It supersedes 2.68% VDD and 2.61% VSS of runs/engine_route_2.rst, on the grid before the doubled M5 and M8 straps.
    * - top at the floorplan, cells at default activity
      - 2.4%
-     - 1.54% VDD, 1.48% VSS (estimate)
-     - runs/engine_route_2.rst (``reports/3_ir.txt``)
+     - 1.49% VDD, 1.46% VSS (estimate, no placed cells); no bound on the routed figure either way
+     - runs/engine_cts_7.rst (``reports/3_ir.txt``). It supersedes 1.54% and 1.48% on the former grid.
    * - tile inside the handed-off top
      - 0.6%
      - 0.47%, judged against the former 1% share
