@@ -1,7 +1,7 @@
 Top routed from committed files
 ===============================
 
-The top of runs/engine_cts_7.rst (built from an empty build folder at commits a65bde3 to 90dd92a, on the tile of runs/tile_rebuild_1.rst) went through global route again at commit 500a6ec, then detailed routing, the final stage, the ECO round and a whole sign-off run, all at 11 threads.
+The top of runs/engine_cts_7.rst (built from an empty build folder at commits a65bde3 to 90dd92a, on the tile of runs/tile_rebuild_1.rst) went through global route again at commit 500a6ec, then detailed routing and the final stage at 11 threads, a whole sign-off run, and the ECO round, whose routing did not finish in the session.
 Its databases from synthesis to the tree stage were held with ``make -o`` where later commits changed only settings that those stages do not read for their results (hold uncertainty and margins, the tile views' folder); every stage from global route on ran from committed scripts.
 
 Global route (commit 500a6ec)
@@ -110,7 +110,7 @@ The round ran by hand with the recipe of ``make engine-eco`` (the build's ``make
 
 The first routing attempt (4 threads) was killed by the kernel for memory after 31 minutes, when a second top's detailed route (runs/engine_early_1.rst) and the sign-off run stood beside it; that second route was stopped, and the round ran again at 8 threads.
 Its detailed route took up 8,423 nets, and its first iteration alone took 55 minutes with 11,652 violations left: taking up the nets of every changed cell's row neighbours, which kept the pins beside new hold buffers accessible, makes the round's route about as long as the first one.
-It did not stop on a pin without access (DRT-1231), the point where every earlier ECO route on this design had ended.
+It did not stop on a pin without access (DRT-1231), the point where every earlier ECO route on this design had ended; after 1 h 20 min its first optimization iteration was at 60% with 6,187 violations, and the round had no routed result when this record was written.
 
 Time budget of ``make signoff``
 -------------------------------

@@ -10,7 +10,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 **Status: not signed off.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test.
 
 - Closed: `lstm_tile`, rebuilt from an empty build folder at commit a65bde3, passes its whole sign-off run (SIGNOFF PASS, 27 checks, IR drop 0.466% against its 0.6% share) and the scan shift through both chains, with every recorded figure equal to that of the tile first signed off (runs/tile_rebuild_1.rst, runs/tile_route_3.rst).
-- Open: the top, `lstm_engine`. Rebuilt from committed files and routed (runs/engine_route_4.rst, commit 500a6ec), its whole sign-off run before the ECO round passes drc, lvs, routing, power, electrical and ir (static drop 0.95% against 2.4%) and fails on two classes only: hold at FF (-2.5 ps on 11 of 31,471 endpoints, at the output reader's FIFO scan inputs; setup 0.0 ps at SS) and clock pin slew at TT (10 of 14,261 pins over 60 ps, up to 109.7 ps). The project's clock-tree measurement passes on it: insertion 568.3 ps through the hierarchy against 595, skew 85.1 ps. The ECO round of that top (1,057 hold buffers) is described in runs/engine_route_4.rst with what it reached. The slew fix (splitting the sinks of a leaf already at its largest size) is committed and seen at the tree stage only.
+- Open: the top, `lstm_engine`. Rebuilt from committed files and routed (runs/engine_route_4.rst, commit 500a6ec), its whole sign-off run before the ECO round passes drc, lvs, routing, power, electrical and ir (static drop 0.95% against 2.4%) and fails on two classes only: hold at FF (-2.5 ps on 11 of 31,471 endpoints, at the output reader's FIFO scan inputs; setup 0.0 ps at SS) and clock pin slew at TT (10 of 14,261 pins over 60 ps, up to 109.7 ps). The project's clock-tree measurement passes on it: insertion 568.3 ps through the hierarchy against 595, skew 85.1 ps. Its ECO round (1,057 hold buffers) had not finished routing when these records were written (runs/engine_route_4.rst). The slew fix (splitting the sinks of a leaf already at its largest size) is committed and seen at the tree stage only.
 - Changed after that top: the top's placement stages now read the tile's tree-stage views so that they run beside the tile's routing, and each SRAM is clocked from the register leaf nearest its pin; a top built so reached global route with setup 0.0 ps, hold +1.8 ps at FF and no overflow (runs/engine_early_1.rst), and has not been routed.
 - Not run: `make signoff` from a clean checkout. By the part times measured in runs/engine_route_4.rst it takes about 6 hours when the ECO round needs no routing and 7.5 hours or more when it reroutes as much as the round of that run, against the 6 hours allowed; the top's sign-off alone took 2 h 14 min at -j 11.
 
@@ -50,7 +50,7 @@ Each class of the top's misses, with its last measured figure (runs/engine_route
 - Hold at FF: -2.5 ps on 11 endpoints at sign-off before the ECO round (the output reader's FIFO scan inputs); setup 0.0 ps at SS. The ECO round repairs hold to 5 ps on the extracted parasitics; what its routing reached is in runs/engine_route_4.rst.
 - Clock pin slew at TT: 10 of 14,261 pins over 60 ps, up to 109.7 ps, at leaves whose buffers were already at the largest size. The tree stage's slew repair now splits the sinks of such a leaf; at the tree stage of runs/engine_early_1.rst it split 9 leaves and left 3 drivers resized in its last round. Not yet routed.
 - Flat timing through both levels, before the ECO round: setup 0.0 ps at SS, hold -2.5 ps at FF on the same 11 endpoints as sign-off (runs/engine_route_4.rst).
-- ECO routing: the round of runs/engine_route_4.rst rips up the nets of 4,139 cells (the 1,081 changed ones and their row neighbours), so its detailed route is as long as a first route. It did not stop on a pin without access in the attempt that ran, which is the first ECO route on this design to get past that point.
+- ECO routing: the round of runs/engine_route_4.rst takes up the nets of 4,139 cells (the 1,081 changed ones and their row neighbours), so its detailed route is longer than a first route. Its routing got past the point where every earlier ECO route on this design stopped (DRT-1231), but had not ended when these records were written, so the ECO has no routed result.
 - `make signoff` from a clean checkout has not been run. By the part times of runs/engine_route_4.rst and runs/engine_early_1.rst it takes about 6 hours without an ECO route and 7.5 hours or more with one like that run's, against the 6 hours allowed: the top's detailed route (1 h 35 min at 11 threads), its ECO route (longer than the first route when the round changes a thousand cells and takes up their neighbours' nets) and its sign-off (2 h 14 min at -j 11, the routing check last) are most of it. The ECO round must shrink to the misses that sign-off sees, or hold must be repaired with more margin before routing.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,768 synthesized, 33,727 routed) stays above the requirements' 24,000. The specification plans the synthesized counts (doc/spec.rst, Size).
 
