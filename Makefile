@@ -34,12 +34,15 @@ ci: model-selftest ci-function ci-flow ci-early
 # and placement then run on those views beside the tile's routing, and the top goes on to its tree
 # stage once the routed tile's views are written. The tile's sign-off and scan shift run beside the
 # top's later stages, and the gate-level activity, measurements and the top's scan shift beside the
-# top's sign-off. The second make of each pair is given the first one's targets as old (-o), so
+# top's sign-off. The top's detailed route and its ECO round's route run at 14 threads, since only
+# the tail of the tile's sign-off (3 jobs) can still be running beside them; its other stages keep
+# 11. The top's GDS and timing reports are written once, after the ECO round. The second make of each pair is given the first one's targets as old (-o), so
 # that the two never build the same file. Every part runs even when an earlier one fails, its wall
 # time goes to build/signoff_times.txt, and the target fails if any part did.
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_TILE_THREADS ?= 14
 SIGNOFF_ENGINE_THREADS ?= 11
+SIGNOFF_ROUTE_THREADS ?= 14
 SIGNOFF_JOBS ?= 3
 SIGNOFF_TILE_VIEWS = -o build/lstm_tile/views_cts/lstm_tile.lef -o build/lstm_tile/views/lstm_tile.lef \
                      -o build/lstm_tile/6_final.gds
@@ -64,7 +67,7 @@ signoff:
 	wait $$tile_flow || status=1; \
 	$(MAKE) --no-print-directory signoff-tile-side & tile_side=$$!; \
 	$(call signoff_part,engine_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) \
-	  $(SIGNOFF_TILE_VIEWS) engine-gds engine-eco) || status=1; \
+	  ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) $(SIGNOFF_TILE_VIEWS) engine-eco) || status=1; \
 	wait $$tile_side || status=1; \
 	$(MAKE) --no-print-directory signoff-engine-side & engine_side=$$!; \
 	$(call signoff_part,engine_signoff,signoff run signoff/lstm_engine.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine) || status=1; \

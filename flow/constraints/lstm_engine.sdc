@@ -52,10 +52,16 @@ if {$mode eq "func"} {
     # those checks with 15 ps more hold uncertainty at their clock pins. A 20 ps margin on every
     # hold check took 19,260 buffers at the tree stage, most on the scan inputs, and left -66.8 ps;
     # 20 ps more at all ten SRAMs took 13,248 and overfilled the weight-read fence
-    # (runs/engine_cts_7.rst). Sign-off's modes keep the 8 ps above.
-    set banks [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128"]
-    set_clock_uncertainty -hold 23 [get_pins -quiet -of_objects $banks -filter "lib_pin_name == clk"]
-    set_clock_uncertainty -hold 23 [get_pins -quiet -of_objects [get_cells -quiet u_embed_input/*] -filter "is_clock"]
+    # (runs/engine_cts_7.rst). Sign-off's modes keep the 8 ps above. The routed stages (the ECO round
+    # and the final report) time extracted wires, where that loss has already happened, so they keep
+    # the 8 ps too: with the 15 ps more, the ECO round of runs/engine_route_4.rst repaired 890
+    # endpoints where sign-off missed 11.
+    set routed_stage [expr {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {5_4_eco 6_final}}]
+    if {!$routed_stage} {
+        set banks [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128"]
+        set_clock_uncertainty -hold 23 [get_pins -quiet -of_objects $banks -filter "lib_pin_name == clk"]
+        set_clock_uncertainty -hold 23 [get_pins -quiet -of_objects [get_cells -quiet u_embed_input/*] -filter "is_clock"]
+    }
 
     # The bank feeders' selects (up to 132 pins a net) and the operand broadcast were repaired for
     # slew alone, as long buffered wires that missed the limit again after routing. A fanout limit

@@ -117,8 +117,12 @@ set hold_buffer_percent 40
 # global route
 set route_hold_margin 5.0
 
-# ECO on the extracted parasitics of the routed database
-set eco_hold_margin 5.0
+# ECO on the extracted parasitics of the routed database. The round times hold with sign-off's
+# uncertainty (flow/constraints/lstm_engine.sdc), so it repairs what sign-off misses and a little
+# more. On the routed top of runs/engine_route_4.rst, 5 ps with the flow's extra 15 ps at the banks
+# repaired 890 endpoints (1,057 buffers, 8,423 nets rerouted, a route longer than the first); 2 ps
+# with sign-off's uncertainty repaired 51 (45 buffers, 668 nets rerouted), where sign-off missed 11.
+set eco_hold_margin 2.0
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
