@@ -23,6 +23,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Clock pin slew on the extracted wires first, so that the timing repair sees the new clock
+# buffers: the routed top of runs/engine_route_4.rst had 10 clock pins over sign-off's 60 ps at TT
+# (up to 109.7 ps), where the tree and global-route stages had repaired them to 55 ps at SS on
+# estimates. SS reads 2 to 5% above TT on those pins.
+if {[info exists clock_slew_limit]} {
+    repair_clock_slew $clock_slew_limit {}
+}
+
 # slew, capacitance and fanout, then timing, repaired on the extracted parasitics
 repair_data_nets $slew_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning -verbose
@@ -34,12 +42,13 @@ repair_data_nets $slew_margin
 # incremental router had not rebuilt (RSZ-0074, runs/engine_route_2.rst).
 set reclocked [clock_lockups_from_tiles $clock_macro_pin]
 
-# Unchanged cells are locked, so that legalization moves only new and resized ones.
+# Unchanged cells are locked, so that legalization moves only new, resized and moved ones (the clock
+# slew repair moves a buffer whose sinks it splits).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -138,6 +138,42 @@ proc split_clock_driver {inst} {
     return 1
 }
 
+# A clock buffer at its largest size with a single sink far away (the reset pipe's first register,
+# placed at the reset port in a corner of the top, 80 to 150 um from its leaf) cannot be split: a
+# copy of it goes halfway along the way to the sink and drives the sink, so each wire is halved.
+proc repeat_clock_driver {inst} {
+    set block [ord::get_db_block]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$output getNet]
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength $sinks] != 1} {
+        return 0
+    }
+    set sink [lindex $sinks 0]
+    set master [$inst getMaster]
+    set name [$inst getName]_repeat
+    for {set count 1} {[$block findInst $name] ne "NULL"} {incr count} {
+        set name [$inst getName]_repeat$count
+    }
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block ${name}_clk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $net
+    $sink disconnect
+    $sink connect $copy_net
+    [$copy findITerm Y] connect $copy_net
+    set from [$inst getBBox]
+    set to [$sink getBBox]
+    set x [expr {([$from xMin] + [$to xMin]) / 2}]
+    set y [expr {([$from yMin] + [$to yMin]) / 2}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
 proc repair_clock_slew {limit_ps estimate} {
     set block [ord::get_db_block]
     set masters [dict create]
@@ -162,6 +198,7 @@ proc repair_clock_slew {limit_ps estimate} {
         }
         set resized 0
         set split 0
+        set repeated 0
         dict for {name inst} $drivers {
             set current [[$inst getMaster] getName]
             if {![regexp {^([A-Z]+)x([0-9]+)([a-z]*)_(ASAP7_.*)$} $current -> family drive variant suffix]} {
@@ -180,10 +217,12 @@ proc repair_clock_slew {limit_ps estimate} {
                 incr resized
             } elseif {[split_clock_driver $inst]} {
                 incr split
+            } elseif {[repeat_clock_driver $inst]} {
+                incr repeated
             }
         }
-        puts "clock slew round $round: [dict size $drivers] drivers of pins over $limit_ps ps at SS, $resized resized, $split split"
-        set resized [expr {$resized + $split}]
+        puts "clock slew round $round: [dict size $drivers] drivers of pins over $limit_ps ps at SS, $resized resized, $split split, $repeated repeated"
+        set resized [expr {$resized + $split + $repeated}]
         if {!$resized || $estimate eq ""} {
             break
         }
