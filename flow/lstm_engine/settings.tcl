@@ -118,11 +118,23 @@ set hold_buffer_percent 40
 set route_hold_margin 5.0
 
 # ECO on the extracted parasitics of the routed database. The round times hold with sign-off's
-# uncertainty (flow/constraints/lstm_engine.sdc), so it repairs what sign-off misses and a little
-# more. On the routed top of runs/engine_route_4.rst, 5 ps with the flow's extra 15 ps at the banks
-# repaired 890 endpoints (1,057 buffers, 8,423 nets rerouted, a route longer than the first); 2 ps
-# with sign-off's uncertainty repaired 51 (45 buffers, 668 nets rerouted), where sign-off missed 11.
+# uncertainty (flow/constraints/lstm_engine.sdc), so it repairs what sign-off misses. On the routed
+# top of runs/engine_route_4.rst, 5 ps with the flow's extra 15 ps at the banks repaired 890
+# endpoints (1,057 buffers, 8,423 nets rerouted, a route longer than the first); 2 ps with
+# sign-off's uncertainty repaired 51 (45 buffers, 668 nets rerouted), where sign-off missed 11.
+# Any new or moved cell costs a detailed route of the whole top, about an hour, which stopped twice
+# on untouched pins without access (DRT-1231, runs/engine_route_5.rst). So the round repairs with
+# what needs no routing where it can: launching registers swapped to the R flavour for hold under
+# 2 ps, when their setup slack can pay up to 20 ps for it; buffers only for what is then still under
+# sign-off's own limits.
 set eco_hold_margin 2.0
+set eco_flavour_setup_cost 20.0
+set eco_buffer_hold_margin 0.0
+# Clock pins read 2 to 6% slower at SS than at TT on the routed tops (runs/engine_route_4.rst,
+# runs/engine_route_5.rst), so 58 ps at SS is about 55 ps at TT, against sign-off's 60; the tree and
+# global-route stages keep 55 ps at SS on estimates. Data pins are repaired to their Liberty limits.
+set eco_clock_slew_limit 58.0
+set eco_slew_margin 0
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}

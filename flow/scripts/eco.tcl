@@ -16,9 +16,62 @@ stage_report 5_4_eco_input
 
 set block [ord::get_db_block]
 remove_fillers
+
+# The kit's threshold-voltage flavours of a cell share one layout apart from the implant, so a swap
+# between them changes no pin and needs no routing: a cell is compared by its footprint, the
+# master's name without the flavour.
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {_ASAP7_75t}
+}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
+}
+
+# Hold first by flavour: a register that launches a path under the margin at FF is swapped to the
+# slowest flavour (R), when its slowest setup path keeps the setup margin plus what the swap costs.
+# Most misses on the routed top are scan shift paths from one flip-flop's QN straight into the next
+# one's SI (runs/engine_route_5.rst), 0.5 to 5 ps short, and the LVT flip-flop's slower twin adds
+# more than that to its clock-to-output; such a round needs no detailed routing. What it leaves
+# goes to the buffer repair below.
+proc swap_launch_flavour {hold_margin setup_margin setup_cost} {
+    set swapped 0
+    set kept 0
+    # the launching registers are collected first: a swap invalidates the paths found before it
+    set launchers {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin] {
+        set start [get_property $path startpoint]
+        if {![$start is_top_level_port]} {
+            set cell [$start instance]
+            dict set launchers [[sta::sta_to_db_inst $cell] getName] $cell
+        }
+    }
+    dict for {name cell} $launchers {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+            continue
+        }
+        set slow [[ord::get_db] findMaster ${stem}R]
+        if {$slow eq "NULL"} {
+            continue
+        }
+        set setup INF
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && ($setup eq "INF" || $slack < $setup)} {
+                set setup $slack
+            }
+        }
+        if {$setup ne "INF" && $setup < $setup_margin + $setup_cost} {
+            incr kept
+            continue
+        }
+        $inst swapMaster $slow
+        incr swapped
+    }
+    puts "eco: $swapped launching registers swapped to R for hold, $kept kept for their setup slack"
 }
 
 global_route -start_incremental
@@ -26,15 +79,27 @@ global_route -start_incremental
 # Clock pin slew on the extracted wires first, so that the timing repair sees the new clock
 # buffers: the routed top of runs/engine_route_4.rst had 10 clock pins over sign-off's 60 ps at TT
 # (up to 109.7 ps), where the tree and global-route stages had repaired them to 55 ps at SS on
-# estimates. SS reads 2 to 5% above TT on those pins.
-if {[info exists clock_slew_limit]} {
-    repair_clock_slew $clock_slew_limit {}
+# estimates.
+if {[info exists eco_clock_slew_limit]} {
+    repair_clock_slew $eco_clock_slew_limit {}
+}
+
+if {[info exists eco_flavour_setup_cost]} {
+    swap_launch_flavour $eco_hold_margin $setup_margin $eco_flavour_setup_cost
 }
 
 # slew, capacitance and fanout, then timing, repaired on the extracted parasitics
-repair_data_nets $slew_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning -verbose
-repair_data_nets $slew_margin
+set data_slew_margin $slew_margin
+if {[info exists eco_slew_margin]} {
+    set data_slew_margin $eco_slew_margin
+}
+repair_data_nets $data_slew_margin
+set buffer_hold_margin $eco_hold_margin
+if {[info exists eco_buffer_hold_margin]} {
+    set buffer_hold_margin $eco_buffer_hold_margin
+}
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $buffer_hold_margin -repair_tns 100 -skip_gate_cloning -verbose
+repair_data_nets $data_slew_margin
 
 # Lockup latches on the clock of the tile that they feed (lockup_clock.tcl). This comes after the
 # repair: on the trunk the latches borrow time at their D pins, which the repair reads as slack 0
@@ -48,7 +113,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        && [dict get $before $name] eq [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -100,7 +165,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend buckets [list [$box yMin] [expr {[$box xMin] / $bucket}]] $inst
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]} {
         lappend changed $inst
     }
 }
