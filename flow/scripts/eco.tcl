@@ -74,6 +74,46 @@ proc swap_launch_flavour {hold_margin setup_margin setup_cost} {
     puts "eco: $swapped launching registers swapped to R for hold, $kept kept for their setup slack"
 }
 
+# Data slew by flavour: the driver of a net with a pin over its slew limit is swapped to the fastest
+# flavour (SL). On the routed top of runs/engine_route_5.rst one AND2x2 drove a long wire, 268 ps at
+# its output and 351 ps at the far pin against 320 at SS; a buffer there cost a detailed route of
+# the whole top. What the swaps leave goes to the buffer repair below.
+proc swap_driver_flavour_for_slew {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco: slew violator $name not found"
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set swapped 0
+    dict for {name inst} $drivers {
+        if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem flavour]} {
+            set fast [[ord::get_db] findMaster ${stem}SL]
+            if {$fast ne "NULL"} {
+                $inst swapMaster $fast
+                incr swapped
+            }
+        }
+    }
+    puts "eco: [dict size $drivers] drivers of nets over their slew limit, $swapped swapped to SL"
+}
+
 global_route -start_incremental
 
 # Clock pin slew on the extracted wires first, so that the timing repair sees the new clock
@@ -85,6 +125,7 @@ if {[info exists eco_clock_slew_limit]} {
 }
 
 if {[info exists eco_flavour_setup_cost]} {
+    swap_driver_flavour_for_slew
     swap_launch_flavour $eco_hold_margin $setup_margin $eco_flavour_setup_cost
 }
 
@@ -98,8 +139,23 @@ set buffer_hold_margin $eco_hold_margin
 if {[info exists eco_buffer_hold_margin]} {
     set buffer_hold_margin $eco_buffer_hold_margin
 }
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $buffer_hold_margin -repair_tns 100 -skip_gate_cloning -verbose
-repair_data_nets $data_slew_margin
+set cells_before_timing [llength [$block getInsts]]
+repair_timing -hold -setup_margin $setup_margin -hold_margin $buffer_hold_margin -skip_gate_cloning -verbose
+# Setup is repaired only where it is missed: the lockup latches borrow at their D pins and read
+# slack 0.0, inside any margin, and rebuffering around them on a routed database stopped the round
+# on a net whose global route did not reach all its pins (RSZ-0074, runs/engine_route_5.rst).
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "eco: setup WNS [format %.1f $setup_wns] ps before the setup repair"
+if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning -verbose
+}
+# The second electrical repair is for the drivers that new buffers load. With none added it is
+# left out: after the timing repair it reads parasitics from the routed database's global routes,
+# and on a net whose routes did not reach all its pins it stopped the round (RSZ-0074 on net7690,
+# runs/engine_route_5.rst).
+if {[llength [$block getInsts]] != $cells_before_timing} {
+    repair_data_nets $data_slew_margin
+}
 
 # Lockup latches on the clock of the tile that they feed (lockup_clock.tcl). This comes after the
 # repair: on the trunk the latches borrow time at their D pins, which the repair reads as slack 0
@@ -210,10 +266,11 @@ foreach inst $changed {
 }
 close $list
 
-# A round that changed nothing needs no routing, which costs about as much as the first route.
+# A round that added and moved nothing needs no routing, which costs about as much as the first
+# route; flavour swaps keep every pin.
 file delete $build/5_4_eco.odb $build/5_4_eco_preroute.odb
 if {![llength $changed] && ![dict size $touched]} {
-    puts "eco: nothing to repair, the routed database stands"
+    puts "eco: no cell added or moved, the routed wires stand (flavour swaps need none)"
     write_db $build/5_4_eco.odb
 } else {
     write_db $build/5_4_eco_preroute.odb
