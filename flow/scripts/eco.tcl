@@ -114,6 +114,14 @@ proc swap_driver_flavour_for_slew {} {
     puts "eco: [dict size $drivers] drivers of nets over their slew limit, $swapped swapped to SL"
 }
 
+# The swaps come ahead of the incremental global route: inside it, the global router takes the
+# nets of a swapped cell for changed and takes up their detailed wires at its end, which left 85
+# nets unrouted on the top of runs/engine_route_5.rst.
+if {[info exists eco_flavour_setup_cost]} {
+    swap_driver_flavour_for_slew
+    swap_launch_flavour $eco_hold_margin $setup_margin $eco_flavour_setup_cost
+}
+
 global_route -start_incremental
 
 # Clock pin slew on the extracted wires first, so that the timing repair sees the new clock
@@ -122,11 +130,6 @@ global_route -start_incremental
 # estimates.
 if {[info exists eco_clock_slew_limit]} {
     repair_clock_slew $eco_clock_slew_limit {}
-}
-
-if {[info exists eco_flavour_setup_cost]} {
-    swap_driver_flavour_for_slew
-    swap_launch_flavour $eco_hold_margin $setup_margin $eco_flavour_setup_cost
 }
 
 # slew, capacitance and fanout, then timing, repaired on the extracted parasitics
@@ -265,6 +268,23 @@ foreach inst $changed {
     puts $list [$inst getName]
 }
 close $list
+
+# A net that lost its wires without being taken up here goes to the detailed route too: the
+# incremental global router takes up the wires of every net on a cell whose master the repairs
+# changed, flavour swaps among them (85 nets on the top of runs/engine_route_5.rst, before the
+# swaps moved ahead of it).
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        dict set touched [$net getName] $net
+        incr unrouted
+    }
+}
+puts "eco: $unrouted more nets without wires after the global route, routed with the rest"
 
 # A round that added and moved nothing needs no routing, which costs about as much as the first
 # route; flavour swaps keep every pin.
