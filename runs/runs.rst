@@ -328,3 +328,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - not run
      - 9,149
      - engine_early_1.rst
+   * - engine_route_5
+     - lstm_engine
+     - global route of engine_early_1 detailed-routed at 14 threads (73.5 min, 0 violations) and final; buffer ECO round's route stopped on DRT-1231 after 59 min; ECO round by flavour swaps (1 slew, 18 hold) with no routing
+     - 0.0 (final)
+     - 0
+     - -1.0 (FF, final)
+     - 0
+     - 0
+     - not read
+     - engine_route_5.rst
