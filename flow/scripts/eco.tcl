@@ -28,50 +28,97 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
 }
 
-# Hold first by flavour: a register that launches a path under the margin at FF is swapped to the
-# slowest flavour (R), when its slowest setup path keeps the setup margin plus what the swap costs.
-# Most misses on the routed top are scan shift paths from one flip-flop's QN straight into the next
-# one's SI (runs/engine_route_5.rst), 0.5 to 5 ps short, and the LVT flip-flop's slower twin adds
-# more than that to its clock-to-output; such a round needs no detailed routing. What it leaves
-# goes to the buffer repair below.
+# Hold first by flavour: the launching register of a path under the margin at FF or SS is swapped to
+# the slowest flavour (R), when its slowest setup path keeps the setup margin plus what the swap
+# costs. Most misses on the routed top are scan shift paths from one flip-flop's QN straight into
+# the next one's SI (runs/engine_route_5.rst), 0.5 to 5 ps short, and the LVT flip-flop's slower
+# twin adds more than that to its clock-to-output. A path that starts at a port or a tile pin, or
+# whose register is already R, has its data-path cells swapped instead: on the top of
+# runs/signoff_1.rst the one miss left after the register swaps ran from scan_in[0] through two LVT
+# port buffers. Such a round needs no detailed routing. What it leaves goes to the buffer repair.
+proc swap_flavour_candidate {inst setup_margin setup_cost} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+        return none
+    }
+    set slow [[ord::get_db] findMaster ${stem}R]
+    if {$slow eq "NULL"} {
+        return none
+    }
+    set setup INF
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($setup eq "INF" || $slack < $setup)} {
+            set setup $slack
+        }
+    }
+    if {$setup ne "INF" && $setup < $setup_margin + $setup_cost} {
+        return kept
+    }
+    return $slow
+}
+
 proc swap_launch_flavour {hold_margin setup_margin setup_cost} {
     set swapped 0
+    set on_path 0
     set kept 0
-    # the launching registers are collected first: a swap invalidates the paths found before it
+    # the cells are collected first: a swap invalidates the paths found before it
     set launchers {}
+    set path_cells {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $hold_margin] {
         set start [get_property $path startpoint]
+        set launcher ""
         if {![$start is_top_level_port]} {
-            set cell [$start instance]
-            dict set launchers [[sta::sta_to_db_inst $cell] getName] $cell
-        }
-    }
-    dict for {name cell} $launchers {
-        set inst [sta::sta_to_db_inst $cell]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
-            continue
-        }
-        set slow [[ord::get_db] findMaster ${stem}R]
-        if {$slow eq "NULL"} {
-            continue
-        }
-        set setup INF
-        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-            set slack [get_property $pin slack_max]
-            if {$slack ne "INF" && ($setup eq "INF" || $slack < $setup)} {
-                set setup $slack
+            set inst [sta::sta_to_db_inst [$start instance]]
+            if {[$inst isCore] && [regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} {
+                set launcher $inst
             }
         }
-        if {$setup ne "INF" && $setup < $setup_margin + $setup_cost} {
-            incr kept
+        if {$launcher ne ""} {
+            dict set launchers [$launcher getName] $launcher
             continue
         }
-        $inst swapMaster $slow
-        incr swapped
+        # a port, a tile pin or an R register: the cells between it and the endpoint
+        set end_inst ""
+        set end [get_property $path endpoint]
+        if {![$end is_top_level_port]} {
+            set end_inst [get_full_name [$end instance]]
+        }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[$inst getName] ne $end_inst && [$inst isCore]} {
+                dict set path_cells [$inst getName] $inst
+            }
+        }
     }
-    puts "eco: $swapped launching registers swapped to R for hold, $kept kept for their setup slack"
+    dict for {name inst} $launchers {
+        set slow [swap_flavour_candidate $inst $setup_margin $setup_cost]
+        if {$slow eq "kept"} {
+            incr kept
+        } elseif {$slow ne "none"} {
+            $inst swapMaster $slow
+            incr swapped
+        }
+    }
+    dict for {name inst} $path_cells {
+        if {[dict exists $launchers $name]} {
+            continue
+        }
+        set slow [swap_flavour_candidate $inst $setup_margin $setup_cost]
+        if {$slow eq "kept"} {
+            incr kept
+        } elseif {$slow ne "none"} {
+            $inst swapMaster $slow
+            incr on_path
+        }
+    }
+    puts "eco: $swapped launching registers and $on_path cells on paths from ports, tile pins and R registers swapped to R for hold, $kept kept for their setup slack"
+    return [expr {$swapped + $on_path}]
 }
 
 # Data slew by flavour: the driver of a net with a pin over its slew limit is swapped to the fastest
@@ -119,7 +166,12 @@ proc swap_driver_flavour_for_slew {} {
 # nets unrouted on the top of runs/engine_route_5.rst.
 if {[info exists eco_flavour_setup_cost]} {
     swap_driver_flavour_for_slew
-    swap_launch_flavour $eco_hold_margin $setup_margin $eco_flavour_setup_cost
+    # a path whose register became R in one round may need its cells in the next
+    for {set round 0} {$round < 3} {incr round} {
+        if {![swap_launch_flavour $eco_hold_margin $setup_margin $eco_flavour_setup_cost]} {
+            break
+        }
+    }
 }
 
 global_route -start_incremental
@@ -156,8 +208,13 @@ if {$setup_wns < 0} {
 # left out: after the timing repair it reads parasitics from the routed database's global routes,
 # and on a net whose routes did not reach all its pins it stopped the round (RSZ-0074 on net7690,
 # runs/engine_route_5.rst).
+# With buffers added it read the same incomplete global route and stopped the round on RSZ-0074
+# after one hold buffer (net7690 again, runs/signoff_1.rst), so a stop there is reported and the
+# round goes on: the electrical check of sign-off judges the routed result in any case.
 if {[llength [$block getInsts]] != $cells_before_timing} {
-    repair_data_nets $data_slew_margin
+    if {[catch {repair_data_nets $data_slew_margin} message]} {
+        puts "eco: electrical repair after the hold buffers stopped ($message); not repeated"
+    }
 }
 
 # Lockup latches on the clock of the tile that they feed (lockup_clock.tcl). This comes after the
