@@ -338,3 +338,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - not read
      - engine_route_5.rst
+   * - signoff_1
+     - both
+     - first clean ``make signoff`` (commit b1d58ad): tile SIGNOFF PASS and scan shift; top routed in 33 min with 0 violations, ECO round stopped on RSZ-0074 after one hold buffer; no top sign-off; 1 h 26 min to the stop
+     - 0.0 (top final)
+     - 0
+     - +2.1 (FF, top final after the ECO round of 9f75f2e by hand)
+     - 0
+     - 0
+     - 9,145 (top)
+     - signoff_1.rst
