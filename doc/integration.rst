@@ -7,9 +7,11 @@ Seen from outside it has one clock, one synchronous reset, three AXI4-Stream por
 The accelerator places 32 engines.
 Port behaviour is defined in the Interface document and the design in the Specification.
 
-The views describe the routed top of runs/engine_route_2.rst, which contains the tile of runs/tile_route_2.rst.
-That top is not signed off.
-Its whole sign-off run passed all checks but slack, clocks, electrical and ir, and the open items are listed under Open items with their best figures.
+The engine is not signed off.
+In the whole sign-off run of the top rebuilt from committed files (runs/engine_route_4.rst), before its ECO round, the only misses were in slack (hold at FF) and clocks (clock pin slew at TT).
+The first clean ``make signoff`` (runs/signoff_1.rst) signed off the tile again and routed the top, but stopped in the top's ECO round, so that top has no GDS and no sign-off run.
+The open items are listed under Open items with their best figures.
+The hand-off views have been written once, from the routed top of runs/engine_route_2.rst, which contains the tile of runs/tile_route_2.rst (runs/handoff_1.rst).
 A figure in these notes names the run that made it.
 A figure without a run is the specification's target or a setting of the flow, and no run has measured it.
 
@@ -67,17 +69,19 @@ The project's constraints, flow/constraints/lstm_engine.sdc and flow/constraints
 The SDC files are written by ``write_sdc`` from the routed database with its SS parasitics and those constraints in mode ``func`` or ``shift``.
 They contain the clock, its uncertainty, the propagated clock, the case analysis on ``scan_en``, the derates, the driving cell, the port loads and the port delays, and they can be read without the sign-off tool's SDC library, which flow/constraints/lstm_engine.sdc sources.
 The port delays are resolved against the clock pin of the register nearest the mean clock arrival, chosen with the wire delays of the extracted layout.
-In the views written from the routed top of runs/engine_route_2.rst, that register is ``g_column[1].u_operand_feeder/feed_elem[19]`` in ``func`` and ``u_sequencer/last_s4[0]`` in ``shift``.
+In the views of runs/handoff_1.rst, written from the routed top of runs/engine_route_2.rst, that register is ``g_column[1].u_operand_feeder/feed_elem[19]`` in ``func`` and ``u_sequencer/last_s4[0]`` in ``shift``.
 
 The manifest fails on a missing or empty file, and on a GDS whose top cell is not the level's name.
 Its notes are read from the files themselves.
 They list the empty cells of each GDS, the metal layers that each LEF obstructs, whether any signal pin lies off the die edge, and the layer of the supply pins.
 
 The top's views must be used with the tile views of the tile inside it.
-The tile of runs/tile_route_3.rst, with a faster clock tree, has passed a whole sign-off run.
-No top has been routed with it, and it is not the tile in the top's GDS, netlist or Liberty.
+The views of runs/handoff_1.rst contain the tile of runs/tile_route_2.rst.
+Every top routed since runs/engine_route_4.rst contains the tile as rebuilt from committed files (runs/tile_rebuild_1.rst, and again in runs/signoff_1.rst), with the faster clock tree and every recorded figure of runs/tile_route_3.rst.
+No hand-off views have been written from those tops.
 The manifest's list of source checksums shows which tile database a run of ``make handoff`` read.
-The tile's abstract is 49.032 x 142.560 um and obstructs M1 to M6, with its 251 signal pins on M3 along its south edge and its supply pins on M6 (flow/lstm_tile/settings.tcl).
+The tile's abstract is 49.032 x 142.560 um, with its 251 signal pins on M3 along its south edge and its supply pins on M6 (flow/lstm_tile/settings.tcl).
+It obstructs M1 to M6, and since runs/engine_early_1.rst each obstruction covers the whole outline, so the abstract written from the tile's tree stage equals that of the routed tile byte for byte.
 The tile's views are needed only to read the top's netlist and GDS down to the tiles' cells, or to time the engine flat.
 
 Outline, pins and layers
@@ -109,7 +113,7 @@ Inside, the tiles stand in a row along the north edge, the feeder strip runs thr
 The engine's internal blockages are covered by that obstruction and do not appear in the abstract.
 They are the rows cut around each SRAM and out of the SRAMs' pin channels, and the fence that holds the weight-read registers beside the weight buffers.
 
-.. list-table:: Signal pins (the LEF that ``make handoff`` wrote from the routed top of runs/engine_route_2.rst)
+.. list-table:: Signal pins (the LEF of runs/handoff_1.rst, written from the routed top of runs/engine_route_2.rst)
    :header-rows: 1
    :widths: 30 12 10 28 20
 
@@ -160,6 +164,7 @@ The clock and reset pins are at the south-west corner, beside the HBM controller
 The positions follow from flow/scripts/engine_floorplan.tcl and the pin settings in flow/lstm_engine/settings.tcl (``stream_pin_pitch`` 0.48 um, ``scan_pin_pitch`` 0.192 um, ``pin_depth`` 0.216 um).
 The 259 ``wgt_`` pins would need 62 um at the stream pitch, more than the 30 um channel.
 The script therefore spreads them over the channel in steps of whole M5 tracks.
+No LEF has been written from a later top, but the pin script and the pin settings are unchanged since that run, so the later tops have the same pins.
 
 .. list-table:: Supply pins (the same LEF)
    :header-rows: 1
@@ -195,7 +200,7 @@ Clock
 
 ``clk`` is the only clock.
 It is taken from the HBM3 controller at a quarter of its 4.8 Gb/s pin rate, so no port of the engine crosses a clock domain.
-Its pin is on M5 at the south-west corner, and the top's Liberty gives it an input capacitance of 3.80 fF at SS (views written from runs/engine_route_2.rst).
+Its pin is on M5 at the south-west corner, and the top's Liberty gives it an input capacitance of 3.80 fF at SS (views of runs/handoff_1.rst, from the top of runs/engine_route_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +225,8 @@ Timing uses 5% on-chip variation on cells and nets (early 0.95, late 1.05) and 1
 Inside the engine a trunk of BUFx12f repeaters runs from the clock pin up the west edge and along the tile row to each tile's clock pin at the centre of its south edge.
 The trunk is routed at double spacing, and the top's clock nets use M5 and above.
 The top's registers are delayed to arrive with the tiles' registers.
-The figures below are arrivals at SS on the routed top.
+In the tops that ``make signoff`` builds, each SRAM is clocked from a copy of the ungated register leaf nearest its clock pin (runs/engine_early_1.rst).
+The figures below are arrivals at SS.
 
 .. list-table:: Clock figures through both levels at SS
    :header-rows: 1
@@ -244,31 +250,33 @@ The figures below are arrivals at SS on the routed top.
      - runs/engine_route_4.rst. It supersedes 544.1 to 599.6 ps of runs/engine_route_2.rst.
    * - top's 14,261 register clock pins, midway between early and late arrival
      -
-     - 506.7 / 545.1 / 613.9 ps (min / mean / max)
-     - runs/engine_route_2.rst (flow's final report). It supersedes 570.5 / 612.4 / 683.0 ps at global routing in runs/engine_cts_5.rst.
+     - mean 490.2 ps, max 529.7 ps (the minimum is not recorded)
+     - runs/engine_route_4.rst (flow's final report, extracted). It supersedes 506.7 / 545.1 / 613.9 ps (min / mean / max) of runs/engine_route_2.rst.
    * - ``clk`` pin to a tile's clock pin, no derate
      - about 350 ps (first estimate)
-     - 275.6 ps (mean of the eight pins)
-     - runs/engine_cts_5.rst, clock-tree stage. The routed top has no figure of its own.
+     - 276.1 ps (mean of the eight pins, 275.7 to 276.5 ps)
+     - runs/engine_cts_7.rst, the trunk's last round at the clock-tree stage, on the placement that runs/engine_route_4.rst routed. It supersedes 275.6 ps of runs/engine_cts_5.rst. No routed top has a figure of its own.
    * - tile clock pin to a tile register, tile alone
      - 200 to 250 ps (first estimate)
-     - 309.7 to 354.0 ps, mean 328.2 ps
-     - runs/tile_route_2.rst, the tile inside the handed-off top
+     - 256.7 to 293.0 ps, mean 275.3 ps
+     - runs/tile_route_3.rst (flow's final report), the tile of every top routed since runs/engine_route_4.rst. It supersedes 309.7 to 354.0 ps, mean 328.2 ps, of runs/tile_route_2.rst, the tile in the views of runs/handoff_1.rst.
 
-The insertion delay misses the specification's 595 ps after three attempts (runs/engine_trunk_1.rst).
-The tiles' registers are the latest sinks, reached through about 276 ps of trunk and the tile's tree, and all other sinks are balanced to them.
-The tile of runs/tile_route_3.rst clocks its registers 53 ps earlier (mean 275.3 ps at SS), and the top's tree on it put the latest register at 561.1 ps after the clock-tree stage and 594.7 ps at global routing (runs/engine_cts_6.rst).
-That top was not routed, and its figures are not those of the views.
+The insertion delay meets the specification's 595 ps with 26.7 ps to spare on the top of runs/engine_route_4.rst, and the ECO round adds no clock buffer.
+The tiles' registers are reached through about 276 ps of trunk and the tile's own tree, and the top's registers are balanced to them.
+The tops built since then by the flow that ``make signoff`` runs have not been measured flat.
+In the flow's final report their latest top register reads 522.9 ps (runs/engine_route_5.rst) and 523.1 ps after the ECO round (runs/signoff_1.rst), against 529.7 ps on the top of runs/engine_route_4.rst.
+The views of runs/handoff_1.rst come from the top of runs/engine_route_2.rst, whose latest register read 619.9 ps flat, over the limit.
 
 Balancing against neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the engine's registers, as for a neighbour on the same balanced tree.
 The parent's clock tree should therefore treat the ``clk`` pin as a sink whose insertion delay is that mean, and balance it so that the engine's registers are clocked with the neighbours' registers on the NoC and the HBM controller.
-On the routed top of runs/engine_route_2.rst the mean is 545.1 ps at SS, midway between early and late arrival, over the top's registers, which are balanced to the tiles' registers.
-No run has recorded the mean at TT or FF for the routed top.
+On the routed top of runs/engine_route_4.rst the mean is 490.2 ps at SS, midway between early and late arrival, over the top's registers, which are balanced to the tiles' registers (flow's final report).
+It supersedes 545.1 ps of runs/engine_route_2.rst, the top from which the views of runs/handoff_1.rst and their reference register were written.
+No run has recorded the mean at TT or FF for a routed top.
 
-The Liberty files also carry a minimum and a maximum clock-tree path on ``clk`` (rise figures 208.8 and 565.1 ps at SS, 367.9 and 436.3 ps at TT, 305.9 and 170.5 ps at FF, in the views written from runs/engine_route_2.rst).
+The Liberty files also carry a minimum and a maximum clock-tree path on ``clk`` (rise figures 208.8 and 565.1 ps at SS, 367.9 and 436.3 ps at TT, 305.9 and 170.5 ps at FF, in the views of runs/handoff_1.rst).
 These have not been traced to their sinks.
 At FF the minimum exceeds the maximum, and the SS minimum is far earlier than any register in the flat report.
 The parent should therefore balance to the mean given above and not to these attributes.
@@ -325,8 +333,12 @@ The budgets assume that each input is driven by a BUFx2_ASAP7_75t_R cell and tha
 Inside the engine each ``wgt_`` input and ``out_tready`` reaches a flip-flop through at most two gates, and the ``emb_`` inputs through at most three.
 Every output comes from a flip-flop, except ``out_tdata`` and ``out_tlast``, which pass one multiplexer with a registered select (Specification, section Logic behind the top ports).
 
-Sign-off of the routed top (runs/engine_route_2.rst) misses hold by 7.5 ps at SS and 2.0 ps at TT from ``emb_tuser[1]`` to ``u_embed_input/final_step_q``, because the embedding ports' registers are clocked up to 60 ps after the mean arrival.
-The miss is listed under Open items.
+Sign-off of the top of runs/engine_route_4.rst, before its ECO round, finds no miss on a port path.
+Its hold misses lie inside the output reader, and the skew at the port registers is 37.9 ps at SS against the check's limit of 41.65 ps.
+The hold miss of 7.5 ps at SS from ``emb_tuser[1]`` on the top of runs/engine_route_2.rst is gone.
+On the routed top of runs/signoff_1.rst the last hold miss at FF that the ECO round's register swaps left ran from ``scan_in[0]`` through two port buffers (-1.746 ps, timed with sign-off's uncertainty).
+The ECO round of commit 9f75f2e swaps the cells of such a path to the R flavour.
+On that top it left no hold miss (+2.1 ps at FF in the flow's final report), but the top has had no sign-off run.
 
 Liberty against flat timing
 ---------------------------
@@ -335,7 +347,8 @@ Liberty against flat timing
 It sets each port group's worst setup, hold and clock-to-output against the same arc of the top's Liberty at that corner and flags differences over 5 ps.
 ``scan_en`` is held at 0 in that mode and is not compared.
 
-On the routed top of runs/engine_route_2.rst all 52 figures differ by more than 5 ps, and the flat figure is the more pessimistic in all of them.
+On the routed top of runs/engine_route_2.rst all 52 figures differ by more than 5 ps, and the flat figure is the more pessimistic in all of them (runs/handoff_1.rst).
+The comparison has not been run on a later top.
 The differences below are flat minus Liberty, in ps.
 
 .. list-table:: Inputs, setup and hold constraint at the port
@@ -462,7 +475,7 @@ Over the weight-read fence between the two weight buffers the core's M5 straps a
 
 The mesh is fed only at bump positions on M9, which the chip's bump plan must match.
 signoff/lstm_engine_bumps.toml lists them, written from the floorplan by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl).
-The positions are those that sign-off's drop check used on the routed top of runs/engine_route_2.rst.
+The positions are those that sign-off's drop check used on the routed top of runs/engine_route_4.rst.
 
 .. list-table:: Bump positions on M9, relative to the engine's origin
    :header-rows: 1
@@ -488,7 +501,7 @@ The listed x positions are therefore strap centres, and bumps of one net lie 21.
 The top row is centred at 306.25 um, and its pads reach the straps' end at 305.649 um.
 There are 119 bumps on each net, 238 in all.
 Each bump's 16 um pad joins its strap over the pad's length, so the bump file gives each bump feed points along the strap under its pad, one every 2 um (up to nine a bump; 1,029 points a net).
-The routed top of runs/engine_route_2.rst was judged with one point at each pad's centre, where a bump's current enters the strap at one point.
+The drop check of runs/engine_route_4.rst used these feed points, where that of runs/engine_route_2.rst had one point at each pad's centre.
 
 Static drop
 ~~~~~~~~~~~
@@ -515,14 +528,14 @@ The top's drop figures below are therefore estimates too.
      - 2.4%
      - 1.49% VDD, 1.46% VSS (estimate, no placed cells); no bound on the routed figure either way
      - runs/engine_cts_7.rst (``reports/3_ir.txt``). It supersedes 1.54% and 1.48% on the former grid.
-   * - tile inside the handed-off top
+   * - tile of every top routed since runs/engine_route_4.rst
+     - 0.6%
+     - 0.466% VDD, 0.458% VSS, met
+     - runs/tile_route_3.rst, whole sign-off run. The rebuilt tile read the same 0.466% (runs/tile_rebuild_1.rst) and passed again in runs/signoff_1.rst.
+   * - tile in the views of runs/handoff_1.rst
      - 0.6%
      - 0.47%, judged against the former 1% share
      - runs/tile_route_2.rst
-   * - tile of runs/tile_route_3.rst, in no routed top
-     - 0.6%
-     - 0.466% VDD, 0.458% VSS
-     - runs/tile_route_3.rst, whole sign-off run
 
 The two levels take the whole 3% between them.
 The parent's grid therefore has no share of it.
@@ -538,6 +551,7 @@ The activity comes from the testbench's runs on the RTL at H = 32, replayed edge
 The top's activity was taken from its netlist at global routing, which detailed routing leaves unchanged.
 The tiles' cells are counted in each copy.
 The SRAMs are reported apart and rest on the kit's typical-only models, and their figure is an estimate.
+No later top has been measured by the project's power, gating and SLVT scripts.
 
 .. list-table:: Power at TT (runs/engine_route_2.rst)
    :header-rows: 1
@@ -571,7 +585,8 @@ The SRAMs are reported apart and rest on the kit's typical-only models, and thei
 Both ratios meet the specification's limits.
 The SRAM figure changes by less than 0.01 mW between the three cases.
 The sign-off command's power check recorded 125.0 mW for the top in the whole run of runs/engine_route_2.rst (runs/signoff.csv).
-That figure is computed by the sign-off command, not from these three runs.
+On the top of runs/engine_route_4.rst, before its ECO round, it read 177.34 mW, 159.3 mW of it in the macros (the tiles and the SRAMs), and the cause of the rise has not been traced.
+These figures are computed by the sign-off command, not from the three runs above.
 
 On the final netlists 97.4% of the engine's 36,605 flip-flops sit behind a clock gate (93.4% of the top's 14,245, 99.9% in each tile), and SLVT cells are 3.4% of the engine's 330,669 cells (runs/engine_route_2.rst).
 
@@ -596,7 +611,7 @@ Chains shift at 100 MHz in mode ``shift``.
    * - length
      - 2,277 to 2,289 flip-flops and one lockup latch per chain
    * - tile chains
-     - 1,398 and 1,397 flip-flops on the final tile netlist (``make scan-shift-tile`` at commit f0b4305)
+     - 1,398 and 1,397 flip-flops on the final tile netlist (``make scan-shift-tile``, runs/tile_rebuild_1.rst, passed again in runs/signoff_1.rst)
    * - lockup latches
      - ``scan_lockup_0`` to ``scan_lockup_15``, DLLx1_ASAP7_75t_L, transparent while the clock is low
    * - shift
@@ -606,14 +621,17 @@ Chains shift at 100 MHz in mode ``shift``.
 
 A lockup latch sits where each chain enters its tile, because the tile's registers can be clocked later than the top's by up to the skew.
 ``make scan-shift-engine`` shifted two seeds through all sixteen chains of the final netlists in 4,642 shift cycles and passed (runs/engine_route_2.rst).
+No later top has been shifted.
 The flip-flops' only output is inverted and each feeds the next flip-flop's SI.
 A chain may therefore invert the pattern between its ports.
 Chains 0, 14 and 15 invert and chain 1 does not, as the shift script traced them on the clock-tree netlist of runs/engine_cts_5.rst, which has the same chain lengths.
 The pattern generator must take each chain's polarity from the netlist.
 
-In the routed top the latches hang on a register leaf of the top's tree, clocked 652 ps after the pin at SS, which costs 1.3 ps of setup into the tiles' ``scan_in`` in mode ``func`` (open).
-The tree stage now hangs them on the tiles' trunk nets (runs/engine_cts_6.rst), but no routed top has them there yet.
-Shift timing of the routed top has 4,582.2 ps of setup slack at SS and misses hold by 1.6 ps at FF (flow's final report, runs/engine_route_2.rst).
+Since runs/engine_cts_6.rst the tree stage hangs each latch on its tile's trunk net.
+On the top of runs/engine_route_4.rst the latches are clocked 244.3 to 269.0 ps after the pin at SS (``make measure-clock-tree``), and setup into the tiles' ``scan_in`` is met in mode ``func``, at sign-off and flat.
+This replaces the misses of 1.3 ps at sign-off and 22.1 ps flat on the top of runs/engine_route_2.rst, whose latches hung on a register leaf clocked 652 ps after the pin.
+In mode ``shift`` the same sign-off run misses hold at FF only on the 11 endpoints and by the 2.5 ps of mode ``func`` (see Open items).
+No later record gives the shift setup slack, which was 4,582.2 ps at SS in the flow's final report of runs/engine_route_2.rst.
 
 Reset
 -----
@@ -644,7 +662,8 @@ A weight source must therefore finish any sequence it had started, through its `
 Open items
 ----------
 
-The items that stand between the top and sign-off are also listed in signoff/pending, with the same figures.
+The first three rows are the entries of signoff/pending (``lstm_engine:slack``, ``lstm_engine:clocks`` and ``flat_timing``), with the same figures.
+The other rows are not checks of the sign-off command or of the project's scripts.
 
 .. list-table::
    :header-rows: 1
@@ -654,58 +673,30 @@ The items that stand between the top and sign-off are also listed in signoff/pen
      - best figure
      - limit
      - run
-   * - setup, sign-off, SS, ``func``
-     - -1.3 ps on 3 endpoints, lockup latches into the tiles' ``scan_in``
-     - 0 ps
-     - runs/engine_route_2.rst
    * - hold, sign-off
-     - -7.5 ps at SS and -2.0 ps at TT (``emb_tuser[1]``), -7.7 ps at FF on 77 endpoints (bank feeders into the state banks' write data, embedding ports), the same in ``shift``
+     - -2.5 ps at FF in ``func`` and ``shift`` on 11 of 31,471 endpoints (the output reader's FIFO scan inputs, 8.0 ps in all), setup 0.0 ps at SS, before the ECO round. On the top of runs/signoff_1.rst the ECO round of commit 9f75f2e left no hold miss (+2.1 ps at FF and +8.6 ps at SS in the flow's final report, no cell added), but that top has had no sign-off run.
      - 0 ps
-     - runs/engine_route_2.rst
-   * - flat timing through both levels
-     - setup -22.1 ps at SS on 16 lockup-latch paths, hold -7.7 ps at FF on 76 endpoints
-     - 0 ps
-     - runs/engine_route_2.rst
-   * - ECO for the timing misses
-     - hold +5.0 ps at FF on extracted parasitics after 584 to 589 hold buffers, but each attempt stopped before a routed database (DRT-1231 in the last three)
-     - 0 ps
-     - runs/engine_route_2.rst
-   * - insertion delay, flat
-     - 619.9 ps, missed after three attempts
-     - 595 ps
-     - runs/engine_route_2.rst, runs/engine_trunk_1.rst
-   * - clock slew at TT
-     - 63.4 ps on 4 of 14,261 clock pins
+     - runs/engine_route_4.rst, runs/signoff_1.rst
+   * - clock pin slew at TT, sign-off
+     - 109.7 ps on 10 of 14,261 pins, at leaves already at their largest size. The tree stage now splits the sinks of such a leaf, and the top of runs/engine_route_5.rst read at most 52.1 ps at TT in the flow's final report, but no top built so has had a sign-off run.
      - 60 ps
-     - runs/engine_route_2.rst
-   * - data slew
-     - over 0.32 ns on 75 to 86 pins at each corner, worst 0.415 ns at SS and 0.459 ns at FF
-     - 0.32 ns
-     - runs/engine_route_2.rst
-   * - unbuffered ports
-     - 65 ports (``out_tdata`` and others) meet logic with no buffer between
-     - none
-     - runs/engine_route_2.rst
-   * - static drop, top (estimate)
-     - 2.68% VDD, 2.61% VSS
-     - 2.4%
-     - runs/engine_route_2.rst
-   * - drivers without parasitics
-     - 8 loadless delay buffers left on the SRAMs' former clock branches, which still toggle
-     - none
-     - runs/engine_route_2.rst
+     - runs/engine_route_4.rst, runs/engine_route_5.rst
+   * - flat timing through both levels
+     - setup 0.0 ps at SS, hold -2.5 ps at FF on the 11 endpoints of sign-off, before the ECO round. No later top has been measured.
+     - 0 ps
+     - runs/engine_route_4.rst
+   * - sign-off of both levels from one clean rebuild
+     - The first clean ``make signoff`` signed off the tile and routed the top with no violations, but the top's ECO round stopped on RSZ-0074, so the top got no GDS and no sign-off run. The next clean run starts from commit 9f75f2e.
+     - SIGNOFF PASS at both levels
+     - runs/signoff_1.rst
+   * - hand-off views
+     - written only from the top of runs/engine_route_2.rst, which is not signed off and contains the tile of runs/tile_route_2.rst
+     -
+     - runs/handoff_1.rst
    * - Liberty outputs against flat timing
      - 56 to 108 ps at SS, 31 to 75 ps at FF, not fully explained
      -
-     - ``make handoff-compare`` on runs/engine_route_2.rst
-   * - clean rebuild
-     - the routed top was built with ``make -o`` on older placement, tree and routing scripts, and ``make signoff`` has not been run from a clean checkout
-     -
-     - runs/engine_route_2.rst
-   * - tile of runs/tile_route_3.rst
-     - signed off, but no top has been routed with it
-     -
-     - runs/tile_route_3.rst, runs/engine_cts_6.rst
+     - runs/handoff_1.rst
    * - keep-out around the engine
      - not measured
      -
@@ -717,10 +708,12 @@ Estimates from the SRAM models
 The kit's fakeram macros have a typical view only (0.7 V, 25 C) and no layout.
 The following figures rest on them or on the macro power estimates and are estimates:
 
-* the SRAMs' power of 33.6 mW in all three load cases,
-* the top's static drop figures, which use 12 mW for each fakeram7_256x256 and 6 mW for each fakeram_256x128,
-* the timing of paths into or out of the SRAMs at SS and FF, which is covered by a 10% derate on the macros in place of a corner model, among them the hold miss of 7.7 ps at FF into the state banks' write data.
+* the SRAMs' power of 33.6 mW in all three load cases (runs/engine_route_2.rst),
+* the sign-off command's power figures for the top, 125.0 mW (runs/engine_route_2.rst) and 177.34 mW (runs/engine_route_4.rst), which include the SRAMs,
+* the top's static drop figures, 0.89% and 0.95% routed (runs/engine_route_4.rst) and 1.49% and 1.46% at the floorplan (runs/engine_cts_7.rst), which use 12 mW for each fakeram7_256x256 and 6 mW for each fakeram_256x128,
+* the timing of paths into or out of the SRAMs at SS and FF, which is covered by a 10% derate on the macros in place of a corner model, among them the weight buffers' write data, which missed hold at FF by up to 4.2 ps on the top of runs/signoff_1.rst before its ECO round.
 
 The port arcs of the top's Liberty start or end at flip-flops and pass through no SRAM.
 The Liberty therefore does not rest on those models.
-Because the SRAM cells of the top's GDS are empty, DRC sees nothing inside the macros, and LVS traced the metal only to the macros' pins (runs/engine_route_2.rst).
+Because the SRAM cells of the top's GDS are empty, DRC sees nothing inside the macros, and LVS traces the metal only to the macros' pins.
+Both passed on the top of runs/engine_route_4.rst, DRC with 0 violations on 310 of the die's 1,550 windows.
