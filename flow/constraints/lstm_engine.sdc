@@ -56,7 +56,7 @@ if {$mode eq "func"} {
     # and the final report) time extracted wires, where that loss has already happened, so they keep
     # the 8 ps too: with the 15 ps more, the ECO round of runs/engine_route_4.rst repaired 890
     # endpoints where sign-off missed 11.
-    set routed_stage [expr {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {5_4_eco 6_final}}]
+    set routed_stage [expr {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {5_4_eco 5_4_eco_swaps 6_final}}]
     if {!$routed_stage} {
         set banks [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128"]
         set_clock_uncertainty -hold 23 [get_pins -quiet -of_objects $banks -filter "lib_pin_name == clk"]

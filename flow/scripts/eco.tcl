@@ -174,6 +174,15 @@ if {[info exists eco_flavour_setup_cost]} {
     }
 }
 
+# After a round whose cells were routed, the new wires move hold by a few picoseconds, and a second
+# round mends that by flavour swaps alone, since any new cell would need another route.
+if {[info exists ::env(ECO_SWAPS_ONLY)]} {
+    puts "eco: hold WNS after the swaps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    file delete $build/5_4_eco.odb $build/5_4_eco_preroute.odb
+    write_db $build/5_4_eco.odb
+    exit
+}
+
 global_route -start_incremental
 
 # Clock pin slew on the extracted wires first, so that the timing repair sees the new clock

@@ -1,0 +1,70 @@
+Second clean ``make signoff`` (stopped in the top's ECO route)
+=============================================================
+
+``make signoff`` ran again on a clean checkout with an empty build folder from 18:16 UTC, starting at commit 9f75f2e.
+Before the top's sign-off could begin, the checkout was moved to commit 47f08cf, which changes only signoff/pending and records, so that sign-off would not fail on pending rows with nothing left under them (the hold and clock slew rows, found empty by a sign-off run of slack, clocks and electrical on the ECO-repaired top of runs/signoff_1.rst).
+The run never reached that point: the top's ECO round needed routing, and its detailed route stopped twice on DRT-1231, so the run was stopped by hand in its third routing attempt.
+
+Part times (build/signoff_times.txt)
+------------------------------------
+
+::
+
+   tile_tree         446 s  exit 0
+   tile_flow        1411 s  exit 0   (beside engine_place, and beside a sign-off run on the first clean build)
+   engine_place     1414 s  exit 0
+   tile_signoff      993 s  exit 0   SIGNOFF PASS lstm_tile: 27 passed, figures as runs/signoff_1.rst
+   scan_shift_tile   132 s  exit 0
+   engine_flow       stopped by hand after 5_4_eco_route_2
+
+   top stages        3_pdn 443 s   4_global 680 s   5_1_cts 202 s   5_2_grt 705 s   5_3_route 2,154 s
+                     6_final 102 s   5_4_eco 102 s   5_4_eco_route_1 1,456 s   5_4_eco_route_2 1,512 s
+
+The top's placement stages ran slower than in runs/signoff_1.rst (3_pdn 443 s against 190 s, 4_global 680 s against 528 s) because a two-job sign-off run on the first build shared the machine with them.
+
+The top
+-------
+
+The two clean builds are not identical: this top has 62,587 cells at global route against 62,582, and hold at SS of +6.8 ps against +6.6 ps there.
+The stages run at pinned thread counts, so the difference comes from a stage that is not repeatable at a fixed count; it has not been traced.
+
+::
+
+   global route      setup 0.0 ps; hold +3.3 ps at FF, +6.8 ps at SS; 62,587 cells, 9,145.3 um2
+   detailed route    0 violations after the last iteration; 683,147 um of wire, 570,229 vias
+   final             setup 0.0 ps; hold -4.0 ps at FF, -4.1 ps at SS (TNS -14.5 ps at FF), with sign-off's uncertainty
+                     registers mean 488.1, max 523.9 ps at SS
+
+The ECO round (commit 9f75f2e)
+------------------------------
+
+::
+
+   eco: 0 drivers of nets over their slew limit, 0 swapped to SL
+   eco: 31 launching registers and 3 cells on paths from ports, tile pins and R registers swapped to R for hold, 0 kept for their setup slack
+   eco: 3 launching registers and 0 cells on paths from ports, tile pins and R registers swapped to R for hold, 0 kept for their setup slack
+   clock slew round 0: 1 drivers of pins over 58.0 ps at SS, 0 resized, 1 split, 0 repeated
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+     0 | ... | -9.477 | -17.554 | g_column[0].u_bank_feeder/held_q[1][30]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 4 cells new, resized or moved, 16 with their neighbours
+   eco: 3 cells added, 35 nets rerouted
+
+Unlike the first build, this top needed a clock buffer (one leaf split for clock pin slew) and two hold buffers, so the round went to detailed routing.
+
+ECO routing
+-----------
+
+::
+
+   attempt 1   1,456 s   iteration 0: 782 violations, iteration 1: 714, then
+               [ERROR DRT-1231] Pin u_embed_ring/g_group\[3\].entry_q\[1\]\[44\]$_DFF_P_/SI does not have access point
+               [ERROR DRT-1231] Pin g_column\[1\].u_operand_feeder/feed_weight\[7\]$_DFF_P_/SE does not have access point
+   attempt 2   1,512 s   the wires of 231 more nets (every cell within 2 um of those pins) taken up;
+               iteration 0: 1,057 violations, iteration 1: 718, then
+               [ERROR DRT-1231] Pin u_embed_ring/g_group\[19\].entry_q\[0\]\[82\]$_DFF_P_/SE does not have access point
+
+Every cell within 2 um of the named pins was unchanged by the round.
+The pin of attempt 2 is the one on which the ECO route of runs/engine_route_5.rst stopped, on another build of the top.
+Every ECO route of this top, in five runs, has stopped so on an untouched SE or SI pin of a scan flip-flop at the start of the router's third iteration, while every whole route of it has ended clean.
+The cause inside the router has not been found.
