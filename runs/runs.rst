@@ -348,3 +348,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 9,145 (top)
      - signoff_1.rst
+   * - signoff_2
+     - both
+     - second clean ``make signoff`` (commits 9f75f2e and 47f08cf): tile SIGNOFF PASS and scan shift; top ECO round with 1 clock split and 2 hold buffers, incremental ECO route stopped twice on DRT-1231; finished by hand with the ECO route from guides and the swap round of c6371a0 (35.5 min route, 0 violations), then the top's whole sign-off run
+     - 0.0 (top final)
+     - 0
+     - +2.0 (FF, top final)
+     - 0
+     - 0
+     - 9,146 (top)
+     - signoff_2.rst

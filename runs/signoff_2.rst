@@ -68,3 +68,36 @@ Every cell within 2 um of the named pins was unchanged by the round.
 The pin of attempt 2 is the one on which the ECO route of runs/engine_route_5.rst stopped, on another build of the top.
 Every ECO route of this top, in five runs, has stopped so on an untouched SE or SI pin of a scan flip-flop at the start of the router's third iteration, while every whole route of it has ended clean.
 The cause inside the router has not been found.
+
+ECO route from the guides (commit c6371a0), by hand on this build
+-----------------------------------------------------------------
+
+Commit c6371a0 takes up the wires of every net and routes the whole top again from its guides after a round that changed cells, then runs a second round of flavour swaps alone (``make engine-eco-swaps``) for what the new wires moved.
+Its stages were run by hand on this build's round-1 database, in order: the route (from an interim copy of flow/scripts/eco_route.tcl that differed from the committed one only in how it logged a DRT-1231 stop), the final stage, ``make engine-eco-swaps``, and ``make -o build/lstm_engine/6_final.odb engine-gds engine-timing``.
+
+::
+
+   eco: wires of 65229 nets taken up, every net routed from its guides
+   route             2,128 s at 14 threads; iterations 15,700, 1,653, 1,044, 60, 20, 20, then 0 violations
+                     683,114 um of wire, 570,189 vias
+   final             setup 0.0 ps; hold -0.2 ps at FF (TNS -0.2 ps), +7.7 ps at SS
+   eco: 15 launching registers and 0 cells on paths from ports, tile pins and R registers swapped to R for hold, 0 kept for their setup slack
+   eco: hold WNS after the swaps 2.0 ps
+   final             setup 0.0 ps; hold +2.0 ps at FF, +7.7 ps at SS; 62,590 cells, 9,145.7 um2
+                     registers mean 488.0, max 522.9 ps at SS
+   stage times       6_final 121 s   5_4_eco_swaps 80 s   6_final 117 s   6_gds 32 s
+
+The route from the guides took 35.5 minutes, about as long as the first route and less than one failed incremental attempt with its rerun.
+
+Measurements on that top (``make signoff-engine-side``, beside its sign-off run)
+-------------------------------------------------------------------------------
+
+::
+
+   PASS flat_timing: flat setup at SS, WNS 0.0 ps; flat hold at FF, WNS 2.0 ps
+   PASS insertion_delay: 560.8 ps at u_embed_ring/g_group[21].entry_q[0][0]$_DFF_P_/CLK (early 483.5 ps, mean 522.2 ps), limit 595.0
+   PASS clock_skew: 97.2 ps from 463.5 at u_sequencer/zero_s3[5]$_DFF_P_/CLK to 560.8 at u_embed_ring/g_group[21].entry_q[0][0]$_DFF_P_/CLK, limit 100.0
+   scan lockup latches: 16, clocked 241.7 to 255.7 ps, left out of the skew
+
+The flat timing row of signoff/pending is removed with these figures; the list is now empty.
+``make handoff`` wrote both levels' views from this build (24 files, manifest at commit c6371a0).

@@ -5,16 +5,15 @@ Eight copies of one hardened tile, `lstm_tile`, each run one layer for four sent
 The top, `lstm_engine`, holds the two 256x256 weight buffers, the eight 256x128 state banks, the stream interfaces, the sequencer and the embedding ring.
 The specification is doc/spec.rst, the port-level interface doc/interface.rst, and the review result doc/design_review.rst.
 
-![routed top level before its ECO round, runs/engine_route_4.rst (scripts/layout_picture.py on 6_final.def)](runs/engine_route.png)
+![routed top after its ECO round, runs/signoff_2.rst (scripts/layout_picture.py on 6_final.def)](runs/engine_signoff_2.png)
 
 **Status: not signed off.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test.
 
-- Closed: `lstm_tile`, rebuilt from an empty build folder at commit a65bde3, passes its whole sign-off run (SIGNOFF PASS, 27 checks, IR drop 0.466% against its 0.6% share) and the scan shift through both chains, with every recorded figure equal to that of the tile first signed off (runs/tile_rebuild_1.rst, runs/tile_route_3.rst).
-- Open: the top, `lstm_engine`. Rebuilt from committed files and routed (runs/engine_route_4.rst, commit 500a6ec), its whole sign-off run before the ECO round passes drc, lvs, routing, power, electrical and ir (static drop 0.95% against 2.4%) and fails on two classes only: hold at FF (-2.5 ps on 11 of 31,471 endpoints, at the output reader's FIFO scan inputs; setup 0.0 ps at SS) and clock pin slew at TT (10 of 14,261 pins over 60 ps, up to 109.7 ps). The project's clock-tree measurement passes on it: insertion 568.3 ps through the hierarchy against 595, skew 85.1 ps. Its ECO round (1,057 hold buffers) had not finished routing when these records were written (runs/engine_route_4.rst). The slew fix (splitting the sinks of a leaf already at its largest size) is committed and seen at the tree stage only.
-- Changed after that top: the top's placement stages now read the tile's tree-stage views so that they run beside the tile's routing, and each SRAM is clocked from the register leaf nearest its pin; a top built so reached global route with setup 0.0 ps, hold +1.8 ps at FF and no overflow (runs/engine_early_1.rst), and has not been routed.
-- Not run: `make signoff` from a clean checkout. By the part times measured in runs/engine_route_4.rst it takes about 6 hours when the ECO round needs no routing and 7.5 hours or more when it reroutes as much as the round of that run, against the 6 hours allowed; the top's sign-off alone took 2 h 14 min at -j 11.
+- Closed: `lstm_tile`. `make signoff` rebuilt it twice from a clean checkout (runs/signoff_1.rst at commit b1d58ad, runs/signoff_2.rst at 9f75f2e), and each time its whole sign-off run gave SIGNOFF PASS with 27 checks and the figures of runs/tile_rebuild_1.rst, and its scan shift passed. `signoff run --release` on the first of those builds also gave SIGNOFF PASS (28 checks).
+- Top, `lstm_engine`: built by `make signoff` to its ECO round and finished by hand with the committed stages of commit c6371a0 (runs/signoff_2.rst). The flow reads setup 0.0 ps at SS and hold +2.0 ps at FF. Its whole sign-off run had passed slack, electrical, power, drc, lvs and 16 other checks, with none failed, when this was written, and had not ended. Flat through both levels (make measure): setup 0.0 ps at SS, hold +2.0 ps at FF, insertion 560.8 ps and skew 97.2 ps against 595 and 100.
+- Open: a `make signoff` that runs through without a stop. The first stopped in the top's ECO round on a hold miss from a port (fixed in 9f75f2e), the second in the ECO round's incremental detailed route, which stopped on DRT-1231 at untouched scan pins as every incremental ECO route of this top has (fixed in c6371a0 by routing the top again from its guides, then a second round of flavour swaps). By the parts measured in the two runs, a whole `make signoff` now takes about 3 h 15 min on this machine (tile tree 7 min, top placement 24 min beside the tile flow, tree and global route 15 min, route 36 min, ECO round with its route from the guides about 45 min, GDS and timing 4 min, top sign-off about an hour beside the measurements).
 
-Figures come from the runs named in each row; the newest are from commit 500a6ec (runs/engine_route_4.rst) and the commits up to b621633 (runs/engine_early_1.rst). Each miss stands in signoff/pending.
+Figures come from the runs named in each row. The newest are from runs/signoff_2.rst (commits 9f75f2e to c6371a0) and runs/signoff_1.rst (commit b1d58ad). Each miss stands in signoff/pending.
 
 ## Targets and measured results
 
@@ -25,11 +24,11 @@ Figures come from the runs named in each row; the newest are from commit 500a6ec
 | mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | runs/tile_route_2.rst (sign-off), commit f0b4305 |
 | mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff --only mutants, commits f57439f and e5752bf |
 | line and branch coverage | at least 90% | 100%, 100% at both levels | signoff coverage, commit e5752bf |
-| whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, tile rebuilt from an empty build folder | runs/tile_rebuild_1.rst, commit a65bde3 (same figures as runs/tile_route_3.rst, commit b90e082) |
+| whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, in both clean `make signoff` runs; `--release`: SIGNOFF PASS, 28 checks | runs/signoff_1.rst (commit b1d58ad), runs/signoff_2.rst (commit 9f75f2e) |
 | whole sign-off run, lstm_engine | SIGNOFF PASS | SIGNOFF FAIL on the top routed from committed files, before its ECO round: every check passes but slack (hold) and clocks (clock pin slew), which are open, and record (figures against the older recorded top); ir and electrical fail only because their pending rows had nothing left to hold, and those rows are removed | runs/engine_route_4.rst, commit 500a6ec |
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | +11.0 ps | runs/tile_place_2.rst, commit a7f2494 |
 | placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | +16.4 ps | runs/engine_place_5.rst, commit f667e6c |
-| routed setup and hold, lstm_tile | 0 or better | +19.8 ps SS, +4.2 ps hold at sign-off | runs/tile_rebuild_1.rst, commit a65bde3 |
+| routed setup and hold, lstm_tile | 0 or better | +19.8 ps SS, +4.2 ps hold at sign-off | runs/signoff_1.rst and runs/signoff_2.rst (the same figures as runs/tile_rebuild_1.rst) |
 | routed setup and hold, lstm_engine | 0 or better | setup 0.0 ps at SS, hold +5.5 ps at SS and -2.5 ps at FF (11 endpoints) at sign-off before the ECO round (open) | runs/engine_route_4.rst, commit 500a6ec |
 | cells per tile | about 24,000 in the requirements; 31,768 planned (synthesis of the frozen RTL) | 31,768 synthesized; 33,832 placed and routed (33,727 with the tree of runs/tile_route_3.rst) | runs/tile_place_1.rst, runs/tile_route_2.rst, runs/tile_route_3.rst |
 | top's own cells | about 17,000 in the requirements; 45,816 planned (synthesis of the frozen RTL) | 45,821 synthesized for the routed top (RTL of commit e5752bf); 63,900 placed and routed before the ECO round | runs/engine_place_5.rst, runs/engine_route_4.rst |
@@ -45,14 +44,11 @@ Figures come from the runs named in each row; the newest are from commit 500a6ec
 
 ## Open
 
-Each class of the top's misses, with its last measured figure (runs/engine_route_4.rst for the top routed from committed files, runs/engine_early_1.rst for the flow that `make signoff` now runs):
-
-- Hold at FF: -2.5 ps on 11 endpoints at sign-off before the ECO round (the output reader's FIFO scan inputs); setup 0.0 ps at SS. The ECO round repairs hold to 5 ps on the extracted parasitics; what its routing reached is in runs/engine_route_4.rst.
-- Clock pin slew at TT: 10 of 14,261 pins over 60 ps, up to 109.7 ps, at leaves whose buffers were already at the largest size. The tree stage's slew repair now splits the sinks of such a leaf; at the tree stage of runs/engine_early_1.rst it split 9 leaves and left 3 drivers resized in its last round. Not yet routed.
-- Flat timing through both levels, before the ECO round: setup 0.0 ps at SS, hold -2.5 ps at FF on the same 11 endpoints as sign-off (runs/engine_route_4.rst).
-- ECO routing: the round of runs/engine_route_4.rst takes up the nets of 4,139 cells (the 1,081 changed ones and their row neighbours), so its detailed route is longer than a first route. Its routing got past the point where every earlier ECO route on this design stopped (DRT-1231), but had not ended when these records were written, so the ECO has no routed result.
-- `make signoff` from a clean checkout has not been run. By the part times of runs/engine_route_4.rst and runs/engine_early_1.rst it takes about 6 hours without an ECO route and 7.5 hours or more with one like that run's, against the 6 hours allowed: the top's detailed route (1 h 35 min at 11 threads), its ECO route (longer than the first route when the round changes a thousand cells and takes up their neighbours' nets) and its sign-off (2 h 14 min at -j 11, the routing check last) are most of it. The ECO round must shrink to the misses that sign-off sees, or hold must be repaired with more margin before routing.
+- A `make signoff` that runs through from a clean checkout to both verdicts. The two runs of runs/signoff_1.rst and runs/signoff_2.rst each stopped in the top's ECO round, and the second was finished by hand with the committed stages of commit c6371a0 (ECO route from the guides, then a round of flavour swaps).
+- The two clean builds of the top differ slightly (62,582 and 62,587 cells at global route), although every stage runs at a pinned thread count. The stage that is not repeatable has not been traced, so a third build may need a different ECO round again.
+- The incremental detailed route of an ECO round stops on DRT-1231 at untouched scan pins on this top (five runs). The flow no longer uses it; the cause inside the router is not known.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,768 synthesized, 33,727 routed) stays above the requirements' 24,000. The specification plans the synthesized counts (doc/spec.rst, Size).
+- Not run on the top of runs/signoff_2.rst: `make handoff-compare` and `signoff run --release`.
 
 ## Use
 
