@@ -29,12 +29,12 @@ Figures come from the runs named in each row. The newest are from runs/signoff_2
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | +11.0 ps | runs/tile_place_2.rst, commit a7f2494 |
 | placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | +16.4 ps | runs/engine_place_5.rst, commit f667e6c |
 | routed setup and hold, lstm_tile | 0 or better | +19.8 ps SS, +4.2 ps hold at sign-off | runs/signoff_1.rst and runs/signoff_2.rst (the same figures as runs/tile_rebuild_1.rst) |
-| routed setup and hold, lstm_engine | 0 or better | setup 0.0 ps at SS, hold +5.5 ps at SS and -2.5 ps at FF (11 endpoints) at sign-off before the ECO round (open) | runs/engine_route_4.rst, commit 500a6ec |
+| routed setup and hold, lstm_engine | 0 or better | sign-off slack check passed (36 of 36 items); flat through both levels setup 0.0 ps at SS, hold +2.0 ps at FF | runs/signoff_2.rst, commit c6371a0 |
 | cells per tile | about 24,000 in the requirements; 31,768 planned (synthesis of the frozen RTL) | 31,768 synthesized; 33,832 placed and routed (33,727 with the tree of runs/tile_route_3.rst) | runs/tile_place_1.rst, runs/tile_route_2.rst, runs/tile_route_3.rst |
-| top's own cells | about 17,000 in the requirements; 45,816 planned (synthesis of the frozen RTL) | 45,821 synthesized for the routed top (RTL of commit e5752bf); 63,900 placed and routed before the ECO round | runs/engine_place_5.rst, runs/engine_route_4.rst |
-| whole engine, placed cells | about 209,000 in the requirements; 299,960 planned | 333,716 (the routed top's 63,900 and eight tiles of 33,727) | runs/engine_route_4.rst, runs/tile_rebuild_1.rst |
+| top's own cells | about 17,000 in the requirements; 45,816 planned (synthesis of the frozen RTL) | 45,821 synthesized; 62,590 placed and routed after the ECO round | runs/engine_place_5.rst, runs/signoff_2.rst |
+| whole engine, placed cells | about 209,000 in the requirements; 299,960 planned | 332,406 (the routed top's 62,590 and eight tiles of 33,727) | runs/signoff_2.rst |
 | starting utilization, channels | 60% tile, 54% top; channels at most 12 um | 59.79%, 53.99%; channels 9.94 to 10.04 um (make measure-floorplan) | runs/engine_route_2.rst |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 568.3 ps and 85.1 ps at SS, flat through both levels (make measure-clock-tree, before the ECO round, which adds no clock buffer) | runs/engine_route_4.rst, commit 500a6ec |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 560.8 ps and 97.2 ps at SS, flat through both levels (make measure-clock-tree, after the ECO round) | runs/signoff_2.rst, commit c6371a0 |
 | power at idle, partial load | 15%, 40% of full load | idle 7.8%, partial 37.8% of 111.0 mW standard-cell power at full load (TT, gate-level activity, 99.2% of drivers annotated) | runs/engine_route_2.rst |
 | clock-gated flip-flops | at least 90% | 97.4% of the engine's (93.4% of the top's own, 99.9% in each tile), final netlists | runs/engine_route_2.rst |
 | SLVT share | at most 35% of cells | 3.4% of the engine's cells (final); 3.6% in the tile | runs/engine_route_2.rst, runs/tile_route_2.rst |
