@@ -101,3 +101,11 @@ Measurements on that top (``make signoff-engine-side``, beside its sign-off run)
 
 The flat timing row of signoff/pending is removed with these figures; the list is now empty.
 ``make handoff`` wrote both levels' views from this build (24 files, manifest at commit c6371a0).
+
+::
+
+   PASS power_ratio: full load 110.2694 mW; idle at 7.1% of full load; partial at 37.4% of full load
+   PASS gating_coverage: 97.4% of the engine's flip-flops are clock gated
+   PASS vt_share: SLVT 3.6% of the engine's cells
+   SCAN_SHIFT PASS lstm_engine in 679 s (16 chains, 4642 shift cycles)
+   part times    gate_activity 1,513 s   measure 1,231 s   scan_shift_engine 691 s   reset_x 3 s (all exit 0)

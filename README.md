@@ -35,12 +35,12 @@ Figures come from the runs named in each row. The newest are from runs/signoff_2
 | whole engine, placed cells | about 209,000 in the requirements; 299,960 planned | 332,406 (the routed top's 62,590 and eight tiles of 33,727) | runs/signoff_2.rst |
 | starting utilization, channels | 60% tile, 54% top; channels at most 12 um | 59.79%, 53.99%; channels 9.94 to 10.04 um (make measure-floorplan) | runs/engine_route_2.rst |
 | insertion delay, skew | 595 ps, 100 ps through the hierarchy | 560.8 ps and 97.2 ps at SS, flat through both levels (make measure-clock-tree, after the ECO round) | runs/signoff_2.rst, commit c6371a0 |
-| power at idle, partial load | 15%, 40% of full load | idle 7.8%, partial 37.8% of 111.0 mW standard-cell power at full load (TT, gate-level activity, 99.2% of drivers annotated) | runs/engine_route_2.rst |
-| clock-gated flip-flops | at least 90% | 97.4% of the engine's (93.4% of the top's own, 99.9% in each tile), final netlists | runs/engine_route_2.rst |
-| SLVT share | at most 35% of cells | 3.4% of the engine's cells (final); 3.6% in the tile | runs/engine_route_2.rst, runs/tile_route_2.rst |
+| power at idle, partial load | 15%, 40% of full load | idle 7.1%, partial 37.4% of 110.3 mW standard-cell power at full load (TT, gate-level activity) | runs/signoff_2.rst, commit c6371a0 |
+| clock-gated flip-flops | at least 90% | 97.4% of the engine's flip-flops, final netlists | runs/signoff_2.rst |
+| SLVT share | at most 35% of cells | 3.6% of the engine's cells (final) | runs/signoff_2.rst |
 | static IR drop | 2.4% top, 0.6% tile, 3% per rail in all (first split 2% and 1%, moved after runs/tile_route_2.rst) | 0.466% tile; top 0.89% VDD, 0.95% VSS in the weight-read fence (sign-off, before the ECO round) | runs/tile_rebuild_1.rst, runs/engine_route_4.rst |
-| reset in four-state simulation | no unknown control output | passes (make reset-x) | commits 8d4fe29 and e5752bf |
-| scan shift through every chain | all chains shift | all 16 top chains (2277 to 2289 flip-flops, one lockup latch each) on the routed top's final netlist, and both tile chains (1398 and 1397) on the final tile netlist | make scan-shift-engine on 6_final, runs/engine_route_2.rst; make scan-shift-tile, commit f0b4305 |
+| reset in four-state simulation | no unknown control output | passes (make reset-x) | runs/signoff_2.rst |
+| scan shift through every chain | all chains shift | all 16 top chains (4,642 shift cycles) on the final top netlist, and both tile chains | runs/signoff_2.rst (make scan-shift-engine, make scan-shift-tile in make signoff) |
 
 ## Open
 
