@@ -109,3 +109,18 @@ The flat timing row of signoff/pending is removed with these figures; the list i
    PASS vt_share: SLVT 3.6% of the engine's cells
    SCAN_SHIFT PASS lstm_engine in 679 s (16 chains, 4642 shift cycles)
    part times    gate_activity 1,513 s   measure 1,231 s   scan_shift_engine 691 s   reset_x 3 s (all exit 0)
+
+Sign-off of that top
+--------------------
+
+``signoff run signoff/lstm_engine.toml --record -j 13`` on the build above, from commit c6371a0, beside the measurements, 21:28 to 22:31 UTC:
+
+::
+
+   PASS  slack        36 of 36 items passed, 2084 s
+   PASS  clocks, electrical, drc, lvs, ir, routing, power, levels, goals and 19 more
+   figures: ... cell_area_um2=9145.7 wire_length_um=6.8311e+05 power_mw=177.19 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.002026 timed_endpoints=63110
+   SIGNOFF PASS lstm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+runs/signoff.csv holds this run's figures for the top and the second clean run's for the tile.
+Not run on this top: ``signoff run --release`` and ``make handoff-compare``.

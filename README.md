@@ -7,10 +7,10 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 
 ![routed top after its ECO round, runs/signoff_2.rst (scripts/layout_picture.py on 6_final.def)](runs/engine_signoff_2.png)
 
-**Status: not signed off.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test.
+**Status: both levels pass sign-off; the clean run is not yet one uninterrupted `make signoff`.** The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze); later RTL changes need a reason from a report, a review or a failing test.
 
 - Closed: `lstm_tile`. `make signoff` rebuilt it twice from a clean checkout (runs/signoff_1.rst at commit b1d58ad, runs/signoff_2.rst at 9f75f2e), and each time its whole sign-off run gave SIGNOFF PASS with 27 checks and the figures of runs/tile_rebuild_1.rst, and its scan shift passed. `signoff run --release` on the first of those builds also gave SIGNOFF PASS (28 checks).
-- Top, `lstm_engine`: built by `make signoff` to its ECO round and finished by hand with the committed stages of commit c6371a0 (runs/signoff_2.rst). The flow reads setup 0.0 ps at SS and hold +2.0 ps at FF. Its whole sign-off run had passed slack, electrical, power, drc, lvs and 16 other checks, with none failed, when this was written, and had not ended. Flat through both levels (make measure): setup 0.0 ps at SS, hold +2.0 ps at FF, insertion 560.8 ps and skew 97.2 ps against 595 and 100.
+- Top, `lstm_engine`: SIGNOFF PASS (29 checks, none pending; setup 0.0 ps, hold +2.0 ps) on the top that `make signoff` built to its ECO round and that was finished by hand with the committed stages of commit c6371a0 (runs/signoff_2.rst). It is not yet the result of one uninterrupted `make signoff`. Flat through both levels (make measure): setup 0.0 ps at SS, hold +2.0 ps at FF, insertion 560.8 ps and skew 97.2 ps against 595 and 100; every project script passed on it.
 - Open: a `make signoff` that runs through without a stop. The first stopped in the top's ECO round on a hold miss from a port (fixed in 9f75f2e), the second in the ECO round's incremental detailed route, which stopped on DRT-1231 at untouched scan pins as every incremental ECO route of this top has (fixed in c6371a0 by routing the top again from its guides, then a second round of flavour swaps). By the parts measured in the two runs, a whole `make signoff` now takes about 3 h 15 min on this machine (tile tree 7 min, top placement 24 min beside the tile flow, tree and global route 15 min, route 36 min, ECO round with its route from the guides about 45 min, GDS and timing 4 min, top sign-off about an hour beside the measurements).
 
 Figures come from the runs named in each row. The newest are from runs/signoff_2.rst (commits 9f75f2e to c6371a0) and runs/signoff_1.rst (commit b1d58ad). Each miss stands in signoff/pending.
@@ -25,7 +25,7 @@ Figures come from the runs named in each row. The newest are from runs/signoff_2
 | mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff --only mutants, commits f57439f and e5752bf |
 | line and branch coverage | at least 90% | 100%, 100% at both levels | signoff coverage, commit e5752bf |
 | whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, in both clean `make signoff` runs; `--release`: SIGNOFF PASS, 28 checks | runs/signoff_1.rst (commit b1d58ad), runs/signoff_2.rst (commit 9f75f2e) |
-| whole sign-off run, lstm_engine | SIGNOFF PASS | SIGNOFF FAIL on the top routed from committed files, before its ECO round: every check passes but slack (hold) and clocks (clock pin slew), which are open, and record (figures against the older recorded top); ir and electrical fail only because their pending rows had nothing left to hold, and those rows are removed | runs/engine_route_4.rst, commit 500a6ec |
+| whole sign-off run, lstm_engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the top of the second clean `make signoff` with its ECO route and swap round run by hand from committed stages | runs/signoff_2.rst, commit c6371a0 |
 | placed setup WNS, lstm_tile, SS, func | within 5% of 833 ps (-42 ps) | +11.0 ps | runs/tile_place_2.rst, commit a7f2494 |
 | placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | +16.4 ps | runs/engine_place_5.rst, commit f667e6c |
 | routed setup and hold, lstm_tile | 0 or better | +19.8 ps SS, +4.2 ps hold at sign-off | runs/signoff_1.rst and runs/signoff_2.rst (the same figures as runs/tile_rebuild_1.rst) |
