@@ -358,3 +358,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 9,146 (top)
      - signoff_2.rst
+   * - handoff_2
+     - both
+     - hand-off views of both levels (24 files) from the signed-off build of signoff_2 at commit c6371a0, and the top's Liberty against flat timing (51 of 52 figures over 5 ps, outputs +47.1 to +69.9 ps at SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_2.rst
