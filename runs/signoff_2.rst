@@ -122,5 +122,20 @@ Sign-off of that top
    figures: ... cell_area_um2=9145.7 wire_length_um=6.8311e+05 power_mw=177.19 period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.002026 timed_endpoints=63110
    SIGNOFF PASS lstm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Further lines from the same run's reports, which the documents quote:
+
+::
+
+   ir      drop/VDD 0.74629 % (at most 2.4), 5.22 mV at u_wbuf_1/u_ram (279.605, 46.224)
+           drop/VSS 0.73943 % (at most 2.4), 5.18 mV at u_bank_1/hold12540 (110.889, 78.84)
+   tile    drop/VDD 0.46614 % (at most 0.6), drop/VSS 0.45757 % (at most 0.6)
+   clocks  port_skew/func/SS/clk 0.039857 ns (at most 0.04165), mean 0.488; 0 of 766 port registers over
+           port_skew/func/TT/clk 0.027872 ns, mean 0.3735   port_skew/func/FF/clk 0.021613 ns, mean 0.3119
+   slack   setup_slack_shift_SS_ns=4.49789 hold_slack_shift_FF_ns=0.002026
+   drc     the deck ran on 310 of the die's 1550 windows; 164444 markers lie in 18 rules that stock blocks break too
+   power   power_mw=177.19 macro_power_mw=159.32; each lstm_tile counts with the 6.566 mW of its own run
+   scan    chains 0 to 14: 2289 (even, inverted) and 2288 (odd, not inverted) flip-flops; chain 15: 2277, inverted; one lockup each
+   reset   28 control outputs sampled in 4803 cycles from cycle 6, 16 output beats; RESET_X PASS
+
 runs/signoff.csv holds this run's figures for the top and the second clean run's for the tile.
-Not run on this top: ``signoff run --release`` and ``make handoff-compare``.
+Not run on this top: ``signoff run --release``. ``make handoff-compare`` ran later on the same build (runs/handoff_2.rst).
