@@ -47,6 +47,7 @@ The top
 
 ::
 
+   placement       setup +12.9 ps at SS (TNS 0), hold +15.2 ps at SS, ideal clocks (reports/4_place_summary_func.txt)
    placement       DPL-0020 Mirrored 19585 instances (19586 in runs/signoff_1.rst, 19585 in runs/signoff_2.rst)
    tree stage      DPL-0020 Mirrored 25918 instances (25919 in runs/signoff_2.rst)
    global route    0 overflow; setup 0.0 ps; hold +2.1 ps at FF, +5.3 ps at SS; 62,642 cells, 9,149.3 um2
@@ -78,7 +79,7 @@ The ECO round (flow/scripts/eco.tcl)
 The round fixed every hold miss by flavour swaps, so it needed no routing, and the ECO route from the guides of commit c6371a0 did not run in this build.
 
 Measurements (``make signoff-engine-side``, beside the top's sign-off run)
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 ::
 
@@ -126,6 +127,17 @@ Lines from the same run's report that the documents quote:
    slack   setup_slack_shift_SS_ns=4.495964 hold_slack_shift_FF_ns=0.002118
    drc     the deck ran on 310 of the die's 1550 windows; 164293 markers lie in 18 rules that stock blocks break too
    power   power_mw=177.22 macro_power_mw=159.33; each lstm_tile counts with the 6.566 mW of its own run
+
+Lines from both levels' function checks and the tile's slack, in the same runs:
+
+::
+
+   lstm_tile    mutants all 93.333 % (at least 85), 28 of 30 caught; control 75 % (at least 70), 15 of 20 caught
+   lstm_engine  mutants all 90 % (at least 85), 27 of 30 caught (1 set aside); control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+   lstm_tile    coverage lines 100 % (155 of 155), branches 100 % (28 of 28); rtl_simulation_s=11.627
+   lstm_engine  coverage lines 100 % (739 of 739), branches 100 % (218 of 218); rtl_simulation_s=11.651
+   both         bench: the twelve runs (workload, partial, idle, h256, odd, stalls seeds 1 and 2, backpressure, config, tlast, reset seeds 1 and 2) BENCH PASS
+   lstm_tile    setup_slack_ns=0.019764 hold_slack_ns=0.004177 ir drop/VDD 0.46614 %, drop/VSS 0.45757 % (at most 0.6)
 
 runs/signoff.csv holds this run's figures for both levels.
 
