@@ -64,12 +64,12 @@ The testbench runs are named as in the Verification document.
      - A top tree of 350 ps and a tile tree of about 250 ps, with gates in series, exceed the insertion limit of 595 ps.
      - medium
      - The split is set from the first tile clock tree, and the top's trunk runs on upper layers under a non-default rule.
-     - The project's insertion and skew script, flat through both levels, on the first full pass. On the signed-off top of runs/signoff_2.rst insertion is 560.8 ps and skew 97.2 ps at SS, within both limits. The routed top of runs/engine_route_2.rst, on the tile's first tree, had read 619.9 ps.
+     - The project's insertion and skew script, flat through both levels, on the first full pass. On the signed-off top of runs/signoff_3.rst insertion is 560.3 ps and skew 95.3 ps at SS, within both limits. The routed top of runs/engine_route_2.rst, on the tile's first tree, had read 619.9 ps.
    * - R11
      - By the macro estimates the SRAM row draws 3 to 4 W/mm2, about twice the tiles, so a uniform grid that meets the top's share of the drop (then 2%) over the tiles misses it over the SRAM row.
      - medium
      - The M7 and M8 straps and the bumps are denser over the SRAM row, and the static drop is checked at the floorplan stage. As built, the SRAM row has denser M5 straps, bumps at twice the density, and a second set of M8 straps in the core grid, which halves the M8 pitch there; denser M7 and M8 straps in the SRAMs' macro grid cut the core straps above the SRAMs and are not used, and M7, which the top routes on, keeps its pitch. The weight-read fence, where the routed top's drop was worst (runs/engine_route_2.rst), has its M5 straps doubled. The split of the 3% is now 2.4% for the top and 0.6% for the tile, moved from 2% and 1% after the routed tile read 0.47% (runs/tile_route_2.rst).
-     - Static IR analysis at the floorplan stage with the macro powers, then sign-off IR at both levels. The signed-off top reads 0.75% on VDD and 0.74% on VSS against its 2.4% share (runs/signoff_2.rst), and the tile 0.466% against its 0.6% (runs/tile_route_3.rst). On the former grid the routed top had read 2.68% on VDD (runs/engine_route_2.rst).
+     - Static IR analysis at the floorplan stage with the macro powers, then sign-off IR at both levels. The signed-off top reads 0.75% on VDD and 0.73% on VSS against its 2.4% share (runs/signoff_3.rst), and the tile 0.466% against its 0.6% (runs/tile_route_3.rst). On the former grid the routed top had read 2.68% on VDD (runs/engine_route_2.rst).
    * - R12
      - An embedding ring of 256 positions does not return to element 0 at the end of a unit's input half when H is below 256, so unit 1 reads the wrong elements.
      - low

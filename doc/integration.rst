@@ -7,12 +7,13 @@ Each engine contains eight copies of the hardened tile ``lstm_tile``, one per LS
 Seen from outside it has one clock, one synchronous reset, three AXI4-Stream ports, one supply pair and sixteen scan chains.
 Port behaviour is defined in the Interface document and the design in the Specification.
 
-Both levels are signed off on the second clean build (runs/signoff_2.rst).
-Its tile gave SIGNOFF PASS with 27 checks, and its top gave SIGNOFF PASS with 29 checks and nothing pending, after the top's ECO route and swap round had been run by hand with the committed stages of commit c6371a0.
-The views were written from that build (runs/handoff_2.rst).
+Both levels are signed off on the third clean build (runs/signoff_3.rst), which ``make signoff`` ran from commit 17523c7 without a stop.
+Its tile gave SIGNOFF PASS with 27 checks, its top gave SIGNOFF PASS with 29 checks and nothing pending, and every script of the project passed.
+The top's ECO round in that build changed only cell flavours and needed no routing, so the routed top is the first route with those swaps.
+The views were written from that build (runs/handoff_3.rst).
 Each figure names the run that made it.
 A figure without a run is the specification's target or a setting of the flow.
-These figures supersede those of runs/engine_route_2.rst, runs/engine_route_4.rst and runs/handoff_1.rst.
+These figures supersede those of runs/signoff_2.rst, runs/handoff_2.rst and the earlier runs.
 
 Views
 -----
@@ -58,7 +59,7 @@ The uncertainty and derates are in the SDC files and must be applied by the pare
 The SDC files contain the clock, its uncertainty, the propagated clock, the case analysis on ``scan_en``, the derates, the driving cell, the port loads and the port delays, and they can be read without the sign-off tool's SDC library.
 
 The top's views must be used with the tile views of the same build.
-In runs/handoff_2.rst the tile's Liberty files are byte for byte those that the top was built and signed off with, as the manifest's checksums show.
+In runs/handoff_3.rst the tile's Liberty files are byte for byte those that the top was built and signed off with, as the manifest's checksums show.
 The tile's abstract is 49.032 x 142.560 um, with its 251 signal pins on M3 along its south edge and its supply pins on M6, and it obstructs M1 to M6 over the whole outline.
 The tile views are needed only to read the top's netlist and GDS down to the tiles' cells, or to time the engine flat.
 
@@ -83,7 +84,7 @@ No wire of the parent may cross the block.
 Inside, the tiles stand in a row along the north edge, the feeder strip runs through the middle, and the SRAMs stand in a row along the south edge.
 The engine's internal blockages (the rows cut around each SRAM and out of its pin channel, and the fence that holds the weight-read registers between the weight buffers) lie under that obstruction and do not appear in the abstract.
 
-.. list-table:: Signal pins (the LEF of runs/handoff_2.rst)
+.. list-table:: Signal pins (the LEF of runs/handoff_3.rst)
    :header-rows: 1
    :widths: 34 10 8 30 18
 
@@ -152,7 +153,7 @@ The views fix the following:
 * Every pin needs free tracks of its layer outside the edge. The parent must bring 259 wires to the south edge within 24.8 um on M5, or come down to M5 from the layers above at a distance.
 * The bumps must land on the positions under Power grid.
 
-Inside the engine the SRAMs keep a halo of 2.0 um and a pin channel of 8.0 um (flow/lstm_engine/settings.tcl), and the tiles stand 9.94 to 10.04 um apart (runs/signoff_2.rst).
+Inside the engine the SRAMs keep a halo of 2.0 um and a pin channel of 8.0 um (flow/lstm_engine/settings.tcl), and the tiles stand 9.94 to 10.04 um apart (runs/signoff_3.rst).
 These figures say nothing about the space needed around the engine.
 
 Clock
@@ -175,15 +176,15 @@ Inside the engine a trunk runs from the clock pin along the feeder strip to each
 The top's registers are delayed to arrive with the tiles' registers, and each SRAM is clocked from a copy of the ungated register leaf nearest its clock pin.
 ``make measure-clock-tree`` times the clock flat through both levels, with the final netlists and SS parasitics of both levels.
 
-.. table:: Clock arrivals at SS, flat through both levels, late arrival with the 5% derate (runs/signoff_2.rst)
+.. table:: Clock arrivals at SS, flat through both levels, late arrival with the 5% derate (runs/signoff_3.rst)
 
    ===================================================  =========================  ===============================================================================
    figure                                               the specification's limit  measured
    ===================================================  =========================  ===============================================================================
-   insertion delay, ``clk`` pin to the latest register  595 ps                     560.8 ps at ``u_embed_ring/g_group[21].entry_q[0][0]`` (early arrival 483.5 ps)
-   skew between any two registers                       100 ps                     97.2 ps, from 463.5 ps at ``u_sequencer/zero_s3[5]`` to 560.8 ps
-   tile registers                                                                  480.6 to 533.8 ps, 38.9 ps within each tile
-   scan lockup latches, left out of the skew                                       241.7 to 255.7 ps
+   insertion delay, ``clk`` pin to the latest register  595 ps                     560.3 ps at ``u_embed_ring/g_group[21].entry_q[0][0]`` (early arrival 483.1 ps)
+   skew between any two registers                       100 ps                     95.3 ps, from 465.0 ps at ``u_sequencer/zero_s3[5]`` to 560.3 ps
+   tile registers                                                                  480.8 to 534.5 ps, 38.9 ps within each tile
+   scan lockup latches, left out of the skew                                       241.8 to 256.4 ps
    ===================================================  =========================  ===============================================================================
 
 All 36,631 clock sinks are reached from ``clk``.
@@ -195,14 +196,14 @@ The port budgets count from the mean clock arrival at the top's registers, as fo
 The parent's clock tree should therefore treat the ``clk`` pin as a sink whose insertion delay is that mean, so that the engine's registers are clocked with those of the NoC and the HBM controller.
 The mean is taken midway between early and late arrival over the top's 14,261 register clock pins, whose arrivals the top's tree balances to the tiles'.
 
-.. table:: Clock arrival at the top's registers, midway between early and late (runs/signoff_2.rst)
+.. table:: Clock arrival at the top's registers, midway between early and late (runs/signoff_3.rst)
 
    ======  ========  ============================  ======================================
    corner  mean      earliest and latest register  port registers, furthest from the mean
    ======  ========  ============================  ======================================
-   SS      488.0 ps  243.4 and 522.9 ps            39.9 ps
-   TT      373.5 ps  not reported                  27.9 ps
-   FF      311.9 ps  185.6 and 336.0 ps            21.6 ps
+   SS      488.2 ps  243.6 and 522.9 ps            38.9 ps
+   TT      373.7 ps  not reported                  27.0 ps
+   FF      312.0 ps  185.6 and 335.7 ps            20.8 ps
    ======  ========  ============================  ======================================
 
 The means and the port registers' spread come from sign-off's clock check, and the earliest and latest registers from the flow's final report.
@@ -210,18 +211,18 @@ The check's limit on the spread of the 766 port registers is 41.65 ps.
 
 The Liberty files also carry a clock-tree path on ``clk``.
 
-.. table:: ``clk`` in the top's Liberty files (runs/handoff_2.rst), rise and fall
+.. table:: ``clk`` in the top's Liberty files (runs/handoff_3.rst), rise and fall
 
    ======  ===============  =======================  =======================
    corner  pin capacitance  ``min_clock_tree_path``  ``max_clock_tree_path``
    ======  ===============  =======================  =======================
-   SS      3.76 fF          205.8 and 223.5 ps       509.2 and 538.8 ps
-   TT      4.01 fF          173.3 and 191.5 ps       392.9 and 217.7 ps
-   FF      4.40 fF          156.9 and 174.2 ps       179.1 and 199.9 ps
+   SS      3.76 fF          206.0 and 223.6 ps       508.7 and 538.5 ps
+   TT      4.01 fF          173.3 and 191.6 ps       392.5 and 218.2 ps
+   FF      4.40 fF          156.9 and 174.2 ps       179.5 and 200.4 ps
    ======  ===============  =======================  =======================
 
 These attributes have not been traced to their sinks, and they do not agree with the arrivals above.
-At FF the maximum rise of 179.1 ps lies below the earliest register's 185.6 ps, and at TT the maximum fall is 175 ps below the maximum rise.
+At FF the maximum rise of 179.5 ps lies below the earliest register's 185.6 ps, and at TT the maximum fall is 174 ps below the maximum rise.
 The parent should balance to the mean arrival and not to these attributes.
 
 Port budgets
@@ -233,9 +234,10 @@ The minimum input and output delay is 0 ps.
 The budgets assume that each input is driven by a BUFx2_ASAP7_75t_R cell and that each output drives 10 fF.
 
 The resolved SDC files represent the mean arrival by the clock pin of the register nearest it, given as ``-reference_pin`` on every port delay.
-In ``lstm_engine_func.sdc`` this is ``u_embed_ring/g_group[12].entry_q[0][103]$_DFF_P_/CLK``.
-In ``lstm_engine_shift.sdc`` it is ``g_column[0].u_bank_feeder/write_unit_q[5]$_SDFFE_PP0P_/CLK``, because in mode ``shift`` the session counts only 956 register clock pins, with a mean of 456.0 ps at SS in the flow's final report (runs/signoff_2.rst).
+In ``lstm_engine_func.sdc`` this is ``u_embed_ring/g_group[10].entry_q[1][30]$_DFF_P_/CLK`` (runs/handoff_3.rst).
+In ``lstm_engine_shift.sdc`` it is ``u_sequencer/gate_s2[0]$_DFF_P_/CLK``, because in mode ``shift`` the session counts only 956 register clock pins, with a mean of 457.4 ps at SS in the flow's final report (runs/signoff_3.rst).
 Against the 3 ns shift budgets the difference does not matter.
+Each build picks the register nearest its own mean, so these names differ from those of runs/handoff_2.rst.
 
 .. table:: The specification's port budgets, as in the resolved SDC files
 
@@ -251,7 +253,7 @@ Against the 3 ns shift budgets the difference does not matter.
    =========================  ========================  ==============  ===============  ====================
 
 Inside the engine each ``wgt_`` input and ``out_tready`` reaches a flip-flop through at most two gates, and every output comes from a flip-flop, except ``out_tdata`` and ``out_tlast``, which pass one multiplexer with a registered select (Specification, section Logic behind the top ports).
-Sign-off's slack check passed every port path of the signed-off top in both modes at SS, TT and FF (runs/signoff_2.rst).
+Sign-off's slack check passed every port path of the signed-off top in both modes at SS, TT and FF (runs/signoff_3.rst).
 
 Liberty against flat timing
 ---------------------------
@@ -259,39 +261,39 @@ Liberty against flat timing
 ``make handoff-compare`` times the top's ports flat through both levels at SS and FF in mode ``func``, with both final netlists, the top's SPEF, the tile's SPEF on each copy and the project's constraints, derates and uncertainty.
 It sets each port group's worst setup, hold and clock-to-output figure against the same arc of the top's Liberty at that corner.
 ``scan_en`` is held at 0 in that mode and is not compared.
-The flat figure is the more pessimistic in all 52 comparisons, and 51 differ by more than 5 ps (runs/handoff_2.rst).
+The flat figure is the more pessimistic in all 52 comparisons, and every one differs by more than 5 ps (runs/handoff_3.rst).
 
-.. table:: Inputs, flat minus Liberty, setup and hold constraint at the port, ps (runs/handoff_2.rst)
+.. table:: Inputs, flat minus Liberty, setup and hold constraint at the port, ps (runs/handoff_3.rst)
 
    ==============  =========  ========  =========  ========
    ports           setup, SS  hold, SS  setup, FF  hold, FF
    ==============  =========  ========  =========  ========
-   ``wgt_tdata``   7.5        17.9      3.3        19.0
-   ``wgt_tvalid``  24.0       37.3      11.5       27.2
-   ``wgt_tlast``   25.9       29.5      12.9       23.3
-   ``emb_tdata``   29.9       37.8      19.0       21.2
-   ``emb_tuser``   32.0       39.4      20.7       22.5
-   ``emb_tvalid``  31.0       37.0      20.1       21.8
-   ``emb_tlast``   31.5       41.3      20.9       23.7
-   ``out_tready``  23.2       35.5      15.9       20.1
-   ``rst_n``       27.7       39.1      17.6       22.6
-   ``scan_in``     31.1       37.8      21.9       18.3
+   ``wgt_tdata``   21.6       18.1      5.4        18.6
+   ``wgt_tvalid``  22.5       38.3      10.1       28.6
+   ``wgt_tlast``   26.4       28.5      12.9       23.3
+   ``emb_tdata``   30.0       37.7      19.1       21.1
+   ``emb_tuser``   32.3       39.5      20.9       22.6
+   ``emb_tvalid``  30.3       36.4      19.4       21.3
+   ``emb_tlast``   31.7       41.4      21.0       23.8
+   ``out_tready``  23.1       35.2      15.9       20.1
+   ``rst_n``       27.8       39.2      17.6       22.6
+   ``scan_in``     31.1       37.9      21.9       16.9
    ==============  =========  ========  =========  ========
 
-.. table:: Outputs, clock-to-output delay from the ``clk`` pin, ps (runs/handoff_2.rst)
+.. table:: Outputs, clock-to-output delay from the ``clk`` pin, ps (runs/handoff_3.rst)
 
    ==============  ===========  ========  ===========  ========
    ports           Liberty, SS  flat, SS  Liberty, FF  flat, FF
    ==============  ===========  ========  ===========  ========
-   ``wgt_tready``  671.2        741.1     409.5        449.3
-   ``emb_tready``  712.3        761.1     437.0        464.2
-   ``out_tvalid``  676.5        723.5     406.6        432.4
-   ``out_tdata``   748.6        799.1     434.5        461.7
-   ``out_tlast``   693.0        740.9     416.2        442.5
-   ``scan_out``    720.7        772.0     477.5        507.7
+   ``wgt_tready``  669.9        745.9     408.7        448.5
+   ``emb_tready``  712.6        761.5     437.8        465.0
+   ``out_tvalid``  677.0        724.0     406.7        432.5
+   ``out_tdata``   749.7        800.3     435.3        462.6
+   ``out_tlast``   694.6        742.6     417.6        444.0
+   ``scan_out``    720.8        772.2     477.9        508.0
    ==============  ===========  ========  ===========  ========
 
-The outputs differ by 47.1 to 69.9 ps at SS and 25.8 to 39.8 ps at FF.
+The outputs differ by 47.1 to 75.9 ps at SS and 25.8 to 39.8 ps at FF.
 The flat session applies the derates and clock uncertainty that the model leaves out.
 On the older top of runs/handoff_1.rst a flat session without derates brought the input differences to -19 to +11 ps but left the outputs 15 to 69 ps apart, and that session has not been repeated on this top.
 The output differences are not explained.
@@ -310,7 +312,7 @@ Over the SRAM row the M5 straps run at 2.7 um pitch, half the core pitch, and a 
 The M5 straps are doubled in the same way over the weight-read fence.
 
 The mesh is fed only at bump positions on M9, which the chip's bump plan must match.
-signoff/lstm_engine_bumps.toml lists them, written from the floorplan by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl), and the sign-off run of runs/signoff_2.rst used that file unchanged.
+signoff/lstm_engine_bumps.toml lists them, written from the floorplan by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl), and the sign-off run of runs/signoff_3.rst used that file unchanged.
 
 .. table:: Bump positions on M9, relative to the engine's origin
 
@@ -335,14 +337,14 @@ The specification limits static drop to 3% per rail for both levels together, co
 It is shared as 2.4% for the top, from the bumps to the tile pins and the top's cells, and 0.6% inside the tile.
 The analysis uses 12 mW for each fakeram7_256x256 and 6 mW for each fakeram_256x128, which are estimates, so the top's figures are estimates too.
 
-.. table:: Static drop at sign-off (runs/signoff_2.rst)
+.. table:: Static drop at sign-off (runs/signoff_3.rst)
 
    ==============  =====  ===============================================================================
    level           share  worst drop
    ==============  =====  ===============================================================================
-   top (estimate)  2.4%   0.746% on VDD at ``u_wbuf_1/u_ram`` and 0.739% on VSS at ``u_bank_1/hold12540``
+   top (estimate)  2.4%   0.746% on VDD at ``u_wbuf_1/u_ram`` and 0.727% on VSS at ``u_bank_1/hold12540``
    tile            0.6%   0.466% on VDD and 0.458% on VSS
-   both, added     3%     1.21% on VDD and 1.20% on VSS
+   both, added     3%     1.21% on VDD and 1.18% on VSS
    ==============  =====  ===============================================================================
 
 The two shares take the whole 3%, so the budget leaves the parent nothing.
@@ -354,11 +356,11 @@ Power
 -----
 
 Standard-cell power was measured at TT by ``make measure`` (scripts/power_ratio.tcl) on the final netlists and typical parasitics of the signed-off build.
-The activity comes from the testbench's runs on the RTL at H = 32, replayed on the gate-level netlists (``make gate-activity``), with 99.2% of the 334,288 net drivers annotated in each case.
+The activity comes from the testbench's runs on the RTL at H = 32, replayed on the gate-level netlists (``make gate-activity``), with 99.2% of the 334,340 net drivers annotated in each case.
 Each case is measured over a window of 1,865 ns, about one step, and the tiles' cells are counted in each copy.
 The SRAMs are reported apart and rest on the kit's typical-only models, so their figure is an estimate.
 
-.. table:: Power at TT (runs/signoff_2.rst)
+.. table:: Power at TT (runs/signoff_3.rst)
 
    ============  ======================================================  ==============  ==================  =========================  ================
    case          testbench run                                           standard cells  share of full load  the specification's limit  SRAMs (estimate)
@@ -371,7 +373,7 @@ The SRAMs are reported apart and rest on the kit's typical-only models, so their
 Both ratios meet the specification's limits.
 At full load the standard-cell figure is 66.2 mW internal, 43.5 mW switching and 0.5 mW leakage.
 No power was measured at SS or FF.
-On the final netlists 97.4% of the engine's 36,605 flip-flops sit behind a clock gate, and SLVT cells are 3.6% of its 332,406 cells (runs/signoff_2.rst).
+On the final netlists 97.4% of the engine's 36,605 flip-flops sit behind a clock gate, and SLVT cells are 3.6% of its 332,458 cells (runs/signoff_3.rst).
 
 Scan
 ----
@@ -379,7 +381,7 @@ Scan
 The engine uses full scan with the kit's SDFH scan flip-flops, swapped in and stitched by the flow.
 ``scan_en`` is also the test enable of every clock gate, so all gates are open while it is high, and it must be held low in mission mode.
 
-.. list-table:: Scan chains on the final netlists (runs/signoff_2.rst)
+.. list-table:: Scan chains on the final netlists (runs/signoff_3.rst)
    :header-rows: 1
    :widths: 30 70
 
@@ -406,11 +408,11 @@ The engine uses full scan with the kit's SDFH scan flip-flops, swapped in and st
 
 The flip-flops' only output is inverted and feeds the next flip-flop's SI, which is why the polarity follows the chain length.
 A lockup latch sits where each chain enters its tile, because the tile's registers are clocked later than the top's.
-The latches hang on the tiles' trunk nets and are clocked 241.7 to 255.7 ps after the pin at SS.
+The latches hang on the tiles' trunk nets and are clocked 241.8 to 256.4 ps after the pin at SS.
 
-``make scan-shift-engine`` shifted two seeds through all sixteen chains of the final netlists in 4,642 shift cycles and passed, and ``make scan-shift-tile`` passed on both tile chains (runs/signoff_2.rst).
+``make scan-shift-engine`` shifted two seeds through all sixteen chains of the final netlists in 4,642 shift cycles and passed, and ``make scan-shift-tile`` passed on both tile chains (runs/signoff_3.rst).
 The shift simulation checks the chains' order and polarity, not their timing.
-Sign-off timed mode ``shift`` with 4,497.9 ps of setup slack at SS and 2.0 ps of hold slack at FF on the same top.
+Sign-off timed mode ``shift`` with 4,496.0 ps of setup slack at SS and 2.1 ps of hold slack at FF on the same top.
 
 Reset
 -----
@@ -438,7 +440,7 @@ A weight beat offered in that cycle is discarded.
 Until a configuration packet has been applied, the engine accepts and discards all weight beats with ``wgt_tready`` high, which realigns a weight source that was not reset with it.
 A weight source must therefore finish any sequence it had started, through its ``wgt_tlast``, before the configuration packet is accepted.
 
-``make reset-x`` held ``rst_n`` low for the minimum 4 cycles in a four-state RTL simulation and sampled the 28 control outputs over 4,803 cycles from the cycle in which the reset takes effect, and none was unknown (runs/signoff_2.rst).
+``make reset-x`` held ``rst_n`` low for the minimum 4 cycles in a four-state RTL simulation and sampled the 28 control outputs over 4,803 cycles from the cycle in which the reset takes effect, and none was unknown (runs/signoff_3.rst).
 
 Open items
 ----------
@@ -452,29 +454,26 @@ signoff/pending is empty, so no row below is a check of the sign-off command or 
    * - item
      - best figure
      - run
-   * - one uninterrupted ``make signoff``
-     - Both clean runs stopped in the top's ECO round. The signed-off top was finished by hand with the committed stages of commit c6371a0.
-     - runs/signoff_1.rst, runs/signoff_2.rst
    * - builds not repeatable at a fixed thread count
-     - 62,582 and 62,587 cells at global route in the two clean builds, hold at SS +6.6 and +6.8 ps. The stage that differs has not been traced, so a later build may need a different ECO round and give slightly different figures.
-     - runs/signoff_1.rst, runs/signoff_2.rst
+     - 62,582, 62,587 and 62,642 cells at global route in the three clean builds, hold at SS +6.6, +6.8 and +5.3 ps. The detailed placer's ``optimize_mirroring`` mirrors one instance more or fewer from byte-identical input databases (19,586 instances at ``4_place`` in the first build against 19,585 in the others, and 25,919 against 25,918 in the clock-tree stage of the second and third). The flow is unchanged, so a later build may need a different ECO round and give slightly different figures.
+     - runs/signoff_1.rst, runs/signoff_2.rst, runs/signoff_3.rst
    * - incremental ECO route
-     - Stops on DRT-1231 at an untouched scan pin, in five runs. The flow now routes the whole top again from its guides after an ECO round (2,128 s, 0 violations). The cause inside the router is not known.
-     - runs/signoff_2.rst
+     - Stopped on DRT-1231 at an untouched scan pin in five runs. After a round that changes cells the flow routes the whole top again from its guides (2,128 s and 0 violations in runs/signoff_2.rst). The round of runs/signoff_3.rst swapped flavours only and routed nothing. The cause inside the router is not known.
+     - runs/signoff_2.rst, runs/signoff_3.rst
    * - Liberty outputs against flat timing
-     - 47.1 to 69.9 ps at SS, 25.8 to 39.8 ps at FF, flat the more pessimistic, not explained
-     - runs/handoff_2.rst
+     - 47.1 to 75.9 ps at SS, 25.8 to 39.8 ps at FF, flat the more pessimistic, not explained
+     - runs/handoff_3.rst
    * - clock-tree attributes in the Liberty
      - not traced to their sinks, and not consistent with the measured arrivals
-     - runs/handoff_2.rst
+     - runs/handoff_3.rst
    * - keep-out around the engine
      - not measured
      -
    * - ``signoff run --release`` on the top
-     - not run
-     -
+     - not finished on this build, so no result. The tile's gave SIGNOFF PASS with 28 checks on the same build.
+     - runs/handoff_3.rst
 
-Sign-off's DRC ran on 310 of the die's 1,550 windows with 0 violations, and it did not judge the 164,444 markers in the 18 rules that stock blocks also break (runs/signoff_2.rst).
+Sign-off's DRC ran on 310 of the die's 1,550 windows with 0 violations, and it did not judge the 164,293 markers in the 18 rules that stock blocks also break (runs/signoff_3.rst).
 Its LVS traced the metal and vias to the cells' pins and extracted no device, because the kit has no LVS deck.
 
 Estimates from the SRAM models
@@ -483,9 +482,9 @@ Estimates from the SRAM models
 The kit's fakeram macros have a typical view only (0.7 V, 25 C) and no layout.
 The following figures rest on them or on the macro power estimates and are estimates:
 
-* the SRAMs' power of 33.6 mW in each load case (runs/signoff_2.rst),
-* the sign-off command's power figure for the top, 177.2 mW under the workload at TT, of which 159.3 mW is in the macros, each tile counted at the 6.566 mW of its own run (runs/signoff_2.rst),
-* the top's static drop, 0.746% on VDD and 0.739% on VSS (runs/signoff_2.rst),
+* the SRAMs' power of 33.6 mW in each load case (runs/signoff_3.rst),
+* the sign-off command's power figure for the top, 177.2 mW under the workload at TT, of which 159.3 mW is in the macros, each tile counted at the 6.566 mW of its own run (runs/signoff_3.rst),
+* the top's static drop, 0.746% on VDD and 0.727% on VSS (runs/signoff_3.rst),
 * the timing of every path into or out of an SRAM at SS and FF, which is covered by a 10% derate on the macros in place of a corner model.
 
 The port arcs of the top's Liberty start or end at flip-flops and pass through no SRAM, so the Liberty does not rest on those models.
