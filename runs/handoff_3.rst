@@ -120,19 +120,6 @@ Every other input figure moved by 1.5 ps or less.
 The outputs moved by 0.1 ps or less, except ``wgt_tready`` at SS, from +69.9 to +75.9 ps, with its Liberty arc 1.3 ps shorter and its flat path 4.8 ps longer.
 The model leaves out the derates and the clock uncertainty, which the flat session applies, and no flat session without them was run on this top, so the share of each difference that they make up is not known.
 
-The tile's release run
-----------------------
-
-``signoff run --release`` of the tile on the same build, with its output in build/signoff_release/lstm_tile, ran beside the flow and ended at 00:06 UTC after 1,591 s:
-
-::
-
-   PASS  record       19 of 19 items passed, 0 s
-   figures: ... synth_cells=31768 die_area_um2=6990 core_area_um2=6580.8 cell_area_um2=4336 wire_length_um=1.2381e+05 power_mw=6.5658 period_ns=0.833 setup_slack_ns=0.019764 hold_slack_ns=0.004177 timed_endpoints=11460 exceptions=2 excepted_endpoints=0
-   SIGNOFF PASS lstm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-
-The top's release run on this build had not finished when this record was written, and no result of it is recorded here.
-
 .. list-table:: Before and after
    :header-rows: 1
    :widths: 40 30 30
@@ -176,8 +163,5 @@ The top's release run on this build had not finished when this record was writte
    * - reference register in ``shift``
      - ``g_column[0].u_bank_feeder/write_unit_q[5]``
      - ``u_sequencer/gate_s2[0]``
-   * - ``signoff run --release`` of the tile on that build
-     - not run
-     - SIGNOFF PASS, 28 checks
 
-Not run: a flat session without derates and uncertainty on this top, so the output differences and the change in ``wgt_tdata`` remain unexplained, any reading of the views into a parent design, and a finished ``signoff run --release`` of the top.
+Not run: a flat session without derates and uncertainty on this top, so the output differences and the change in ``wgt_tdata`` remain unexplained, and any reading of the views into a parent design. The release runs on this build are recorded in runs/signoff_3.rst.

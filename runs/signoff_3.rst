@@ -139,6 +139,16 @@ Lines from both levels' function checks and the tile's slack, in the same runs:
    both         bench: the twelve runs (workload, partial, idle, h256, odd, stalls seeds 1 and 2, backpressure, config, tlast, reset seeds 1 and 2) BENCH PASS
    lstm_tile    setup_slack_ns=0.019764 hold_slack_ns=0.004177 ir drop/VDD 0.46614 %, drop/VSS 0.45757 % (at most 0.6)
 
+Further lines that the integration notes quote:
+
+::
+
+   6_final_shift.txt   latency clk slow registers 956 min_ps 243.6 mean_ps 457.4 max_ps 490.8 spread_ps 247.2
+   gate activity       workload: 17052 to 18917 ns, 430 MB, run 124 s
+   4_scan_chains.txt   chain 0 flops 891 columns 2 ... chain 15 flops 880 columns 4
+   sign-off slack      setup/shift/SS 4.496 ns (at least 0), g_column[1].u_operand_feeder/feed_weight[30]$_DFF_P_/QN to scan_lockup_6/D
+   sign-off power      177.2 mW on the run test=workload, mode func, corner TT
+
 runs/signoff.csv holds this run's figures for both levels.
 
 Release runs on the same build
