@@ -370,7 +370,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - handoff_2.rst
    * - signoff_3
      - both
-     - third clean ``make signoff`` (commit 17523c7), uninterrupted, 2 h 22 min: tile SIGNOFF PASS (27 checks) and scan shift; top routed in 35.5 min with 0 violations, ECO round by flavour swaps alone (no routing); top SIGNOFF PASS (29 checks); every project script passed; ``--release`` SIGNOFF PASS on the tile (28 checks)
+     - third clean ``make signoff`` (commit 17523c7), uninterrupted, 2 h 22 min: tile SIGNOFF PASS (27 checks) and scan shift; top routed in 35.5 min with 0 violations, ECO round by flavour swaps alone (no routing); top SIGNOFF PASS (29 checks); every project script passed; ``--release`` SIGNOFF PASS on the tile (28 checks) and the top (30 checks)
      - 0.0 (top final)
      - 0
      - +2.1 (FF, top final)

@@ -156,9 +156,20 @@ Release runs on the same build
 
 ::
 
-   signoff run signoff/lstm_tile.toml --release -j 2     1,591 s   SIGNOFF PASS lstm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/lstm_tile.toml --release -j 2     1,591 s   PASS  record       19 of 19 items passed
+                                                                  SIGNOFF PASS lstm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/lstm_engine.toml --release -j 11  3,266 s   PASS  record       19 of 19 items passed
+                                                                  SIGNOFF PASS lstm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The tile's release run ran beside the top's detailed route.
-The top's release run is recorded below when it has ended.
+The tile's release run ran beside the top's detailed route, and the top's after its sign-off run, from 01:10 to 02:05 UTC, with their outputs in build/signoff_release.
+Both read this run's runs/signoff.csv in their record check and found every figure within 2%.
+Release 1.0 rests on these two verdicts.
+
+A fresh checkout
+----------------
+
+The checkout of this run was a new worktree at commit 17523c7 with an empty build folder, and every step above was a command from the README (``make signoff``, ``make handoff``, ``make handoff-compare``, ``signoff run --release``), with no manual step.
+``make handoff`` and ``make handoff-compare`` on the build folder that ``make signoff`` filled are recorded in runs/handoff_3.rst.
+``.ci/run`` on a fresh clone at commit e6d7515 with an empty HOME, which runs ``make ci``, passed in 784 s.
 
 Not run in this build: the ECO route from the guides (not needed), and any flat timing of the ECO round's swaps apart from the final databases.
