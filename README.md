@@ -22,7 +22,7 @@ Every figure in the table comes from the build of runs/signoff_3.rst at commit 1
 | step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | runs/signoff_3.rst (sign-off bench, both levels) |
 | bench runs on RTL | all pass, under 40 s together | 12 of 12 runs at each level in the sign-off bench check, 11.7 s (top) and 11.6 s (tile) | runs/signoff_3.rst |
 | mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | runs/signoff_3.rst |
-| mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (the check set one mutant aside in each count and found one control mutant equivalent) | runs/signoff_3.rst |
+| mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (the check set one control mutant aside and found another equivalent) | runs/signoff_3.rst |
 | line and branch coverage | at least 90% | 100%, 100% at both levels (top 739 lines and 218 branches, tile 155 and 28) | runs/signoff_3.rst |
 | whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release`: SIGNOFF PASS, 28 checks | runs/signoff_3.rst |
 | whole sign-off run, lstm_engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release`: SIGNOFF PASS, 30 checks | runs/signoff_3.rst |
@@ -55,7 +55,7 @@ What stays open is listed below. None of it is a sign-off check or a missed targ
 
 - The builds are not identical at a fixed thread count. The top's databases are equal up to global placement in all three clean builds, and the detailed placement and the tree stage differ by one instance that `optimize_mirroring` mirrors or not (DPL-0020 19,586 against 19,585 instances). The top therefore had 62,582, 62,587 and 62,642 cells at global route in the three builds, and its ECO round differed (runs/signoff_1.rst, runs/signoff_2.rst, runs/signoff_3.rst). The flow is unchanged.
 - The incremental detailed route of an ECO round stopped on DRT-1231 at untouched scan pins on this top in five runs. The flow routes an ECO round that adds cells again from its guides (commit c6371a0, runs/signoff_2.rst), and the round of runs/signoff_3.rst needed no routing. The cause inside the router is not known.
-- The top's Liberty differs from flat timing on its ports by more than 5 ps in all 52 figures, the flat figure always the more pessimistic. The inputs' differences come mostly from the derates and uncertainty that the timing model leaves out, and the outputs' (about 47 to 70 ps at SS) are not fully explained (runs/handoff_3.rst, doc/integration.rst).
+- The top's Liberty differs from flat timing on its ports by more than 5 ps in all 52 figures, the flat figure always the more pessimistic. On an older top most of the inputs' differences came from the derates and clock uncertainty that the timing model leaves out (runs/handoff_1.rst), which was not measured again. The outputs' differences (47 to 76 ps at SS) are not explained (runs/handoff_3.rst, doc/integration.rst).
 - The keep-out that the engine needs around it in a parent has not been measured.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,768 synthesized, 33,727 routed) stays above the requirements' 24,000. The specification plans the synthesized counts (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
