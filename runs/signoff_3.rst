@@ -170,6 +170,6 @@ A fresh checkout
 
 The checkout of this run was a new worktree at commit 17523c7 with an empty build folder, and every step above was a command from the README (``make signoff``, ``make handoff``, ``make handoff-compare``, ``signoff run --release``), with no manual step.
 ``make handoff`` and ``make handoff-compare`` on the build folder that ``make signoff`` filled are recorded in runs/handoff_3.rst.
-``.ci/run`` on a fresh clone at commit e6d7515 with an empty HOME, which runs ``make ci``, passed in 784 s.
+``.ci/run`` on a fresh clone with an empty HOME, which runs ``make ci``, passed at commit e6d7515 in 784 s and at commit 75d82e7, which carries the release section, in 874 s.
 
 Not run in this build: the ECO route from the guides (not needed), and any flat timing of the ECO round's swaps apart from the final databases.
