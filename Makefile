@@ -25,7 +25,7 @@ ci-early: tile-place
 	signoff run signoff/lstm_tile.toml --early $(TILE)/4_place.odb
 	signoff run signoff/lstm_engine.toml --early $(ENGINE)/1_synth.v
 
-ci: model-selftest ci-function ci-flow ci-early
+ci: model-selftest compare-builds-fault ci-function ci-flow ci-early
 
 # sign-off
 # A whole rebuild from a clean build folder to GDS, the ECO on the routed top included, then the
@@ -74,6 +74,35 @@ signoff:
 	wait $$engine_side || status=1; \
 	date -u +"end %Y-%m-%dT%H:%M:%SZ exit $$status" >> $(SIGNOFF_TIMES); \
 	cat $(SIGNOFF_TIMES); exit $$status
+
+# The flow parts of make signoff alone, at its thread counts, in a second checkout whose build
+# folder is then compared stage by stage with the first (make compare-builds).
+SIGNOFF_FLOW_ENGINE ?= engine-eco
+REPEAT_BUILD ?=
+
+.PHONY: signoff-flow compare-builds compare-builds-fault
+
+signoff-flow:
+	$(MAKE) --no-print-directory clean-flow
+	@mkdir -p build; date -u +"start %Y-%m-%dT%H:%M:%SZ" > $(SIGNOFF_TIMES); status=0; \
+	$(call signoff_part,tile_tree,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-views-cts) || status=1; \
+	$(MAKE) --no-print-directory signoff-tile-flow & tile_flow=$$!; \
+	$(call signoff_part,engine_place,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) \
+	  -o build/lstm_tile/views_cts/lstm_tile.lef engine-place) || status=1; \
+	wait $$tile_flow || status=1; \
+	$(call signoff_part,engine_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) \
+	  ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) $(SIGNOFF_TILE_VIEWS) $(SIGNOFF_FLOW_ENGINE)) || status=1; \
+	date -u +"end %Y-%m-%dT%H:%M:%SZ exit $$status" >> $(SIGNOFF_TIMES); \
+	cat $(SIGNOFF_TIMES); exit $$status
+
+compare-builds:
+	@test -n "$(REPEAT_BUILD)" || { echo "REPEAT_BUILD must name the second build folder"; exit 1; }
+	sh scripts/compare_builds.sh build $(REPEAT_BUILD)
+
+compare-builds-fault:
+	@sh scripts/compare_builds.sh tests/cases/compare_builds/first tests/cases/compare_builds/same
+	@! sh scripts/compare_builds.sh tests/cases/compare_builds/first tests/cases/compare_builds/second \
+	  || { echo "compare_builds missed a changed database"; exit 1; }
 
 signoff-tile-flow:
 	@$(call signoff_part,tile_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-gds tile-views tile-timing)

@@ -96,6 +96,13 @@ set clock_trunk_rule {-spacing *2}
 set clock_tile_offset 255.0
 # leaves earlier than the 99th percentile by more than the window get a delay buffer
 set clock_leaf_window 50.0
+# After the port registers' delay buffers come out, no register may sit further ahead of the mean
+# arrival than these aims at SS (placement estimates). Sign-off holds port registers to 41.65 ps
+# and the specification the skew to 100 ps. From the tree stage to the routed top of
+# runs/signoff_3.rst the earliest registers moved 3 to 6 ps further ahead, so the aims leave room
+# for that and for the 2 ps (port) and 5 ps (skew) margins of the tree's own targets.
+set clock_early_aim 32.0
+set clock_port_early_aim 28.0
 set clock_delay_buffers {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
 set clock_macro_pin clk
 # clock pin slew at SS that the tree and global-route stages repair to, for sign-off's 60 ps at TT

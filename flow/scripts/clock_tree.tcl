@@ -1,4 +1,5 @@
 source flow/scripts/session.tcl
+source flow/scripts/mirror.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/fences.tcl
 
@@ -179,7 +180,7 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
     -max_buffer_percent $hold_buffer_percent -verbose
 join_fences
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

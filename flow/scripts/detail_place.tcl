@@ -1,4 +1,5 @@
 source flow/scripts/session.tcl
+source flow/scripts/mirror.tcl
 
 read_db $build/4_global.odb
 read_sdc flow/constraints/$level.sdc
@@ -56,7 +57,7 @@ legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 legalize
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

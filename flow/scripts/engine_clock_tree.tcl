@@ -5,6 +5,7 @@ source flow/scripts/session.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/fences.tcl
 source flow/scripts/lockup_clock.tcl
+source flow/scripts/mirror.tcl
 
 read_db $build/4_place.odb
 source flow/scripts/scenes.tcl
@@ -438,6 +439,71 @@ for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
 }
 
+# Registers that the tree leaves well ahead of the mean are moved onto a delay buffer of their own,
+# fed from their leaf. In runs/signoff_3.rst the sequencer's zero_s3[5] (46.5 ps ahead at the end
+# of this stage) set the skew, and u_embed_input/waiting_config_q (35.9 ps) the port-register spread.
+proc early_registers {port_registers} {
+    global clock_early_aim clock_port_early_aim
+    set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set times [lmap {pin scenes} $arrivals {sta::time_sta_ui [dict get $scenes slow]}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set early {}
+    set earliest {}
+    dict for {pin scenes} $arrivals {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match DFF* $master] && ![string match SDF* $master]} {
+            continue
+        }
+        set ahead [expr {$mean - [sta::time_sta_ui [dict get $scenes slow]]}]
+        set aim [expr {[dict exists $port_registers [get_full_name [$pin instance]]] ? $clock_port_early_aim : $clock_early_aim}]
+        if {$earliest eq "" || $ahead > [lindex $earliest 0]} {
+            set earliest [list $ahead [get_full_name $pin]]
+        }
+        if {$ahead > $aim} {
+            dict lappend early [[$iterm getNet] getName] [list $iterm [expr {$ahead - $aim}]]
+        }
+    }
+    puts [format "early registers: mean %.1f ps, earliest %s %.1f ps ahead, %d leaves to delay" $mean \
+        [lindex $earliest 1] [lindex $earliest 0] [dict size $early]]
+    return $early
+}
+
+for {set round 0} {$round < 5} {incr round} {
+    set early [early_registers $port_registers]
+    if {![dict size $early]} {
+        break
+    }
+    set padded 0
+    dict for {name registers} $early {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set short [lindex [lsort -real -decreasing [lmap register $registers {lindex $register 1}]] 0]
+        set master [[ord::get_db] findMaster [lindex $clock_delay_buffers [expr {$short < 15.0}]]]
+        set buffer [odb::dbInst_create $block $master clock_early_${round}_$padded]
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block clock_early_${round}_${padded}_clk]
+        $delayed setSigType CLOCK
+        foreach register $registers {
+            set iterm [lindex $register 0]
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        incr padded
+    }
+    puts "early round $round: $padded leaves delayed"
+    estimate_parasitics -placement
+}
+
 # clock pin slew, then setup and hold repair against the tree
 repair_clock_slew $clock_slew_limit -placement
 repair_data_nets $slew_margin
@@ -445,7 +511,7 @@ estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose
 legalize repair
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -454,5 +520,6 @@ global_connect
 
 rename_clones
 estimate_parasitics -placement
+early_registers $port_registers
 stage_report 5_1_cts
 write_db $build/5_1_cts.odb
