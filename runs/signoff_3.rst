@@ -172,4 +172,17 @@ The checkout of this run was a new worktree at commit 17523c7 with an empty buil
 ``make handoff`` and ``make handoff-compare`` on the build folder that ``make signoff`` filled are recorded in runs/handoff_3.rst.
 ``.ci/run`` on a fresh clone with an empty HOME, which runs ``make ci``, passed at commit e6d7515 in 784 s and at commit 75d82e7, which carries the release section, in 874 s.
 
+Layout pictures
+---------------
+
+``make layout-picture`` drew runs/engine_layout_3.png and runs/engine_layout_3_detail.png from the top's 6_final.odb of this build in 22 s, with one OpenROAD thread.
+Its read of the database gave::
+
+   picture data: 62642 cells, 13 trunk repeaters on 14 nets
+
+The cell count is the final one above, without taps and fillers.
+The trunk was traced from the eight tile clock pins back to the clk port, and four of its 13 repeaters are named clock_trunk_N_split.
+The one fence in the database is weight_read, with 1,837 cells.
+The earlier picture of this build, runs/engine_signoff_3.png, was drawn from 6_final.def by the previous script and shows the top's cells as one solid area.
+
 Not run in this build: the ECO route from the guides (not needed), and any flat timing of the ECO round's swaps apart from the final databases.
