@@ -465,6 +465,12 @@ def odd_hidden():
     run.sequence(1, weight_seed=0x1402, embedding_seed=0x2402, craft="top")
     run.config(2, 0x6, 40, [3, 2], [5, 4], limit=IDLE_LIMIT)
     run.sequence(2, weight_seed=0x1403, embedding_seed=0x2403)
+
+    # Group 24 closes the ring only at H = 200. One layer and one step keep
+    # the sequence to a single 80,864-cycle step period, and no unit is
+    # crafted, because crafted units have zero weights and never read the ring.
+    run.config(1, 0xF, 200, [3], [4], limit=IDLE_LIMIT)
+    run.sequence(1, weight_seed=0x1404, embedding_seed=0x2404)
     return run
 
 
