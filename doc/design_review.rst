@@ -74,7 +74,7 @@ The testbench runs are named as in the Verification document.
      - An embedding ring of 256 positions does not return to element 0 at the end of a unit's input half when H is below 256, so unit 1 reads the wrong elements.
      - low
      - The ring's length is H.
-     - ``workload`` (H = 32), ``h256`` and ``odd`` (a multiple of 8 that is not a power of two).
+     - ``workload`` (H = 32), ``h256`` and ``odd`` (H = 40, 72 and 200, multiples of 8 that are not powers of two).
    * - R13
      - A bias saturated to 26 bits plus 512 products of up to 2^14 overflows the 26-bit accumulator at H = 256.
      - low

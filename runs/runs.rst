@@ -388,3 +388,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      -
      -
      - handoff_3.rst
+   * - mutant_ring24_1
+     - both
+     - ``signoff run --only bench,mutants`` at both levels with an H = 200 sequence added to the ``odd`` run (commit 2c5da22): bench PASS at 11.8 s (tile) and 9.2 s (top), mutants 28 of 30 and 15 of 20 (tile), 28 of 30 and 18 of 20 (top), the ring group 24 mutant caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_ring24_1.rst
