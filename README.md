@@ -20,9 +20,9 @@ Every figure in the table comes from the build of runs/signoff_3.rst at commit 1
 | target | specification | measured | run |
 |---|---|---|---|
 | step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | runs/signoff_3.rst (sign-off bench, both levels) |
-| bench runs on RTL | all pass, under 40 s together | 12 of 12 runs at each level in the sign-off bench check, 11.7 s (top) and 11.6 s (tile) | runs/signoff_3.rst |
-| mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | runs/signoff_3.rst |
-| mutants, lstm_engine | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (the check set one control mutant aside and found another equivalent) | runs/signoff_3.rst |
+| bench runs on RTL | all pass, under 40 s together | 12 of 12 runs at each level in the sign-off bench check, 9.2 s (top) and 11.8 s (tile) with the H = 200 sequence of `odd` | runs/mutant_ring24_1.rst |
+| mutants, lstm_tile | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | runs/mutant_ring24_1.rst |
+| mutants, lstm_engine | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (the check set one mutant of each draw aside and found one control mutant equivalent); the ring group 24 mutant is caught by `odd` | runs/mutant_ring24_1.rst |
 | line and branch coverage | at least 90% | 100%, 100% at both levels (top 739 lines and 218 branches, tile 155 and 28) | runs/signoff_3.rst |
 | whole sign-off run, lstm_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release`: SIGNOFF PASS, 28 checks | runs/signoff_3.rst |
 | whole sign-off run, lstm_engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release`: SIGNOFF PASS, 30 checks | runs/signoff_3.rst |
