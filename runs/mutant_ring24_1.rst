@@ -3,7 +3,7 @@ Ring group 24 closed by the bench
 
 The engine's mutant check left one survivor that changes a port value, the close of embedding ring group 24 at the wrong length.
 Group 24 compares the ring length with the constant 25, and the mutant inverts bit 3 of it, so the group closes the ring at 17 groups (H = 136) instead of 25 (H = 200).
-At 17 groups the group is clock gated and changes nothing, and at 25 groups the ring runs on into group 25, which is gated and never loaded.
+At 17 groups the group is clock gated and changes nothing, and at 25 groups the ring runs on into group 25, which is gated and does not move.
 Only H = 200 shows the mutant, and release 1.0 ran no sequence at that length.
 
 Fix
