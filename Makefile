@@ -120,4 +120,5 @@ signoff-engine-side:
 	$(call signoff_part,measure,$(MAKE) --no-print-directory -k measure) || status=1; \
 	$(call signoff_part,scan_shift_engine,$(MAKE) --no-print-directory scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
 	$(call signoff_part,reset_x,$(MAKE) --no-print-directory reset-x) || status=1; \
+	$(call signoff_part,layout_picture,$(MAKE) --no-print-directory layout-picture) || status=1; \
 	exit $$status
