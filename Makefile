@@ -3,6 +3,7 @@
 include flow/Makefile.inc
 include scripts/measure.mk
 include scripts/handoff.mk
+include scripts/keepout.mk
 include sim/gate/gate.mk
 
 # continuous integration

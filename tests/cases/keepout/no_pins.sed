@@ -1,0 +1,2 @@
+# every pin left out
+/^  PIN /,/^  END /d
