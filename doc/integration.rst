@@ -146,16 +146,111 @@ At the 0.48 um pitch of the other stream pins the 259 ``wgt_`` pins would need a
 Keep-out
 ~~~~~~~~
 
-No run has measured the keep-out that the engine needs, and the engine has not been placed in a parent.
-The views fix the following:
+The engine is placed in orientation R0, in which its pin sides and bump positions are given, with its origin on a multiple of 0.048 um in x and y.
+Every pin centre lies on an M4 or M5 track of the platform's grid (0.012 um plus a multiple of 0.048 um from the origin), so the pins then lie on the parent's tracks too.
+The figures of this section are kept in doc/keepout_figures.txt, and ``make handoff-keepout`` holds the abstracts in ``build/handoff`` to them (runs/keepout_1.rst).
 
-* The parent's wires and supply mesh must stop at the outline on every layer from M1 to M9.
-* The engine's rows, cells and grid end at its core, 4.32 um inside the outline.
-* Every pin needs free tracks of its layer outside the edge. The parent must bring 259 wires to the south edge within 24.8 um on M5, or come down to M5 from the layers above at a distance.
-* The bumps must land on the positions under Power grid.
+Over the block
+^^^^^^^^^^^^^^
 
-Inside the engine the SRAMs keep a halo of 2.0 um and a pin channel of 8.0 um (flow/lstm_engine/settings.tcl), and the tiles stand 9.94 to 10.04 um apart (runs/signoff_3.rst).
-These figures say nothing about the space needed around the engine.
+.. table:: Layers over the engine
+
+   ==========  ================================  =======================================================================
+   layers      the parent's use over the block   reason
+   ==========  ================================  =======================================================================
+   M1 to M7    none                              the engine's cells, rails and straps, and its signal routing on M2 to M7
+   M8          none                              the engine's mesh, with the extra straps over the SRAM row
+   M9          V9 onto the supply straps only    the engine's mesh, whose straps are its supply pins
+   Pad         the engine's bump pads only       the bump positions under Power grid, which the abstract does not show
+   ==========  ================================  =======================================================================
+
+No routing layer from M1 to M9 is free over the engine, so a parent net never crosses it and must be routed around the outline.
+Pad, the kit's only layer above M9, is free in the abstract because the engine draws nothing on it.
+The parent must therefore put a routing blockage on Pad over the outline, grown by the pads' reach in the table below, so that its router leaves the layer to the bump pads.
+
+Beside the block
+^^^^^^^^^^^^^^^^
+
+.. table:: Distances that the parent keeps from the outline
+
+   ========================  ==================================================================  ===============================================================================
+   item                      distance                                                            derived from
+   ========================  ==================================================================  ===============================================================================
+   cells and macros          2.0 um on every edge                                                the halo that the engine keeps around its own tiles and SRAMs (``macro_halo``)
+   wires on M1, M2 and M3    0.018 um                                                            the layer's ``SPACING`` in the kit's tech LEF
+   wires on M4 to M7         0.072 um                                                            the row for wires wider than 0.025 um in the layer's ``SPACINGTABLE``
+   wires on M8 and M9        1.0 um where the wire runs beside the outline for 1.8 um or more,   the layer's ``SPACINGTABLE``
+                             0.04 um otherwise
+   shapes on Pad             7.29 um north, 4.68 um west, 2.25 um south, none east               the bump pads' reach beyond the outline and the 3.0 um spacing between Pad shapes
+   ========================  ==================================================================  ===============================================================================
+
+The tech LEF sets ``USEMINSPACING OBS OFF``, so a router takes the obstruction at its full width and keeps the widest spacing of each layer from it.
+These are the wire distances in the table, and the parent's router keeps them without further settings.
+They are needed, because the engine's own wires under the obstruction come as close as 0.043 um to the south edge on M3, 0.048 um on M4 and 0.211 um to the west edge on M2 (``make handoff-keepout-edges``, runs/keepout_1.rst).
+
+The engine's rows end at its core, 4.32 um inside the outline, and no well, active or gate shape of the engine lies closer than 4.31 um to it (``make handoff-keepout-edges``).
+The kit's rules alone would let the parent's cells come within one row (0.27 um) of the south and north edges, where the parent's M1 and M2 rails must stay 0.018 um clear of the obstruction, and within one site (0.054 um) of the west and east edges, where its rails end.
+The 2.0 um halo leaves room beyond that for the wires to the pins to drop from M4 and M5 to the parent's cells.
+The engine was routed and signed off with the same halo around its tiles, whose 251 pins face its feeder strip at 0.18 um on M3 (runs/signoff_3.rst), and it keeps a further pin channel of 8.0 um only beside its SRAMs.
+
+.. table:: Signal pins at the outline
+
+   =====  =====  ====  ===============  ==============================
+   edge   layer  pins  closest centres  ports
+   =====  =====  ====  ===============  ==============================
+   south  M5     261   0.096 um         ``clk``, ``rst_n``, ``wgt_``
+   west   M4     70    0.48 um          ``scan_en``, ``emb_``
+   east   M4     67    0.48 um          ``out_``
+   north  M5     32    0.192 um         ``scan_in``, ``scan_out``
+   =====  =====  ====  ===============  ==============================
+
+Every signal pin is 0.024 um wide and reaches 0.216 um in from the outline.
+The parent's wire to a pin continues it outward on the same track at 0.024 um, and its first via lies outside the 0.072 um that M4 and M5 keep from the obstruction.
+Other parent wires may use the tracks between the pins but must end 0.072 um short of the outline.
+The ``wgt_`` pins take every second M5 track over 24.8 um of the south edge, so the weight stream's 259 wires can leave the edge straight on M5 at the pins' pitch and need no fan-out channel.
+
+Supply straps and bumps
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The supply pins are the 46 M9 straps of the Supply pins table.
+They stop 4.311 um inside the south and north edges, and the outermost straps lie 5.52 um inside the west edge and 10.416 um inside the east edge, under the M9 obstruction, so the parent cannot join them from beside the block.
+They are joined only from above, through V9 from a bump pad at each position of signoff/lstm_engine_bumps.toml, and each of that file's 1,029 feed points a net lies on a strap of its own net in the abstract (runs/keepout_1.rst).
+The parent's own M8 and M9 mesh ends at the outline with the spacing above and must not be joined to the engine's straps in any other way, because the engine's drop figures assume ideal sources at its bumps (Static drop).
+
+The pads reach beyond the outline.
+The north row is centred at y = 306.25 um, so its 16 um pads end 4.29 um beyond the north edge, and the VSS bumps on the strap at x = 6.32 um reach 1.68 um beyond the west edge.
+The lowest row ends 0.75 um inside the south edge and the easternmost pads 3.216 um inside the east edge.
+With the 3.0 um that the tech LEF asks between Pad shapes of 12 um or more, this gives the Pad distances in the table above.
+The check holds the west and east reach to the bump file, and the north and south reach follow from the rows under Power grid, which the file does not give exactly because it stops the feed points at the straps' ends.
+Two engines placed side by side need these distances between them on Pad even where their placement halos overlap.
+
+The bump pattern cannot be drawn as it stands.
+Over the SRAM row the rows are 17.5 um apart, which leaves 1.5 um between 16 um pads where 3.0 um is needed.
+Moving each bump onto a strap of its net also brings VDD and VSS bumps of one row onto straps 3.2 um apart, where their pads overlap (for example VSS at x = 71.12 um and VDD at x = 74.32 um in the row at y = 8.75 um).
+The check counts 904 VDD and VSS feed points at one height on straps less than 19 um apart (a pad and its spacing), on 32 pairs of straps (runs/keepout_1.rst).
+The chip's bump plan and the engine's bump file must therefore be brought to one pattern that the Pad rules allow, and the static drop analysed again on it, before the engine is placed.
+Until then the figures under Static drop rest on feed points that no drawn pad layout provides.
+
+Tile
+^^^^
+
+Inside the engine the rows are cut 2.0 um around each tile, and the tiles stand 9.94 to 10.04 um apart (runs/signoff_3.rst).
+The tile's 251 signal pins are 0.018 um wide, on M3 tracks of the south edge at 0.18 um pitch, and reach 0.216 um in.
+Its supply pins are 26 VDD and 26 VSS straps on M6, 0.288 um wide at 5.4 um pitch.
+The top was built against the tile abstract in ``build/lstm_tile/views``, which obstructs M1 to M6 over the whole outline and leaves M7 to M9 free for the top's M7 routing and straps and its M8 and M9 mesh.
+The tile abstract that ``make handoff`` writes ends its obstructions where the tile's shapes end, at x = 0.895 and 47.952 um and y = 141.503 um, so it leaves strips of M1 to M6 free along the west, east and north edges.
+The check fails on it for that reason (runs/keepout_1.rst), and it passes only once the hand-off writes the tile's abstract as the tile views do.
+
+Check
+^^^^^
+
+``make handoff-keepout`` (scripts/keepout.mk) reads doc/keepout_figures.txt, the kit's tech LEF and the abstracts of both levels.
+It checks the outline, class and origin, the edge, layer, depth, width, track and closest spacing of every signal pin, and the supply straps.
+It checks that each blocked layer's obstruction covers the outline, that a free layer has no shape, and that every routing layer of the kit is stated as one or the other.
+It holds the wire distances to the tech LEF, the placement halo to the engine's settings, and every bump feed point to a strap of its net.
+It fails on a line of an abstract that it cannot read, on an abstract without signal pins and on a missing file.
+``make handoff-keepout-fault`` runs it on five edited copies of the engine's abstract and on a missing one (tests/cases/keepout), and each must fail with the expected lines.
+``make handoff-keepout-edges`` lists, for every drawn layer of the hand-off GDS, the nearest shape to each edge that is not joined to a pin.
 
 Clock
 -----

@@ -46,7 +46,8 @@ set figure_forms [dict create \
     routing_halo "^\\S+ ${number}( $number)?\$" \
     bumps {^\S+$} \
     bump_points {^\S+ [0-9]+$} \
-    bump_pad "^$number\$"]
+    bump_pad "^$number\$" \
+    bump_reach "^(west|east) $number\$"]
 
 proc read_figures {path} {
     global figure_forms
@@ -204,7 +205,20 @@ proc read_tech {path} {
     regsub -all {#[^\n]*} $text {} text
     regsub -all {"[^"]*"} $text {} text
     set tech [dict create obs_full_width [regexp {\nUSEMINSPACING\s+OBS\s+OFF\s*;} $text] layers {}]
-    foreach {block name body} [regexp -all -inline {\nLAYER (\S+)\n(.*?)\nEND \1\s} $text] {
+    set blocks {}
+    set name ""
+    foreach line [split $text "\n"] {
+        if {$name eq ""} {
+            regexp {^LAYER (\S+)\s*$} $line -> name
+            set body ""
+        } elseif {[string trim $line] eq "END $name"} {
+            lappend blocks $name $body
+            set name ""
+        } else {
+            append body $line "\n"
+        }
+    }
+    foreach {name body} $blocks {
         if {![regexp {TYPE\s+ROUTING\s*;} $body]} {
             continue
         }
@@ -647,6 +661,18 @@ proc check_bumps {level path figures} {
     }
     puts "FIGURE $level bump_pad: $pad um pads, $spacing um Pad spacing; $pairs VDD and VSS feed points at one height on straps\
 closer than [format %g [expr {$pad + $spacing}]] um, on [dict size $strap_pairs] strap pairs, closest [expr {$closest eq "" ? "none" : "[format %g $closest] um"}]"
+
+    # pads centred on the outermost straps that carry feed points
+    set xs [lsort -real [lmap point [concat [dict get $points VDD] [dict get $points VSS]] {lindex $point 1}]]
+    set west [expr {[lindex $xs 0] - $pad / 2.0}]
+    set east [expr {[lindex $xs end] + $pad / 2.0}]
+    lassign [dict get $lef size] width height
+    set reach [dict create west [expr {-$west}] east [expr {$east - $width}]]
+    foreach stated [figure $figures $level bump_reach] {
+        lassign $stated side distance
+        result [near [dict get $reach $side] $distance] \
+            "$level bump_reach $side: pads on the outermost fed straps reach [format %.3f [dict get $reach $side]] um beyond the $side edge, stated $distance"
+    }
 }
 
 if {$argc < 3} {
