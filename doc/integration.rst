@@ -146,8 +146,8 @@ At the 0.48 um pitch of the other stream pins the 259 ``wgt_`` pins would need a
 Keep-out
 ~~~~~~~~
 
-The engine is placed in orientation R0, in which its pin sides and bump positions are given, with its origin on a multiple of 0.048 um in x and y.
-Every pin centre lies on an M4 or M5 track of the platform's grid (0.012 um plus a multiple of 0.048 um from the origin), so the pins then lie on the parent's tracks too.
+The engine is placed in orientation R0, in which its pin sides and bump positions are given.
+Its origin must lie on a multiple of 0.048 um in x and y, because every pin centre lies on an M4 or M5 track of the platform's grid (0.012 um plus a multiple of 0.048 um from the origin) and must fall on a track of the parent.
 The figures of this section are kept in doc/keepout_figures.txt, and ``make handoff-keepout`` holds the abstracts in ``build/handoff`` to them (runs/keepout_1.rst).
 
 Over the block
@@ -164,7 +164,7 @@ Over the block
    Pad         the engine's bump pads only       the bump positions under Power grid, which the abstract does not show
    ==========  ================================  =======================================================================
 
-No routing layer from M1 to M9 is free over the engine, so a parent net never crosses it and must be routed around the outline.
+No routing layer from M1 to M9 is free over the engine, and a parent net that joins its two sides is routed around the outline.
 Pad, the kit's only layer above M9, is free in the abstract because the engine draws nothing on it.
 The parent must therefore put a routing blockage on Pad over the outline, grown by the pads' reach in the table below, so that its router leaves the layer to the bump pads.
 
@@ -184,7 +184,7 @@ Beside the block
    shapes on Pad             7.29 um north, 4.68 um west, 2.25 um south, none east               the bump pads' reach beyond the outline and the 3.0 um spacing between Pad shapes
    ========================  ==================================================================  ===============================================================================
 
-The tech LEF sets ``USEMINSPACING OBS OFF``, so a router takes the obstruction at its full width and keeps the widest spacing of each layer from it.
+Because the tech LEF sets ``USEMINSPACING OBS OFF``, a router takes the obstruction at its full width and keeps the widest spacing of each layer from it.
 These are the wire distances in the table, and the parent's router keeps them without further settings.
 They are needed, because the engine's own wires under the obstruction come as close as 0.043 um to the south edge on M3, 0.048 um on M4 and 0.211 um to the west edge on M2 (``make handoff-keepout-edges``, runs/keepout_1.rst).
 
@@ -207,18 +207,19 @@ The engine was routed and signed off with the same halo around its tiles, whose 
 Every signal pin is 0.024 um wide and reaches 0.216 um in from the outline.
 The parent's wire to a pin continues it outward on the same track at 0.024 um, and its first via lies outside the 0.072 um that M4 and M5 keep from the obstruction.
 Other parent wires may use the tracks between the pins but must end 0.072 um short of the outline.
-The ``wgt_`` pins take every second M5 track over 24.8 um of the south edge, so the weight stream's 259 wires can leave the edge straight on M5 at the pins' pitch and need no fan-out channel.
+The ``wgt_`` pins take every second M5 track over 24.8 um of the south edge.
+The 259 wires of the weight stream can leave the edge straight on M5 at that pitch and need no fan-out channel.
 
 Supply straps and bumps
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The supply pins are the 46 M9 straps of the Supply pins table.
-They stop 4.311 um inside the south and north edges, and the outermost straps lie 5.52 um inside the west edge and 10.416 um inside the east edge, under the M9 obstruction, so the parent cannot join them from beside the block.
+They stop 4.311 um inside the south and north edges, and the outermost straps lie 5.52 um inside the west edge and 10.416 um inside the east edge, under the M9 obstruction, where the parent cannot reach them from beside the block.
 They are joined only from above, through V9 from a bump pad at each position of signoff/lstm_engine_bumps.toml, and each of that file's 1,029 feed points a net lies on a strap of its own net in the abstract (runs/keepout_1.rst).
 The parent's own M8 and M9 mesh ends at the outline with the spacing above and must not be joined to the engine's straps in any other way, because the engine's drop figures assume ideal sources at its bumps (Static drop).
 
 The pads reach beyond the outline.
-The north row is centred at y = 306.25 um, so its 16 um pads end 4.29 um beyond the north edge, and the VSS bumps on the strap at x = 6.32 um reach 1.68 um beyond the west edge.
+The 16 um pads of the north row, centred at y = 306.25 um, end 4.29 um beyond the north edge, and those of the VSS bumps on the strap at x = 6.32 um reach 1.68 um beyond the west edge.
 The lowest row ends 0.75 um inside the south edge and the easternmost pads 3.216 um inside the east edge.
 With the 3.0 um that the tech LEF asks between Pad shapes of 12 um or more, this gives the Pad distances in the table above.
 The check holds the west and east reach to the bump file, and the north and south reach follow from the rows under Power grid, which the file does not give exactly because it stops the feed points at the straps' ends.
@@ -230,6 +231,7 @@ Moving each bump onto a strap of its net also brings VDD and VSS bumps of one ro
 The check counts 904 VDD and VSS feed points at one height on straps less than 19 um apart (a pad and its spacing), on 32 pairs of straps (runs/keepout_1.rst).
 The chip's bump plan and the engine's bump file must therefore be brought to one pattern that the Pad rules allow, and the static drop analysed again on it, before the engine is placed.
 Until then the figures under Static drop rest on feed points that no drawn pad layout provides.
+The platform's GDS layer map also has no layer for Pad, and the chip must add one to stream its pads (runs/keepout_1.rst).
 
 Tile
 ^^^^
@@ -238,7 +240,7 @@ Inside the engine the rows are cut 2.0 um around each tile, and the tiles stand 
 The tile's 251 signal pins are 0.018 um wide, on M3 tracks of the south edge at 0.18 um pitch, and reach 0.216 um in.
 Its supply pins are 26 VDD and 26 VSS straps on M6, 0.288 um wide at 5.4 um pitch.
 The top was built against the tile abstract in ``build/lstm_tile/views``, which obstructs M1 to M6 over the whole outline and leaves M7 to M9 free for the top's M7 routing and straps and its M8 and M9 mesh.
-The tile abstract that ``make handoff`` writes ends its obstructions where the tile's shapes end, at x = 0.895 and 47.952 um and y = 141.503 um, so it leaves strips of M1 to M6 free along the west, east and north edges.
+The tile abstract that ``make handoff`` writes ends its obstructions where the tile's shapes end, at x = 0.895 and 47.952 um and y = 141.503 um, and leaves strips of M1 to M6 free along the west, east and north edges.
 The check fails on it for that reason (runs/keepout_1.rst), and it passes only once the hand-off writes the tile's abstract as the tile views do.
 
 Check
