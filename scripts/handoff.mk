@@ -15,7 +15,8 @@ handoff: $(HANDOFF)/MANIFEST.txt
 # The routed databases are read, never rebuilt from here. A stamp of their checksums and of the
 # scripts lets a second run redo only the views whose inputs changed.
 handoff_inputs = build/$(1)/6_final.odb build/$(1)/6_final.gds $(foreach role,$(HANDOFF_ROLES),build/$(1)/6_final_$(role).spef) \
-                 $(if $(filter lstm_engine,$(1)),$(foreach role,$(HANDOFF_ROLES),build/lstm_tile/views/lstm_tile_$(role).lib))
+                 $(if $(filter lstm_engine,$(1)),$(foreach role,$(HANDOFF_ROLES),build/lstm_tile/views/lstm_tile_$(role).lib)) \
+                 $(if $(filter lstm_tile,$(1)),build/lstm_tile/views/lstm_tile.lef)
 HANDOFF_SCRIPTS = flow/scripts/handoff_views.tcl flow/scripts/session.tcl
 
 # $(1) level

@@ -7,8 +7,15 @@ file mkdir $output
 read_db $build/6_final.odb
 
 # LEF and netlists need no timing
+# The tile's abstract is the one that the top was built and signed off with, whose obstructions
+# tile_views.tcl widens to the whole outline. Written here afresh, they would stop at the tile's
+# shapes (x from 0.895 um) and leave a parent room to route inside the outline.
 if {$view eq "abstract"} {
-    write_abstract_lef -bloat_occupied_layers $output/$level.lef
+    if {$level eq "lstm_tile"} {
+        file copy -force $build/views/$level.lef $output/$level.lef
+    } else {
+        write_abstract_lef -bloat_occupied_layers $output/$level.lef
+    }
 
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
