@@ -126,3 +126,14 @@ Fault run
 Not checked: no parent was placed or routed around the engine, so the 2.0 um halo and the wire distances rest on the rules and on the engine's own routing, not on a parent's.
 No pad layout was drawn or checked with the kit's rules, and the north and south reach of the pads comes from the bump rows of the Integration notes, not from the bump file.
 The static drop was not analysed again.
+
+Fix of the tile abstract
+------------------------
+
+``make handoff`` now copies the tile's abstract from build/lstm_tile/views/lstm_tile.lef, the file that the top was placed and routed against, instead of writing it afresh from the routed tile (flow/scripts/handoff_views.tcl, commit 26238de).
+On the same build, ``make handoff`` then ran in 145 s at ``-j3`` and ``make handoff-keepout`` passed:
+
+::
+
+   PASS lstm_tile blocked M6: 1 obstructions cover 0 0 49.032 142.560
+   PASS keepout_check: 67 items
