@@ -4,13 +4,15 @@ MEASURE_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 MEASURE_TOP ?= lstm_engine
 
 .PHONY: measure measure-fault measure-stage-netlists
-.PHONY: measure-flat-timing measure-clock-tree measure-power measure-gating measure-vt measure-floorplan
-.PHONY: measure-flat-timing-fault measure-clock-tree-fault measure-power-fault measure-gating-fault
-.PHONY: measure-vt-fault measure-floorplan-fault
+.PHONY: measure-flat-timing measure-path-classes measure-clock-tree measure-power measure-gating measure-vt
+.PHONY: measure-floorplan
+.PHONY: measure-flat-timing-fault measure-path-classes-fault measure-clock-tree-fault measure-power-fault
+.PHONY: measure-gating-fault measure-vt-fault measure-floorplan-fault
 
-measure: measure-flat-timing measure-clock-tree measure-power measure-gating measure-vt measure-floorplan
-measure-fault: measure-flat-timing-fault measure-clock-tree-fault measure-power-fault measure-gating-fault \
-               measure-vt-fault measure-floorplan-fault
+measure: measure-flat-timing measure-path-classes measure-clock-tree measure-power measure-gating measure-vt \
+         measure-floorplan
+measure-fault: measure-flat-timing-fault measure-path-classes-fault measure-clock-tree-fault measure-power-fault \
+               measure-gating-fault measure-vt-fault measure-floorplan-fault
 
 # inputs
 # The final databases are measured by default. MEASURE_FROM=4_place (or another stage) measures that
@@ -120,6 +122,32 @@ measure-flat-timing-fault: $(MEASURE_STAGE_NETLISTS)
 	  || { cat $(MEASURE)/fault/flat_timing_SS.rpt; echo "flat_timing missed the unclocked flip-flop"; exit 1; }
 	@grep -h "^FAIL constrained" $(MEASURE)/fault/flat_timing_SS.rpt
 	@echo "flat_timing failed on both wrong inputs, as it must"
+
+# worst slack of each path class in the same flat session, setup at SS and hold at FF
+measure-path-classes: $(MEASURE_STAGE_NETLISTS)
+	$(call measure_start,path_classes)
+	@start=$$(date +%s); failed=; \
+	$(call measure_run,path_classes_SS,$(call flat_env,SS,$(MEASURE_TILE_NETLIST),$(call measure_spef,lstm_tile,SS)),$(MEASURE_STA) scripts/path_classes.tcl,$(MEASURE)); \
+	$(call measure_run,path_classes_FF,$(call flat_env,FF,$(MEASURE_TILE_NETLIST),$(call measure_spef,lstm_tile,FF)),$(MEASURE_STA) scripts/path_classes.tcl,$(MEASURE)); \
+	$(call measure_summary,path_classes,path_classes_SS path_classes_FF); \
+	$(call measure_time,path_classes); \
+	test -z "$$failed"
+
+# The check must fail on a missing SPEF, and on output budgets raised past the outputs' slack,
+# where it must name the outputs' class alone.
+measure-path-classes-fault: $(MEASURE_STAGE_NETLISTS)
+	$(call measure_start,path_classes on wrong inputs)
+	@failed=; $(call measure_run,path_classes_SS,$(call flat_env,SS,$(MEASURE_TILE_NETLIST),$(MEASURE)/fault/absent.spef) \
+	  MEASURE_PARASITICS=extracted,$(MEASURE_STA) scripts/path_classes.tcl,$(MEASURE)/fault); \
+	  test -n "$$failed" && grep -q "^FAIL inputs: missing.*absent.spef" $(MEASURE)/fault/path_classes_SS.rpt \
+	  || { cat $(MEASURE)/fault/path_classes_SS.rpt; echo "path_classes missed the absent SPEF"; exit 1; }
+	@grep -h "^FAIL inputs" $(MEASURE)/fault/path_classes_SS.rpt
+	@failed=; $(call measure_run,path_classes_SS,$(call flat_env,SS,$(MEASURE_TILE_NETLIST),$(call measure_spef,lstm_tile,SS)) \
+	  MEASURE_EXTRA_SDC=tests/cases/path_classes/output_budget.sdc,$(MEASURE_STA) scripts/path_classes.tcl,$(MEASURE)/fault); \
+	  test -n "$$failed" && grep -q "^FAIL classes_SS: .*negative: outputs -[0-9.]* ps$$" $(MEASURE)/fault/path_classes_SS.rpt \
+	  || { cat $(MEASURE)/fault/path_classes_SS.rpt; echo "path_classes missed the outputs' class"; exit 1; }
+	@grep -h "^outputs \|^FAIL classes" $(MEASURE)/fault/path_classes_SS.rpt
+	@echo "path_classes failed on both wrong inputs, as it must"
 
 # insertion delay and skew through the hierarchy, at SS
 measure-clock-tree: $(MEASURE_STAGE_NETLISTS)
