@@ -31,14 +31,14 @@ Every figure in the table comes from the build of runs/signoff_3.rst at commit 1
 | placed setup WNS, lstm_engine, SS, func | within 5% of 833 ps (-42 ps) | +12.9 ps (TNS 0) | runs/signoff_3.rst (4_place) |
 | routed setup and hold, lstm_tile | 0 or better | +19.8 ps SS, +4.2 ps hold | runs/signoff_3.rst |
 | routed setup and hold, lstm_engine | 0 or better | setup 0.0 ps, hold +2.1 ps (sign-off, all corners and both modes); flat through both levels setup 0.0 ps at SS, hold +2.1 ps at FF | runs/signoff_3.rst |
-| worst slack by path class, flat through both levels: top flip-flop to flip-flop | 0 or better (setup at SS, hold at FF) | setup +32.8 ps, hold +2.1 ps | runs/path_classes_1.rst |
-| into and out of the 16 scan lockup latches | 0 or better | into them setup 0.0 ps, with 9 latches borrowing up to 88.2 ps, hold +116.8 ps; out of them setup +313.5 ps, hold +341.9 ps | runs/path_classes_1.rst |
-| into the top's clock-gate enables | 0 or better | setup +382.8 ps, hold +47.2 ps | runs/path_classes_1.rst |
-| top to tile, tile to top | 0 or better | top to tile setup +142.6 ps, hold +13.8 ps; tile to top setup +326.2 ps, hold +17.3 ps | runs/path_classes_1.rst |
-| tile to tile | 0 or better | no paths at either corner | runs/path_classes_1.rst |
-| into and out of the SRAMs | 0 or better | into them setup +18.0 ps, hold +2.4 ps; out of them setup +214.0 ps, hold +158.1 ps (estimates, typical-only SRAM models) | runs/path_classes_1.rst |
-| inputs, outputs | 0 or better | inputs setup +10.4 ps, hold +10.8 ps; outputs setup +120.9 ps, hold +50.6 ps | runs/path_classes_1.rst |
-| inside a tile, flat | 0 or better | setup +19.8 ps, hold +7.7 ps | runs/path_classes_1.rst |
+| path class, flat through both levels: top flip-flop to flip-flop | 0 or better, setup at SS and hold at FF | setup +32.8 ps, hold +2.1 ps | runs/path_classes_1.rst |
+| path class: into and out of the 16 scan lockup latches | 0 or better | into them setup 0.0 ps, with 9 latches borrowing up to 88.2 ps, hold +116.8 ps; out of them setup +313.5 ps, hold +341.9 ps | runs/path_classes_1.rst |
+| path class: into the top's clock-gate enables | 0 or better | setup +382.8 ps, hold +47.2 ps | runs/path_classes_1.rst |
+| path classes: top to tile, tile to top | 0 or better | top to tile setup +142.6 ps, hold +13.8 ps; tile to top setup +326.2 ps, hold +17.3 ps | runs/path_classes_1.rst |
+| path class: tile to tile | 0 or better | no paths at either corner | runs/path_classes_1.rst |
+| path classes: into and out of the SRAMs | 0 or better | into them setup +18.0 ps, hold +2.4 ps; out of them setup +214.0 ps, hold +158.1 ps (estimates, typical-only SRAM models) | runs/path_classes_1.rst |
+| path classes: inputs, outputs | 0 or better | inputs setup +10.4 ps, hold +10.8 ps; outputs setup +120.9 ps, hold +50.6 ps | runs/path_classes_1.rst |
+| path class: inside a tile, flat | 0 or better | setup +19.8 ps, hold +7.7 ps | runs/path_classes_1.rst |
 | cells per tile | about 24,000 in the requirements; 31,768 planned (synthesis of the frozen RTL) | 31,768 synthesized; 33,727 placed and routed | runs/signoff_3.rst |
 | top's own cells | about 17,000 in the requirements; 45,816 planned (synthesis of the frozen RTL) | 45,816 synthesized; 62,642 placed and routed after the ECO round | runs/signoff_3.rst |
 | whole engine, placed cells (all_levels_cells) | about 209,000 in the requirements; 299,960 planned | 332,458 (the top's 62,642 and eight tiles of 33,727) | runs/signoff_3.rst |
