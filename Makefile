@@ -105,6 +105,8 @@ compare-builds-fault:
 	@sh scripts/compare_builds.sh tests/cases/compare_builds/first tests/cases/compare_builds/same
 	@! sh scripts/compare_builds.sh tests/cases/compare_builds/first tests/cases/compare_builds/second \
 	  || { echo "compare_builds missed a changed database"; exit 1; }
+	@! sh scripts/compare_builds.sh tests/cases/compare_builds/first tests/cases/compare_builds/cell \
+	  || { echo "compare_builds missed a changed cell in a netlist"; exit 1; }
 
 signoff-tile-flow:
 	@$(call signoff_part,tile_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-gds tile-views tile-timing)
