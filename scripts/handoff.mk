@@ -3,36 +3,44 @@ HANDOFF_WORK = build/handoff_work
 HANDOFF_LEVELS ?= lstm_tile lstm_engine
 HANDOFF_THREADS ?= 1
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 HANDOFF_ROLES = slow typical fast
 HANDOFF_MODES = func shift
+# the only optimism that the comparison allows, as the integration notes give it to the owner
+HANDOFF_MARGINS = scripts/handoff_margins.txt
 
-.PHONY: handoff handoff-compare handoff-compare-fault $(addprefix handoff-,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-compare handoff-compare-fault handoff-factors handoff-tile-compare $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
 # inputs
 # The routed databases are read, never rebuilt from here. A stamp of their checksums and of the
-# scripts lets a second run redo only the views whose inputs changed.
-handoff_inputs = build/$(1)/6_final.odb build/$(1)/6_final.gds $(foreach role,$(HANDOFF_ROLES),build/$(1)/6_final_$(role).spef) \
-                 $(if $(filter lstm_engine,$(1)),$(foreach role,$(HANDOFF_ROLES),build/lstm_tile/views/lstm_tile_$(role).lib))
-HANDOFF_SCRIPTS = flow/scripts/handoff_views.tcl flow/scripts/session.tcl
+# scripts lets a second run redo only the views whose inputs changed. The Liberty of a level is
+# timed flat, so it reads the netlist and parasitics of every block inside it as well.
+handoff_blocks = $(if $(filter lstm_engine,$(1)),lstm_tile)
+handoff_inputs = build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v \
+                 $(foreach role,$(HANDOFF_ROLES),build/$(1)/6_final_$(role).spef) \
+                 $(foreach block,$(call handoff_blocks,$(1)),build/$(block)/6_final.v \
+                   $(foreach role,$(HANDOFF_ROLES),build/$(block)/6_final_$(role).spef build/$(block)/views/$(block)_$(role).lib))
+HANDOFF_SCRIPTS = flow/scripts/handoff_views.tcl flow/scripts/session.tcl scripts/port_figures.tcl
 
 # $(1) level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pwr.v \
-                $(foreach role,$(HANDOFF_ROLES),_$(role).lib _$(role).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+                $(foreach role,$(HANDOFF_ROLES),_$(role).lib _$(role).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+                $(if $(filter lstm_engine,$(1)),_margins.txt))
 
-# $(1) level, $(2) session, $(3) environment, $(4) files that the session writes
+# $(1) level, $(2) session, $(3) environment, $(4) files that the session writes, $(5) tool
 define handoff_session
 @mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF)/$(1)
 @echo "$(1): $(2)"
 @rm -f $(4)
 @start=$$(date +%s); \
-$(3) FLOW_LEVEL=$(1) HANDOFF_OUTPUT=$(HANDOFF)/$(1) $(HANDOFF_OPENROAD) flow/scripts/handoff_views.tcl \
+$(3) FLOW_LEVEL=$(1) HANDOFF_OUTPUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK) $(5) flow/scripts/handoff_views.tcl \
   > $(HANDOFF_WORK)/logs/$(1)_$(2).log 2>&1 \
   || { tail -20 $(HANDOFF_WORK)/logs/$(1)_$(2).log; rm -f $(4); exit 1; }; \
 echo "$(1)_$(2) $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
-@! grep -E 'WARNING STA-[0-9]+\].* not found' $(HANDOFF_WORK)/logs/$(1)_$(2).log || { rm -f $(4); exit 1; }
+@! grep -E 'WARNING STA-[0-9]+\].* not found|^Warning [0-9]+: .* not found' $(HANDOFF_WORK)/logs/$(1)_$(2).log || { rm -f $(4); exit 1; }
 @for file in $(4); do test -s $$file || { echo "$(1): $(2) did not write $$file"; exit 1; }; done
 endef
 
@@ -56,21 +64,26 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).sig
 
 # abstract and netlists
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pwr.v &: $(HANDOFF_WORK)/$(1).sig
-	$$(call handoff_session,$(1),abstract,HANDOFF_VIEW=abstract,$(addprefix $(HANDOFF)/$(1)/$(1),.lef .v _pwr.v))
+	$$(call handoff_session,$(1),abstract,HANDOFF_VIEW=abstract,$(addprefix $(HANDOFF)/$(1)/$(1),.lef .v _pwr.v),$(HANDOFF_OPENROAD))
 
 # one corner a session, because with several loaded the timing model mixes them
 $(HANDOFF)/$(1)/$(1)_slow.lib: $(HANDOFF_WORK)/$(1).sig
-	$$(call handoff_session,$(1),liberty_SS,HANDOFF_VIEW=liberty FLOW_CORNER=SS,$$@)
+	$$(call handoff_session,$(1),liberty_SS,HANDOFF_VIEW=liberty FLOW_CORNER=SS,$$@,$(HANDOFF_STA))
 
 $(HANDOFF)/$(1)/$(1)_typical.lib: $(HANDOFF_WORK)/$(1).sig
-	$$(call handoff_session,$(1),liberty_TT,HANDOFF_VIEW=liberty FLOW_CORNER=TT,$$@)
+	$$(call handoff_session,$(1),liberty_TT,HANDOFF_VIEW=liberty FLOW_CORNER=TT,$$@,$(HANDOFF_STA))
 
 $(HANDOFF)/$(1)/$(1)_fast.lib: $(HANDOFF_WORK)/$(1).sig
-	$$(call handoff_session,$(1),liberty_FF,HANDOFF_VIEW=liberty FLOW_CORNER=FF,$$@)
+	$$(call handoff_session,$(1),liberty_FF,HANDOFF_VIEW=liberty FLOW_CORNER=FF,$$@,$(HANDOFF_STA))
+
+# The margins that the comparison allows go to the owner with the top's Liberty.
+$(HANDOFF)/$(1)/$(1)_margins.txt: $(HANDOFF_MARGINS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # constraints of each mode at the slow corner
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1).sig
-	$$(call handoff_session,$(1),constraints_$$*,HANDOFF_VIEW=constraints FLOW_CORNER=SS SIGNOFF_MODE=$$*,$$@)
+	$$(call handoff_session,$(1),constraints_$$*,HANDOFF_VIEW=constraints FLOW_CORNER=SS SIGNOFF_MODE=$$*,$$@,$(HANDOFF_OPENROAD))
 
 handoff-$(1): $(call handoff_files,$(1))
 endef
@@ -81,14 +94,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE
 	@echo "manifest"
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --output $@ \
-	  --sources $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) \
+	  --sources $(sort $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))) \
 	  --files $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 # top's Liberty against flat timing
 # Each corner's flat session is the project's own (scripts/flat_session.tcl) in functional mode,
 # with both final netlists, the top's SPEF and the tile's own for every copy.
 HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
-HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_TOP_LIBERTY = $(HANDOFF)/lstm_engine/lstm_engine_slow.lib $(HANDOFF)/lstm_engine/lstm_engine_fast.lib
 HANDOFF_FLAT_INPUTS = $(MEASURE_ENGINE_NETLIST) $(MEASURE_TILE_NETLIST) \
                       $(foreach corner,SS FF,$(call measure_spef,lstm_engine,$(corner)) $(call measure_spef,lstm_tile,$(corner)))
@@ -103,15 +115,64 @@ $(HANDOFF_COMPARE)/ports_%_paths.rpt: $(HANDOFF_FLAT_INPUTS) scripts/handoff_por
 	  || { tail -20 $(HANDOFF_COMPARE)/ports_$*.log; rm -f $@; exit 1; }; \
 	echo "ports_$* $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
 
-handoff-compare: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_COMPARE)/ports_SS_paths.rpt $(HANDOFF_COMPARE)/ports_FF_paths.rpt
-	@tclsh scripts/handoff_compare.tcl SS $(word 1,$(HANDOFF_TOP_LIBERTY)) $(HANDOFF_COMPARE)/ports_SS_paths.rpt \
+handoff-compare: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_COMPARE)/ports_SS_paths.rpt $(HANDOFF_COMPARE)/ports_FF_paths.rpt $(HANDOFF_MARGINS)
+	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) SS $(word 1,$(HANDOFF_TOP_LIBERTY)) $(HANDOFF_COMPARE)/ports_SS_paths.rpt \
 	  FF $(word 2,$(HANDOFF_TOP_LIBERTY)) $(HANDOFF_COMPARE)/ports_FF_paths.rpt > $(HANDOFF_COMPARE)/compare.txt; \
 	  status=$$?; cat $(HANDOFF_COMPARE)/compare.txt; exit $$status
 
-# The comparison must fail on a port that the Liberty lacks and on a report line that it cannot read.
+# parts of the difference
+# Flat sessions that take the derates and then the budgets' driving cells away one after another,
+# against the top's Liberty of each corner (HANDOFF_FACTORS_SS and _FF name another).
+HANDOFF_FACTORS_SS ?= $(word 1,$(HANDOFF_TOP_LIBERTY))
+HANDOFF_FACTORS_FF ?= $(word 2,$(HANDOFF_TOP_LIBERTY))
+
+$(HANDOFF_COMPARE)/factors_%.txt: $(HANDOFF_FLAT_INPUTS) scripts/handoff_factors.tcl scripts/port_figures.tcl FORCE
+	@mkdir -p $(@D)
+	@echo "parts of the difference at $*"
+	@start=$$(date +%s); \
+	$(call flat_env,$*,$(MEASURE_TILE_NETLIST),$(call measure_spef,lstm_tile,$*)) MEASURE_REPORT=$(HANDOFF_COMPARE)/factors_$*.rpt \
+	  HANDOFF_FACTORS_LIBERTY=$(HANDOFF_FACTORS_$*) $(HANDOFF_STA) scripts/handoff_factors.tcl > $(HANDOFF_COMPARE)/factors_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_COMPARE)/factors_$*.log; rm -f $@; exit 1; }; \
+	echo "factors_$* $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
+
+handoff-factors: $(HANDOFF_COMPARE)/factors_SS.txt $(HANDOFF_COMPARE)/factors_FF.txt
+	@cat $^
+
+# tile pins inside the top
+# Slack through every tile pin, flat and under the flow's tile views (as the top's sign-off reads
+# them) and under the hand-off's tile Liberty.
+HANDOFF_TILE_PINS = $(HANDOFF_WORK)/tile_pins
+
+$(HANDOFF_TILE_PINS)/flat_%.txt: $(HANDOFF_FLAT_INPUTS) scripts/tile_pin_slacks.tcl
+	@mkdir -p $(@D)
+	@echo "tile pins flat at $*"
+	@$(call flat_env,$*,$(MEASURE_TILE_NETLIST),$(call measure_spef,lstm_tile,$*)) MEASURE_REPORT=$(HANDOFF_TILE_PINS)/flat_$*.rpt \
+	  TILE_PIN_MODEL=flat TILE_PIN_OUTPUT=$@ $(HANDOFF_STA) scripts/tile_pin_slacks.tcl > $(HANDOFF_TILE_PINS)/flat_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_TILE_PINS)/flat_$*.log; rm -f $@; exit 1; }
+
+$(HANDOFF_TILE_PINS)/views_%.txt: scripts/tile_pin_slacks.tcl
+	@mkdir -p $(@D)
+	@echo "tile pins under build/lstm_tile/views at $*"
+	@TILE_PIN_MODEL=build/lstm_tile/views TILE_PIN_OUTPUT=$@ FLOW_CORNER=$* $(HANDOFF_OPENROAD) scripts/tile_pin_slacks.tcl \
+	  > $(HANDOFF_TILE_PINS)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_TILE_PINS)/views_$*.log; rm -f $@; exit 1; }
+
+$(HANDOFF_TILE_PINS)/handoff_%.txt: $(HANDOFF)/lstm_tile/lstm_tile_slow.lib $(HANDOFF)/lstm_tile/lstm_tile_fast.lib scripts/tile_pin_slacks.tcl
+	@mkdir -p $(@D)
+	@echo "tile pins under $(HANDOFF)/lstm_tile at $*"
+	@TILE_PIN_MODEL=$(HANDOFF)/lstm_tile TILE_PIN_OUTPUT=$@ FLOW_CORNER=$* $(HANDOFF_OPENROAD) scripts/tile_pin_slacks.tcl \
+	  > $(HANDOFF_TILE_PINS)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF_TILE_PINS)/handoff_$*.log; rm -f $@; exit 1; }
+
+handoff-tile-compare: $(foreach model,flat views handoff,$(foreach corner,SS FF,$(HANDOFF_TILE_PINS)/$(model)_$(corner).txt))
+	@status=0; for corner in SS FF; do \
+	  tclsh scripts/tile_pin_compare.tcl $$corner $(HANDOFF_TILE_PINS)/flat_$$corner.txt \
+	    views $(HANDOFF_TILE_PINS)/views_$$corner.txt handoff $(HANDOFF_TILE_PINS)/handoff_$$corner.txt || status=1; \
+	done > $(HANDOFF_TILE_PINS)/compare.txt; cat $(HANDOFF_TILE_PINS)/compare.txt; exit $$status
+
+# The comparison must fail on a port that the Liberty lacks, on a report line that it cannot read,
+# and on an arc shifted to be optimistic beyond its margin.
 HANDOFF_FAULT_CASES = tests/cases/handoff
 
-handoff-compare-fault: $(word 1,$(HANDOFF_TOP_LIBERTY))
+handoff-compare-fault: $(word 1,$(HANDOFF_TOP_LIBERTY)) $(HANDOFF_COMPARE)/ports_SS_paths.rpt $(HANDOFF_MARGINS)
 	@mkdir -p $(HANDOFF_COMPARE)/fault
 	@tclsh scripts/handoff_compare.tcl SS $< $(HANDOFF_FAULT_CASES)/unknown_port.rpt > $(HANDOFF_COMPARE)/fault/unknown_port.txt 2>&1; \
 	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tkeep: in the flat report, not in the Liberty" $(HANDOFF_COMPARE)/fault/unknown_port.txt \
@@ -121,4 +182,11 @@ handoff-compare-fault: $(word 1,$(HANDOFF_TOP_LIBERTY))
 	  test $$? -ne 0 && grep -q "^FAIL paths SS: cannot parse" $(HANDOFF_COMPARE)/fault/garbled_line.txt \
 	  || { cat $(HANDOFF_COMPARE)/fault/garbled_line.txt; echo "handoff_compare missed the garbled line"; exit 1; }
 	@grep -h "^FAIL paths SS" $(HANDOFF_COMPARE)/fault/garbled_line.txt
-	@echo "handoff_compare failed on both bad reports, as it must"
+	@awk -f $(HANDOFF_FAULT_CASES)/shifted_arc.awk $< > $(HANDOFF_COMPARE)/fault/shifted_arc.lib
+	@! cmp -s $< $(HANDOFF_COMPARE)/fault/shifted_arc.lib || { echo "shifted_arc.awk changed nothing"; exit 1; }
+	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) SS $(HANDOFF_COMPARE)/fault/shifted_arc.lib \
+	  $(HANDOFF_COMPARE)/ports_SS_paths.rpt > $(HANDOFF_COMPARE)/fault/shifted_arc.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tready output: the Liberty is optimistic" $(HANDOFF_COMPARE)/fault/shifted_arc.txt \
+	  || { cat $(HANDOFF_COMPARE)/fault/shifted_arc.txt; echo "handoff_compare missed the shifted arc"; exit 1; }
+	@grep -h "^FAIL SS wgt_tready" $(HANDOFF_COMPARE)/fault/shifted_arc.txt
+	@echo "handoff_compare failed on the three bad inputs, as it must"

@@ -1,5 +1,4 @@
 set failures 0
-set tolerance 5.0
 
 proc fail {text} {
     global failures
@@ -92,47 +91,44 @@ proc interpolate {indices values load} {
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# The worst figure of a port group and the bit that sets it: the largest setup or hold constraint,
-# or the latest clock-to-output delay at the load.
-proc liberty_figure {pins group check edge load} {
+# The Liberty figure of one bit: its largest setup or hold constraint or its latest clock-to-output
+# delay at the load, and for output_min its earliest clock-to-output delay, which a parent's hold
+# check reads from the same tables.
+proc liberty_figure {pins bit check edge load} {
     set edge [dict get {rise rising fall falling} $edge]
-    set type [dict get [dict create setup setup_$edge hold hold_$edge output ${edge}_edge] $check]
+    set type [dict get [dict create setup setup_$edge hold hold_$edge output ${edge}_edge output_min ${edge}_edge] $check]
+    if {![dict exists $pins $bit]} {
+        return ""
+    }
     set worst ""
-    set worst_bit ""
-    dict for {pin timings} $pins {
-        if {[regsub {\[[0-9]+\]$} $pin {}] ne $group} {
+    foreach timing [dict get $pins $bit] {
+        if {![dict exists $timing timing_type] || [dict get $timing timing_type] ne $type} {
             continue
         }
-        foreach timing $timings {
-            if {![dict exists $timing timing_type] || [dict get $timing timing_type] ne $type} {
+        if {$check in {output output_min}} {
+            set tables {cell_rise cell_fall}
+        } else {
+            set tables {rise_constraint fall_constraint}
+        }
+        foreach table $tables {
+            if {![dict exists $timing table,$table,values]} {
                 continue
             }
-            if {$check eq "output"} {
-                set tables {cell_rise cell_fall}
-            } else {
-                set tables {rise_constraint fall_constraint}
+            set values [dict get $timing table,$table,values]
+            set indices {}
+            if {[dict exists $timing table,$table,index_1]} {
+                set indices [dict get $timing table,$table,index_1]
             }
-            foreach table $tables {
-                if {![dict exists $timing table,$table,values]} {
-                    continue
-                }
-                set values [dict get $timing table,$table,values]
-                set indices {}
-                if {[dict exists $timing table,$table,index_1]} {
-                    set indices [dict get $timing table,$table,index_1]
-                }
-                if {[llength $values] > 1 && [llength $indices] != [llength $values]} {
-                    error "$pin $type $table: [llength $values] values on [llength $indices] loads"
-                }
-                set value [interpolate $indices $values $load]
-                if {$worst eq "" || $value > $worst} {
-                    set worst $value
-                    set worst_bit $pin
-                }
+            if {[llength $values] > 1 && [llength $indices] != [llength $values]} {
+                error "$bit $type $table: [llength $values] values on [llength $indices] loads"
+            }
+            set value [interpolate $indices $values $load]
+            if {$worst eq "" || ($check eq "output_min" ? $value < $worst : $value > $worst)} {
+                set worst $value
             }
         }
     }
-    return [list $worst $worst_bit]
+    return $worst
 }
 
 # flat paths
@@ -200,7 +196,7 @@ proc path_figure {lines check} {
     if {$arrival eq "" || $edge(data) eq "" || $clock_pin(data) eq ""} {
         error "path from $start has no data arrival or no expanded launch clock"
     }
-    if {$check eq "output"} {
+    if {$check in {output output_min}} {
         return [list [expr {$arrival - $clock_pin(data)}] [lindex $edge(data) 0] $end]
     }
     if {$port_time eq "" || $margin eq "" || $edge(required) eq "" || $clock_pin(required) eq ""} {
@@ -243,7 +239,11 @@ proc read_paths {path corner} {
         }
         if {$current ne ""} {
             lassign $current group direction side load
-            set check [expr {$direction eq "output" ? "output" : ($side eq "max" ? "setup" : "hold")}]
+            if {$direction eq "output"} {
+                set check [expr {$side eq "max" ? "output" : "output_min"}]
+            } else {
+                set check [expr {$side eq "max" ? "setup" : "hold"}]
+            }
             if {$side eq "constant"} {
                 dict set groups $group constant [list constant $load]
             } else {
@@ -254,7 +254,8 @@ proc read_paths {path corner} {
                     if {[string match "Startpoint:*" $trimmed]} {
                         if {[llength $path_lines]} {
                             set figure [path_figure $path_lines $check]
-                            if {$worst eq "" || [lindex $figure 0] > [lindex $worst 0]} {
+                            if {$worst eq "" || ($check eq "output_min" ? [lindex $figure 0] < [lindex $worst 0]
+                                                 : [lindex $figure 0] > [lindex $worst 0])} {
                                 set worst $figure
                             }
                         }
@@ -272,7 +273,7 @@ proc read_paths {path corner} {
             break
         }
         if {[regexp {^group (\S+) (input) (max|min|constant) ?(\S*)$} $line -> group direction side load]} {
-        } elseif {[regexp {^group (\S+) (output) (max) load_fF (\S+)$} $line -> group direction side load]} {
+        } elseif {[regexp {^group (\S+) (output) (max|min) load_fF (\S+)$} $line -> group direction side load]} {
         } else {
             error "$path: cannot parse '$line'"
         }
@@ -282,22 +283,59 @@ proc read_paths {path corner} {
     return $groups
 }
 
+# margins
+# {group {check {corner ps}}}: how far the Liberty may be optimistic, as the integration notes
+# give it to the owner. A row that matches no compared figure is stale and fails.
+proc read_margins {path} {
+    set margins {}
+    set channel [open $path]
+    set lines [split [string trimright [read $channel]] \n]
+    close $channel
+    if {[lindex $lines 0] ne "group check corner margin_ps"} {
+        error "$path: first line must be 'group check corner margin_ps'"
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        if {![regexp {^(\S+)\s+(setup|hold|output|output_min)\s+(SS|FF)\s+([0-9]+\.[0-9])$} $line -> group check corner margin]} {
+            error "$path line $number: cannot parse '$line'"
+        }
+        dict set margins $group $check $corner $margin
+    }
+    return $margins
+}
+
 # comparison
+set margins {}
+set margins_file ""
+if {[lindex $argv 0] eq "-margins"} {
+    set margins_file [lindex $argv 1]
+    set argv [lrange $argv 2 end]
+    if {[catch {read_margins $margins_file} margins]} {
+        fail "margins: $margins"
+        set margins {}
+    }
+}
 if {[llength $argv] == 0 || [llength $argv] % 3} {
-    puts "usage: tclsh scripts/handoff_compare.tcl CORNER LIBERTY PATHS ..."
+    puts "usage: tclsh scripts/handoff_compare.tcl \[-margins FILE\] CORNER LIBERTY PATHS ..."
     exit 2
 }
 
+# Optimism is the flat figure less the Liberty's, or the other way round for output_min, rounded to
+# the 0.1 ps that the table prints.
 set rows {}
 set compared 0
-set over 0
+set optimistic 0
+set used {}
 foreach {corner liberty paths} $argv {
+    set missing 0
     foreach file [list $liberty $paths] {
         if {![file exists $file]} {
             fail "inputs: $file is missing"
+            incr missing
         }
     }
-    if {$failures} {
+    if {$missing} {
         continue
     }
     if {[catch {read_liberty_pins $liberty} result]} {
@@ -341,43 +379,58 @@ foreach {corner liberty paths} $argv {
         dict for {check entry} $checks {
             lassign $entry kind load worst
             if {$kind eq "constant"} {
-                lappend rows [list $group "all" $corner "" "" "" "held at $load in func mode, not compared"]
+                lappend rows [list $group "all" $corner "" "" "" "" "" "held at $load in func mode, not compared"]
                 continue
             }
             if {$worst eq ""} {
                 fail "$corner $group $check: no flat path"
                 continue
             }
-            lassign $worst flat edge flat_bit
-            if {$check ne "output"} {
+            lassign $worst flat edge bit
+            if {$check ni {output output_min}} {
                 set load 0.0
             }
-            lassign [liberty_figure $pins $group $check $edge $load] model model_bit
+            set model [liberty_figure $pins $bit $check $edge $load]
             if {$model eq ""} {
-                fail "$corner $group $check: no ${edge} arc in the Liberty"
+                fail "$corner $group $check: no ${edge} arc on $bit in the Liberty"
                 continue
             }
-            set difference [expr {$flat - $model}]
+            set optimism [format %.1f [expr {$check eq "output_min" ? $model - $flat : $flat - $model}]]
+            set margin 0.0
+            if {[dict exists $margins $group $check $corner]} {
+                set margin [dict get $margins $group $check $corner]
+                dict set used $group $check $corner 1
+            }
             incr compared
             set flag ""
-            if {abs($difference) > $tolerance} {
-                set flag "over $tolerance ps"
-                incr over
+            if {$optimism > $margin} {
+                set flag "over the margin"
+                incr optimistic
+                fail "$corner $group $check: the Liberty is optimistic by $optimism ps on $bit, margin $margin ps"
             }
-            lappend rows [list $group $check $corner [format %.1f $model] [format %.1f $flat] [format %+.1f $difference] \
-                "$flag" $model_bit $flat_bit]
+            lappend rows [list $group $check $corner [format %.1f $model] [format %.1f $flat] [format %+.1f $optimism] \
+                $margin $bit $flag]
+        }
+    }
+}
+dict for {group checks} $margins {
+    dict for {check corners} $checks {
+        foreach corner [dict keys $corners] {
+            if {![dict exists $used $group $check $corner] && [lsearch -exact $argv $corner] >= 0} {
+                fail "margins: $group $check $corner matches no compared figure"
+            }
         }
     }
 }
 
-set format "%-16s %-6s %-6s %10s %8s %10s  %-14s %-14s %s"
-puts [format $format "port group" check corner "Liberty" flat "flat - lib" "Liberty bit" "flat bit" ""]
+set format "%-12s %-10s %-6s %9s %9s %9s %7s  %-14s %s"
+puts [format $format "port group" check corner "Liberty" flat optimism margin bit ""]
 foreach row $rows {
-    lassign $row group check corner model flat difference flag model_bit flat_bit
-    puts [format $format $group $check $corner $model $flat $difference $model_bit $flat_bit $flag]
+    lassign $row group check corner model flat optimism margin bit flag
+    puts [format $format $group $check $corner $model $flat $optimism $margin $bit $flag]
 }
-puts "figures in ps; flags mark differences over $tolerance ps"
-set summary "$compared figures compared, $over differ by more than $tolerance ps"
+puts "figures in ps at the worst flat bit; optimism is how far the Liberty is the less pessimistic"
+set summary "$compared figures compared, $optimistic optimistic beyond the margins"
 if {$failures || !$compared} {
     puts "FAIL handoff_compare: $summary, $failures faults"
     exit 1

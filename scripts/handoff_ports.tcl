@@ -35,9 +35,11 @@ dict for {group ports} $groups {
         }
     } else {
         set load [tcl::mathfunc::max {*}[lmap port $ports {sta::port_ext_pin_cap $port max}]]
-        append_line "group $group output max load_fF [format %.4f [expr {$load * 1e15}]]"
-        report_checks -to $ports -path_delay max -format full_clock_expanded -digits 3 >> $paths_file
-        incr timed
+        foreach side {max min} {
+            append_line "group $group output $side load_fF [format %.4f [expr {$load * 1e15}]]"
+            report_checks -to $ports -path_delay $side -format full_clock_expanded -digits 3 >> $paths_file
+            incr timed
+        }
     }
 }
 
