@@ -21,7 +21,7 @@ Views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/lstm_engine/`` and ``build/handoff/lstm_tile/`` (scripts/handoff.mk).
 It reads each level's routed database, GDS and SPEF under ``build/`` and never rebuilds them, so it runs after ``make tile-gds`` and ``make engine-gds`` or after ``make signoff``.
-It writes twelve files a level and a manifest.
+It writes twelve files a level, the top's Liberty margins and a manifest.
 
 .. list-table:: Files of each level, ``<level>`` being ``lstm_engine`` or ``lstm_tile``
    :header-rows: 1
@@ -41,7 +41,10 @@ It writes twelve files a level and a manifest.
      - ``write_verilog``
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one corner per file, with setup and hold arcs on each input, clock-to-output arcs on each output and the clock-tree paths on ``clk``
-     - ``write_timing_model``, one corner per session
+     - ``write_timing_model`` for the form, every value from the level timed flat, one corner per session
+   * - ``lstm_engine_margins.txt``
+     - the margin that a parent's hold check adds at each output group of the top (see Liberty against flat timing)
+     - copied from scripts/handoff_margins.txt
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics of the level's own nets
      - copied from ``6_final_<corner>.spef``
@@ -54,13 +57,14 @@ It writes twelve files a level and a manifest.
 
 The SRAMs' LEF and Liberty views are the kit's (``fakeram7_256x256`` and ``fakeram_256x128`` in the ASAP7 platform) and are not copied into the hand-off.
 
-Each Liberty file carries no driving cell on its inputs, no clock uncertainty and no on-chip-variation derate, as the manifest notes.
-The driving cell is left out because ``write_timing_model`` would add its delay to every arc.
-The uncertainty and derates are in the SDC files and must be applied by the parent (see Liberty against flat timing).
+Each Liberty file is written from its level timed flat in sta at its corner, with every tile copy read as the tile's netlist and the tile's own parasitics.
+``write_timing_model`` writes the form of the model, and every setup, hold, clock-to-output and clock-tree value in it is then set to the figure of that timing with the SDC's on-chip-variation derates and a BUFx2_ASAP7_75t_R cell driving every input and ``clk`` (flow/scripts/handoff_views.tcl, scripts/port_figures.tcl).
+The arcs carry no clock uncertainty.
+How the parent uses them is given under Liberty against flat timing.
 The SDC files contain the clock, its uncertainty, the propagated clock, the case analysis on ``scan_en``, the derates, the driving cell, the port loads and the port delays, and they can be read without the sign-off tool's SDC library.
 
 The top's views must be used with the tile views of the same build.
-In runs/handoff_3.rst the tile's Liberty files are byte for byte those that the top was built and signed off with, as the manifest's checksums show.
+The hand-off's tile Liberty files are written in the same way as the top's, so they differ from the flow's own (``build/lstm_tile/views``), which the top was built and signed off with and which the manifest lists among its sources.
 The tile's abstract is 49.032 x 142.560 um, with its 251 signal pins on M3 along its south edge and its supply pins on M6, and it obstructs M1 to M6 over the whole outline.
 The tile views are needed only to read the top's netlist and GDS down to the tiles' cells, or to time the engine flat.
 
@@ -210,21 +214,24 @@ The mean is taken midway between early and late arrival over the top's 14,261 re
 The means and the port registers' spread come from sign-off's clock check, and the earliest and latest registers from the flow's final report.
 The check's limit on the spread of the 766 port registers is 41.65 ps.
 
-The Liberty files also carry a clock-tree path on ``clk``.
+The Liberty files also carry a clock-tree path on ``clk``: the earliest and the latest arrival of each edge at any register clock pin of either level, counted from the ``clk`` pin with the 5% derate and the BUFx2_ASAP7_75t_R drive (runs/handoff_liberty_1.rst).
 
-.. table:: ``clk`` in the top's Liberty files (runs/handoff_3.rst), rise and fall
+.. table:: ``clk`` in the top's Liberty files (runs/handoff_liberty_1.rst), rise and fall
 
    ======  ===============  =======================  =======================
    corner  pin capacitance  ``min_clock_tree_path``  ``max_clock_tree_path``
    ======  ===============  =======================  =======================
-   SS      3.76 fF          206.0 and 223.6 ps       508.7 and 538.5 ps
-   TT      4.01 fF          173.3 and 191.6 ps       392.5 and 218.2 ps
-   FF      4.40 fF          156.9 and 174.2 ps       179.5 and 200.4 ps
+   SS      3.76 fF          199.9 and 216.9 ps       545.9 and 574.6 ps
+   TT      4.01 fF          167.2 and 184.9 ps       419.1 and 446.4 ps
+   FF      4.40 fF          150.4 and 167.3 ps       358.7 and 386.6 ps
    ======  ===============  =======================  =======================
 
-These attributes have not been traced to their sinks, and they do not agree with the arrivals above.
-At FF the maximum rise of 179.5 ps lies below the earliest register's 185.6 ps, and at TT the maximum fall is 174 ps below the maximum rise.
-The parent should balance to the mean arrival and not to these attributes.
+The latest rise at SS is the insertion delay of 560.3 ps above less the 14.4 ps in which the BUFx2 drives the ``clk`` pin.
+The models of release 1.0 carried ``max_clock_tree_path`` values below the latest register (179.5 ps at FF, a fall of 218.2 ps at TT).
+``write_timing_model`` chooses the latest sink by its latency including the clock-tree path of a block model inside it, but writes the arrival at that block's clock pin alone.
+At TT the latest fall went to ``u_tile_0/clk`` at 218.2 ps, whose tile model adds 196.9 ps (415.1 ps in all against 411.5 ps at the latest top register), and the latest rise to the top register ``u_embed_ring/g_group[21].entry_q[0][0]`` at 392.5 ps (runs/handoff_liberty_1.rst).
+The model is now written flat, so every sink is a register.
+The parent should still balance to the mean arrival and not to these attributes.
 
 Port budgets
 ------------
@@ -259,49 +266,95 @@ Sign-off's slack check passed every port path of the signed-off top in both mode
 Liberty against flat timing
 ---------------------------
 
+The top's Liberty is meant to stand for the engine in the parent's timing, so its arcs are the figures of the engine timed flat (see Views).
+They contain the engine's own part of every path through a port:
+
+* the 5% on-chip-variation derate, early and late, on the engine's cells and nets, and 10% on its SRAM cells, as in the engine's SDC,
+* the engine's clock tree from the ``clk`` pin with the tiles' trees, propagated,
+* the slew of a BUFx2_ASAP7_75t_R driving each input and ``clk``, whose own delay is left to the parent,
+* the budgets' 10 fF on each output, to which the clock-to-output tables are exact. Away from 10 fF they follow the slope of the output cell's own table, 5% steeper above it.
+
+The parent applies to the engine's arcs no derate of its own, and it must set the engine's cell derate to 1.0 (``set_timing_derate -early 1.0`` and ``-late 1.0`` with ``-cell_delay`` and ``-cell_check`` on the engine's instance) where its derates are set for the whole design.
+A 5% cell derate on the engine would add 37 to 40 ps at SS to each clock-to-output arc and scale its setup and hold constraints.
+The parent applies its clock uncertainty at every check, those at the engine's inputs and at the registers that capture its outputs included, as the engine's SDC does with 25 ps for setup and 8 ps for hold.
+The engine's clock must be propagated to its ``clk`` pin in the parent's timing.
+With an ideal clock, sta takes the ``clk`` clock-tree paths off the arcs as if the engine's registers were clocked ideally: the minimum from the setup constraints and the maximum from the hold constraints and the clock-to-output delays (runs/handoff_liberty_1.rst).
+The outputs and the hold constraints then read early by up to the spread of the register arrivals, 346.0 ps at SS, which no margin covers.
+A clock-to-output arc holds the latest delay, and a parent's hold check reads it as the earliest too.
+For hold at a register that captures an engine output, the parent must therefore take the arc less the margin of the table below, which ``lstm_engine_margins.txt`` in the hand-off carries.
+
+.. table:: Margins for hold at the engine's outputs, ps (scripts/handoff_margins.txt, runs/handoff_liberty_1.rst)
+
+   ==============  =====  =====
+   ports           SS     FF
+   ==============  =====  =====
+   ``out_tdata``   199.0  94.0
+   ``out_tlast``   157.0  85.0
+   ``emb_tready``  103.0  62.0
+   ``out_tvalid``  100.0  57.0
+   ``scan_out``    95.0   62.0
+   ``wgt_tready``  93.0   55.0
+   ==============  =====  =====
+
+Each margin is the widest gap between the latest and the earliest clock-to-output delay of one bit of the group, rising or falling, in the flat timing that the Liberty is written from, rounded up to whole picoseconds with 1 ps added for the table's interpolation at 10 fF.
+That timing leaves ``scan_en`` free, so a gap can include paths that mode ``func`` does not time (``out_tdata``: a gap of 198.0 ps at SS, against 144.5 ps at the worst bit in the comparison).
+No other figure needs a margin.
+
 ``make handoff-compare`` times the top's ports flat through both levels at SS and FF in mode ``func``, with both final netlists, the top's SPEF, the tile's SPEF on each copy and the project's constraints, derates and uncertainty.
-It sets each port group's worst setup, hold and clock-to-output figure against the same arc of the top's Liberty at that corner.
+For each port group it takes the worst flat setup and hold constraint, the latest clock-to-output delay (``output``) and the earliest (``output_min``), and sets each against the arc of the same bit in the top's Liberty at that corner.
+It fails where the Liberty is optimistic by more than the group's margin, at a resolution of 0.1 ps.
 ``scan_en`` is held at 0 in that mode and is not compared.
-The flat figure is the more pessimistic in all 52 comparisons, and every one differs by more than 5 ps (runs/handoff_3.rst).
+In runs/handoff_liberty_1.rst no setup, hold or ``output`` figure is optimistic, and the Liberty is at most 3.8 ps the more pessimistic (``wgt_tlast`` hold at SS, which the model times with ``scan_en`` free).
+Every ``output_min`` figure lies within its margin.
 
-.. table:: Inputs, flat minus Liberty, setup and hold constraint at the port, ps (runs/handoff_3.rst)
+.. list-table:: The Liberty against flat timing at SS and FF, ps (runs/handoff_liberty_1.rst)
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-   ==============  =========  ========  =========  ========
-   ports           setup, SS  hold, SS  setup, FF  hold, FF
-   ==============  =========  ========  =========  ========
-   ``wgt_tdata``   21.6       18.1      5.4        18.6
-   ``wgt_tvalid``  22.5       38.3      10.1       28.6
-   ``wgt_tlast``   26.4       28.5      12.9       23.3
-   ``emb_tdata``   30.0       37.7      19.1       21.1
-   ``emb_tuser``   32.3       39.5      20.9       22.6
-   ``emb_tvalid``  30.3       36.4      19.4       21.3
-   ``emb_tlast``   31.7       41.4      21.0       23.8
-   ``out_tready``  23.1       35.2      15.9       20.1
-   ``rst_n``       27.8       39.2      17.6       22.6
-   ``scan_in``     31.1       37.9      21.9       16.9
-   ==============  =========  ========  =========  ========
+   * - model
+     - inputs, setup and hold
+     - outputs, latest delay
+     - outputs, earliest delay
+   * - release 1.0
+     - flat 5.4 to 41.4 the greater
+     - flat 25.8 to 75.9 the greater
+     - not compared
+   * - this hand-off
+     - Liberty 0.0 to 3.8 the greater
+     - Liberty 0.1 to 0.2 the greater
+     - within the margins above
 
-.. table:: Outputs, clock-to-output delay from the ``clk`` pin, ps (runs/handoff_3.rst)
+The models of release 1.0 were written without derates and without the driving cells, so every figure was optimistic, by 18.1 to 75.9 ps.
+Flat sessions that take away one part after another put 21.7 to 25.5 ps of each difference at SS on the derates of the clock paths and 4.0 to 15.3 ps on those of the data paths.
+The driving cells moved the figures by up to 13.8 ps either way.
+At the outputs 5.6 to 33.6 ps remained, from the 10 fF, which ``write_timing_model`` adds through the output cell's own table and so times without the resistance of the wire between that cell and the pin, the most on ``wgt_tready`` (runs/handoff_liberty_1.rst).
+Clock uncertainty and reconvergence pessimism are in neither figure, so they make up none of the difference.
 
-   ==============  ===========  ========  ===========  ========
-   ports           Liberty, SS  flat, SS  Liberty, FF  flat, FF
-   ==============  ===========  ========  ===========  ========
-   ``wgt_tready``  669.9        745.9     408.7        448.5
-   ``emb_tready``  712.6        761.5     437.8        465.0
-   ``out_tvalid``  677.0        724.0     406.7        432.5
-   ``out_tdata``   749.7        800.3     435.3        462.6
-   ``out_tlast``   694.6        742.6     417.6        444.0
-   ``scan_out``    720.8        772.2     477.9        508.0
-   ==============  ===========  ========  ===========  ========
+The tile's Liberty inside the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outputs differ by 47.1 to 75.9 ps at SS and 25.8 to 39.8 ps at FF.
-The flat session applies the derates and clock uncertainty that the model leaves out.
-On the older top of runs/handoff_1.rst a flat session without derates brought the input differences to -19 to +11 ps but left the outputs 15 to 69 ps apart, and that session has not been repeated on this top.
-The output differences are not explained.
+``make handoff-tile-compare`` times the top in mode ``func`` at SS and FF three ways: flat, as the top's sign-off does with the flow's own tile views (``build/lstm_tile/views``) standing for every tile copy, and with the hand-off's tile Liberty in their place (scripts/tile_pin_slacks.tcl).
+It sets the worst slack through each tile pin under a tile model against the flat slack through the same pin (scripts/tile_pin_compare.tcl).
+A positive figure below is slack that the tile model shows and the flat timing does not have.
 
-The owner should time the engine with its Liberty under the owner's SDC, with the same 5% derates and clock uncertainty applied to the paths through the block.
-The flat figures above are the bound.
-A port path whose slack under the Liberty is smaller than its difference in the tables must be checked against the flat figure instead, and the outputs should be checked against the flat figures until their differences are explained.
+.. table:: Largest excess of slack under a tile model over flat slack, at any pin of any tile copy, ps (runs/handoff_liberty_1.rst)
+
+   ======================  ======  ==============  =============  ===============  ==============
+   tile model              corner  inputs, setup   inputs, hold   outputs, setup   outputs, hold
+   ======================  ======  ==============  =============  ===============  ==============
+   flow's views            SS      84.7            21.1           18.1             82.4
+   flow's views            FF      48.2            11.8           16.8             48.1
+   hand-off's Liberty      SS      75.1            -11.6          -20.0            131.0
+   hand-off's Liberty      FF      39.5            -2.1           -11.3            69.9
+   smallest flat slack     SS      142.6           102.1          120.9            10.0
+   smallest flat slack     FF      400.4           13.8           218.9            17.3
+   ======================  ======  ==============  =============  ===============  ==============
+
+The flow's tile views are optimistic inside the top, so the top's sign-off reads more slack than the paths through the tile pins have.
+They are written without derates, their constraints are scalar values for an ideal input slew, and their clock-to-output arcs hold the latest delay only.
+Flat timing agrees that every path through a tile pin passes, with the smallest slacks in the last two rows, so no top path needs the excess to pass.
+The hand-off's tile Liberty carries the tile's derates, but its constraints are timed at a BUFx2 slew, which is faster than the slews that the top's long operand nets present at the tile pins, and its outputs hold the latest delay only.
+Neither tile model may stand for the tile in timing of the engine. The engine is timed with the top's Liberty or flat.
 
 Power grid
 ----------
@@ -461,12 +514,9 @@ signoff/pending is empty, so no row below is a check of the sign-off command or 
    * - incremental ECO route
      - Stopped on DRT-1231 at an untouched scan pin in five runs. After a round that changes cells the flow routes the whole top again from its guides (2,128 s and 0 violations in runs/signoff_2.rst). The round of runs/signoff_3.rst swapped flavours only and routed nothing. The cause inside the router is not known.
      - runs/signoff_2.rst, runs/signoff_3.rst
-   * - Liberty outputs against flat timing
-     - 47.1 to 75.9 ps at SS, 25.8 to 39.8 ps at FF, flat the more pessimistic, not explained
-     - runs/handoff_3.rst
-   * - clock-tree attributes in the Liberty
-     - not traced to their sinks, and not consistent with the measured arrivals
-     - runs/handoff_3.rst
+   * - the flow's tile views inside the top
+     - Optimistic against flat timing by up to 84.7 ps for setup at the tile inputs and 82.4 ps for hold at the tile outputs at SS, so the top's sign-off reads more slack there than flat timing finds. Flat timing passes every path through a tile pin (smallest slack 10.0 ps for hold at SS). The flow is unchanged.
+     - runs/handoff_liberty_1.rst
    * - keep-out around the engine
      - not measured
      -

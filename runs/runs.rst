@@ -388,3 +388,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      -
      -
      - handoff_3.rst
+   * - handoff_liberty_1
+     - both
+     - hand-off views of both levels (25 files) from the build of signoff_3 with each Liberty written from flat timing with the derates, and the top's Liberty against flat timing: 64 figures compared, none optimistic beyond the margins (before: 52 of 52 optimistic by 5.4 to 75.9 ps); the flow's tile views optimistic inside the top by up to 84.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_liberty_1.rst

@@ -10,7 +10,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, a
 **Status: both levels are signed off by one uninterrupted `make signoff` from a clean checkout (runs/signoff_3.rst, commit 17523c7).** It rebuilt the tile and the top to GDS in 2 h 22 min, the top's ECO round included, gave SIGNOFF PASS on `lstm_tile` (27 checks) and `lstm_engine` (29 checks), and every project script passed on the same databases. signoff/pending is empty. The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze).
 
 - Closed: sign-off of both levels, flat timing through both levels, insertion delay and skew, power ratios, gating, SLVT share, floorplan, scan shift of every chain and the four-state reset, all from the build of runs/signoff_3.rst.
-- Hand-off: `make handoff` wrote both levels' views from that build (24 files, manifest at commit 17523c7), and `make handoff-compare` ran on it (runs/handoff_3.rst).
+- Hand-off: `make handoff` writes both levels' views from that build, the Liberty of each level from its flat timing with the derates, and `make handoff-compare` finds the top's Liberty never optimistic against flat timing but for the hold margins at its outputs (runs/handoff_liberty_1.rst; the views of release 1.0 in runs/handoff_3.rst).
 - Open: the items under Open below. None is a check of the sign-off command or of the project's scripts.
 
 Every figure in the table comes from the build of runs/signoff_3.rst at commit 17523c7, unless its row names another run.
@@ -48,14 +48,14 @@ Every figure in the table comes from the build of runs/signoff_3.rst at commit 1
 
 Version 1.0 is the build of runs/signoff_3.rst: the third clean `make signoff` from commit 17523c7, which gave SIGNOFF PASS on both levels with every project script passing. `signoff run --release` on the same build gave SIGNOFF PASS on `lstm_tile` (28 checks) and `lstm_engine` (30 checks), so 1.0 is released as signed off.
 The release is tagged `v1.0` on the commit that carries this section. Commits after 17523c7 change only documents and run records, so the tagged commit rebuilds the same databases (up to the placement difference under Open).
-The hand-off target is `make handoff` on a build folder that `make signoff` filled. It writes build/handoff with a manifest that names the commit (runs/handoff_3.rst), and `make handoff-compare` sets the top's Liberty against flat timing. The integration notes for the owner who places the engine are doc/integration.rst.
+The hand-off target is `make handoff` on a build folder that `make signoff` filled. It writes build/handoff with a manifest that names the commit, and `make handoff-compare` sets the top's Liberty against flat timing and fails where it is optimistic beyond the margins of scripts/handoff_margins.txt (runs/handoff_liberty_1.rst). The integration notes for the owner who places the engine are doc/integration.rst.
 What stays open is listed below. None of it is a sign-off check or a missed target.
 
 ## Open
 
 - The builds are not identical at a fixed thread count. The top's databases are equal up to global placement in all three clean builds, and the detailed placement and the tree stage differ by one instance that `optimize_mirroring` mirrors or not (DPL-0020 19,586 against 19,585 instances). The top therefore had 62,582, 62,587 and 62,642 cells at global route in the three builds, and its ECO round differed (runs/signoff_1.rst, runs/signoff_2.rst, runs/signoff_3.rst). The flow is unchanged.
 - The incremental detailed route of an ECO round stopped on DRT-1231 at untouched scan pins on this top in five runs. The flow routes an ECO round that adds cells again from its guides (commit c6371a0, runs/signoff_2.rst), and the round of runs/signoff_3.rst needed no routing. The cause inside the router is not known.
-- The top's Liberty differs from flat timing on its ports by more than 5 ps in all 52 figures, the flat figure always the more pessimistic. On an older top most of the inputs' differences came from the derates and clock uncertainty that the timing model leaves out (runs/handoff_1.rst), which was not measured again. The outputs' differences (47 to 76 ps at SS) are not explained (runs/handoff_3.rst, doc/integration.rst).
+- The flow's own tile Liberty (build/lstm_tile/views), which the top's sign-off reads, is optimistic inside the top by up to 84.7 ps for setup at the tile inputs and 82.4 ps for hold at the tile outputs at SS. Flat timing passes every path through a tile pin, with at least 10.0 ps of hold slack, and the flow is unchanged (runs/handoff_liberty_1.rst, doc/integration.rst).
 - The keep-out that the engine needs around it in a parent has not been measured.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,768 synthesized, 33,727 routed) stays above the requirements' 24,000. The specification plans the synthesized counts (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
@@ -75,6 +75,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make reset-x`, `make scan-shift-tile`, `make scan-shift-engine`, `make gate-activity` | four-state reset simulation, scan shift through every chain, gate-level activity for power |
 | `make signoff` | rebuilds every level from a clean build folder to GDS, the top's ECO round included, and runs both levels' sign-off and the project's scripts; the top's placement runs beside the tile's routing, and each part's wall time goes to build/signoff_times.txt (hours, outside CI) |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels from their routed databases (GDS, LEF, Liberty, netlists, SPEF, resolved SDC) with a manifest, and the top's Liberty against flat timing on its ports (outside CI) |
+| `make handoff-compare-fault`, `make handoff-factors`, `make handoff-tile-compare` | the comparison's failing cases, the parts of a Liberty's difference from flat timing, and the slack through each tile pin under a tile model against flat (outside CI) |
 | `make ci` | what CI runs |
 
 The test command that CI runs is:
