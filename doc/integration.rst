@@ -324,7 +324,7 @@ Every ``output_min`` figure lies within its margin.
      - Liberty 0.1 to 0.2 the greater
      - within the margins above
 
-The models of release 1.0 were written without derates and without the driving cells, so every figure was optimistic, by 18.1 to 75.9 ps.
+The models of release 1.0 were written without derates and without the driving cells, so every figure was optimistic, by 5.4 to 75.9 ps.
 Flat sessions that take away one part after another put 21.7 to 25.5 ps of each difference at SS on the derates of the clock paths and 4.0 to 15.3 ps on those of the data paths.
 The driving cells moved the figures by up to 13.8 ps either way.
 At the outputs 5.6 to 33.6 ps remained, from the 10 fF, which ``write_timing_model`` adds through the output cell's own table and so times without the resistance of the wire between that cell and the pin, the most on ``wgt_tready`` (runs/handoff_liberty_1.rst).

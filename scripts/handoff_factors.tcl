@@ -44,16 +44,15 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # The output tables hold delays and slews alike. Delays are the first and third table of an arc.
-proc model_output {model pin load} {
-    set worst ""
+# The latest of the two stands for the latest delay, the earlier for the earliest, as a parent's
+# hold check reads them.
+proc model_output {model pin load function} {
+    set values {}
     foreach index {0 2} {
-        lassign [lindex [dict get $model $pin tables] $index] loads values
-        set value [figures_interpolate $loads $values $load]
-        if {$worst eq "" || $value > $worst} {
-            set worst $value
-        }
+        lassign [lindex [dict get $model $pin tables] $index] loads table
+        lappend values [figures_interpolate $loads $table $load]
     }
-    return $worst
+    return [tcl::mathfunc::$function {*}$values]
 }
 
 proc group_of {port} {
@@ -99,8 +98,8 @@ dict for {pin entries} $model {
         }
     }
     if {[dict exists $entries tables]} {
-        dict set figures output [model_output $model $pin $load]
-        dict set figures output_min [dict get $figures output]
+        dict set figures output [model_output $model $pin $load max]
+        dict set figures output_min [model_output $model $pin $load min]
     }
     dict for {check value} $figures {
         if {![dict exists $liberty_groups $group $check]
