@@ -44,7 +44,7 @@ It writes twelve files a level, the top's Liberty margins and a manifest.
      - ``write_timing_model`` for the form, every value from the level timed flat, one corner per session
    * - ``lstm_engine_margins.txt``
      - the margin that a parent's hold check adds at each output group of the top (see Liberty against flat timing)
-     - copied from scripts/handoff_margins.txt
+     - written by scripts/handoff_margins.py from the spreads that this build's Liberty sessions measured
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics of the level's own nets
      - copied from ``6_final_<corner>.spef``
@@ -380,20 +380,22 @@ The outputs and the hold constraints then read early by up to the spread of the 
 A clock-to-output arc holds the latest delay, and a parent's hold check reads it as the earliest too.
 For hold at a register that captures an engine output, the parent must therefore take the arc less the margin of the table below, which ``lstm_engine_margins.txt`` in the hand-off carries.
 
-.. table:: Margins for hold at the engine's outputs, ps (scripts/handoff_margins.txt, runs/handoff_liberty_1.rst)
+.. table:: Margins for hold at the engine's outputs, ps (``lstm_engine_margins.txt`` of release 1.0.1, runs/signoff_4.rst)
 
    ==============  =====  =====
    ports           SS     FF
    ==============  =====  =====
-   ``out_tdata``   199.0  94.0
-   ``out_tlast``   157.0  85.0
-   ``emb_tready``  103.0  62.0
-   ``out_tvalid``  100.0  57.0
+   ``out_tdata``   191.0  95.0
+   ``out_tlast``   158.0  89.0
+   ``emb_tready``  104.0  62.0
+   ``out_tvalid``  99.0   57.0
+   ``wgt_tready``  98.0   58.0
    ``scan_out``    95.0   62.0
-   ``wgt_tready``  93.0   55.0
    ==============  =====  =====
 
 Each margin is the widest gap between the latest and the earliest clock-to-output delay of one bit of the group, rising or falling, in the flat timing that the Liberty is written from, rounded up to whole picoseconds with 1 ps added for the table's interpolation at 10 fF.
+``make handoff`` writes them for each build (scripts/handoff_margins.py), because they move with the build.
+Margins fixed on the build of release 1.0 were 2.7 ps short at SS and 1.2 ps short at FF for ``wgt_tready`` on the build of release 1.0.1 (runs/signoff_4.rst).
 That timing leaves ``scan_en`` free, so a gap can include paths that mode ``func`` does not time (``out_tdata``: a gap of 198.0 ps at SS, against 144.5 ps at the worst bit in the comparison).
 No other figure needs a margin.
 

@@ -8,7 +8,7 @@ HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 HANDOFF_ROLES = slow typical fast
 HANDOFF_MODES = func shift
 # the only optimism that the comparison allows, as the integration notes give it to the owner
-HANDOFF_MARGINS = scripts/handoff_margins.txt
+HANDOFF_MARGINS = $(HANDOFF)/lstm_engine/lstm_engine_margins.txt
 
 .PHONY: handoff handoff-compare handoff-compare-fault handoff-factors handoff-tile-compare $(addprefix handoff-,$(HANDOFF_LEVELS))
 
@@ -77,10 +77,13 @@ $(HANDOFF)/$(1)/$(1)_typical.lib: $(HANDOFF_WORK)/$(1).sig
 $(HANDOFF)/$(1)/$(1)_fast.lib: $(HANDOFF_WORK)/$(1).sig
 	$$(call handoff_session,$(1),liberty_FF,HANDOFF_VIEW=liberty FLOW_CORNER=FF,$$@,$(HANDOFF_STA))
 
-# The margins that the comparison allows go to the owner with the top's Liberty.
-$(HANDOFF)/$(1)/$(1)_margins.txt: $(HANDOFF_MARGINS)
+# The hold margins of the outputs come from the spread between the latest and the earliest
+# clock-to-output delay that the Liberty sessions of this build measured, and go to the owner with
+# the top's Liberty. The comparison allows exactly these.
+$(HANDOFF)/$(1)/$(1)_margins.txt: $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_fast.lib scripts/handoff_margins.py
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$(HANDOFF_PYTHON) scripts/handoff_margins.py --output $$@ \
+	  SS=$(HANDOFF_WORK)/liberty/$(1)_slow.output_spread.txt FF=$(HANDOFF_WORK)/liberty/$(1)_fast.output_spread.txt
 
 # constraints of each mode at the slow corner
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1).sig

@@ -56,7 +56,7 @@ Every figure in the table comes from the build of runs/signoff_3.rst at commit 1
 
 Version 1.0 is the build of runs/signoff_3.rst: the third clean `make signoff` from commit 17523c7, which gave SIGNOFF PASS on both levels with every project script passing. `signoff run --release` on the same build gave SIGNOFF PASS on `lstm_tile` (28 checks) and `lstm_engine` (30 checks), so 1.0 is released as signed off.
 The release is tagged `v1.0` on the commit that carries this section. Commits after 17523c7 change only documents and run records, so the tagged commit rebuilds the same databases (up to the placement difference under Open).
-The hand-off target is `make handoff` on a build folder that `make signoff` filled. It writes build/handoff with a manifest that names the commit, and `make handoff-compare` sets the top's Liberty against flat timing and fails where it is optimistic beyond the margins of scripts/handoff_margins.txt (runs/handoff_liberty_1.rst). The integration notes for the owner who places the engine are doc/integration.rst.
+The hand-off target is `make handoff` on a build folder that `make signoff` filled. It writes build/handoff with a manifest that names the commit, and `make handoff-compare` sets the top's Liberty against flat timing and fails where it is optimistic beyond the output hold margins that `make handoff` derives for the build (runs/handoff_liberty_1.rst, runs/signoff_4.rst). The integration notes for the owner who places the engine are doc/integration.rst.
 What stays open is listed below. None of it is a sign-off check or a missed target.
 
 ## Open
