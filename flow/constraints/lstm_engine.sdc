@@ -37,12 +37,14 @@ if {$mode eq "func"} {
     # the clock stopped or several shift cycles ahead of a capture.
     set_false_path -from [get_ports scan_en]
 
-    # Setup into the scan flip-flops' SI is waived too. SI is selected only while scan_en is high,
-    # which is shift mode with its 10 ns period, and sign-off's func mode holds scan_en low, so no
-    # sign-off mode times these paths at 833 ps. Timed here, the scan_in ports showed misses of up
-    # to 121 ps that sign-off does not have (runs/engine_cts_6.rst).
+    # Setup into the scan flip-flops' SI is waived up to the detailed route. Timed there, the
+    # scan_in ports showed misses of up to 121 ps that the routed top does not have
+    # (runs/engine_cts_6.rst). Sign-off's func mode still times setup at SI at 833 ps, although
+    # scan_en is held low: the routed top of runs/signoff_4.rst missed it by 6.7 ps from scan_in[12],
+    # so the routed stages (the ECO round and the final report) keep these checks.
+    set routed_stage [expr {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {5_4_eco 5_4_eco_swaps 6_final}}]
     set scan_inputs [get_pins -quiet -hierarchical -filter "lib_pin_name == SI"]
-    if {[llength $scan_inputs]} {
+    if {[llength $scan_inputs] && !$routed_stage} {
         set_false_path -setup -to $scan_inputs
     }
 
@@ -56,7 +58,6 @@ if {$mode eq "func"} {
     # and the final report) time extracted wires, where that loss has already happened, so they keep
     # the 8 ps too: with the 15 ps more, the ECO round of runs/engine_route_4.rst repaired 890
     # endpoints where sign-off missed 11.
-    set routed_stage [expr {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {5_4_eco 5_4_eco_swaps 6_final}}]
     if {!$routed_stage} {
         set banks [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128"]
         set_clock_uncertainty -hold 23 [get_pins -quiet -of_objects $banks -filter "lib_pin_name == clk"]
