@@ -174,6 +174,14 @@ if {[info exists eco_flavour_setup_cost]} {
     }
 }
 
+# Setup by flavour too, ahead of the same route. Left to the timing repair below, two flavour swaps
+# on the routed top of runs/signoff_4.rst (scan_in[12] into an SI pin, -9.1 ps) took the wires of
+# 3 nets up inside the incremental route, and the whole top was routed again.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_gate_cloning -verbose
+    puts "eco: setup WNS after the flavour swaps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
+
 # After a round whose cells were routed, the new wires move hold by a few picoseconds, and a second
 # round mends that by flavour swaps alone, since any new cell would need another route.
 if {[info exists ::env(ECO_SWAPS_ONLY)]} {
