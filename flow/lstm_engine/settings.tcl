@@ -136,6 +136,8 @@ set route_hold_margin 5.0
 # sign-off's own limits.
 set eco_hold_margin 2.0
 set eco_flavour_setup_cost 20.0
+# what a swap to SL may take off the hold slack of a cell on a path that misses setup
+set eco_flavour_hold_cost 10.0
 set eco_buffer_hold_margin 0.0
 # Clock pins read 2 to 6% slower at SS than at TT on the routed tops (runs/engine_route_4.rst,
 # runs/engine_route_5.rst), so 58 ps at SS is about 55 ps at TT, against sign-off's 60; the tree and

@@ -174,11 +174,65 @@ if {[info exists eco_flavour_setup_cost]} {
     }
 }
 
-# Setup by flavour too, ahead of the same route. Left to the timing repair below, two flavour swaps
-# on the routed top of runs/signoff_4.rst (scan_in[12] into an SI pin, -9.1 ps) took the wires of
-# 3 nets up inside the incremental route, and the whole top was routed again.
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_gate_cloning -verbose
+# Setup by flavour too, ahead of the same route: the cells between the start and the end of a path
+# under 0 at SS are swapped to the fastest flavour (SL), each while its own hold slack keeps the
+# margin plus what the swap costs. The timing repair's own flavour moves could not be used: before
+# the incremental route they stop the session in the global router's callback (signal 11), and
+# after it two swaps on the routed top of runs/signoff_4.rst (scan_in[12] into an SI pin, -9.1 ps)
+# took the wires of 3 nets up, so that the whole top was routed again.
+proc swap_path_flavour_for_setup {hold_margin hold_cost} {
+    set path_cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set end_inst ""
+        set end [get_property $path endpoint]
+        if {![$end is_top_level_port]} {
+            set end_inst [get_full_name [$end instance]]
+        }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[$inst getName] ne $end_inst && [$inst isCore]} {
+                dict set path_cells [$inst getName] $inst
+            }
+        }
+    }
+    set swapped 0
+    set kept 0
+    dict for {name inst} $path_cells {
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem flavour]} {
+            continue
+        }
+        set fast [[ord::get_db] findMaster ${stem}SL]
+        if {$fast eq "NULL"} {
+            continue
+        }
+        set hold INF
+        foreach pin [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && ($hold eq "INF" || $slack < $hold)} {
+                set hold $slack
+            }
+        }
+        if {$hold ne "INF" && $hold < $hold_margin + $hold_cost} {
+            incr kept
+            continue
+        }
+        $inst swapMaster $fast
+        incr swapped
+    }
+    puts "eco: $swapped cells on paths under 0 at SS swapped to SL for setup, $kept kept for their hold slack"
+    return $swapped
+}
+
+if {[info exists eco_flavour_hold_cost]} {
+    for {set round 0} {$round < 3 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {incr round} {
+        if {![swap_path_flavour_for_setup $eco_hold_margin $eco_flavour_hold_cost]} {
+            break
+        }
+    }
     puts "eco: setup WNS after the flavour swaps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 }
 
