@@ -182,15 +182,21 @@ if {[info exists eco_flavour_setup_cost]} {
 # took the wires of 3 nets up, so that the whole top was routed again.
 proc swap_path_flavour_for_setup {hold_margin hold_cost} {
     set path_cells {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    # under 0 strictly: the lockup latches borrow and read exactly 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max -0.05] {
         set end_inst ""
         set end [get_property $path endpoint]
         if {![$end is_top_level_port]} {
             set end_inst [get_full_name [$end instance]]
         }
+        set start [get_property $path startpoint]
+        set started 0
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[$pin is_top_level_port]} {
+            if {$pin eq $start} {
+                set started 1
+            }
+            if {!$started || [$pin is_top_level_port]} {
                 continue
             }
             set inst [sta::sta_to_db_inst [$pin instance]]
@@ -227,13 +233,10 @@ proc swap_path_flavour_for_setup {hold_margin hold_cost} {
     return $swapped
 }
 
-if {[info exists eco_flavour_hold_cost]} {
-    for {set round 0} {$round < 3 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {incr round} {
-        if {![swap_path_flavour_for_setup $eco_hold_margin $eco_flavour_hold_cost]} {
-            break
-        }
-    }
-    puts "eco: setup WNS after the flavour swaps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+# One pass: after a swap the swapped cells' nets lose their extracted parasitics until the
+# incremental route below, so the timing read in between is not to be trusted.
+if {[info exists eco_flavour_hold_cost] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    swap_path_flavour_for_setup $eco_hold_margin $eco_flavour_hold_cost
 }
 
 # After a round whose cells were routed, the new wires move hold by a few picoseconds, and a second
