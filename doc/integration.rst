@@ -66,6 +66,7 @@ The SDC files contain the clock, its uncertainty, the propagated clock, the case
 The top's views must be used with the tile views of the same build.
 The hand-off's tile Liberty files are written in the same way as the top's, so they differ from the flow's own (``build/lstm_tile/views``), which the top was built and signed off with and which the manifest lists among its sources.
 The tile's abstract is 49.032 x 142.560 um, with its 251 signal pins on M3 along its south edge and its supply pins on M6, and it obstructs M1 to M6 over the whole outline.
+It is copied from ``build/lstm_tile/views``, so it is the abstract that the top was built against.
 The tile views are needed only to read the top's netlist and GDS down to the tiles' cells, or to time the engine flat.
 
 Outline, pins and layers
@@ -89,7 +90,7 @@ No wire of the parent may cross the block.
 Inside, the tiles stand in a row along the north edge, the feeder strip runs through the middle, and the SRAMs stand in a row along the south edge.
 The engine's internal blockages (the rows cut around each SRAM and out of its pin channel, and the fence that holds the weight-read registers between the weight buffers) lie under that obstruction and do not appear in the abstract.
 
-.. list-table:: Signal pins (the LEF of runs/handoff_3.rst)
+.. list-table:: Signal pins (the LEF of release 1.0.1, runs/signoff_4.rst)
    :header-rows: 1
    :widths: 34 10 8 30 18
 
@@ -135,6 +136,7 @@ The engine's internal blockages (the rows cut around each SRAM and out of its pi
      - 0.192 um
 
 Every signal pin is 0.024 um wide and 0.216 um deep, at the die edge.
+The top's LEF of release 1.0.1 is byte for byte that of release 1.0, so no pin or supply strap has moved.
 The ``wgt_`` pins sit in the channel between the two weight buffers at the centre of the south edge, and the ``emb_`` and ``out_`` pins face the feeder strip.
 At the 0.48 um pitch of the other stream pins the 259 ``wgt_`` pins would need about 124 um, more than the 30 um channel, so they are placed on every second M5 track.
 
@@ -153,6 +155,7 @@ Keep-out
 The engine is placed in orientation R0, in which its pin sides and bump positions are given.
 Its origin must lie on a multiple of 0.048 um in x and y, because every pin centre lies on an M4 or M5 track of the platform's grid (0.012 um plus a multiple of 0.048 um from the origin) and must fall on a track of the parent.
 The figures of this section are kept in doc/keepout_figures.txt, and ``make handoff-keepout`` holds the abstracts in ``build/handoff`` to them (runs/keepout_1.rst).
+On the views of release 1.0.1 it passed all 67 items, 43 of the engine and 24 of the tile (runs/signoff_4.rst).
 
 Over the block
 ^^^^^^^^^^^^^^
@@ -190,9 +193,9 @@ Beside the block
 
 Because the tech LEF sets ``USEMINSPACING OBS OFF``, a router takes the obstruction at its full width and keeps the widest spacing of each layer from it.
 These are the wire distances in the table, and the parent's router keeps them without further settings.
-They are needed, because the engine's own wires under the obstruction come as close as 0.043 um to the south edge on M3, 0.048 um on M4 and 0.211 um to the west edge on M2 (``make handoff-keepout-edges``, runs/keepout_1.rst).
+They are needed, because the engine's own wires under the obstruction come as close as 0.043 um to the south edge on M3, 0.048 um on M4 and 0.211 um to the west edge on M2 in the layout of release 1.0 (``make handoff-keepout-edges``, runs/keepout_1.rst).
 
-The engine's rows end at its core, 4.32 um inside the outline, and no well, active or gate shape of the engine lies closer than 4.31 um to it (``make handoff-keepout-edges``).
+The engine's rows end at its core, 4.32 um inside the outline, and no well, active or gate shape of the engine lies closer than 4.31 um to it (``make handoff-keepout-edges``, runs/keepout_1.rst).
 The kit's rules alone would let the parent's cells come within one row (0.27 um) of the south and north edges, where the parent's M1 and M2 rails must stay 0.018 um clear of the obstruction, and within one site (0.054 um) of the west and east edges, where its rails end.
 The 2.0 um halo leaves room beyond that for the wires to the pins to drop from M4 and M5 to the parent's cells.
 The engine was routed and signed off with the same halo around its tiles, whose 251 pins face its feeder strip at 0.18 um on M3 (runs/signoff_3.rst), and it keeps a further pin channel of 8.0 um only beside its SRAMs.
@@ -219,7 +222,7 @@ Supply straps and bumps
 
 The supply pins are the 46 M9 straps of the Supply pins table.
 They stop 4.311 um inside the south and north edges, and the outermost straps lie 5.52 um inside the west edge and 10.416 um inside the east edge, under the M9 obstruction, where the parent cannot reach them from beside the block.
-They are joined only from above, through V9 from a bump pad at each position of signoff/lstm_engine_bumps.toml, and each of that file's 1,029 feed points a net lies on a strap of its own net in the abstract (runs/keepout_1.rst).
+They are joined only from above, through V9 from a bump pad at each position of signoff/lstm_engine_bumps.toml, and each of that file's 1,029 feed points a net lies on a strap of its own net in the abstract (runs/signoff_4.rst).
 The parent's own M8 and M9 mesh ends at the outline with the spacing above and must not be joined to the engine's straps in any other way, because the engine's drop figures assume ideal sources at its bumps (Static drop).
 
 The pads reach beyond the outline.
@@ -232,7 +235,7 @@ Two engines placed side by side need these distances between them on Pad even wh
 The bump pattern cannot be drawn as it stands.
 Over the SRAM row the rows are 17.5 um apart, which leaves 1.5 um between 16 um pads where 3.0 um is needed.
 Moving each bump onto a strap of its net also brings VDD and VSS bumps of one row onto straps 3.2 um apart, where their pads overlap (for example VSS at x = 71.12 um and VDD at x = 74.32 um in the row at y = 8.75 um).
-The check counts 904 VDD and VSS feed points at one height on straps less than 19 um apart (a pad and its spacing), on 32 pairs of straps (runs/keepout_1.rst).
+The check counts 904 VDD and VSS feed points at one height on straps less than 19 um apart (a pad and its spacing), on 32 pairs of straps (runs/signoff_4.rst).
 The chip's bump plan and the engine's bump file must therefore be brought to one pattern that the Pad rules allow, and the static drop analysed again on it, before the engine is placed.
 Until then the figures under Static drop rest on feed points that no drawn pad layout provides.
 The platform's GDS layer map also has no layer for Pad, and the chip must add one to stream its pads (runs/keepout_1.rst).
@@ -244,8 +247,8 @@ Inside the engine the rows are cut 2.0 um around each tile, and the tiles stand 
 The tile's 251 signal pins are 0.018 um wide, on M3 tracks of the south edge at 0.18 um pitch, and reach 0.216 um in.
 Its supply pins are 26 VDD and 26 VSS straps on M6, 0.288 um wide at 5.4 um pitch.
 The top was built against the tile abstract in ``build/lstm_tile/views``, which obstructs M1 to M6 over the whole outline and leaves M7 to M9 free for the top's M7 routing and straps and its M8 and M9 mesh.
-The tile abstract that ``make handoff`` writes ends its obstructions where the tile's shapes end, at x = 0.895 and 47.952 um and y = 141.503 um, and leaves strips of M1 to M6 free along the west, east and north edges.
-The check fails on it for that reason (runs/keepout_1.rst), and it passes only once the hand-off writes the tile's abstract as the tile views do.
+``make handoff`` copies that abstract into the hand-off, and the check passed all 24 of the tile's items on it (runs/signoff_4.rst).
+An abstract written afresh from the routed tile by ``write_abstract_lef`` would end its obstructions where the tile's shapes end, at x = 0.895 and 47.952 um and y = 141.503 um, and leave strips of M1 to M6 free along the west, east and north edges, which the check fails (runs/keepout_1.rst).
 
 Check
 ^^^^^
@@ -313,14 +316,14 @@ The check's limit on the spread of the 766 port registers is 41.65 ps.
 
 The Liberty files also carry a clock-tree path on ``clk``: the earliest and the latest arrival of each edge at any register clock pin of either level, counted from the ``clk`` pin with the 5% derate and the BUFx2_ASAP7_75t_R drive (runs/handoff_liberty_1.rst).
 
-.. table:: ``clk`` in the top's Liberty files (runs/handoff_liberty_1.rst), rise and fall
+.. table:: ``clk`` in the top's Liberty files of release 1.0.1 (runs/signoff_4.rst), rise and fall
 
    ======  ===============  =======================  =======================
    corner  pin capacitance  ``min_clock_tree_path``  ``max_clock_tree_path``
    ======  ===============  =======================  =======================
-   SS      3.76 fF          199.9 and 216.9 ps       545.9 and 574.6 ps
-   TT      4.01 fF          167.2 and 184.9 ps       419.1 and 446.4 ps
-   FF      4.40 fF          150.4 and 167.3 ps       358.7 and 386.6 ps
+   SS      3.76 fF          198.4 and 214.6 ps       551.6 and 581.6 ps
+   TT      4.01 fF          165.3 and 182.4 ps       422.8 and 444.6 ps
+   FF      4.40 fF          148.5 and 164.7 ps       355.9 and 383.0 ps
    ======  ===============  =======================  =======================
 
 The latest rise at SS is the insertion delay of 560.3 ps above less the 14.4 ps in which the BUFx2 drives the ``clk`` pin.
@@ -339,10 +342,10 @@ The minimum input and output delay is 0 ps.
 The budgets assume that each input is driven by a BUFx2_ASAP7_75t_R cell and that each output drives 10 fF.
 
 The resolved SDC files represent the mean arrival by the clock pin of the register nearest it, given as ``-reference_pin`` on every port delay.
-In ``lstm_engine_func.sdc`` this is ``u_embed_ring/g_group[10].entry_q[1][30]$_DFF_P_/CLK`` (runs/handoff_3.rst).
-In ``lstm_engine_shift.sdc`` it is ``u_sequencer/gate_s2[0]$_DFF_P_/CLK``, because in mode ``shift`` the session counts only 956 register clock pins, with a mean of 457.4 ps at SS in the flow's final report (runs/signoff_3.rst).
+In ``lstm_engine_func.sdc`` this is ``u_embed_ring/g_group[18].entry_q[0][86]$_DFF_P_/CLK`` (runs/signoff_4.rst).
+In ``lstm_engine_shift.sdc`` it is ``u_embed_input/waiting_q$_SDFF_PN0_/CLK``, because in mode ``shift`` the session counts only 956 register clock pins, with a mean of 463.1 ps at SS in the flow's final report (runs/signoff_4.rst).
 Against the 3 ns shift budgets the difference does not matter.
-Each build picks the register nearest its own mean, so these names differ from those of runs/handoff_2.rst.
+Each build picks the register nearest its own mean, so these names differ from those of release 1.0 (runs/handoff_3.rst).
 
 .. table:: The specification's port budgets, as in the resolved SDC files
 
@@ -376,7 +379,7 @@ A 5% cell derate on the engine would add 37 to 40 ps at SS to each clock-to-outp
 The parent applies its clock uncertainty at every check, those at the engine's inputs and at the registers that capture its outputs included, as the engine's SDC does with 25 ps for setup and 8 ps for hold.
 The engine's clock must be propagated to its ``clk`` pin in the parent's timing.
 With an ideal clock, sta takes the ``clk`` clock-tree paths off the arcs as if the engine's registers were clocked ideally: the minimum from the setup constraints and the maximum from the hold constraints and the clock-to-output delays (runs/handoff_liberty_1.rst).
-The outputs and the hold constraints then read early by up to the spread of the register arrivals, 346.0 ps at SS, which no margin covers.
+The outputs and the hold constraints then read early by up to the spread of the register arrivals, 353.2 ps at SS (runs/signoff_4.rst), which no margin covers.
 A clock-to-output arc holds the latest delay, and a parent's hold check reads it as the earliest too.
 For hold at a register that captures an engine output, the parent must therefore take the arc less the margin of the table below, which ``lstm_engine_margins.txt`` in the hand-off carries.
 
@@ -396,17 +399,18 @@ For hold at a register that captures an engine output, the parent must therefore
 Each margin is the widest gap between the latest and the earliest clock-to-output delay of one bit of the group, rising or falling, in the flat timing that the Liberty is written from, rounded up to whole picoseconds with 1 ps added for the table's interpolation at 10 fF.
 ``make handoff`` writes them for each build (scripts/handoff_margins.py), because they move with the build.
 Margins fixed on the build of release 1.0 were 2.7 ps short at SS and 1.2 ps short at FF for ``wgt_tready`` on the build of release 1.0.1 (runs/signoff_4.rst).
-That timing leaves ``scan_en`` free, so a gap can include paths that mode ``func`` does not time (``out_tdata``: a gap of 198.0 ps at SS, against 144.5 ps at the worst bit in the comparison).
+That timing leaves ``scan_en`` free, so a gap can include paths that mode ``func`` does not time (``out_tdata``: a gap of 189.2 ps at SS, against 139.7 ps at the worst bit in the comparison, runs/signoff_4.rst).
 No other figure needs a margin.
 
 ``make handoff-compare`` times the top's ports flat through both levels at SS and FF in mode ``func``, with both final netlists, the top's SPEF, the tile's SPEF on each copy and the project's constraints, derates and uncertainty.
 For each port group it takes the worst flat setup and hold constraint, the latest clock-to-output delay (``output``) and the earliest (``output_min``), and sets each against the arc of the same bit in the top's Liberty at that corner.
 It fails where the Liberty is optimistic by more than the group's margin, at a resolution of 0.1 ps.
 ``scan_en`` is held at 0 in that mode and is not compared.
-In runs/handoff_liberty_1.rst no setup, hold or ``output`` figure is optimistic, and the Liberty is at most 3.8 ps the more pessimistic (``wgt_tlast`` hold at SS, which the model times with ``scan_en`` free).
-Every ``output_min`` figure lies within its margin.
+On release 1.0.1 it passed all 64 figures (runs/signoff_4.rst).
+No setup, hold or ``output`` figure is optimistic, and the Liberty is at most 2.5 ps the more pessimistic (``wgt_tlast`` hold at SS, which the model times with ``scan_en`` free).
+Every ``output_min`` figure lies within its margin, the nearest being ``emb_tready`` at FF with 60.5 ps against 62.0 ps.
 
-.. list-table:: The Liberty against flat timing at SS and FF, ps (runs/handoff_liberty_1.rst)
+.. list-table:: The Liberty against flat timing at SS and FF, ps (release 1.0 in runs/handoff_liberty_1.rst, release 1.0.1 in runs/signoff_4.rst)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -418,8 +422,8 @@ Every ``output_min`` figure lies within its margin.
      - flat 5.4 to 41.4 the greater
      - flat 25.8 to 75.9 the greater
      - not compared
-   * - this hand-off
-     - Liberty 0.0 to 3.8 the greater
+   * - release 1.0.1
+     - Liberty 0.0 to 2.5 the greater
      - Liberty 0.1 to 0.2 the greater
      - within the margins above
 
@@ -599,6 +603,8 @@ Open items
 ----------
 
 signoff/pending is empty, so no row below is a check of the sign-off command or of the project's scripts.
+The placement and tree stages are now repeatable (runs/repeat_1.rst), and a second run of the flow matched the release build stage by stage through the top's global route and the tile's final stage (runs/signoff_4.rst).
+The top's detailed route and the stages after it were not run twice.
 
 .. list-table::
    :header-rows: 1
@@ -607,18 +613,18 @@ signoff/pending is empty, so no row below is a check of the sign-off command or 
    * - item
      - best figure
      - run
-   * - builds not repeatable at a fixed thread count
-     - 62,582, 62,587 and 62,642 cells at global route in the three clean builds, hold at SS +6.6, +6.8 and +5.3 ps. The detailed placer's ``optimize_mirroring`` mirrors one instance more or fewer from byte-identical input databases (19,586 instances at ``4_place`` in the first build against 19,585 in the others, and 25,919 against 25,918 in the clock-tree stage of the second and third). The flow is unchanged, so a later build may need a different ECO round and give slightly different figures.
-     - runs/signoff_1.rst, runs/signoff_2.rst, runs/signoff_3.rst
    * - incremental ECO route
-     - Stopped on DRT-1231 at an untouched scan pin in five runs. After a round that changes cells the flow routes the whole top again from its guides (2,128 s and 0 violations in runs/signoff_2.rst). The round of runs/signoff_3.rst swapped flavours only and routed nothing. The cause inside the router is not known.
-     - runs/signoff_2.rst, runs/signoff_3.rst
+     - Stopped on DRT-1231 at an untouched scan pin in five runs. After a round that changes cells the flow routes the whole top again from its guides (2,128 s and 0 violations in runs/signoff_2.rst). The round of runs/signoff_3.rst swapped flavours only and routed nothing. The round of release 1.0.1 also swapped flavours only (50 registers and 7 cells to R for hold, one driver to SL for slew and 6 cells to SL for setup) and routed nothing. The cause inside the router is not known.
+     - runs/signoff_2.rst, runs/signoff_3.rst, runs/signoff_4.rst
    * - the flow's tile views inside the top
      - Optimistic against flat timing by up to 84.7 ps for setup at the tile inputs and 82.4 ps for hold at the tile outputs at SS, so the top's sign-off reads more slack there than flat timing finds. Flat timing passes every path through a tile pin (smallest slack 10.0 ps for hold at SS). The flow is unchanged.
      - runs/handoff_liberty_1.rst
-   * - keep-out around the engine
-     - not measured
-     -
+   * - hold at the engine's outputs in the top's Liberty
+     - The clock-to-output arcs hold the latest delay, so a parent's hold check must take each arc less the margin of ``lstm_engine_margins.txt``, up to 191.0 ps at SS and 95.0 ps at FF on ``out_tdata`` (Liberty against flat timing).
+     - runs/signoff_4.rst
+   * - bump pattern
+     - Cannot be drawn as 16 um pads. Over the SRAM row the rows are 17.5 um apart, which leaves 1.5 um between pads against the 3.0 um of the Pad spacing rule, and VDD and VSS feed points lie on straps 3.2 um apart. The chip's bump plan and the engine's bump file must be brought to one pattern that the rules allow, and the static drop analysed again on it.
+     - runs/keepout_1.rst
 
 Sign-off's DRC ran on 310 of the die's 1,550 windows with 0 violations, and it did not judge the 164,293 markers in the 18 rules that stock blocks also break (runs/signoff_3.rst).
 Its LVS traced the metal and vias to the cells' pins and extracted no device, because the kit has no LVS deck.
