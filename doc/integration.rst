@@ -7,14 +7,16 @@ Each engine contains eight copies of the hardened tile ``lstm_tile``, one per LS
 Seen from outside it has one clock, one synchronous reset, three AXI4-Stream ports, one supply pair and sixteen scan chains.
 Port behaviour is defined in the Interface document and the design in the Specification.
 
-Both levels are signed off on the third clean build (runs/signoff_3.rst), which ``make signoff`` ran from commit 17523c7 without a stop.
-Its tile gave SIGNOFF PASS with 27 checks, its top gave SIGNOFF PASS with 29 checks and nothing pending, and every script of the project passed.
-The release runs of the sign-off command on the same build passed at both levels (28 checks for the tile, 30 for the top), and this build is release 1.0.
-The top's ECO round in that build changed only cell flavours and needed no routing, so the routed top is the first route with those swaps.
-The views were written from that build (runs/handoff_3.rst).
+Both levels are signed off on the build of release 1.0.1 (runs/signoff_4.rst).
+It is a clean build of the frozen design from commit 1058ee3, in which the top missed setup by 6.7 ps from ``scan_in[12]`` into the SI pin of a scan flip-flop.
+The top's ECO round and the sign-off part of the build were run again at commit cafedfd, whose ECO round repairs such misses by flavour swaps.
+The tile gave SIGNOFF PASS with 27 checks, the top gave SIGNOFF PASS with 29 checks and nothing pending, and every script of the project passed.
+The release run of the sign-off command on the tile of this build passed with 28 checks.
+The top's ECO round changed only cell flavours and needed no routing, so the routed top is the first route with those swaps.
+The views were written from that build (runs/signoff_4.rst).
 Each figure names the run that made it.
 A figure without a run is the specification's target or a setting of the flow.
-These figures supersede those of runs/signoff_2.rst, runs/handoff_2.rst and the earlier runs.
+These figures supersede those of release 1.0 (runs/signoff_3.rst, runs/handoff_3.rst) and the earlier runs.
 
 Views
 -----
@@ -198,7 +200,7 @@ They are needed, because the engine's own wires under the obstruction come as cl
 The engine's rows end at its core, 4.32 um inside the outline, and no well, active or gate shape of the engine lies closer than 4.31 um to it (``make handoff-keepout-edges``, runs/keepout_1.rst).
 The kit's rules alone would let the parent's cells come within one row (0.27 um) of the south and north edges, where the parent's M1 and M2 rails must stay 0.018 um clear of the obstruction, and within one site (0.054 um) of the west and east edges, where its rails end.
 The 2.0 um halo leaves room beyond that for the wires to the pins to drop from M4 and M5 to the parent's cells.
-The engine was routed and signed off with the same halo around its tiles, whose 251 pins face its feeder strip at 0.18 um on M3 (runs/signoff_3.rst), and it keeps a further pin channel of 8.0 um only beside its SRAMs.
+The engine was routed and signed off with the same halo around its tiles, whose 251 pins face its feeder strip at 0.18 um on M3 (runs/signoff_4.rst), and it keeps a further pin channel of 8.0 um only beside its SRAMs.
 
 .. table:: Signal pins at the outline
 
@@ -243,7 +245,7 @@ The platform's GDS layer map also has no layer for Pad, and the chip must add on
 Tile
 ^^^^
 
-Inside the engine the rows are cut 2.0 um around each tile, and the tiles stand 9.94 to 10.04 um apart (runs/signoff_3.rst).
+Inside the engine the rows are cut 2.0 um around each tile, and the tiles stand 9.94 to 10.04 um apart (runs/signoff_4.rst).
 The tile's 251 signal pins are 0.018 um wide, on M3 tracks of the south edge at 0.18 um pitch, and reach 0.216 um in.
 Its supply pins are 26 VDD and 26 VSS straps on M6, 0.288 um wide at 5.4 um pitch.
 The top was built against the tile abstract in ``build/lstm_tile/views``, which obstructs M1 to M6 over the whole outline and leaves M7 to M9 free for the top's M7 routing and straps and its M8 and M9 mesh.
@@ -281,15 +283,15 @@ Inside the engine a trunk runs from the clock pin along the feeder strip to each
 The top's registers are delayed to arrive with the tiles' registers, and each SRAM is clocked from a copy of the ungated register leaf nearest its clock pin.
 ``make measure-clock-tree`` times the clock flat through both levels, with the final netlists and SS parasitics of both levels.
 
-.. table:: Clock arrivals at SS, flat through both levels, late arrival with the 5% derate (runs/signoff_3.rst)
+.. table:: Clock arrivals at SS, flat through both levels, late arrival with the 5% derate (runs/signoff_4.rst)
 
    ===================================================  =========================  ===============================================================================
    figure                                               the specification's limit  measured
    ===================================================  =========================  ===============================================================================
-   insertion delay, ``clk`` pin to the latest register  595 ps                     560.3 ps at ``u_embed_ring/g_group[21].entry_q[0][0]`` (early arrival 483.1 ps)
-   skew between any two registers                       100 ps                     95.3 ps, from 465.0 ps at ``u_sequencer/zero_s3[5]`` to 560.3 ps
-   tile registers                                                                  480.8 to 534.5 ps, 38.9 ps within each tile
-   scan lockup latches, left out of the skew                                       241.8 to 256.4 ps
+   insertion delay, ``clk`` pin to the latest register  595 ps                     566.0 ps at ``u_output_reader/fifo_q[1][47]`` (early arrival 488.7 ps)
+   skew between any two registers                       100 ps                     89.3 ps, from 476.7 ps at ``g_column[5].u_bank_feeder/parity_s3`` to 566.0 ps
+   tile registers                                                                  478.9 to 532.4 ps, 38.9 ps within each tile
+   scan lockup latches, left out of the skew                                       240.1 to 254.1 ps
    ===================================================  =========================  ===============================================================================
 
 All 36,631 clock sinks are reached from ``clk``.
@@ -301,14 +303,14 @@ The port budgets count from the mean clock arrival at the top's registers, as fo
 The parent's clock tree should therefore treat the ``clk`` pin as a sink whose insertion delay is that mean, so that the engine's registers are clocked with those of the NoC and the HBM controller.
 The mean is taken midway between early and late arrival over the top's 14,261 register clock pins, whose arrivals the top's tree balances to the tiles'.
 
-.. table:: Clock arrival at the top's registers, midway between early and late (runs/signoff_3.rst)
+.. table:: Clock arrival at the top's registers, midway between early and late (runs/signoff_4.rst)
 
    ======  ========  ============================  ======================================
    corner  mean      earliest and latest register  port registers, furthest from the mean
    ======  ========  ============================  ======================================
-   SS      488.2 ps  243.6 and 522.9 ps            38.9 ps
-   TT      373.7 ps  not reported                  27.0 ps
-   FF      312.0 ps  185.6 and 335.7 ps            20.8 ps
+   SS      488.3 ps  241.1 and 527.3 ps            36.1 ps
+   TT      373.9 ps  not reported                  28.3 ps
+   FF      312.2 ps  182.8 and 338.3 ps            24.3 ps
    ======  ========  ============================  ======================================
 
 The means and the port registers' spread come from sign-off's clock check, and the earliest and latest registers from the flow's final report.
@@ -326,7 +328,7 @@ The Liberty files also carry a clock-tree path on ``clk``: the earliest and the 
    FF      4.40 fF          148.5 and 164.7 ps       355.9 and 383.0 ps
    ======  ===============  =======================  =======================
 
-The latest rise at SS is the insertion delay of 560.3 ps above less the 14.4 ps in which the BUFx2 drives the ``clk`` pin.
+The latest rise at SS is the insertion delay of 566.0 ps above less the 14.4 ps in which the BUFx2 drives the ``clk`` pin.
 The models of release 1.0 carried ``max_clock_tree_path`` values below the latest register (179.5 ps at FF, a fall of 218.2 ps at TT).
 ``write_timing_model`` chooses the latest sink by its latency including the clock-tree path of a block model inside it, but writes the arrival at that block's clock pin alone.
 At TT the latest fall went to ``u_tile_0/clk`` at 218.2 ps, whose tile model adds 196.9 ps (415.1 ps in all against 411.5 ps at the latest top register), and the latest rise to the top register ``u_embed_ring/g_group[21].entry_q[0][0]`` at 392.5 ps (runs/handoff_liberty_1.rst).
@@ -361,7 +363,7 @@ Each build picks the register nearest its own mean, so these names differ from t
    =========================  ========================  ==============  ===============  ====================
 
 Inside the engine each ``wgt_`` input and ``out_tready`` reaches a flip-flop through at most two gates, and every output comes from a flip-flop, except ``out_tdata`` and ``out_tlast``, which pass one multiplexer with a registered select (Specification, section Logic behind the top ports).
-Sign-off's slack check passed every port path of the signed-off top in both modes at SS, TT and FF (runs/signoff_3.rst).
+Sign-off's slack check passed every port path of the signed-off top in both modes at SS, TT and FF (runs/signoff_4.rst).
 
 Liberty against flat timing
 ---------------------------
@@ -440,17 +442,17 @@ The tile's Liberty inside the top
 It sets the worst slack through each tile pin under a tile model against the flat slack through the same pin (scripts/tile_pin_compare.tcl).
 A positive figure below is slack that the tile model shows and the flat timing does not have.
 
-.. table:: Largest excess of slack under a tile model over flat slack, at any pin of any tile copy, ps (runs/handoff_liberty_1.rst)
+.. table:: Largest excess of slack under a tile model over flat slack, at any pin of any tile copy, ps (release 1.0.1, runs/signoff_4.rst)
 
    ======================  ======  ==============  =============  ===============  ==============
    tile model              corner  inputs, setup   inputs, hold   outputs, setup   outputs, hold
    ======================  ======  ==============  =============  ===============  ==============
-   flow's views            SS      84.7            21.1           18.1             82.4
-   flow's views            FF      48.2            11.8           16.8             48.1
-   hand-off's Liberty      SS      75.1            -11.6          -20.0            131.0
-   hand-off's Liberty      FF      39.5            -2.1           -11.3            69.9
-   smallest flat slack     SS      142.6           102.1          120.9            10.0
-   smallest flat slack     FF      400.4           13.8           218.9            17.3
+   flow's views            SS      97.9            21.3           18.2             82.2
+   flow's views            FF      55.0            11.7           17.9             49.3
+   hand-off's Liberty      SS      88.3            -11.4          -20.0            131.1
+   hand-off's Liberty      FF      46.3            -2.3           -6.8             70.0
+   smallest flat slack     SS      127.5           104.4          120.5            5.6
+   smallest flat slack     FF      401.1           16.8           217.1            4.7
    ======================  ======  ==============  =============  ===============  ==============
 
 The flow's tile views are optimistic inside the top, so the top's sign-off reads more slack than the paths through the tile pins have.
@@ -469,7 +471,7 @@ Over the SRAM row the M5 straps run at 2.7 um pitch, half the core pitch, and a 
 The M5 straps are doubled in the same way over the weight-read fence.
 
 The mesh is fed only at bump positions on M9, which the chip's bump plan must match.
-signoff/lstm_engine_bumps.toml lists them, written from the floorplan by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl), and the sign-off run of runs/signoff_3.rst used that file unchanged.
+signoff/lstm_engine_bumps.toml lists them, written from the floorplan by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl), and the sign-off run of runs/signoff_4.rst used that file unchanged.
 
 .. table:: Bump positions on M9, relative to the engine's origin
 
@@ -494,14 +496,14 @@ The specification limits static drop to 3% per rail for both levels together, co
 It is shared as 2.4% for the top, from the bumps to the tile pins and the top's cells, and 0.6% inside the tile.
 The analysis uses 12 mW for each fakeram7_256x256 and 6 mW for each fakeram_256x128, which are estimates, so the top's figures are estimates too.
 
-.. table:: Static drop at sign-off (runs/signoff_3.rst)
+.. table:: Static drop at sign-off (runs/signoff_4.rst)
 
    ==============  =====  ===============================================================================
    level           share  worst drop
    ==============  =====  ===============================================================================
-   top (estimate)  2.4%   0.746% on VDD at ``u_wbuf_1/u_ram`` and 0.727% on VSS at ``u_bank_1/hold12540``
+   top (estimate)  2.4%   0.746% on VDD and 0.709% on VSS, both at ``u_wbuf_1/u_ram``
    tile            0.6%   0.466% on VDD and 0.458% on VSS
-   both, added     3%     1.21% on VDD and 1.18% on VSS
+   both, added     3%     1.21% on VDD and 1.17% on VSS
    ==============  =====  ===============================================================================
 
 The two shares take the whole 3%, so the budget leaves the parent nothing.
@@ -513,24 +515,24 @@ Power
 -----
 
 Standard-cell power was measured at TT by ``make measure`` (scripts/power_ratio.tcl) on the final netlists and typical parasitics of the signed-off build.
-The activity comes from the testbench's runs on the RTL at H = 32, replayed on the gate-level netlists (``make gate-activity``), with 99.2% of the 334,340 net drivers annotated in each case.
+The activity comes from the testbench's runs on the RTL at H = 32, replayed on the gate-level netlists (``make gate-activity``), with 99.2% of the 333,955 net drivers annotated in each case.
 Each case is measured over a window of 1,865 ns, about one step, and the tiles' cells are counted in each copy.
 The SRAMs are reported apart and rest on the kit's typical-only models, so their figure is an estimate.
 
-.. table:: Power at TT (runs/signoff_3.rst)
+.. table:: Power at TT (runs/signoff_4.rst)
 
    ============  ======================================================  ==============  ==================  =========================  ================
    case          testbench run                                           standard cells  share of full load  the specification's limit  SRAMs (estimate)
    ============  ======================================================  ==============  ==================  =========================  ================
-   full load     ``workload``, eight layers, four slots, ten steps       110.3 mW        100%                                           33.6 mW
-   partial load  ``partial``, four layers, slots 0 and 1, eight steps    41.3 mW         37.4%               40%                        33.6 mW
-   idle          ``idle``, configured, clock running and nothing queued  7.9 mW          7.1%                15%                        33.6 mW
+   full load     ``workload``, eight layers, four slots, ten steps       110.4 mW        100%                                           33.6 mW
+   partial load  ``partial``, four layers, slots 0 and 1, eight steps    41.4 mW         37.5%               40%                        33.6 mW
+   idle          ``idle``, configured, clock running and nothing queued  8.0 mW          7.3%                15%                        33.6 mW
    ============  ======================================================  ==============  ==================  =========================  ================
 
 Both ratios meet the specification's limits.
-At full load the standard-cell figure is 66.2 mW internal, 43.5 mW switching and 0.5 mW leakage.
+At full load the standard-cell figure is 66.3 mW internal, 43.5 mW switching and 0.5 mW leakage.
 No power was measured at SS or FF.
-On the final netlists 97.4% of the engine's 36,605 flip-flops sit behind a clock gate, and SLVT cells are 3.6% of its 332,458 cells (runs/signoff_3.rst).
+On the final netlists 97.4% of the engine's 36,605 flip-flops sit behind a clock gate, and SLVT cells are 3.6% of its 332,073 cells (runs/signoff_4.rst).
 
 Scan
 ----
@@ -538,7 +540,7 @@ Scan
 The engine uses full scan with the kit's SDFH scan flip-flops, swapped in and stitched by the flow.
 ``scan_en`` is also the test enable of every clock gate, so all gates are open while it is high, and it must be held low in mission mode.
 
-.. list-table:: Scan chains on the final netlists (runs/signoff_3.rst)
+.. list-table:: Scan chains on the final netlists (runs/signoff_4.rst)
    :header-rows: 1
    :widths: 30 70
 
@@ -565,11 +567,11 @@ The engine uses full scan with the kit's SDFH scan flip-flops, swapped in and st
 
 The flip-flops' only output is inverted and feeds the next flip-flop's SI, which is why the polarity follows the chain length.
 A lockup latch sits where each chain enters its tile, because the tile's registers are clocked later than the top's.
-The latches hang on the tiles' trunk nets and are clocked 241.8 to 256.4 ps after the pin at SS.
+The latches hang on the tiles' trunk nets and are clocked 240.1 to 254.1 ps after the pin at SS (runs/signoff_4.rst).
 
-``make scan-shift-engine`` shifted two seeds through all sixteen chains of the final netlists in 4,642 shift cycles and passed, and ``make scan-shift-tile`` passed on both tile chains (runs/signoff_3.rst).
+``make scan-shift-engine`` shifted two seeds through all sixteen chains of the final netlists in 4,642 shift cycles and passed, and ``make scan-shift-tile`` passed on both tile chains in 2,860 shift cycles (runs/signoff_4.rst).
 The shift simulation checks the chains' order and polarity, not their timing.
-Sign-off timed mode ``shift`` with 4,496.0 ps of setup slack at SS and 2.1 ps of hold slack at FF on the same top.
+Sign-off timed mode ``shift`` with 4,483.7 ps of setup slack at SS and 2.0 ps of hold slack at FF on the same top.
 
 Reset
 -----
@@ -597,7 +599,7 @@ A weight beat offered in that cycle is discarded.
 Until a configuration packet has been applied, the engine accepts and discards all weight beats with ``wgt_tready`` high, which realigns a weight source that was not reset with it.
 A weight source must therefore finish any sequence it had started, through its ``wgt_tlast``, before the configuration packet is accepted.
 
-``make reset-x`` held ``rst_n`` low for the minimum 4 cycles in a four-state RTL simulation and sampled the 28 control outputs over 4,803 cycles from the cycle in which the reset takes effect, and none was unknown (runs/signoff_3.rst).
+``make reset-x`` held ``rst_n`` low for the minimum 4 cycles in a four-state RTL simulation and sampled the 28 control outputs over 4,803 cycles from the cycle in which the reset takes effect, and none was unknown (runs/signoff_4.rst).
 
 Open items
 ----------
@@ -617,8 +619,8 @@ The top's detailed route and the stages after it were not run twice.
      - Stopped on DRT-1231 at an untouched scan pin in five runs. After a round that changes cells the flow routes the whole top again from its guides (2,128 s and 0 violations in runs/signoff_2.rst). The round of runs/signoff_3.rst swapped flavours only and routed nothing. The round of release 1.0.1 also swapped flavours only (50 registers and 7 cells to R for hold, one driver to SL for slew and 6 cells to SL for setup) and routed nothing. The cause inside the router is not known.
      - runs/signoff_2.rst, runs/signoff_3.rst, runs/signoff_4.rst
    * - the flow's tile views inside the top
-     - Optimistic against flat timing by up to 84.7 ps for setup at the tile inputs and 82.4 ps for hold at the tile outputs at SS, so the top's sign-off reads more slack there than flat timing finds. Flat timing passes every path through a tile pin (smallest slack 10.0 ps for hold at SS). The flow is unchanged.
-     - runs/handoff_liberty_1.rst
+     - Optimistic against flat timing by up to 97.9 ps for setup at the tile inputs and 82.2 ps for hold at the tile outputs at SS, so the top's sign-off reads more slack there than flat timing finds. Flat timing passes every path through a tile pin (smallest slack 4.7 ps for hold at FF). The flow is unchanged.
+     - runs/handoff_liberty_1.rst, runs/signoff_4.rst
    * - hold at the engine's outputs in the top's Liberty
      - The clock-to-output arcs hold the latest delay, so a parent's hold check must take each arc less the margin of ``lstm_engine_margins.txt``, up to 191.0 ps at SS and 95.0 ps at FF on ``out_tdata`` (Liberty against flat timing).
      - runs/signoff_4.rst
@@ -626,7 +628,7 @@ The top's detailed route and the stages after it were not run twice.
      - Cannot be drawn as 16 um pads. Over the SRAM row the rows are 17.5 um apart, which leaves 1.5 um between pads against the 3.0 um of the Pad spacing rule, and VDD and VSS feed points lie on straps 3.2 um apart. The chip's bump plan and the engine's bump file must be brought to one pattern that the rules allow, and the static drop analysed again on it.
      - runs/keepout_1.rst
 
-Sign-off's DRC ran on 310 of the die's 1,550 windows with 0 violations, and it did not judge the 164,293 markers in the 18 rules that stock blocks also break (runs/signoff_3.rst).
+Sign-off's DRC ran on 310 of the die's 1,550 windows with 0 violations, and it did not judge the 164,227 markers in the 18 rules that stock blocks also break (runs/signoff_4.rst).
 Its LVS traced the metal and vias to the cells' pins and extracted no device, because the kit has no LVS deck.
 
 Estimates from the SRAM models
@@ -635,9 +637,9 @@ Estimates from the SRAM models
 The kit's fakeram macros have a typical view only (0.7 V, 25 C) and no layout.
 The following figures rest on them or on the macro power estimates and are estimates:
 
-* the SRAMs' power of 33.6 mW in each load case (runs/signoff_3.rst),
-* the sign-off command's power figure for the top, 177.2 mW under the workload at TT, of which 159.3 mW is in the macros, each tile counted at the 6.566 mW of its own run (runs/signoff_3.rst),
-* the top's static drop, 0.746% on VDD and 0.727% on VSS (runs/signoff_3.rst),
+* the SRAMs' power of 33.6 mW in each load case (runs/signoff_4.rst),
+* the sign-off command's power figure for the top, 177.3 mW under the workload at TT, of which 159.3 mW is in the macros, each tile counted at the 6.566 mW of its own run (runs/signoff_4.rst),
+* the top's static drop, 0.746% on VDD and 0.709% on VSS (runs/signoff_4.rst),
 * the timing of every path into or out of an SRAM at SS and FF, which is covered by a 10% derate on the macros in place of a corner model.
 
 The port arcs of the top's Liberty start or end at flip-flops and pass through no SRAM, so the Liberty does not rest on those models.
