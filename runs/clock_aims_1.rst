@@ -66,3 +66,41 @@ At the tree stage, on the 4_global database of runs/signoff_3.rst (flow of commi
    * - cells
      - 61,523
      - 61,461
+
+On the routed top
+-----------------
+
+The release 1.0.1 build (runs/signoff_4.rst) ran this tree stage from a clean checkout.
+
+.. list-table:: Routed top, before and after
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (aim)
+     - runs/signoff_3.rst
+     - second build of 1.0
+     - runs/signoff_4.rst
+   * - skew, flat at SS (at most 95 ps)
+     - 95.3 ps
+     - 97.2 ps
+     - 89.3 ps
+   * - port-register spread, sign-off at SS (at most 39.65 ps)
+     - 38.9 ps
+     - 39.86 ps
+     - 36.1 ps
+   * - insertion delay, flat at SS (at most 595 ps)
+     - 560.3 ps
+     - 560.8 ps
+     - 566.0 ps
+
+::
+
+   PASS clock_skew: 89.3 ps from 476.7 at g_column[5].u_bank_feeder/parity_s3$_DFF_P_/CLK to 566.0 at u_output_reader/fifo_q[1][47]$_DFFE_PP_/CLK, limit 100.0
+   port_skew/func/SS/clk  0.036054 ns (at most 0.04165), u_output_reader/stage_data_q[65]$_DFFE_PP_/CLK at 0.5244, mean 0.4883
+
+Both aims are met.
+The early end of the skew rose by 11.7 ps, but the late end moved 5.7 ps later (``u_output_reader/fifo_q[1][47]``), so the skew gained 6.0 ps.
+The port-register spread is now set by a register after the mean, and the early ones that set it before lie inside it.
+The late end was not aimed at, because at the tree stage it sits on a different branch (``g_column[5].u_bank_feeder``, up to 63 ps after the mean on placement estimates) than on the routed top, so a late aim there would pull the wrong registers.
+The insertion delay rose by 5.7 ps with the late end and stays 29 ps inside its limit.
+Hold at FF after the tree stage stayed at -0.9 ps, and the routed top closed at +2.0 ps.

@@ -43,3 +43,16 @@ The tile's detailed placement and tree stage ran once with the fix at 14 threads
 ``make compare-builds REPEAT_BUILD=<folder>`` compares every stage database, netlist, guide file, abstract and timing view of a second build folder with the first, byte for byte (scripts/compare_builds.sh; GDS and SPEF carry their date and are left out).
 ``make compare-builds-fault`` shows it failing on a changed database (tests/cases/compare_builds) and runs in CI.
 The stage-by-stage comparison of the release build with a second run is in runs/signoff_4.rst.
+
+The second run
+--------------
+
+``make signoff-flow SIGNOFF_FLOW_ENGINE=engine-grt`` from commit 07c093a, in a checkout of its own with an empty build folder at make signoff's thread counts, ran from 06:52 to 07:40 UTC.
+The clean build of release 1.0.1 (runs/signoff_4.rst, commit 1058ee3, the same flow) then matched it in all 30 stage outputs that it holds: every stage of the tile through 6_final with both sets of views, and the top through 5_2_grt.
+
+::
+
+   PASS compare_builds: 30 stage outputs the same
+
+The first comparison found the two 1_synth.v netlists different only in their source attributes, which name the checkout's path, so scripts/compare_builds.sh now compares netlists without them.
+The top's detailed route, final stage and ECO round were not run twice.

@@ -408,3 +408,53 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      -
      -
      - handoff_liberty_1.rst
+   * - path_classes_1
+     - lstm_engine
+     - worst setup (SS) and hold (FF) slack of each path class, flat through both levels, on the build of signoff_3: flip-flop to flip-flop +32.8 and +2.1 ps, inputs +10.4 and +10.8 ps, into the SRAMs +18.0 and +2.4 ps, lockup latches borrowing up to 88.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - path_classes_1.rst
+   * - repeat_1
+     - lstm_engine
+     - detailed placement and tree stage twice from the 4_global database of signoff_3 at 6 threads, with the mirroring decided in a single-threaded child: byte-equal 4_place, 5_1_cts_tree and 5_1_cts (before: 19,585 against 19,586 instances mirrored)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - repeat_1.rst
+   * - clock_aims_1
+     - lstm_engine
+     - tree stage with early registers held to 32 ps (port registers 28 ps) of the mean: earliest register 46.5 to 33.9 ps ahead at the end of the stage; on the routed top of signoff_4 skew 89.3 ps and port-register spread 36.1 ps
+     - 0.0 (tree)
+     - 0
+     - -0.9 (FF, tree)
+     - 
+     - 
+     - 
+     - clock_aims_1.rst
+   * - keepout_1
+     - both
+     - keep-out worked out from the hand-off abstract of signoff_3 and checked by ``make handoff-keepout``: 67 of 67 items once the tile's abstract is the one the top was built with; bump pattern cannot be drawn as 16 um pads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - keepout_1.rst
+   * - signoff_4
+     - both
+     - release 1.0.1: clean ``make signoff`` (commit 1058ee3), 2 h 26 min, tile SIGNOFF PASS (27 checks), top SIGNOFF FAIL on one SI setup path (-6.7 ps); ECO round and sign-off part run again from the routed top at commit cafedfd (6 cells to SL, no routing): top SIGNOFF PASS (29 checks), every project script passed; stages equal to a second run through the top's global route
+     - 0.0 (top final)
+     - 0
+     - +2.0 (FF, top final)
+     - 0
+     - 0
+     - 9,124 (top)
+     - signoff_4.rst
