@@ -11,7 +11,7 @@ Both levels are signed off on the build of release 1.0.1 (runs/signoff_4.rst).
 It is a clean build of the frozen design from commit 1058ee3, in which the top missed setup by 6.7 ps from ``scan_in[12]`` into the SI pin of a scan flip-flop.
 The top's ECO round and the sign-off part of the build were run again at commit cafedfd, whose ECO round repairs such misses by flavour swaps.
 The tile gave SIGNOFF PASS with 27 checks, the top gave SIGNOFF PASS with 29 checks and nothing pending, and every script of the project passed.
-The release run of the sign-off command on the tile of this build passed with 28 checks.
+The release runs of the sign-off command on this build passed with 28 checks on the tile and 30 on the top.
 The top's ECO round changed only cell flavours and needed no routing, so the routed top is the first route with those swaps.
 The views were written from that build (runs/signoff_4.rst).
 Each figure names the run that made it.
