@@ -78,7 +78,7 @@ The hand-off target is `make handoff` on a build folder that `make signoff` fill
 - The flow's own tile Liberty (build/lstm_tile/views), which the top's sign-off reads, is optimistic inside the top by up to 97.9 ps for setup at the tile inputs and 82.2 ps for hold at the tile outputs at SS. Flat timing passes every path through a tile pin, with at least 4.7 ps of hold slack at FF, and the flow's views are unchanged (runs/handoff_liberty_1.rst, runs/signoff_4.rst, doc/integration.rst).
 - The top's Liberty holds the latest clock-to-output delay only, so a parent's hold check at an engine output must take the margins that the hand-off carries (doc/integration.rst, Liberty against flat timing). Output tables away from 10 fF and the TT corner were not compared against flat timing.
 - The bump pattern of the static-drop check cannot be drawn as 16 um pads, because the rows over the SRAMs are 17.5 um apart and VDD and VSS feed points sit on straps 3.2 um apart (runs/keepout_1.rst). The bump plan and the static drop need redoing before the engine is placed.
-- `make engine-eco` calls `make engine-gds engine-timing` without the caller's `-o` options, so a rerun from a kept routed database must make those separately (runs/signoff_4.rst).
+- `make engine-eco` resumed from a kept routed database: make hands no `-o` option to its sub-make, so the kept files are named again in `RESUME_OLD` (`make -o F engine-eco RESUME_OLD=F`).
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,768 synthesized, 33,727 routed) stays above the requirements' 24,000. The specification plans the synthesized counts (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
 
