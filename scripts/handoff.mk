@@ -103,32 +103,54 @@ $(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,
 
 # top's Liberty against flat timing
 # Each corner's flat session is the project's own (scripts/flat_session.tcl) in functional mode,
-# with both final netlists, the top's SPEF and the tile's own for every copy.
+# with both final netlists, the top's SPEF and the tile's own for every copy. Each corner is timed
+# at the budgets' 10 fF and again at two loads of the Liberty's own index, 2.88 fF and 46.08 fF,
+# which lie inside the tables on either side of 10 fF without being their end points. There the
+# table's stored values are read without interpolation.
 HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
-HANDOFF_TOP_LIBERTY = $(HANDOFF)/lstm_engine/lstm_engine_slow.lib $(HANDOFF)/lstm_engine/lstm_engine_fast.lib
+HANDOFF_COMPARE_CORNERS = SS TT FF
+HANDOFF_COMPARE_LOADS = 2.88 46.08
+handoff_top_liberty = $(HANDOFF)/lstm_engine/lstm_engine_$(call measure_role,$(1)).lib
+HANDOFF_TOP_LIBERTY = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(call handoff_top_liberty,$(corner)))
 HANDOFF_FLAT_INPUTS = $(MEASURE_ENGINE_NETLIST) $(MEASURE_TILE_NETLIST) \
-                      $(foreach corner,SS FF,$(call measure_spef,lstm_engine,$(corner)) $(call measure_spef,lstm_tile,$(corner)))
+                      $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(call measure_spef,lstm_engine,$(corner)) $(call measure_spef,lstm_tile,$(corner)))
+HANDOFF_COMPARE_REPORTS = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_COMPARE)/ports_$(corner)_paths.rpt \
+                            $(foreach load,$(HANDOFF_COMPARE_LOADS),$(HANDOFF_COMPARE)/ports_$(corner)_$(load)_paths.rpt))
 
+# The stem is the corner, or the corner and the output load in fF.
 $(HANDOFF_COMPARE)/ports_%_paths.rpt: $(HANDOFF_FLAT_INPUTS) scripts/handoff_ports.tcl scripts/flat_session.tcl \
-                                      flow/constraints/lstm_engine.sdc
+                                      scripts/port_figures.tcl flow/constraints/lstm_engine.sdc
 	@mkdir -p $(@D)
 	@echo "flat timing of the ports at $*"
 	@start=$$(date +%s); \
-	$(call flat_env,$*,$(MEASURE_TILE_NETLIST),$(call measure_spef,lstm_tile,$*)) MEASURE_REPORT=$(HANDOFF_COMPARE)/ports_$*.rpt \
+	$(call flat_env,$(firstword $(subst _, ,$*)),$(MEASURE_TILE_NETLIST),$(call measure_spef,lstm_tile,$(firstword $(subst _, ,$*)))) \
+	  HANDOFF_LOAD=$(word 2,$(subst _, ,$*)) MEASURE_REPORT=$(HANDOFF_COMPARE)/ports_$*.rpt \
 	  $(HANDOFF_STA) scripts/handoff_ports.tcl > $(HANDOFF_COMPARE)/ports_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_COMPARE)/ports_$*.log; rm -f $@; exit 1; }; \
 	echo "ports_$* $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
 
-handoff-compare: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_COMPARE)/ports_SS_paths.rpt $(HANDOFF_COMPARE)/ports_FF_paths.rpt $(HANDOFF_MARGINS)
-	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) SS $(word 1,$(HANDOFF_TOP_LIBERTY)) $(HANDOFF_COMPARE)/ports_SS_paths.rpt \
-	  FF $(word 2,$(HANDOFF_TOP_LIBERTY)) $(HANDOFF_COMPARE)/ports_FF_paths.rpt > $(HANDOFF_COMPARE)/compare.txt; \
+# The hand-off's margins hold SS and FF. The comparison at TT takes margins written in the same way
+# from the spreads of the TT Liberty session.
+HANDOFF_COMPARE_MARGINS_TT = $(HANDOFF_COMPARE)/margins_TT.txt
+
+$(HANDOFF_COMPARE_MARGINS_TT): $(call handoff_top_liberty,TT) scripts/handoff_margins.py
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) scripts/handoff_margins.py --output $@ TT=$(HANDOFF_WORK)/liberty/lstm_engine_typical.output_spread.txt
+
+# $(1) corners, $(2) loads besides the SDC's
+handoff_compare_inputs = $(foreach corner,$(1),$(corner) $(call handoff_top_liberty,$(corner)) $(HANDOFF_COMPARE)/ports_$(corner)_paths.rpt \
+                           $(foreach load,$(2),$(corner) $(call handoff_top_liberty,$(corner)) $(HANDOFF_COMPARE)/ports_$(corner)_$(load)_paths.rpt))
+
+handoff-compare: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_MARGINS) $(HANDOFF_COMPARE_MARGINS_TT)
+	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) -margins $(HANDOFF_COMPARE_MARGINS_TT) \
+	  $(call handoff_compare_inputs,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_COMPARE_LOADS)) > $(HANDOFF_COMPARE)/compare.txt; \
 	  status=$$?; cat $(HANDOFF_COMPARE)/compare.txt; exit $$status
 
 # parts of the difference
 # Flat sessions that take the derates and then the budgets' driving cells away one after another,
 # against the top's Liberty of each corner (HANDOFF_FACTORS_SS and _FF name another).
-HANDOFF_FACTORS_SS ?= $(word 1,$(HANDOFF_TOP_LIBERTY))
-HANDOFF_FACTORS_FF ?= $(word 2,$(HANDOFF_TOP_LIBERTY))
+HANDOFF_FACTORS_SS ?= $(call handoff_top_liberty,SS)
+HANDOFF_FACTORS_FF ?= $(call handoff_top_liberty,FF)
 
 $(HANDOFF_COMPARE)/factors_%.txt: $(HANDOFF_FLAT_INPUTS) scripts/handoff_factors.tcl scripts/port_figures.tcl FORCE
 	@mkdir -p $(@D)
@@ -173,10 +195,12 @@ handoff-tile-compare: $(foreach model,flat views handoff,$(foreach corner,SS FF,
 	done > $(HANDOFF_TILE_PINS)/compare.txt; cat $(HANDOFF_TILE_PINS)/compare.txt; exit $$status
 
 # The comparison must fail on a port that the Liberty lacks, on a report line that it cannot read,
-# and on an arc shifted to be optimistic beyond its margin.
+# on an arc shifted to be optimistic beyond its margin, and on an arc optimistic only above 10 fF,
+# which the comparison at 10 fF alone passes.
 HANDOFF_FAULT_CASES = tests/cases/handoff
 
-handoff-compare-fault: $(word 1,$(HANDOFF_TOP_LIBERTY)) $(HANDOFF_COMPARE)/ports_SS_paths.rpt $(HANDOFF_MARGINS)
+handoff-compare-fault: $(call handoff_top_liberty,SS) $(HANDOFF_COMPARE)/ports_SS_paths.rpt \
+                       $(HANDOFF_COMPARE)/ports_SS_46.08_paths.rpt $(HANDOFF_MARGINS)
 	@mkdir -p $(HANDOFF_COMPARE)/fault
 	@tclsh scripts/handoff_compare.tcl SS $< $(HANDOFF_FAULT_CASES)/unknown_port.rpt > $(HANDOFF_COMPARE)/fault/unknown_port.txt 2>&1; \
 	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tkeep: in the flat report, not in the Liberty" $(HANDOFF_COMPARE)/fault/unknown_port.txt \
@@ -193,4 +217,15 @@ handoff-compare-fault: $(word 1,$(HANDOFF_TOP_LIBERTY)) $(HANDOFF_COMPARE)/ports
 	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tready output: the Liberty is optimistic" $(HANDOFF_COMPARE)/fault/shifted_arc.txt \
 	  || { cat $(HANDOFF_COMPARE)/fault/shifted_arc.txt; echo "handoff_compare missed the shifted arc"; exit 1; }
 	@grep -h "^FAIL SS wgt_tready" $(HANDOFF_COMPARE)/fault/shifted_arc.txt
-	@echo "handoff_compare failed on the three bad inputs, as it must"
+	@awk -f $(HANDOFF_FAULT_CASES)/faster_above_10fF.awk $< > $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib
+	@! cmp -s $< $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib || { echo "faster_above_10fF.awk changed nothing"; exit 1; }
+	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) SS $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib \
+	  $(HANDOFF_COMPARE)/ports_SS_paths.rpt > $(HANDOFF_COMPARE)/fault/faster_above_10fF_at_10fF.txt 2>&1 \
+	  || { cat $(HANDOFF_COMPARE)/fault/faster_above_10fF_at_10fF.txt; echo "faster_above_10fF.awk changed the tables at 10 fF"; exit 1; }
+	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) SS $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib \
+	  $(HANDOFF_COMPARE)/ports_SS_paths.rpt SS $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib $(HANDOFF_COMPARE)/ports_SS_46.08_paths.rpt \
+	  > $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tready output: the Liberty is optimistic by .* at 46.08 fF" $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt \
+	  || { cat $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt; echo "handoff_compare missed the arc optimistic above 10 fF"; exit 1; }
+	@grep -h "^FAIL SS wgt_tready" $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt
+	@echo "handoff_compare failed on the four bad inputs, as it must"

@@ -28,6 +28,9 @@ proc read_liberty_pins {path} {
             continue
         }
         if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $line -> kind name]} {
+            if {[lindex $stack end 0] eq "timing"} {
+                dict set timing table,$kind,template $name
+            }
             lappend stack [list $kind $name]
             if {$kind eq "timing"} {
                 set timing [dict create]
@@ -52,6 +55,8 @@ proc read_liberty_pins {path} {
         if {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $line -> key value]} {
             if {[lindex $stack end 0] eq "timing"} {
                 dict set timing $key $value
+            } elseif {[lindex $stack end 0] eq "lu_table_template"} {
+                dict set units template,[lindex $stack end 1],$key $value
             } elseif {$key in {time_unit}} {
                 dict set units $key $value
             } elseif {$key in {direction clock} && [lindex $stack end 0] eq "pin"} {
@@ -63,6 +68,8 @@ proc read_liberty_pins {path} {
             set table [lindex $stack end]
             if {[lindex $stack end-1 0] eq "timing"} {
                 dict set timing table,[lindex $table 0],$key [split [string map {\" "" " " ""} $value] ,]
+            } elseif {[lindex $stack end 0] eq "lu_table_template"} {
+                dict set units template,[lindex $table 1],$key $value
             } elseif {$key eq "capacitive_load_unit"} {
                 dict set units $key [string map {" " ""} $value]
             }
@@ -93,8 +100,9 @@ proc interpolate {indices values load} {
 
 # The Liberty figure of one bit: its largest setup or hold constraint or its latest clock-to-output
 # delay at the load, and for output_min its earliest clock-to-output delay, which a parent's hold
-# check reads from the same tables.
-proc liberty_figure {pins bit check edge load} {
+# check reads from the same tables. A clock-to-output table must be indexed by the output load
+# alone, because a second index (the slew at clk) would need the flat session's slew to look up.
+proc liberty_figure {pins units bit check edge load} {
     set edge [dict get {rise rising fall falling} $edge]
     set type [dict get [dict create setup setup_$edge hold hold_$edge output ${edge}_edge output_min ${edge}_edge] $check]
     if {![dict exists $pins $bit]} {
@@ -115,6 +123,20 @@ proc liberty_figure {pins bit check edge load} {
                 continue
             }
             set values [dict get $timing table,$table,values]
+            if {[llength $values] > 1 && $check in {output output_min}} {
+                set template ""
+                if {[dict exists $timing table,$table,template]} {
+                    set template [dict get $timing table,$table,template]
+                }
+                set variable ""
+                if {[dict exists $units template,$template,variable_1]} {
+                    set variable [dict get $units template,$template,variable_1]
+                }
+                if {$variable ne "total_output_net_capacitance" || [dict exists $units template,$template,variable_2]
+                    || [dict exists $timing table,$table,index_2]} {
+                    error "$bit $type $table: template '$template' is not indexed by output load alone"
+                }
+            }
             set indices {}
             if {[dict exists $timing table,$table,index_1]} {
                 set indices [dict get $timing table,$table,index_1]
@@ -297,8 +319,11 @@ proc read_margins {path} {
     set number 1
     foreach line [lrange $lines 1 end] {
         incr number
-        if {![regexp {^(\S+)\s+(setup|hold|output|output_min)\s+(SS|FF)\s+([0-9]+\.[0-9])$} $line -> group check corner margin]} {
+        if {![regexp {^(\S+)\s+(setup|hold|output|output_min)\s+(SS|TT|FF)\s+([0-9]+\.[0-9])$} $line -> group check corner margin]} {
             error "$path line $number: cannot parse '$line'"
+        }
+        if {[dict exists $margins $group $check $corner]} {
+            error "$path line $number: a second margin for $group $check $corner"
         }
         dict set margins $group $check $corner $margin
     }
@@ -306,24 +331,35 @@ proc read_margins {path} {
 }
 
 # comparison
+# Several margin files may be given, one for each set of corners, but a margin only once.
 set margins {}
-set margins_file ""
-if {[lindex $argv 0] eq "-margins"} {
+while {[lindex $argv 0] eq "-margins"} {
     set margins_file [lindex $argv 1]
     set argv [lrange $argv 2 end]
-    if {[catch {read_margins $margins_file} margins]} {
-        fail "margins: $margins"
-        set margins {}
+    if {[catch {read_margins $margins_file} found]} {
+        fail "margins: $found"
+        continue
+    }
+    dict for {group checks} $found {
+        dict for {check corners} $checks {
+            dict for {corner margin} $corners {
+                if {[dict exists $margins $group $check $corner]} {
+                    fail "margins: $group $check $corner is given twice"
+                }
+                dict set margins $group $check $corner $margin
+            }
+        }
     }
 }
 if {[llength $argv] == 0 || [llength $argv] % 3} {
-    puts "usage: tclsh scripts/handoff_compare.tcl \[-margins FILE\] CORNER LIBERTY PATHS ..."
+    puts "usage: tclsh scripts/handoff_compare.tcl \[-margins FILE\] ... CORNER LIBERTY PATHS ..."
     exit 2
 }
 
 # Optimism is the flat figure less the Liberty's, or the other way round for output_min, rounded to
 # the 0.1 ps that the table prints.
 set rows {}
+set nearest {}
 set compared 0
 set optimistic 0
 set used {}
@@ -352,6 +388,22 @@ foreach {corner liberty paths} $argv {
         continue
     }
 
+    # The session's output load labels every row of its report, inputs included.
+    set session_load ""
+    dict for {group checks} $groups {
+        if {[dict exists $checks output]} {
+            set found [lindex [dict get $checks output] 1]
+            if {$session_load eq "" || $found > $session_load} {
+                set session_load $found
+            }
+        }
+    }
+    if {$session_load eq ""} {
+        fail "paths $corner: $paths times no output"
+        continue
+    }
+    set session_load [format %.2f $session_load]
+
     # every Liberty port in the flat report, and the other way round
     # The timing model lists the database's supply ports as inputs without arcs.
     set supplies {VDD VSS}
@@ -379,7 +431,7 @@ foreach {corner liberty paths} $argv {
         dict for {check entry} $checks {
             lassign $entry kind load worst
             if {$kind eq "constant"} {
-                lappend rows [list $group "all" $corner "" "" "" "" "" "held at $load in func mode, not compared"]
+                lappend rows [list $group "all" $corner $session_load "" "" "" "" "" "held at $load in func mode, not compared"]
                 continue
             }
             if {$worst eq ""} {
@@ -387,10 +439,16 @@ foreach {corner liberty paths} $argv {
                 continue
             }
             lassign $worst flat edge bit
-            if {$check ni {output output_min}} {
+            set place ""
+            if {$check in {output output_min}} {
+                set place " at [format %.2f $load] fF"
+            } else {
                 set load 0.0
             }
-            set model [liberty_figure $pins $bit $check $edge $load]
+            if {[catch {liberty_figure $pins $units $bit $check $edge $load} model]} {
+                fail "liberty $corner: $model"
+                continue
+            }
             if {$model eq ""} {
                 fail "$corner $group $check: no ${edge} arc on $bit in the Liberty"
                 continue
@@ -406,10 +464,17 @@ foreach {corner liberty paths} $argv {
             if {$optimism > $margin} {
                 set flag "over the margin"
                 incr optimistic
-                fail "$corner $group $check: the Liberty is optimistic by $optimism ps on $bit, margin $margin ps"
+                fail "$corner $group $check: the Liberty is optimistic by $optimism ps on $bit$place, margin $margin ps"
             }
-            lappend rows [list $group $check $corner [format %.1f $model] [format %.1f $flat] [format %+.1f $optimism] \
-                $margin $bit $flag]
+            lappend rows [list $group $check $corner $session_load [format %.1f $model] [format %.1f $flat] \
+                [format %+.1f $optimism] $margin $bit $flag]
+
+            # nearest to its margin, by corner, load and check
+            set key [list $corner $session_load $check]
+            set excess [expr {$optimism - $margin}]
+            if {![dict exists $nearest $key] || $excess > [lindex [dict get $nearest $key] 0]} {
+                dict set nearest $key [list $excess $optimism $margin $bit]
+            }
         }
     }
 }
@@ -423,13 +488,20 @@ dict for {group checks} $margins {
     }
 }
 
-set format "%-12s %-10s %-6s %9s %9s %9s %7s  %-14s %s"
-puts [format $format "port group" check corner "Liberty" flat optimism margin bit ""]
+set format "%-12s %-10s %-6s %6s %9s %9s %9s %7s  %-14s %s"
+puts [format $format "port group" check corner load "Liberty" flat optimism margin bit ""]
 foreach row $rows {
-    lassign $row group check corner model flat optimism margin bit flag
-    puts [format $format $group $check $corner $model $flat $optimism $margin $bit $flag]
+    puts [format $format {*}$row]
 }
-puts "figures in ps at the worst flat bit; optimism is how far the Liberty is the less pessimistic"
+puts "figures in ps at the worst flat bit, load in fF; optimism is how far the Liberty is the less pessimistic"
+puts ""
+set format "%-6s %6s %-10s %9s %7s  %s"
+puts [format $format corner load check optimism margin "bit nearest to its margin"]
+foreach key [lsort -index 0 [lsort -index 1 -real [dict keys $nearest]]] {
+    lassign [dict get $nearest $key] excess optimism margin bit
+    puts [format $format {*}$key $optimism $margin $bit]
+}
+puts ""
 set summary "$compared figures compared, $optimistic optimistic beyond the margins"
 if {$failures || !$compared} {
     puts "FAIL handoff_compare: $summary, $failures faults"

@@ -1,4 +1,22 @@
 source scripts/flat_session.tcl
+source scripts/port_figures.tcl
+
+# output load
+# A load other than the budgets' 10 fF is set here, ahead of the first timing update, because a load
+# changed on parasitics that are already reduced is timed short.
+set load_text "the SDC's"
+if {[info exists ::env(HANDOFF_LOAD)] && $::env(HANDOFF_LOAD) ne ""} {
+    set load_text "$::env(HANDOFF_LOAD) fF"
+    set_load $::env(HANDOFF_LOAD) [all_outputs]
+    foreach port [all_outputs] {
+        set cap [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+        if {abs($cap - $::env(HANDOFF_LOAD)) > 1e-3} {
+            result 0 load "[get_full_name $port] has [format %.4f $cap] fF, not $::env(HANDOFF_LOAD) fF"
+            finish handoff_ports_$corner "load not set"
+        }
+    }
+}
+note "output load $load_text"
 
 set paths_file [file rootname $::env(MEASURE_REPORT)]_paths.rpt
 close [open $paths_file w]
@@ -43,5 +61,37 @@ dict for {group ports} $groups {
     }
 }
 
+# slew at the clock pin's loads
+# The top's Liberty indexes its clock-to-output tables by output load alone, so this slew is noted
+# and not looked up.
+set clock_loads [get_pins -quiet -of_objects [get_nets -quiet clk] -filter "direction == input"]
+if {![llength $clock_loads]} {
+    note "clk slew: no loads found on net clk"
+}
+foreach pin $clock_loads {
+    note [format "clk slew at %s: rise %s fall %s" [get_full_name $pin] \
+        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+}
+
+# widest gap between the latest and the earliest clock-to-output delay of each output group
+set spread {}
+dict for {port sides} [figures_outputs clk] {
+    set group [regsub {\[[0-9]+\]$} $port {}]
+    foreach edge {rise fall} {
+        if {![dict exists $sides max $edge] || ![dict exists $sides min $edge]} {
+            continue
+        }
+        set gap [expr {[dict get $sides max $edge] - [dict get $sides min $edge]}]
+        if {![dict exists $spread $group] || $gap > [dict get $spread $group]} {
+            dict set spread $group $gap
+        }
+    }
+}
+set file [open [file rootname $::env(MEASURE_REPORT)]_spread.txt w]
+dict for {group gap} $spread {
+    puts $file [format "%s %.1f" $group $gap]
+}
+close $file
+
 result [expr {$timed > 0}] ports_$corner "$timed reports in $paths_file"
-finish handoff_ports_$corner "ports of $top at $corner$caveat"
+finish handoff_ports_$corner "ports of $top at $corner, output load $load_text$caveat"
