@@ -1,13 +1,20 @@
-source scripts/flat_session.tcl
-source scripts/port_figures.tcl
-
 # output load
-# A load other than the budgets' 10 fF is set here, ahead of the first timing update, because a load
-# changed on parasitics that are already reduced is timed short.
+# The SDC times the clock tree while it is read, to choose its reference register, so a load set
+# after it would be timed on parasitics already reduced at 10 fF (not at all, below 10 fF). A load
+# other than the budgets' is therefore handed to the SDC's own set_load.
 set load_text "the SDC's"
 if {[info exists ::env(HANDOFF_LOAD)] && $::env(HANDOFF_LOAD) ne ""} {
     set load_text "$::env(HANDOFF_LOAD) fF"
-    set_load $::env(HANDOFF_LOAD) [all_outputs]
+    rename set_load sdc_set_load
+    proc set_load {args} {
+        sdc_set_load {*}[lreplace $args end-1 end-1 $::env(HANDOFF_LOAD)]
+    }
+}
+
+source scripts/flat_session.tcl
+source scripts/port_figures.tcl
+
+if {$load_text ne "the SDC's"} {
     foreach port [all_outputs] {
         set cap [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
         if {abs($cap - $::env(HANDOFF_LOAD)) > 1e-3} {
