@@ -458,3 +458,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 9,124 (top)
      - signoff_4.rst
+   * - handoff_loads_1
+     - lstm_engine
+     - the top's Liberty of release 1.0.1 against flat timing at SS, TT and FF and at 2.88, 10 and 46.08 fF: 288 figures compared, 27 beyond the margins (latest output optimistic at 46.08 fF by 1.9 to 27.2 ps, ``wgt_tready`` worst; earliest output beyond its margin by up to 3.8 ps at 46.08 fF and 2.5 ps at 2.88 fF); TT at 10 fF within its margins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff_loads_1.rst

@@ -388,7 +388,8 @@ foreach {corner liberty paths} $argv {
         continue
     }
 
-    # The session's output load labels every row of its report, inputs included.
+    # The session's output load labels every row of its report, inputs included. A report without
+# outputs fails below on every output group of the Liberty.
     set session_load ""
     dict for {group checks} $groups {
         if {[dict exists $checks output]} {
@@ -398,11 +399,9 @@ foreach {corner liberty paths} $argv {
             }
         }
     }
-    if {$session_load eq ""} {
-        fail "paths $corner: $paths times no output"
-        continue
+    if {$session_load ne ""} {
+        set session_load [format %.2f $session_load]
     }
-    set session_load [format %.2f $session_load]
 
     # every Liberty port in the flat report, and the other way round
     # The timing model lists the database's supply ports as inputs without arcs.
