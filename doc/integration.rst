@@ -7,13 +7,13 @@ Each engine contains eight copies of the hardened tile ``lstm_tile``, one per LS
 Seen from outside it has one clock, one synchronous reset, three AXI4-Stream ports, one supply pair and sixteen scan chains.
 Port behaviour is defined in the Interface document and the design in the Specification.
 
-Both levels are signed off on the build of release 1.0.1 (runs/signoff_4.rst).
-It is a clean build of the frozen design from commit 1058ee3, in which the top missed setup by 6.7 ps from ``scan_in[12]`` into the SI pin of a scan flip-flop.
-The top's ECO round and the sign-off part of the build were run again at commit cafedfd, whose ECO round repairs such misses by flavour swaps.
+Both levels are signed off on the build of release 1.0.1 (runs/signoff_5.rst), a clean ``make signoff`` of commit e2f7741.
 The tile gave SIGNOFF PASS with 27 checks, the top gave SIGNOFF PASS with 29 checks and nothing pending, and every script of the project passed.
 The release runs of the sign-off command on this build passed with 28 checks on the tile and 30 on the top.
+Its databases, netlists, views and measurement reports are byte for byte those of the release's first build (runs/signoff_4.rst), so the figures cited here from that record hold for both.
+That first build ran from commit 1058ee3, and its top's ECO round and sign-off part were run again at commit cafedfd after the top had missed setup by 6.7 ps from ``scan_in[12]`` into the SI pin of a scan flip-flop.
 The top's ECO round changed only cell flavours and needed no routing, so the routed top is the first route with those swaps.
-The views were written from that build (runs/signoff_4.rst).
+The views were written from the build of runs/signoff_5.rst, and they differ from those of runs/signoff_4.rst only in the dates that the GDS and SPEF files carry.
 Each figure names the run that made it.
 A figure without a run is the specification's target or a setting of the flow.
 These figures supersede those of release 1.0 (runs/signoff_3.rst, runs/handoff_3.rst) and the earlier runs.
@@ -605,8 +605,7 @@ Open items
 ----------
 
 signoff/pending is empty, so no row below is a check of the sign-off command or of the project's scripts.
-The placement and tree stages are now repeatable (runs/repeat_1.rst), and a second run of the flow matched the release build stage by stage through the top's global route and the tile's final stage (runs/signoff_4.rst).
-The top's detailed route and the stages after it were not run twice.
+The placement and tree stages repeat byte for byte (runs/repeat_1.rst). Every stage output of the top up to its global route came out the same in three runs, and its routed and final databases in two, as did every stage of the tile (runs/signoff_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +615,8 @@ The top's detailed route and the stages after it were not run twice.
      - best figure
      - run
    * - incremental ECO route
-     - Stopped on DRT-1231 at an untouched scan pin in five runs. After a round that changes cells the flow routes the whole top again from its guides (2,128 s and 0 violations in runs/signoff_2.rst). The round of runs/signoff_3.rst swapped flavours only and routed nothing. The round of release 1.0.1 also swapped flavours only (50 registers and 7 cells to R for hold, one driver to SL for slew and 6 cells to SL for setup) and routed nothing. The cause inside the router is not known.
-     - runs/signoff_2.rst, runs/signoff_3.rst, runs/signoff_4.rst
+     - Stopped on DRT-1231 at an untouched scan pin in five runs. After a round that changes cells the flow routes the whole top again from its guides (2,128 s and 0 violations in runs/signoff_2.rst). The round of runs/signoff_3.rst swapped flavours only and routed nothing. The round of release 1.0.1 also swapped flavours only (50 registers and 7 cells to R for hold, one driver to SL for slew and 6 cells to SL for setup) and routed nothing, the same in both of its builds. The cause inside the router is not known.
+     - runs/signoff_2.rst, runs/signoff_3.rst, runs/signoff_4.rst, runs/signoff_5.rst
    * - the flow's tile views inside the top
      - Optimistic against flat timing by up to 97.9 ps for setup at the tile inputs and 82.2 ps for hold at the tile outputs at SS, so the top's sign-off reads more slack there than flat timing finds. Flat timing passes every path through a tile pin (smallest slack 4.7 ps for hold at FF). The flow is unchanged.
      - runs/handoff_liberty_1.rst, runs/signoff_4.rst

@@ -4,7 +4,7 @@ The top's Liberty at TT and away from 10 fF
 ``make handoff-compare`` now times the top's ports flat at SS, TT and FF, each at the budgets' 10 fF and at 2.88 fF and 46.08 fF on every output, and sets each figure against the top's Liberty of that corner.
 The two loads are points of the Liberty's own load index (1.44 to 92.16 fF), one step inside each end of it, about a quarter and four and a half times 10 fF, so the table is read at stored values and never extrapolated.
 The clock-to-output tables are indexed by output load alone, so the slew at ``clk`` is not looked up (the flat session notes 33.4 ps rise and 27.0 ps fall at SS) and the script now fails on a table with another index.
-Every session read the hand-off of release 1.0.1 (build/handoff, manifest naming commit e2f7741) and the final netlists and SPEF files of runs/signoff_4.rst, unchanged, at two sessions of one thread each, from commit eeafe34 of this branch.
+Every session read the hand-off of release 1.0.1 (build/handoff, manifest naming commit e2f7741) and the final netlists and SPEF files of runs/signoff_5.rst (equal to those of runs/signoff_4.rst), unchanged, at two sessions of one thread each, from commit eeafe34.
 TT takes margins written by scripts/handoff_margins.py from the TT Liberty session's spreads (77.0 to 127.0 ps), and SS and FF take the hand-off's own.
 
 Load set after the constraints

@@ -458,6 +458,16 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 9,124 (top)
      - signoff_4.rst
+   * - signoff_5
+     - both
+     - release 1.0.1: clean ``make signoff`` of commit e2f7741, 2 h 28 min, exit 0; tile SIGNOFF PASS (27 checks), top SIGNOFF PASS (29 checks), every project script passed; ``--release`` PASS on both levels (28 and 30 checks); every stage output equal to the build of signoff_4, the top's routed and final databases included
+     - 0.0 (top final)
+     - 0
+     - +2.0 (FF, top final)
+     - 0
+     - 0
+     - 9,124 (top)
+     - signoff_5.rst
    * - handoff_loads_1
      - lstm_engine
      - the top's Liberty of release 1.0.1 against flat timing at SS, TT and FF and at 2.88, 10 and 46.08 fF: 288 figures compared, 27 beyond the margins (latest output optimistic at 46.08 fF by 1.9 to 27.2 ps, ``wgt_tready`` worst; earliest output beyond its margin by up to 3.8 ps at 46.08 fF and 2.5 ps at 2.88 fF); TT at 10 fF within its margins
