@@ -45,6 +45,34 @@ echo "$(1)_$(2) $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
 @for file in $(4); do test -s $$file || { echo "$(1): $(2) did not write $$file"; exit 1; }; done
 endef
 
+# Loads of each level's form (write_timing_model's index), counted from the smallest. The tile's
+# forms join two indices, 0.72 to 46.08 fF and 1.44 to 92.16 fF. handoff_liberty.tcl stops when a
+# load of the form has no session or a session no load.
+HANDOFF_LOAD_POINTS_lstm_tile = 1 2 3 4 5 6 7 8
+HANDOFF_LOAD_POINTS_lstm_engine = 1 2 3 4 5 6 7
+
+# The Liberty of each corner is written from the form and figures of its session at the budgets'
+# 10 fF and from one session at each load of the form's index, in which the outputs are timed with
+# that load in the SDC. One corner a session, because with several loaded the timing model mixes
+# them.
+# $(1) level, $(2) corner, $(3) role
+define handoff_liberty
+$(HANDOFF_WORK)/liberty/$(1)_$(3).form.lib $(HANDOFF_WORK)/liberty/$(1)_$(3).figures.txt &: $(HANDOFF_WORK)/$(1).sig
+	$$(call handoff_session,$(1),liberty_$(2),HANDOFF_VIEW=liberty FLOW_CORNER=$(2),$(HANDOFF_WORK)/liberty/$(1)_$(3).form.lib $(HANDOFF_WORK)/liberty/$(1)_$(3).figures.txt,$(HANDOFF_STA))
+
+$(HANDOFF_WORK)/liberty/$(1)_$(3)_load%.txt: $(HANDOFF_WORK)/liberty/$(1)_$(3).form.lib
+	$$(call handoff_session,$(1),liberty_$(2)_load$$*,HANDOFF_VIEW=liberty_load FLOW_CORNER=$(2) HANDOFF_LOAD_POINT=$$* HANDOFF_LOAD_FIGURES=$$@,$$@,$(HANDOFF_STA))
+
+$(HANDOFF)/$(1)/$(1)_$(3).lib: $(HANDOFF_WORK)/liberty/$(1)_$(3).form.lib $(HANDOFF_WORK)/liberty/$(1)_$(3).figures.txt \
+                               $(foreach point,$(HANDOFF_LOAD_POINTS_$(1)),$(HANDOFF_WORK)/liberty/$(1)_$(3)_load$(point).txt) \
+                               scripts/handoff_liberty.tcl scripts/port_figures.tcl
+	@mkdir -p $$(@D)
+	tclsh scripts/handoff_liberty.tcl $$(wordlist 1,2,$$^) $$@ $(HANDOFF_WORK)/liberty/$(1)_$(3).output_spread.txt \
+	  $(foreach point,$(HANDOFF_LOAD_POINTS_$(1)),$(HANDOFF_WORK)/liberty/$(1)_$(3)_load$(point).txt) > $(HANDOFF_WORK)/logs/$(1)_liberty_$(2)_write.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/logs/$(1)_liberty_$(2)_write.log; rm -f $$@; exit 1; }
+	@cat $(HANDOFF_WORK)/logs/$(1)_liberty_$(2)_write.log
+endef
+
 define handoff_level
 $(HANDOFF_WORK)/$(1).sig: FORCE
 	@mkdir -p $$(@D)
@@ -67,23 +95,14 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).sig
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pwr.v &: $(HANDOFF_WORK)/$(1).sig
 	$$(call handoff_session,$(1),abstract,HANDOFF_VIEW=abstract,$(addprefix $(HANDOFF)/$(1)/$(1),.lef .v _pwr.v),$(HANDOFF_OPENROAD))
 
-# one corner a session, because with several loaded the timing model mixes them
-$(HANDOFF)/$(1)/$(1)_slow.lib: $(HANDOFF_WORK)/$(1).sig
-	$$(call handoff_session,$(1),liberty_SS,HANDOFF_VIEW=liberty FLOW_CORNER=SS,$$@,$(HANDOFF_STA))
-
-$(HANDOFF)/$(1)/$(1)_typical.lib: $(HANDOFF_WORK)/$(1).sig
-	$$(call handoff_session,$(1),liberty_TT,HANDOFF_VIEW=liberty FLOW_CORNER=TT,$$@,$(HANDOFF_STA))
-
-$(HANDOFF)/$(1)/$(1)_fast.lib: $(HANDOFF_WORK)/$(1).sig
-	$$(call handoff_session,$(1),liberty_FF,HANDOFF_VIEW=liberty FLOW_CORNER=FF,$$@,$(HANDOFF_STA))
-
-# The hold margins of the outputs come from the spread between the latest and the earliest
-# clock-to-output delay that the Liberty sessions of this build measured, and go to the owner with
-# the top's Liberty. The comparison allows exactly these.
-$(HANDOFF)/$(1)/$(1)_margins.txt: $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_fast.lib scripts/handoff_margins.py
+# The hold margins of the outputs come from the widest spread between the latest and the earliest
+# clock-to-output delay that the Liberty sessions of this build measured over the loads, and go to
+# the owner with the top's Liberty. The comparison allows exactly these.
+$(HANDOFF)/$(1)/$(1)_margins.txt: $(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/$(1)/$(1)_$(role).lib) scripts/handoff_margins.py
 	@mkdir -p $$(@D)
 	$(HANDOFF_PYTHON) scripts/handoff_margins.py --output $$@ \
-	  SS=$(HANDOFF_WORK)/liberty/$(1)_slow.output_spread.txt FF=$(HANDOFF_WORK)/liberty/$(1)_fast.output_spread.txt
+	  SS=$(HANDOFF_WORK)/liberty/$(1)_slow.output_spread.txt TT=$(HANDOFF_WORK)/liberty/$(1)_typical.output_spread.txt \
+	  FF=$(HANDOFF_WORK)/liberty/$(1)_fast.output_spread.txt
 
 # constraints of each mode at the slow corner
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1).sig
@@ -93,6 +112,7 @@ handoff-$(1): $(call handoff_files,$(1))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,$(eval $(call handoff_liberty,$(level),$(corner),$(call measure_role,$(corner))))))
 
 # The manifest is written on every run, because the commit can change without any view changing.
 $(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE
@@ -129,20 +149,12 @@ $(HANDOFF_COMPARE)/ports_%_paths.rpt: $(HANDOFF_FLAT_INPUTS) scripts/handoff_por
 	  || { tail -20 $(HANDOFF_COMPARE)/ports_$*.log; rm -f $@; exit 1; }; \
 	echo "ports_$* $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
 
-# The hand-off's margins hold SS and FF. The comparison at TT takes margins written in the same way
-# from the spreads of the TT Liberty session.
-HANDOFF_COMPARE_MARGINS_TT = $(HANDOFF_COMPARE)/margins_TT.txt
-
-$(HANDOFF_COMPARE_MARGINS_TT): $(call handoff_top_liberty,TT) scripts/handoff_margins.py
-	@mkdir -p $(@D)
-	$(HANDOFF_PYTHON) scripts/handoff_margins.py --output $@ TT=$(HANDOFF_WORK)/liberty/lstm_engine_typical.output_spread.txt
-
 # $(1) corners, $(2) loads besides the SDC's
 handoff_compare_inputs = $(foreach corner,$(1),$(corner) $(call handoff_top_liberty,$(corner)) $(HANDOFF_COMPARE)/ports_$(corner)_paths.rpt \
                            $(foreach load,$(2),$(corner) $(call handoff_top_liberty,$(corner)) $(HANDOFF_COMPARE)/ports_$(corner)_$(load)_paths.rpt))
 
-handoff-compare: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_MARGINS) $(HANDOFF_COMPARE_MARGINS_TT)
-	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) -margins $(HANDOFF_COMPARE_MARGINS_TT) \
+handoff-compare: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_MARGINS)
+	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) \
 	  $(call handoff_compare_inputs,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_COMPARE_LOADS)) > $(HANDOFF_COMPARE)/compare.txt; \
 	  status=$$?; cat $(HANDOFF_COMPARE)/compare.txt; exit $$status
 

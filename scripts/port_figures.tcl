@@ -159,9 +159,36 @@ proc figures_interpolate {indices values x} {
     return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
-# The form that write_timing_model wrote, with each setup, hold, clock-to-output and clock-tree
-# value set to its figure. A value without a figure, or a figure without its value, stops it.
-proc figures_write_liberty {form path inputs outputs tree load derate} {
+# loads of the form's clock-to-output tables, in fF, from the smallest
+proc figures_form_loads {form} {
+    set in [open $form]
+    set type ""
+    set table ""
+    set loads {}
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;$} $line -> type]} {
+        } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{$} $line -> table]} {
+        } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+                  && [regexp {^\s*index_1\("([^"]*)"\);$} $line -> values]} {
+            lappend loads {*}[split [string map {" " ""} $values] ,]
+        }
+    }
+    close $in
+    if {![llength $loads]} {
+        error "figures_form_loads: $form has no clock-to-output table"
+    }
+    return [lsort -real -unique $loads]
+}
+
+proc figures_load_key {load} {
+    return [format %.5f $load]
+}
+
+# The form that write_timing_model wrote, with each setup, hold and clock-tree value set to its
+# figure, and each clock-to-output value to the latest figure timed at that load. The outputs are
+# {load {port {max {rise ps fall ps} ...}}}, keyed by figures_load_key. A value without a figure,
+# or a figure without its value, stops it.
+proc figures_write_liberty {form path inputs outputs tree} {
     set in [open $form]
     set out [open $path.new w]
     set pin ""
@@ -193,14 +220,15 @@ proc figures_write_liberty {form path inputs outputs tree load derate} {
                 }
                 rising_edge {
                     if {$edge ne "-"} {
-                        if {![dict exists $outputs $pin max $edge]} {
-                            error "$form line $number: no clock-to-output figure for $pin $edge"
+                        if {![llength $loads]} {
+                            error "$form line $number: clock-to-output table of $pin without a load index"
                         }
-                        set form_values [split [string map {" " ""} $values] ,]
-                        set reference [figures_interpolate $loads $form_values $load]
-                        foreach value $form_values {
-                            set step [expr {$value - $reference}]
-                            lappend figures [expr {[dict get $outputs $pin max $edge] + ($step > 0 ? $derate * $step : $step)}]
+                        foreach load $loads {
+                            set key [figures_load_key $load]
+                            if {![dict exists $outputs $key $pin max $edge]} {
+                                error "$form line $number: no clock-to-output figure for $pin $edge at $load fF"
+                            }
+                            lappend figures [dict get $outputs $key $pin max $edge]
                         }
                     }
                 }
@@ -225,7 +253,7 @@ proc figures_write_liberty {form path inputs outputs tree load derate} {
     close $in
     close $out
 
-    # every figure must have found its arc
+    # every figure must have found its arc, and every output edge its table
     set expected 0
     dict for {side edges} $tree {
         incr expected [dict size $edges]
@@ -235,9 +263,15 @@ proc figures_write_liberty {form path inputs outputs tree load derate} {
             incr expected [dict size $edges]
         }
     }
-    dict for {port sides} $outputs {
-        incr expected [dict size [dict get $sides max]]
+    set edges {}
+    dict for {key ports} $outputs {
+        dict for {port sides} $ports {
+            foreach edge [dict keys [dict get $sides max]] {
+                dict set edges "$port $edge" 1
+            }
+        }
     }
+    incr expected [dict size $edges]
     if {$used != $expected} {
         file delete $path.new
         error "figures_write_liberty: $used values set, $expected figures"

@@ -7,16 +7,36 @@ file mkdir $output
 # tile's netlist with its own parasitics, so that no block's model stands inside it.
 # write_timing_model sets the SDC's derates aside, so its arcs are nominal. Each arc is then set to
 # the figure of the same timing with the derates and the budgets' BUFx2 driving cell on every
-# input, clk included (scripts/port_figures.tcl).
-if {$view eq "liberty"} {
+# input, clk included (scripts/port_figures.tcl). Session liberty times the budgets' 10 fF and
+# writes the form, and session liberty_load times the outputs at one load of the form's index.
+if {$view in {liberty liberty_load}} {
     set level $::env(FLOW_LEVEL)
     set build build/$level
     set platform $::env(FLOW_HOME)/platforms/asap7
     set corner $::env(FLOW_CORNER)
     set role [dict get {SS slow TT typical FF fast} $corner]
+    set work $::env(HANDOFF_WORK)/liberty
+    set form $work/${level}_$role.form.lib
     source flow/$level/settings.tcl
     source scripts/port_figures.tcl
     suppress_msg 1212
+
+    # output load
+    # The SDC times the clock tree while it is read and the parasitics are reduced at the load of
+    # the first timing, so a load set afterwards is not timed as it would be from the start. It is
+    # handed to the SDC's own set_load instead.
+    if {$view eq "liberty_load"} {
+        set point $::env(HANDOFF_LOAD_POINT)
+        set form_loads [figures_form_loads $form]
+        if {$point < 1 || $point > [llength $form_loads]} {
+            error "load $point of $form, which has [llength $form_loads] loads"
+        }
+        set ::handoff_load [lindex $form_loads $point-1]
+        rename set_load sdc_set_load
+        proc set_load {args} {
+            sdc_set_load {*}[lreplace $args end-1 end-1 $::handoff_load]
+        }
+    }
 
     # cells and macros
     # The kit ships two RVT SIMPLE files at FF under one library name. The older one is read.
@@ -58,12 +78,27 @@ if {$view eq "liberty"} {
         }
     }
 
-    # The figures are timed before write_timing_model runs. It sets the port loads aside, and a load
-    # put back on parasitics already reduced without it is timed short (7 ps at a tile output at
-    # SS). The model it writes afterwards counts the 10 fF twice on its outputs, so it serves only
-    # as the form that the figures fill.
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
     figures_launch_ideal clk
+
+    if {$view eq "liberty_load"} {
+        foreach port [all_outputs] {
+            set cap [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+            if {abs($cap - $::handoff_load) > 1e-3} {
+                error "[get_full_name $port] has [format %.4f $cap] fF, not $::handoff_load fF"
+            }
+        }
+        set file [open $::env(HANDOFF_LOAD_FIGURES) w]
+        puts $file [list load $::handoff_load]
+        puts $file [list outputs [figures_outputs clk]]
+        close $file
+        puts "$level $corner: outputs timed at $::handoff_load fF"
+        exit
+    }
+
+    # The figures are timed before write_timing_model runs. It sets the port loads aside, and a load
+    # put back on parasitics already reduced without it is timed short (7 ps at a tile output at
+    # SS). The model that it writes serves only as the form that the figures fill.
     set inputs [figures_inputs clk]
     set outputs [figures_outputs clk]
     set tree [figures_clock_tree clk]
@@ -72,35 +107,16 @@ if {$view eq "liberty"} {
             puts [format "clock tree %s %s %.1f ps at %s" $side $edge {*}$entry]
         }
     }
-
-    set work $::env(HANDOFF_WORK)/liberty
     file mkdir $work
-    set form $work/${level}_$role.form.lib
-    write_timing_model -library_name ${level}_$role -cell_name $level $form
-
-    # A clock-to-output arc holds the latest delay, which a parent's hold check also reads. The
-    # widest gap to the earliest delay of each output group is the margin that check needs.
-    set spread {}
-    dict for {port sides} $outputs {
-        set group [regsub {\[[0-9]+\]$} $port {}]
-        foreach edge {rise fall} {
-            set gap [expr {[dict get $sides max $edge] - [dict get $sides min $edge]}]
-            if {![dict exists $spread $group] || $gap > [dict get $spread $group]} {
-                dict set spread $group $gap
-            }
-        }
-    }
-    set file [open $work/${level}_$role.output_spread.txt w]
-    dict for {group gap} $spread {
-        puts $file [format "%s %.1f" $group $gap]
-    }
+    set file [open $work/${level}_$role.figures.txt w]
+    puts $file [list inputs $inputs]
+    puts $file [list tree $tree]
+    puts $file [list load [expr {[sta::port_ext_pin_cap [lindex [all_outputs] 0] max] * 1e15}]]
+    puts $file [list outputs $outputs]
     close $file
 
-    # The clock-to-output tables are set to the flat figure at the budgets' 10 fF. Away from it they
-    # keep the slope of write_timing_model's table, 5% steeper above 10 fF for the late derate,
-    # because a load changed after the parasitics are read is not timed as it would be from the start.
-    set count [figures_write_liberty $form $output/${level}_$role.lib $inputs $outputs $tree 10.0 1.05]
-    puts "$level $corner: $count values set from the flat figures"
+    write_timing_model -library_name ${level}_$role -cell_name $level $form
+    puts "$level $corner: form written, loads [figures_form_loads $form] fF"
     exit
 }
 

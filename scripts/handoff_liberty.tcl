@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] port_figures.tcl]
+
+if {[llength $argv] < 5} {
+    puts "usage: tclsh scripts/handoff_liberty.tcl FORM FIGURES LIBERTY SPREAD LOAD_FIGURES ..."
+    exit 2
+}
+lassign $argv form figures_path liberty spread_path
+set load_paths [lrange $argv 4 end]
+
+proc read_figures {path} {
+    set file [open $path]
+    set figures [read $file]
+    close $file
+    if {[catch {dict size $figures}] || ![dict exists $figures load] || ![dict exists $figures outputs]} {
+        error "$path: no load and outputs"
+    }
+    return $figures
+}
+
+# figures at the budgets' load
+set figures [read_figures $figures_path]
+foreach key {inputs tree} {
+    if {![dict exists $figures $key]} {
+        error "$figures_path: no $key"
+    }
+}
+set timed [list [dict get $figures load] [dict get $figures outputs]]
+
+# outputs at each load of the form's index, exactly once
+set form_loads [lmap load [figures_form_loads $form] {figures_load_key $load}]
+set outputs {}
+foreach path $load_paths {
+    set load_figures [read_figures $path]
+    set key [figures_load_key [dict get $load_figures load]]
+    if {$key ni $form_loads} {
+        error "$path: $key fF is not a load of $form"
+    }
+    if {[dict exists $outputs $key]} {
+        error "$path: a second figure file at $key fF"
+    }
+    dict set outputs $key [dict get $load_figures outputs]
+    lappend timed $key [dict get $load_figures outputs]
+}
+foreach key $form_loads {
+    if {![dict exists $outputs $key]} {
+        error "$form: no outputs timed at $key fF"
+    }
+}
+
+# The latest delay is what a parent's hold check reads, so it needs the widest gap to the earliest
+# delay of each output group over every timed load.
+set spread {}
+foreach {load ports} $timed {
+    dict for {port sides} $ports {
+        set group [regsub {\[[0-9]+\]$} $port {}]
+        foreach edge {rise fall} {
+            if {![dict exists $sides max $edge] || ![dict exists $sides min $edge]} {
+                error "$port $edge at $load fF: no latest or no earliest delay"
+            }
+            set gap [expr {[dict get $sides max $edge] - [dict get $sides min $edge]}]
+            if {![dict exists $spread $group] || $gap > [lindex [dict get $spread $group] 0]} {
+                dict set spread $group [list $gap $load]
+            }
+        }
+    }
+}
+set file [open $spread_path w]
+dict for {group entry} $spread {
+    puts $file [format "%s %.1f" $group [lindex $entry 0]]
+}
+close $file
+dict for {group entry} $spread {
+    puts [format "spread %s %.1f ps at %s fF" $group {*}$entry]
+}
+
+set count [figures_write_liberty $form $liberty [dict get $figures inputs] $outputs [dict get $figures tree]]
+puts "$liberty: $count values set from the flat figures at [llength $form_loads] loads"
