@@ -79,12 +79,13 @@ for level in levels:
 
 notes += [
     "Each Liberty file holds one corner. Its setup and hold constraints, its clock-to-output delays "
-    "at 10 fF and the clock-tree paths of clk are the figures of the level timed flat, with the "
-    "SDC's on-chip-variation derates and a BUFx2_ASAP7_75t_R cell driving every input and clk, so a "
-    "parent derates none of its arcs. They carry no clock uncertainty, which the parent applies.",
+    "at every load of their tables and the clock-tree paths of clk are the figures of the level timed "
+    "flat, with the SDC's on-chip-variation derates and a BUFx2_ASAP7_75t_R cell driving every input "
+    "and clk, so a parent derates none of its arcs. They carry no clock uncertainty, which the parent "
+    "applies.",
     "The clock-to-output arcs hold the latest delay. A parent's hold check at an engine output "
     "must take the earliest delay as the arc less the margin that lstm_engine_margins.txt gives "
-    "for that port group and corner (check output_min).",
+    "for that port group and corner (check output_min), which covers every load of the tables.",
     "The SDC files are the project's constraints of each mode, resolved on the extracted layout. "
     "Port delays count from the clock pin of the register nearest the mean clock arrival.",
 ]
