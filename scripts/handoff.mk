@@ -10,7 +10,7 @@ HANDOFF_MODES = func shift
 # the only optimism that the comparison allows, as the integration notes give it to the owner
 HANDOFF_MARGINS = $(HANDOFF)/lstm_engine/lstm_engine_margins.txt
 
-.PHONY: handoff handoff-compare handoff-compare-fault handoff-factors handoff-tile-compare $(addprefix handoff-,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-compare handoff-compare-fault handoff-liberty-fault handoff-factors handoff-tile-compare $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
@@ -241,3 +241,26 @@ handoff-compare-fault: $(call handoff_top_liberty,SS) $(HANDOFF_COMPARE)/ports_S
 	  || { cat $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt; echo "handoff_compare missed the arc optimistic above 10 fF"; exit 1; }
 	@grep -h "^FAIL SS wgt_tready" $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt
 	@echo "handoff_compare failed on the four bad inputs, as it must"
+
+# The Liberty writer must stop on a load of the form without its figures and on figures at a load
+# that the form does not index.
+HANDOFF_LIBERTY_FAULT = $(HANDOFF_WORK)/liberty/fault
+handoff_liberty_loads = $(foreach point,$(HANDOFF_LOAD_POINTS_lstm_engine),$(HANDOFF_WORK)/liberty/lstm_engine_slow_load$(point).txt)
+
+handoff-liberty-fault: $(call handoff_top_liberty,SS) scripts/handoff_liberty.tcl
+	@mkdir -p $(HANDOFF_LIBERTY_FAULT)
+	@tclsh scripts/handoff_liberty.tcl $(HANDOFF_WORK)/liberty/lstm_engine_slow.form.lib $(HANDOFF_WORK)/liberty/lstm_engine_slow.figures.txt \
+	  $(HANDOFF_LIBERTY_FAULT)/missing_load.lib $(HANDOFF_LIBERTY_FAULT)/missing_load_spread.txt \
+	  $(filter-out %_load3.txt,$(handoff_liberty_loads)) > $(HANDOFF_LIBERTY_FAULT)/missing_load.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "no outputs timed at 5.76000 fF" $(HANDOFF_LIBERTY_FAULT)/missing_load.txt \
+	  && test ! -e $(HANDOFF_LIBERTY_FAULT)/missing_load.lib \
+	  || { cat $(HANDOFF_LIBERTY_FAULT)/missing_load.txt; echo "handoff_liberty missed the load without figures"; exit 1; }
+	@grep -h -m1 "no outputs timed" $(HANDOFF_LIBERTY_FAULT)/missing_load.txt
+	@tclsh scripts/handoff_liberty.tcl $(HANDOFF_WORK)/liberty/lstm_engine_slow.form.lib $(HANDOFF_WORK)/liberty/lstm_engine_slow.figures.txt \
+	  $(HANDOFF_LIBERTY_FAULT)/outside_index.lib $(HANDOFF_LIBERTY_FAULT)/outside_index_spread.txt \
+	  $(handoff_liberty_loads) $(HANDOFF_FAULT_CASES)/load_outside_index.txt > $(HANDOFF_LIBERTY_FAULT)/outside_index.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "10.00000 fF is not a load of" $(HANDOFF_LIBERTY_FAULT)/outside_index.txt \
+	  && test ! -e $(HANDOFF_LIBERTY_FAULT)/outside_index.lib \
+	  || { cat $(HANDOFF_LIBERTY_FAULT)/outside_index.txt; echo "handoff_liberty missed the load outside the index"; exit 1; }
+	@grep -h -m1 "is not a load of" $(HANDOFF_LIBERTY_FAULT)/outside_index.txt
+	@echo "handoff_liberty stopped on both bad inputs, as it must"
