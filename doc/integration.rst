@@ -43,10 +43,10 @@ It writes twelve files a level, the top's Liberty margins and a manifest.
      - ``write_verilog``
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one corner per file, with setup and hold arcs on each input, clock-to-output arcs on each output and the clock-tree paths on ``clk``
-     - ``write_timing_model`` for the form, every value from the level timed flat, one corner per session
+     - ``write_timing_model`` for the form, every value from the level timed flat, one corner per session and one more session for each load of the clock-to-output tables
    * - ``lstm_engine_margins.txt``
      - the margin that a parent's hold check adds at each output group of the top (see Liberty against flat timing)
-     - written by scripts/handoff_margins.py from the spreads that this build's Liberty sessions measured
+     - written by scripts/handoff_margins.py at SS, TT and FF from the spreads that this build's Liberty sessions measured
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics of the level's own nets
      - copied from ``6_final_<corner>.spef``
@@ -61,6 +61,8 @@ The SRAMs' LEF and Liberty views are the kit's (``fakeram7_256x256`` and ``faker
 
 Each Liberty file is written from its level timed flat in sta at its corner, with every tile copy read as the tile's netlist and the tile's own parasitics.
 ``write_timing_model`` writes the form of the model, and every setup, hold, clock-to-output and clock-tree value in it is then set to the figure of that timing with the SDC's on-chip-variation derates and a BUFx2_ASAP7_75t_R cell driving every input and ``clk`` (flow/scripts/handoff_views.tcl, scripts/port_figures.tcl).
+The setup, hold and clock-tree figures are timed with the budgets' 10 fF on every output.
+Each clock-to-output value is the latest delay timed with the table's own load on every output, in a session of its own for each corner and load, and scripts/handoff_liberty.tcl writes the file from the form and those figures.
 The arcs carry no clock uncertainty.
 How the parent uses them is given under Liberty against flat timing.
 The SDC files contain the clock, its uncertainty, the propagated clock, the case analysis on ``scan_en``, the derates, the driving cell, the port loads and the port delays, and they can be read without the sign-off tool's SDC library.
@@ -374,7 +376,7 @@ They contain the engine's own part of every path through a port:
 * the 5% on-chip-variation derate, early and late, on the engine's cells and nets, and 10% on its SRAM cells, as in the engine's SDC,
 * the engine's clock tree from the ``clk`` pin with the tiles' trees, propagated,
 * the slew of a BUFx2_ASAP7_75t_R driving each input and ``clk``, whose own delay is left to the parent,
-* the budgets' 10 fF on each output, to which the clock-to-output tables are exact. Away from 10 fF they follow the slope of the output cell's own table, 5% steeper above it.
+* the load on each output, which indexes the clock-to-output tables. Every value of a table is the flat latest delay at its own load (1.44 to 92.16 fF), so the wire between the output cell and the pin is timed at every load, and the budgets' 10 fF is read between the values at 5.76 and 11.52 fF.
 
 The parent applies to the engine's arcs no derate of its own, and it must set the engine's cell derate to 1.0 (``set_timing_derate -early 1.0`` and ``-late 1.0`` with ``-cell_delay`` and ``-cell_check`` on the engine's instance) where its derates are set for the whole design.
 A 5% cell derate on the engine would add 37 to 40 ps at SS to each clock-to-output arc and scale its setup and hold constraints.
@@ -385,48 +387,61 @@ The outputs and the hold constraints then read early by up to the spread of the 
 A clock-to-output arc holds the latest delay, and a parent's hold check reads it as the earliest too.
 For hold at a register that captures an engine output, the parent must therefore take the arc less the margin of the table below, which ``lstm_engine_margins.txt`` in the hand-off carries.
 
-.. table:: Margins for hold at the engine's outputs, ps (``lstm_engine_margins.txt`` of release 1.0.1, runs/signoff_4.rst)
+.. table:: Margins for hold at the engine's outputs, ps (``lstm_engine_margins.txt`` written from the build of release 1.0.1, runs/handoff_loads_2.rst)
 
-   ==============  =====  =====
-   ports           SS     FF
-   ==============  =====  =====
-   ``out_tdata``   191.0  95.0
-   ``out_tlast``   158.0  89.0
-   ``emb_tready``  104.0  62.0
-   ``out_tvalid``  99.0   57.0
-   ``wgt_tready``  98.0   58.0
-   ``scan_out``    95.0   62.0
-   ==============  =====  =====
+   ==============  =====  =====  =====
+   ports           SS     TT     FF
+   ==============  =====  =====  =====
+   ``out_tdata``   208.0  140.0  105.0
+   ``out_tlast``   175.0  124.0  100.0
+   ``emb_tready``  125.0  91.0   72.0
+   ``wgt_tready``  122.0  90.0   73.0
+   ``out_tvalid``  121.0  86.0   67.0
+   ``scan_out``    117.0  88.0   72.0
+   ==============  =====  =====  =====
 
-Each margin is the widest gap between the latest and the earliest clock-to-output delay of one bit of the group, rising or falling, in the flat timing that the Liberty is written from, rounded up to whole picoseconds with 1 ps added for the table's interpolation at 10 fF.
+Each margin is the widest gap between the latest and the earliest clock-to-output delay of one bit of the group, rising or falling, in the flat timing that the Liberty is written from, over every load of the tables' index and 10 fF.
+It is rounded up to whole picoseconds with 1 ps added for the table's interpolation between index points.
+The gap grows with the load, so every margin above is set at 92.16 fF, 10 to 24 ps above the gap at 10 fF.
 ``make handoff`` writes them for each build (scripts/handoff_margins.py), because they move with the build.
 Margins fixed on the build of release 1.0 were 2.7 ps short at SS and 1.2 ps short at FF for ``wgt_tready`` on the build of release 1.0.1 (runs/signoff_4.rst).
 That timing leaves ``scan_en`` free, so a gap can include paths that mode ``func`` does not time (``out_tdata``: a gap of 189.2 ps at SS, against 139.7 ps at the worst bit in the comparison, runs/signoff_4.rst).
 No other figure needs a margin.
 
-``make handoff-compare`` times the top's ports flat through both levels at SS and FF in mode ``func``, with both final netlists, the top's SPEF, the tile's SPEF on each copy and the project's constraints, derates and uncertainty.
-For each port group it takes the worst flat setup and hold constraint, the latest clock-to-output delay (``output``) and the earliest (``output_min``), and sets each against the arc of the same bit in the top's Liberty at that corner.
+``make handoff-compare`` times the top's ports flat through both levels at SS, TT and FF in mode ``func``, with both final netlists, the top's SPEF, the tile's SPEF on each copy and the project's constraints, derates and uncertainty.
+Each corner is timed with the budgets' 10 fF on every output and again at 2.88 and 46.08 fF, two points of the tables' index.
+For each port group it takes the worst flat setup and hold constraint, the latest clock-to-output delay (``output``) and the earliest (``output_min``), and sets each against the arc of the same bit in the top's Liberty at that corner and load.
 It fails where the Liberty is optimistic by more than the group's margin, at a resolution of 0.1 ps.
 ``scan_en`` is held at 0 in that mode and is not compared.
-On release 1.0.1 it passed all 64 figures (runs/signoff_4.rst).
-No setup, hold or ``output`` figure is optimistic, and the Liberty is at most 2.5 ps the more pessimistic (``wgt_tlast`` hold at SS, which the model times with ``scan_en`` free).
-Every ``output_min`` figure lies within its margin, the nearest being ``emb_tready`` at FF with 60.5 ps against 62.0 ps.
 
-.. list-table:: The Liberty against flat timing at SS and FF, ps (release 1.0 in runs/handoff_liberty_1.rst, release 1.0.1 in runs/signoff_4.rst)
+On the Liberty of release 1.0.1 with the tables written at every load, it compared 288 figures and failed on one (runs/handoff_loads_2.rst).
+``wgt_tready``'s latest delay at FF and 10 fF is 0.1 ps optimistic, because 10 fF lies between the index points 5.76 and 11.52 fF and the delay rises a little less than linearly with the load.
+No other setup, hold or ``output`` figure is optimistic, and the Liberty is at most 2.5 ps the more pessimistic (``wgt_tlast`` hold at SS, which the model times with ``scan_en`` free).
+Every ``output_min`` figure lies within its margin, the nearest being ``out_tlast`` at SS and 46.08 fF with 163.6 ps against 175.0 ps.
+
+.. list-table:: The Liberty against flat timing, ps (release 1.0 in runs/handoff_liberty_1.rst, release 1.0.1 in runs/signoff_4.rst, runs/handoff_loads_1.rst and runs/handoff_loads_2.rst)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 21 21 21 21
 
    * - model
+     - compared at
      - inputs, setup and hold
      - outputs, latest delay
      - outputs, earliest delay
    * - release 1.0
+     - SS, FF, 10 fF
      - flat 5.4 to 41.4 the greater
      - flat 25.8 to 75.9 the greater
      - not compared
-   * - release 1.0.1
+   * - release 1.0.1, tables from 10 fF
+     - SS, TT, FF, 2.88 to 46.08 fF
      - Liberty 0.0 to 2.5 the greater
-     - Liberty 0.1 to 0.2 the greater
+     - flat up to 27.2 the greater above 10 fF
+     - 9 figures beyond margins taken at 10 fF
+   * - release 1.0.1, tables at every load
+     - SS, TT, FF, 2.88 to 46.08 fF
+     - Liberty 0.0 to 2.5 the greater
+     - within 0.1 either way, flat 0.1 the greater at FF and 10 fF
      - within the margins above
 
 The models of release 1.0 were written without derates and without the driving cells, so every figure was optimistic, by 5.4 to 75.9 ps.
@@ -622,8 +637,11 @@ The top's detailed route and the stages after it were not run twice.
      - Optimistic against flat timing by up to 97.9 ps for setup at the tile inputs and 82.2 ps for hold at the tile outputs at SS, so the top's sign-off reads more slack there than flat timing finds. Flat timing passes every path through a tile pin (smallest slack 4.7 ps for hold at FF). The flow is unchanged.
      - runs/handoff_liberty_1.rst, runs/signoff_4.rst
    * - hold at the engine's outputs in the top's Liberty
-     - The clock-to-output arcs hold the latest delay, so a parent's hold check must take each arc less the margin of ``lstm_engine_margins.txt``, up to 191.0 ps at SS and 95.0 ps at FF on ``out_tdata`` (Liberty against flat timing).
-     - runs/signoff_4.rst
+     - The clock-to-output arcs hold the latest delay, so a parent's hold check must take each arc less the margin of ``lstm_engine_margins.txt``, up to 208.0 ps at SS, 140.0 ps at TT and 105.0 ps at FF on ``out_tdata`` (Liberty against flat timing).
+     - runs/handoff_loads_2.rst
+   * - ``wgt_tready`` in the top's Liberty at FF
+     - The latest clock-to-output delay at 10 fF, read between the table's points at 5.76 and 11.52 fF, is 0.1 ps below flat timing, so ``make handoff-compare`` fails on it (Liberty against flat timing).
+     - runs/handoff_loads_2.rst
    * - bump pattern
      - Cannot be drawn as 16 um pads. Over the SRAM row the rows are 17.5 um apart, which leaves 1.5 um between pads against the 3.0 um of the Pad spacing rule, and VDD and VSS feed points lie on straps 3.2 um apart. The chip's bump plan and the engine's bump file must be brought to one pattern that the rules allow, and the static drop analysed again on it.
      - runs/keepout_1.rst

@@ -1,5 +1,5 @@
 The top's output tables from flat timing at every load
-=====================================================
+======================================================
 
 The top's Liberty of release 1.0.1 failed ``make handoff-compare`` at 2.88 and 46.08 fF with 27 figures beyond the margins (runs/handoff_loads_1.rst).
 Its clock-to-output tables held the flat figure at 10 fF and kept the slope of ``write_timing_model``'s table elsewhere, 5% steeper above 10 fF.
