@@ -457,15 +457,15 @@ The tile's Liberty inside the top
 It sets the worst slack through each tile pin under a tile model against the flat slack through the same pin (scripts/tile_pin_compare.tcl).
 A positive figure below is slack that the tile model shows and the flat timing does not have.
 
-.. table:: Largest excess of slack under a tile model over flat slack, at any pin of any tile copy, ps (release 1.0.1, runs/signoff_4.rst)
+.. table:: Largest excess of slack under a tile model over flat slack, at any pin of any tile copy, ps (release 1.0.1, runs/signoff_4.rst, with the hand-off's tile Liberty of runs/handoff_loads_2.rst)
 
    ======================  ======  ==============  =============  ===============  ==============
    tile model              corner  inputs, setup   inputs, hold   outputs, setup   outputs, hold
    ======================  ======  ==============  =============  ===============  ==============
    flow's views            SS      97.9            21.3           18.2             82.2
    flow's views            FF      55.0            11.7           17.9             49.3
-   hand-off's Liberty      SS      88.3            -11.4          -20.0            131.1
-   hand-off's Liberty      FF      46.3            -2.3           -6.8             70.0
+   hand-off's Liberty      SS      88.3            -11.4          -19.2            131.7
+   hand-off's Liberty      FF      46.3            -2.3           -9.0             71.6
    smallest flat slack     SS      127.5           104.4          120.5            5.6
    smallest flat slack     FF      401.1           16.8           217.1            4.7
    ======================  ======  ==============  =============  ===============  ==============

@@ -133,12 +133,24 @@ The TT margins before were those that ``make handoff-compare`` wrote for itself 
    build/handoff_work/liberty/lstm_engine_slow.form.lib: no outputs timed at 5.76000 fF
    tests/cases/handoff/load_outside_index.txt: 10.00000 fF is not a load of build/handoff_work/liberty/lstm_engine_slow.form.lib
 
+The tile's Liberty is written in the same way, at the eight loads 0.72 to 92.16 fF of its forms.
+``make handoff-tile-compare`` was run again on it with the flat and views reports kept. It passes as before, with 51 optimistic rows at SS and 53 at FF, and only the output rows of the hand-off's tile Liberty moved, by at most 3.2 ps:
+
+.. table:: Largest excess of slack under the hand-off's tile Liberty over flat slack at the tile outputs, ps, before and after
+
+   ======  ==============  ==============
+   corner  outputs, setup  outputs, hold
+   ======  ==============  ==============
+   SS      -20.0 to -19.2  131.1 to 131.7
+   FF      -6.8 to -9.0    70.0 to 71.6
+   ======  ==============  ==============
+
 Not compared
 ------------
 
 * The ``wgt_tready`` figure at FF and 10 fF above, which stands as a failure.
 * Loads other than 2.88, 10 and 46.08 fF, and the ends of the index (1.44 and 92.16 fF), so the margins set by the spreads at 92.16 fF are not compared against flat timing there.
-* The tile's Liberty, which is written in the same way at 0.72 to 92.16 fF, and ``make handoff-tile-compare``, which was not run again.
+* The tile's Liberty against flat timing at its own ports. It is written in the same way, at 0.72 to 92.16 fF.
 * Mode ``shift``, and ``scan_en``, which mode ``func`` holds at 0.
 * The Liberty sessions time in the ``views`` mode, with ``scan_en`` free, and the comparison in mode ``func``.
 * The Liberty was not read into a parent design.
