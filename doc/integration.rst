@@ -63,6 +63,7 @@ Each Liberty file is written from its level timed flat in sta at its corner, wit
 ``write_timing_model`` writes the form of the model, and every setup, hold, clock-to-output and clock-tree value in it is then set to the figure of that timing with the SDC's on-chip-variation derates and a BUFx2_ASAP7_75t_R cell driving every input and ``clk`` (flow/scripts/handoff_views.tcl, scripts/port_figures.tcl).
 The setup, hold and clock-tree figures are timed with the budgets' 10 fF on every output.
 Each clock-to-output value is the latest delay timed with the table's own load on every output, in a session of its own for each corner and load, and scripts/handoff_liberty.tcl writes the file from the form and those figures.
+It stops on a load of the form without figures and on figures at a load outside the index, and ``make handoff-liberty-fault`` must see it stop on both (tests/cases/handoff).
 The arcs carry no clock uncertainty.
 How the parent uses them is given under Liberty against flat timing.
 The SDC files contain the clock, its uncertainty, the propagated clock, the case analysis on ``scan_en``, the derates, the driving cell, the port loads and the port delays, and they can be read without the sign-off tool's SDC library.
