@@ -24,8 +24,6 @@ foreach key {inputs tree} {
         error "$figures_path: no $key"
     }
 }
-set timed [list [dict get $figures load] [dict get $figures outputs]]
-
 # outputs at each load of the form's index, exactly once
 set form_loads [lmap load [figures_form_loads $form] {figures_load_key $load}]
 set outputs {}
@@ -39,12 +37,53 @@ foreach path $load_paths {
         error "$path: a second figure file at $key fF"
     }
     dict set outputs $key [dict get $load_figures outputs]
-    lappend timed $key [dict get $load_figures outputs]
 }
 foreach key $form_loads {
     if {![dict exists $outputs $key]} {
         error "$form: no outputs timed at $key fF"
     }
+}
+
+# A parent reads a table between two index loads on a straight line, and the delay rises a little
+# less than linearly with the load, so the line can pass under the figure timed at the budgets' load.
+# The two index loads around it are raised together until the line meets that figure.
+set budget [dict get $figures load]
+set below ""
+set above ""
+foreach key [lsort -real $form_loads] {
+    if {$key <= $budget} {
+        set below $key
+    } elseif {$above eq ""} {
+        set above $key
+    }
+}
+if {$below eq "" || $above eq ""} {
+    error "$form: no index loads on both sides of $budget fF"
+}
+set raised 0
+set widest 0.0
+dict for {port sides} [dict get $figures outputs] {
+    foreach edge {rise fall} {
+        if {![dict exists $sides max $edge]} {
+            error "$figures_path: no latest $edge delay for $port"
+        }
+        set low [dict get $outputs $below $port max $edge]
+        set high [dict get $outputs $above $port max $edge]
+        set line [expr {$low + ($high - $low) * ($budget - $below) / ($above - $below)}]
+        set deficit [expr {[dict get $sides max $edge] - $line}]
+        if {$deficit > 0.0} {
+            dict set outputs $below $port max $edge [expr {$low + $deficit}]
+            dict set outputs $above $port max $edge [expr {$high + $deficit}]
+            incr raised
+            set widest [expr {max($widest, $deficit)}]
+        }
+    }
+}
+puts [format "raised %d output edges at %s and %s fF by up to %.2f ps to meet the figures at %.2f fF" \
+    $raised $below $above $widest $budget]
+set timed [list [dict get $figures load] [dict get $figures outputs]]
+dict for {key ports} $outputs {
+    lappend timed $key $ports
 }
 
 # The latest delay is what a parent's hold check reads, so it needs the widest gap to the earliest
