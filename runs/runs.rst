@@ -480,7 +480,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - handoff_loads_1.rst
    * - handoff_loads_2
      - lstm_engine
-     - the top's clock-to-output tables written from flat latest delays at every load of their index (1.44 to 92.16 fF, one session per corner and load) and hold margins from the widest spread over those loads at SS, TT and FF (10 to 24 ps wider): ``make handoff-compare`` 288 figures, 1 beyond its margin (``wgt_tready`` latest output at FF, 10 fF, optimistic by 0.1 ps between index points)
+     - the top's clock-to-output tables written from flat latest delays at every load of their index (1.44 to 92.16 fF, one session per corner and load) and hold margins from the widest spread over those loads at SS, TT and FF (10 to 24 ps wider): ``make handoff-compare`` 288 figures, 1 beyond its margin (``wgt_tready`` latest output at FF, 10 fF, optimistic by 0.1 ps between index points); with the two index values around 10 fF raised by at most 0.13 ps, 288 figures and none beyond the margins
      - 
      - 
      - 

@@ -175,24 +175,31 @@ Each read this build's runs/signoff.csv in its record check, whose content equal
 Hand-off
 --------
 
-``make handoff`` ran on the final databases beside the release runs, at ``-j2``, in 436 s and wrote 25 files with a manifest that names commit e2f7741.
-Each file equals that of the hand-off of runs/signoff_4.rst, apart from the manifest's commit, the date line of each SPEF file and the date records (BGNLIB, BGNSTR) of each GDS file.
+``make handoff`` first ran on the final databases in the build's checkout at commit e2f7741, beside the release runs, at ``-j2``, in 436 s.
+It wrote 25 files with a manifest that names commit e2f7741, each equal to that of the hand-off of runs/signoff_4.rst apart from the manifest's commit, the date line of each SPEF file and the date records (BGNLIB, BGNSTR) of each GDS file.
+``make handoff-compare`` passed its 64 figures at SS and FF and 10 fF, and the keep-out and tile comparisons passed as in runs/signoff_4.rst.
+
+The comparison was then extended to TT and to 2.88 and 46.08 fF on every output (runs/handoff_loads_1.rst), and it failed on that hand-off with 27 of 288 figures beyond the margins.
+Above 10 fF the latest clock-to-output delay was optimistic on every output group, by up to 27.2 ps on ``wgt_tready`` at FF and 46.08 fF, because the tables kept write_timing_model's slope away from 10 fF.
+The Liberty writer now sets every value of a clock-to-output table to the flat latest delay at its own load, takes the hold margins over all loads at SS, TT and FF, and raises the two values around 10 fF until the table's line meets the delay timed there (runs/handoff_loads_2.rst).
+``make handoff`` then ran again on the same build at commit 77517e6, whose flow, constraints and RTL equal those of e2f7741, from 16:09 to 16:41 UTC:
 
 ::
 
-   PASS handoff_compare: 64 figures compared, 0 optimistic beyond the margins           (make handoff-compare, 235 s)
-   handoff_compare failed on the three bad inputs, as it must                          (make handoff-compare-fault)
-   PASS keepout_check: 67 items                                                        (make handoff-keepout)
-   keepout_check failed on all 5 wrong abstracts and the missing one, as it must      (make handoff-keepout-fault)
-   PASS tile_pin_compare: 2000 pins at SS, 51 optimistic rows                          (make handoff-tile-compare)
-   PASS tile_pin_compare: 2000 pins at FF, 53 optimistic rows
+   make -j5 handoff                                  1,166 s   25 files, manifest at commit 77517e6
+   make -j5 handoff-compare                            384 s   PASS handoff_compare: 288 figures compared, 0 optimistic beyond the margins
+   make handoff-compare-fault handoff-liberty-fault      3 s   handoff_compare failed on the four bad inputs, as it must
+                                                               handoff_liberty stopped on both bad inputs, as it must
+   make handoff-keepout handoff-keepout-fault            2 s   PASS keepout_check: 67 items
+                                                               keepout_check failed on all 5 wrong abstracts and the missing one, as it must
+   make -j4 handoff-tile-compare                       216 s   PASS tile_pin_compare: 2000 pins at SS, 51 optimistic rows
+                                                               PASS tile_pin_compare: 2000 pins at FF, 53 optimistic rows
 
-The comparison reports and the output hold margins (95.0 to 191.0 ps at SS, 57.0 to 95.0 ps at FF) are those of runs/signoff_4.rst.
+Only the six Liberty files and the margins differ from the first hand-off.
+The writer raised 3, 23 and 7 output edges of the top at SS, TT and FF, and 172, 145 and 101 of the tile, by at most 0.13 ps.
+The nearest figures to their margins are the earliest outputs, ``out_tlast`` at SS and 46.08 fF with 163.6 ps against 175.0 ps, and ``emb_tready`` at FF and 46.08 fF with 64.6 ps against 72.0 ps.
+The margins are 117 to 208 ps at SS, 86 to 140 ps at TT and 67 to 105 ps at FF, each set at 92.16 fF.
 In the tile comparison the flow's tile views stay optimistic inside the top by up to 97.9 ps for setup (``cfg_h_shift`` at SS) and 82.2 ps for hold (``res_c`` at SS), and flat timing passes each of those paths.
-
-The comparison above covers SS and FF at the budgets' 10 fF output load only.
-Extended to TT and to 2.88 and 46.08 fF on every output (runs/handoff_loads_1.rst), ``make handoff-compare`` fails on this hand-off, with 27 of 288 figures beyond the margins.
-Above 10 fF the latest clock-to-output delay is optimistic on every output group, by up to 27.2 ps on ``wgt_tready`` at FF and 46.08 fF, because the tables keep write_timing_model's slope away from 10 fF, and the earliest outputs exceed the hold margins by up to 3.8 ps at 46.08 fF and 2.5 ps at 2.88 fF.
 
 Items of this release
 ---------------------
@@ -205,8 +212,8 @@ Items of this release
      - what shows it
      - record
    * - 1. top Liberty optimistic
-     - Liberty written from flat timing; ``make handoff-compare`` passing on this build and failing on a shifted arc; tile models compared
-     - runs/handoff_liberty_1.rst, runs/signoff_4.rst, this record (Hand-off)
+     - Liberty written from flat timing, its output tables at every load; ``make handoff-compare`` passing on this build at SS, TT and FF and three loads, and failing on a shifted arc and on one optimistic above 10 fF; tile models compared
+     - runs/handoff_liberty_1.rst, runs/handoff_loads_1.rst, runs/handoff_loads_2.rst, this record (Hand-off)
    * - 2. builds not repeatable
      - placement and tree stage twice from one database, byte-equal; this build equal to two earlier runs in every stage output, the top's routed and final databases included
      - runs/repeat_1.rst, this record (Runs compared)
@@ -236,7 +243,7 @@ Not run and open
 ----------------
 
 * The flow's tile views stay optimistic inside the top, and flat timing is the check that agrees (runs/handoff_liberty_1.rst).
-* The top's Liberty is optimistic against flat timing away from 10 fF (runs/handoff_loads_1.rst), so ``make handoff-compare`` in its extended form fails on this hand-off.
+* The top's Liberty was not compared against flat timing at loads other than 2.88, 10 and 46.08 fF or in mode ``shift``, and between index points a table can read about 0.1 ps under the flat delay (runs/handoff_loads_2.rst).
 * The bump pattern cannot be drawn as 16 um pads (runs/keepout_1.rst).
 * The incremental ECO route's DRT-1231 was not met here, because the round routed nothing, and its cause is not known.
-* ``RESUME_OLD`` was not exercised, because this build did not resume.
+* ``RESUME_OLD`` was tried once, in a scratch copy of this build with flow/scripts/detail_route.tcl changed after the route. The sub-make received ``-o build/lstm_engine/5_3_route.odb`` and left the top's route alone, but it began to route the tile again, whose files the trial had passed with ``-o`` and not named in ``RESUME_OLD``, and it was stopped there. A resumed round must name in ``RESUME_OLD`` every file that it passes with ``-o``, and no resume has run to its end.

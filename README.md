@@ -12,7 +12,7 @@ A detail around `u_tile_4`, with each cell's outline, is runs/engine_layout_4_de
 **Status: release 1.0.1 is signed off at both levels from a clean build of its flow commit (runs/signoff_5.rst).** A clean `make signoff` from commit e2f7741 rebuilt both levels in 2 h 28 min and exited 0, with SIGNOFF PASS on `lstm_tile` (27 checks) and `lstm_engine` (29 checks) and every project script passing. `signoff run --release` on the same databases gave SIGNOFF PASS on `lstm_tile` (28 checks) and `lstm_engine` (30 checks). Every database of that build equals the one of runs/signoff_4.rst byte for byte, the top's routed and final databases included, so the top's detailed route, final stage and ECO round have run twice with equal outputs. signoff/pending is empty. The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze).
 
 - Closed: sign-off of both levels, flat timing through both levels with the worst slack of each path class, insertion delay and skew inside the tree's own aims, power ratios, gating, SLVT share, floorplan, scan shift of every chain and the four-state reset, all from the build of runs/signoff_5.rst. Every stage output repeats byte for byte from run to run (runs/repeat_1.rst, runs/signoff_5.rst).
-- Hand-off: `make handoff` wrote both levels' views from that build (25 files, manifest at commit e2f7741). Each Liberty is written from flat timing with the derates. At the budgets' 10 fF `make handoff-compare` finds the top's Liberty never optimistic beyond the output hold margins that the hand-off carries, but away from 10 fF its output tables are optimistic, and the comparison, now extended to TT and to 2.88 and 46.08 fF, fails on them (runs/handoff_loads_1.rst). `make handoff-keepout` checks the keep-out of doc/integration.rst against the abstracts (runs/signoff_5.rst, Hand-off).
+- Hand-off: `make handoff` wrote both levels' views from that build (25 files, manifest at commit 77517e6). Each Liberty is written from flat timing with the derates, its clock-to-output tables from flat delays at every load of their index. `make handoff-compare` times the top's ports flat at SS, TT and FF and at 2.88, 10 and 46.08 fF, and finds the Liberty never optimistic beyond the output hold margins that the hand-off carries (runs/handoff_loads_2.rst). `make handoff-keepout` checks the keep-out of doc/integration.rst against the abstracts (runs/signoff_5.rst, Hand-off).
 - Open: the items under Open below.
 
 Every figure in the table comes from the build of runs/signoff_5.rst (clean `make signoff` at commit e2f7741), whose databases and measurement reports equal those of runs/signoff_4.rst, unless its row names another run.
@@ -54,7 +54,7 @@ Every figure in the table comes from the build of runs/signoff_5.rst (clean `mak
 | static IR drop | 2.4% top, 0.6% tile, 3% per rail in all (first split 2% and 1%, moved after runs/tile_route_2.rst) | top 0.746% VDD, 0.709% VSS; tile 0.466% VDD, 0.458% VSS (estimates, SRAM power from the macro figures) | runs/signoff_5.rst |
 | reset in four-state simulation | no unknown control output | passes (28 control outputs, 4,803 cycles) | runs/signoff_5.rst (make reset-x) |
 | scan shift through every chain | all chains shift | all 16 top chains (4,642 shift cycles) on the final netlists, and both tile chains | runs/signoff_5.rst |
-| top Liberty against flat timing | never optimistic beyond the stated margins | at 10 fF, SS and FF: 64 figures compared, none optimistic beyond the margins (output hold margins 95.0 to 191.0 ps at SS, 57.0 to 95.0 ps at FF); at SS, TT and FF and 2.88, 10 and 46.08 fF: 27 of 288 figures beyond the margins, latest output up to 27.2 ps optimistic at 46.08 fF (not met) | runs/signoff_5.rst (Hand-off), runs/handoff_loads_1.rst |
+| top Liberty against flat timing | never optimistic beyond the stated margins | 288 figures at SS, TT and FF and 2.88, 10 and 46.08 fF, none optimistic beyond the margins; output hold margins 117 to 208 ps at SS, 86 to 140 ps at TT, 67 to 105 ps at FF | runs/signoff_5.rst (Hand-off), runs/handoff_loads_2.rst |
 | keep-out against the abstracts | as stated in doc/integration.rst | 67 of 67 items | runs/signoff_5.rst (Hand-off), runs/keepout_1.rst |
 
 ## Releases
@@ -62,9 +62,9 @@ Every figure in the table comes from the build of runs/signoff_5.rst (clean `mak
 | release | commit | build | verdicts |
 |---|---|---|---|
 | 1.0 | 15d1667 (build from 17523c7) | runs/signoff_3.rst, one clean `make signoff` | SIGNOFF PASS tile 27, top 29 checks; `--release` PASS tile 28, top 30 checks |
-| 1.0.1 | e2f7741 (flow, constraints and hand-off scripts; later commits change only documents and records) | runs/signoff_5.rst, one clean `make signoff` of e2f7741, whose databases equal those of the first build of runs/signoff_4.rst (clean build from 1058ee3, ECO round and sign-off part again at cafedfd) | SIGNOFF PASS tile 27, top 29 checks; `--release` PASS tile 28, top 30 checks |
+| 1.0.1 | e2f7741 for the flow and constraints; 77517e6 for the hand-off scripts, which `make signoff` does not read; later commits change only documents and records | runs/signoff_5.rst, one clean `make signoff` of e2f7741, whose databases equal those of the first build of runs/signoff_4.rst (clean build from 1058ee3, ECO round and sign-off part again at cafedfd); `make handoff` at 77517e6 on that build | SIGNOFF PASS tile 27, top 29 checks; `--release` PASS tile 28, top 30 checks |
 
-A release is named by its commit, and the hand-off manifest of 1.0.1 names e2f7741. No tag is kept in the repository. Release 1.0 was tagged only in a working copy, and the tag never reached the repository.
+A release is named by its commit. The hand-off manifest of 1.0.1 names 77517e6, whose hand-off scripts write the output tables at every load, on the databases of e2f7741. No tag is kept in the repository. Release 1.0 was tagged only in a working copy, and the tag never reached the repository.
 
 Release 1.0.1 corrects the hand-off of 1.0 with the design frozen. The top's Liberty is now written from flat timing with the derates and driving cells, so it is no longer optimistic, and the output hold margins that a parent must add go with it (runs/handoff_liberty_1.rst). The placement and tree stages repeat byte for byte (runs/repeat_1.rst). The tree holds early registers to an aim, which took the skew to 89.3 ps and the port-register spread to 36.1 ps (runs/clock_aims_1.rst). Each path class's worst margin is reported (runs/path_classes_1.rst). The keep-out is worked out and checked against the abstracts, whose tile copy is now the one the top was built with (runs/keepout_1.rst). A run of the bench catches the ring group 24 mutant (runs/mutant_ring24_1.rst), and the layout picture shows the top's cells, fence and trunk. The record of the release's first build, with each item and the run that shows it, is runs/signoff_4.rst, and the clean build of its flow commit is runs/signoff_5.rst.
 
@@ -74,7 +74,7 @@ The hand-off target is `make handoff` on a build folder that `make signoff` fill
 
 - The incremental detailed route of an ECO round stopped on DRT-1231 at untouched scan pins on this top in five runs. The flow routes an ECO round that adds cells again from its guides (commit c6371a0, runs/signoff_2.rst), and the ECO rounds of runs/signoff_3.rst, runs/signoff_4.rst and runs/signoff_5.rst needed no routing. The cause inside the router is not known.
 - The flow's own tile Liberty (build/lstm_tile/views), which the top's sign-off reads, is optimistic inside the top by up to 97.9 ps for setup at the tile inputs and 82.2 ps for hold at the tile outputs at SS. Flat timing passes every path through a tile pin, with at least 4.7 ps of hold slack at FF, and the flow's views are unchanged (runs/handoff_liberty_1.rst, runs/signoff_4.rst, doc/integration.rst).
-- The top's Liberty holds the latest clock-to-output delay only, so a parent's hold check at an engine output must take the margins that the hand-off carries (doc/integration.rst, Liberty against flat timing). Compared with flat timing at SS, TT and FF and at 2.88, 10 and 46.08 fF, the Liberty of release 1.0.1 agrees at 10 fF, but at 46.08 fF its latest clock-to-output delay is optimistic by 1.9 to 27.2 ps (`wgt_tready` worst), and the earliest outputs exceed the margins by up to 3.8 ps, so `make handoff-compare` fails on it with 27 of 288 figures (runs/handoff_loads_1.rst).
+- The top's Liberty holds the latest clock-to-output delay only, so a parent's hold check at an engine output must take the margins that the hand-off carries (doc/integration.rst, Liberty against flat timing). Loads other than 2.88, 10 and 46.08 fF, the ends of the tables' index and mode `shift` were not compared against flat timing, and between index points a table can read about 0.1 ps under the flat delay (runs/handoff_loads_2.rst).
 - The bump pattern of the static-drop check cannot be drawn as 16 um pads, because the rows over the SRAMs are 17.5 um apart and VDD and VSS feed points sit on straps 3.2 um apart (runs/keepout_1.rst). The bump plan and the static drop need redoing before the engine is placed.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,768 synthesized, 33,727 routed) stays above the requirements' 24,000. The specification plans the synthesized counts (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
@@ -94,7 +94,7 @@ The project needs the installed `signoff` command (the project's sign-off), `set
 | `make reset-x`, `make scan-shift-tile`, `make scan-shift-engine`, `make gate-activity` | four-state reset simulation, scan shift through every chain, gate-level activity for power |
 | `make signoff` | rebuilds every level from a clean build folder to GDS, the top's ECO round included, and runs both levels' sign-off and the project's scripts; the top's placement runs beside the tile's routing, and each part's wall time goes to build/signoff_times.txt (hours, outside CI) |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels from their routed databases (GDS, LEF, Liberty, netlists, SPEF, resolved SDC) with a manifest, and the top's Liberty against flat timing on its ports (outside CI) |
-| `make handoff-compare-fault`, `make handoff-factors`, `make handoff-tile-compare` | the comparison's failing cases, the parts of a Liberty's difference from flat timing, and the slack through each tile pin under a tile model against flat (outside CI) |
+| `make handoff-compare-fault`, `make handoff-liberty-fault`, `make handoff-factors`, `make handoff-tile-compare` | the comparison's failing cases, the Liberty writer's stops on missing or stray load figures, the parts of a Liberty's difference from flat timing, and the slack through each tile pin under a tile model against flat (outside CI) |
 | `make handoff-keepout`, `make handoff-keepout-fault` | the keep-out of doc/integration.rst against the hand-off's abstracts, and its failing cases (outside CI) |
 | `make layout-picture` | the picture of the routed top in build/picture, also drawn by `make signoff` |
 | `make signoff-flow`, `make compare-builds REPEAT_BUILD=<folder>` | the flow parts of `make signoff` alone, and the stage-by-stage comparison of a second build folder with this one (outside CI) |
