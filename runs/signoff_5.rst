@@ -201,6 +201,21 @@ The nearest figures to their margins are the earliest outputs, ``out_tlast`` at 
 The margins are 117 to 208 ps at SS, 86 to 140 ps at TT and 67 to 105 ps at FF, each set at 92.16 fF.
 In the tile comparison the flow's tile views stay optimistic inside the top by up to 97.9 ps for setup (``cfg_h_shift`` at SS) and 82.2 ps for hold (``res_c`` at SS), and flat timing passes each of those paths.
 
+Resumed ECO round
+-----------------
+
+``make engine-eco`` was resumed once in a scratch copy of this build, with the top's first final database put back and flow/scripts/detail_route.tcl changed after the route, so that the routed top would be out of date:
+
+::
+
+   make THREADS=11 ROUTE_THREADS=14 -o build/lstm_engine/5_3_route.odb -o build/lstm_tile/views_cts/lstm_tile.lef \
+        -o build/lstm_tile/views/lstm_tile.lef -o build/lstm_tile/6_final.gds engine-eco RESUME_OLD="<the same four files>"
+   make --no-print-directory -o build/lstm_engine/5_3_route.odb -o build/lstm_tile/views_cts/lstm_tile.lef -o build/lstm_tile/views/lstm_tile.lef -o build/lstm_tile/6_final.gds engine-gds engine-timing
+   exit 0 498 s
+
+No route ran, and 5_4_eco.odb, 6_final.odb and 6_final.v came out byte for byte those of this build.
+A first trial named only the top's route in ``RESUME_OLD``, and its sub-make began to route the tile again, because the changed script is the tile's too, so every file passed with ``-o`` must be named there.
+
 Items of this release
 ---------------------
 
@@ -246,4 +261,3 @@ Not run and open
 * The top's Liberty was not compared against flat timing at loads other than 2.88, 10 and 46.08 fF or in mode ``shift``, and between index points a table can read about 0.1 ps under the flat delay (runs/handoff_loads_2.rst).
 * The bump pattern cannot be drawn as 16 um pads (runs/keepout_1.rst).
 * The incremental ECO route's DRT-1231 was not met here, because the round routed nothing, and its cause is not known.
-* ``RESUME_OLD`` was tried once, in a scratch copy of this build with flow/scripts/detail_route.tcl changed after the route. The sub-make received ``-o build/lstm_engine/5_3_route.odb`` and left the top's route alone, but it began to route the tile again, whose files the trial had passed with ``-o`` and not named in ``RESUME_OLD``, and it was stopped there. A resumed round must name in ``RESUME_OLD`` every file that it passes with ``-o``, and no resume has run to its end.

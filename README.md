@@ -5,13 +5,13 @@ Eight copies of one hardened tile, `lstm_tile`, each run one layer for four sent
 The top, `lstm_engine`, holds the two 256x256 weight buffers, the eight 256x128 state banks, the stream interfaces, the sequencer and the embedding ring.
 The specification is doc/spec.rst, the port-level interface doc/interface.rst, the integration manual doc/integration.rst, and the review result doc/design_review.rst.
 
-![routed top of release 1.0.1, runs/signoff_4.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
+![routed top of release 1.0.1, runs/signoff_4.rst and runs/signoff_5.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
 A detail around `u_tile_4`, with each cell's outline, is runs/engine_layout_4_detail.png.
 
 **Status: release 1.0.1 is signed off at both levels from a clean build of its flow commit (runs/signoff_5.rst).** A clean `make signoff` from commit e2f7741 rebuilt both levels in 2 h 28 min and exited 0, with SIGNOFF PASS on `lstm_tile` (27 checks) and `lstm_engine` (29 checks) and every project script passing. `signoff run --release` on the same databases gave SIGNOFF PASS on `lstm_tile` (28 checks) and `lstm_engine` (30 checks). Every database of that build equals the one of runs/signoff_4.rst byte for byte, the top's routed and final databases included, so the top's detailed route, final stage and ECO round have run twice with equal outputs. signoff/pending is empty. The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze).
 
-- Closed: sign-off of both levels, flat timing through both levels with the worst slack of each path class, insertion delay and skew inside the tree's own aims, power ratios, gating, SLVT share, floorplan, scan shift of every chain and the four-state reset, all from the build of runs/signoff_5.rst. Every stage output repeats byte for byte from run to run (runs/repeat_1.rst, runs/signoff_5.rst).
+- Closed: sign-off of both levels, flat timing through both levels with the worst slack of each path class, insertion delay and skew inside the tree's own aims, power ratios, gating, SLVT share, floorplan, scan shift of every chain and the four-state reset, all from the build of runs/signoff_5.rst. Every stage output came out byte for byte as in earlier runs: the tile's and the top's up to its global route in three runs, and the top's routed and final databases in two (runs/repeat_1.rst, runs/signoff_5.rst).
 - Hand-off: `make handoff` wrote both levels' views from that build (25 files, manifest at commit 77517e6). Each Liberty is written from flat timing with the derates, its clock-to-output tables from flat delays at every load of their index. `make handoff-compare` times the top's ports flat at SS, TT and FF and at 2.88, 10 and 46.08 fF, and finds the Liberty never optimistic beyond the output hold margins that the hand-off carries (runs/handoff_loads_2.rst). `make handoff-keepout` checks the keep-out of doc/integration.rst against the abstracts (runs/signoff_5.rst, Hand-off).
 - Open: the items under Open below.
 
@@ -66,7 +66,7 @@ Every figure in the table comes from the build of runs/signoff_5.rst (clean `mak
 
 A release is named by its commit. The hand-off manifest of 1.0.1 names 77517e6, whose hand-off scripts write the output tables at every load, on the databases of e2f7741. No tag is kept in the repository. Release 1.0 was tagged only in a working copy, and the tag never reached the repository.
 
-Release 1.0.1 corrects the hand-off of 1.0 with the design frozen. The top's Liberty is now written from flat timing with the derates and driving cells, so it is no longer optimistic, and the output hold margins that a parent must add go with it (runs/handoff_liberty_1.rst). The placement and tree stages repeat byte for byte (runs/repeat_1.rst). The tree holds early registers to an aim, which took the skew to 89.3 ps and the port-register spread to 36.1 ps (runs/clock_aims_1.rst). Each path class's worst margin is reported (runs/path_classes_1.rst). The keep-out is worked out and checked against the abstracts, whose tile copy is now the one the top was built with (runs/keepout_1.rst). A run of the bench catches the ring group 24 mutant (runs/mutant_ring24_1.rst), and the layout picture shows the top's cells, fence and trunk. The record of the release's first build, with each item and the run that shows it, is runs/signoff_4.rst, and the clean build of its flow commit is runs/signoff_5.rst.
+Release 1.0.1 corrects the hand-off of 1.0 with the design frozen. The top's Liberty is now written from flat timing with the derates and driving cells, its output tables at every load of their index, so it is no longer optimistic, and the output hold margins that a parent must add go with it (runs/handoff_liberty_1.rst, runs/handoff_loads_2.rst). The placement and tree stages repeat byte for byte (runs/repeat_1.rst). The tree holds early registers to an aim, which took the skew to 89.3 ps and the port-register spread to 36.1 ps (runs/clock_aims_1.rst). Each path class's worst margin is reported (runs/path_classes_1.rst). The keep-out is worked out and checked against the abstracts, whose tile copy is now the one the top was built with (runs/keepout_1.rst). A run of the bench catches the ring group 24 mutant (runs/mutant_ring24_1.rst), and the layout picture shows the top's cells, fence and trunk. The record of the release's first build, with each item and the run that shows it, is runs/signoff_4.rst, and the clean build of its flow commit is runs/signoff_5.rst.
 
 The hand-off target is `make handoff` on a build folder that `make signoff` filled. It writes build/handoff with a manifest that names the commit. `make handoff-compare` sets the top's Liberty against flat timing and fails where it is optimistic beyond the output hold margins that `make handoff` derives for the build, and `make handoff-keepout` checks the abstracts against the keep-out. The integration notes for the owner who places the engine are doc/integration.rst.
 
@@ -96,6 +96,7 @@ The project needs the installed `signoff` command (the project's sign-off), `set
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels from their routed databases (GDS, LEF, Liberty, netlists, SPEF, resolved SDC) with a manifest, and the top's Liberty against flat timing on its ports (outside CI) |
 | `make handoff-compare-fault`, `make handoff-liberty-fault`, `make handoff-factors`, `make handoff-tile-compare` | the comparison's failing cases, the Liberty writer's stops on missing or stray load figures, the parts of a Liberty's difference from flat timing, and the slack through each tile pin under a tile model against flat (outside CI) |
 | `make handoff-keepout`, `make handoff-keepout-fault` | the keep-out of doc/integration.rst against the hand-off's abstracts, and its failing cases (outside CI) |
+| `make -o F ... engine-eco RESUME_OLD="F ..."` | the top's ECO round, final stage, GDS and timing again from kept databases; every file given with `-o` is named again in `RESUME_OLD`, because make hands no `-o` to the sub-make that writes the GDS and timing (runs/signoff_5.rst, Resumed ECO round) |
 | `make layout-picture` | the picture of the routed top in build/picture, also drawn by `make signoff` |
 | `make signoff-flow`, `make compare-builds REPEAT_BUILD=<folder>` | the flow parts of `make signoff` alone, and the stage-by-stage comparison of a second build folder with this one (outside CI) |
 | `make ci` | what CI runs |
