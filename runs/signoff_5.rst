@@ -5,6 +5,7 @@ Release 1.0.1: clean build of the flow commit
 Both levels gave SIGNOFF PASS (tile 27 checks, top 29 checks), and every project script passed.
 Commit e2f7741 is the last commit that changes the flow.
 Its only change after commit cafedfd, the flow commit of runs/signoff_4.rst, is the resume path of ``make engine-eco`` (``RESUME_OLD``), which a clean build does not take.
+Later commits change the hand-off scripts, which ``make signoff`` does not read, and the hand-off of the release was written at commit 77517e6 on this build (Hand-off).
 
 Every database, netlist, abstract and timing view of this build is byte for byte the file of the build of runs/signoff_4.rst, the top's final database included.
 So the clean flow rebuilds the signed-off databases of release 1.0.1, and the top's detailed route, final stage and ECO round have now run twice with equal outputs.
@@ -64,9 +65,9 @@ This build made all of them again, and the 35 files are equal, the top's 5_3_rou
 The second folder is the second run of the flow in runs/signoff_4.rst (commit 07c093a, every tile stage and the top through its global route).
 The top's global-route database and guides have therefore come out the same in three runs, and its routed and final databases in two.
 
-A twin of the top's detailed route from this build's 5_3_route input was started at 14:02 and stopped at 14:16, once the comparison above had shown the route, final stage and ECO round repeated; it wrote no output that is compared here.
+A second run of the top's detailed route from this build's global-route database was started at 14:02 and stopped at 14:16, once the comparison above had shown the route, final stage and ECO round repeated; it wrote no output that is compared here.
 
-The sign-off reports of the two builds differ only in run times and folder names.
+The sign-off reports (report.json) of the two builds differ only in the bench's run time and in the folder names that the mutants and drc items print.
 The bench took 12.0 s at the tile and 12.9 s at the top (11.5 and 10.0 s in runs/signoff_4.rst), under the 40 s limit.
 
 Sign-off
