@@ -16,7 +16,7 @@ scripts/handoff_liberty.tcl writes the Liberty from the form and those figures, 
 It also writes each output group's widest spread over the seven index loads and 10 fF, and scripts/handoff_margins.py turns the spreads into margins at SS, TT and FF by the same rule as before (whole picoseconds up, 1 ps added).
 ``make handoff-compare`` now takes the TT margins from the hand-off's ``lstm_engine_margins.txt``, because the comparison script refuses a margin given twice. The comparison script and its loads are unchanged.
 
-Every session read the final netlists and SPEF files of runs/signoff_4.rst, unchanged, at four sessions of one thread each.
+Every session read the final netlists and SPEF files of runs/signoff_5.rst (equal to those of runs/signoff_4.rst), unchanged, at four sessions of one thread each.
 ``make handoff`` took 19 min for both levels. Sessions at the top took 188 to 201 s at 10 fF and 114 to 138 s at each of the 21 index loads.
 The flat reports of ``make handoff-compare`` are those of runs/handoff_loads_1.rst, kept with ``-o``, because none of their inputs changed (scripts/port_figures.tcl changed only in the procedures that write the Liberty).
 
