@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := engine-place
 
 include flow/Makefile.inc
+include flow/eco.mk
 include scripts/measure.mk
 include scripts/handoff.mk
 include scripts/picture.mk
