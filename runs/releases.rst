@@ -1,0 +1,37 @@
+Releases
+========
+
+A release is named by its commit.
+No tag is kept in the repository, and the tag of release 1.0 was made only in a working copy and never reached the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 36 26
+
+   * - release
+     - commit
+     - build
+     - verdicts
+   * - 1.0
+     - 15d1667 (build from 17523c7)
+     - runs/signoff_3.rst, one clean ``make signoff``
+     - SIGNOFF PASS tile 27, top 29 checks; ``--release`` PASS tile 28, top 30 checks
+   * - 1.0.1
+     - e2f7741 for the flow and constraints; 77517e6 for the hand-off scripts, which ``make signoff`` does not read
+     - runs/signoff_5.rst, one clean ``make signoff`` of e2f7741, whose databases equal those of the first build of runs/signoff_4.rst (clean build from 1058ee3, ECO round and sign-off part again at cafedfd); ``make handoff`` at 77517e6 on that build
+     - SIGNOFF PASS tile 27, top 29 checks; ``--release`` PASS tile 28, top 30 checks
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects the hand-off of 1.0 with the design frozen.
+The top's Liberty is now written from flat timing with the derates and driving cells, its output tables at every load of their index, so it is no longer optimistic, and the output hold margins that a parent must add go with it (runs/handoff_liberty_1.rst, runs/handoff_loads_2.rst).
+The hand-off manifest names 77517e6, whose hand-off scripts write the output tables at every load, on the databases of e2f7741.
+
+The placement and tree stages repeat byte for byte (runs/repeat_1.rst).
+The tree holds early registers to an aim, which took the skew to 89.3 ps and the port-register spread to 36.1 ps (runs/clock_aims_1.rst).
+Each path class's worst margin is reported (runs/path_classes_1.rst).
+The keep-out is worked out and checked against the abstracts, whose tile copy is now the one the top was built with (runs/keepout_1.rst).
+A run of the bench catches the ring group 24 mutant (runs/mutant_ring24_1.rst), and the layout picture shows the top's cells, fence and trunk.
+
+The record of the release's first build, with each item and the run that shows it, is runs/signoff_4.rst, and the clean build of its flow commit is runs/signoff_5.rst.
