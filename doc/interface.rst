@@ -223,7 +223,7 @@ Values are in Q4.12 where marked, that is integers in units of 2^-12.
    * - output gate (Q4.12)
      - ``m = sat(rne(o * tnh(c), 12), 16)``
    * - requantization
-     - ``h = sat(rne(m, h_shift), 8)``
+     - ``h = max(sat(rne(m, h_shift), 8), -127)``
 
 ``sig`` and ``tnh`` are 32-segment piecewise-linear functions of a 16-bit Q4.12 input ``a``.
 The segment is ``n = (a >> 11) + 16`` (arithmetic shift, 0 to 31) and the offset is ``d = a mod 2048`` (0 to 2047).
@@ -233,6 +233,11 @@ The model generates them, and ``rtl/lstm_act_pkg.sv`` is its output.
 
 In the first step of a layer (global step l for layer l), h of the previous step and c_prev are zero.
 An inactive slot's h and c are zero.
+
+h lies in the symmetric range -127 to 127, so that every consumer (the layer above, the same layer's next step and the output stream) can negate it without overflow.
+A rounded value of -128, whether from saturation below or from a tie at -127.5 that rounds to the even -128, gives -127.
+The embedding input is not narrowed by the engine and may still carry -128, which layer 0 takes as any other value.
+Release 1.0.1 gives h the full range, ``h = sat(rne(m, h_shift), 8)``, so it delivers -128 where release 1.1 delivers -127, and it agrees with release 1.1 everywhere else.
 
 Sequences and the wavefront
 ---------------------------

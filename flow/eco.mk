@@ -27,3 +27,77 @@ $(ECO)/sources.done: $(ECO)/sources.sig
 	  patch -p1 -s -d $(ECO) --no-backup-if-mismatch -r - < $$patch || exit 1; \
 	done
 	@touch $@
+
+# The ECO's own stages run inside the copy, where build/lstm_tile and build/lstm_engine are the
+# released design's folders and the 1.0.1 databases lie beside the copy, in ECO_BASE.
+ECO_BASE ?= ..
+ECO_STAGE = $(MAKE) --no-print-directory -C $(ECO) THREADS=$(THREADS)
+
+.PHONY: eco-tile eco-engine eco-tile-stage eco-engine-stage eco-links
+
+eco-tile: eco-sources
+	@for file in 6_final.odb 6_final_slow.spef 6_final_fast.spef views/lstm_tile.lef; do \
+	  test -s $(TILE)/$$file || { echo "eco: $(TILE)/$$file of release 1.0.1 is missing"; exit 1; }; \
+	done
+	$(ECO_STAGE) tile-synth eco-tile-stage
+
+eco-engine: eco-tile
+	@test -s $(ENGINE)/6_final.odb || { echo "eco: $(ENGINE)/6_final.odb of release 1.0.1 is missing"; exit 1; }
+	$(ECO_STAGE) eco-engine-stage
+
+# Files of release 1.0.1 that the ECO leaves as they are appear in the copy's folders as links,
+# so that every script reads the released design there.
+define eco_links
+	@mkdir -p $(2)
+	@cd $(ECO_BASE)/$(1) && find . -type f | grep -v -E '$(3)' | while read -r file; do \
+	  mkdir -p "$(CURDIR)/$(2)/$$(dirname $$file)"; \
+	  target="$(CURDIR)/$(2)/$$file"; \
+	  test -e "$$target" || ln -s "$$(pwd)/$$file" "$$target"; \
+	done
+endef
+
+# ECO of the tile
+# The change goes into the routed tile of release 1.0.1 (flow/scripts/tile_eco.tcl), which then
+# goes through the flow's final stage, stream and views as the released tile did.
+ECO_TILE_WRITES = ^\./(1_synth|5_4_eco|6_final|6_gds|eco)|^\./(orfs|logs|views)/|^\./reports/(1_synth|5_4_eco|6_final)
+
+$(TILE)/eco.sig: $(ECO_BASE)/lstm_tile/6_final.odb $(ECO_BASE)/lstm_tile/6_final_slow.spef \
+                 $(ECO_BASE)/lstm_tile/6_final_fast.spef flow/scripts/tile_eco.tcl flow/scripts/tile_eco_paths.tcl \
+                 flow/scripts/tile_eco_timing.tcl flow/scripts/final.tcl \
+                 flow/scripts/tile_views.tcl flow/scripts/final_timing.tcl flow/constraints/lstm_tile.sdc \
+                 flow/lstm_tile/settings.tcl $(ROUTE_TCL) FORCE
+	$(stamp)
+
+$(TILE)/eco.done: $(TILE)/eco.sig
+	$(call openroad_stage,lstm_tile,5_4_eco,flow/scripts/tile_eco.tcl,ECO_BASE=$(ECO_BASE)/lstm_tile)
+	@grep '^eco:' $(TILE)/logs/5_4_eco.log
+	$(call openroad_stage,lstm_tile,6_final,flow/scripts/final.tcl,FLOW_FINAL_INPUT=5_4_eco)
+	$(call klayout_stream,lstm_tile)
+	$(call openroad_stage,lstm_tile,5_views_FF,flow/scripts/tile_views.tcl,FLOW_CORNER=FF SIGNOFF_MODE=views)
+	$(call openroad_stage,lstm_tile,5_views_TT,flow/scripts/tile_views.tcl,FLOW_CORNER=TT SIGNOFF_MODE=views)
+	$(call openroad_stage,lstm_tile,5_views_SS,flow/scripts/tile_views.tcl,FLOW_CORNER=SS SIGNOFF_MODE=views)
+	@cmp $(TILE)/views/lstm_tile.lef $(ECO_BASE)/lstm_tile/views/lstm_tile.lef \
+	  || { echo "eco: the ECO'd tile's abstract differs from release 1.0.1's"; exit 1; }
+	$(call openroad_stage,lstm_tile,6_final_timing_func,flow/scripts/final_timing.tcl,SIGNOFF_MODE=func)
+	$(call openroad_stage,lstm_tile,6_final_timing_shift,flow/scripts/final_timing.tcl,SIGNOFF_MODE=shift)
+	$(call openroad_stage,lstm_tile,6_final_eco_paths,flow/scripts/tile_eco_timing.tcl)
+	$(call eco_links,lstm_tile,$(TILE),$(ECO_TILE_WRITES))
+	@touch $@
+
+eco-tile-stage: $(TILE)/eco.done
+
+# The top of release 1.0.1 with the ECO'd tile
+# The top's own layout is not changed: its files are links to the released top's, and only the
+# merged GDS is streamed again, with the ECO'd tile's layout.
+$(ENGINE)/eco.sig: $(ECO_BASE)/lstm_engine/6_final.odb $(ECO_BASE)/lstm_engine/6_final.def \
+                   $(TILE)/6_final.gds $(TILE)/views/lstm_tile.lef FORCE
+	$(stamp)
+
+$(ENGINE)/eco.done: $(ENGINE)/eco.sig
+	@rm -f $(ENGINE)/6_final.gds
+	$(call eco_links,lstm_engine,$(ENGINE),^\./(6_final\.gds|6_gds\.sig|eco\.)|^\./logs/)
+	$(call klayout_stream,lstm_engine,$(TILE)/views/lstm_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(TILE)/6_final.gds,fakeram.*)
+	@touch $@
+
+eco-engine-stage: $(ENGINE)/eco.done
