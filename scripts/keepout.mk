@@ -19,6 +19,10 @@ handoff-keepout:
 # line of its .expect file. The check must also fail on an abstract that does not exist.
 KEEPOUT_FAULT_CASES = $(basename $(notdir $(wildcard $(KEEPOUT_CASES)/*.sed)))
 
+# Each bump case edits the pads of the bump file, and the figures are pointed at the edited copy.
+KEEPOUT_PADS = signoff/lstm_engine_bumps_pads.toml
+KEEPOUT_BUMP_CASES = $(basename $(notdir $(wildcard $(KEEPOUT_CASES)/bumps/*.sed)))
+
 handoff-keepout-fault:
 	@mkdir -p $(KEEPOUT)/fault
 	@test -s build/handoff/lstm_engine/lstm_engine.lef || { echo "build/handoff/lstm_engine/lstm_engine.lef is missing"; exit 1; }
@@ -42,6 +46,23 @@ handoff-keepout-fault:
 	  || { cat $(KEEPOUT)/fault/absent.txt; echo "absent: the missing abstract was not reported"; exit 1; }
 	@echo "absent:"; grep -h "^FAIL" $(KEEPOUT)/fault/absent.txt | sed 's/^/  /'
 	@echo "keepout_check failed on all $(words $(KEEPOUT_FAULT_CASES)) wrong abstracts and the missing one, as it must"
+	@test -n "$(KEEPOUT_BUMP_CASES)" || { echo "no cases in $(KEEPOUT_CASES)/bumps"; exit 1; }
+	@for case in $(KEEPOUT_BUMP_CASES); do \
+	  sed -f $(KEEPOUT_CASES)/bumps/$$case.sed $(KEEPOUT_PADS) > $(KEEPOUT)/fault/$$case.toml; \
+	  if cmp -s $(KEEPOUT_PADS) $(KEEPOUT)/fault/$$case.toml; then \
+	    echo "$$case: the case did not change the bump file"; exit 1; \
+	  fi; \
+	  sed "s#$(KEEPOUT_PADS)#$(KEEPOUT)/fault/$$case.toml#" $(KEEPOUT_FIGURES) > $(KEEPOUT)/fault/$$case.figures; \
+	  tclsh scripts/keepout_check.tcl $(KEEPOUT)/fault/$$case.figures $(KEEPOUT_TECH_LEF) lstm_engine=build/handoff/lstm_engine/lstm_engine.lef \
+	    > $(KEEPOUT)/fault/$$case.txt 2>&1 \
+	    && { cat $(KEEPOUT)/fault/$$case.txt; echo "$$case: keepout_check passed a wrong bump file"; exit 1; }; \
+	  while read -r expected; do \
+	    grep -Eq -- "$$expected" $(KEEPOUT)/fault/$$case.txt \
+	      || { cat $(KEEPOUT)/fault/$$case.txt; echo "$$case: no line matches $$expected"; exit 1; }; \
+	  done < $(KEEPOUT_CASES)/bumps/$$case.expect; \
+	  echo "$$case:"; grep -h "^FAIL" $(KEEPOUT)/fault/$$case.txt | sed 's/^/  /'; \
+	done
+	@echo "keepout_check failed on all $(words $(KEEPOUT_BUMP_CASES)) wrong bump files, as it must"
 
 # shapes that the engine's obstruction hides near its outline, from the hand-off GDS
 handoff-keepout-edges:

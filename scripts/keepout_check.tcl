@@ -45,9 +45,11 @@ set figure_forms [dict create \
     placement_halo "^$number \\S+ \\w+\$" \
     routing_halo "^\\S+ ${number}( $number)?\$" \
     bumps {^\S+$} \
-    bump_points {^\S+ [0-9]+$} \
+    bump_points {^\S+ \S+ [0-9]+$} \
     bump_pad "^$number\$" \
-    bump_reach "^(west|east) $number\$"]
+    bump_reach "^\\S+ $edge $number\$" \
+    bump_pads {^\S+ \S+ [0-9]+$} \
+    bump_grid "^\\S+ $number $number\$"]
 
 proc read_figures {path} {
     global figure_forms
@@ -319,21 +321,32 @@ proc pin_measure {shape edge width height} {
     }
 }
 
+# Feed points are the sign-off sources. Pads, where the file gives them, stand in comment lines
+# of the same form, because the sign-off configuration has no key for them.
 proc read_bumps {path} {
     global number
     if {![file readable $path]} {
         error "bump file $path is missing"
     }
     set points {}
+    set pads {}
     set channel [open $path]
     set line_number 0
     while {[gets $channel line] >= 0} {
         incr line_number
         set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#" || $line eq {[power]}} {
+        if {[regexp {^# pads\.(\S+) = \[(.*)\]$} $line -> net list]} {
+            set centre "\\\[($number), ($number)\\\]"
+            set rest [string trim [regsub -all {\s*,\s*} [regsub -all $centre $list {}] {}]]
+            if {$rest eq ""} {
+                foreach {match x y} [regexp -all -inline $centre $list] {
+                    dict lappend pads $net [list $x $y]
+                }
+                continue
+            }
+        } elseif {$line eq "" || [string index $line 0] eq "#" || $line eq {[power]}} {
             continue
-        }
-        if {[regexp {^sources\.(\S+) = \[(.*)\]$} $line -> net list]} {
+        } elseif {[regexp {^sources\.(\S+) = \[(.*)\]$} $line -> net list]} {
             set point "\\\[\"(\\w+)\", ($number), ($number)\\\]"
             set rest [string trim [regsub -all {\s*,\s*} [regsub -all $point $list {}] {}]]
             if {$rest eq ""} {
@@ -350,7 +363,7 @@ proc read_bumps {path} {
     if {![dict size $points]} {
         error "bump file $path: no feed points"
     }
-    return $points
+    return [dict create points $points pads $pads]
 }
 
 proc check_level {level path figures tech} {
@@ -592,13 +605,52 @@ proc check_rules {level figures tech} {
     }
 }
 
-proc check_bumps {level path figures} {
+proc stated_for {figures level key file} {
+    if {![dict exists $figures $level $key]} {
+        return {}
+    }
+    set found {}
+    foreach stated [dict get $figures $level $key] {
+        if {[lindex $stated 0] eq $file} {
+            lappend found [lrange $stated 1 end]
+        }
+    }
+    return $found
+}
+
+proc check_bumps {level path figures tech} {
     if {![dict exists $figures $level bumps]} {
         return
     }
-    set points [read_bumps [lindex [figure $figures $level bumps] 0 0]]
     set lef [read_lef $path]
-    foreach stated [figure $figures $level bump_points] {
+    set pad [lindex [figure $figures $level bump_pad] 0 0]
+    set spacing ""
+    foreach stated [figure $figures $level routing_halo] {
+        if {[lindex $stated 0] eq "Pad"} {
+            set spacing [lindex $stated 1]
+        }
+    }
+    if {$spacing eq ""} {
+        fail "$level bump_pad: needs a Pad routing_halo"
+        return
+    }
+    foreach stated [figure $figures $level bumps] {
+        set file [lindex $stated 0]
+        if {[catch {check_bump_file $level $file $lef $figures $tech $pad $spacing} message]} {
+            fail "$level bumps $file: $message"
+        }
+    }
+}
+
+proc check_bump_file {level file lef figures tech pad spacing} {
+    set bumps [read_bumps $file]
+    set points [dict get $bumps points]
+    set pads [dict get $bumps pads]
+    set point_counts [stated_for $figures $level bump_points $file]
+    if {![llength $point_counts]} {
+        fail "$level bump_points $file: no feed point count stated"
+    }
+    foreach stated $point_counts {
         lassign $stated net count
         set straps {}
         if {[dict exists $lef pins $net]} {
@@ -621,21 +673,20 @@ proc check_bumps {level path figures} {
             }
         }
         result [expr {[llength $found] == $count && [llength $straps] && ![llength $off]}] \
-            "$level bump_points $net: [llength $found] feed points, stated $count, [llength $off] off the $net straps [lrange $off 0 3]"
+            "$level bump_points $file $net: [llength $found] feed points, stated $count, [llength $off] off the $net straps [lrange $off 0 3]"
+    }
+    if {![dict exists $points VDD] || ![dict exists $points VSS]} {
+        fail "$level bumps $file: needs feed points of VDD and VSS"
+        return
+    }
+
+    # a file with pads is held to them, one without is read as pads centred on the fed straps
+    if {[dict size $pads]} {
+        check_pads $level $file $lef $figures $tech $pad $points $pads
+        return
     }
 
     # Pads of opposite nets at one height closer than the pad spacing cannot both be drawn.
-    set pad [lindex [figure $figures $level bump_pad] 0 0]
-    set spacing ""
-    foreach stated [figure $figures $level routing_halo] {
-        if {[lindex $stated 0] eq "Pad"} {
-            set spacing [lindex $stated 1]
-        }
-    }
-    if {$spacing eq "" || ![dict exists $points VDD] || ![dict exists $points VSS]} {
-        fail "$level bump_pad: needs a Pad routing_halo and feed points of VDD and VSS"
-        return
-    }
     set heights {}
     foreach point [dict get $points VSS] {
         dict lappend heights [nm [lindex $point 2]] [lindex $point 1]
@@ -659,19 +710,141 @@ proc check_bumps {level path figures} {
             }
         }
     }
-    puts "FIGURE $level bump_pad: $pad um pads, $spacing um Pad spacing; $pairs VDD and VSS feed points at one height on straps\
+    puts "FIGURE $level bump_pad $file: $pad um pads, $spacing um Pad spacing; $pairs VDD and VSS feed points at one height on straps\
 closer than [format %g [expr {$pad + $spacing}]] um, on [dict size $strap_pairs] strap pairs, closest [expr {$closest eq "" ? "none" : "[format %g $closest] um"}]"
 
-    # pads centred on the outermost straps that carry feed points
+    # without pads, a pad is taken as centred on each of the outermost straps that carry feed points
     set xs [lsort -real [lmap point [concat [dict get $points VDD] [dict get $points VSS]] {lindex $point 1}]]
     set west [expr {[lindex $xs 0] - $pad / 2.0}]
     set east [expr {[lindex $xs end] + $pad / 2.0}]
     lassign [dict get $lef size] width height
     set reach [dict create west [expr {-$west}] east [expr {$east - $width}]]
-    foreach stated [figure $figures $level bump_reach] {
+    foreach stated [stated_for $figures $level bump_reach $file] {
         lassign $stated side distance
+        if {![dict exists $reach $side]} {
+            fail "$level bump_reach $file $side: the file gives no pads, so only the west and east reach follow from it"
+            continue
+        }
         result [near [dict get $reach $side] $distance] \
-            "$level bump_reach $side: pads on the outermost fed straps reach [format %.3f [dict get $reach $side]] um beyond the $side edge, stated $distance"
+            "$level bump_reach $file $side: pads on the outermost fed straps reach [format %.3f [dict get $reach $side]] um beyond the $side edge, stated $distance"
+    }
+}
+
+proc check_pads {level file lef figures tech pad points pads} {
+    set half [expr {$pad / 2.0}]
+
+    # pad counts, and every feed point under a pad of its own net
+    foreach stated [stated_for $figures $level bump_pads $file] {
+        lassign $stated net count
+        set found [expr {[dict exists $pads $net] ? [dict get $pads $net] : {}}]
+        set unfed 0
+        foreach centre $found {
+            lassign $centre x y
+            set fed 0
+            foreach point [dict get $points $net] {
+                if {abs([lindex $point 1] - $x) <= $half + 0.0005 && abs([lindex $point 2] - $y) <= $half + 0.0005} {
+                    set fed 1
+                    break
+                }
+            }
+            if {!$fed} {
+                incr unfed
+            }
+        }
+        set outside {}
+        foreach point [dict get $points $net] {
+            lassign $point layer x y
+            set under 0
+            foreach centre $found {
+                if {abs($x - [lindex $centre 0]) <= $half + 0.0005 && abs($y - [lindex $centre 1]) <= $half + 0.0005} {
+                    set under 1
+                    break
+                }
+            }
+            if {!$under} {
+                lappend outside "$x $y"
+            }
+        }
+        result [expr {[llength $found] == $count && !$unfed && ![llength $outside]}] \
+            "$level bump_pads $file $net: [llength $found] pads, stated $count, $unfed without a feed point, [llength $outside] feed points outside a $net pad [join [lrange $outside 0 3] {, }]"
+    }
+
+    # Pad spacing from the technology LEF, between every two pads
+    if {![dict exists $tech layers Pad]} {
+        fail "$level bump_pads $file: no Pad layer in the technology LEF"
+        return
+    }
+    set rule [lindex [dict get $tech layers Pad] 0]
+    set all {}
+    dict for {net centres} $pads {
+        foreach centre $centres {
+            lappend all [list {*}$centre $net]
+        }
+    }
+    set close 0
+    set closest ""
+    set example ""
+    for {set i 0} {$i < [llength $all]} {incr i} {
+        lassign [lindex $all $i] x1 y1 net1
+        for {set j [expr {$i + 1}]} {$j < [llength $all]} {incr j} {
+            lassign [lindex $all $j] x2 y2 net2
+            set gap [expr {max(abs($x1 - $x2), abs($y1 - $y2)) - $pad}]
+            if {$closest eq "" || $gap < $closest} {
+                set closest $gap
+            }
+            if {$gap < $rule - 0.0005} {
+                incr close
+                if {$example eq ""} {
+                    set example "$net1 ($x1, $y1) and $net2 ($x2, $y2)"
+                }
+            }
+        }
+    }
+    result [expr {!$close}] \
+        "$level bump_pads $file spacing: [llength $all] pads of $pad um, closest [format %.3f $closest] um apart, $close pairs closer than the Pad spacing of [format %g $rule] um $example"
+
+    # one grid, whose pitch keeps the Pad spacing
+    set grids [stated_for $figures $level bump_grid $file]
+    if {[llength $grids] != 1} {
+        fail "$level bump_grid $file: [llength $grids] grids stated, one needed"
+        return
+    }
+    lassign [lindex $grids 0] x_pitch y_pitch
+    set x0 [tcl::mathfunc::min {*}[lmap centre $all {lindex $centre 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap centre $all {lindex $centre 1}]]
+    set off {}
+    foreach centre $all {
+        lassign $centre x y net
+        set i [expr {($x - $x0) / $x_pitch}]
+        set j [expr {($y - $y0) / $y_pitch}]
+        if {abs($i - round($i)) * $x_pitch > 0.0005 || abs($j - round($j)) * $y_pitch > 0.0005} {
+            lappend off "$net ($x, $y)"
+        }
+    }
+    set wide [expr {$x_pitch >= $pad + $rule - 0.0005 && $y_pitch >= $pad + $rule - 0.0005}]
+    result [expr {$wide && ![llength $off]}] \
+        "$level bump_grid $file: $x_pitch x $y_pitch um from ($x0, $y0), pad and spacing [format %g [expr {$pad + $rule}]] um, [llength $off] pads off the grid [join [lrange $off 0 3] {, }]"
+
+    # reach beyond the outline on each side
+    lassign [dict get $lef size] width height
+    set xs [lmap centre $all {lindex $centre 0}]
+    set ys [lmap centre $all {lindex $centre 1}]
+    set reach [dict create \
+        west [expr {$half - [tcl::mathfunc::min {*}$xs]}] \
+        east [expr {[tcl::mathfunc::max {*}$xs] + $half - $width}] \
+        south [expr {$half - [tcl::mathfunc::min {*}$ys]}] \
+        north [expr {[tcl::mathfunc::max {*}$ys] + $half - $height}]]
+    set sides {}
+    foreach stated [stated_for $figures $level bump_reach $file] {
+        lassign $stated side distance
+        lappend sides $side
+        result [near [dict get $reach $side] $distance] \
+            "$level bump_reach $file $side: pads reach [format %.3f [dict get $reach $side]] um beyond the $side edge, stated $distance"
+    }
+    foreach side {west east south north} {
+        if {$side ni $sides} {
+            fail "$level bump_reach $file $side: not stated"
+        }
     }
 }
 
@@ -699,7 +872,7 @@ foreach argument [lrange $argv 2 end] {
     if {[catch {
         check_level $level $path $figures $tech
         check_rules $level $figures $tech
-        check_bumps $level $path $figures
+        check_bumps $level $path $figures $tech
     } message]} {
         fail "$level: $message"
     }
