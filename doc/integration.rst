@@ -157,10 +157,10 @@ At the 0.48 um pitch of the other stream pins the 259 ``wgt_`` pins would need a
 Keep-out
 ~~~~~~~~
 
-The engine is placed in orientation R0, in which its pin sides and bump positions are given.
+The engine is placed in orientation R0, in which its pin sides and bump pads are given.
 Its origin must lie on a multiple of 0.048 um in x and y, because every pin centre lies on an M4 or M5 track of the platform's grid (0.012 um plus a multiple of 0.048 um from the origin) and must fall on a track of the parent.
 The figures of this section are kept in doc/keepout_figures.txt, and ``make handoff-keepout`` holds the abstracts in ``build/handoff`` to them (runs/keepout_1.rst).
-On the views of release 1.0.1 it passed all 67 items, 43 of the engine and 24 of the tile (runs/signoff_4.rst).
+On the views of release 1.0.1, with both bump files, it passed all 77 items, 53 of the engine and 24 of the tile (runs/bump_pads_1.rst).
 
 Over the block
 ^^^^^^^^^^^^^^
@@ -173,7 +173,7 @@ Over the block
    M1 to M7    none                              the engine's cells, rails and straps, and its signal routing on M2 to M7
    M8          none                              the engine's mesh, with the extra straps over the SRAM row
    M9          V9 onto the supply straps only    the engine's mesh, whose straps are its supply pins
-   Pad         the engine's bump pads only       the bump positions under Power grid, which the abstract does not show
+   Pad         the engine's bump pads only       the bump pads under Power grid, which the abstract does not show
    ==========  ================================  =======================================================================
 
 No routing layer from M1 to M9 is free over the engine, and a parent net that joins its two sides is routed around the outline.
@@ -193,7 +193,7 @@ Beside the block
    wires on M4 to M7         0.072 um                                                            the row for wires wider than 0.025 um in the layer's ``SPACINGTABLE``
    wires on M8 and M9        1.0 um where the wire runs beside the outline for 1.8 um or more,   the layer's ``SPACINGTABLE``
                              0.04 um otherwise
-   shapes on Pad             7.29 um north, 4.68 um west, 2.25 um south, none east               the bump pads' reach beyond the outline and the 3.0 um spacing between Pad shapes
+   shapes on Pad             3.08 um west, none on the other edges                               the bump pads' reach beyond the outline and the 3.0 um spacing between Pad shapes
    ========================  ==================================================================  ===============================================================================
 
 Because the tech LEF sets ``USEMINSPACING OBS OFF``, a router takes the obstruction at its full width and keeps the widest spacing of each layer from it.
@@ -227,22 +227,17 @@ Supply straps and bumps
 
 The supply pins are the 46 M9 straps of the Supply pins table.
 They stop 4.311 um inside the south and north edges, and the outermost straps lie 5.52 um inside the west edge and 10.416 um inside the east edge, under the M9 obstruction, where the parent cannot reach them from beside the block.
-They are joined only from above, through V9 from a bump pad at each position of signoff/lstm_engine_bumps.toml, and each of that file's 1,029 feed points a net lies on a strap of its own net in the abstract (runs/signoff_4.rst).
+They are joined only from above, through V9 from the bump pads of signoff/lstm_engine_bumps_pads.toml (Bump pads).
+Every feed point of that file lies on a strap of its own net in the abstract and under a pad of that net, every pad has its feed points, and the pads keep the Pad spacing from each other on one grid (runs/bump_pads_1.rst).
 The parent's own M8 and M9 mesh ends at the outline with the spacing above and must not be joined to the engine's straps in any other way, because the engine's drop figures assume ideal sources at its bumps (Static drop).
 
-The pads reach beyond the outline.
-The 16 um pads of the north row, centred at y = 306.25 um, end 4.29 um beyond the north edge, and those of the VSS bumps on the strap at x = 6.32 um reach 1.68 um beyond the west edge.
-The lowest row ends 0.75 um inside the south edge and the easternmost pads 3.216 um inside the east edge.
+The pads of the west column, centred at x = 7.92 um, reach 0.08 um beyond the west edge.
+Every other pad edge lies inside the outline, 4.816 um inside the east edge and 4.48 um inside the south and north edges.
 With the 3.0 um that the tech LEF asks between Pad shapes of 12 um or more, this gives the Pad distances in the table above.
-The check holds the west and east reach to the bump file, and the north and south reach follow from the rows under Power grid, which the file does not give exactly because it stops the feed points at the straps' ends.
-Two engines placed side by side need these distances between them on Pad even where their placement halos overlap.
+Two engines placed side by side keep the Pad spacing between their pads even with their outlines abutting, because 4.736 um is left between the pads across a west and east edge and 8.96 um across a south and north edge.
 
-The bump pattern cannot be drawn as it stands.
-Over the SRAM row the rows are 17.5 um apart, which leaves 1.5 um between 16 um pads where 3.0 um is needed.
-Moving each bump onto a strap of its net also brings VDD and VSS bumps of one row onto straps 3.2 um apart, where their pads overlap (for example VSS at x = 71.12 um and VDD at x = 74.32 um in the row at y = 8.75 um).
-The check counts 904 VDD and VSS feed points at one height on straps less than 19 um apart (a pad and its spacing), on 32 pairs of straps (runs/signoff_4.rst).
-The chip's bump plan and the engine's bump file must therefore be brought to one pattern that the Pad rules allow, and the static drop analysed again on it, before the engine is placed.
-Until then the figures under Static drop rest on feed points that no drawn pad layout provides.
+The chip's bump plan must take the pads of signoff/lstm_engine_bumps_pads.toml as they stand, one 16 um pad at each centre and on the net that the file gives it.
+The positions of signoff/lstm_engine_bumps.toml, on which release 1.0.1 was signed off, cannot be drawn and must not be used (Bump pads).
 The platform's GDS layer map also has no layer for Pad, and the chip must add one to stream its pads (runs/keepout_1.rst).
 
 Tile
@@ -262,8 +257,12 @@ Check
 It checks the outline, class and origin, the edge, layer, depth, width, track and closest spacing of every signal pin, and the supply straps.
 It checks that each blocked layer's obstruction covers the outline, that a free layer has no shape, and that every routing layer of the kit is stated as one or the other.
 It holds the wire distances to the tech LEF, the placement halo to the engine's settings, and every bump feed point to a strap of its net.
+It reads both bump files.
+In each, every feed point must lie on a strap of its net and the count of each net must be as stated.
+The pads of signoff/lstm_engine_bumps_pads.toml must each have feed points and cover every feed point of their net, keep the tech LEF's Pad spacing from every other pad, lie on the stated grid of 21.6 by 19 um, and reach beyond each edge by the stated amount.
+The file of release 1.0.1 gives no pads, so for it the check reports how many VDD and VSS feed points at one height lie closer than a pad and its spacing.
 It fails on a line of an abstract that it cannot read, on an abstract without signal pins and on a missing file.
-``make handoff-keepout-fault`` runs it on five edited copies of the engine's abstract and on a missing one (tests/cases/keepout), and each must fail with the expected lines.
+``make handoff-keepout-fault`` runs it on five edited copies of the engine's abstract and on a missing one (tests/cases/keepout), and on two edited copies of the pad file (tests/cases/keepout/bumps), one with a pad moved 1 um from its neighbour and one with a pad moved off the grid, and each must fail with the expected lines.
 ``make handoff-keepout-edges`` lists, for every drawn layer of the hand-off GDS, the nearest shape to each edge that is not joined to a pin.
 
 Clock
@@ -486,24 +485,41 @@ The top adds M7 straps at 10.8 um pitch, which also drop onto the tile pins, and
 Over the SRAM row the M5 straps run at 2.7 um pitch, half the core pitch, and a second set of M8 straps halves the M8 pitch, because by the macro estimates the SRAMs draw about twice the tiles' power density.
 The M5 straps are doubled in the same way over the weight-read fence.
 
-The mesh is fed only at bump positions on M9, which the chip's bump plan must match.
-signoff/lstm_engine_bumps.toml lists them, written from the floorplan by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl), and the sign-off run of runs/signoff_4.rst used that file unchanged.
+The mesh is fed only through bump pads on M9, which the chip's bump plan must match.
+signoff/lstm_engine_bumps_pads.toml lists them, written from the top's power grid by ``make engine-bump-pads`` (flow/scripts/engine_bump_pads.tcl), and it is the bump file of release 1.1.
 
-.. table:: Bump positions on M9, relative to the engine's origin
+Bump pads
+~~~~~~~~~
 
-   ===================================  =====================================================  ==============  ==========================
-   region                               rows (y, um)                                           bumps per row   spacing along a row
-   ===================================  =====================================================  ==============  ==========================
-   over the SRAM row                    8.75, 26.25, 43.75, 61.25, 78.75 (17.5 um apart)       14 VDD, 14 VSS  17.5 um between neighbours
-   over the feeder strip and the tiles  96.25, then 131.25 to 271.25 every 35 um, then 306.25  7 VDD, 7 VSS    35 um between neighbours
-   ===================================  =====================================================  ==============  ==========================
+Each bump is a 16 um square pad on Pad, joined through V9 to the M9 strap of its own net under it.
+The tech LEF's Pad spacing table asks 3.0 um between shapes of 12 um or more, so two pads must be at least 19 um apart, centre to centre.
+The M9 straps come in pairs, VSS and then VDD 3.2 um to the east, and the pairs repeat every 21.6 um.
+A pad centred between the two straps of a pair covers both of them and no strap of the next pair, and its vias land only on the strap of its own net.
+The columns are therefore centred on the strap pairs, 21.6 um apart, which is the smallest whole number of strap pitches that is not below 19 um.
+The straps run the full height of the core, so the rows take the 19 um minimum, and they are centred on the straps' length so that every pad lies over its strap from end to end.
+Of the 16 rows that fit at that pitch, every row whose pads reach over the SRAM row is used, and above it every second row, counted down from the top row.
+The SRAM row, which draws about twice the tiles' power density, therefore gets twice the bump density of the rest of the die.
+VDD and VSS alternate along each row and from row to row, starting with VDD at the south-west corner.
 
-The bump pitch is 35 um and the bump size 16 um, and the pitch is halved over the SRAM row.
-VDD and VSS alternate along a row and from row to row.
-Each bump is moved to the nearest M9 strap of its net, so the x positions in the file are strap centres.
-There are 119 bumps on each net, 238 in all.
-Each 16 um pad joins its strap over its length, so the file gives each bump a feed point every 2 um along the strap under the pad, 1,029 points a net.
-The top row's pads reach the straps' end at 305.649 um.
+.. table:: Bump pads, centres relative to the engine's origin
+
+   ===================================  ==============================================  ========  ==============  ================
+   region                               rows (y, um)                                    count     pitch in a row  pitch of rows
+   ===================================  ==============================================  ========  ==============  ================
+   over the SRAM row                    12.48, 31.48, 50.48, 69.48, 88.48               5         21.6 um         19 um
+   over the feeder strip and the tiles  107.48, then 145.48 to 297.48 every 38 um       6         21.6 um         38 um
+   ===================================  ==============================================  ========  ==============  ================
+
+Each row holds 23 pads, at x = 7.92 um plus a multiple of 21.6 um up to 483.12 um, 12 of the net at its west end and 11 of the other.
+There are 127 VDD and 126 VSS pads, 253 in all.
+The file gives each pad's V9 vias as feed points on its strap, one every 2 um along the strap and eight to a pad, 14 um from first to last, so that each 1.6 um square across the strap stays inside the pad.
+This gives 1,016 feed points on VDD and 1,008 on VSS.
+The pad centres stand in the file's comment lines, since the sign-off configuration has no key for them.
+
+Release 1.0.1 was signed off on signoff/lstm_engine_bumps.toml, written by ``make engine-bumps`` (flow/scripts/engine_bumps.tcl) and kept unchanged.
+It placed bumps at a 35 um pitch, halved over the SRAM row, and moved each bump onto the nearest M9 strap of its net, 119 bumps and 1,029 feed points a net.
+Those positions cannot be drawn as 16 um pads.
+The rows over the SRAM row are 17.5 um apart, which leaves 1.5 um between pads, and VDD and VSS bumps of one row land on straps 3.2 um apart, where their pads overlap (for example VSS at x = 71.12 um and VDD at x = 74.32 um in the row at y = 8.75 um).
 
 Static drop
 ~~~~~~~~~~~
@@ -512,18 +528,26 @@ The specification limits static drop to 3% per rail for both levels together, co
 It is shared as 2.4% for the top, from the bumps to the tile pins and the top's cells, and 0.6% inside the tile.
 The analysis uses 12 mW for each fakeram7_256x256 and 6 mW for each fakeram_256x128, which are estimates, so the top's figures are estimates too.
 
-.. table:: Static drop at sign-off (runs/signoff_4.rst)
+The top's drop was run on the bump pads with the power of the signed-off top of release 1.0.1 (177.3 mW at TT, the testbench's workload with each tile at the 6.566 mW of its own run), and on the release's bump positions in its sign-off run.
 
-   ==============  =====  ===============================================================================
-   level           share  worst drop
-   ==============  =====  ===============================================================================
-   top (estimate)  2.4%   0.746% on VDD and 0.709% on VSS, both at ``u_wbuf_1/u_ram``
-   tile            0.6%   0.466% on VDD and 0.458% on VSS
-   both, added     3%     1.21% on VDD and 1.17% on VSS
-   ==============  =====  ===============================================================================
+.. table:: Static drop, worst point of each rail
+
+   ==============  =====  ======================  ==================================================================  =======================
+   level           share  bump file               worst drop                                                          run
+   ==============  =====  ======================  ==================================================================  =======================
+   top (estimate)  2.4%   bump pads               0.802% on VDD and 0.755% on VSS, between the two weight buffers     runs/bump_pads_1.rst
+   top (estimate)  2.4%   release 1.0.1 bumps     0.746% on VDD and 0.709% on VSS, both at ``u_wbuf_1/u_ram``         runs/signoff_4.rst
+   tile            0.6%                           0.466% on VDD and 0.458% on VSS                                     runs/signoff_4.rst
+   both, added     3%     bump pads               1.27% on VDD and 1.21% on VSS
+   ==============  =====  ======================  ==================================================================  =======================
+
+Over the SRAM row there are 58 VDD and 57 VSS pads, where the release's bumps had 70 of each, so the worst point rises by 0.056% on VDD and moves into the weight-read fence between the two weight buffers (``u_weight_feeder``, x = 243.6 um).
+Over the tiles the worst drop falls from 0.713% to 0.506% on VDD, because every M9 strap now has pads of its net there, where the release's bumps reached 14 of the 23 straps of each net (runs/bump_pads_1.rst).
+The ECO of release 1.1 changes only the tile's logic, and the top's cells, placement and grid stay as released.
+The top's drop on the ECO'd design can differ from these figures only through the tile's own power figure and the activity of the top's cells on the changed h values, and the worst point lies among the weight-read registers, which carry no h.
 
 The two shares take the whole 3%, so the budget leaves the parent nothing.
-The engine's figures assume ideal sources at its bump positions.
+The engine's figures assume ideal sources at its bump pads.
 The chip must therefore hold VDD and VSS at their nominal values at every bump, and any drop between the chip's supply and those positions must be budgeted by the chip.
 If the chip feeds the engine's M9 pins through wiring of its own rather than a bump at each position, the drop in that wiring adds to the engine's and is covered by no budget.
 

@@ -488,3 +488,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 
      - 
      - handoff_loads_2.rst
+   * - bump_pads_1
+     - lstm_engine
+     - 16 um bump pads on a 21.6 by 19 um grid over the frozen M9 straps (253 pads, 19 um rows over the SRAM row, 38 um above); top's static drop on the top of signoff_5, ``--only ir``: 0.802% VDD, 0.755% VSS against 2.4% (0.746% and 0.709% on the release's bump positions); ``make handoff-keepout`` 77 of 77 items with both bump files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bump_pads_1.rst

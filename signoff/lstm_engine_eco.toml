@@ -1,4 +1,4 @@
-include = ["signoff/lstm_engine.limits.toml", "signoff/lstm_engine_bumps.toml"]
+include = ["signoff/lstm_engine.limits.toml", "signoff/lstm_engine_bumps_pads.toml"]
 name = "lstm_engine_eco"
 design = "designs/lstm_engine_eco.json"
 # the top reads eight routed tiles and ten SRAMs flat, so its tools get four times the usual time

@@ -75,7 +75,7 @@ The hand-off target is `make handoff` on a build folder that `make signoff` fill
 - The incremental detailed route of an ECO round stopped on DRT-1231 at untouched scan pins on this top in five runs. The flow routes an ECO round that adds cells again from its guides (commit c6371a0, runs/signoff_2.rst), and the ECO rounds of runs/signoff_3.rst, runs/signoff_4.rst and runs/signoff_5.rst needed no routing. The cause inside the router is not known.
 - The flow's own tile Liberty (build/lstm_tile/views), which the top's sign-off reads, is optimistic inside the top by up to 97.9 ps for setup at the tile inputs and 82.2 ps for hold at the tile outputs at SS. Flat timing passes every path through a tile pin, with at least 4.7 ps of hold slack at FF, and the flow's views are unchanged (runs/handoff_liberty_1.rst, runs/signoff_4.rst, doc/integration.rst).
 - The top's Liberty holds the latest clock-to-output delay only, so a parent's hold check at an engine output must take the margins that the hand-off carries (doc/integration.rst, Liberty against flat timing). Loads other than 2.88, 10 and 46.08 fF, the ends of the tables' index and mode `shift` were not compared against flat timing, and between index points a table can read about 0.1 ps under the flat delay (runs/handoff_loads_2.rst).
-- The bump pattern of the static-drop check cannot be drawn as 16 um pads, because the rows over the SRAMs are 17.5 um apart and VDD and VSS feed points sit on straps 3.2 um apart (runs/keepout_1.rst). The bump plan and the static drop need redoing before the engine is placed.
+- Release 1.0.1 is signed off on bump positions that cannot be drawn as 16 um pads (runs/keepout_1.rst). Release 1.1 takes 16 um pads on a 21.6 by 19 um grid that the Pad rules allow (signoff/lstm_engine_bumps_pads.toml), on which the top's drop read 0.802% on VDD and 0.755% on VSS against its 2.4% (runs/bump_pads_1.rst). The chip's bump plan must take those pads (doc/integration.rst, Bump pads).
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile (31,768 synthesized, 33,727 routed) stays above the requirements' 24,000. The specification plans the synthesized counts (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
 
