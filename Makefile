@@ -11,7 +11,7 @@ include sim/gate/gate.mk
 # continuous integration
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early model-selftest bench
+.PHONY: ci ci-function ci-eco ci-early model-selftest bench
 
 model-selftest:
 	python3 model/lstm_model.py --selftest
@@ -28,24 +28,34 @@ ci-early: tile-place
 	signoff run signoff/lstm_tile.toml --early $(TILE)/4_place.odb
 	signoff run signoff/lstm_engine.toml --early $(ENGINE)/1_synth.v
 
-ci: model-selftest compare-builds-fault ci-function ci-flow ci-early
+# Release 1.1 is checked where its change is, at the tile: the patched design, its bench and mutants.
+SIGNOFF_ECO_FUNCTION = lock,design,bench,mutants
+
+ci-eco: eco-sources
+	signoff run signoff/lstm_tile_eco.toml --only $(SIGNOFF_ECO_FUNCTION) --out build/signoff/lstm_tile_eco_function
+
+ci: model-selftest compare-builds-fault ci-function ci-eco ci-flow ci-early
 
 # sign-off
-# A whole rebuild from a clean build folder to GDS, the ECO on the routed top included, then the
-# sign-off run of each level and the project's own scripts. It takes hours and runs outside CI.
-# The tile runs to its tree stage and writes views from it; the top's synthesis, floorplan, grid
-# and placement then run on those views beside the tile's routing, and the top goes on to its tree
-# stage once the routed tile's views are written. The tile's sign-off and scan shift run beside the
-# top's later stages, and the gate-level activity, measurements and the top's scan shift beside the
-# top's sign-off. The top's detailed route and its ECO round's route run at 14 threads, since only
-# the tail of the tile's sign-off (3 jobs) can still be running beside them; its other stages keep
-# 11. The top's GDS and timing reports are written once, after the ECO round. The second make of each pair is given the first one's targets as old (-o), so
-# that the two never build the same file. Every part runs even when an earlier one fails, its wall
-# time goes to build/signoff_times.txt, and the target fails if any part did.
+# A whole rebuild from a clean build folder: release 1.0.1 to GDS with the top's ECO round, then
+# the ECO of release 1.1 on the routed tile (flow/eco.mk), the sign-off run of both levels of
+# release 1.1 and the project's own scripts on the released design in build/eco. It takes hours and
+# runs outside CI. The tile runs to its tree stage and writes views from it; the top's synthesis,
+# floorplan, grid and placement then run on those views beside the tile's routing, and the top goes
+# on to its tree stage once the routed tile's views are written. The tile's ECO, its views for the
+# top's sign-off, its sign-off and its scan shift run beside the top's later stages, and the
+# gate-level activity, measurements and the top's scan shift beside the top's sign-off. The top's
+# detailed route and its ECO round's route run at 14 threads, its other stages at 11, and the
+# tile's ECO at 3 beside them. The top's GDS and timing reports are written once, after the ECO
+# round. The second make of each pair is given the first one's targets as old (-o), so that the two
+# never build the same file. Every part runs even when an earlier one fails, its wall time goes to
+# build/signoff_times.txt, and the target fails if any part did. The sign-off of release 1.0.1's
+# own configurations runs on the same build with make signoff-base.
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_TILE_THREADS ?= 14
 SIGNOFF_ENGINE_THREADS ?= 11
 SIGNOFF_ROUTE_THREADS ?= 14
+SIGNOFF_ECO_THREADS ?= 3
 SIGNOFF_JOBS ?= 3
 SIGNOFF_TILE_VIEWS = -o build/lstm_tile/views_cts/lstm_tile.lef -o build/lstm_tile/views/lstm_tile.lef \
                      -o build/lstm_tile/6_final.gds
@@ -57,11 +67,11 @@ echo "$(1) $$(( $$(date +%s) - start )) s exit $$part" >> $(SIGNOFF_TIMES); \
 tail -3 build/signoff_$(1).log; test $$part -eq 0
 endef
 
-.PHONY: signoff signoff-tile-flow signoff-tile-side signoff-engine-side
+.PHONY: signoff signoff-base signoff-tile-flow signoff-tile-side signoff-engine-side
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	@rm -rf build/signoff build/gate build/measure build/signoff_*.log; mkdir -p build; \
+	@rm -rf $(ECO) build/signoff build/gate build/measure build/signoff_*.log; mkdir -p build; \
 	date -u +"start %Y-%m-%dT%H:%M:%SZ" > $(SIGNOFF_TIMES); status=0; \
 	$(call signoff_part,tile_tree,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-views-cts) || status=1; \
 	$(MAKE) --no-print-directory signoff-tile-flow & tile_flow=$$!; \
@@ -72,11 +82,19 @@ signoff:
 	$(call signoff_part,engine_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) \
 	  ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) $(SIGNOFF_TILE_VIEWS) engine-eco) || status=1; \
 	wait $$tile_side || status=1; \
+	$(call signoff_part,eco_engine,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) eco-engine) || status=1; \
 	$(MAKE) --no-print-directory signoff-engine-side & engine_side=$$!; \
-	$(call signoff_part,engine_signoff,signoff run signoff/lstm_engine.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine) || status=1; \
+	$(call signoff_part,engine_signoff,signoff run signoff/lstm_engine_eco.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine_eco) || status=1; \
 	wait $$engine_side || status=1; \
 	date -u +"end %Y-%m-%dT%H:%M:%SZ exit $$status" >> $(SIGNOFF_TIMES); \
 	cat $(SIGNOFF_TIMES); exit $$status
+
+# release 1.0.1's own configurations, on the build of make signoff
+signoff-base:
+	@status=0; \
+	$(call signoff_part,tile_signoff_base,signoff run signoff/lstm_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile) || status=1; \
+	$(call signoff_part,engine_signoff_base,signoff run signoff/lstm_engine.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine) || status=1; \
+	exit $$status
 
 # The flow parts of make signoff alone, at its thread counts, in a second checkout whose build
 # folder is then compared stage by stage with the first (make compare-builds).
@@ -114,15 +132,16 @@ signoff-tile-flow:
 
 signoff-tile-side:
 	@status=0; \
-	$(call signoff_part,tile_signoff,signoff run signoff/lstm_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile) || status=1; \
-	$(call signoff_part,scan_shift_tile,$(MAKE) --no-print-directory scan-shift-tile GATE_JOBS=1) || status=1; \
+	$(call signoff_part,eco_tile,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ECO_THREADS) eco-tile) || status=1; \
+	$(call signoff_part,tile_signoff,signoff run signoff/lstm_tile_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile_eco) || status=1; \
+	$(call signoff_part,scan_shift_tile,$(MAKE) --no-print-directory -C $(ECO) scan-shift-tile GATE_JOBS=1) || status=1; \
 	exit $$status
 
 signoff-engine-side:
 	@status=0; \
-	$(call signoff_part,gate_activity,$(MAKE) --no-print-directory gate-activity GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
-	$(call signoff_part,measure,$(MAKE) --no-print-directory -k measure) || status=1; \
-	$(call signoff_part,scan_shift_engine,$(MAKE) --no-print-directory scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
-	$(call signoff_part,reset_x,$(MAKE) --no-print-directory reset-x) || status=1; \
-	$(call signoff_part,layout_picture,$(MAKE) --no-print-directory layout-picture) || status=1; \
+	$(call signoff_part,gate_activity,$(MAKE) --no-print-directory -C $(ECO) gate-activity GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_part,measure,$(MAKE) --no-print-directory -C $(ECO) -k measure) || status=1; \
+	$(call signoff_part,scan_shift_engine,$(MAKE) --no-print-directory -C $(ECO) scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_part,reset_x,$(MAKE) --no-print-directory -C $(ECO) reset-x) || status=1; \
+	$(call signoff_part,layout_picture,$(MAKE) --no-print-directory -C $(ECO) layout-picture) || status=1; \
 	exit $$status

@@ -72,6 +72,7 @@ proc connect {inst pin net} {
     $iterm connect $net
 }
 
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set added {}
 set touched {}
 dict for {slot found} $registers {
@@ -85,7 +86,10 @@ dict for {slot found} $registers {
         lappend data $net
         dict set touched [$net getName] $net
     }
-    set near [[dict get $found 0] getLocation]
+    # The result registers stand in the rows along the pin edge, where the pins' wires crowd the
+    # tracks, so the new cells go 20 rows further in.
+    lassign [[dict get $found 0] getLocation] x y
+    set near [list $x [expr {$y + 20 * $row_height}]]
 
     set any_low_net [new_net $pipe/eco_h_any_low]
     set none_net [new_net $pipe/eco_h_none_below_sign]
@@ -156,7 +160,43 @@ global_route -end_incremental
 
 write_db $build/5_4_eco_preroute.odb
 
-detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# Only the changed nets are routed. Every other net is held fixed, because a new session of the
+# detailed router reads 254 spacing markers between clock nets and the M1 and M2 rails on the
+# released tile unchanged (runs/tile_eco_1.rst), which the sign-off deck passes and which the router
+# would otherwise try to repair by rerouting untouched nets without end. Two iterations route the
+# changed nets and clear what they meet.
+set held {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net setWireType FIXED
+        lappend held $net
+    }
+}
+detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter 1 -verbose 1
+foreach net $held {
+    $net setWireType ROUTED
+}
+
+# Every marker that the router leaves must lie between nets that the ECO did not touch.
+set drc [open $build/reports/5_4_eco_drc.rpt]
+set text [read $drc]
+close $drc
+set markers 0
+set on_touched 0
+foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    incr markers
+    foreach source [split $sources { }] {
+        if {[regexp {^net:(.*)$} $source -> name] && [dict exists $touched [string map {\\/ /} $name]]} {
+            incr on_touched
+            puts "eco: marker on a changed net: $sources"
+            break
+        }
+    }
+}
+puts "eco: $markers router markers, $on_touched of them on changed nets"
+if {$on_touched} {
+    error "eco: $on_touched router markers on changed nets"
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
