@@ -51,18 +51,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload",
-      "+test=partial",
-      "+test=idle",
-      "+test=h256",
-      "+test=odd",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=backpressure",
-      "+test=config",
-      "+test=tlast",
-      "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=workload +cases=build/eco/tests/cases",
+      "+test=partial +cases=build/eco/tests/cases",
+      "+test=idle +cases=build/eco/tests/cases",
+      "+test=h256 +cases=build/eco/tests/cases",
+      "+test=odd +cases=build/eco/tests/cases",
+      "+test=stalls +seed=1 +cases=build/eco/tests/cases",
+      "+test=stalls +seed=2 +cases=build/eco/tests/cases",
+      "+test=backpressure +cases=build/eco/tests/cases",
+      "+test=config +cases=build/eco/tests/cases",
+      "+test=tlast +cases=build/eco/tests/cases",
+      "+test=reset +seed=1 +cases=build/eco/tests/cases",
+      "+test=reset +seed=2 +cases=build/eco/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
