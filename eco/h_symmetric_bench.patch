@@ -44,7 +44,7 @@ index 8e630fb..030039d 100644
      scan_script();
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index c0d36af..962d3c4 100644
+index c0d36af..032e833 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -104,7 +104,7 @@ class Crafter:
@@ -64,7 +64,7 @@ index c0d36af..962d3c4 100644
  
      def new_epoch(self):
          return {"embedding": [], "weights": [], "segments": [], "offered": []}
-@@ -252,6 +253,25 @@ class Run:
+@@ -252,6 +253,30 @@ class Run:
              while len(cases) < len(units):
                  cases += crafter.layer_cases(config.acc_shift[layer], config.h_shift[layer])
              crafted[layer] = dict(zip(units, cases))
@@ -72,11 +72,16 @@ index c0d36af..962d3c4 100644
 +
 +    def craft_hidden(self, config, targets, seed):
 +        """Crafted units whose o * tanh(c) takes the given values in turn in the first step,
-+        every unit but each fourth one, targets being listed by layer."""
++        targets being listed by layer. In the top layer every unit but each fourth one is
++        crafted, and below it only units 1, 9, 17 and so on, so that most units stay random
++        and carry the crafted h up the stack."""
 +        crafted = {}
 +        crafter = Crafter(seed)
-+        units = [unit for unit in range(config.hidden) if unit % 4]
 +        for layer, values in targets.items():
++            if layer == config.layers - 1:
++                units = [unit for unit in range(config.hidden) if unit % 4]
++            else:
++                units = [unit for unit in range(config.hidden) if unit % 8 == 1]
 +            cases = []
 +            for value in values:
 +                unit = crafter.hidden_case(config.acc_shift[layer], config.h_shift[layer], value)
@@ -90,7 +95,7 @@ index c0d36af..962d3c4 100644
          entries = [(layer << 42) | (unit << 34) | (gate << 32) | (bias & model.MASK32)
                     for layer, table in crafted.items()
                     for unit, biases in table.items()
-@@ -262,7 +282,7 @@ class Run:
+@@ -262,7 +287,7 @@ class Run:
  
      def sequence(self, steps, weight_seed, embedding_seed, sent=None, partial=0, mark_last=True,
                   bias_shift=14, extreme=False, early_tlast=None, short=False, junk=0,
@@ -99,7 +104,7 @@ index c0d36af..962d3c4 100644
          config = self.held
          hidden = config.hidden
          layers = config.layers
-@@ -273,6 +293,8 @@ class Run:
+@@ -273,6 +298,8 @@ class Run:
          if craft == "top":
              craft = [layers - 1]
          crafted = self.craft(config, craft, weight_seed) if craft else {}
@@ -108,7 +113,7 @@ index c0d36af..962d3c4 100644
          for beat, cycles in pauses:
              self.command([word(OP_PAUSE, (cycles << 32) | beat)],
                           f"weight stream paused for {cycles} cycles before beat {beat}")
-@@ -370,11 +392,12 @@ class Run:
+@@ -370,11 +397,12 @@ class Run:
  
      # output
  
@@ -123,7 +128,7 @@ index c0d36af..962d3c4 100644
              if len(outputs) != len(epoch["segments"]):
                  raise RuntimeError(f"{self.name}: {len(outputs)} sequences for "
                                     f"{len(epoch['segments'])} commands")
-@@ -392,6 +415,8 @@ class Run:
+@@ -392,6 +420,8 @@ class Run:
              handle.write(GENERATED)
              if self.failure:
                  handle.write(f"// failure: {self.failure}\n")
@@ -132,7 +137,7 @@ index c0d36af..962d3c4 100644
              for ordinal, (words, comment) in enumerate(self.words):
                  handle.write(f"// {ordinal}: {comment}\n")
                  for value in words:
-@@ -454,6 +479,10 @@ def hidden_256():
+@@ -454,6 +484,10 @@ def hidden_256():
      run = Run("h256")
      run.config(1, 0xF, 256, [12], [0])
      run.sequence(1, weight_seed=0x1302, embedding_seed=0x2302, extreme=True)
@@ -143,7 +148,7 @@ index c0d36af..962d3c4 100644
      return run
  
  
-@@ -619,6 +648,103 @@ def reset():
+@@ -619,6 +653,127 @@ def reset():
      return run
  
  
@@ -151,8 +156,9 @@ index c0d36af..962d3c4 100644
 +# Crafted units steer o * tanh(c) onto values whose h is -128 before the clamp to -127: the tie
 +# at -127.5, a value that rounds to -128 and one far below. Each case also carries a value that
 +# the clamp must leave alone (-126.5, exactly -127 or 127.5). Crafted units give the same h in
-+# every slot, and the other units of the layer read it as h of the previous step. Their biases
-+# are kept small (bias_shift 18), so that they stay off saturation and show what they read.
++# every slot. The random units of the layer read it as h of the previous step, and those of the
++# layer above as their input. Their biases are kept small (bias_shift 18), so that they stay off
++# saturation and show what they read.
 +
 +def hidden_values(h_shift):
 +    return {
@@ -165,19 +171,21 @@ index c0d36af..962d3c4 100644
 +    }
 +
 +
-+# name, layers, acc_shift, h_shift, crafted layer, values, steps, seed
++# name, layers, acc_shift, h_shift, crafted layers, values, steps, seed
 +SYMMETRIC_CASES = [
-+    ("h_tie", 1, [3], [4], 0, ["tie", "tie -126.5"], 2, 0x1B01),
-+    ("h_rounds", 1, [3], [4], 0, ["rounds", "tie 127.5"], 2, 0x1B02),
-+    ("h_far", 1, [3], [4], 0, ["far", "exactly -127"], 2, 0x1B03),
-+    ("h_above", 2, [3, 2], [3, 2], 0, ["tie", "rounds", "far", "tie -126.5"], 2, 0x1B04),
++    ("h_tie", 1, [3], [4], [0], ["tie", "tie -126.5"], 2, 0x1B01),
++    ("h_rounds", 1, [3], [4], [0], ["rounds", "tie 127.5"], 2, 0x1B02),
++    ("h_far", 1, [3], [4], [0], ["far", "exactly -127"], 2, 0x1B03),
++    ("h_above", 2, [3, 2], [3, 2], [0], ["tie", "rounds", "far", "tie -126.5"], 2, 0x1B04),
++    ("h_stack", 8, [2] * 7 + [3], [4] * 8, list(range(8)), ["tie", "rounds", "far", "tie -126.5"], 2,
++     0x1B05),
 +]
 +
 +
 +def symmetric_sequence(run, case):
-+    name, layers, acc_shift, h_shift, layer, values, steps, seed = case
-+    config_values = hidden_values(h_shift[layer])
-+    targets = {layer: [config_values[value] for value in values]}
++    name, layers, acc_shift, h_shift, crafted_layers, values, steps, seed = case
++    targets = {layer: [hidden_values(h_shift[layer])[value] for value in values]
++               for layer in crafted_layers}
 +    run.config(layers, 0xF, 32, acc_shift, h_shift)
 +    return run.sequence(steps, weight_seed=seed, embedding_seed=seed + 0x1000, bias_shift=18,
 +                        hidden_targets=targets)
@@ -192,62 +200,83 @@ index c0d36af..962d3c4 100644
 +    return values
 +
 +
-+def symmetric_run(case):
-+    """One case alone, which must fail on release 1.0.1 where its h reaches the output.
++def frozen_expected(run, layers):
++    """Expected beats of release 1.0.1 in the given layers, where h can be -128."""
++    layer_step = model.layer_step
 +
-+    The case must show the difference in every slot of each crafted unit whose h is clamped,
-+    in a unit that reads h of the previous step, and in the layer above where there is one.
++    def frozen_step(config, layer, *arguments):
++        model.HIDDEN_LOW = -128 if layer in layers else -127
++        try:
++            return layer_step(config, layer, *arguments)
++        finally:
++            model.HIDDEN_LOW = -127
++
++    model.layer_step = frozen_step
++    try:
++        return run.expected(statistics=False)
++    finally:
++        model.layer_step = layer_step
++
++
++def symmetric_run(case):
++    """One case alone, which must fail on release 1.0.1.
++
++    In the top layer, each crafted unit whose h is clamped must reach the output as -127 in
++    every slot, and a random unit must show it as h of the previous step. Below the top, each
++    crafted layer that keeps -128 on its own must change the output in every slot.
 +    """
-+    name, layers, acc_shift, h_shift, layer, values, steps, _ = case
++    name, layers, acc_shift, h_shift, crafted_layers, values, steps, _ = case
 +    run = Run(name)
 +    symmetric_sequence(run, case)
-+    crafted = [unit for unit in range(32) if unit % 4]
-+    clamped = [unit for index, unit in enumerate(crafted)
-+               if values[index % len(values)] in ("tie", "rounds", "far")]
-+
++    top = layers - 1
 +    beats = run.expected(statistics=False)
-+    model.HIDDEN_LOW = -128
-+    try:
-+        frozen = run.expected(statistics=False)
-+    finally:
-+        model.HIDDEN_LOW = -127
 +    correct = output_values(beats, 32)
-+    faulty = output_values(frozen, 32)
 +
-+    def differs(step, units):
-+        return [(slot, unit) for slot in range(model.SLOTS) for unit in units
-+                if correct[step][slot][unit] != faulty[step][slot][unit]]
++    def differs(faulty, step_range, units):
++        return [(slot, unit) for step in step_range for slot in range(model.SLOTS)
++                for unit in units if correct[step][slot][unit] != faulty[step][slot][unit]]
 +
-+    # a difference that the unit's own clamp does not explain comes from what it read
-+    def read(step, units):
-+        return {slot for slot, unit in differs(step, units) if faulty[step][slot][unit] != -128}
-+
-+    others = [unit for unit in range(32) if unit % 4 == 0]
-+    if layer == layers - 1:
-+        seen = differs(0, clamped)
++    if top in crafted_layers:
++        faulty = output_values(frozen_expected(run, {top}), 32)
++        crafted = [unit for unit in range(32) if unit % 4]
++        clamped = [unit for index, unit in enumerate(crafted)
++                   if values[index % len(values)] in ("tie", "rounds", "far")]
++        seen = differs(faulty, [0], clamped)
 +        if len(seen) != model.SLOTS * len(clamped):
 +            raise RuntimeError(f"{name}: clamped h reaches the output in {len(seen)} of "
 +                               f"{model.SLOTS * len(clamped)} places")
 +        if any(correct[0][slot][unit] != -127 for slot, unit in seen):
 +            raise RuntimeError(f"{name}: a clamped h is not -127")
-+        if len(read(1, others)) != model.SLOTS:
-+            raise RuntimeError(f"{name}: step 1 shows h of step 0 in slots {sorted(read(1, others))}")
-+    elif len(read(0, range(32))) != model.SLOTS:
-+        raise RuntimeError(f"{name}: the layer above shows the clamped h in slots "
-+                           f"{sorted(read(0, range(32)))}")
 +
++        # a difference that the unit's own clamp does not explain comes from what it read
++        others = [unit for unit in range(32) if unit % 4 == 0]
++        read = {slot for slot, unit in differs(faulty, [1], others) if faulty[1][slot][unit] != -128}
++        if len(read) != model.SLOTS:
++            raise RuntimeError(f"{name}: step 1 shows h of step 0 in slots {sorted(read)}")
++
++    for layer in crafted_layers:
++        if layer == top:
++            continue
++        faulty = output_values(frozen_expected(run, {layer}), 32)
++        slots = {slot for slot, _ in differs(faulty, range(steps), range(32))}
++        if len(slots) != model.SLOTS:
++            raise RuntimeError(f"{name}: layer {layer} changes the output in slots {sorted(slots)}")
++
++    frozen = frozen_expected(run, set(range(layers)))
 +    for index, (beat, frozen_beat) in enumerate(zip(beats, frozen)):
 +        if beat != frozen_beat:
 +            run.frozen_failure = (f"sequence 0 beat {index}: expected {beat[0]:016x} last {int(beat[1])}, "
 +                                  f"seen {frozen_beat[0]:016x} last {int(frozen_beat[1])}")
 +            break
++    if run.frozen_failure is None:
++        raise RuntimeError(f"{name}: release 1.0.1 gives the same output")
 +    return run
 +
 +
  # cases on which the testbench must fail, one for each of its stream checks
  
  def bad_idle():
-@@ -652,6 +778,7 @@ def bad_order():
+@@ -652,6 +807,7 @@ def bad_order():
  
  RUNS = [workload, partial, idle, hidden_256, odd_hidden, stalls, backpressure, configuration,
          wgt_tlast, reset, bad_idle, bad_stall, bad_order]

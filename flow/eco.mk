@@ -35,7 +35,7 @@ $(ECO)/sources.done: $(ECO)/sources.sig
 # the beat that its script names, the first at which release 1.0.1 gives -128. The model of
 # release 1.1 must fail its own self-test with h let down to -128.
 ECO_BENCH_FAULT = build/eco_bench_fault
-ECO_SYMMETRIC_CASES = h_tie h_rounds h_far h_above
+ECO_SYMMETRIC_CASES = h_tie h_rounds h_far h_above h_stack
 
 .PHONY: eco-bench-fault
 
