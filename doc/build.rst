@@ -43,6 +43,8 @@ Checks and measurements
      - the project's measurements (flat timing, worst slack by path class, insertion and skew, power ratios, gating, SLVT share, floorplan) and their failing cases
    * - ``make reset-x``, ``make scan-shift-tile``, ``make scan-shift-engine``, ``make gate-activity``
      - four-state reset simulation, scan shift through every chain, gate-level activity for power
+   * - ``make eco-sources``, ``make eco-bench-fault``
+     - the sources of release 1.1 in build/eco (the patches of eco/ applied, the model's self-test, every case written again by the model of release 1.1), and the testbench of release 1.1 on the frozen RTL, which must fail each directed case of symmetric h at the beat that its script names
 
 Sign-off
 --------

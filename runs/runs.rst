@@ -488,3 +488,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 
      - 
      - handoff_loads_2.rst
+   * - eco_bench_1
+     - both
+     - release 1.1 bench, model and cases on the patched RTL, ``signoff run --only design,bench,coverage,mutants`` of both ECO configurations: bench PASS at 16.0 s (tile) and 14.1 s (top), coverage 100% of lines and branches, mutants 28 of 30 and 15 of 20 (tile), 27 of 30 and 18 of 20 (top); ``make eco-bench-fault`` sees the frozen RTL fail each of the five directed cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_bench_1.rst
