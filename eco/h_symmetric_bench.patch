@@ -44,7 +44,7 @@ index 8e630fb..030039d 100644
      scan_script();
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index c0d36af..032e833 100644
+index c0d36af..b407c5a 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -104,7 +104,7 @@ class Crafter:
@@ -148,7 +148,7 @@ index c0d36af..032e833 100644
      return run
  
  
-@@ -619,6 +653,127 @@ def reset():
+@@ -619,6 +653,128 @@ def reset():
      return run
  
  
@@ -203,13 +203,14 @@ index c0d36af..032e833 100644
 +def frozen_expected(run, layers):
 +    """Expected beats of release 1.0.1 in the given layers, where h can be -128."""
 +    layer_step = model.layer_step
++    low = model.HIDDEN_LOW
 +
 +    def frozen_step(config, layer, *arguments):
-+        model.HIDDEN_LOW = -128 if layer in layers else -127
++        model.HIDDEN_LOW = -128 if layer in layers else low
 +        try:
 +            return layer_step(config, layer, *arguments)
 +        finally:
-+            model.HIDDEN_LOW = -127
++            model.HIDDEN_LOW = low
 +
 +    model.layer_step = frozen_step
 +    try:
@@ -263,10 +264,10 @@ index c0d36af..032e833 100644
 +            raise RuntimeError(f"{name}: layer {layer} changes the output in slots {sorted(slots)}")
 +
 +    frozen = frozen_expected(run, set(range(layers)))
-+    for index, (beat, frozen_beat) in enumerate(zip(beats, frozen)):
-+        if beat != frozen_beat:
-+            run.frozen_failure = (f"sequence 0 beat {index}: expected {beat[0]:016x} last {int(beat[1])}, "
-+                                  f"seen {frozen_beat[0]:016x} last {int(frozen_beat[1])}")
++    for index, ((data, last), (frozen_data, frozen_last)) in enumerate(zip(beats, frozen)):
++        if (data, last) != (frozen_data, frozen_last):
++            run.frozen_failure = (f"sequence 0 beat {index}: expected {data:016x} last {int(last)}, "
++                                  f"seen {frozen_data:016x} last {int(frozen_last)}")
 +            break
 +    if run.frozen_failure is None:
 +        raise RuntimeError(f"{name}: release 1.0.1 gives the same output")
@@ -276,7 +277,7 @@ index c0d36af..032e833 100644
  # cases on which the testbench must fail, one for each of its stream checks
  
  def bad_idle():
-@@ -652,6 +807,7 @@ def bad_order():
+@@ -652,6 +808,7 @@ def bad_order():
  
  RUNS = [workload, partial, idle, hidden_256, odd_hidden, stalls, backpressure, configuration,
          wgt_tlast, reset, bad_idle, bad_stall, bad_order]
