@@ -488,13 +488,23 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 
      - 
      - handoff_loads_2.rst
+   * - bump_pads_1
+     - lstm_engine
+     - 16 um bump pads on a 21.6 by 19 um grid over the frozen M9 straps (253 pads, 19 um rows over the SRAM row, 38 um above); top's static drop on the top of signoff_5, ``--only ir``: 0.802% VDD, 0.755% VSS against 2.4% (0.746% and 0.709% on the release's bump positions); ``make handoff-keepout`` 77 of 77 items with both bump files
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bump_pads_1.rst
    * - eco_bench_1
      - both
      - release 1.1 bench, model and cases on the patched RTL, ``signoff run --only design,bench,coverage,mutants`` of both ECO configurations: bench PASS at 16.0 s (tile) and 14.1 s (top), coverage 100% of lines and branches, mutants 28 of 30 and 15 of 20 (tile), 27 of 30 and 18 of 20 (top); ``make eco-bench-fault`` sees the frozen RTL fail each of the five directed cases
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - eco_bench_1.rst

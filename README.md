@@ -55,7 +55,7 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 - The incremental detailed route of an ECO round stopped on DRT-1231 at untouched scan pins in five runs, for a cause inside the router that is not known. A round that adds cells is routed again from its guides (commit c6371a0, runs/signoff_2.rst), and the rounds of runs/signoff_3.rst to runs/signoff_5.rst needed no routing.
 - The flow's own tile Liberty, which the top's sign-off reads, is optimistic inside the top by up to 97.9 ps for setup at the tile inputs and 82.2 ps for hold at the tile outputs at SS, and flat timing passes every path through a tile pin (runs/handoff_liberty_1.rst).
 - The top's Liberty holds the latest clock-to-output delay only, so a parent's hold check at an engine output must take the hand-off's margins. Loads other than 2.88, 10 and 46.08 fF, the ends of the tables' index and mode `shift` were not compared against flat timing, and between index points a table can read about 0.1 ps under the flat delay (runs/handoff_loads_2.rst).
-- The bump pattern cannot be drawn as 16 um pads, so the bump plan and the static drop need redoing before the engine is placed (runs/keepout_1.rst).
+- Release 1.0.1 is signed off on bump positions that cannot be drawn as 16 um pads (runs/keepout_1.rst). Release 1.1 takes 16 um pads on a 21.6 by 19 um grid that the Pad rules allow, on which the top's drop read 0.802% on VDD and 0.755% on VSS (runs/bump_pads_1.rst).
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile stays above the requirements' 24,000 cells (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
 
