@@ -56,9 +56,10 @@ Both verdicts are SIGNOFF PARTIAL, as for any run with ``--only``.
 
 The survivors of the tile are the seven of release 1.0.1, place for place, each explained in doc/verification.rst (Mutants that no test can reach).
 The top keeps its two survivors of release 1.0.1 (tile 4's partial-product gate and tile 5's slot 2 operand enable) and has one more, mutant 27, the reset value of the weight feeder's ``step_q`` with bit 3 inverted.
-The draw of runs/signoff_5.rst holds the same mutant as number 26 and set it aside by rule, as a change of a RAM's idle pins or unused reads.
-Here its analysis did not finish on the loaded machine, so it stands as a survivor.
-It is outside the h change, and no test was added for it.
+The draw of runs/signoff_5.rst holds the same mutant as number 26 and set it aside by rule, as a change of a RAM's idle pins or unused reads, after a proof of 3.0 s (``Property proved`` in its proofs/spread26.log).
+Here that proof ran out of its 31 s of CPU time (``prlimit --cpu=31``), so the mutant stands as a survivor.
+The top's function checks were run a second time at commit f9b583a, whose cases are byte for byte those of the first run, and gave the same verdicts, the same survivors and 13.2 s of bench time, with the proof again cut off at frame 9.
+The mutant is outside the h change, and since the proof of release 1.0.1 shows that no port sees it, no test was added for it.
 One mutant of the new clamp was drawn at each level, and ``partial`` caught both.
 
 Cases of release 1.1
