@@ -31,7 +31,7 @@ ci-early: tile-place
 # Release 1.1 is checked where its change is, at the tile: the patched design, its bench and mutants.
 SIGNOFF_ECO_FUNCTION = lock,design,bench,mutants
 
-ci-eco: eco-sources
+ci-eco: eco-sources eco-bench-fault
 	signoff run signoff/lstm_tile_eco.toml --only $(SIGNOFF_ECO_FUNCTION) --out build/signoff/lstm_tile_eco_function
 
 ci: model-selftest compare-builds-fault ci-function ci-eco ci-flow ci-early
@@ -132,6 +132,7 @@ signoff-tile-flow:
 
 signoff-tile-side:
 	@status=0; \
+	$(call signoff_part,eco_bench_fault,$(MAKE) --no-print-directory eco-bench-fault) || status=1; \
 	$(call signoff_part,eco_tile,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ECO_THREADS) eco-tile) || status=1; \
 	$(call signoff_part,tile_signoff,signoff run signoff/lstm_tile_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile_eco) || status=1; \
 	$(call signoff_part,scan_shift_tile,$(MAKE) --no-print-directory -C $(ECO) scan-shift-tile GATE_JOBS=1) || status=1; \

@@ -142,3 +142,40 @@ It is kept here in the same form, and the fix changed the cycle-level rules of t
      - high
      - The weight stream enters an input buffer of two entries, and the framing logic works from its head, one cycle later. ``wgt_tready`` is set a cycle ahead from the buffer's room and stays low after a ``wgt_tlast`` beat until that beat is framed. Two output registers take turns at ``out_``, picked by a flip-flop, so ``out_tready`` reaches twelve control flip-flops and no data enable. The flip-flops that a port handshake selects sit in a module that synthesis keeps whole, so each ``wgt_`` input and ``out_tready`` passes at most two gates.
      - Every testbench run, with ``workload`` at 2,240 cycles a step; the gate levels from each port counted on the synthesized top (at most two, from eight for ``wgt_tvalid``, seven for ``wgt_tlast`` and five for ``out_tready``); setup at the top's next clock tree.
+
+Symmetric h of release 1.1
+--------------------------
+
+Release 1.1 saturates h to -127 to 127 and is made as an ECO on the routed tile of release 1.0.1.
+Before the patch was written the change was reviewed under the same rules, against the requirements, the specification and the planned change, and four faults were found.
+None of them lies in the netlist change, whose function was proved against the patched RTL's next state of the result registers for every input, active slot or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - A patch that sends only the ``below`` branch of ``u_hidden_saturate`` to -127 still gives -128. At ``h_shift`` 4, m = -2040 (the tie at -127.5) shifts to -128 with no increment and ``below`` low, so 0x80 passes the ``low + increment`` branch. From ``h_shift`` 5 on, ``below`` cannot be set (\|m\| < 4096) and this branch is the only way to -128, reached for example by m = -4095. Changing ``lstm_saturate`` itself would also move the scaled gate sums and c from -32768 to -32767.
+     - medium
+     - The clamp follows the saturator in the hidden path alone: a saturated, rounded h of -128 becomes -127 in front of the result register, and the 16-bit saturators are unchanged.
+     - ``h_tie`` (-127.5) and ``h_rounds`` (-128.375) in ``h256``, and the equivalence of the ECO'd tile with the patched RTL synthesized.
+   * - R20
+     - Twelve of the thirteen committed test cases change their expected data under release 1.1, because random units also reach -128 (71 of 160 beats of ``workload``, all 128 of ``h256``), so a bench of the ECO'd design on the committed cases fails.
+     - medium
+     - ``make eco-sources`` generates every case again with the patched model in the copy, and the ECO's configurations point the bench at those cases.
+     - Every run of the ECO configurations' bench and gate-level simulation, and ``make eco-bench-fault``.
+   * - R21
+     - The model's statistics count -128 as the negative edge of h, its crafted saturation cases never aim at -128, the tie or the tie plus one, and its self-test holds the generic 8-bit saturation at -128.
+     - low
+     - The patched model counts -127 and 127 as saturated, the generator crafts the new edges, and eleven self-test rows check them, six of which fail with h let down to -128.
+     - ``model/lstm_model.py --selftest`` in the copy, and ``make eco-bench-fault``.
+   * - R22
+     - The Interface document gives ``h = sat(rne(m, h_shift), 8)``, which is -128 for m = -2040, and the Verification document's extreme pattern relies on every h at -128.
+     - low
+     - The documents give ``h = max(sat(rne(m, h_shift), 8), -127)`` with its reason and name release 1.0.1's range, and the extreme pattern is bounded with h at -127.
+     - The Interface document, section Arithmetic, and the Verification document, section Extreme pattern.

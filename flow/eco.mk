@@ -125,7 +125,7 @@ $(ENGINE)/eco.sig: $(ECO_BASE)/lstm_engine/6_final.odb $(ECO_BASE)/lstm_engine/6
 
 $(ENGINE)/eco.done: $(ENGINE)/eco.sig
 	@rm -f $(ENGINE)/6_final.gds
-	$(call eco_links,lstm_engine,$(ENGINE),^\./(6_final\.gds|6_gds\.sig|eco\.)|^\./logs/)
+	$(call eco_links,lstm_engine,$(ENGINE),^\./(6_final\.gds|6_gds\.sig|eco\.)|^\./(logs|orfs)/)
 	$(call klayout_stream,lstm_engine,$(TILE)/views/lstm_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(TILE)/6_final.gds,fakeram.*)
 	@touch $@
