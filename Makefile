@@ -4,6 +4,7 @@ include flow/Makefile.inc
 include flow/eco.mk
 include scripts/measure.mk
 include scripts/handoff.mk
+include scripts/tile_views.mk
 include scripts/picture.mk
 include scripts/keepout.mk
 include sim/gate/gate.mk

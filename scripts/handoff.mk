@@ -188,11 +188,17 @@ $(HANDOFF_TILE_PINS)/flat_%.txt: $(HANDOFF_FLAT_INPUTS) scripts/tile_pin_slacks.
 	  TILE_PIN_MODEL=flat TILE_PIN_OUTPUT=$@ $(HANDOFF_STA) scripts/tile_pin_slacks.tcl > $(HANDOFF_TILE_PINS)/flat_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_TILE_PINS)/flat_$*.log; rm -f $@; exit 1; }
 
-$(HANDOFF_TILE_PINS)/views_%.txt: scripts/tile_pin_slacks.tcl
+# HANDOFF_TILE_VIEWS names another folder of tile views to stand where the flow's stand, and its
+# slacks and rows take the folder's name (views_flat for make tile-views-flat).
+HANDOFF_TILE_VIEWS ?= build/lstm_tile/views
+HANDOFF_TILE_LABEL = $(notdir $(HANDOFF_TILE_VIEWS))
+
+$(HANDOFF_TILE_PINS)/$(HANDOFF_TILE_LABEL)_%.txt: $(HANDOFF_TILE_VIEWS)/lstm_tile_slow.lib $(HANDOFF_TILE_VIEWS)/lstm_tile_fast.lib \
+                                                 scripts/tile_pin_slacks.tcl
 	@mkdir -p $(@D)
-	@echo "tile pins under build/lstm_tile/views at $*"
-	@TILE_PIN_MODEL=build/lstm_tile/views TILE_PIN_OUTPUT=$@ FLOW_CORNER=$* $(HANDOFF_OPENROAD) scripts/tile_pin_slacks.tcl \
-	  > $(HANDOFF_TILE_PINS)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_TILE_PINS)/views_$*.log; rm -f $@; exit 1; }
+	@echo "tile pins under $(HANDOFF_TILE_VIEWS) at $*"
+	@TILE_PIN_MODEL=$(HANDOFF_TILE_VIEWS) TILE_PIN_OUTPUT=$@ FLOW_CORNER=$* $(HANDOFF_OPENROAD) scripts/tile_pin_slacks.tcl \
+	  > $(HANDOFF_TILE_PINS)/$(HANDOFF_TILE_LABEL)_$*.log 2>&1 || { tail -20 $(HANDOFF_TILE_PINS)/$(HANDOFF_TILE_LABEL)_$*.log; rm -f $@; exit 1; }
 
 $(HANDOFF_TILE_PINS)/handoff_%.txt: $(HANDOFF)/lstm_tile/lstm_tile_slow.lib $(HANDOFF)/lstm_tile/lstm_tile_fast.lib scripts/tile_pin_slacks.tcl
 	@mkdir -p $(@D)
@@ -200,10 +206,10 @@ $(HANDOFF_TILE_PINS)/handoff_%.txt: $(HANDOFF)/lstm_tile/lstm_tile_slow.lib $(HA
 	@TILE_PIN_MODEL=$(HANDOFF)/lstm_tile TILE_PIN_OUTPUT=$@ FLOW_CORNER=$* $(HANDOFF_OPENROAD) scripts/tile_pin_slacks.tcl \
 	  > $(HANDOFF_TILE_PINS)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF_TILE_PINS)/handoff_$*.log; rm -f $@; exit 1; }
 
-handoff-tile-compare: $(foreach model,flat views handoff,$(foreach corner,SS FF,$(HANDOFF_TILE_PINS)/$(model)_$(corner).txt))
+handoff-tile-compare: $(foreach model,flat $(HANDOFF_TILE_LABEL) handoff,$(foreach corner,SS FF,$(HANDOFF_TILE_PINS)/$(model)_$(corner).txt))
 	@status=0; for corner in SS FF; do \
 	  tclsh scripts/tile_pin_compare.tcl $$corner $(HANDOFF_TILE_PINS)/flat_$$corner.txt \
-	    views $(HANDOFF_TILE_PINS)/views_$$corner.txt handoff $(HANDOFF_TILE_PINS)/handoff_$$corner.txt || status=1; \
+	    $(HANDOFF_TILE_LABEL) $(HANDOFF_TILE_PINS)/$(HANDOFF_TILE_LABEL)_$$corner.txt handoff $(HANDOFF_TILE_PINS)/handoff_$$corner.txt || status=1; \
 	done > $(HANDOFF_TILE_PINS)/compare.txt; cat $(HANDOFF_TILE_PINS)/compare.txt; exit $$status
 
 # The comparison must fail on a port that the Liberty lacks, on a report line that it cannot read,
