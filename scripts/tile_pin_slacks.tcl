@@ -32,6 +32,17 @@ proc pin_slack {pins property} {
     return [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
 }
 
+# A tile output whose Liberty gives it parallel arcs (the latest and the earliest clock-to-output
+# delay) has a pin slack in OpenSTA that mixes the two, by 14 to 44 ps at FF, while the endpoints
+# read the right arc. Its slack is therefore taken from the worst path through it.
+proc path_slack {pin delay} {
+    set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+        return none
+    }
+    return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
 # In the flat design a tile pin is hierarchical and has no timing node of its own. The leaf pins
 # that load its net on the far side stand for it: inside the tile for an input, in the top for an
 # output.
@@ -63,8 +74,12 @@ foreach instance [lsort [lmap cell [get_cells -filter "ref_name == lstm_tile" *]
         if {![llength $probes]} {
             continue
         }
-        puts $channel [format "%s %s %s %s" [get_full_name $pin] $direction \
-            [pin_slack $probes slack_max] [pin_slack $probes slack_min]]
+        if {$model ne "flat" && $direction eq "output"} {
+            set slacks [list [path_slack $pin max] [path_slack $pin min]]
+        } else {
+            set slacks [list [pin_slack $probes slack_max] [pin_slack $probes slack_min]]
+        }
+        puts $channel [format "%s %s %s %s" [get_full_name $pin] $direction {*}$slacks]
         incr counted
     }
 }
