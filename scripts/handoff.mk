@@ -206,9 +206,14 @@ $(HANDOFF_TILE_PINS)/handoff_%.txt: $(HANDOFF)/lstm_tile/lstm_tile_slow.lib $(HA
 	@TILE_PIN_MODEL=$(HANDOFF)/lstm_tile TILE_PIN_OUTPUT=$@ FLOW_CORNER=$* $(HANDOFF_OPENROAD) scripts/tile_pin_slacks.tcl \
 	  > $(HANDOFF_TILE_PINS)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF_TILE_PINS)/handoff_$*.log; rm -f $@; exit 1; }
 
+# HANDOFF_TILE_MARGINS names a margins file, with which the rows of that model fail beyond them
+# (doc/tile_view_margins.txt for the views of make tile-views-flat).
+HANDOFF_TILE_MARGINS ?=
+
 handoff-tile-compare: $(foreach model,flat $(HANDOFF_TILE_LABEL) handoff,$(foreach corner,SS FF,$(HANDOFF_TILE_PINS)/$(model)_$(corner).txt))
 	@status=0; for corner in SS FF; do \
-	  tclsh scripts/tile_pin_compare.tcl $$corner $(HANDOFF_TILE_PINS)/flat_$$corner.txt \
+	  tclsh scripts/tile_pin_compare.tcl $(if $(HANDOFF_TILE_MARGINS),-margins $(HANDOFF_TILE_MARGINS) $(HANDOFF_TILE_LABEL)) \
+	    $$corner $(HANDOFF_TILE_PINS)/flat_$$corner.txt \
 	    $(HANDOFF_TILE_LABEL) $(HANDOFF_TILE_PINS)/$(HANDOFF_TILE_LABEL)_$$corner.txt handoff $(HANDOFF_TILE_PINS)/handoff_$$corner.txt || status=1; \
 	done > $(HANDOFF_TILE_PINS)/compare.txt; cat $(HANDOFF_TILE_PINS)/compare.txt; exit $$status
 

@@ -90,7 +90,7 @@ $(foreach corner,SS TT FF,$(eval $(call tile_views_corner,$(corner),$(call measu
 # The views rest on OpenSTA taking the latest of parallel arcs for max paths and the earliest for
 # min paths. The case must pass, and fail with the earliest delays of both edges in one group,
 # which OpenSTA drops as a duplicate. The writer must stop on a missing load session and on an
-# inputs session without figures.
+# inputs session without figures, and the comparison must fail on a row beyond its margin.
 TILE_VIEWS_CASES = tests/cases/tile_views
 TILE_VIEWS_FAULT = $(TILE_VIEWS_FLAT_WORK)/fault
 tile_views_slow_figures = $(foreach clock,$(TILE_VIEWS_CLOCK_SLEWS),\
@@ -122,4 +122,9 @@ tile-views-flat-fault: $(TILE_VIEWS_FLAT)/lstm_tile_slow.lib
 	  && test ! -e $(TILE_VIEWS_FAULT)/empty_inputs.lib \
 	  || { cat $(TILE_VIEWS_FAULT)/empty_inputs.txt; echo "tile_views_liberty missed the inputs session without figures"; exit 1; }
 	@grep -h -m1 "^no figure for" $(TILE_VIEWS_FAULT)/empty_inputs.txt
-	@echo "parallel_arcs and tile_views_liberty failed on their three bad inputs, as they must"
+	@tclsh scripts/tile_pin_compare.tcl -margins doc/tile_view_margins.txt views_flat SS $(TILE_VIEWS_CASES)/optimistic_flat.txt \
+	  views_flat $(TILE_VIEWS_CASES)/optimistic_model.txt > $(TILE_VIEWS_FAULT)/optimistic_model.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "^FAIL views_flat SS feed_valid setup: 6.2 ps optimistic" $(TILE_VIEWS_FAULT)/optimistic_model.txt \
+	  || { cat $(TILE_VIEWS_FAULT)/optimistic_model.txt; echo "tile_pin_compare missed the row beyond its margin"; exit 1; }
+	@grep -h "^FAIL views_flat" $(TILE_VIEWS_FAULT)/optimistic_model.txt
+	@echo "parallel_arcs, tile_views_liberty and tile_pin_compare failed on their four bad inputs, as they must"
