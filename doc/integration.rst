@@ -477,6 +477,70 @@ Flat timing agrees that every path through a tile pin passes, with the smallest 
 The hand-off's tile Liberty carries the tile's derates, but its constraints are timed at a BUFx2 slew, which is faster than the slews that the top's long operand nets present at the tile pins, and its outputs hold the latest delay only.
 Neither tile model may stand for the tile in timing of the engine. The engine is timed with the top's Liberty or flat.
 
+The output columns of this table were read from OpenSTA's pin slack at each tile output, which does not agree with the endpoints behind the pin.
+Taken from the worst path through each output, as scripts/tile_pin_slacks.tcl now does, the hand-off's tile Liberty is optimistic at the outputs by 59.5 ps for hold at SS and 27.9 ps at FF, and by no setup figure (runs/tile_views_flat_1.rst).
+The input columns are the same either way.
+
+Tile views from flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make tile-views-flat`` writes tile views that can stand for every tile copy in the top's sign-off (scripts/tile_views.mk).
+They are written into ``TILE_VIEWS_FLAT``, by default ``build/lstm_tile/views_flat``, so the flow's ``build/lstm_tile/views`` is never overwritten.
+They are read from the tile's final netlist and SPEF files, and the abstract is the flow's ``lstm_tile.lef``, copied.
+All paths are relative to the project root, so the target also runs in a copy of the project (``make -C build/eco tile-views-flat``).
+
+Each corner's Liberty is written from the tile timed flat in sta with the SDC's derates, one corner a session (flow/scripts/tile_views_flat.tcl, scripts/tile_views_liberty.tcl).
+Every pin is driven by an ideal ramp and every figure counts from the tile pin, so the wire behind a pin is part of its figure and no driving cell is.
+
+.. list-table:: Contents of the tile views of ``make tile-views-flat``
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - arcs
+     - tables
+     - timed in
+   * - setup and hold on each input
+     - clk slew (16, 24 and 32 ps) by the data slew at the pin (8 to 512 ps, doubling)
+     - one session for each clk slew and data slew
+   * - clock-to-output on each output
+     - clk slew by the load outside the pin (0.72 to 92.16 fF, doubling), the latest delay in one timing group and the earliest in one group for each edge, each with its own transitions
+     - one session for each clk slew and load, the load set through the SDC's own ``set_load``
+   * - clock-tree paths on ``clk``
+     - scalar, earliest and latest register clock arrival
+     - the session that writes the form, at a clk slew of 24 ps
+
+The indices span what the top presents at the tile pins: 19 to 29 ps of clock slew at the eight ``clk`` pins and 8 to 483 ps of data slew, the slowest on the ``cfg_`` nets (runs/tile_views_flat_1.rst).
+The output pins carry no capacitance, because their tables are indexed by the load outside the pin.
+The top's SDC puts its 5% derate on the tile's arcs as on every cell, so each clock-to-output value is the flat figure divided by 1.05 (latest) or 0.95 (earliest).
+The constraints are written as timed, because the SDC derates no check.
+
+OpenSTA keeps the earliest delays beside the latest because their timing groups differ in their edges, and it drops a second group with the same pins, type and edges.
+It then takes the latest of the parallel arcs for max paths and the earliest for min paths (tests/cases/tile_views/parallel_arcs.tcl).
+``make tile-views-flat-fault`` must see that case fail with the earliest delays of both edges in one group, the Liberty writer stop on a missing load session and on an inputs session without figures, and the comparison fail on a row beyond its margin.
+
+With ``HANDOFF_TILE_VIEWS=build/lstm_tile/views_flat`` and ``HANDOFF_TILE_MARGINS=doc/tile_view_margins.txt``, ``make handoff-tile-compare`` holds these views to the margins of the table below and fails beyond them.
+
+.. table:: Margins of the tile views from flat timing against flat slack through the tile pins, ps (doc/tile_view_margins.txt)
+
+   ============  ======  ===========  =====================================================
+   tile pins     check   margin       largest excess seen (runs/tile_views_flat_1.rst)
+   ============  ======  ===========  =====================================================
+   every pin     setup   5.0          3.6 at SS (``cfg_h_shift``), 2.1 at FF
+   every pin     hold    5.0          4.9 at SS (``res_c[9]``), 2.8 at FF
+   ``scan_out``  setup   10.5         9.2 at SS
+   ``scan_out``  hold    10.5         7.4 at FF
+   ============  ======  ===========  =====================================================
+
+The margin at every pin comes from splitting each net at the tile pin.
+The top times its part of a net with the tile pin's capacitance as one lumped load, and the view times the tile's part from an ideal ramp at the pin, so the two parts add up to a little more delay than the whole net timed flat.
+On ``clk`` this made a register of ``u_tile_6`` clocked 2.2 ps later than flat timing has it at SS, which makes the setup constraints and the earliest clock-to-output delays optimistic by about that much. The net of ``u_tile_6/res_c[9]`` added 2.6 ps more, for 4.8 ps at the register that captures it.
+The ``scan_out`` paths end at the top's ``scan_out`` ports, whose budgets count from the register closest to the mean clock arrival.
+Flat timing counts the tiles' registers in that mean and timing with any tile model cannot, so the reference register differs, by 10.2 ps of clock arrival at SS, and the rows move by that much whatever the view.
+
+With these views in place of the flow's, the top's sign-off timing (``signoff run ... --only timing``) passed all eight checks of the group on the build of release 1.0.1 (runs/tile_views_flat_1.rst).
+The worst setup slack (0 ps, into the lockup latches) and hold slack (+2.0 ps at FF) are those of the release.
+At SS the worst hold slack is now +7.4 ps, from ``u_tile_6/res_c[1]`` into its bank feeder, where flat timing has +5.6 ps.
+
 Power grid
 ----------
 

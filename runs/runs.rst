@@ -488,3 +488,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 
      - 
      - handoff_loads_2.rst
+   * - tile_views_flat_1
+     - lstm_engine
+     - tile views from flat timing (``make tile-views-flat``: constraint tables by clk and data slew, earliest clock-to-output in timing groups of its own, the top's derate divided out) in place of the flow's on the build of signoff_5: ``make handoff-tile-compare`` optimistic by at most 3.6 ps at the inputs and 4.9 ps at the outputs (SS), none beyond doc/tile_view_margins.txt; the top's ``signoff run --only timing`` 8 of 8 checks passed, hold at SS +7.4 ps through ``u_tile_6/res_c[1]`` (flat +5.6 ps)
+     - 0.0 (top, tile views)
+     - 
+     - +2.0 (FF, top, tile views)
+     - 
+     - 
+     - 
+     - tile_views_flat_1.rst
