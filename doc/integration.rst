@@ -478,7 +478,7 @@ The hand-off's tile Liberty carries the tile's derates, but its constraints are 
 Neither tile model may stand for the tile in timing of the engine. The engine is timed with the top's Liberty or flat.
 
 The output columns of this table were read from OpenSTA's pin slack at each tile output, which does not agree with the endpoints behind the pin.
-Taken from the worst path through each output, as scripts/tile_pin_slacks.tcl now does, the hand-off's tile Liberty is optimistic at the outputs by 59.5 ps for hold at SS and 27.9 ps at FF, and by no setup figure (runs/tile_views_flat_1.rst).
+Taken from the worst path through each output, as scripts/tile_pin_slacks.tcl now does, the flow's views are optimistic at the outputs by 18.2 ps for setup and 13.9 ps for hold at SS (4.5 and 11.4 ps at FF), and the hand-off's tile Liberty by 59.5 ps for hold at SS and 27.9 ps at FF and by no setup figure (runs/tile_views_flat_1.rst).
 The input columns are the same either way.
 
 Tile views from flat timing

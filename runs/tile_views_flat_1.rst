@@ -68,13 +68,16 @@ Results
    ==========================  ======  =============  ============  ==============  =============  ==================
    flow's views, pin slacks    SS      97.9           21.3          14.9            82.2           18.2 setup
    flow's views, pin slacks    FF      55.0           11.7          17.9            49.3           11.4 hold
+   flow's views, paths         SS      97.9           21.3          7.4             13.9           18.2 setup
+   flow's views, paths         FF      55.0           11.7          4.5             7.0            11.4 hold
    hand-off's Liberty, paths   SS      88.3           -11.4         -33.0           59.5           33.0 hold
    hand-off's Liberty, paths   FF      46.3           -2.3          -14.0           27.9           26.1 hold
    views from flat timing      SS      3.6            1.2           -1.0            4.9            9.2 setup
    views from flat timing      FF      2.1            0.9           -0.4            2.8            7.4 hold
    ==========================  ======  =============  ============  ==============  =============  ==================
 
-The first two rows are those of runs/signoff_4.rst, read from pin slacks, and were not timed again, so their output columns are not exact.
+The first two rows are those of runs/signoff_4.rst, read from pin slacks, whose output columns the paths do not bear out.
+The flow's views were timed again with path slacks at the outputs (``make -j2 handoff-tile-compare`` with the default folder), and their input columns came out the same.
 The largest rows of the new views lie on ``res_c[9]`` of every copy for hold (4.6 to 4.9 ps at SS), and at the hold-critical outputs (flat slack 4.7 to 8 ps) they are 1.0 to 2.2 ps.
 Their cause is the split of each net at the tile pin, read on ``u_tile_6/res_c[9]`` at SS:
 
@@ -129,7 +132,6 @@ The worst setup slack (0 ps, into the lockup latches) and hold slack (+2.0 ps at
 Not done
 --------
 
-* The flow's views were not timed again with path slacks, so their output columns above rest on the pin slacks of runs/signoff_4.rst.
 * The views were compared at SS and FF only. TT was written and read by the sign-off run, not compared.
 * The views were not compared in mode ``shift``. They are timed with ``scan_en`` free, as the hand-off's are.
 * Data slews above 512 ps and clk slews outside 16 to 32 ps are read by extrapolation. None were seen on this build.
