@@ -42,6 +42,8 @@ Each point is a tile session of its own in sta, 138 sessions for the three corne
      data 8.00000/16.00000/32.00000/64.00000/128.00000/256.00000/512.00000 ps,
      loads 0.72000/1.44000/2.88000/5.76000/11.52000/23.04000/46.08000/92.16000 fF, clock-to-output divided by 1.05 and 0.95
 
+The target uses paths relative to the project root only. One of its sessions (SS, clk 24 ps, data 512 ps) was run again with ``make -C`` in a copy of the project from ``git archive``, and wrote the same figures.
+
 tests/cases/tile_views/parallel_arcs.tcl shows that OpenSTA 3.1.0 keeps the earliest groups and reads them for min paths, and fails when the earliest delays of both edges share one group:
 
 ::
