@@ -24,17 +24,18 @@ Paths through the worst pins, under the hand-off's tile Liberty and flat, at SS:
 * The clock-to-output arcs held the latest delay only, which a hold check reads as the earliest.
 * The output pins carried the capacitance of the tile's own output wire (4.3 fF on ``res_c[48]``), and OpenSTA adds a driver pin's capacitance to the load at which it reads the table, although the tables were timed with the load outside the pin.
 * The top's SDC derates the tile's arcs by 5% like any cell, on top of the derates that a flat figure carries.
-* A first session timed the clock tree at the data slew, because ``all_inputs -no_clocks`` still returns ``clk`` before the SDC creates the clock. The session now sets every input first and ``clk`` after.
 
 The comparison's own figures at the tile outputs were wrong as well.
 scripts/tile_pin_slacks.tcl read OpenSTA's pin slack, which at an output of a Liberty cell disagrees with the endpoints behind it, with one arc or with two (99.5 against 55.8 ps above).
-It now takes the worst path through each tile output under a model. The input pins and the flat slacks give the same figures either way.
+It now takes the worst path through each tile output under a model.
+At the inputs the two agree (the first 40 pins of ``u_tile_1`` at FF to 0.001 ps), and the flat slacks are read at the top's leaf pins as before.
 
 Fix
 ---
 
 ``make -j4 tile-views-flat`` writes ``build/lstm_tile/views_flat``: constraint tables of clk slew (16, 24, 32 ps) by data slew (8 to 512 ps), clock-to-output tables of clk slew by load (0.72 to 92.16 fF) with the earliest delay in timing groups of its own, output pins without capacitance, and clock-to-output values divided by the top's derate.
 Each point is a tile session of its own in sta, 138 sessions for the three corners, 18 min 18 s at four sessions of one thread (49 min of CPU).
+Note that ``all_inputs -no_clocks`` still returns ``clk`` before the SDC creates the clock, so a session sets the transition of every input first and that of ``clk`` after it. The first trial timed the clock tree at the data slew.
 
 ::
 
@@ -128,7 +129,7 @@ Every slack item passed. The hold items at SS and the output setup items moved a
    ======================  ===================================  =====================================
 
 In mode ``shift`` the output setup items fell by the same 6.0 ps at TT and 3.9 ps at FF.
-The paths through the tile outputs now set the top's hold slack at SS, and flat timing has 5.6 ps on the same pin, 1.9 ps less, within the margin above.
+The paths through the tile outputs now set the top's hold slack at SS, and flat timing has 5.6 ps on the same pin, 1.85 ps less, within the margin above.
 The worst setup slack (0 ps, into the lockup latches) and hold slack (+2.0 ps at FF, between top registers) are those of the release.
 
 Not done
@@ -137,3 +138,7 @@ Not done
 * The views were compared at SS and FF only. TT was written and read by the sign-off run, not compared.
 * The views were not compared in mode ``shift``. They are timed with ``scan_en`` free, as the hand-off's are.
 * Data slews above 512 ps and clk slews outside 16 to 32 ps are read by extrapolation. None were seen on this build.
+* The flat slacks of the comparison were not timed again. They come from the same databases and the flat part of scripts/tile_pin_slacks.tcl is unchanged.
+* The project's flat timing (``make measure``) was not run again, because no database changed. Its figures of runs/signoff_5.rst stand.
+* The target has not run on an ECO'd tile, since none was built yet.
+* The hand-off's views and their scripts (flow/scripts/handoff_views.tcl, scripts/handoff_liberty.tcl, scripts/port_figures.tcl) were not changed.
