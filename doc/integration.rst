@@ -533,7 +533,8 @@ With ``HANDOFF_TILE_VIEWS=build/lstm_tile/views_flat`` and ``HANDOFF_TILE_MARGIN
 
 The margin at every pin comes from splitting each net at the tile pin.
 The top times its part of a net with the tile pin's capacitance as one lumped load, and the view times the tile's part from an ideal ramp at the pin, so the two parts add up to a little more delay than the whole net timed flat.
-On ``clk`` this made a register of ``u_tile_6`` clocked 2.2 ps later than flat timing has it at SS, which makes the setup constraints and the earliest clock-to-output delays optimistic by about that much. The net of ``u_tile_6/res_c[9]`` added 2.6 ps more, for 4.8 ps at the register that captures it.
+On ``clk`` this made a register of ``u_tile_6`` clocked 2.2 ps later than flat timing has it at SS, which makes the setup constraints and the earliest clock-to-output delays optimistic by about that much.
+The net of ``u_tile_6/res_c[9]`` added 2.6 ps more, for 4.8 ps at the register that captures it.
 The ``scan_out`` paths end at the top's ``scan_out`` ports, whose budgets count from the register closest to the mean clock arrival.
 Flat timing counts the tiles' registers in that mean and timing with any tile model cannot, so the reference register differs, by 10.2 ps of clock arrival at SS, and the rows move by that much whatever the view.
 
