@@ -70,6 +70,7 @@ eco-tile: eco-sources
 	  test -s $(TILE)/$$file || { echo "eco: $(TILE)/$$file of release 1.0.1 is missing"; exit 1; }; \
 	done
 	$(ECO_STAGE) tile-synth eco-tile-stage
+	$(ECO_STAGE) -j $(THREADS) tile-views-flat
 
 eco-engine: eco-tile
 	@test -s $(ENGINE)/6_final.odb || { echo "eco: $(ENGINE)/6_final.odb of release 1.0.1 is missing"; exit 1; }

@@ -46,7 +46,7 @@ reason = "each scan chain enters its tile through a lockup latch, because the ti
 name = "lstm_tile"
 lef = "build/eco/build/lstm_tile/views/lstm_tile.lef"
 gds = "build/eco/build/lstm_tile/6_final.gds"
-lib = { slow = "build/eco/build/lstm_tile/views/lstm_tile_slow.lib", typical = "build/eco/build/lstm_tile/views/lstm_tile_typical.lib", fast = "build/eco/build/lstm_tile/views/lstm_tile_fast.lib" }
+lib = { slow = "build/eco/build/lstm_tile/views_flat/lstm_tile_slow.lib", typical = "build/eco/build/lstm_tile/views_flat/lstm_tile_typical.lib", fast = "build/eco/build/lstm_tile/views_flat/lstm_tile_fast.lib" }
 report = "build/signoff/lstm_tile_eco/report.json"
 
 [[macro]]

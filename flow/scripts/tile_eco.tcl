@@ -160,18 +160,60 @@ global_route -end_incremental
 
 write_db $build/5_4_eco_preroute.odb
 
-# Only the changed nets are routed. Every other net is held fixed, because a new session of the
-# detailed router reads 254 spacing markers between clock nets and the M1 and M2 rails on the
-# released tile unchanged (runs/tile_eco_1.rst), which the sign-off deck passes and which the router
-# would otherwise try to repair by rerouting untouched nets without end. Two iterations route the
-# changed nets and clear what they meet.
+# The detailed router reads 254 spacing markers between clock nets and the M1 and M2 rails on the
+# released tile unchanged, which the sign-off deck passes (runs/tile_eco_1.rst). Left free, it
+# reroutes the nets at those markers all over the tile without end, and held fixed everywhere, it
+# cannot make room for the changed nets. So every net is held fixed except the changed ones and the
+# data nets of the cells within 2 um of the new cells, the result registers and their drivers,
+# which the router may move aside. Clock nets stay fixed there too.
+set window {}
+set anchors $added
+dict for {slot found} $registers {
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set register [dict get $found $bit]
+        lappend anchors $register
+        set driver [[[$register findITerm D] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend anchors [$driver getInst]
+        }
+    }
+}
+set margin [expr {2 * $dbu}]
+set boxes {}
+foreach inst $anchors {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set free {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach window_box $boxes {
+        lassign $window_box x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set free [$net getName] $net
+        }
+    }
+}
 set held {}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $free [$net getName]]} {
         $net setWireType FIXED
         lappend held $net
     }
 }
+puts "eco: [llength $held] nets held fixed, [dict size $free] free near the change"
 detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter 1 -verbose 1
 foreach net $held {
     $net setWireType ROUTED
