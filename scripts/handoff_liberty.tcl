@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] port_figures.tcl]
 
+# -early writes the file that a parent reads with read_liberty -min, and no spread
+set early [expr {[lindex $argv 0] eq "-early"}]
+if {$early} {
+    set argv [linsert [lrange $argv 1 end] 3 ""]
+}
 if {[llength $argv] < 5} {
     puts "usage: tclsh scripts/handoff_liberty.tcl FORM FIGURES LIBERTY SPREAD LOAD_FIGURES ..."
+    puts "       tclsh scripts/handoff_liberty.tcl -early FORM FIGURES LIBERTY LOAD_FIGURES ..."
     exit 2
 }
 lassign $argv form figures_path liberty spread_path
@@ -15,6 +21,78 @@ proc read_figures {path} {
         error "$path: no load and outputs"
     }
     return $figures
+}
+
+# early Liberty
+# The same cell as the late file, read by a parent's early analysis: the same arcs, setup, hold and
+# clock-tree values, and the earliest clock-to-output delay at each load of the index. A parent
+# reads the earliest delay at 10 fF on the straight line between two index loads as well, and where
+# that line passes above the figure timed there, the two loads are lowered together until it meets
+# the figure. The library gets a name of its own, so that it can be read beside the late file.
+proc early_write {form liberty figures outputs form_loads} {
+    set budget [dict get $figures load]
+    set below ""
+    set above ""
+    foreach key [lsort -real $form_loads] {
+        if {$key <= $budget} {
+            set below $key
+        } elseif {$above eq ""} {
+            set above $key
+        }
+    }
+    if {$below eq "" || $above eq ""} {
+        error "$form: no index loads on both sides of $budget fF"
+    }
+
+    # earliest never after latest
+    dict for {key ports} $outputs {
+        dict for {port sides} $ports {
+            foreach edge {rise fall} {
+                if {![dict exists $sides min $edge] || ![dict exists $sides max $edge]} {
+                    error "$port $edge at $key fF: no latest or no earliest delay"
+                }
+                if {[dict get $sides min $edge] > [dict get $sides max $edge]} {
+                    error "$port $edge at $key fF: earliest delay after the latest"
+                }
+            }
+        }
+    }
+
+    set lowered 0
+    set widest 0.0
+    dict for {port sides} [dict get $figures outputs] {
+        foreach edge {rise fall} {
+            if {![dict exists $sides min $edge]} {
+                error "figures at $budget fF: no earliest $edge delay for $port"
+            }
+            set low [dict get $outputs $below $port min $edge]
+            set high [dict get $outputs $above $port min $edge]
+            set line [expr {$low + ($high - $low) * ($budget - $below) / ($above - $below)}]
+            set excess [expr {$line - [dict get $sides min $edge]}]
+            if {$excess > 0.0} {
+                dict set outputs $below $port min $edge [expr {$low - $excess}]
+                dict set outputs $above $port min $edge [expr {$high - $excess}]
+                incr lowered
+                set widest [expr {max($widest, $excess)}]
+            }
+        }
+    }
+    puts [format "lowered %d output edges at %s and %s fF by up to %.2f ps to meet the earliest figures at %.2f fF" \
+        $lowered $below $above $widest $budget]
+
+    set count [figures_write_liberty $form $liberty.named [dict get $figures inputs] $outputs [dict get $figures tree] min]
+    set in [open $liberty.named]
+    set text [read $in]
+    close $in
+    file delete $liberty.named
+    if {![regsub {^library \((\w+)\) \{} $text "library (\\1_early) \{" text]} {
+        error "$form: no library statement on its first line"
+    }
+    set out [open $liberty.new w]
+    puts -nonewline $out $text
+    close $out
+    file rename -force $liberty.new $liberty
+    puts "$liberty: $count values set from the flat figures at [llength $form_loads] loads, earliest clock-to-output delays"
 }
 
 # figures at the budgets' load
@@ -42,6 +120,11 @@ foreach key $form_loads {
     if {![dict exists $outputs $key]} {
         error "$form: no outputs timed at $key fF"
     }
+}
+
+if {$early} {
+    early_write $form $liberty $figures $outputs $form_loads
+    exit
 }
 
 # A parent reads a table between two index loads on a straight line, and the delay rises a little

@@ -39,8 +39,9 @@ proc figures_arrival {vertex rf side} {
 
 # The driving cell's delay is carried on the wire from the port to its loads, so a port's own
 # arrival stays at the input delay. Its earliest load stands for it, as the first line of a path
-# report does, because the ports are buffered at the edge and that wire is short.
-proc figures_port_time {port rf side} {
+# report does, because the ports are buffered at the edge and that wire is short. Pick max takes
+# the latest load instead.
+proc figures_port_time {port rf side {pick min}} {
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     set times {}
     set edges [$vertex out_edge_iterator]
@@ -57,7 +58,7 @@ proc figures_port_time {port rf side} {
     if {![llength $times]} {
         return ""
     }
-    return [tcl::mathfunc::min {*}$times]
+    return [tcl::mathfunc::$pick {*}$times]
 }
 
 # in ps, the user unit; a port without a check has an infinite slack
@@ -98,12 +99,15 @@ proc figures_inputs {clock} {
 }
 
 # {port {max {rise ps fall ps} min {rise ps fall ps}}}: latest and earliest clock-to-output delay
+# The earliest delay is counted from the latest load of the clock port, because a path may start
+# on a load that the wire reaches later than the earliest (0.07 ps at SS from clock_delay_0 to
+# clock_trunk_0 in release 1.0.1), and the figure must not come out late.
 proc figures_outputs {clock} {
     figures_update
     set clock_port [get_ports $clock]
     set found {}
     foreach side {max min} {
-        set clock_time [figures_port_time $clock_port rise $side]
+        set clock_time [figures_port_time $clock_port rise $side [dict get {max min min max} $side]]
         foreach port [all_outputs] {
             set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
             foreach rf {rise fall} {
@@ -185,10 +189,10 @@ proc figures_load_key {load} {
 }
 
 # The form that write_timing_model wrote, with each setup, hold and clock-tree value set to its
-# figure, and each clock-to-output value to the latest figure timed at that load. The outputs are
-# {load {port {max {rise ps fall ps} ...}}}, keyed by figures_load_key. A value without a figure,
-# or a figure without its value, stops it.
-proc figures_write_liberty {form path inputs outputs tree} {
+# figure, and each clock-to-output value to the figure of the side (max for the latest, min for the
+# earliest) timed at that load. The outputs are {load {port {max {rise ps fall ps} ...}}}, keyed by
+# figures_load_key. A value without a figure, or a figure without its value, stops it.
+proc figures_write_liberty {form path inputs outputs tree {side max}} {
     set in [open $form]
     set out [open $path.new w]
     set pin ""
@@ -225,19 +229,19 @@ proc figures_write_liberty {form path inputs outputs tree} {
                         }
                         foreach load $loads {
                             set key [figures_load_key $load]
-                            if {![dict exists $outputs $key $pin max $edge]} {
-                                error "$form line $number: no clock-to-output figure for $pin $edge at $load fF"
+                            if {![dict exists $outputs $key $pin $side $edge]} {
+                                error "$form line $number: no $side clock-to-output figure for $pin $edge at $load fF"
                             }
-                            lappend figures [dict get $outputs $key $pin max $edge]
+                            lappend figures [dict get $outputs $key $pin $side $edge]
                         }
                     }
                 }
                 min_clock_tree_path - max_clock_tree_path {
-                    set side [string range $type 0 2]
-                    if {![dict exists $tree $side $edge]} {
-                        error "$form line $number: no $side clock-tree figure for $edge"
+                    set tree_side [string range $type 0 2]
+                    if {![dict exists $tree $tree_side $edge]} {
+                        error "$form line $number: no $tree_side clock-tree figure for $edge"
                     }
-                    set figures [list [lindex [dict get $tree $side $edge] 0]]
+                    set figures [list [lindex [dict get $tree $tree_side $edge] 0]]
                 }
                 default {
                     error "$form line $number: values of a $type arc"
@@ -266,7 +270,7 @@ proc figures_write_liberty {form path inputs outputs tree} {
     set edges {}
     dict for {key ports} $outputs {
         dict for {port sides} $ports {
-            foreach edge [dict keys [dict get $sides max]] {
+            foreach edge [dict keys [dict get $sides $side]] {
                 dict set edges "$port $edge" 1
             }
         }
