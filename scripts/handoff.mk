@@ -7,10 +7,9 @@ HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 HANDOFF_ROLES = slow typical fast
 HANDOFF_MODES = func shift
-# the only optimism that the comparison allows, as the integration notes give it to the owner
-HANDOFF_MARGINS = $(HANDOFF)/lstm_engine/lstm_engine_margins.txt
 
 .PHONY: handoff handoff-compare handoff-compare-fault handoff-liberty-fault handoff-factors handoff-tile-compare $(addprefix handoff-,$(HANDOFF_LEVELS))
+.PHONY: handoff-parent handoff-parent-fault
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
@@ -29,7 +28,7 @@ HANDOFF_SCRIPTS = flow/scripts/handoff_views.tcl flow/scripts/session.tcl script
 # $(1) level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pwr.v \
                 $(foreach role,$(HANDOFF_ROLES),_$(role).lib _$(role).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
-                $(if $(filter lstm_engine,$(1)),_margins.txt))
+                $(if $(filter lstm_engine,$(1)),$(foreach role,$(HANDOFF_ROLES),_$(role)_early.lib)))
 
 # $(1) level, $(2) session, $(3) environment, $(4) files that the session writes, $(5) tool
 define handoff_session
@@ -73,6 +72,20 @@ $(HANDOFF)/$(1)/$(1)_$(3).lib: $(HANDOFF_WORK)/liberty/$(1)_$(3).form.lib $(HAND
 	@cat $(HANDOFF_WORK)/logs/$(1)_liberty_$(2)_write.log
 endef
 
+# The top's early Liberty of each corner is written from the same form and figures, with the
+# earliest clock-to-output delays. A parent reads it with read_liberty -min beside the late file.
+# $(1) level, $(2) corner, $(3) role
+define handoff_early_liberty
+$(HANDOFF)/$(1)/$(1)_$(3)_early.lib: $(HANDOFF_WORK)/liberty/$(1)_$(3).form.lib $(HANDOFF_WORK)/liberty/$(1)_$(3).figures.txt \
+                                     $(foreach point,$(HANDOFF_LOAD_POINTS_$(1)),$(HANDOFF_WORK)/liberty/$(1)_$(3)_load$(point).txt) \
+                                     scripts/handoff_liberty.tcl scripts/port_figures.tcl
+	@mkdir -p $$(@D)
+	tclsh scripts/handoff_liberty.tcl -early $$(wordlist 1,2,$$^) $$@ \
+	  $(foreach point,$(HANDOFF_LOAD_POINTS_$(1)),$(HANDOFF_WORK)/liberty/$(1)_$(3)_load$(point).txt) > $(HANDOFF_WORK)/logs/$(1)_liberty_$(2)_early_write.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/logs/$(1)_liberty_$(2)_early_write.log; rm -f $$@; exit 1; }
+	@cat $(HANDOFF_WORK)/logs/$(1)_liberty_$(2)_early_write.log
+endef
+
 define handoff_level
 $(HANDOFF_WORK)/$(1).sig: FORCE
 	@mkdir -p $$(@D)
@@ -95,15 +108,6 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).sig
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pwr.v &: $(HANDOFF_WORK)/$(1).sig
 	$$(call handoff_session,$(1),abstract,HANDOFF_VIEW=abstract,$(addprefix $(HANDOFF)/$(1)/$(1),.lef .v _pwr.v),$(HANDOFF_OPENROAD))
 
-# The hold margins of the outputs come from the widest spread between the latest and the earliest
-# clock-to-output delay that the Liberty sessions of this build measured over the loads, and go to
-# the owner with the top's Liberty. The comparison allows exactly these.
-$(HANDOFF)/$(1)/$(1)_margins.txt: $(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/$(1)/$(1)_$(role).lib) scripts/handoff_margins.py
-	@mkdir -p $$(@D)
-	$(HANDOFF_PYTHON) scripts/handoff_margins.py --output $$@ \
-	  SS=$(HANDOFF_WORK)/liberty/$(1)_slow.output_spread.txt TT=$(HANDOFF_WORK)/liberty/$(1)_typical.output_spread.txt \
-	  FF=$(HANDOFF_WORK)/liberty/$(1)_fast.output_spread.txt
-
 # constraints of each mode at the slow corner
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1).sig
 	$$(call handoff_session,$(1),constraints_$$*,HANDOFF_VIEW=constraints FLOW_CORNER=SS SIGNOFF_MODE=$$*,$$@,$(HANDOFF_OPENROAD))
@@ -113,6 +117,7 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,$(eval $(call handoff_liberty,$(level),$(corner),$(call measure_role,$(corner))))))
+$(foreach corner,SS TT FF,$(eval $(call handoff_early_liberty,lstm_engine,$(corner),$(call measure_role,$(corner)))))
 
 # The manifest is written on every run, because the commit can change without any view changing.
 $(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE
@@ -126,12 +131,15 @@ $(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,
 # with both final netlists, the top's SPEF and the tile's own for every copy. Each corner is timed
 # at the budgets' 10 fF and again at two loads of the Liberty's own index, 2.88 fF and 46.08 fF,
 # which lie inside the tables on either side of 10 fF without being their end points. There the
-# table's stored values are read without interpolation.
+# table's stored values are read without interpolation. The late file is held to the flat setup,
+# hold and latest output figures, the early file to the flat hold and earliest output figures.
 HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
 HANDOFF_COMPARE_CORNERS = SS TT FF
 HANDOFF_COMPARE_LOADS = 2.88 46.08
 handoff_top_liberty = $(HANDOFF)/lstm_engine/lstm_engine_$(call measure_role,$(1)).lib
 HANDOFF_TOP_LIBERTY = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(call handoff_top_liberty,$(corner)))
+handoff_top_early = $(HANDOFF)/lstm_engine/lstm_engine_$(call measure_role,$(1))_early.lib
+HANDOFF_TOP_EARLY = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(call handoff_top_early,$(corner)))
 HANDOFF_FLAT_INPUTS = $(MEASURE_ENGINE_NETLIST) $(MEASURE_TILE_NETLIST) \
                       $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(call measure_spef,lstm_engine,$(corner)) $(call measure_spef,lstm_tile,$(corner)))
 HANDOFF_COMPARE_REPORTS = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_COMPARE)/ports_$(corner)_paths.rpt \
@@ -150,11 +158,12 @@ $(HANDOFF_COMPARE)/ports_%_paths.rpt: $(HANDOFF_FLAT_INPUTS) scripts/handoff_por
 	echo "ports_$* $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
 
 # $(1) corners, $(2) loads besides the SDC's
-handoff_compare_inputs = $(foreach corner,$(1),$(corner) $(call handoff_top_liberty,$(corner)) $(HANDOFF_COMPARE)/ports_$(corner)_paths.rpt \
-                           $(foreach load,$(2),$(corner) $(call handoff_top_liberty,$(corner)) $(HANDOFF_COMPARE)/ports_$(corner)_$(load)_paths.rpt))
+handoff_compare_pair = $(1) $(call handoff_top_liberty,$(1)) $(2) -early $(1) $(call handoff_top_early,$(1)) $(2)
+handoff_compare_inputs = $(foreach corner,$(1),$(call handoff_compare_pair,$(corner),$(HANDOFF_COMPARE)/ports_$(corner)_paths.rpt) \
+                           $(foreach load,$(2),$(call handoff_compare_pair,$(corner),$(HANDOFF_COMPARE)/ports_$(corner)_$(load)_paths.rpt)))
 
-handoff-compare: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_MARGINS)
-	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) \
+handoff-compare: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_TOP_EARLY) $(HANDOFF_COMPARE_REPORTS)
+	@tclsh scripts/handoff_compare.tcl \
 	  $(call handoff_compare_inputs,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_COMPARE_LOADS)) > $(HANDOFF_COMPARE)/compare.txt; \
 	  status=$$?; cat $(HANDOFF_COMPARE)/compare.txt; exit $$status
 
@@ -206,13 +215,57 @@ handoff-tile-compare: $(foreach model,flat views handoff,$(foreach corner,SS FF,
 	    views $(HANDOFF_TILE_PINS)/views_$$corner.txt handoff $(HANDOFF_TILE_PINS)/handoff_$$corner.txt || status=1; \
 	done > $(HANDOFF_TILE_PINS)/compare.txt; cat $(HANDOFF_TILE_PINS)/compare.txt; exit $$status
 
+# a parent's hold check at the outputs
+# A parent of one engine whose registers capture every output bit, timed with the top's Liberty
+# pair (the late file read as max, the early file with read_liberty -min) and flat, at SS and FF.
+# Its hold slack at each output group must be no larger under the Liberty pair than flat.
+HANDOFF_PARENT = $(HANDOFF_WORK)/parent
+HANDOFF_PARENT_CORNERS = SS FF
+
+$(HANDOFF_PARENT)/flat_%.txt: $(HANDOFF_FLAT_INPUTS) scripts/handoff_parent.tcl
+	@mkdir -p $(@D)
+	@echo "parent flat at $*"
+	@start=$$(date +%s); \
+	PARENT_MODEL=flat FLOW_CORNER=$* PARENT_OUTPUT=$@ $(HANDOFF_STA) scripts/handoff_parent.tcl > $(HANDOFF_PARENT)/flat_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_PARENT)/flat_$*.log; rm -f $@; exit 1; }; \
+	echo "parent_flat_$* $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
+
+$(HANDOFF_PARENT)/liberty_%.txt: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_TOP_EARLY) scripts/handoff_parent.tcl
+	@mkdir -p $(@D)
+	@echo "parent with the Liberty pair at $*"
+	@PARENT_MODEL=liberty FLOW_CORNER=$* PARENT_OUTPUT=$@ PARENT_LATE=$(call handoff_top_liberty,$*) \
+	  PARENT_EARLY=$(call handoff_top_early,$*) $(HANDOFF_STA) scripts/handoff_parent.tcl > $(HANDOFF_PARENT)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_PARENT)/liberty_$*.log; rm -f $@; exit 1; }
+
+handoff-parent: $(foreach corner,$(HANDOFF_PARENT_CORNERS),$(HANDOFF_PARENT)/flat_$(corner).txt $(HANDOFF_PARENT)/liberty_$(corner).txt) \
+                scripts/handoff_parent_compare.tcl
+	@status=0; for corner in $(HANDOFF_PARENT_CORNERS); do \
+	  tclsh scripts/handoff_parent_compare.tcl $(HANDOFF_PARENT)/flat_$$corner.txt $(HANDOFF_PARENT)/liberty_$$corner.txt || status=1; \
+	done > $(HANDOFF_PARENT)/compare.txt; cat $(HANDOFF_PARENT)/compare.txt; exit $$status
+
+# With the late file read as the minimum library too, the parent's hold check reads the latest
+# delay, and the comparison must fail on every output group.
+handoff-parent-fault: $(HANDOFF_PARENT)/flat_SS.txt $(call handoff_top_liberty,SS) scripts/handoff_parent.tcl scripts/handoff_parent_compare.tcl
+	@mkdir -p $(HANDOFF_PARENT)/fault
+	@PARENT_MODEL=liberty FLOW_CORNER=SS PARENT_OUTPUT=$(HANDOFF_PARENT)/fault/late_as_early_SS.txt \
+	  PARENT_LATE=$(call handoff_top_liberty,SS) PARENT_EARLY=$(call handoff_top_liberty,SS) \
+	  $(HANDOFF_STA) scripts/handoff_parent.tcl > $(HANDOFF_PARENT)/fault/late_as_early_SS.log 2>&1 \
+	  || { tail -20 $(HANDOFF_PARENT)/fault/late_as_early_SS.log; exit 1; }
+	@tclsh scripts/handoff_parent_compare.tcl $(HANDOFF_PARENT)/flat_SS.txt $(HANDOFF_PARENT)/fault/late_as_early_SS.txt \
+	  > $(HANDOFF_PARENT)/fault/late_as_early.txt 2>&1; \
+	  test $$? -ne 0 && test $$(grep -c "^FAIL SS .*: the Liberty pair shows" $(HANDOFF_PARENT)/fault/late_as_early.txt) -eq 6 \
+	  || { cat $(HANDOFF_PARENT)/fault/late_as_early.txt; echo "handoff_parent_compare missed the late file read as the minimum library"; exit 1; }
+	@grep -h "^FAIL" $(HANDOFF_PARENT)/fault/late_as_early.txt
+	@echo "handoff_parent_compare failed on the late file read as the minimum library, as it must"
+
 # The comparison must fail on a port that the Liberty lacks, on a report line that it cannot read,
-# on an arc shifted to be optimistic beyond its margin, and on an arc optimistic only above 10 fF,
-# which the comparison at 10 fF alone passes.
+# on an arc shifted to be optimistic, and on an arc optimistic only above 10 fF, which the
+# comparison at 10 fF alone passes. The early file must fail where it is too late only above
+# 10 fF, and the late file must fail where it is given as the early one.
 HANDOFF_FAULT_CASES = tests/cases/handoff
 
 handoff-compare-fault: $(call handoff_top_liberty,SS) $(HANDOFF_COMPARE)/ports_SS_paths.rpt \
-                       $(HANDOFF_COMPARE)/ports_SS_46.08_paths.rpt $(HANDOFF_MARGINS)
+                       $(HANDOFF_COMPARE)/ports_SS_46.08_paths.rpt $(call handoff_top_early,SS)
 	@mkdir -p $(HANDOFF_COMPARE)/fault
 	@tclsh scripts/handoff_compare.tcl SS $< $(HANDOFF_FAULT_CASES)/unknown_port.rpt > $(HANDOFF_COMPARE)/fault/unknown_port.txt 2>&1; \
 	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tkeep: in the flat report, not in the Liberty" $(HANDOFF_COMPARE)/fault/unknown_port.txt \
@@ -224,23 +277,38 @@ handoff-compare-fault: $(call handoff_top_liberty,SS) $(HANDOFF_COMPARE)/ports_S
 	@grep -h "^FAIL paths SS" $(HANDOFF_COMPARE)/fault/garbled_line.txt
 	@awk -f $(HANDOFF_FAULT_CASES)/shifted_arc.awk $< > $(HANDOFF_COMPARE)/fault/shifted_arc.lib
 	@! cmp -s $< $(HANDOFF_COMPARE)/fault/shifted_arc.lib || { echo "shifted_arc.awk changed nothing"; exit 1; }
-	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) SS $(HANDOFF_COMPARE)/fault/shifted_arc.lib \
+	@tclsh scripts/handoff_compare.tcl SS $(HANDOFF_COMPARE)/fault/shifted_arc.lib \
 	  $(HANDOFF_COMPARE)/ports_SS_paths.rpt > $(HANDOFF_COMPARE)/fault/shifted_arc.txt 2>&1; \
 	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tready output: the Liberty is optimistic" $(HANDOFF_COMPARE)/fault/shifted_arc.txt \
 	  || { cat $(HANDOFF_COMPARE)/fault/shifted_arc.txt; echo "handoff_compare missed the shifted arc"; exit 1; }
 	@grep -h "^FAIL SS wgt_tready" $(HANDOFF_COMPARE)/fault/shifted_arc.txt
 	@awk -f $(HANDOFF_FAULT_CASES)/faster_above_10fF.awk $< > $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib
 	@! cmp -s $< $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib || { echo "faster_above_10fF.awk changed nothing"; exit 1; }
-	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) SS $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib \
+	@tclsh scripts/handoff_compare.tcl SS $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib \
 	  $(HANDOFF_COMPARE)/ports_SS_paths.rpt > $(HANDOFF_COMPARE)/fault/faster_above_10fF_at_10fF.txt 2>&1 \
 	  || { cat $(HANDOFF_COMPARE)/fault/faster_above_10fF_at_10fF.txt; echo "faster_above_10fF.awk changed the tables at 10 fF"; exit 1; }
-	@tclsh scripts/handoff_compare.tcl -margins $(HANDOFF_MARGINS) SS $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib \
+	@tclsh scripts/handoff_compare.tcl SS $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib \
 	  $(HANDOFF_COMPARE)/ports_SS_paths.rpt SS $(HANDOFF_COMPARE)/fault/faster_above_10fF.lib $(HANDOFF_COMPARE)/ports_SS_46.08_paths.rpt \
 	  > $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt 2>&1; \
 	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tready output: the Liberty is optimistic by .* at 46.08 fF" $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt \
 	  || { cat $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt; echo "handoff_compare missed the arc optimistic above 10 fF"; exit 1; }
 	@grep -h "^FAIL SS wgt_tready" $(HANDOFF_COMPARE)/fault/faster_above_10fF.txt
-	@echo "handoff_compare failed on the four bad inputs, as it must"
+	@awk -f $(HANDOFF_FAULT_CASES)/later_above_10fF.awk $(call handoff_top_early,SS) > $(HANDOFF_COMPARE)/fault/later_above_10fF.lib
+	@! cmp -s $(call handoff_top_early,SS) $(HANDOFF_COMPARE)/fault/later_above_10fF.lib || { echo "later_above_10fF.awk changed nothing"; exit 1; }
+	@tclsh scripts/handoff_compare.tcl -early SS $(HANDOFF_COMPARE)/fault/later_above_10fF.lib \
+	  $(HANDOFF_COMPARE)/ports_SS_paths.rpt > $(HANDOFF_COMPARE)/fault/later_above_10fF_at_10fF.txt 2>&1 \
+	  || { cat $(HANDOFF_COMPARE)/fault/later_above_10fF_at_10fF.txt; echo "later_above_10fF.awk changed the tables at 10 fF"; exit 1; }
+	@tclsh scripts/handoff_compare.tcl -early SS $(HANDOFF_COMPARE)/fault/later_above_10fF.lib $(HANDOFF_COMPARE)/ports_SS_paths.rpt \
+	  -early SS $(HANDOFF_COMPARE)/fault/later_above_10fF.lib $(HANDOFF_COMPARE)/ports_SS_46.08_paths.rpt \
+	  > $(HANDOFF_COMPARE)/fault/later_above_10fF.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "^FAIL SS wgt_tready output_min: the early Liberty is optimistic by .* at 46.08 fF" $(HANDOFF_COMPARE)/fault/later_above_10fF.txt \
+	  || { cat $(HANDOFF_COMPARE)/fault/later_above_10fF.txt; echo "handoff_compare missed the early arc too late above 10 fF"; exit 1; }
+	@grep -h "^FAIL SS wgt_tready" $(HANDOFF_COMPARE)/fault/later_above_10fF.txt
+	@tclsh scripts/handoff_compare.tcl -early SS $< $(HANDOFF_COMPARE)/ports_SS_paths.rpt > $(HANDOFF_COMPARE)/fault/late_as_early.txt 2>&1; \
+	  test $$? -ne 0 && test $$(grep -c "^FAIL SS .* output_min: the early Liberty is optimistic" $(HANDOFF_COMPARE)/fault/late_as_early.txt) -eq 6 \
+	  || { cat $(HANDOFF_COMPARE)/fault/late_as_early.txt; echo "handoff_compare missed the late file given as the early one"; exit 1; }
+	@grep -h "^FAIL SS out_tdata output_min" $(HANDOFF_COMPARE)/fault/late_as_early.txt
+	@echo "handoff_compare failed on the six bad inputs, as it must"
 
 # The Liberty writer must stop on a load of the form without its figures and on figures at a load
 # that the form does not index.

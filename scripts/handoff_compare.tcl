@@ -100,8 +100,8 @@ proc interpolate {indices values load} {
 
 # The Liberty figure of one bit: its largest setup or hold constraint or its latest clock-to-output
 # delay at the load, and for output_min its earliest clock-to-output delay, which a parent's hold
-# check reads from the same tables. A clock-to-output table must be indexed by the output load
-# alone, because a second index (the slew at clk) would need the flat session's slew to look up.
+# check reads from the early file's tables. A clock-to-output table must be indexed by the output
+# load alone, because a second index (the slew at clk) would need the flat session's slew to look up.
 proc liberty_figure {pins units bit check edge load} {
     set edge [dict get {rise rising fall falling} $edge]
     set type [dict get [dict create setup setup_$edge hold hold_$edge output ${edge}_edge output_min ${edge}_edge] $check]
@@ -305,65 +305,38 @@ proc read_paths {path corner} {
     return $groups
 }
 
-# margins
-# {group {check {corner ps}}}: how far the Liberty may be optimistic, as the integration notes
-# give it to the owner. A row that matches no compared figure is stale and fails.
-proc read_margins {path} {
-    set margins {}
-    set channel [open $path]
-    set lines [split [string trimright [read $channel]] \n]
-    close $channel
-    if {[lindex $lines 0] ne "group check corner margin_ps"} {
-        error "$path: first line must be 'group check corner margin_ps'"
-    }
-    set number 1
-    foreach line [lrange $lines 1 end] {
-        incr number
-        if {![regexp {^(\S+)\s+(setup|hold|output|output_min)\s+(SS|TT|FF)\s+([0-9]+\.[0-9])$} $line -> group check corner margin]} {
-            error "$path line $number: cannot parse '$line'"
-        }
-        if {[dict exists $margins $group $check $corner]} {
-            error "$path line $number: a second margin for $group $check $corner"
-        }
-        dict set margins $group $check $corner $margin
-    }
-    return $margins
-}
-
 # comparison
-# Several margin files may be given, one for each set of corners, but a margin only once.
-set margins {}
-while {[lindex $argv 0] eq "-margins"} {
-    set margins_file [lindex $argv 1]
-    set argv [lrange $argv 2 end]
-    if {[catch {read_margins $margins_file} found]} {
-        fail "margins: $found"
-        continue
+# A Liberty is the late file unless -early comes before it. The late file is compared for setup,
+# hold and the latest clock-to-output delay, the early file for hold and the earliest.
+set sets {}
+while {[llength $argv]} {
+    set role late
+    if {[lindex $argv 0] eq "-early"} {
+        set role early
+        set argv [lrange $argv 1 end]
     }
-    dict for {group checks} $found {
-        dict for {check corners} $checks {
-            dict for {corner margin} $corners {
-                if {[dict exists $margins $group $check $corner]} {
-                    fail "margins: $group $check $corner is given twice"
-                }
-                dict set margins $group $check $corner $margin
-            }
-        }
+    if {[llength $argv] < 3} {
+        set sets {}
+        break
     }
+    lappend sets $role {*}[lrange $argv 0 2]
+    set argv [lrange $argv 3 end]
 }
-if {[llength $argv] == 0 || [llength $argv] % 3} {
-    puts "usage: tclsh scripts/handoff_compare.tcl \[-margins FILE\] ... CORNER LIBERTY PATHS ..."
+if {![llength $sets]} {
+    puts "usage: tclsh scripts/handoff_compare.tcl \[-early\] CORNER LIBERTY PATHS ..."
     exit 2
 }
+set role_checks {late {setup hold output} early {hold output_min}}
+set role_names {late Liberty early "early Liberty"}
 
 # Optimism is the flat figure less the Liberty's, or the other way round for output_min, rounded to
 # the 0.1 ps that the table prints.
 set rows {}
 set nearest {}
 set compared 0
+set compared_by {late 0 early 0}
 set optimistic 0
-set used {}
-foreach {corner liberty paths} $argv {
+foreach {role corner liberty paths} $sets {
     set missing 0
     foreach file [list $liberty $paths] {
         if {![file exists $file]} {
@@ -418,19 +391,24 @@ foreach {corner liberty paths} $argv {
     }
     foreach group [dict keys $liberty_groups] {
         if {![dict exists $groups $group]} {
-            fail "$corner $group: in the Liberty, not in the flat report"
+            fail "$corner $group: in the [dict get $role_names $role], not in the flat report"
         }
     }
 
     dict for {group checks} $groups {
         if {![dict exists $liberty_groups $group]} {
-            fail "$corner $group: in the flat report, not in the Liberty"
+            fail "$corner $group: in the flat report, not in the [dict get $role_names $role]"
             continue
         }
         dict for {check entry} $checks {
             lassign $entry kind load worst
             if {$kind eq "constant"} {
-                lappend rows [list $group "all" $corner $session_load "" "" "" "" "" "held at $load in func mode, not compared"]
+                if {$role eq "late"} {
+                    lappend rows [list $group "all" "" $corner $session_load "" "" "" "" "held at $load in func mode, not compared"]
+                }
+                continue
+            }
+            if {$check ni [dict get $role_checks $role]} {
                 continue
             }
             if {$worst eq ""} {
@@ -449,59 +427,45 @@ foreach {corner liberty paths} $argv {
                 continue
             }
             if {$model eq ""} {
-                fail "$corner $group $check: no ${edge} arc on $bit in the Liberty"
+                fail "$corner $group $check: no ${edge} arc on $bit in the [dict get $role_names $role]"
                 continue
             }
             set optimism [format %.1f [expr {$check eq "output_min" ? $model - $flat : $flat - $model}]]
-            set margin 0.0
-            if {[dict exists $margins $group $check $corner]} {
-                set margin [dict get $margins $group $check $corner]
-                dict set used $group $check $corner 1
-            }
             incr compared
+            dict incr compared_by $role
             set flag ""
-            if {$optimism > $margin} {
-                set flag "over the margin"
+            if {$optimism > 0.0} {
+                set flag "optimistic"
                 incr optimistic
-                fail "$corner $group $check: the Liberty is optimistic by $optimism ps on $bit$place, margin $margin ps"
+                fail "$corner $group $check: the [dict get $role_names $role] is optimistic by $optimism ps on $bit$place"
             }
-            lappend rows [list $group $check $corner $session_load [format %.1f $model] [format %.1f $flat] \
-                [format %+.1f $optimism] $margin $bit $flag]
+            lappend rows [list $group $check $role $corner $session_load [format %.1f $model] [format %.1f $flat] \
+                [format %+.1f $optimism] $bit $flag]
 
-            # nearest to its margin, by corner, load and check
-            set key [list $corner $session_load $check]
-            set excess [expr {$optimism - $margin}]
-            if {![dict exists $nearest $key] || $excess > [lindex [dict get $nearest $key] 0]} {
-                dict set nearest $key [list $excess $optimism $margin $bit]
-            }
-        }
-    }
-}
-dict for {group checks} $margins {
-    dict for {check corners} $checks {
-        foreach corner [dict keys $corners] {
-            if {![dict exists $used $group $check $corner] && [lsearch -exact $argv $corner] >= 0} {
-                fail "margins: $group $check $corner matches no compared figure"
+            # most optimistic, by corner, load, check and file
+            set key [list $corner $session_load $check $role]
+            if {![dict exists $nearest $key] || $optimism > [lindex [dict get $nearest $key] 0]} {
+                dict set nearest $key [list $optimism $bit]
             }
         }
     }
 }
 
-set format "%-12s %-10s %-6s %6s %9s %9s %9s %7s  %-14s %s"
-puts [format $format "port group" check corner load "Liberty" flat optimism margin bit ""]
+set format "%-12s %-10s %-5s %-6s %6s %9s %9s %9s  %-14s %s"
+puts [format $format "port group" check file corner load "Liberty" flat optimism bit ""]
 foreach row $rows {
     puts [format $format {*}$row]
 }
 puts "figures in ps at the worst flat bit, load in fF; optimism is how far the Liberty is the less pessimistic"
 puts ""
-set format "%-6s %6s %-10s %9s %7s  %s"
-puts [format $format corner load check optimism margin "bit nearest to its margin"]
+set format "%-6s %6s %-10s %-5s %9s  %s"
+puts [format $format corner load check file optimism "most optimistic bit"]
 foreach key [lsort -index 0 [lsort -index 1 -real [dict keys $nearest]]] {
-    lassign [dict get $nearest $key] excess optimism margin bit
-    puts [format $format {*}$key $optimism $margin $bit]
+    puts [format $format {*}$key {*}[dict get $nearest $key]]
 }
 puts ""
-set summary "$compared figures compared, $optimistic optimistic beyond the margins"
+set summary "$compared figures compared ([dict get $compared_by late] of late files, [dict get $compared_by early] of early files),\
+    $optimistic optimistic"
 if {$failures || !$compared} {
     puts "FAIL handoff_compare: $summary, $failures faults"
     exit 1

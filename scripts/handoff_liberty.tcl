@@ -88,11 +88,32 @@ proc early_write {form liberty figures outputs form_loads} {
     if {![regsub {^library \((\w+)\) \{} $text "library (\\1_early) \{" text]} {
         error "$form: no library statement on its first line"
     }
+
+    # The outputs and clk get no pin capacitance in the early file. The output tables already hold
+    # the wire from the output cell to the pin, which the form's pin capacitance (6.35 fF on
+    # wgt_tready at SS) would add to the parent's load again, and a parent's driver on clk must
+    # reach the pin no later than on the engine's own network, whose effective load is below the
+    # form's lumped figure (2.5 against 3.8 fF at SS).
+    set lines {}
+    set pin ""
+    set output 0
+    set cleared 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{$} $line -> pin]} {
+            set output 0
+        } elseif {[regexp {^\s*direction\s*:\s*output\s*;$} $line]} {
+            set output 1
+        } elseif {($output || $pin eq "clk") && [regexp {^(\s*capacitance\s*:\s*)[0-9.]+;$} $line -> head]} {
+            set line "${head}0.0000;"
+            incr cleared
+        }
+        lappend lines $line
+    }
     set out [open $liberty.new w]
-    puts -nonewline $out $text
+    puts -nonewline $out [join $lines \n]
     close $out
     file rename -force $liberty.new $liberty
-    puts "$liberty: $count values set from the flat figures at [llength $form_loads] loads, earliest clock-to-output delays"
+    puts "$liberty: $count values set from the flat figures at [llength $form_loads] loads, earliest clock-to-output delays, $cleared pin capacitances set to 0"
 }
 
 # figures at the budgets' load

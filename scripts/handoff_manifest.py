@@ -83,9 +83,10 @@ notes += [
     "flat, with the SDC's on-chip-variation derates and a BUFx2_ASAP7_75t_R cell driving every input "
     "and clk, so a parent derates none of its arcs. They carry no clock uncertainty, which the parent "
     "applies.",
-    "The clock-to-output arcs hold the latest delay. A parent's hold check at an engine output "
-    "must take the earliest delay as the arc less the margin that lstm_engine_margins.txt gives "
-    "for that port group and corner (check output_min), which covers every load of the tables.",
+    "The clock-to-output arcs of <level>_<corner>.lib hold the latest delay. The top's "
+    "lstm_engine_<corner>_early.lib holds the same cell with the earliest clock-to-output delay "
+    "at every load, for a parent to read with read_liberty -min beside the late file, so that its "
+    "own hold check at the engine's outputs reads the earliest delay. The tile has no early file.",
     "The SDC files are the project's constraints of each mode, resolved on the extracted layout. "
     "Port delays count from the clock pin of the register nearest the mean clock arrival.",
 ]
