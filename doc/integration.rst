@@ -23,7 +23,7 @@ Views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/lstm_engine/`` and ``build/handoff/lstm_tile/`` (scripts/handoff.mk).
 It reads each level's routed database, GDS and SPEF under ``build/`` and never rebuilds them, so it runs after ``make tile-gds`` and ``make engine-gds`` or after ``make signoff``.
-It writes twelve files a level, the top's Liberty margins and a manifest.
+It writes twelve files a level, the top's three early Liberty files and a manifest.
 
 .. list-table:: Files of each level, ``<level>`` being ``lstm_engine`` or ``lstm_tile``
    :header-rows: 1
@@ -44,9 +44,9 @@ It writes twelve files a level, the top's Liberty margins and a manifest.
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one corner per file, with setup and hold arcs on each input, clock-to-output arcs on each output and the clock-tree paths on ``clk``
      - ``write_timing_model`` for the form, every value from the level timed flat, one corner per session and one more session for each load of the clock-to-output tables
-   * - ``lstm_engine_margins.txt``
-     - the margin that a parent's hold check adds at each output group of the top (see Liberty against flat timing)
-     - written by scripts/handoff_margins.py at SS, TT and FF from the spreads that this build's Liberty sessions measured
+   * - ``lstm_engine_slow_early.lib``, ``_typical_early.lib``, ``_fast_early.lib``
+     - the top's early timing model of each corner, the same cell with the earliest clock-to-output delay at every load, which a parent reads as its minimum library (see Early Liberty)
+     - scripts/handoff_liberty.tcl ``-early``, from the same form and figures as the late file of the corner
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics of the level's own nets
      - copied from ``6_final_<corner>.spef``
@@ -63,6 +63,7 @@ Each Liberty file is written from its level timed flat in sta at its corner, wit
 ``write_timing_model`` writes the form of the model, and every setup, hold, clock-to-output and clock-tree value in it is then set to the figure of that timing with the SDC's on-chip-variation derates and a BUFx2_ASAP7_75t_R cell driving every input and ``clk`` (flow/scripts/handoff_views.tcl, scripts/port_figures.tcl).
 The setup, hold and clock-tree figures are timed with the budgets' 10 fF on every output.
 Each clock-to-output value is the latest delay timed with the table's own load on every output, in a session of its own for each corner and load, and scripts/handoff_liberty.tcl writes the file from the form and those figures.
+The same sessions time the earliest delay, and with ``-early`` the script writes the top's early file from it.
 It stops on a load of the form without figures and on figures at a load outside the index, and ``make handoff-liberty-fault`` must see it stop on both (tests/cases/handoff).
 The arcs carry no clock uncertainty.
 How the parent uses them is given under Liberty against flat timing.
@@ -377,7 +378,7 @@ They contain the engine's own part of every path through a port:
 * the 5% on-chip-variation derate, early and late, on the engine's cells and nets, and 10% on its SRAM cells, as in the engine's SDC,
 * the engine's clock tree from the ``clk`` pin with the tiles' trees, propagated,
 * the slew of a BUFx2_ASAP7_75t_R driving each input and ``clk``, whose own delay is left to the parent,
-* the load on each output, which indexes the clock-to-output tables. Every value of a table is the flat latest delay at its own load (1.44 to 92.16 fF), so the wire between the output cell and the pin is timed at every load. The budgets' 10 fF is read between the values at 5.76 and 11.52 fF, and the delay rises a little less than linearly with the load, so those two values are raised together, by at most 0.13 ps, until the straight line between them meets the delay timed at 10 fF.
+* the load on each output, which indexes the clock-to-output tables. Every value of a table is the flat latest delay at its own load (1.44 to 92.16 fF), or the earliest in the early file, so the wire between the output cell and the pin is timed at every load. The budgets' 10 fF is read between the values at 5.76 and 11.52 fF, and the delay rises a little less than linearly with the load, so those two values are raised together, by at most 0.13 ps, until the straight line between them meets the delay timed at 10 fF.
 
 The parent applies to the engine's arcs no derate of its own, and it must set the engine's cell derate to 1.0 (``set_timing_derate -early 1.0`` and ``-late 1.0`` with ``-cell_delay`` and ``-cell_check`` on the engine's instance) where its derates are set for the whole design.
 A 5% cell derate on the engine would add 37 to 40 ps at SS to each clock-to-output arc and scale its setup and hold constraints.
@@ -385,40 +386,62 @@ The parent applies its clock uncertainty at every check, those at the engine's i
 The engine's clock must be propagated to its ``clk`` pin in the parent's timing.
 With an ideal clock, sta takes the ``clk`` clock-tree paths off the arcs as if the engine's registers were clocked ideally: the minimum from the setup constraints and the maximum from the hold constraints and the clock-to-output delays (runs/handoff_liberty_1.rst).
 The outputs and the hold constraints then read early by up to the spread of the register arrivals, 353.2 ps at SS (runs/signoff_4.rst), which no margin covers.
-A clock-to-output arc holds the latest delay, and a parent's hold check reads it as the earliest too.
-For hold at a register that captures an engine output, the parent must therefore take the arc less the margin of the table below, which ``lstm_engine_margins.txt`` in the hand-off carries.
+These rules apply to both files of a corner.
 
-.. table:: Margins for hold at the engine's outputs, ps (``lstm_engine_margins.txt`` written from the build of release 1.0.1, runs/handoff_loads_2.rst)
+Early Liberty
+~~~~~~~~~~~~~
 
-   ==============  =====  =====  =====
-   ports           SS     TT     FF
-   ==============  =====  =====  =====
-   ``out_tdata``   208.0  140.0  105.0
-   ``out_tlast``   175.0  124.0  100.0
-   ``emb_tready``  125.0  91.0   72.0
-   ``wgt_tready``  122.0  90.0   73.0
-   ``out_tvalid``  121.0  86.0   67.0
-   ``scan_out``    117.0  88.0   72.0
-   ==============  =====  =====  =====
+Each corner has a second model of the top, ``lstm_engine_slow_early.lib``, ``lstm_engine_typical_early.lib`` or ``lstm_engine_fast_early.lib``, whose clock-to-output tables hold the earliest delay where the late file holds the latest.
+Both files describe the same cell ``lstm_engine`` with the same pins, arcs, templates and output transitions, so that a tool can pair them.
+The early file has a library name of its own (``lstm_engine_slow_early`` and so on), so that both files can be loaded at once.
 
-Each margin is the widest gap between the latest and the earliest clock-to-output delay of one bit of the group, rising or falling, in the flat timing that the Liberty is written from, over every load of the tables' index and 10 fF.
-It is rounded up to whole picoseconds with 1 ps added for the table's interpolation between index points.
-The gap grows with the load, so every margin above is set at 92.16 fF, 10 to 24 ps above the gap at 10 fF.
-``make handoff`` writes them for each build (scripts/handoff_margins.py), because they move with the build.
-Margins fixed on the build of release 1.0 were 2.7 ps short at SS and 1.2 ps short at FF for ``wgt_tready`` on the build of release 1.0.1 (runs/signoff_4.rst).
-That timing leaves ``scan_en`` free, so a gap can include paths that mode ``func`` does not time (``out_tdata``: a gap of 189.2 ps at SS, against 139.7 ps at the worst bit in the comparison, runs/signoff_4.rst).
-No other figure needs a margin.
+.. table:: Values of the late and the early file of one corner
+
+   ===========================  ======================================  ======================================
+   item                         late file                               early file
+   ===========================  ======================================  ======================================
+   clock-to-output tables       latest flat delay at each load          earliest flat delay at each load
+   setup and hold constraints   flat setup and hold figures             the same values
+   clock-tree paths on ``clk``  earliest and latest register arrival    the same values
+   pin capacitance              as ``write_timing_model`` wrote it      0 on ``clk`` and on every output
+   ===========================  ======================================  ======================================
+
+Both files are written from the same Liberty sessions (see Views).
+The earliest delay is counted from the latest of the loads of the ``clk`` pin, because the earliest paths of ``scan_out`` start on the trunk buffer ``clock_trunk_0``, which the pin's wire reaches 0.07 ps after ``clock_delay_0`` at SS.
+At 10 fF the earliest delay is read on the straight line between the values at 5.76 and 11.52 fF, and where that line passes above the delay timed at 10 fF, the two values are lowered together, by at most 0.02 ps at SS, 0.13 ps at TT and 0.01 ps at FF (runs/handoff_early_1.rst).
+
+The pin capacitances are taken out of the early file for two reasons.
+The clock-to-output tables are indexed by the parent's load alone and already contain the engine's wire from its output cell to the pin, whose capacitance ``write_timing_model`` also puts on the output pin (6.35 fF on ``wgt_tready`` at SS).
+A parent's tool adds a pin capacitance to the load, so with it the earliest delay would be read 6 ps of load too late.
+On ``clk`` the form's 3.76 fF at SS is a lumped figure, while flat timing sees the engine's clock net as a network with an effective load of 2.52 fF, so a driver in the parent reaches the pin 4.1 ps earlier than the lumped figure gives (BUFx2_ASAP7_75t_R at SS).
+Without any capacitance the early arrival at ``clk`` is never late, and the late file keeps the larger figures for the latest arrival.
+
+A parent reads the late file as the engine's library and the early file as its minimum library, for example in OpenSTA:
+
+::
+
+   read_liberty lstm_engine_slow.lib
+   read_liberty -min lstm_engine_slow_early.lib
+
+Setup checks and latest arrivals then use the late file, and hold checks and earliest arrivals the early file, including the pin capacitances.
+A tool that takes a separate library for early analysis is given the early file there.
+No hand margins remain, and the hand-off no longer carries ``lstm_engine_margins.txt``.
+Release 1.0.1 handed over the late file alone, and a parent had to take 67 to 208 ps off its arcs for hold at the outputs (runs/handoff_loads_2.rst).
+
+Comparison
+~~~~~~~~~~
 
 ``make handoff-compare`` times the top's ports flat through both levels at SS, TT and FF in mode ``func``, with both final netlists, the top's SPEF, the tile's SPEF on each copy and the project's constraints, derates and uncertainty.
 Each corner is timed with the budgets' 10 fF on every output and again at 2.88 and 46.08 fF, two points of the tables' index.
-For each port group it takes the worst flat setup and hold constraint, the latest clock-to-output delay (``output``) and the earliest (``output_min``), and sets each against the arc of the same bit in the top's Liberty at that corner and load.
-It fails where the Liberty is optimistic by more than the group's margin, at a resolution of 0.1 ps.
+For each port group it takes the worst flat setup and hold constraint, the latest clock-to-output delay (``output``) and the earliest (``output_min``) at the worst bit.
+It sets setup, hold and ``output`` against the arcs of the same bit in the late file and hold and ``output_min`` against those of the early file, at the same corner and load.
+It fails where either file is optimistic, at a resolution of 0.1 ps.
 ``scan_en`` is held at 0 in that mode and is not compared.
 
-On the Liberty of release 1.0.1 with the tables written at every load, it compared 288 figures and passed (runs/handoff_loads_2.rst).
-Before the two values around 10 fF were raised, ``wgt_tready``'s latest delay at FF and 10 fF was 0.1 ps optimistic and failed.
-No setup, hold or ``output`` figure is optimistic, and the Liberty is at most 2.5 ps the more pessimistic (``wgt_tlast`` hold at SS, which the model times with ``scan_en`` free).
-Every ``output_min`` figure lies within its margin, the nearest being ``out_tlast`` at SS and 46.08 fF with 163.6 ps against 175.0 ps.
+On the Liberty pair written from the build of release 1.0.1 it compared 378 figures, 234 of the late files and 144 of the early files, and passed with none optimistic (runs/handoff_early_1.rst).
+The late files are byte for byte those of runs/handoff_loads_2.rst, and their figures are unchanged: setup and hold at most 2.5 ps pessimistic (``wgt_tlast`` hold at SS) and the latest outputs within 0.1 ps.
+The early files' earliest outputs lie 0.0 to 0.2 ps before flat timing, and their hold constraints equal the late files'.
+``make handoff-compare-fault`` must see the comparison fail on an early file whose ``wgt_tready`` tables are 30 ps late from 23.04 fF up, which passes at 10 fF, and on the late file given as the early one (tests/cases/handoff).
 
 .. list-table:: The Liberty against flat timing, ps (release 1.0 in runs/handoff_liberty_1.rst, release 1.0.1 in runs/signoff_4.rst, runs/handoff_loads_1.rst and runs/handoff_loads_2.rst)
    :header-rows: 1
@@ -443,7 +466,41 @@ Every ``output_min`` figure lies within its margin, the nearest being ``out_tlas
      - SS, TT, FF, 2.88 to 46.08 fF
      - Liberty 0.0 to 2.5 the greater
      - Liberty 0.0 to 0.1 the greater
-     - within the margins above
+     - within the margins of that release, the latest delay less the margin 7.4 to 72.4 the earlier
+   * - release 1.1, late and early files
+     - SS, TT, FF, 2.88 to 46.08 fF
+     - Liberty 0.0 to 2.5 the greater, in both files
+     - Liberty 0.0 to 0.1 the greater
+     - early file 0.0 to 0.2 the earlier
+
+A parent's hold check
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-parent`` times a parent of one engine in sta at SS and FF (scripts/handoff_parent.tcl).
+Every output bit of the engine is captured by a DFFHQNx1_ASAP7_75t_R register on a second clock port of ``clk``, and each output net carries 10 fF at its register, given as parasitics.
+``clk`` is driven by a BUFx2_ASAP7_75t_R cell, the capture port by an ideal edge.
+The parent is timed once with the late file read as max and the early file with ``-min``, the engine's instance set to a derate of 1.0, and once flat, with both netlists and their SPEF files inside the same parent.
+scripts/handoff_parent_compare.tcl fails where the Liberty pair shows more hold slack than flat timing at any output group.
+``make handoff-parent-fault`` reads the late file as the minimum library as well, as a parent without the early file would, and the comparison must fail on every group.
+
+.. table:: Hold slack at the worst capture register of each output group, ps (runs/handoff_early_1.rst)
+
+   ==============  ============  ==========  ============  ==========
+   ports           SS, Liberty   SS, flat    FF, Liberty   FF, flat
+   ==============  ============  ==========  ============  ==========
+   ``out_tdata``   575.9         584.2       351.2         356.7
+   ``out_tlast``   585.1         593.4       353.2         358.8
+   ``out_tvalid``  592.1         600.4       362.4         368.0
+   ``scan_out``    592.7         601.6       384.3         390.1
+   ``emb_tready``  636.8         645.1       394.2         399.8
+   ``wgt_tready``  645.9         657.7       397.6         404.5
+   ==============  ============  ==========  ============  ==========
+
+The Liberty pair is 8.2 to 11.8 ps pessimistic at SS and 5.6 to 6.9 ps at FF.
+Most of it is the parent's BUFx2 delay into the engine's ``clk`` load (8.8 ps at SS), which the early file leaves out with its pin capacitance.
+The slacks are large because the capture registers are clocked at 0 ps; only the agreement between the two models is checked.
+The flat parent reads its own parasitics before the engine's, so that the engine's network joins the parent's at the output pins and keeps the wire from the output cell to the pin (22.8 ps on ``wgt_tready`` at SS).
+Read after them, or with ``set_load`` in their place, the parent's registers hang on the output cell directly, and flat timing comes out up to 50 ps early (``wgt_tready`` at SS).
 
 The models of release 1.0 were written without derates and without the driving cells, so every figure was optimistic, by 5.4 to 75.9 ps.
 Flat sessions that take away one part after another put 21.7 to 25.5 ps of each difference at SS on the derates of the clock paths and 4.0 to 15.3 ps on those of the data paths.
@@ -636,9 +693,6 @@ The placement and tree stages repeat byte for byte (runs/repeat_1.rst). Every st
    * - the flow's tile views inside the top
      - Optimistic against flat timing by up to 97.9 ps for setup at the tile inputs and 82.2 ps for hold at the tile outputs at SS, so the top's sign-off reads more slack there than flat timing finds. Flat timing passes every path through a tile pin (smallest slack 4.7 ps for hold at FF). The flow is unchanged.
      - runs/handoff_liberty_1.rst, runs/signoff_4.rst
-   * - hold at the engine's outputs in the top's Liberty
-     - The clock-to-output arcs hold the latest delay, so a parent's hold check must take each arc less the margin of ``lstm_engine_margins.txt``, up to 208.0 ps at SS, 140.0 ps at TT and 105.0 ps at FF on ``out_tdata`` (Liberty against flat timing).
-     - runs/handoff_loads_2.rst
    * - bump pattern
      - Cannot be drawn as 16 um pads. Over the SRAM row the rows are 17.5 um apart, which leaves 1.5 um between pads against the 3.0 um of the Pad spacing rule, and VDD and VSS feed points lie on straps 3.2 um apart. The chip's bump plan and the engine's bump file must be brought to one pattern that the rules allow, and the static drop analysed again on it.
      - runs/keepout_1.rst

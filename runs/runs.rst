@@ -488,3 +488,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 
      - 
      - handoff_loads_2.rst
+   * - handoff_early_1
+     - lstm_engine
+     - an early Liberty of the top for each corner (earliest clock-to-output delays counted from the latest ``clk`` load, no pin capacitance on ``clk`` and the outputs), read by a parent with ``read_liberty -min``: ``make handoff-compare`` 378 figures of the late and early files, none optimistic, earliest outputs 0.0 to 0.2 ps before flat against 7.4 to 72.4 ps with the hand margins of release 1.0.1; parent hold at SS and FF 5.6 to 11.8 ps pessimistic against flat; margins file withdrawn
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff_early_1.rst

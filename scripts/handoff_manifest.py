@@ -83,10 +83,12 @@ notes += [
     "flat, with the SDC's on-chip-variation derates and a BUFx2_ASAP7_75t_R cell driving every input "
     "and clk, so a parent derates none of its arcs. They carry no clock uncertainty, which the parent "
     "applies.",
-    "The clock-to-output arcs of <level>_<corner>.lib hold the latest delay. The top's "
-    "lstm_engine_<corner>_early.lib holds the same cell with the earliest clock-to-output delay "
-    "at every load, for a parent to read with read_liberty -min beside the late file, so that its "
-    "own hold check at the engine's outputs reads the earliest delay. The tile has no early file.",
+    "The clock-to-output arcs of the slow, typical and fast Liberty files hold the latest delay. "
+    "The top's lstm_engine_slow_early.lib, lstm_engine_typical_early.lib and "
+    "lstm_engine_fast_early.lib hold the same cell with the earliest clock-to-output delay at "
+    "every load and no pin capacitance on clk and the outputs. A parent reads each with "
+    "read_liberty -min beside the late file of its corner, so that its own hold check at the "
+    "engine's outputs reads the earliest delay. The tile has no early file.",
     "The SDC files are the project's constraints of each mode, resolved on the extracted layout. "
     "Port delays count from the clock pin of the register nearest the mean clock arrival.",
 ]
