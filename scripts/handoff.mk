@@ -229,6 +229,7 @@ $(HANDOFF_PARENT)/flat_%.txt: $(HANDOFF_FLAT_INPUTS) scripts/handoff_parent.tcl
 	PARENT_MODEL=flat FLOW_CORNER=$* PARENT_OUTPUT=$@ $(HANDOFF_STA) scripts/handoff_parent.tcl > $(HANDOFF_PARENT)/flat_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_PARENT)/flat_$*.log; rm -f $@; exit 1; }; \
 	echo "parent_flat_$* $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
+	@! grep -E '^Warning [0-9]+: .* not found' $(HANDOFF_PARENT)/flat_$*.log || { rm -f $@; exit 1; }
 
 $(HANDOFF_PARENT)/liberty_%.txt: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_TOP_EARLY) scripts/handoff_parent.tcl
 	@mkdir -p $(@D)
@@ -236,6 +237,7 @@ $(HANDOFF_PARENT)/liberty_%.txt: $(HANDOFF_TOP_LIBERTY) $(HANDOFF_TOP_EARLY) scr
 	@PARENT_MODEL=liberty FLOW_CORNER=$* PARENT_OUTPUT=$@ PARENT_LATE=$(call handoff_top_liberty,$*) \
 	  PARENT_EARLY=$(call handoff_top_early,$*) $(HANDOFF_STA) scripts/handoff_parent.tcl > $(HANDOFF_PARENT)/liberty_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_PARENT)/liberty_$*.log; rm -f $@; exit 1; }
+	@! grep -E '^Warning [0-9]+: .* not found' $(HANDOFF_PARENT)/liberty_$*.log || { rm -f $@; exit 1; }
 
 handoff-parent: $(foreach corner,$(HANDOFF_PARENT_CORNERS),$(HANDOFF_PARENT)/flat_$(corner).txt $(HANDOFF_PARENT)/liberty_$(corner).txt) \
                 scripts/handoff_parent_compare.tcl
