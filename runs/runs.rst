@@ -491,6 +491,9 @@ Overflow and DRC counts are empty until global and detailed routing are run.
    * - bump_pads_1
      - lstm_engine
      - 16 um bump pads on a 21.6 by 19 um grid over the frozen M9 straps (253 pads, 19 um rows over the SRAM row, 38 um above); top's static drop on the top of signoff_5, ``--only ir``: 0.802% VDD, 0.755% VSS against 2.4% (0.746% and 0.709% on the release's bump positions); ``make handoff-keepout`` 77 of 77 items with both bump files
+   * - handoff_early_1
+     - lstm_engine
+     - an early Liberty of the top for each corner (earliest clock-to-output delays counted from the latest ``clk`` load, no pin capacitance on ``clk`` and the outputs), read by a parent with ``read_liberty -min``: ``make handoff-compare`` 378 figures of the late and early files, none optimistic, earliest outputs 0.0 to 0.2 ps before flat against 7.4 to 72.4 ps with the hand margins of release 1.0.1; parent hold at SS and FF 5.6 to 11.8 ps pessimistic against flat; margins file withdrawn
      - 
      - 
      - 
@@ -518,3 +521,4 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 
      - 
      - tile_views_flat_1.rst
+     - handoff_early_1.rst
