@@ -25,6 +25,10 @@ Flow
      - the same stages for the top, with its own clock trunk to the tile pins
    * - ``make layout-picture``
      - the picture of the routed top in build/picture, also drawn by ``make signoff``
+   * - ``make eco-tile``
+     - release 1.1 on the routed tile of release 1.0.1: the patched RTL synthesized in build/eco, the ECO stage (flow/scripts/tile_eco.tcl), the flow's final stage, stream, abstract, which must equal release 1.0.1's, timing reports and the tile views from flat timing (``make tile-views-flat``) in build/eco/build/lstm_tile
+   * - ``make eco-engine``
+     - the top of release 1.0.1 in build/eco/build/lstm_engine, its files linked and its GDS streamed again with the ECO'd tile
 
 The committed pictures are runs/engine_layout_4.png and a detail around ``u_tile_4`` with each cell's outline, runs/engine_layout_4_detail.png.
 
@@ -56,7 +60,9 @@ Sign-off
    * - command
      - what it does
    * - ``make signoff``
-     - rebuilds every level from a clean build folder to GDS, the top's ECO round included, and runs both levels' sign-off and the project's scripts; the top's placement runs beside the tile's routing, and each part's wall time goes to build/signoff_times.txt (hours, outside CI)
+     - rebuilds release 1.0.1 from a clean build folder to GDS, the top's ECO round included, makes the ECO of release 1.1 on the routed tile, and runs the sign-off of both levels' ECO configurations (signoff/lstm_tile_eco.toml, signoff/lstm_engine_eco.toml) and the project's scripts on the released design in build/eco; the top's placement runs beside the tile's routing and the tile's ECO beside the top's routing, and each part's wall time goes to build/signoff_times.txt (hours, outside CI)
+   * - ``make signoff-base``
+     - the sign-off of release 1.0.1's own configurations on the build of ``make signoff`` (outside CI)
    * - ``make signoff-flow``, ``make compare-builds REPEAT_BUILD=<folder>``
      - the flow parts of ``make signoff`` alone, and the stage-by-stage comparison of a second build folder with this one (outside CI)
    * - ``make -o F ... engine-eco RESUME_OLD="F ..."``
@@ -89,4 +95,5 @@ Continuous integration
 ----------------------
 
 CI runs ``make ci``.
-It runs the model's self-test, the failing cases of the build comparison, ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and ``signoff run --early`` on both levels.
+It runs the model's self-test, the failing cases of the build comparison, ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, the sources of release 1.1 with ``make eco-bench-fault`` and ``signoff run --only lock,design,bench,mutants`` of the ECO'd tile's configuration on the patched design, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and ``signoff run --early`` on both levels.
+The flow of release 1.1 (the tile's ECO, its views, the gate-level simulation and equivalence of the ECO'd netlists and every layout check) is left to ``make signoff``.

@@ -94,7 +94,7 @@ ECO_TILE_WRITES = ^\./(1_synth|5_4_eco|6_final|6_gds|eco)|^\./(orfs|logs|views)/
 
 $(TILE)/eco.sig: $(ECO_BASE)/lstm_tile/6_final.odb $(ECO_BASE)/lstm_tile/6_final_slow.spef \
                  $(ECO_BASE)/lstm_tile/6_final_fast.spef flow/scripts/tile_eco.tcl flow/scripts/tile_eco_paths.tcl \
-                 flow/scripts/tile_eco_timing.tcl flow/scripts/final.tcl \
+                 flow/scripts/tile_eco_timing.tcl flow/scripts/tile_eco_route.tcl flow/scripts/final.tcl \
                  flow/scripts/tile_views.tcl flow/scripts/final_timing.tcl flow/constraints/lstm_tile.sdc \
                  flow/lstm_tile/settings.tcl $(ROUTE_TCL) FORCE
 	$(stamp)
@@ -102,6 +102,20 @@ $(TILE)/eco.sig: $(ECO_BASE)/lstm_tile/6_final.odb $(ECO_BASE)/lstm_tile/6_final
 $(TILE)/eco.done: $(TILE)/eco.sig
 	$(call openroad_stage,lstm_tile,5_4_eco,flow/scripts/tile_eco.tcl,ECO_BASE=$(ECO_BASE)/lstm_tile)
 	@grep '^eco:' $(TILE)/logs/5_4_eco.log
+	@rm -f $(TILE)/5_4_eco.odb; \
+	for round in 0 1 2 3; do \
+	  echo "lstm_tile: 5_4_eco_route round $$round"; \
+	  start=$$(date +%s); \
+	  ECO_ROUND=$$round FLOW_LEVEL=lstm_tile FLOW_STAGE=5_4_eco_route FLOW_DONT_USE='$(DONT_USE)' $(OPENROAD_RUN) \
+	    flow/scripts/tile_eco_route.tcl > $(TILE)/logs/5_4_eco_route_$$round.log 2>&1 \
+	    || { tail -40 $(TILE)/logs/5_4_eco_route_$$round.log; exit 1; }; \
+	  echo "5_4_eco_route_$$round $$(( $$(date +%s) - start )) s" >> $(TILE)/logs/runtime.txt; \
+	  grep '^eco:' $(TILE)/logs/5_4_eco_route_$$round.log; \
+	  if grep -q '^clean$$' $(TILE)/reports/5_4_eco_round$$round.txt; then \
+	    cp $(TILE)/5_4_eco_round$$round.odb $(TILE)/5_4_eco.odb; break; \
+	  fi; \
+	done; \
+	test -f $(TILE)/5_4_eco.odb || { echo "eco: router markers on changed nets after four rounds"; exit 1; }
 	$(call openroad_stage,lstm_tile,6_final,flow/scripts/final.tcl,FLOW_FINAL_INPUT=5_4_eco)
 	$(call klayout_stream,lstm_tile)
 	$(call openroad_stage,lstm_tile,5_views_FF,flow/scripts/tile_views.tcl,FLOW_CORNER=FF SIGNOFF_MODE=views)

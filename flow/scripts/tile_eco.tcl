@@ -72,7 +72,47 @@ proc connect {inst pin net} {
     $iterm connect $net
 }
 
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# cell area in 1 um bins, fillers already taken out
+set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set bin [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+    dict incr bins $bin [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+}
+set core [$block getCoreArea]
+
+proc sparse_spot {x y} {
+    global bins dbu core
+    set best {}
+    set best_score {}
+    for {set dx -8} {$dx <= 8} {incr dx} {
+        for {set dy -8} {$dy <= 8} {incr dy} {
+            set cx [expr {$x / $dbu + $dx}]
+            set cy [expr {$y / $dbu + $dy}]
+            if {$cx * $dbu < [$core xMin] + 2 * $dbu || $cx * $dbu > [$core xMax] - 4 * $dbu
+                || $cy * $dbu < [$core yMin] + 2 * $dbu || $cy * $dbu > [$core yMax] - 4 * $dbu} {
+                continue
+            }
+            set area 0
+            for {set i -2} {$i < 2} {incr i} {
+                for {set j -2} {$j < 2} {incr j} {
+                    set key [list [expr {$cx + $i}] [expr {$cy + $j}]]
+                    if {[dict exists $bins $key]} {
+                        incr area [dict get $bins $key]
+                    }
+                }
+            }
+            set score [list $area [expr {abs($dx) + abs($dy)}]]
+            if {$best eq "" || [lindex $score 0] < [lindex $best_score 0]
+                || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
+                set best [list [expr {$cx * $dbu}] [expr {$cy * $dbu}]]
+                set best_score $score
+            }
+        }
+    }
+    return $best
+}
+
 set added {}
 set touched {}
 dict for {slot found} $registers {
@@ -86,10 +126,25 @@ dict for {slot found} $registers {
         lappend data $net
         dict set touched [$net getName] $net
     }
-    # The result registers stand in the rows along the pin edge, where the pins' wires crowd the
-    # tracks, so the new cells go 20 rows further in.
-    lassign [[dict get $found 0] getLocation] x y
-    set near [list $x [expr {$y + 20 * $row_height}]]
+    # The new cells go to the least filled 4 um square within 8 um of their registers and the
+    # registers' drivers, because the rows along the pin edge, where the registers stand, leave
+    # the router no room for their nets.
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set register [dict get $found $bit]
+        foreach inst [list $register [[[[$register findITerm D] getNet] getFirstOutput] getInst]] {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    set near [sparse_spot [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    # the chosen square counts as full for the next slot
+    lassign $near x y
+    dict incr bins [list [expr {$x / $dbu}] [expr {$y / $dbu}]] [expr {16 * $dbu * $dbu}]
 
     set any_low_net [new_net $pipe/eco_h_any_low]
     set none_net [new_net $pipe/eco_h_none_below_sign]
@@ -159,88 +214,8 @@ puts "eco: [llength $added] cells added, $rerouted nets rerouted"
 global_route -end_incremental
 
 write_db $build/5_4_eco_preroute.odb
-
-# The detailed router reads 254 spacing markers between clock nets and the M1 and M2 rails on the
-# released tile unchanged, which the sign-off deck passes (runs/tile_eco_1.rst). Left free, it
-# reroutes the nets at those markers all over the tile without end, and held fixed everywhere, it
-# cannot make room for the changed nets. So every net is held fixed except the changed ones and the
-# data nets of the cells within 2 um of the new cells, the result registers and their drivers,
-# which the router may move aside. Clock nets stay fixed there too.
-set window {}
-set anchors $added
-dict for {slot found} $registers {
-    for {set bit 0} {$bit < 8} {incr bit} {
-        set register [dict get $found $bit]
-        lappend anchors $register
-        set driver [[[$register findITerm D] getNet] getFirstOutput]
-        if {$driver ne "NULL"} {
-            lappend anchors [$driver getInst]
-        }
-    }
+set nets_file [open $build/reports/5_4_eco_nets.txt w]
+foreach name [dict keys $touched] {
+    puts $nets_file $name
 }
-set margin [expr {2 * $dbu}]
-set boxes {}
-foreach inst $anchors {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set free {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach window_box $boxes {
-        lassign $window_box x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-            dict set free [$net getName] $net
-        }
-    }
-}
-set held {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $free [$net getName]]} {
-        $net setWireType FIXED
-        lappend held $net
-    }
-}
-puts "eco: [llength $held] nets held fixed, [dict size $free] free near the change"
-detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter 1 -verbose 1
-foreach net $held {
-    $net setWireType ROUTED
-}
-
-# Every marker that the router leaves must lie between nets that the ECO did not touch.
-set drc [open $build/reports/5_4_eco_drc.rpt]
-set text [read $drc]
-close $drc
-set markers 0
-set on_touched 0
-foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-    incr markers
-    foreach source [split $sources { }] {
-        if {[regexp {^net:(.*)$} $source -> name] && [dict exists $touched [string map {\\/ /} $name]]} {
-            incr on_touched
-            puts "eco: marker on a changed net: $sources"
-            break
-        }
-    }
-}
-puts "eco: $markers router markers, $on_touched of them on changed nets"
-if {$on_touched} {
-    error "eco: $on_touched router markers on changed nets"
-}
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-write_db $build/5_4_eco.odb
+close $nets_file
