@@ -136,14 +136,14 @@ signoff-tile-side:
 	$(call signoff_part,eco_bench_fault,$(MAKE) --no-print-directory eco-bench-fault) || status=1; \
 	$(call signoff_part,eco_tile,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ECO_THREADS) eco-tile) || status=1; \
 	$(call signoff_part,tile_signoff,signoff run signoff/lstm_tile_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile_eco) || status=1; \
-	$(call signoff_part,scan_shift_tile,$(MAKE) --no-print-directory -C $(ECO) scan-shift-tile GATE_JOBS=1) || status=1; \
+	$(call signoff_part,scan_shift_tile,$(ECO_MAKE) scan-shift-tile GATE_JOBS=1) || status=1; \
 	exit $$status
 
 signoff-engine-side:
 	@status=0; \
-	$(call signoff_part,gate_activity,$(MAKE) --no-print-directory -C $(ECO) gate-activity GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
-	$(call signoff_part,measure,$(MAKE) --no-print-directory -C $(ECO) -k measure) || status=1; \
-	$(call signoff_part,scan_shift_engine,$(MAKE) --no-print-directory -C $(ECO) scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
-	$(call signoff_part,reset_x,$(MAKE) --no-print-directory -C $(ECO) reset-x) || status=1; \
-	$(call signoff_part,layout_picture,$(MAKE) --no-print-directory -C $(ECO) layout-picture) || status=1; \
+	$(call signoff_part,gate_activity,$(ECO_MAKE) gate-activity GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_part,measure,$(ECO_MAKE) -k measure) || status=1; \
+	$(call signoff_part,scan_shift_engine,$(ECO_MAKE) scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_part,reset_x,$(ECO_MAKE) reset-x) || status=1; \
+	$(call signoff_part,layout_picture,$(ECO_MAKE) layout-picture) || status=1; \
 	exit $$status

@@ -61,9 +61,19 @@ eco-bench-fault: $(ECO)/sources.done
 # The ECO's own stages run inside the copy, where build/lstm_tile and build/lstm_engine are the
 # released design's folders and the 1.0.1 databases lie beside the copy, in ECO_BASE.
 ECO_BASE ?= ..
-ECO_STAGE = $(MAKE) --no-print-directory -C $(ECO) THREADS=$(THREADS)
 
-.PHONY: eco-tile eco-engine eco-tile-stage eco-engine-stage eco-links
+# Inside the copy the flow's own stage files are never remade: the copy's synthesis is of the
+# patched RTL, and every later stage of release 1.0.1 would be rebuilt from it. Every make in the
+# copy therefore takes the released design's files and the ECO's as old.
+ECO_OLD = $(addprefix -o ,$(foreach stage,2_floorplan 3_pdn 3_scan 4_global 4_place 5_1_cts 5_2_grt 5_3_route 6_final, \
+            $(TILE)/$(stage).odb $(ENGINE)/$(stage).odb) \
+            $(TILE)/6_final.gds $(ENGINE)/6_final.gds $(TILE)/views/lstm_tile.lef $(TILE)/views_cts/lstm_tile.lef \
+            $(TILE)/reports/6_final_timing_func.rpt $(ENGINE)/reports/6_final_timing_func.rpt \
+            $(ENGINE)/1_synth.v $(TILE)/reports/4_place_timing_func.rpt $(ENGINE)/reports/4_place_timing_func.rpt)
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO) $(ECO_OLD)
+ECO_STAGE = $(ECO_MAKE) THREADS=$(THREADS)
+
+.PHONY: eco-tile eco-engine eco-tile-stage eco-engine-stage
 
 eco-tile: eco-sources
 	@for file in 6_final.odb 6_final_slow.spef 6_final_fast.spef views/lstm_tile.lef; do \
@@ -126,10 +136,10 @@ $(TILE)/eco.done: $(TILE)/eco.sig
 	$(call openroad_stage,lstm_tile,6_final_timing_func,flow/scripts/final_timing.tcl,SIGNOFF_MODE=func)
 	$(call openroad_stage,lstm_tile,6_final_timing_shift,flow/scripts/final_timing.tcl,SIGNOFF_MODE=shift)
 	$(call openroad_stage,lstm_tile,6_final_eco_paths,flow/scripts/tile_eco_timing.tcl)
-	$(call eco_links,lstm_tile,$(TILE),$(ECO_TILE_WRITES))
 	@touch $@
 
 eco-tile-stage: $(TILE)/eco.done
+	$(call eco_links,lstm_tile,$(TILE),$(ECO_TILE_WRITES))
 
 # The top of release 1.0.1 with the ECO'd tile
 # The top's own layout is not changed: its files are links to the released top's, and only the
@@ -146,3 +156,12 @@ $(ENGINE)/eco.done: $(ENGINE)/eco.sig
 	@touch $@
 
 eco-engine-stage: $(ENGINE)/eco.done
+
+# any target of the copy, on the released design: make eco-run ECO_TARGETS="measure handoff"
+ECO_TARGETS ?=
+
+.PHONY: eco-run
+
+eco-run:
+	@test -n "$(ECO_TARGETS)" || { echo "ECO_TARGETS must name the copy's targets"; exit 1; }
+	$(ECO_MAKE) $(ECO_TARGETS)

@@ -11,8 +11,7 @@ gds = "build/eco/build/lstm_tile/6_final.gds"
 [frozen]
 start = "build/lstm_tile/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "the ECO takes up the filler cells, places its cells in the freed sites and fills the rows again"
+reason = "the h change adds cells in free sites of the routed tile and reroutes only their nets"
 
 [[goal]]
 figure = "cells_moved"
