@@ -142,15 +142,17 @@ eco-tile-stage: $(TILE)/eco.done
 	$(call eco_links,lstm_tile,$(TILE),$(ECO_TILE_WRITES))
 
 # The top of release 1.0.1 with the ECO'd tile
-# The top's own layout is not changed: its files are links to the released top's, and only the
-# merged GDS is streamed again, with the ECO'd tile's layout.
+# The top's own layout is not changed: its files are links to the released top's, its database a
+# copy, which the sign-off's frozen check compares with the released one, and only the merged GDS
+# is streamed again, with the ECO'd tile's layout.
 $(ENGINE)/eco.sig: $(ECO_BASE)/lstm_engine/6_final.odb $(ECO_BASE)/lstm_engine/6_final.def \
                    $(TILE)/6_final.gds $(TILE)/views/lstm_tile.lef FORCE
 	$(stamp)
 
 $(ENGINE)/eco.done: $(ENGINE)/eco.sig
-	@rm -f $(ENGINE)/6_final.gds
-	$(call eco_links,lstm_engine,$(ENGINE),^\./(6_final\.gds|6_gds\.sig|eco\.)|^\./(logs|orfs)/)
+	@rm -f $(ENGINE)/6_final.gds $(ENGINE)/6_final.odb
+	$(call eco_links,lstm_engine,$(ENGINE),^\./(6_final\.gds|6_final\.odb|6_gds\.sig|eco\.)|^\./(logs|orfs)/)
+	cp $(ECO_BASE)/lstm_engine/6_final.odb $(ENGINE)/6_final.odb
 	$(call klayout_stream,lstm_engine,$(TILE)/views/lstm_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(TILE)/6_final.gds,fakeram.*)
 	@touch $@

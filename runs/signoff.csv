@@ -33,3 +33,20 @@ lstm_tile,setup_slack_ns,0.019764
 lstm_tile,synth_cells,31768
 lstm_tile,timed_endpoints,11460
 lstm_tile,wire_length_um,123808
+lstm_tile_eco,bench_idle_end_ns,6850
+lstm_tile_eco,bench_idle_start_ns,178
+lstm_tile_eco,bench_steady_end_ns,30129
+lstm_tile_eco,bench_steady_start_ns,17052
+lstm_tile_eco,bench_step_cycles,2240
+lstm_tile_eco,cell_area_um2,4337.38
+lstm_tile_eco,core_area_um2,6580.83
+lstm_tile_eco,die_area_um2,6990
+lstm_tile_eco,excepted_endpoints,0
+lstm_tile_eco,exceptions,2
+lstm_tile_eco,hold_slack_ns,0.004184
+lstm_tile_eco,period_ns,0.833
+lstm_tile_eco,power_mw,6.58691
+lstm_tile_eco,setup_slack_ns,0.01976
+lstm_tile_eco,synth_cells,31716
+lstm_tile_eco,timed_endpoints,11460
+lstm_tile_eco,wire_length_um,124155

@@ -11,7 +11,7 @@ odb = "build/eco/build/lstm_engine/6_final.odb"
 gds = "build/eco/build/lstm_engine/6_final.gds"
 
 [frozen]
-start = "build/lstm_engine/6_final.odb"
+start = "build/lstm_engine/6_final.def"
 keep = ["ports", "netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 reason = "the h change is inside the tile, whose abstract is unchanged, so the top's own layout stays as released"
 
