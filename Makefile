@@ -47,7 +47,7 @@ ci: model-selftest compare-builds-fault ci-function ci-eco ci-flow ci-early
 # top's sign-off, its sign-off and its scan shift run beside the top's later stages, and the
 # gate-level activity, measurements and the top's scan shift beside the top's sign-off. The top's
 # detailed route and its ECO round's route run at 14 threads, its other stages at 11, and the
-# tile's ECO at 3 beside them. The top's GDS and timing reports are written once, after the ECO
+# tile's ECO at 4 beside them. The top's GDS and timing reports are written once, after the ECO
 # round. The second make of each pair is given the first one's targets as old (-o), so that the two
 # never build the same file. Every part runs even when an earlier one fails, its wall time goes to
 # build/signoff_times.txt, and the target fails if any part did. The sign-off of release 1.0.1's
@@ -56,7 +56,7 @@ SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_TILE_THREADS ?= 14
 SIGNOFF_ENGINE_THREADS ?= 11
 SIGNOFF_ROUTE_THREADS ?= 14
-SIGNOFF_ECO_THREADS ?= 3
+SIGNOFF_ECO_THREADS ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_TILE_VIEWS = -o build/lstm_tile/views_cts/lstm_tile.lef -o build/lstm_tile/views/lstm_tile.lef \
                      -o build/lstm_tile/6_final.gds

@@ -18,6 +18,40 @@ Each figure names the run that made it.
 A figure without a run is the specification's target or a setting of the flow.
 These figures supersede those of release 1.0 (runs/signoff_3.rst, runs/handoff_3.rst) and the earlier runs.
 
+What release 1.1 changes
+------------------------
+
+Release 1.1 changes one function of the engine: h saturates to -127 to 127, so an h that release 1.0.1 delivers as -128 is delivered as -127 (Interface document, section Arithmetic).
+The embedding input may still carry -128, and nothing else at the ports changes, neither the formats nor the latencies nor the throughput.
+The change was made as an ECO on the routed tile of release 1.0.1 (runs/tile_eco_1.rst).
+Twelve cells were added in free sites, three in front of bit 0 of each slot's result register of h, no cell moved and no register was added.
+The tile's outline, pins and abstract are those of release 1.0.1, byte for byte, so the top's own layout, netlist and grid are unchanged and the top's frozen check found no change (runs/eco_signoff_1.rst).
+
+.. list-table:: What the owner receives in release 1.1
+   :header-rows: 1
+   :widths: 28 72
+
+   * - view
+     - change against release 1.0.1
+   * - LEF of both levels
+     - none
+   * - GDS
+     - the tile's cells and wires of the ECO, in the tile and in every tile copy of the top's GDS
+   * - netlists
+     - the tile's netlist has the twelve new cells and three new nets a slot, and the top's netlist is unchanged
+   * - SPEF
+     - the tile's parasitics of the rerouted nets
+   * - top Liberty
+     - written again from the ECO'd design, as before, and with an early-delay file at each corner (Early Liberty)
+   * - tile Liberty in the top's sign-off
+     - written from flat timing of the tile, with constraint tables by slew and an earliest clock-to-output (Tile views from flat timing), in place of the flow's optimistic views
+   * - bump pattern
+     - 16 um pads on a 21.6 by 19 um grid that the Pad rules allow (Bump pads), in place of positions that could not be drawn
+
+At the touched paths, the D pins of the 32 result registers, setup at SS lost 103 to 149 ps at bit 0 and at most 18 ps elsewhere, and keeps at least 352.6 ps, and hold at FF rose by 1.6 to 20.0 ps (runs/tile_eco_1.rst).
+The new cells lie between registers of the tile, so no tile pin gains a path. The router's repair moved wires of 72 nets that the ECO did not change, and the tile's arcs in the flow's views moved by at most 0.46 ps at SS and 0.20 ps at FF.
+
+
 Views
 -----
 
