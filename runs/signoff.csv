@@ -16,6 +16,23 @@ lstm_engine,setup_slack_ns,0
 lstm_engine,synth_cells,45816
 lstm_engine,timed_endpoints,63110
 lstm_engine,wire_length_um,682805
+lstm_engine_eco,bench_idle_end_ns,6850
+lstm_engine_eco,bench_idle_start_ns,178
+lstm_engine_eco,bench_steady_end_ns,30129
+lstm_engine_eco,bench_steady_start_ns,17052
+lstm_engine_eco,bench_step_cycles,2240
+lstm_engine_eco,cell_area_um2,9123.55
+lstm_engine_eco,core_area_um2,146832
+lstm_engine_eco,die_area_um2,153720
+lstm_engine_eco,excepted_endpoints,0
+lstm_engine_eco,exceptions,2
+lstm_engine_eco,hold_slack_ns,0.002016
+lstm_engine_eco,period_ns,0.833
+lstm_engine_eco,power_mw,177.524
+lstm_engine_eco,setup_slack_ns,0
+lstm_engine_eco,synth_cells,45816
+lstm_engine_eco,timed_endpoints,63110
+lstm_engine_eco,wire_length_um,682805
 lstm_tile,bench_idle_end_ns,6850
 lstm_tile,bench_idle_start_ns,178
 lstm_tile,bench_steady_end_ns,30129

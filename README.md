@@ -7,11 +7,10 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of release 1.0.1, runs/signoff_4.rst and runs/signoff_5.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.0.1 is signed off at both levels from a clean build of its flow commit (runs/signoff_5.rst).** A clean `make signoff` from commit e2f7741 rebuilt both levels in 2 h 28 min and exited 0, with SIGNOFF PASS on `lstm_tile` (27 checks) and `lstm_engine` (29 checks) and every project script passing. `signoff run --release` on the same databases gave SIGNOFF PASS with 28 and 30 checks. signoff/pending is empty. The RTL is frozen at commit e973d7b, with the outlines in doc/spec.rst (Floorplan, Outlines at RTL freeze).
+**Status: release 1.1 is made as an ECO on the routed tile of release 1.0.1 and signed off at both levels on a copy of the clean build of runs/signoff_5.rst (runs/eco_signoff_1.rst); a clean `make signoff` of its commit has not run yet.** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic). Twelve cells in free sites of the routed tile make the change (runs/tile_eco_1.rst), the tile's abstract is release 1.0.1's byte for byte and the top's own layout is unchanged. Its sign-off configurations signoff/lstm_tile_eco.toml and signoff/lstm_engine_eco.toml gave SIGNOFF PASS with 28 and TOPCHECKS checks, and every project script passed on the ECO'd design. Release 1.0.1 stays signed off from its own clean build (runs/signoff_5.rst), and make still rebuilds it, with the RTL frozen at commit e973d7b.
 
-- Closed: sign-off of both levels, flat timing through both levels with the worst slack of each path class, insertion delay and skew, power ratios, gating, SLVT share, floorplan, scan shift of every chain and the four-state reset, all from the build of runs/signoff_5.rst, whose stage outputs equal those of earlier runs byte for byte (runs/repeat_1.rst, runs/signoff_5.rst).
-- Hand-off: `make handoff` wrote both levels' views from that build at commit 77517e6 (25 files), and the top's Liberty is never optimistic against flat timing beyond the output hold margins that the hand-off carries (runs/handoff_loads_2.rst, doc/integration.rst).
-- Open: the items under Open below.
+- Closed in 1.1: the ECO'd tile's sign-off (12 cells added, 0 moved or removed, 119 nets with changed wires, equivalence with the patched RTL synthesized), the top's sign-off with tile views written from flat timing, the top's static drop on bump pads that can be drawn, an early-delay Liberty for a parent's hold check, and flat timing, path classes, insertion and skew, power ratios, gating, SLVT share, floorplan, scan shift and four-state reset on the ECO'd design (runs/eco_signoff_1.rst).
+- Open: a clean `make signoff` of the release commit and `signoff run --release` on it, and the items under Open below.
 
 ## Targets and measured results
 
