@@ -112,11 +112,11 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - lstm_engine
      - sign-off on the placed top
      - not timed
-     - 
-     - 
+     -
+     -
      - not run
      - not run
-     - 
+     -
      - engine_signoff_0.rst
    * - engine_cts_2
      - lstm_engine
@@ -126,7 +126,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - +10.0 (FF, after repair)
      - not run
      - not run
-     - 
+     -
      - engine_cts_2.rst
    * - engine_cts_3 (first)
      - lstm_engine
@@ -136,7 +136,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - -32.2 (FF, 13,017 buffers)
      - not run
      - not run
-     - 
+     -
      - engine_cts_3.rst
    * - engine_place_4
      - lstm_engine
@@ -146,7 +146,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - +0.7 (SS, ideal clock)
      - not run
      - not run
-     - 
+     -
      - engine_cts_3.rst
    * - engine_cts_3 (second)
      - lstm_engine
@@ -186,7 +186,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - +19.7 (SS, ideal clock)
      - not run
      - not run
-     - 
+     -
      - engine_place_5.rst
    * - engine_cts_4
      - lstm_engine
@@ -201,12 +201,12 @@ Overflow and DRC counts are empty until global and detailed routing are run.
    * - engine_trunk_1
      - lstm_engine
      - probe of trunk cells, stages and wire on engine_cts_4's tree
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - not run
      - not run
-     - 
+     -
      - engine_trunk_1.rst
    * - engine_cts_5
      - lstm_engine
@@ -226,7 +226,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - +8.1 (FF)
      - not run
      - not run
-     - 
+     -
      - tile_cts_3.rst
    * - engine_cts_5 (global route)
      - lstm_engine
@@ -421,12 +421,12 @@ Overflow and DRC counts are empty until global and detailed routing are run.
    * - repeat_1
      - lstm_engine
      - detailed placement and tree stage twice from the 4_global database of signoff_3 at 6 threads, with the mirroring decided in a single-threaded child: byte-equal 4_place, 5_1_cts_tree and 5_1_cts (before: 19,585 against 19,586 instances mirrored)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - repeat_1.rst
    * - clock_aims_1
      - lstm_engine
@@ -434,19 +434,19 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0.0 (tree)
      - 0
      - -0.9 (FF, tree)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - clock_aims_1.rst
    * - keepout_1
      - both
      - keep-out worked out from the hand-off abstract of signoff_3 and checked by ``make handoff-keepout``: 67 of 67 items once the tile's abstract is the one the top was built with; bump pattern cannot be drawn as 16 um pads
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - keepout_1.rst
    * - signoff_4
      - both
@@ -471,36 +471,43 @@ Overflow and DRC counts are empty until global and detailed routing are run.
    * - handoff_loads_1
      - lstm_engine
      - the top's Liberty of release 1.0.1 against flat timing at SS, TT and FF and at 2.88, 10 and 46.08 fF: 288 figures compared, 27 beyond the margins (latest output optimistic at 46.08 fF by 1.9 to 27.2 ps, ``wgt_tready`` worst; earliest output beyond its margin by up to 3.8 ps at 46.08 fF and 2.5 ps at 2.88 fF); TT at 10 fF within its margins
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - handoff_loads_1.rst
    * - handoff_loads_2
      - lstm_engine
      - the top's clock-to-output tables written from flat latest delays at every load of their index (1.44 to 92.16 fF, one session per corner and load) and hold margins from the widest spread over those loads at SS, TT and FF (10 to 24 ps wider): ``make handoff-compare`` 288 figures, 1 beyond its margin (``wgt_tready`` latest output at FF, 10 fF, optimistic by 0.1 ps between index points); with the two index values around 10 fF raised by at most 0.13 ps, 288 figures and none beyond the margins
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - handoff_loads_2.rst
    * - bump_pads_1
      - lstm_engine
      - 16 um bump pads on a 21.6 by 19 um grid over the frozen M9 straps (253 pads, 19 um rows over the SRAM row, 38 um above); top's static drop on the top of signoff_5, ``--only ir``: 0.802% VDD, 0.755% VSS against 2.4% (0.746% and 0.709% on the release's bump positions); ``make handoff-keepout`` 77 of 77 items with both bump files
+     -
+     -
+     -
+     -
+     -
+     -
+     - bump_pads_1.rst
    * - handoff_early_1
      - lstm_engine
      - an early Liberty of the top for each corner (earliest clock-to-output delays counted from the latest ``clk`` load, no pin capacitance on ``clk`` and the outputs), read by a parent with ``read_liberty -min``: ``make handoff-compare`` 378 figures of the late and early files, none optimistic, earliest outputs 0.0 to 0.2 ps before flat against 7.4 to 72.4 ps with the hand margins of release 1.0.1; parent hold at SS and FF 5.6 to 11.8 ps pessimistic against flat; margins file withdrawn
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - bump_pads_1.rst
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_early_1.rst
    * - eco_bench_1
      - both
      - release 1.1 bench, model and cases on the patched RTL, ``signoff run --only design,bench,coverage,mutants`` of both ECO configurations: bench PASS at 16.0 s (tile) and 14.1 s (top), coverage 100% of lines and branches, mutants 28 of 30 and 15 of 20 (tile), 27 of 30 and 18 of 20 (top); ``make eco-bench-fault`` sees the frozen RTL fail each of the five directed cases
@@ -515,10 +522,29 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - lstm_engine
      - tile views from flat timing (``make tile-views-flat``: constraint tables by clk and data slew, earliest clock-to-output in timing groups of its own, the top's derate divided out) in place of the flow's on the build of signoff_5: ``make handoff-tile-compare`` optimistic by at most 3.6 ps at the inputs and 4.9 ps at the outputs (SS), none beyond doc/tile_view_margins.txt; the top's ``signoff run --only timing`` 8 of 8 checks passed, hold at SS +7.4 ps through ``u_tile_6/res_c[1]`` (flat +5.6 ps)
      - 0.0 (top, tile views)
-     - 
+     -
      - +2.0 (FF, top, tile views)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - tile_views_flat_1.rst
-     - handoff_early_1.rst
+   * - tile_eco_1
+     - lstm_tile
+     - ECO of release 1.1 on the routed tile of signoff_5 (``make eco-tile``): 12 cells, 44 changed nets, routed in two rounds of two router iterations with unchanged nets held fixed; final stage, GDS, abstract equal to 1.0.1's
+     - +19.8
+     - 0.0
+     - +7.7 (flow report)
+     -
+     - 254 router markers, those of the released tile read again; 0 on changed nets
+     - 4,337
+     - tile_eco_1.rst
+   * - eco_signoff_1
+     - both
+     - sign-off of release 1.1 on the build of signoff_5: ``lstm_tile_eco`` SIGNOFF PASS (28 checks, 12 cells added, 119 nets rerouted), ``lstm_engine_eco`` SIGNOFF PASS (30 checks, top unchanged, tile views from flat timing, drop 0.802% on the bump pads); every project script passing on the ECO'd design
+     - 0.0 (top), +19.8 (tile)
+     - 0.0
+     - +2.0 (top), +4.2 (tile)
+     -
+     - 0
+     - 4,337 (tile)
+     - eco_signoff_1.rst
