@@ -29,6 +29,8 @@ Flow
      - release 1.1 on the routed tile of release 1.0.1: the patched RTL synthesized in build/eco, the ECO stage (flow/scripts/tile_eco.tcl), the flow's final stage, stream, abstract, which must equal release 1.0.1's, timing reports and the tile views from flat timing (``make tile-views-flat``) in build/eco/build/lstm_tile
    * - ``make eco-engine``
      - the top of release 1.0.1 in build/eco/build/lstm_engine, its files linked and its GDS streamed again with the ECO'd tile
+   * - ``make eco-run ECO_TARGETS="..."``
+     - any target of the copy build/eco on the released design of release 1.1, for example ``measure``, ``gate-activity``, ``handoff`` or ``handoff-compare``, with the released stage files taken as old so that nothing of release 1.0.1 is rebuilt there
 
 The committed pictures are runs/engine_layout_4.png and a detail around ``u_tile_4`` with each cell's outline, runs/engine_layout_4_detail.png.
 
