@@ -88,5 +88,7 @@ Setup at SS and hold at FF at the D pins of the 32 result registers, on the extr
    ====  ==================  ==================  ==================  ==================
 
 Bit 0 gains the three cells and the wire to them, the other bits their new loads.
+Setup at FF at bit 0 went from 641.5, 623.6, 629.9 and 654.8 ps to 582.7, 566.0, 573.4 and 584.3 ps in slots 0 to 3, and the other bits keep at least 615.7 ps; hold at SS rose at every pin, to at least 134.5 ps.
+These FF setup figures come from a session of their own with the same procedure (flow/scripts/tile_eco_paths.tcl), which the stage has reported since, on the databases before and after.
 The tile's worst setup (+19.8 ps at SS) and hold (+7.7 ps at FF in the flow's own report) lie on other paths and did not move.
 The abstract written from the ECO'd tile equals release 1.0.1's byte for byte, which the stage checks.

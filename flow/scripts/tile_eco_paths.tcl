@@ -18,16 +18,16 @@ proc result_registers {block} {
     return $registers
 }
 
-# Setup at SS and hold at FF and SS at the D pin of every result register of h, which are the
+# Setup and hold at SS and FF at the D pin of every result register of h, which are the
 # paths that the change touches.
 proc report_result_paths {registers file_name} {
     set report [open $file_name w]
-    puts $report "slot bit setup_slow_ps hold_fast_ps hold_slow_ps"
+    puts $report "slot bit setup_slow_ps hold_fast_ps hold_slow_ps setup_fast_ps"
     dict for {slot found} $registers {
         for {set bit 0} {$bit < 8} {incr bit} {
             set pin [get_pins [[dict get $found $bit] getName]/D]
             set slacks {}
-            foreach {scene delay} {slow max fast min slow min} {
+            foreach {scene delay} {slow max fast min slow min fast max} {
                 set path [find_timing_paths -to $pin -path_delay $delay -scenes $scene]
                 lappend slacks [format %.1f [get_property $path slack]]
             }
