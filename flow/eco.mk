@@ -70,7 +70,9 @@ ECO_OLD = $(addprefix -o ,$(foreach stage,2_floorplan 3_pdn 3_scan 4_global 4_pl
             $(TILE)/6_final.gds $(ENGINE)/6_final.gds $(TILE)/views/lstm_tile.lef $(TILE)/views_cts/lstm_tile.lef \
             $(TILE)/reports/6_final_timing_func.rpt $(ENGINE)/reports/6_final_timing_func.rpt \
             $(ENGINE)/1_synth.v $(TILE)/reports/4_place_timing_func.rpt $(ENGINE)/reports/4_place_timing_func.rpt)
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO) $(ECO_OLD)
+# The copy is no checkout, so its hand-off manifest names the project's commit from here.
+ECO_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO) $(ECO_OLD) HANDOFF_COMMIT="$(ECO_COMMIT) with the patches of eco/"
 ECO_STAGE = $(ECO_MAKE) THREADS=$(THREADS)
 
 .PHONY: eco-tile eco-engine eco-tile-stage eco-engine-stage

@@ -122,7 +122,7 @@ $(foreach corner,SS TT FF,$(eval $(call handoff_early_liberty,lstm_engine,$(corn
 # The manifest is written on every run, because the commit can change without any view changing.
 $(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE
 	@echo "manifest"
-	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --output $@ \
+	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --output $@ $(if $(HANDOFF_COMMIT),--commit "$(HANDOFF_COMMIT)") \
 	  --sources $(sort $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))) \
 	  --files $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 

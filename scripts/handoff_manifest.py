@@ -30,6 +30,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--output", required=True)
 parser.add_argument("--sources", nargs="+", required=True)
 parser.add_argument("--files", nargs="+", required=True)
+parser.add_argument("--commit", help="the commit, where the views are written outside the checkout")
 arguments = parser.parse_args()
 
 missing = [path for path in arguments.sources + arguments.files
@@ -37,8 +38,11 @@ missing = [path for path in arguments.sources + arguments.files
 if missing:
     sys.exit("manifest: missing or empty: " + ", ".join(missing))
 
-commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True,
-                        text=True, check=True).stdout.strip()
+if arguments.commit:
+    commit = arguments.commit
+else:
+    commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True,
+                            text=True, check=True).stdout.strip()
 
 # notes
 notes = []
