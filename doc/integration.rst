@@ -7,7 +7,10 @@ Each engine contains eight copies of the hardened tile ``lstm_tile``, one per LS
 Seen from outside it has one clock, one synchronous reset, three AXI4-Stream ports, one supply pair and sixteen scan chains.
 Port behaviour is defined in the Interface document and the design in the Specification.
 
-Both levels are signed off on the build of release 1.0.1 (runs/signoff_5.rst), a clean ``make signoff`` of commit e2f7741.
+Release 1.1 is signed off at both levels on the build of release 1.0.1 with its ECO (runs/eco_signoff_1.rst), and its hand-off views are written in the patched copy of the project by ``make eco-run ECO_TARGETS=handoff`` (runs/handoff_eco_1.rst); a clean ``make signoff`` of release 1.1 has not run yet.
+What it changes is given under What release 1.1 changes, and the rest of these notes hold for both releases unless they name one.
+
+Release 1.0.1 is signed off at both levels on the build of runs/signoff_5.rst, a clean ``make signoff`` of commit e2f7741.
 The tile gave SIGNOFF PASS with 27 checks, the top gave SIGNOFF PASS with 29 checks and nothing pending, and every script of the project passed.
 The release runs of the sign-off command on this build passed with 28 checks on the tile and 30 on the top.
 Its databases, netlists, views and measurement reports are byte for byte those of the release's first build (runs/signoff_4.rst), so the figures cited here from that record hold for both.

@@ -36,8 +36,8 @@ Release 1.1 figures come from runs/eco_signoff_1.rst, its ECO on the build of ru
 | static IR drop | 3% per rail, 2.4% top and 0.6% tile | top 0.802% VDD, 0.755% VSS on bump pads that can be drawn; tile 0.466%, 0.458% (estimates) | runs/eco_signoff_1.rst, runs/bump_pads_1.rst |
 | four-state reset | no unknown control output | passes, 28 outputs in 4,803 cycles | runs/eco_signoff_1.rst |
 | scan shift | all chains shift | 16 top chains, 2 tile chains | runs/eco_signoff_1.rst |
-| tile views in the top's sign-off | no row optimistic beyond its stated margin | at most 3.6 ps at the inputs and 4.9 ps at the outputs, within 5.0 ps (10.5 ps on `scan_out`), on the 1.0.1 tile | runs/tile_views_flat_1.rst |
-| top Liberty and early Liberty against flat timing | never optimistic | 378 figures at SS, TT and FF, none optimistic, on the 1.0.1 build | runs/handoff_early_1.rst |
+| tile views in the top's sign-off | no row optimistic beyond its stated margin | at most 3.6 ps at the inputs and 4.9 ps at the outputs, within 5.0 ps (10.5 ps on `scan_out`) | runs/handoff_eco_1.rst, runs/tile_views_flat_1.rst |
+| top Liberty and early Liberty against flat timing | never optimistic | 378 figures at SS, TT and FF, none optimistic; a parent's hold check with the pair 5.6 to 11.8 ps pessimistic | runs/handoff_eco_1.rst |
 | keep-out against the abstracts | as in doc/integration.rst | 77 of 77 items, both bump files | runs/bump_pads_1.rst |
 
 ## Releases
