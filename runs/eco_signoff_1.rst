@@ -4,7 +4,7 @@ Sign-off of release 1.1 on the build of release 1.0.1
 Release 1.1 was built and signed off on a copy of the build folder of runs/signoff_5.rst, the clean ``make signoff`` of release 1.0.1 (commit e2f7741), whose stage outputs that build had shown equal to two earlier runs.
 The copy's ``lstm_tile`` and ``lstm_engine`` folders were not rebuilt: every make of the flow found them up to date.
 The ECO and the sign-off ran from commits 912bac4 (the tile) and 6c8385b (the top and the project's scripts), which differ only in the top's frozen start, the copy of the top's database and documents.
-A clean ``make signoff`` of the release commit and ``signoff run --release`` have not run yet.
+``signoff run --release`` passed on both configurations, and a clean ``make signoff`` of the release commit has not run yet.
 
 What ran
 --------
@@ -92,6 +92,18 @@ The top's drop rose by 0.06 points on the bump pads of release 1.1, worst now at
 The power ratios moved by 0.1 points, because the changed values of h change the activity.
 The top's mutant 27, the reset value of the weight feeder's ``step_q`` with bit 3 inverted, survived where release 1.0.1 had set it aside after a proof, because the proof ran out of time on the patched RTL (runs/eco_bench_1.rst).
 
+Release runs
+------------
+
+``signoff run --release`` on the same databases, after the figures of both runs had been recorded in runs/signoff.csv:
+
+::
+
+   signoff run signoff/lstm_tile_eco.toml --release -j 3 --out build/signoff_release/lstm_tile_eco
+   SIGNOFF PASS lstm_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   signoff run signoff/lstm_engine_eco.toml --release -j 8 --out build/signoff_release/lstm_engine_eco
+   SIGNOFF PASS lstm_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Project scripts on the ECO'd design
 -----------------------------------
 
@@ -115,6 +127,5 @@ The gate-level activity ran the bench of release 1.1 on the ECO'd netlists (``AC
 Not run
 -------
 
-* A clean ``make signoff`` of the release commit, and so ``make compare-builds`` of its stages against release 1.0.1's and its part times.
-* ``signoff run --release`` on either ECO configuration.
+* A clean ``make signoff`` of the release commit, and so ``make compare-builds`` of its stages against release 1.0.1's, the part times of the whole run and the release runs on its databases.
 * The sign-off of release 1.0.1's own configurations on this copy, which is runs/signoff_5.rst unchanged.

@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of release 1.0.1, runs/signoff_4.rst and runs/signoff_5.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is signed off at both levels on the build of release 1.0.1 (runs/eco_signoff_1.rst); a clean `make signoff` of its commit has not run yet.** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic), made by twelve cells in free sites of the routed tile (runs/tile_eco_1.rst). The tile's abstract is release 1.0.1's byte for byte and the top's own layout is unchanged. signoff/lstm_tile_eco.toml and signoff/lstm_engine_eco.toml gave SIGNOFF PASS with 28 and 30 checks, and every project script passed on the ECO'd design. Release 1.0.1 stays signed off from its own clean build (runs/signoff_5.rst), which make still rebuilds, with the RTL frozen at commit e973d7b.
+**Status: release 1.1 is signed off at both levels on the build of release 1.0.1 (runs/eco_signoff_1.rst); a clean `make signoff` of its commit has not run yet.** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic), made by twelve cells in free sites of the routed tile (runs/tile_eco_1.rst). The tile's abstract is release 1.0.1's byte for byte and the top's own layout is unchanged. signoff/lstm_tile_eco.toml and signoff/lstm_engine_eco.toml gave SIGNOFF PASS with 28 and 30 checks and `--release` PASS with 29 and 31, and every project script passed on the ECO'd design. Release 1.0.1 stays signed off from its own clean build (runs/signoff_5.rst), which make still rebuilds, with the RTL frozen at commit e973d7b.
 
 ## Targets and measured results
 
@@ -16,7 +16,7 @@ Release 1.1 figures come from runs/eco_signoff_1.rst, its ECO on the build of ru
 | target | specification | measured (release 1.1) | run |
 |---|---|---|---|
 | step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | runs/eco_signoff_1.rst |
-| sign-off, tile and top | SIGNOFF PASS | PASS, 28 and 30 checks | runs/eco_signoff_1.rst |
+| sign-off, tile and top | SIGNOFF PASS | PASS, 28 and 30 checks; `--release` PASS, 29 and 31 | runs/eco_signoff_1.rst |
 | ECO of the tile | cells moved 0, removed 0, added at most 64, nets rerouted at most 200 | 0, 0, 12, 119; abstract equal to 1.0.1's | runs/tile_eco_1.rst |
 | top unchanged | cells added 0, nets rerouted 0 | 0, 0; ports, netlist, placement, tree, base layers and pins unchanged | runs/eco_signoff_1.rst |
 | clean `make signoff` | within 6 h | not run for 1.1 (1.0.1: 2 h 28 min, runs/signoff_5.rst) | |
@@ -50,7 +50,7 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 
 ## Open
 
-- Release 1.1 has not been rebuilt by a clean `make signoff` of its commit, so `make compare-builds` against release 1.0.1 up to the ECO's start and the part times of the whole run are still to come.
+- Release 1.1 has not been rebuilt by a clean `make signoff` of its commit, so `make compare-builds` against release 1.0.1 up to the ECO's start, the part times of the whole run and the release runs and hand-off on its build are still to come.
 - The detailed router reads 254 spacing markers between clock nets and the M1 and M2 rails on the released tile in any later session, which the sign-off deck passes. Holding unchanged nets fixed for more than its first repair iteration stopped it with DRT-1231 at an untouched scan-enable pin, the error of every earlier incremental route of the top, so the tile's ECO routes in rounds of two iterations, and its repair still moved the wires of 72 unchanged nets (runs/tile_eco_1.rst). The cause inside the router is not known.
 - Release 1.0.1 was signed off with the flow's tile views, which are optimistic inside the top by up to 97.9 ps for setup at the tile inputs and 13.9 ps for hold at the tile outputs at SS (runs/tile_views_flat_1.rst); flat timing passes every path through a tile pin. Release 1.1 is signed off with tile views written from flat timing.
 - The top's Liberty files were compared against flat timing at 2.88, 10 and 46.08 fF and in mode `func` only, and between index points a table can read about 0.1 ps under the flat delay (runs/handoff_loads_2.rst, runs/handoff_early_1.rst).
