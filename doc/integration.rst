@@ -7,7 +7,7 @@ Each engine contains eight copies of the hardened tile ``lstm_tile``, one per LS
 Seen from outside it has one clock, one synchronous reset, three AXI4-Stream ports, one supply pair and sixteen scan chains.
 Port behaviour is defined in the Interface document and the design in the Specification.
 
-Release 1.1 is signed off at both levels on the build of release 1.0.1 with its ECO (runs/eco_signoff_1.rst), and its hand-off views are written in the patched copy of the project by ``make eco-run ECO_TARGETS=handoff`` (runs/handoff_eco_1.rst); a clean ``make signoff`` of release 1.1 has not run yet.
+Release 1.1 is signed off at both levels on the build of runs/signoff_6.rst, a clean ``make signoff`` of commit 2c2d256, which rebuilt release 1.0.1 byte for byte and made its ECO; the release runs of the sign-off command passed there with 29 checks on the tile and 31 on the top. Its hand-off views were written on that build in the patched copy of the project by ``make eco-run ECO_TARGETS=handoff``, and they equal those of runs/handoff_eco_1.rst apart from the dates in the GDS and SPEF files and the order of the SRAM derate lines in the top's SDC (runs/signoff_6.rst); the figures of runs/eco_signoff_1.rst, runs/tile_eco_1.rst and runs/handoff_eco_1.rst, made on a copy of the build of release 1.0.1, hold for it.
 What it changes is given under What release 1.1 changes, and the rest of these notes hold for both releases unless they name one.
 
 Release 1.0.1 is signed off at both levels on the build of runs/signoff_5.rst, a clean ``make signoff`` of commit e2f7741.

@@ -20,6 +20,10 @@ No tag is kept in the repository, and the tag of release 1.0 was made only in a 
      - e2f7741 for the flow and constraints; 77517e6 for the hand-off scripts, which ``make signoff`` does not read
      - runs/signoff_5.rst, one clean ``make signoff`` of e2f7741, whose databases equal those of the first build of runs/signoff_4.rst (clean build from 1058ee3, ECO round and sign-off part again at cafedfd); ``make handoff`` at 77517e6 on that build
      - SIGNOFF PASS tile 27, top 29 checks; ``--release`` PASS tile 28, top 30 checks
+   * - 1.1
+     - 2c2d256 for the flow, the patches in eco/ and the hand-off scripts
+     - runs/signoff_6.rst, one clean ``make signoff`` of 2c2d256: release 1.0.1 rebuilt byte for byte, then the ECO of the tile in the patched copy build/eco; ``make eco-run ECO_TARGETS=handoff`` on that build
+     - SIGNOFF PASS ``lstm_tile_eco`` 27, ``lstm_engine_eco`` 29 checks (lock not applicable in the new checkout); ``--release`` PASS 29 and 31 checks
 
 Release 1.0.1
 -------------
@@ -35,3 +39,10 @@ The keep-out is worked out and checked against the abstracts, whose tile copy is
 A run of the bench catches the ring group 24 mutant (runs/mutant_ring24_1.rst), and the layout picture shows the top's cells, fence and trunk.
 
 The record of the release's first build, with each item and the run that shows it, is runs/signoff_4.rst, and the clean build of its flow commit is runs/signoff_5.rst.
+
+Release 1.1
+-----------
+
+Release 1.1 saturates h to -127 to 127, as a functional ECO of twelve cells on the routed tile of release 1.0.1, with the frozen RTL and flow left as they are (runs/tile_eco_1.rst, runs/eco_bench_1.rst).
+It also carries four corrections of release 1.0.1: the top's sign-off reads tile views written from flat timing (runs/tile_views_flat_1.rst), the static drop runs on bump pads that can be drawn (runs/bump_pads_1.rst), the top is handed over with an early-delay Liberty at each corner (runs/handoff_early_1.rst), and the README is short.
+It was first built and signed off on a copy of the build of release 1.0.1 (runs/eco_signoff_1.rst, runs/handoff_eco_1.rst); its clean build is runs/signoff_6.rst, whose ECO databases and hand-off views are those of the copy.

@@ -5,40 +5,40 @@ Eight copies of one hardened tile, `lstm_tile`, each run one layer for four sent
 The top, `lstm_engine`, holds the two 256x256 weight buffers, the eight 256x128 state banks, the stream interfaces, the sequencer and the embedding ring.
 The specification is doc/spec.rst, the port-level interface doc/interface.rst, the integration manual doc/integration.rst, the review result doc/design_review.rst and the build doc/build.rst.
 
-![routed top of release 1.0.1, runs/signoff_4.rst and runs/signoff_5.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
+![routed top of releases 1.0.1 and 1.1, runs/signoff_5.rst and runs/signoff_6.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is signed off at both levels on the build of release 1.0.1 (runs/eco_signoff_1.rst); a clean `make signoff` of its commit has not run yet.** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic), made by twelve cells in free sites of the routed tile (runs/tile_eco_1.rst). The tile's abstract is release 1.0.1's byte for byte and the top's own layout is unchanged. signoff/lstm_tile_eco.toml and signoff/lstm_engine_eco.toml gave SIGNOFF PASS with 28 and 30 checks and `--release` PASS with 29 and 31, and every project script passed on the ECO'd design. Release 1.0.1 stays signed off from its own clean build (runs/signoff_5.rst), which make still rebuilds, with the RTL frozen at commit e973d7b.
+**Status: release 1.1 is signed off at both levels from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic), made by twelve cells in free sites of the routed tile (runs/tile_eco_1.rst). The tile's abstract is release 1.0.1's byte for byte and the top's own layout is unchanged. Both levels' ECO configurations gave SIGNOFF PASS and `--release` PASS (29 and 31 checks), and every project script passed on the ECO'd design. The same build rebuilt release 1.0.1 byte for byte (`make compare-builds`), which stays signed off from runs/signoff_5.rst with its RTL frozen at commit e973d7b.
 
 ## Targets and measured results
 
-Release 1.1 figures come from runs/eco_signoff_1.rst, its ECO on the build of runs/signoff_5.rst; the figures of release 1.0.1 from that same build are in runs/signoff_5.rst, with the worst slack of each path class.
+Release 1.1 figures come from runs/signoff_6.rst, the clean build of commit 2c2d256, whose ECO databases equal those of runs/tile_eco_1.rst; release 1.0.1's figures and each path class's worst slack are in runs/signoff_5.rst.
 
 | target | specification | measured (release 1.1) | run |
 |---|---|---|---|
-| step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | runs/eco_signoff_1.rst |
-| sign-off, tile and top | SIGNOFF PASS | PASS, 28 and 30 checks; `--release` PASS, 29 and 31 | runs/eco_signoff_1.rst |
+| step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | runs/signoff_6.rst |
+| sign-off, tile and top | SIGNOFF PASS | PASS; `--release` PASS, 29 and 31 checks | runs/signoff_6.rst |
 | ECO of the tile | cells moved 0, removed 0, added at most 64, nets rerouted at most 200 | 0, 0, 12, 119; abstract equal to 1.0.1's | runs/tile_eco_1.rst |
-| top unchanged | cells added 0, nets rerouted 0 | 0, 0; ports, netlist, placement, tree, base layers and pins unchanged | runs/eco_signoff_1.rst |
-| clean `make signoff` | within 6 h | not run for 1.1 (1.0.1: 2 h 28 min, runs/signoff_5.rst) | |
-| bench runs on RTL | all pass, under 40 s | 12 of 12 at each level, about 15 s each | runs/eco_signoff_1.rst, runs/eco_bench_1.rst |
-| mutants caught, all and control | 26 of 30, 14 of 20 | tile 28 of 30, 15 of 20; top 27 of 30, 18 of 20 | runs/eco_signoff_1.rst |
+| top unchanged | cells added 0, nets rerouted 0 | 0, 0; ports, netlist, placement, tree, base layers and pins unchanged | runs/signoff_6.rst |
+| clean `make signoff` | within 6 h | 2 h 46 min, exit 0 (1.0.1: 2 h 28 min) | runs/signoff_6.rst |
+| bench runs on RTL | all pass, under 40 s | 12 of 12 at each level, 11.8 s and 12.6 s | runs/signoff_6.rst, runs/eco_bench_1.rst |
+| mutants caught, all and control | 26 of 30, 14 of 20 | tile 28 of 30, 15 of 20; top 27 of 30, 18 of 20 | runs/signoff_6.rst |
 | line and branch coverage | at least 90% | 100%, 100% at both levels | runs/eco_bench_1.rst |
-| routed setup, hold | 0 or better | tile +19.8, +4.2 ps; top 0.0, +2.0 ps in sign-off and flat through both levels | runs/eco_signoff_1.rst |
+| routed setup, hold | 0 or better | tile +19.8, +4.2 ps; top 0.0, +2.0 ps in sign-off and flat through both levels | runs/signoff_6.rst |
 | touched paths of the ECO | 0 or better | setup at SS at least 352.6 ps, hold at FF at least 62.0 ps | runs/tile_eco_1.rst |
-| cells: tile, top's own, engine | about 24,000, 17,000, 209,000 (planned 31,768, 45,816, 299,960) | 33,739, 62,257, 332,169 placed and routed | runs/eco_signoff_1.rst |
-| starting utilization, channels | 60% tile, 54% top; at most 12 um | 59.79%, 53.99%; 9.94 to 10.04 um | runs/eco_signoff_1.rst |
-| insertion delay, skew | 595 ps, 100 ps | 566.0 ps, 89.3 ps at SS, flat | runs/eco_signoff_1.rst |
-| registers on port paths | within 41.65 ps of the mean | 36.1 ps at SS | runs/eco_signoff_1.rst |
-| clock pin slew at TT | at most 60 ps | 51.0 ps | runs/eco_signoff_1.rst |
-| power at idle, partial load | 15%, 40% of full load | 7.2%, 37.4% of 110.9 mW standard-cell power at full load (TT, gate-level activity); SRAMs apart (estimate) | runs/eco_signoff_1.rst |
-| clock-gated flip-flops | at least 90% | 97.4% | runs/eco_signoff_1.rst |
-| SLVT share | at most 35% of cells | 3.6% | runs/eco_signoff_1.rst |
-| static IR drop | 3% per rail, 2.4% top and 0.6% tile | top 0.802% VDD, 0.755% VSS on bump pads that can be drawn; tile 0.466%, 0.458% (estimates) | runs/eco_signoff_1.rst, runs/bump_pads_1.rst |
-| four-state reset | no unknown control output | passes, 28 outputs in 4,803 cycles | runs/eco_signoff_1.rst |
-| scan shift | all chains shift | 16 top chains, 2 tile chains | runs/eco_signoff_1.rst |
-| tile views in the top's sign-off | no row optimistic beyond its stated margin | at most 3.6 ps at the inputs and 4.9 ps at the outputs, within 5.0 ps (10.5 ps on `scan_out`) | runs/handoff_eco_1.rst, runs/tile_views_flat_1.rst |
-| top Liberty and early Liberty against flat timing | never optimistic | 378 figures at SS, TT and FF, none optimistic; a parent's hold check with the pair 5.6 to 11.8 ps pessimistic | runs/handoff_eco_1.rst |
-| keep-out against the abstracts | as in doc/integration.rst | 77 of 77 items, both bump files | runs/bump_pads_1.rst |
+| cells: tile, top's own, engine | about 24,000, 17,000, 209,000 (planned 31,768, 45,816, 299,960) | 33,739, 62,257, 332,169 placed and routed | runs/signoff_6.rst |
+| starting utilization, channels | 60% tile, 54% top; at most 12 um | 59.79%, 53.99%; 9.94 to 10.04 um | runs/signoff_6.rst |
+| insertion delay, skew | 595 ps, 100 ps | 566.0 ps, 89.3 ps at SS, flat | runs/signoff_6.rst |
+| registers on port paths | within 41.65 ps of the mean | 36.1 ps at SS | runs/signoff_6.rst |
+| clock pin slew at TT | at most 60 ps | 51.0 ps | runs/signoff_6.rst |
+| power at idle, partial load | 15%, 40% of full load | 7.2%, 37.4% of 110.9 mW standard-cell power at full load (TT, gate-level activity); SRAMs apart (estimate) | runs/signoff_6.rst |
+| clock-gated flip-flops | at least 90% | 97.4% | runs/signoff_6.rst |
+| SLVT share | at most 35% of cells | 3.6% | runs/signoff_6.rst |
+| static IR drop | 3% per rail, 2.4% top and 0.6% tile | top 0.802% VDD, 0.755% VSS on bump pads that can be drawn; tile 0.466%, 0.458% (estimates) | runs/signoff_6.rst, runs/bump_pads_1.rst |
+| four-state reset | no unknown control output | passes, 28 outputs in 4,803 cycles | runs/signoff_6.rst |
+| scan shift | all chains shift | 16 top chains, 2 tile chains | runs/signoff_6.rst |
+| tile views in the top's sign-off | no row optimistic beyond its stated margin | at most 3.6 ps at the inputs and 4.9 ps at the outputs, within 5.0 ps (10.5 ps on `scan_out`) | runs/signoff_6.rst, runs/handoff_eco_1.rst |
+| top Liberty and early Liberty against flat timing | never optimistic | 378 figures at SS, TT and FF, none optimistic; a parent's hold check with the pair 5.6 to 11.8 ps pessimistic | runs/signoff_6.rst, runs/handoff_eco_1.rst |
+| keep-out against the abstracts | as in doc/integration.rst | 77 of 77 items, both bump files | runs/signoff_6.rst |
 
 ## Releases
 
@@ -46,15 +46,15 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 
 - 1.0: commit 15d1667, one clean `make signoff` from 17523c7 (runs/signoff_3.rst), SIGNOFF PASS and `--release` PASS at both levels.
 - 1.0.1: commit e2f7741 for the flow, 77517e6 for the hand-off, one clean `make signoff` of e2f7741 (runs/signoff_5.rst), with the same verdicts. It corrects the hand-off of 1.0 with the design frozen.
-- 1.1: symmetric h as an ECO on the routed tile of 1.0.1, with tile views from flat timing in the top's sign-off, bump pads that can be drawn and an early-delay Liberty. Signed off at both levels on the build of 1.0.1 (runs/eco_signoff_1.rst); its clean `make signoff` has not run.
+- 1.1: commit 2c2d256, symmetric h as an ECO on the routed tile of 1.0.1, with tile views from flat timing in the top's sign-off, bump pads that can be drawn and an early-delay Liberty. One clean `make signoff` of 2c2d256 (runs/signoff_6.rst), SIGNOFF PASS and `--release` PASS at both levels; hand-off written on that build.
 
 ## Open
 
-- Release 1.1 has not been rebuilt by a clean `make signoff` of its commit, so `make compare-builds` against release 1.0.1 up to the ECO's start, the part times of the whole run and the release runs and hand-off on its build are still to come.
-- The detailed router reads 254 spacing markers between clock nets and the M1 and M2 rails on the released tile in any later session, which the sign-off deck passes. Holding unchanged nets fixed for more than its first repair iteration stopped it with DRT-1231 at an untouched scan-enable pin, the error of every earlier incremental route of the top, so the tile's ECO routes in rounds of two iterations, and its repair still moved the wires of 72 unchanged nets (runs/tile_eco_1.rst). The cause inside the router is not known.
-- Release 1.0.1 was signed off with the flow's tile views, which are optimistic inside the top by up to 97.9 ps for setup at the tile inputs and 13.9 ps for hold at the tile outputs at SS (runs/tile_views_flat_1.rst); flat timing passes every path through a tile pin. Release 1.1 is signed off with tile views written from flat timing.
-- The top's Liberty files were compared against flat timing at 2.88, 10 and 46.08 fF and in mode `func` only, and between index points a table can read about 0.1 ps under the flat delay (runs/handoff_loads_2.rst, runs/handoff_early_1.rst).
-- Release 1.0.1 is signed off on bump positions that cannot be drawn as 16 um pads (runs/keepout_1.rst); release 1.1 uses pads that can (runs/bump_pads_1.rst), which no layout has drawn yet, and the kit's GDS layer map has no Pad layer.
+- The top's mutant 27 (the reset value of the weight feeder's `step_q` with bit 3 inverted) survives on the patched RTL: the proof that set it aside in release 1.0.1 as invisible at the ports runs out of its CPU time there, and no test has been added for it (runs/eco_bench_1.rst).
+- A new detailed-router session reads 254 spacing markers (clock nets against the M1 and M2 rails) on the released tile, which the sign-off deck passes; holding unchanged nets fixed beyond its first repair iteration stops it with DRT-1231 on an untouched pin, so the ECO routes in rounds of two iterations and moved the wires of 72 unchanged nets. The cause inside the router is not known (runs/tile_eco_1.rst).
+- Release 1.0.1's sign-off read the flow's tile views, optimistic inside the top by up to 97.9 ps (setup, tile inputs) and 13.9 ps (hold, tile outputs) at SS; flat timing passes every such path (runs/tile_views_flat_1.rst). Release 1.1 reads views from flat timing.
+- The top's Liberty was compared with flat timing at 2.88, 10 and 46.08 fF in mode `func` only; between index points a table can read about 0.1 ps under flat (runs/handoff_loads_2.rst).
+- Release 1.0.1's drop used bump positions that 16 um pads cannot take (runs/keepout_1.rst); release 1.1 uses pads that can (runs/bump_pads_1.rst), not yet drawn in any layout, and the kit's GDS map has no Pad layer.
 - SLOTS stays 4, because the bench's workload runs four slots, so the tile stays above the requirements' 24,000 cells (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
 
