@@ -50,7 +50,7 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 
 ## Open
 
-- The top's mutant 27 (the reset value of the weight feeder's `step_q` with bit 3 inverted) survives on the patched RTL: the proof that set it aside in release 1.0.1 as invisible at the ports runs out of its CPU time there, and no test has been added for it (runs/eco_bench_1.rst).
+- The top's mutant 27 (the weight feeder's `step_q` reset to 8) survives on the patched RTL, because the sign-off's proof that set it aside in release 1.0.1 runs out of time there. Worked through from the RTL, the count is read only after the first `sequence_open` clears it, so no test can see it (doc/verification.rst, Mutants that no test can reach).
 - A new detailed-router session reads 254 spacing markers (clock nets against the M1 and M2 rails) on the released tile, which the sign-off deck passes; holding unchanged nets fixed beyond its first repair iteration stops it with DRT-1231 on an untouched pin, so the ECO routes in rounds of two iterations and moved the wires of 72 unchanged nets. The cause inside the router is not known (runs/tile_eco_1.rst).
 - Release 1.0.1's sign-off read the flow's tile views, optimistic inside the top by up to 97.9 ps (setup, tile inputs) and 13.9 ps (hold, tile outputs) at SS; flat timing passes every such path (runs/tile_views_flat_1.rst). Release 1.1 reads views from flat timing.
 - The top's Liberty was compared with flat timing at 2.88, 10 and 46.08 fF in mode `func` only; between index points a table can read about 0.1 ps under flat (runs/handoff_loads_2.rst).
