@@ -550,7 +550,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - eco_signoff_1.rst
    * - signoff_6
      - both
-     - clean ``make signoff`` of release 1.1 (commit 2c2d256), 2 h 46 min: release 1.0.1 rebuilt byte for byte (``make compare-builds``, 35 stage outputs), the tile's ECO byte for byte that of eco_signoff_1 at 4 threads in place of 12; ``lstm_tile_eco`` and ``lstm_engine_eco`` SIGNOFF PASS, ``--release`` PASS with 29 and 31 checks, every project script passing; hand-off written on this build
+     - clean ``make signoff`` of release 1.1 (commit 2c2d256), 2 h 46 min: release 1.0.1 rebuilt byte for byte (``make compare-builds``, 35 stage outputs), the tile's ECO byte for byte that of eco_signoff_1 at 4 threads in place of 12; ``lstm_tile_eco`` and ``lstm_engine_eco`` SIGNOFF PASS, ``--release`` PASS with 29 and 31 checks, every project script passing; hand-off written on this build; ``make signoff-base`` PASS on release 1.0.1's configurations
      - 0.0 (top), +19.8 (tile)
      - 0.0
      - +2.0 (top), +4.2 (tile)

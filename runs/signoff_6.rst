@@ -175,7 +175,17 @@ Both columns from clean builds: release 1.0.1 from runs/signoff_5.rst, release 1
 
 The top's mutant 27 (the reset value of the weight feeder's ``step_q`` with bit 3 inverted) stays a survivor, as in runs/eco_bench_1.rst: the proof that set it aside in release 1.0.1 ran out of its CPU time on the patched RTL.
 
-Not run
--------
+Release 1.0.1's configurations
+------------------------------
 
-* The sign-off of release 1.0.1's own configurations (``make signoff-base``) on this build; its databases are those of runs/signoff_5.rst byte for byte, whose sign-off stands.
+``make signoff-base`` then signed off release 1.0.1's own configurations on the same build, in the new checkout:
+
+::
+
+   tile_signoff_base    1151 s exit 0
+   engine_signoff_base  3373 s exit 0
+   SIGNOFF PASS lstm_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lstm_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+These are the 27 and 29 checks of runs/signoff_5.rst less the lock check, which the new checkout could not run, and every recorded figure equals runs/signoff.csv.
+``make signoff`` does not include these runs: with them it would take about 4 h 02 min here (2 h 46 min and 1 h 15 min), still within the 6 hours, but release 1.0.1's databases are byte for byte those of runs/signoff_5.rst, whose sign-off stands, so they run on demand by ``make signoff-base``.
