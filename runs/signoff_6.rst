@@ -112,7 +112,7 @@ Release runs
    SIGNOFF PASS lstm_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Both record checks passed (19 of 19 figures within 2% of runs/signoff.csv).
-Each release run drew the same mutants as the sign-off run above and caught the same ones (top 27 of 30 and 18 of 20, its survivors 4, 24 and 27 of the draw and two of the control draw).
+Each release run drew the same mutants as the sign-off run above and left the same survivors (tile 28 of 30 and 15 of 20 caught, top 27 of 30 and 18 of 20, the top's survivors 4, 24 and 27 of the draw and 108 and 110 of the control draw).
 
 Hand-off
 --------
@@ -136,7 +136,7 @@ The 27 files against those of runs/handoff_eco_1.rst, written at commit 1f6b12f 
 
 * Liberty files (late and early, both levels, every corner), LEF files and netlists: byte for byte the same.
 * SPEF files: the same apart from the date line.
-* GDS files: different bytes (the write dates), and klayout's LayoutDiff (klayout.db.LayoutDiff.compare, default flags) finds both levels' layouts the same.
+* GDS files: different bytes, and klayout's LayoutDiff (klayout.db.LayoutDiff.compare, default flags) finds both levels' layouts the same.
 * The top's SDC files (func and shift): the same lines, with the ``set_timing_derate`` lines of the SRAM models in another order, since the writer's order of those lines is not fixed; the tile's SDC files are the same.
 
 Every report of the comparisons (build/eco/build/handoff_work: compare, parent, tile_pins, keepout; 43 files) is byte for byte that of runs/handoff_eco_1.rst, so its tables stand for this build: the tile views are at most 3.6 ps optimistic at the inputs and 4.9 ps at the outputs inside the top (margins 5.0 ps, 10.5 ps on ``scan_out``), and a parent's hold check with the Liberty pair is 5.6 to 11.8 ps pessimistic.
