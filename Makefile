@@ -1,7 +1,6 @@
 .DEFAULT_GOAL := engine-place
 
 include flow/Makefile.inc
-include flow/eco.mk
 include scripts/measure.mk
 include scripts/handoff.mk
 include scripts/tile_views.mk
@@ -12,7 +11,7 @@ include sim/gate/gate.mk
 # continuous integration
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco ci-early model-selftest bench
+.PHONY: ci ci-function ci-early model-selftest bench
 
 model-selftest:
 	python3 model/lstm_model.py --selftest
@@ -29,34 +28,52 @@ ci-early: tile-place
 	signoff run signoff/lstm_tile.toml --early $(TILE)/4_place.odb
 	signoff run signoff/lstm_engine.toml --early $(ENGINE)/1_synth.v
 
-# Release 1.1 is checked where its change is, at the tile: the patched design, its bench and mutants.
-SIGNOFF_ECO_FUNCTION = lock,design,bench,mutants
+# Symmetric h: the bench must fail each directed case on the RTL of release 1.0.1 (the clamp taken
+# out again by a patch in tests/cases), at the beat that its script names, and the model must fail
+# its own self-test with h let down to -128.
+SYMMETRIC_FAULT = build/bench_symmetric_fault
+SYMMETRIC_CASES = h_tie h_rounds h_far h_above h_stack
 
-ci-eco: eco-sources eco-bench-fault
-	signoff run signoff/lstm_tile_eco.toml --only $(SIGNOFF_ECO_FUNCTION) --out build/signoff/lstm_tile_eco_function
+.PHONY: bench-symmetric-fault
 
-ci: model-selftest compare-builds-fault ci-function ci-eco ci-flow ci-early
+bench-symmetric-fault:
+	@rm -rf $(SYMMETRIC_FAULT); mkdir -p $(SYMMETRIC_FAULT)
+	@! python3 model/lstm_model.py --selftest --fault-hidden > $(SYMMETRIC_FAULT)/selftest.log \
+	  || { echo "the model's self-test passed with h at -128"; exit 1; }
+	@tail -1 $(SYMMETRIC_FAULT)/selftest.log
+	@cp -r rtl $(SYMMETRIC_FAULT)/rtl
+	@patch -p1 -s -d $(SYMMETRIC_FAULT) --no-backup-if-mismatch -r - < tests/cases/h_symmetric/release_1_0_1_rtl.patch
+	@rtl=$$(python3 -c 'import json; print(" ".join("$(SYMMETRIC_FAULT)/" + name for name in json.load(open("design.json"))["files"]))'); \
+	  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module lstm_engine_tb \
+	  --Mdir $(SYMMETRIC_FAULT)/obj $$rtl sim/models/*.sv tb/lstm_engine_tb.sv \
+	  > $(SYMMETRIC_FAULT)/build.log 2>&1 || { grep -E '^%Error' $(SYMMETRIC_FAULT)/build.log | head -20; exit 1; }
+	@for case in $(SYMMETRIC_CASES); do \
+	  failure=$$(sed -n 's|^// failure on release 1.0.1: ||p' tests/cases/$$case/script.hex); \
+	  test -n "$$failure" || { echo "$$case: its script names no failure"; exit 1; }; \
+	  $(SYMMETRIC_FAULT)/obj/Vlstm_engine_tb +test=$$case +period_ns=0.833 > $(SYMMETRIC_FAULT)/$$case.log 2>&1; \
+	  grep -q '^BENCH FAIL' $(SYMMETRIC_FAULT)/$$case.log && grep -qF "$$failure" $(SYMMETRIC_FAULT)/$$case.log \
+	    || { echo "$$case: release 1.0.1's RTL did not fail with $$failure"; exit 1; }; \
+	  echo "$$case: fails on release 1.0.1's RTL, $$(grep -c '^error' $(SYMMETRIC_FAULT)/$$case.log) errors, first $$failure"; \
+	done
+
+ci: model-selftest compare-builds-fault bench-symmetric-fault ci-function ci-flow ci-early
 
 # sign-off
-# A whole rebuild from a clean build folder: release 1.0.1 to GDS with the top's ECO round, then
-# the ECO of release 1.1 on the routed tile (flow/eco.mk), the sign-off run of both levels of
-# release 1.1 and the project's own scripts on the released design in build/eco. It takes hours and
-# runs outside CI. The tile runs to its tree stage and writes views from it; the top's synthesis,
-# floorplan, grid and placement then run on those views beside the tile's routing, and the top goes
-# on to its tree stage once the routed tile's views are written. The tile's ECO, its views for the
-# top's sign-off, its sign-off and its scan shift run beside the top's later stages, and the
-# gate-level activity, measurements and the top's scan shift beside the top's sign-off. The top's
-# detailed route and its ECO round's route run at 14 threads, its other stages at 11, and the
-# tile's ECO at 4 beside them. The top's GDS and timing reports are written once, after the ECO
-# round. The second make of each pair is given the first one's targets as old (-o), so that the two
-# never build the same file. Every part runs even when an earlier one fails, its wall time goes to
-# build/signoff_times.txt, and the target fails if any part did. The sign-off of release 1.0.1's
-# own configurations runs on the same build with make signoff-base.
+# A whole rebuild from a clean build folder to GDS, the top's ECO round included, then the sign-off
+# run of each level and the project's own scripts. It takes hours and runs outside CI. The tile runs
+# to its tree stage and writes views from it; the top's synthesis, floorplan, grid and placement then
+# run on those views beside the tile's routing, and the top goes on to its tree stage once the routed
+# tile's views are written. The tile's views from flat timing, its sign-off and its scan shift run
+# beside the top's later stages, and the gate-level activity, measurements and the top's scan shift
+# beside the top's sign-off. The top's detailed route and its ECO round's route run at 14 threads,
+# its other stages at 11. The top's GDS and timing reports are written once, after the ECO round.
+# The second make of each pair is given the first one's targets as old (-o), so that the two never
+# build the same file. Every part runs even when an earlier one fails, its wall time goes to
+# build/signoff_times.txt, and the target fails if any part did.
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_TILE_THREADS ?= 14
 SIGNOFF_ENGINE_THREADS ?= 11
 SIGNOFF_ROUTE_THREADS ?= 14
-SIGNOFF_ECO_THREADS ?= 4
 SIGNOFF_JOBS ?= 3
 SIGNOFF_TILE_VIEWS = -o build/lstm_tile/views_cts/lstm_tile.lef -o build/lstm_tile/views/lstm_tile.lef \
                      -o build/lstm_tile/6_final.gds
@@ -68,11 +85,11 @@ echo "$(1) $$(( $$(date +%s) - start )) s exit $$part" >> $(SIGNOFF_TIMES); \
 tail -3 build/signoff_$(1).log; test $$part -eq 0
 endef
 
-.PHONY: signoff signoff-base signoff-tile-flow signoff-tile-side signoff-engine-side
+.PHONY: signoff signoff-tile-flow signoff-tile-side signoff-engine-side
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	@rm -rf $(ECO) build/signoff build/gate build/measure build/signoff_*.log; mkdir -p build; \
+	@rm -rf build/signoff build/gate build/measure build/signoff_*.log; mkdir -p build; \
 	date -u +"start %Y-%m-%dT%H:%M:%SZ" > $(SIGNOFF_TIMES); status=0; \
 	$(call signoff_part,tile_tree,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_TILE_THREADS) tile-views-cts) || status=1; \
 	$(MAKE) --no-print-directory signoff-tile-flow & tile_flow=$$!; \
@@ -83,19 +100,11 @@ signoff:
 	$(call signoff_part,engine_flow,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) \
 	  ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) $(SIGNOFF_TILE_VIEWS) engine-eco) || status=1; \
 	wait $$tile_side || status=1; \
-	$(call signoff_part,eco_engine,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ENGINE_THREADS) eco-engine) || status=1; \
 	$(MAKE) --no-print-directory signoff-engine-side & engine_side=$$!; \
-	$(call signoff_part,engine_signoff,signoff run signoff/lstm_engine_eco.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine_eco) || status=1; \
+	$(call signoff_part,engine_signoff,signoff run signoff/lstm_engine.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine) || status=1; \
 	wait $$engine_side || status=1; \
 	date -u +"end %Y-%m-%dT%H:%M:%SZ exit $$status" >> $(SIGNOFF_TIMES); \
 	cat $(SIGNOFF_TIMES); exit $$status
-
-# release 1.0.1's own configurations, on the build of make signoff
-signoff-base:
-	@status=0; \
-	$(call signoff_part,tile_signoff_base,signoff run signoff/lstm_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile) || status=1; \
-	$(call signoff_part,engine_signoff_base,signoff run signoff/lstm_engine.toml --record -j $(SIGNOFF_ENGINE_THREADS) --out build/signoff/lstm_engine) || status=1; \
-	exit $$status
 
 # The flow parts of make signoff alone, at its thread counts, in a second checkout whose build
 # folder is then compared stage by stage with the first (make compare-builds).
@@ -133,17 +142,16 @@ signoff-tile-flow:
 
 signoff-tile-side:
 	@status=0; \
-	$(call signoff_part,eco_bench_fault,$(MAKE) --no-print-directory eco-bench-fault) || status=1; \
-	$(call signoff_part,eco_tile,$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ECO_THREADS) eco-tile) || status=1; \
-	$(call signoff_part,tile_signoff,signoff run signoff/lstm_tile_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile_eco) || status=1; \
-	$(call signoff_part,scan_shift_tile,$(ECO_MAKE) scan-shift-tile GATE_JOBS=1) || status=1; \
+	$(call signoff_part,tile_views_flat,$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) tile-views-flat) || status=1; \
+	$(call signoff_part,tile_signoff,signoff run signoff/lstm_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile) || status=1; \
+	$(call signoff_part,scan_shift_tile,$(MAKE) --no-print-directory scan-shift-tile GATE_JOBS=1) || status=1; \
 	exit $$status
 
 signoff-engine-side:
 	@status=0; \
-	$(call signoff_part,gate_activity,$(ECO_MAKE) gate-activity GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
-	$(call signoff_part,measure,$(ECO_MAKE) -k measure) || status=1; \
-	$(call signoff_part,scan_shift_engine,$(ECO_MAKE) scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
-	$(call signoff_part,reset_x,$(ECO_MAKE) reset-x) || status=1; \
-	$(call signoff_part,layout_picture,$(ECO_MAKE) layout-picture) || status=1; \
+	$(call signoff_part,gate_activity,$(MAKE) --no-print-directory gate-activity GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_part,measure,$(MAKE) --no-print-directory -k measure) || status=1; \
+	$(call signoff_part,scan_shift_engine,$(MAKE) --no-print-directory scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
+	$(call signoff_part,reset_x,$(MAKE) --no-print-directory reset-x) || status=1; \
+	$(call signoff_part,layout_picture,$(MAKE) --no-print-directory layout-picture) || status=1; \
 	exit $$status

@@ -25,12 +25,10 @@ Flow
      - the same stages for the top, with its own clock trunk to the tile pins
    * - ``make layout-picture``
      - the picture of the routed top in build/picture, also drawn by ``make signoff``
-   * - ``make eco-tile``
-     - release 1.1 on the routed tile of release 1.0.1: the patched RTL synthesized in build/eco, the ECO stage (flow/scripts/tile_eco.tcl), the flow's final stage, stream, abstract, which must equal release 1.0.1's, timing reports and the tile views from flat timing (``make tile-views-flat``) in build/eco/build/lstm_tile
-   * - ``make eco-engine``
-     - the top of release 1.0.1 in build/eco/build/lstm_engine, its files linked and its GDS streamed again with the ECO'd tile
-   * - ``make eco-run ECO_TARGETS="..."``
-     - any target of the copy build/eco on the released design of release 1.1, for example ``measure``, ``gate-activity``, ``handoff`` or ``handoff-compare``, with the released stage files taken as old so that nothing of release 1.0.1 is rebuilt there
+   * - ``make tile-views-flat``
+     - the tile's Liberty at each corner from flat timing of the routed tile, which the top's sign-off reads
+   * - ``make engine-eco``
+     - the top's ECO round on its routed database (flow/scripts/eco.tcl), a detailed route when the round changed any cell, then the final stage, GDS and timing again
 
 The committed pictures are runs/engine_layout_4.png and a detail around ``u_tile_4`` with each cell's outline, runs/engine_layout_4_detail.png.
 
@@ -49,8 +47,8 @@ Checks and measurements
      - the project's measurements (flat timing, worst slack by path class, insertion and skew, power ratios, gating, SLVT share, floorplan) and their failing cases
    * - ``make reset-x``, ``make scan-shift-tile``, ``make scan-shift-engine``, ``make gate-activity``
      - four-state reset simulation, scan shift through every chain, gate-level activity for power
-   * - ``make eco-sources``, ``make eco-bench-fault``
-     - the sources of release 1.1 in build/eco (the patches of eco/ applied, the model's self-test, every case written again by the model of release 1.1), and the testbench of release 1.1 on the frozen RTL, which must fail each directed case of symmetric h at the beat that its script names
+   * - ``make bench-symmetric-fault``
+     - the testbench on release 1.0.1's RTL (the clamp of h taken out by tests/cases/h_symmetric/release_1_0_1_rtl.patch), which must fail each directed case of symmetric h at the beat that its script names, and the model's self-test with h let down to -128, which must fail
 
 Sign-off
 --------
@@ -62,9 +60,7 @@ Sign-off
    * - command
      - what it does
    * - ``make signoff``
-     - rebuilds release 1.0.1 from a clean build folder to GDS, the top's ECO round included, makes the ECO of release 1.1 on the routed tile, and runs the sign-off of both levels' ECO configurations (signoff/lstm_tile_eco.toml, signoff/lstm_engine_eco.toml) and the project's scripts on the released design in build/eco; the top's placement runs beside the tile's routing and the tile's ECO beside the top's routing, and each part's wall time goes to build/signoff_times.txt (hours, outside CI)
-   * - ``make signoff-base``
-     - the sign-off of release 1.0.1's own configurations on the build of ``make signoff`` (outside CI)
+     - rebuilds both levels from RTL in a clean build folder to GDS, the top's ECO round included, and runs the sign-off of both levels (signoff/lstm_tile.toml, signoff/lstm_engine.toml) and the project's scripts on that build; the top's placement runs beside the tile's routing, and each part's wall time goes to build/signoff_times.txt (hours, outside CI)
    * - ``make signoff-flow``, ``make compare-builds REPEAT_BUILD=<folder>``
      - the flow parts of ``make signoff`` alone, and the stage-by-stage comparison of a second build folder with this one (outside CI)
    * - ``make -o F ... engine-eco RESUME_OLD="F ..."``
@@ -97,5 +93,5 @@ Continuous integration
 ----------------------
 
 CI runs ``make ci``.
-It runs the model's self-test, the failing cases of the build comparison, ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, the sources of release 1.1 with ``make eco-bench-fault`` and ``signoff run --only lock,design,bench,mutants`` of the ECO'd tile's configuration on the patched design, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and ``signoff run --early`` on both levels.
-The flow of release 1.1 (the tile's ECO, its views, the gate-level simulation and equivalence of the ECO'd netlists and every layout check) is left to ``make signoff``.
+It runs the model's self-test, the failing cases of the build comparison, ``make bench-symmetric-fault``, ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and ``signoff run --early`` on both levels.
+The layouts and every gate-level and layout check are left to ``make signoff``.

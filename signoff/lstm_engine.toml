@@ -1,4 +1,4 @@
-include = ["signoff/lstm_engine.limits.toml", "signoff/lstm_engine_bumps.toml"]
+include = ["signoff/lstm_engine.limits.toml", "signoff/lstm_engine_bumps_pads.toml"]
 design = "design.json"
 # the top reads eight routed tiles and ten SRAMs flat, so its tools get four times the usual time
 patience = 4
@@ -31,7 +31,8 @@ reason = "each scan chain enters its tile through a lockup latch, because the ti
 name = "lstm_tile"
 lef = "build/lstm_tile/views/lstm_tile.lef"
 gds = "build/lstm_tile/6_final.gds"
-lib = { slow = "build/lstm_tile/views/lstm_tile_slow.lib", typical = "build/lstm_tile/views/lstm_tile_typical.lib", fast = "build/lstm_tile/views/lstm_tile_fast.lib" }
+lib = { slow = "build/lstm_tile/views_flat/lstm_tile_slow.lib", typical = "build/lstm_tile/views_flat/lstm_tile_typical.lib", fast = "build/lstm_tile/views_flat/lstm_tile_fast.lib" }
+report = "build/signoff/lstm_tile/report.json"
 
 [[macro]]
 name = "fakeram7_256x256"

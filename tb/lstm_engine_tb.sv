@@ -95,6 +95,7 @@ module lstm_engine_tb;
   real         period_ns = 0.833;
   string       test = "workload";
   int unsigned seed = 1;
+  string       cases = "tests/cases";
 
   // script tables
   logic [63:0] script [SCRIPT_DEPTH];
@@ -216,6 +217,14 @@ module lstm_engine_tb;
   task automatic tick();
     @(negedge clk);
   endtask
+
+  // A missing file would leave the script empty, which reads as a run that ends at once.
+  function automatic void require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) $fatal(1, "%s not found", path);
+    $fclose(handle);
+  endfunction
 
   // script scan
 
@@ -900,11 +909,14 @@ module lstm_engine_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    $display("run %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);
+    void'($value$plusargs("cases=%s", cases));
+    $display("run %s, seed %0d, clock period %0.3f ns, cases in %s", test, seed, period_ns, cases);
 
-    path = $sformatf("tests/cases/%s/script.hex", test);
+    path = $sformatf("%s/%s/script.hex", cases, test);
+    require_file(path);
     $readmemh(path, script);
-    path = $sformatf("tests/cases/%s/expected.hex", test);
+    path = $sformatf("%s/%s/expected.hex", cases, test);
+    require_file(path);
     $readmemh(path, expected);
     scan_script();
 

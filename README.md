@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of releases 1.0.1 and 1.1, runs/signoff_5.rst and runs/signoff_6.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is signed off at both levels from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic), made by twelve cells in free sites of the routed tile (runs/tile_eco_1.rst). The tile's abstract is release 1.0.1's byte for byte and the top's own layout is unchanged. Both levels' ECO configurations gave SIGNOFF PASS and `--release` PASS (29 and 31 checks), and every project script passed on the ECO'd design. The same build rebuilt release 1.0.1 byte for byte (`make compare-builds`), which stays signed off from runs/signoff_5.rst with its RTL frozen at commit e973d7b.
+**Status: release 1.1 is signed off at both levels from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic), made as an ECO of twelve cells on the routed tile of release 1.0.1 (runs/tile_eco_1.rst). From release 1.2 on, that change is in the RTL, model and testbench, and `make signoff` builds the design from RTL as a new implementation with power and area recovered; release 1.2 is not yet built or signed off, so the figures below are release 1.1's.
 
 ## Targets and measured results
 
@@ -42,11 +42,11 @@ Release 1.1 figures come from runs/signoff_6.rst, the clean build of commit 2c2d
 
 ## Releases
 
-A release is named by its commit, and no tag is kept in the repository. Each release's build and changes are described in runs/releases.rst.
+A release is named by its commit, and no tag is kept in the repository. Each release's build and changes are described in runs/releases.rst. A release is rebuilt by `make signoff` in a checkout of its commit with an empty build folder.
 
 - 1.0: commit 15d1667, one clean `make signoff` from 17523c7 (runs/signoff_3.rst), SIGNOFF PASS and `--release` PASS at both levels.
 - 1.0.1: commit e2f7741 for the flow, 77517e6 for the hand-off, one clean `make signoff` of e2f7741 (runs/signoff_5.rst), with the same verdicts. It corrects the hand-off of 1.0 with the design frozen.
-- 1.1: commit 2c2d256, symmetric h as an ECO on the routed tile of 1.0.1, with tile views from flat timing in the top's sign-off, bump pads that can be drawn and an early-delay Liberty. One clean `make signoff` of 2c2d256 (runs/signoff_6.rst), SIGNOFF PASS and `--release` PASS at both levels; hand-off written on that build.
+- 1.1: commit 2c2d256, symmetric h as an ECO on the routed tile of 1.0.1, with tile views from flat timing in the top's sign-off, bump pads that can be drawn and an early-delay Liberty. One clean `make signoff` of 2c2d256 (runs/signoff_6.rst), SIGNOFF PASS and `--release` PASS at both levels; its `make signoff` builds 1.0.1 and then the ECO in build/eco, and `make eco-run ECO_TARGETS=handoff` writes its hand-off.
 
 ## Open
 
@@ -60,8 +60,8 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 
 ## Use
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME` and the tools listed in doc/build.rst, which describes every make target. `make signoff` rebuilds release 1.0.1 from a clean build folder, makes the ECO of release 1.1 in the patched copy build/eco and signs it off with the project's scripts (hours, outside CI). `make eco-run ECO_TARGETS=handoff` then writes the hand-off views of release 1.1 to build/eco/build/handoff.
+The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME` and the tools listed in doc/build.rst, which describes every make target. `make signoff` builds both levels from RTL in a clean build folder and signs them off with the project's scripts (hours, outside CI). `make handoff` then writes the hand-off views to build/handoff.
 
-CI checks the model, both levels' RTL with bench, coverage and mutants, the patched tile's bench and mutants, the tile flow through placement and the early sign-off runs, and leaves the ECO, the layouts and every gate-level and layout check to `make signoff`. Its test command is:
+CI checks the model, both levels' RTL with bench, coverage and mutants, the bench against release 1.0.1's h, the tile flow through placement and the early sign-off runs, and leaves the layouts and every gate-level and layout check to `make signoff`. Its test command is:
 
     make ci
