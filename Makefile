@@ -6,6 +6,7 @@ include scripts/handoff.mk
 include scripts/tile_views.mk
 include scripts/picture.mk
 include scripts/keepout.mk
+include scripts/pin_table.mk
 include sim/gate/gate.mk
 
 # continuous integration
@@ -56,7 +57,7 @@ bench-symmetric-fault:
 	  echo "$$case: fails on release 1.0.1's RTL, $$(grep -c '^error' $(SYMMETRIC_FAULT)/$$case.log) errors, first $$failure"; \
 	done
 
-ci: model-selftest compare-builds-fault bench-symmetric-fault ci-function ci-flow ci-early
+ci: model-selftest compare-builds-fault bench-symmetric-fault pin-table-fault ci-function ci-flow ci-early
 
 # sign-off
 # A whole rebuild from a clean build folder to GDS, the top's ECO round included, then the sign-off
