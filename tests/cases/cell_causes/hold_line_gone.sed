@@ -1,0 +1,2 @@
+# log 5_2_grt.log
+/RSZ-0032\] Inserted [0-9]* hold buffers/d
