@@ -558,3 +558,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 4,337 (tile)
      - signoff_6.rst
+   * - cell_causes_1
+     - both
+     - cells added after synthesis by cause and the hold buffers' causes, on the build of signoff_6 (read-only): top 45,816 to 62,257 cells with 11,656 hold buffers (5,557 at scan inputs, 4,506 at SRAM inputs, 1,101 behind input ports), tile 31,768 to 33,739 with 1,496; 44% of the top's scan hops cross clock gates and carry 97% of the SI buffers; chains grouped by gate and the flow's extra 15 ps removed would leave about 3,200 at the top (estimate)
+     -
+     -
+     -
+     -
+     -
+     - 9,124 (top), 4,337 (tile)
+     - cell_causes_1.rst

@@ -248,6 +248,8 @@ def main():
          count("flow", arguments.margin, lambda name, i: sram_gain.get(i, 0.0))),
         (f"mode flow, input port registers {port_shift:.0f} ps earlier",
          count("flow", arguments.margin, lambda name, i: port_gain.get(i, 0.0))),
+        ("mode func, scan SI left out",
+         sum(needed(timing["func"][i], arguments.margin) for name in order if name != "scan SI" for i in classes[name])),
         ("mode func, SRAM and port register clocks as above, scan SI left out",
          sum(needed(timing["func"][i], arguments.margin, sram_gain.get(i, 0.0) + port_gain.get(i, 0.0))
              for name in order if name != "scan SI" for i in classes[name])),
