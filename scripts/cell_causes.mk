@@ -68,3 +68,30 @@ cell-causes-fault:
 	  grep -E -- "$$expected" $$copy/result.txt; \
 	done; \
 	echo "cell_causes failed on every wrong log, as it must"
+
+# Hold timing at FF behind every hold buffer tree of the final databases, in the flow's constraint
+# mode and in sign-off's func mode, and the causes by endpoint class. It reads the lists of make
+# cell-causes.
+HOLD_CAUSES_THREADS ?= 3
+HOLD_CAUSES_TILE_VIEWS ?= $(CELL_CAUSES_TILE)/views
+.PHONY: hold-causes
+
+# $(1) level, $(2) final database folder, $(3) hold margin of the level's settings
+define hold_causes_level
+for mode in flow func; do \
+  FLOW_LEVEL=$(1) FLOW_CORNER=SS SIGNOFF_MODE=$$mode FLOW_TILE_VIEWS=$(HOLD_CAUSES_TILE_VIEWS) \
+  CELL_DB=$(2)/6_final.odb CELL_SPEF=$(2)/6_final_fast.spef CELL_SPEF_SLOW=$(2)/6_final_slow.spef \
+  HOLD_LIST=$(CELL_CAUSES)/lists/$(1)_hold.txt HOLD_TIMING=$(CELL_CAUSES)/$(1)_hold_timing_$$mode.txt \
+    openroad -no_init -no_splash -threads $(HOLD_CAUSES_THREADS) -exit scripts/hold_timing.tcl \
+    > $(CELL_CAUSES)/$(1)_hold_timing_$$mode.log 2>&1 || { tail -20 $(CELL_CAUSES)/$(1)_hold_timing_$$mode.log; exit 1; }; \
+done; \
+$(CELL_CAUSES_PYTHON) scripts/hold_causes.py --level $(1) --margin $(3) --hold $(CELL_CAUSES)/lists/$(1)_hold.txt \
+  --flow $(CELL_CAUSES)/$(1)_hold_timing_flow.txt --func $(CELL_CAUSES)/$(1)_hold_timing_func.txt \
+  > $(CELL_CAUSES)/$(1)_hold_causes.txt || { cat $(CELL_CAUSES)/$(1)_hold_causes.txt; exit 1; }; \
+tail -12 $(CELL_CAUSES)/$(1)_hold_causes.txt
+endef
+
+hold-causes:
+	@test -s $(CELL_CAUSES)/lists/lstm_engine_hold.txt || { echo "$(CELL_CAUSES)/lists is empty, run make cell-causes first"; exit 1; }
+	@$(call hold_causes_level,lstm_engine,$(CELL_CAUSES_ENGINE),$(shell sed -n 's/^set hold_margin //p' flow/lstm_engine/settings.tcl))
+	@$(call hold_causes_level,lstm_tile,$(or $(CELL_CAUSES_TILE_ECO),$(CELL_CAUSES_TILE)),$(shell sed -n 's/^set hold_margin //p' flow/lstm_tile/settings.tcl))

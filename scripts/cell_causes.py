@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Cells added after synthesis, by cause, from the flow's own log lines, checked stage by stage
-against the instance lists of the stage databases (scripts/stage_cells.tcl); hold buffers of the
-final database by the pins that they feed (scripts/hold_buffers.tcl)."""
-
 import argparse
 import collections
 import math
@@ -96,7 +92,7 @@ class Failure(Exception):
 
 
 def read_list(path):
-    """Instances of one stage database: name -> (master, type), and the filler count."""
+    # instances of one stage database: name -> (master, type), and the filler count
     if not os.path.isfile(path):
         raise Failure(f"instance list {path} is missing")
     cells = {}
@@ -114,7 +110,7 @@ def read_list(path):
 
 
 def counted(cells):
-    """placed cells as the flow's stage reports count them: no taps, fillers or macros"""
+    # placed cells as the flow's stage reports count them: no taps, fillers or macros
     return sum(1 for master, kind in cells.values() if kind not in ("BLOCK", "CORE_WELLTAP", "CORE_SPACER")
                and not kind.startswith("ENDCAP"))
 
@@ -169,7 +165,7 @@ def read_lines(paths):
 
 
 def stage_plan(level, build, eco):
-    """(stage, database list, log files, part of the log) in flow order"""
+    # (stage, database list, log files, part of the log) in flow order
     logs = os.path.join(build, "logs")
     plan = [("2_floorplan", "2_floorplan", [f"{logs}/2_floorplan.log"], None),
             ("3_pdn", "3_pdn", [f"{logs}/3_pdn.log"], None),
@@ -193,7 +189,7 @@ def stage_plan(level, build, eco):
 
 
 def account(level, build, eco, lists):
-    """the causes of one level, stage by stage, checked against the databases"""
+    # the causes of one level, stage by stage, checked against the databases
     floorplan_log = read_lines([os.path.join(build, "logs", "2_floorplan.log")])
     synth = None
     for line in floorplan_log:
@@ -326,8 +322,7 @@ def sink_class(sink):
 
 
 def hold_classes(path):
-    """buffers and trees by the class of the pins that each tree feeds; a tree that feeds logic
-    is put with the registers, macros or ports that the logic reaches"""
+    # A tree that feeds logic is put with the registers, macros or ports that the logic reaches.
     if not os.path.isfile(path):
         raise Failure(f"hold buffer list {path} is missing")
     classes = collections.Counter()

@@ -1,5 +1,4 @@
-# Hold buffers of a routed database by the pins that they feed, and the scan chains with the clock
-# gate of every flop. Connectivity only, so no parasitics are read.
+# connectivity only, so no parasitics are read
 read_db $::env(CELL_DB)
 
 set block [ord::get_db_block]

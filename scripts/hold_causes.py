@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Causes of a level's hold buffers at FF: the pins that each buffer tree feeds, the slack there
-with and without the tree, the clock arrival at the capturing and launching registers, the scan
-chains' neighbours by clock gate, and what each fix at the cause would leave.
-
-Reads the hold buffer list of scripts/hold_buffers.tcl and the timing of scripts/hold_timing.tcl
-in the flow's constraint mode and in sign-off's func mode."""
-
 import argparse
 import collections
 import math
@@ -85,7 +78,7 @@ def read_timing(path):
 
 
 def tree_timing(tree, rows):
-    """worst pin the tree feeds: slack with the tree, the tree's delay, and the worst path's clocks"""
+    # worst pin the tree feeds: slack with the tree, the tree's delay, and the worst path's clocks
     sinks = [row for row in rows if row["role"] == "sink"]
     if not sinks:
         return None
@@ -104,7 +97,7 @@ def tree_timing(tree, rows):
 
 
 def needed(item, target, gain=0.0):
-    """buffers that a tree would need for the target slack, at its own buffers' mean delay"""
+    # buffers that a tree would need for the target slack, at its own buffers' mean delay
     without = item["without"] + gain
     if math.isnan(without):
         return item["size"]
@@ -152,7 +145,7 @@ def main():
                    f"{quantile([i['capture'] for i in items], .5):.1f} | {quantile([i['launch'] for i in items], .5):.1f} | "
                    f"{quantile([i['setup'] for i in func], 0):.1f}")
 
-    # SRAMs: clock pin against the launching registers of the paths into them
+    # SRAM clock pins against their launching registers
     out.append("")
     out.append("SRAM | clock pin | launch p50 | buffers | without flow p50 | without func p50 | setup at SS min")
     srams = collections.defaultdict(list)
@@ -179,7 +172,7 @@ def main():
                    f"{quantile([i['without'] for i in items], .5):.1f} | {quantile([i['without'] for i in func], .5):.1f} | "
                    f"{quantile([i['setup'] for i in func], 0):.1f}")
 
-    # input ports: the registers behind them against the mean arrival
+    # registers behind the input ports
     out.append("")
     out.append("port | buffers | trees | capture p50 | without flow p50 | without func p50 | setup at SS min")
     ports = collections.defaultdict(list)
@@ -192,7 +185,7 @@ def main():
                    f"{quantile([i['without'] for i in items], .5):.1f} | {quantile([i['without'] for i in func], .5):.1f} | "
                    f"{quantile([i['setup'] for i in func], 0):.1f}")
 
-    # scan chains: neighbours in the same clock-gate group or not
+    # scan neighbours by clock gate
     successor = {flop[3]: name for name, flop in flops.items()}
     heads = [name for name, flop in flops.items() if flop[3] not in flops]
     hops = changes = grouped = 0
@@ -223,7 +216,8 @@ def main():
     between_rate = other["buffers"] / max(1, changes)
     scan_after = round(within_rate * (hops - grouped) + between_rate * grouped)
 
-    # estimates: buffers by the model at each target, scaled to the count the flow inserted
+    # The model's count at each target is scaled by the flow's own count over the model's at the
+    # flow's settings, because the flow repaired on placement estimates.
     def count(mode, target, gain=lambda name, index: 0.0):
         return sum(needed(timing[mode][i], target, gain(name, i)) for name in order for i in classes[name])
 

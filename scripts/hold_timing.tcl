@@ -1,7 +1,4 @@
-# Hold timing at FF of the pins behind every hold buffer tree that hold_buffers.tcl listed: slack
-# with the buffers, the buffers' own delay, the clock arrival at the capturing and launching
-# registers of the worst path, and setup slack at SS at the same pins. The database is read as
-# written and never saved.
+# The database is read as written and never saved.
 source flow/scripts/session.tcl
 
 read_db $::env(CELL_DB)
