@@ -7,7 +7,7 @@ This record counts the added cells of both levels by cause and traces the hold b
 
 Everything below was read from the build of runs/signoff_6.rst (commit 2c2d256), read-only, and nothing was rebuilt.
 The top is release 1.0.1's top, which release 1.1 keeps, and the tile is release 1.1's ECO'd tile (build/eco), whose stages before the ECO are those of release 1.0.1's tile.
-The scripts ran at commit 16bd9c8, at one thread for the counts and at three for the timing sessions, beside a place-and-route run.
+The scripts of commit f0c096f ran with ``make cell-causes cell-causes-fault hold-causes`` (scripts/cell_causes.mk), at one thread for the counts and at three for the timing sessions, beside a place-and-route run.
 
 Counting
 --------
@@ -120,7 +120,7 @@ The SRAMs have no write mask pin, so that group is empty.
 Timing at the endpoints
 -----------------------
 
-scripts/hold_timing.tcl read each final database with its extracted SPEF at FF (and at SS for setup) under the flow's constraints in mode ``flow`` and in sign-off's mode ``func``, and gave for the pins behind each tree the hold slack with the tree, the tree's own delay, the worst path's launching and capturing clock arrival, and setup slack at SS.
+``make hold-causes`` ran scripts/hold_timing.tcl, which read each final database with its extracted SPEF at FF (and at SS for setup) under the flow's constraints in mode ``flow`` and in sign-off's mode ``func``, and gave for the pins behind each tree the hold slack with the tree, the tree's own delay, the worst path's launching and capturing clock arrival, and setup slack at SS.
 scripts/hold_causes.py made the tables below (build/cell_causes/lstm_engine_hold_causes.txt and lstm_tile_hold_causes.txt).
 The slack without a tree is its slack less the tree's delay, which leaves out the load that the buffers take off the driver and is an estimate.
 The mode ``flow`` at the final stage carries the extra 15 ps of hold uncertainty at the banks' and embedding input's clock pins, as the tree and global-route stages had it, and mode ``func`` is the same timing without it.
@@ -174,7 +174,7 @@ Setup at SS is the worst at the class's pins in mode ``func`` and includes the h
 Scan chains
 -----------
 
-Every chain is stitched by location alone (flow/scripts/global_place.tcl), so neighbours sit close together (2.5 um apart at the median) but often behind different clock gates.
+Every chain is stitched by location alone (flow/scripts/global_place.tcl), so neighbours sit close together (2.5 um apart at the median of the buffered hops, within 8 um at the 90th percentile) but often behind different clock gates.
 The gate of a flip-flop is the clock gate found by walking its clock net back through buffers and inverters, or the clock port for the ungated flip-flops.
 
 .. table:: Scan neighbours by clock gate (hops from one scan flip-flop to the next)
@@ -191,7 +191,7 @@ The gate of a flip-flop is the clock gate found by walking its clock net back th
    ==============================================  ==================  ================
 
 At the buffered hops between groups, the capturing flip-flop's clock arrives 2.1 ps after the launching one's at the median and 16.1 ps after it at the 90th percentile, against 0.4 and 10.0 ps at the buffered hops within a group.
-One hop in 55 within a group needs a buffer, and six in seven between groups, so 97% of the SI buffers sit on hops between groups.
+One hop in 60 within a group has a hold buffer, against more than half of the hops between groups (0.86 buffers a hop), so 97% of the SI buffers sit on hops between groups.
 The 16 lockup latches need no hold buffer.
 The grouped count keeps each chain's flip-flops and takes its gate groups one after another in the order of their centroid along the present chain, and the wire length is that order's.
 
@@ -199,7 +199,7 @@ Causes
 ------
 
 The scan chains cause most of the buffers at both levels.
-The stitching follows location and not clock, so 44% of the top's hops and 54% of the tile's cross from one clock gate to another, and the skew across a gate is enough to need a buffer at six hops in seven.
+The stitching follows location and not clock, so 44% of the top's hops and 54% of the tile's cross from one clock gate to another, and the skew across a gate is enough to need a buffer at more than half of those hops.
 
 The flow's extra 15 ps at the banks' clock pins and at the embedding input's registers causes most of the buffers at the SRAMs' write data and at ``emb_tdata``.
 In mode ``func`` the write data would have 15.6 ps without any buffer at the median, against 1.8 ps in mode ``flow``.
