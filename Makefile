@@ -7,6 +7,7 @@ include scripts/tile_views.mk
 include scripts/picture.mk
 include scripts/keepout.mk
 include scripts/pin_table.mk
+include scripts/cell_causes.mk
 include sim/gate/gate.mk
 
 # continuous integration

@@ -1,8 +1,8 @@
 CELL_CAUSES = build/cell_causes
 CELL_CAUSES_ENGINE ?= build/lstm_engine
 CELL_CAUSES_TILE ?= build/lstm_tile
-# the tile's ECO round, when the copy build of flow/eco.mk holds one
-CELL_CAUSES_TILE_ECO ?= $(if $(wildcard $(ECO)/build/lstm_tile/5_4_eco.odb),$(ECO)/build/lstm_tile)
+# a tile build folder with an ECO round of its own (release 1.1's was build/eco/build/lstm_tile)
+CELL_CAUSES_TILE_ECO ?=
 CELL_CAUSES_STAGES = 2_floorplan 3_pdn 3_scan 4_global 4_place 5_1_cts_tree 5_1_cts 5_2_grt 5_3_route 5_4_eco 6_final
 CELL_CAUSES_CASES = tests/cases/cell_causes
 CELL_CAUSES_PYTHON = $(or $(PYTHON_EXE),python3)
