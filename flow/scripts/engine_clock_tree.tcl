@@ -243,13 +243,12 @@ for {set round 0} {$round < 40} {incr round} {
 }
 
 # Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed from the same parent net and
-# placed beside that leaf buffer, so that the SRAM is clocked with the registers about it and hold
-# at its inputs needs little more than the macro's own hold time. Hung on the leaf itself, the
-# 25 fF pin and its wire made the leaf and the SRAM late. Placed at the SRAM's clock pin, the copy
-# hung a long branch on the parent net: on a placement from the tile's tree-stage views two state
-# banks were clocked 110 and 160 ps after the leaves of their feeders at SS (u_bank_5 646.4 ps,
-# u_bank_7 686.7 ps), and hold repair stopped at -51 ps on u_bank_7's write data. A gated leaf
-# would stop the SRAM with the register's enable and is never used.
+# placed beside that leaf buffer, so that the SRAM is clocked near the registers about it. Hung on
+# the leaf itself, the 25 fF pin and its wire made the leaf and the SRAM late. Placed at the SRAM's
+# clock pin, the copy hung a long branch on the parent net: on a placement from the tile's
+# tree-stage views two state banks were clocked 110 and 160 ps after the leaves of their feeders at
+# SS (u_bank_5 646.4 ps, u_bank_7 686.7 ps), and hold repair stopped at -51 ps on u_bank_7's write
+# data. A gated leaf would stop the SRAM with the register's enable and is never used.
 set srams {}
 proc ungated {net} {
     for {set hops 0} {$hops < 50} {incr hops} {
@@ -342,6 +341,49 @@ foreach inst [$block getInsts] {
     prune_clock_net $old
 }
 estimate_parasitics -placement
+
+# Every SRAM input must hold 50 ps after the clock, and the copies above clocked the SRAMs up to
+# 85 ps after the mean register arrival at SS, so release 1.1 put 4,506 hold buffers at their
+# inputs (runs/cell_causes_1.rst). Each copy is therefore fed from further up the register tree, one
+# level at a time, while that brings its SRAM's clock pin closer to an aim ahead of the mean without
+# passing it by more than the tolerance. The aim lies inside the early registers' own aim below, so
+# no SRAM becomes the earliest sink.
+sta::worst_slack_cmd max
+set sram_aim [expr {[tcl::mathop::+ {*}[register_arrivals]] / [llength [register_arrivals]] - $clock_sram_advance}]
+for {set index 0} {$index < [llength $srams]} {incr index} {
+    set name [lindex $srams $index]
+    set copy [$block findInst clock_sram_$index]
+    set clock_pin [sta::find_pin $name/$clock_macro_pin]
+    set arrival [arrival_ps $clock_pin]
+    set start $arrival
+    set levels 0
+    while {1} {
+        set input [[$copy findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {[$upper getName] eq [[[$block findBTerm clk] getNet] getName]} {
+            break
+        }
+        [$copy findITerm A] disconnect
+        [$copy findITerm A] connect $upper
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set moved [arrival_ps $clock_pin]
+        if {$moved < $sram_aim - $clock_sram_tolerance || abs($moved - $sram_aim) >= abs($arrival - $sram_aim)} {
+            [$copy findITerm A] disconnect
+            [$copy findITerm A] connect $input
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            break
+        }
+        set arrival $moved
+        incr levels
+    }
+    puts [format "%s: clock %.1f ps, aim %.1f ps, %d levels up, %.1f ps" $name $start $sram_aim $levels $arrival]
+}
 
 set srams {}
 sta::worst_slack_cmd max

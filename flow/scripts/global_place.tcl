@@ -43,6 +43,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 
+    # Neighbours behind different clock gates are clocked apart, and in release 1.1 97% of the hold
+    # buffers on scan inputs sat on such steps (runs/cell_causes_1.rst). The flip-flops of one
+    # gate therefore follow one another, the gates in the order in which the snake first reaches
+    # them.
+    set gates {}
+    foreach member $ordered {
+        dict lappend gates [[[[lindex $member 2] findITerm CLK] getNet] getName] $member
+    }
+    set ordered [concat {*}[dict values $gates]]
+
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$level eq "lstm_engine"} {
         set tile [$block findInst "u_tile_[expr {$chain / 2}]"]
@@ -85,7 +95,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $buffer setLocation [[$port getBBox] xMin] [[$block getCoreArea] yMin]
         $buffer setPlacementStatus PLACED
     }
-    puts $report "chain $chain flops [llength $ordered] columns $columns"
+    puts $report "chain $chain flops [llength $ordered] columns $columns clock gates [dict size $gates]"
 }
 close $report
 
