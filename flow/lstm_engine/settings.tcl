@@ -71,13 +71,17 @@ set port_buffer BUFx2_ASAP7_75t_L
 set buffer_outputs 1
 
 # clock tree
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_buffers {BUFx12_ASAP7_75t_SL}
+# The tree's buffers took 23% of release 1.1's full-load power (runs/power_split_1.rst): 612 of the
+# top's were BUFx16f and 711 BUFx12. Leaves on a BUFx4f and levels of BUFx8 took 20% less
+# clock-tree power on release 1.1's placement, with the same insertion delay and fewer hold
+# buffers (runs/clock_power_1.rst).
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer M6
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_port_window 10.0
-set clock_tree_options {}
+set clock_tree_options {-sink_clustering_buffer BUFx4f_ASAP7_75t_SL -tree_buf BUFx8_ASAP7_75t_SL}
 # The tiles are clocked by a trunk of repeaters about 195 um apart from the clock port, then a
 # balanced binary tree to their pins on a double-width, double-spacing rule, 12 um south of them.
 set clock_trunk_macros {lstm_tile}

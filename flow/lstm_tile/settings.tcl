@@ -36,13 +36,16 @@ set setup_margin 10.0
 set slew_margin 0
 
 # clock tree
+# The tree's buffers took 23% of release 1.1's full-load power (runs/power_split_1.rst), every one
+# of them a BUFx12. Leaves of up to 30 registers on a BUFx4f and levels of BUFx8 took 13% less
+# clock-tree power on release 1.1's placement with the same register spread (runs/clock_power_1.rst).
 set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_buffers {BUFx12_ASAP7_75t_SL}
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer M5
-set clock_cluster_size 20
-set clock_cluster_diameter 20
+set clock_cluster_size 30
+set clock_cluster_diameter 30
 set clock_port_window 10.0
-set clock_tree_options {}
+set clock_tree_options {-sink_clustering_buffer BUFx4f_ASAP7_75t_SL -tree_buf BUFx8_ASAP7_75t_SL}
 set clock_detached_macros {}
 set clock_macro_pin clk
 # the clock gate fed straight from the clock port drives a tree of its own
