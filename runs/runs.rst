@@ -558,3 +558,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 4,337 (tile)
      - signoff_6.rst
+   * - power_split_1
+     - both
+     - standard-cell power of release 1.1 (build of signoff_6) split by level, unit and class at TT, classes within 0.0074 mW of power_ratio at every load: clock network 37.9% of full load (tree cells 25.6 mW, register clock pins 15.7 mW), 49.0% of partial, 90.4% of idle; lane array 62.0% of full load; hold buffers 2.3%, broadcast trees 3.0%
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_split_1.rst
