@@ -2,6 +2,7 @@
 
 include flow/Makefile.inc
 include scripts/measure.mk
+include scripts/power_split.mk
 include scripts/handoff.mk
 include scripts/tile_views.mk
 include scripts/picture.mk
