@@ -3,6 +3,8 @@ CELL_CAUSES_ENGINE ?= build/lstm_engine
 CELL_CAUSES_TILE ?= build/lstm_tile
 # a tile build folder with an ECO round of its own (release 1.1's was build/eco/build/lstm_tile)
 CELL_CAUSES_TILE_ECO ?=
+# release 1.2 logs at most half of release 1.1's 11,656 hold buffers at the top (runs/cell_causes_1.rst)
+CELL_CAUSES_HOLD_LIMITS ?= lstm_engine:5828
 CELL_CAUSES_STAGES = 2_floorplan 3_pdn 3_scan 4_global 4_place 5_1_cts_tree 5_1_cts 5_2_grt 5_3_route 5_4_eco 6_final
 CELL_CAUSES_CASES = tests/cases/cell_causes
 CELL_CAUSES_PYTHON = $(or $(PYTHON_EXE),python3)
@@ -34,7 +36,8 @@ cell-causes:
 	  $(CELL_CAUSES_RUN) scripts/hold_buffers.tcl > $(CELL_CAUSES)/lists/lstm_tile_hold.log 2>&1 \
 	  || { cat $(CELL_CAUSES)/lists/lstm_tile_hold.log; exit 1; }
 	@$(CELL_CAUSES_PYTHON) scripts/cell_causes.py --lists $(CELL_CAUSES)/lists --out $(CELL_CAUSES)/report.txt \
-	  --level lstm_engine:$(CELL_CAUSES_ENGINE) --level lstm_tile:$(CELL_CAUSES_TILE):$(CELL_CAUSES_TILE_ECO)
+	  --level lstm_engine:$(CELL_CAUSES_ENGINE) --level lstm_tile:$(CELL_CAUSES_TILE):$(CELL_CAUSES_TILE_ECO) \
+	  $(addprefix --hold-limit ,$(CELL_CAUSES_HOLD_LIMITS))
 
 # Each case edits one log of the top, named on the first line of its sed script, in a copy of the
 # top's logs beside links to its databases and reports, and the script must fail with the line of

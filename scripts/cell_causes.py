@@ -366,7 +366,10 @@ def main():
                         help="name:build[:eco build], the stage databases listed under --lists")
     parser.add_argument("--lists", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--hold-limit", action="append", default=[],
+                        help="name:count, the most hold buffers that the level's flow may log")
     arguments = parser.parse_args()
+    hold_limits = {name: int(count) for name, count in (limit.split(":") for limit in arguments.hold_limit)}
 
     report = []
     status = 0
@@ -386,6 +389,12 @@ def main():
         if hold_logged != total:
             print(f"FAIL {level}: {hold_logged} hold buffers logged, {total} in the final database")
             status = 1
+        if level in hold_limits:
+            verdict = "PASS" if hold_logged <= hold_limits[level] else "FAIL"
+            print(f"{verdict} {level}: {hold_logged} hold buffers logged, limit {hold_limits[level]}")
+            report.append(f"{verdict} hold_limit {hold_logged} of {hold_limits[level]}")
+            if verdict == "FAIL":
+                status = 1
         report.append(f"level {level}")
         report.append(f"synthesized {synth}")
         for stage, count, causes in rows:

@@ -3,6 +3,8 @@ set vcds $::env(MEASURE_VCD)
 set scope $::env(MEASURE_SCOPE)
 set full_report $::env(MEASURE_FULL_REPORT)
 set limits {idle 15.0 partial 40.0}
+# release 1.2's full load, against release 1.1's 110.9 mW (runs/signoff_6.rst)
+set full_load_limit 102.0
 set minimum_annotated 95.0
 set extra_inputs $vcds
 if {$case ne "workload"} {
@@ -25,7 +27,8 @@ note [format "standard-cell power %.4f mW (internal %.4f, switching %.4f, leakag
     $standard $internal $switching $leakage [expr {1e3 * [lindex $power 19]}]]
 
 if {$case eq "workload"} {
-    result [expr {$standard > 0.0}] full_load "[format %.4f $standard] mW"
+    result [expr {$standard > 0.0 && $standard <= $full_load_limit}] full_load \
+        "[format %.4f $standard] mW, limit $full_load_limit mW"
     finish power_$case "full load [format %.4f $standard] mW$caveat"
 }
 

@@ -4,6 +4,11 @@ set scope $::env(MEASURE_SCOPE)
 set ratio_report $::env(POWER_SPLIT_RATIO)
 set minimum_annotated 95.0
 set tolerance 0.1
+# the eight tiles at full load may not take more than in release 1.1 (runs/power_split_1.rst)
+set tiles_full_load_limit 87.2137
+if {[info exists ::env(POWER_SPLIT_TILES_LIMIT)]} {
+    set tiles_full_load_limit $::env(POWER_SPLIT_TILES_LIMIT)
+}
 set extra_inputs [concat $vcds [list $ratio_report]]
 source scripts/flat_session.tcl
 
@@ -607,6 +612,10 @@ result [expr {abs($whole - $standard) <= $tolerance}] session_total \
     "classes sum to [format %.4f $whole] mW, the session's standard-cell power is [format %.4f $standard] mW, tolerance $tolerance mW"
 result [expr {abs($whole - $reference) <= $tolerance}] reference_total \
     "classes sum to [format %.4f $whole] mW, power_ratio reports [format %.4f $reference] mW, tolerance $tolerance mW"
+if {$case eq "workload"} {
+    result [expr {[total_of $tiles] <= $tiles_full_load_limit}] tiles_full_load \
+        "eight tiles [format %.4f [total_of $tiles]] mW at full load, limit $tiles_full_load_limit mW"
+}
 
 set hold [total_of [dict get $by_class hold_buffers]]
 set broadcast_total 0.0

@@ -39,3 +39,8 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# the top's own placed and routed cells of release 1.2, against 62,257 in release 1.1 (runs/signoff_6.rst)
+[[goal]]
+figure = "placed_cells"
+max = 55000

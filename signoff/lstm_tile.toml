@@ -45,3 +45,8 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# the tile's placed cells of release 1.2 stay at or under release 1.1's 33,739 (runs/signoff_6.rst)
+[[goal]]
+figure = "placed_cells"
+max = 33739
