@@ -578,3 +578,23 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      -
      -
      - power_split_1.rst
+   * - hold_fix_1
+     - both
+     - tree stage and global route on release 1.1's placement: SRAM clocks fed from further up the register tree to 28 ps ahead of the mean arrival, chains ordered by clock leaf, 2,777 and 597 hold buffers at the top (release 1.1: 10,908 and 748), 53,989 cells; the 1.2 tile with chains stitched by clock gate 247 and 24 hold buffers
+     - 0.0 (top, flow's constraints)
+     - 0.0
+     - +4.7 (top)
+     - 0
+     - not run
+     - 8,522 (top)
+     - hold_fix_1.rst
+   * - clock_power_1
+     - both
+     - tree stage with smaller clock buffers on release 1.1's placement: BUFx4f leaves and BUFx8 levels took 13% (tile, clusters of 30) and 20% (top) off a probe's tree power with the register spread kept
+     - +5.9 (tile)
+     -
+     -
+     - not run
+     - not run
+     -
+     - clock_power_1.rst
