@@ -64,15 +64,16 @@ ci: model-selftest compare-builds-fault bench-symmetric-fault pin-table-fault ci
 # sign-off
 # A whole rebuild from a clean build folder to GDS, the top's ECO round included, then the sign-off
 # run of each level and the project's own scripts. It takes hours and runs outside CI. The tile runs
-# to its tree stage and writes views from it; the top's synthesis, floorplan, grid and placement then
-# run on those views beside the tile's routing, and the top goes on to its tree stage once the routed
-# tile's views are written. The tile's views from flat timing, its sign-off and its scan shift run
-# beside the top's later stages, and the gate-level activity, measurements and the top's scan shift
-# beside the top's sign-off. The top's detailed route and its ECO round's route run at 14 threads,
-# its other stages at 11. The top's GDS and timing reports are written once, after the ECO round.
-# The second make of each pair is given the first one's targets as old (-o), so that the two never
-# build the same file. Every part runs even when an earlier one fails, its wall time goes to
-# build/signoff_times.txt, and the target fails if any part did.
+# to its tree stage and writes views from it; the top's synthesis, floorplan, grid and placement
+# then run on those views beside the tile's routing, and the top goes on to its tree stage once the
+# routed tile's views are written. The tile's views from flat timing, its sign-off and its scan
+# shift run beside the top's later stages, and the gate-level activity, measurements and the top's
+# scan shift beside the top's sign-off, with the power split and the cells by cause. The top's
+# detailed route and its ECO round's route run at 14 threads, its other stages at 11. The top's GDS
+# and timing reports are written once, after the ECO round. The second make of each pair is given
+# the first one's targets as old (-o), so that the two never build the same file. Every part runs
+# even when an earlier one fails, its wall time goes to build/signoff_times.txt, and the target
+# fails if any part did.
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_TILE_THREADS ?= 14
 SIGNOFF_ENGINE_THREADS ?= 11
@@ -154,6 +155,8 @@ signoff-engine-side:
 	@status=0; \
 	$(call signoff_part,gate_activity,$(MAKE) --no-print-directory gate-activity GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
 	$(call signoff_part,measure,$(MAKE) --no-print-directory -k measure) || status=1; \
+	$(call signoff_part,power_split,$(MAKE) --no-print-directory power-split) || status=1; \
+	$(call signoff_part,cell_causes,$(MAKE) --no-print-directory cell-causes) || status=1; \
 	$(call signoff_part,scan_shift_engine,$(MAKE) --no-print-directory scan-shift-engine GATE_JOBS=$(SIGNOFF_JOBS)) || status=1; \
 	$(call signoff_part,reset_x,$(MAKE) --no-print-directory reset-x) || status=1; \
 	$(call signoff_part,layout_picture,$(MAKE) --no-print-directory layout-picture) || status=1; \

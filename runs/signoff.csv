@@ -4,18 +4,6 @@ lstm_engine,bench_idle_start_ns,178
 lstm_engine,bench_steady_end_ns,30129
 lstm_engine,bench_steady_start_ns,17052
 lstm_engine,bench_step_cycles,2240
-lstm_engine,cell_area_um2,9123.55
-lstm_engine,core_area_um2,146832
-lstm_engine,die_area_um2,153720
-lstm_engine,excepted_endpoints,0
-lstm_engine,exceptions,2
-lstm_engine,hold_slack_ns,0.002016
-lstm_engine,period_ns,0.833
-lstm_engine,power_mw,177.348
-lstm_engine,setup_slack_ns,0
-lstm_engine,synth_cells,45816
-lstm_engine,timed_endpoints,63110
-lstm_engine,wire_length_um,682805
 lstm_engine_eco,bench_idle_end_ns,6850
 lstm_engine_eco,bench_idle_start_ns,178
 lstm_engine_eco,bench_steady_end_ns,30129
@@ -38,18 +26,7 @@ lstm_tile,bench_idle_start_ns,178
 lstm_tile,bench_steady_end_ns,30129
 lstm_tile,bench_steady_start_ns,17052
 lstm_tile,bench_step_cycles,2240
-lstm_tile,cell_area_um2,4335.98
-lstm_tile,core_area_um2,6580.83
-lstm_tile,die_area_um2,6990
-lstm_tile,excepted_endpoints,0
-lstm_tile,exceptions,2
-lstm_tile,hold_slack_ns,0.004177
-lstm_tile,period_ns,0.833
-lstm_tile,power_mw,6.56579
-lstm_tile,setup_slack_ns,0.019764
-lstm_tile,synth_cells,31768
-lstm_tile,timed_endpoints,11460
-lstm_tile,wire_length_um,123808
+lstm_tile,synth_cells,31716
 lstm_tile_eco,bench_idle_end_ns,6850
 lstm_tile_eco,bench_idle_start_ns,178
 lstm_tile_eco,bench_steady_end_ns,30129
