@@ -5,6 +5,29 @@ if {![grt::have_routes]} {
     error "$build/5_2_grt.odb holds no global routes"
 }
 
+# The clock tree's rules, and the top's trunk rule, double the spacing on every layer. The router
+# tapers a clock net to the default rule at its pins, but a new session reads no taper from the
+# database and checks the pin stubs on M1 and M2 at the doubled spacing against the rails
+# (runs/router_markers_1.rst). The rules therefore keep the layer's own width and spacing below
+# the clock layers.
+set tech [ord::get_db_tech]
+set clock_level [[$tech findLayer $min_clock_layer] getRoutingLevel]
+set relaxed 0
+foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $clock_level} {
+            continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            $layer_rule setWidth [$layer getWidth]
+            $layer_rule setSpacing [$layer getSpacing]
+            incr relaxed
+        }
+    }
+}
+puts "route: $relaxed layer rules below $min_clock_layer set to the layer's width and spacing"
+
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $build/reports/5_3_route_drc.rpt -output_maze $build/logs/5_3_route_maze.log \
