@@ -558,3 +558,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 4,337 (tile)
      - signoff_6.rst
+   * - router_markers_1
+     - lstm_tile
+     - release 1.0.1's tile routed again from its global route with the clock nets' rules at the layers' own width and spacing below M4 (flow/scripts/detail_route.tcl), final stage; a new router session reads 0 markers (254 on release 1.0.1), and one added buffer routes in one session with unchanged nets fixed to 0 markers (DRT-1231 in the third iteration on release 1.0.1)
+     - +19.1
+     - 0.0
+     - +7.2
+     -
+     - 0
+     - 4,336
+     - router_markers_1.rst
