@@ -109,10 +109,10 @@ set clock_early_aim 32.0
 set clock_port_early_aim 28.0
 set clock_delay_buffers {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
 set clock_macro_pin clk
-# SRAM clock pins aim this far ahead of the mean register arrival at SS (inside the early aim
-# below), and may pass the aim by the tolerance
+# SRAM clock pins aim this far ahead of the mean register arrival at SS, and may pass the aim by the
+# tolerance, which together stay inside the early registers' aim below
 set clock_sram_advance 28.0
-set clock_sram_tolerance 6.0
+set clock_sram_tolerance 4.0
 # clock pin slew at SS that the tree and global-route stages repair to, for sign-off's 60 ps at TT
 set clock_slew_limit 55.0
 # electrical repair after the tree leaves the clock nets alone (repair_data_nets in lockup_clock.tcl)

@@ -46,6 +46,9 @@ set clock_cluster_size 30
 set clock_cluster_diameter 30
 set clock_port_window 10.0
 set clock_tree_options {-sink_clustering_buffer BUFx4f_ASAP7_75t_SL -tree_buf BUFx8_ASAP7_75t_SL}
+# A BUFx4f leaf on 30 registers gave 61.1 ps at two clock pins at TT, against sign-off's 60 ps, so
+# the tree and global-route stages repair clock pins to 55 ps at SS, as the top's do.
+set clock_slew_limit 55.0
 set clock_detached_macros {}
 set clock_macro_pin clk
 # the clock gate fed straight from the clock port drives a tree of its own

@@ -2,6 +2,7 @@ source flow/scripts/session.tcl
 source flow/scripts/mirror.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/fences.tcl
+source flow/scripts/lockup_clock.tcl
 
 read_db $build/4_place.odb
 source flow/scripts/scenes.tcl
@@ -173,7 +174,8 @@ for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
 }
 
-# setup and hold repair against the tree
+# clock pin slew, then setup and hold repair against the tree
+repair_clock_slew $clock_slew_limit -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \

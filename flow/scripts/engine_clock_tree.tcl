@@ -350,39 +350,57 @@ estimate_parasitics -placement
 # no SRAM becomes the earliest sink.
 sta::worst_slack_cmd max
 set sram_aim [expr {[tcl::mathop::+ {*}[register_arrivals]] / [llength [register_arrivals]] - $clock_sram_advance}]
-for {set index 0} {$index < [llength $srams]} {incr index} {
-    set name [lindex $srams $index]
-    set copy [$block findInst clock_sram_$index]
-    set clock_pin [sta::find_pin $name/$clock_macro_pin]
-    set arrival [arrival_ps $clock_pin]
-    set start $arrival
-    set levels 0
-    while {1} {
-        set input [[$copy findITerm A] getNet]
-        set driver [$input getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set upper [[[$driver getInst] findITerm A] getNet]
-        if {[$upper getName] eq [[[$block findBTerm clk] getNet] getName]} {
-            break
-        }
-        [$copy findITerm A] disconnect
-        [$copy findITerm A] connect $upper
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set moved [arrival_ps $clock_pin]
-        if {$moved < $sram_aim - $clock_sram_tolerance || abs($moved - $sram_aim) >= abs($arrival - $sram_aim)} {
+set sram_start {}
+set sram_levels {}
+foreach name $srams {
+    dict set sram_start $name [arrival_ps [sta::find_pin $name/$clock_macro_pin]]
+    dict set sram_levels $name 0
+}
+
+# A move adds a load higher up the tree and shifts the SRAMs already moved, so the SRAMs are taken
+# in passes until none moves.
+for {set pass 0} {$pass < 4} {incr pass} {
+    set moves 0
+    for {set index 0} {$index < [llength $srams]} {incr index} {
+        set name [lindex $srams $index]
+        set copy [$block findInst clock_sram_$index]
+        set clock_pin [sta::find_pin $name/$clock_macro_pin]
+        set arrival [arrival_ps $clock_pin]
+        while {1} {
+            set input [[$copy findITerm A] getNet]
+            set driver [$input getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {[$upper getName] eq [[[$block findBTerm clk] getNet] getName]} {
+                break
+            }
             [$copy findITerm A] disconnect
-            [$copy findITerm A] connect $input
+            [$copy findITerm A] connect $upper
             estimate_parasitics -placement
             sta::worst_slack_cmd max
-            break
+            set moved [arrival_ps $clock_pin]
+            if {$moved < $sram_aim - $clock_sram_tolerance || abs($moved - $sram_aim) >= abs($arrival - $sram_aim)} {
+                [$copy findITerm A] disconnect
+                [$copy findITerm A] connect $input
+                estimate_parasitics -placement
+                sta::worst_slack_cmd max
+                break
+            }
+            set arrival $moved
+            dict incr sram_levels $name
+            incr moves
         }
-        set arrival $moved
-        incr levels
     }
-    puts [format "%s: clock %.1f ps, aim %.1f ps, %d levels up, %.1f ps" $name $start $sram_aim $levels $arrival]
+    puts "sram pass $pass: $moves moves"
+    if {!$moves} {
+        break
+    }
+}
+foreach name $srams {
+    puts [format "%s: clock %.1f ps, aim %.1f ps, %d levels up, %.1f ps" $name [dict get $sram_start $name] $sram_aim \
+        [dict get $sram_levels $name] [arrival_ps [sta::find_pin $name/$clock_macro_pin]]]
 }
 
 set srams {}
