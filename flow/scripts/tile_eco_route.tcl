@@ -1,80 +1,31 @@
 source flow/scripts/session.tcl
-
-# One round of the ECO's detailed route, each in a session of its own: a second detailed_route in
-# one session read every marker twice and routed nothing new (runs/tile_eco_1.rst).
-set round $::env(ECO_ROUND)
-if {$round == 0} {
-    read_db $build/5_4_eco_preroute.odb
-} else {
-    read_db $build/5_4_eco_round[expr {$round - 1}].odb
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build $::env(FLOW_BUILD)
 }
+
+read_db $build/5_4_eco_preroute.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# changed nets
 set changed {}
 set nets_file [open $build/reports/5_4_eco_nets.txt]
 foreach name [split [string trim [read $nets_file]] \n] {
-    dict set changed $name 1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: changed net $name not found"
+    }
+    dict set changed $name $net
 }
 close $nets_file
-
-# The nets of the markers of the last round that lie on a changed net
-proc marker_nets {file_name} {
-    global changed
-    set drc [open $file_name]
-    set text [read $drc]
-    close $drc
-    set markers 0
-    set nets {}
-    foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-        incr markers
-        set names {}
-        set on_changed 0
-        foreach source [split $sources { }] {
-            if {[regexp {^net:(.*)$} $source -> name]} {
-                set name [string map {\\/ /} $name]
-                lappend names $name
-                if {[dict exists $changed $name]} {
-                    set on_changed 1
-                }
-            }
-        }
-        if {$on_changed} {
-            puts "eco: marker on a changed net: $sources"
-            foreach name $names {
-                dict set nets $name 1
-            }
-        }
-    }
-    return [list $markers $nets]
+if {![dict size $changed]} {
+    error "eco: $build/reports/5_4_eco_nets.txt names no net"
 }
 
-# Both nets of such a marker lose their wires and are routed again from their guides, so the net
-# beside the change counts as rerouted from then on.
-if {$round > 0} {
-    lassign [marker_nets $build/reports/5_4_eco_drc_round[expr {$round - 1}].rpt] markers nets
-    dict for {name flag} $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: net $name of a marker not found"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set changed $name 1
-    }
-    puts "eco: round $round routes [dict size $nets] nets of the last round's markers again"
-    set nets_file [open $build/reports/5_4_eco_nets.txt w]
-    foreach name [dict keys $changed] {
-        puts $nets_file $name
-    }
-    close $nets_file
-}
-
-# The detailed router reads 254 spacing markers between clock nets and the M1 and M2 rails on the
-# released tile unchanged, which the sign-off deck passes (runs/tile_eco_1.rst), and would reroute
-# untouched nets all over the tile to repair them. So every unchanged net is held fixed, and a
-# round ends after the first repair iteration.
+# The ECO routes its changed nets in one session with every other net held fixed, to the flow's
+# usual iteration limit. This needs a database whose non-default rules the route stage has set to
+# the layer's own values below the clock layers. On one routed before that, a new session reads
+# the clock nets' pin stubs as spacing markers and stops with DRT-1231 (runs/router_markers_1.rst).
 set held {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $changed [$net getName]]} {
@@ -82,17 +33,47 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
-detailed_route -output_drc $build/reports/5_4_eco_drc_round$round.rpt -droute_end_iter 1 -verbose 1
+puts "eco: [dict size $changed] changed nets, [llength $held] nets held fixed"
+set start [clock seconds]
+detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+puts "eco: detailed_route [expr {[clock seconds] - $start}] s"
 foreach net $held {
     $net setWireType ROUTED
 }
 
-lassign [marker_nets $build/reports/5_4_eco_drc_round$round.rpt] markers nets
-puts "eco: round $round, $markers router markers, [dict size $nets] nets on markers of changed nets, [dict size $changed] nets rerouted"
+# markers and changed nets left without wires
+set markers 0
+set drc [open $build/reports/5_4_eco_drc.rpt]
+while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $drc
+set unrouted {}
+dict for {name net} $changed {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+set report [open $build/reports/5_4_eco_route.txt w]
+puts $report "drc_markers $markers"
+puts $report "changed_nets [dict size $changed]"
+puts $report "held_nets [llength $held]"
+puts $report "unrouted_nets [llength $unrouted]"
+foreach name [lrange $unrouted 0 19] {
+    puts $report "  $name"
+}
+close $report
+puts "eco: $markers router markers, [llength $unrouted] changed nets without wires"
+if {$markers} {
+    error "eco: $markers router markers left, see $build/reports/5_4_eco_drc.rpt"
+}
+if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] changed nets have no wires, first [lindex $unrouted 0]"
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-write_db $build/5_4_eco_round$round.odb
-set status [open $build/reports/5_4_eco_round$round.txt w]
-puts $status [expr {[dict size $nets] ? "markers_on_changed_nets [dict size $nets]" : "clean"}]
-close $status
+write_db $build/5_4_eco.odb
