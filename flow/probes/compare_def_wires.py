@@ -3,9 +3,15 @@
 Prints the number of nets whose wires differ, and the first of them. Used to tell a net that a
 router session rewrote with the same geometry from one whose wires moved:
     python3 flow/probes/compare_def_wires.py build/lstm_tile/6_final.def build/lstm_tile/probe/eco_probe.def
+Given a file of net names as the third argument, it fails when any other net's wires differ or a
+net routed in the first DEF has no wires in the second.
 """
 import re
 import sys
+
+
+def plain(name):
+    return name.replace("\\", "")
 
 
 def routed_nets(path):
@@ -35,3 +41,13 @@ differ = [name for name in common if first[name][0] != second[name][0]]
 tapers = [sum(nets[name][1] for name in common) for nets in (first, second)]
 print(f"{len(common)} nets in both, {len(differ)} with different wires {differ[:10]}")
 print(f"TAPER marks {tapers[0]} and {tapers[1]}")
+
+if len(sys.argv) > 3:
+    # names compared without escapes, which DEF and the database place differently
+    allowed = {plain(line.strip()) for line in open(sys.argv[3]) if line.strip()}
+    moved = [name for name in differ if plain(name) not in allowed]
+    lost = [name for name in first if name not in second and plain(name) not in allowed]
+    print(f"{len(allowed)} nets allowed to change, {len(moved)} others with different wires {moved[:10]}, "
+          f"{len(lost)} others without wires {lost[:10]}")
+    if moved or lost:
+        sys.exit(1)
