@@ -47,6 +47,8 @@ Checks and measurements
      - the project's measurements (flat timing, worst slack by path class, insertion and skew, power ratios, gating, SLVT share, floorplan) and their failing cases
    * - ``make reset-x``, ``make scan-shift-tile``, ``make scan-shift-engine``, ``make gate-activity``
      - four-state reset simulation, scan shift through every chain, gate-level activity for power
+   * - ``make tile-eco-route-check``, ``make tile-eco-route-check-fault``
+     - the tile ECO's route step (flow/scripts/tile_eco_route.tcl) on one added buffer in a copy of the routed tile (``ECO_ROUTE_INPUT`` names another database), which must end in one session with no marker and no router error and leave every other net's wires as they were, and the wire comparison's failing cases
    * - ``make bench-symmetric-fault``
      - the testbench on release 1.0.1's RTL (the clamp of h taken out by tests/cases/h_symmetric/release_1_0_1_rtl.patch), which must fail each directed case of symmetric h at the beat that its script names, and the model's self-test with h let down to -128, which must fail
 

@@ -608,3 +608,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      - 4,336
      - router_markers_1.rst
+   * - eco_route_1
+     - lstm_tile
+     - the ECO's route step in one session on release 1.2's tile (clean build of b8e66d8): a new router session reads 0 markers, and one added buffer routes with every other net held fixed to 0 markers after the first iteration (523 s at 4 threads) with no held net's wires changed; on release 1.0.1's tile the same check fails with DRT-1231 in the third iteration after 254 markers
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - eco_route_1.rst
