@@ -9,6 +9,7 @@ include scripts/picture.mk
 include scripts/keepout.mk
 include scripts/pin_table.mk
 include scripts/cell_causes.mk
+include flow/eco_route.mk
 include sim/gate/gate.mk
 
 # continuous integration
@@ -59,15 +60,15 @@ bench-symmetric-fault:
 	  echo "$$case: fails on release 1.0.1's RTL, $$(grep -c '^error' $(SYMMETRIC_FAULT)/$$case.log) errors, first $$failure"; \
 	done
 
-ci: model-selftest compare-builds-fault bench-symmetric-fault pin-table-fault ci-function ci-flow ci-early
+ci: model-selftest compare-builds-fault bench-symmetric-fault pin-table-fault tile-eco-route-check-fault ci-function ci-flow ci-early
 
 # sign-off
 # A whole rebuild from a clean build folder to GDS, the top's ECO round included, then the sign-off
 # run of each level and the project's own scripts. It takes hours and runs outside CI. The tile runs
 # to its tree stage and writes views from it; the top's synthesis, floorplan, grid and placement
 # then run on those views beside the tile's routing, and the top goes on to its tree stage once the
-# routed tile's views are written. The tile's views from flat timing, its sign-off and its scan
-# shift run beside the top's later stages, and the gate-level activity, measurements and the top's
+# routed tile's views are written. The tile's views from flat timing, its sign-off, its scan
+# shift and the ECO route check run beside the top's later stages, and the gate-level activity, measurements and the top's
 # scan shift beside the top's sign-off, with the power split and the cells by cause. The top's
 # detailed route and its ECO round's route run at 14 threads, its other stages at 11. The top's GDS
 # and timing reports are written once, after the ECO round. The second make of each pair is given
@@ -149,6 +150,7 @@ signoff-tile-side:
 	$(call signoff_part,tile_views_flat,$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) tile-views-flat) || status=1; \
 	$(call signoff_part,tile_signoff,signoff run signoff/lstm_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lstm_tile) || status=1; \
 	$(call signoff_part,scan_shift_tile,$(MAKE) --no-print-directory scan-shift-tile GATE_JOBS=1) || status=1; \
+	$(call signoff_part,eco_route_check,$(MAKE) --no-print-directory tile-eco-route-check) || status=1; \
 	exit $$status
 
 signoff-engine-side:
