@@ -67,14 +67,14 @@ ci: model-selftest compare-builds-fault bench-symmetric-fault pin-table-fault ti
 # run of each level and the project's own scripts. It takes hours and runs outside CI. The tile runs
 # to its tree stage and writes views from it; the top's synthesis, floorplan, grid and placement
 # then run on those views beside the tile's routing, and the top goes on to its tree stage once the
-# routed tile's views are written. The tile's views from flat timing, its sign-off, its scan
-# shift and the ECO route check run beside the top's later stages, and the gate-level activity, measurements and the top's
-# scan shift beside the top's sign-off, with the power split and the cells by cause. The top's
-# detailed route and its ECO round's route run at 14 threads, its other stages at 11. The top's GDS
-# and timing reports are written once, after the ECO round. The second make of each pair is given
-# the first one's targets as old (-o), so that the two never build the same file. Every part runs
-# even when an earlier one fails, its wall time goes to build/signoff_times.txt, and the target
-# fails if any part did.
+# routed tile's views are written. The tile's views from flat timing, its sign-off, its scan shift
+# and the ECO route check run beside the top's later stages, and the gate-level activity,
+# measurements and the top's scan shift beside the top's sign-off, with the power split and the
+# cells by cause. The top's detailed route and its ECO round's route run at 14 threads, its other
+# stages at 11. The top's GDS and timing reports are written once, after the ECO round. The second
+# make of each pair is given the first one's targets as old (-o), so that the two never build the
+# same file. Every part runs even when an earlier one fails, its wall time goes to
+# build/signoff_times.txt, and the target fails if any part did.
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_TILE_THREADS ?= 14
 SIGNOFF_ENGINE_THREADS ?= 11
