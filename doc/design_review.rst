@@ -179,3 +179,59 @@ None of them lies in the netlist change, whose function was proved against the p
      - low
      - The documents give ``h = max(sat(rne(m, h_shift), 8), -127)`` with its reason and name release 1.0.1's range, and the extreme pattern is bounded with h at -127.
      - The Interface document, section Arithmetic, and the Verification document, section Extreme pattern.
+
+Implementation of release 1.2
+-----------------------------
+
+Release 1.2 changes no RTL and no unit of the plan, only the flow: scan chains stitched by clock gate, the SRAM clocks ahead of the mean register arrival, smaller clock-tree buffers and the clock nets' routing rules below the clock layers.
+These changes were reviewed under the same rules after they had gone into the first build of release 1.2 (runs/signoff_7.rst), against the requirements, the specification and that build's logs and reports.
+Three findings changed the flow before the release build, and the others are covered by runs or stay open as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - The tile's BUFx4f leaves on clusters of 30 registers give 61.1 ps of clock-pin slew at TT (``u_control/multiplier_enable``), against sign-off's 60 ps, because only the top's flow repaired clock slew.
+     - high
+     - The tile's tree and global-route stages repair clock pins to 55 ps at SS, as the top's do (``clock_slew_limit`` in flow/lstm_tile/settings.tcl).
+     - The tile's sign-off ``clocks`` check, which failed on the first build and passed on the tile rebuilt with the fix (runs/signoff_7.rst).
+   * - R24
+     - The SRAM clock step judged each SRAM alone, and a later move hung on a shared upper net delayed the SRAMs already moved: u_bank_4 and u_bank_5 ended at 585.4 and 583.8 ps, later than before the step.
+     - medium
+     - The step repeats its passes over all SRAMs until none moves, and prints every SRAM pin at the end.
+     - The top's tree stage on the first build's placement: three passes, every SRAM between 499.0 and 536.6 ps against an aim of 502.8 ps (runs/signoff_7.rst).
+   * - R25
+     - The tolerance let an SRAM pass the early registers' aim (28 + 6 ps against 32 ps), so an SRAM could become the earliest sink of the skew.
+     - low
+     - The tolerance is 4 ps, so aim and tolerance stay within the early aim.
+     - The flat clock-tree measurement, SRAM pins included.
+   * - R26
+     - The SRAM step has no setup bound. Global route's setup repair held at -6.4 ps on ``u_bank_0/u_ram/wd_in[122]`` for ten iterations before closing.
+     - medium
+     - None yet. The step's aim (28 ps) is below the smallest write-data setup slack read before it (104 ps at SS in runs/hold_fix_1.rst), and repair closes the rest.
+     - Sign-off setup at SS and flat timing (runs/signoff_7.rst).
+   * - R27
+     - The tile's register spread grew from 36.3 to 44.8 ps at SS on the first build's tile, and the tile mean moved 6.1 ps later with ``clock_tile_offset`` unchanged.
+     - medium
+     - None in the flow; the skew is measured flat through both levels.
+     - The flat clock-tree measurement (runs/signoff_7.rst).
+   * - R28
+     - A chain no longer ends at the snake's end beside its lockup latch, so the func-mode path into the latch can grow.
+     - low
+     - None.
+     - Path classes (lockup latches borrowing) and sign-off setup.
+   * - R29
+     - A new router session rewrites the TAPER marks of about 100 untouched clock nets. Whether an ECO's frozen check counts such marks as a changed net was not read.
+     - low
+     - None yet; the ECO route check compares wires without the marks.
+     - ``make tile-eco-route-check`` (runs/eco_route_1.rst).
+
+The chains keep their members, lengths and polarities, so the scan shift script and the lockup latches are unchanged.
+Hold out of the SRAMs, the port registers' spread and the routing rules against the sign-off deck were worked through and found not at risk.
+The top was not read in a new router session for this review.

@@ -21,6 +21,21 @@ Each figure names the run that made it.
 A figure without a run is the specification's target or a setting of the flow.
 These figures supersede those of release 1.0 (runs/signoff_3.rst, runs/handoff_3.rst) and the earlier runs.
 
+What release 1.2 changes
+------------------------
+
+Release 1.2 is a new implementation of release 1.1's design, built again from the RTL with the change of release 1.1 in it, to recover power and area.
+The function, the outline, the pins (names, layers and positions) and the supply straps are those of release 1.1, and ``make pin-table`` checks the top's LEF and the tile's abstract against tables written from release 1.1's (doc/pins).
+The changes are in the flow only:
+
+* each scan chain is stitched with the flip-flops of one clock gate in a row, so the chains keep their lengths and polarities but not their order of flip-flops,
+* each SRAM is clocked about 28 ps ahead of the mean register arrival at SS, which removes most hold buffers at its inputs,
+* the clock trees use BUFx4f leaves and BUFx8 levels in place of BUFx12 and BUFx16f,
+* the routing rules of the clock nets keep the layer's own spacing below the clock layers, so that a later router session, an ECO's for example, reads the routed layout as the first session left it (runs/router_markers_1.rst, runs/eco_route_1.rst).
+
+For the owner, the power figures, the views' timing figures (clock-tree paths, setup, hold and clock-to-output arcs) and the scan order change, and nothing at the pins.
+The figures of release 1.2's first build are in runs/signoff_7.rst, and the rest of these notes give release 1.1's figures where they name its runs.
+
 What release 1.1 changes
 ------------------------
 
