@@ -20,6 +20,8 @@ set core_utilization 54.0
 set aspect_ratio 1.6
 set core_margin 4.32
 set width_step 0.216
+# release 1.1's core, held so that the outline stays 495.936 x 309.960 um
+set core_size_held {487.296 301.320}
 
 # macros
 set tile_channel 10.0

@@ -10,6 +10,8 @@ set core_utilization 60.0
 set core_height 140.4
 set core_margin 1.08
 set width_step 0.216
+# release 1.1's core width, held so that the outline stays 49.032 x 142.560 um
+set core_width_held 46.872
 
 # pins
 set pin_layer M3

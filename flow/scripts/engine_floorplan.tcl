@@ -57,6 +57,11 @@ set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set row_height [um [[[ord::get_db] findMaster $tap_cell] getHeight]]
 set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $width_step) * $width_step}]
+# The outline is held to release 1.1's, so that the chip floorplan and the pins stand (doc/pins).
+if {[info exists core_size_held]} {
+    puts [format "core %.3f x %.3f um from the utilization, %.3f x %.3f um held" $core_width $core_height {*}$core_size_held]
+    lassign $core_size_held core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \

@@ -16,6 +16,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set core_width [expr {ceil($cell_area / ($core_utilization / 100.0) / $core_height / $width_step) * $width_step}]
+# The outline is held to release 1.1's, so that the chip floorplan and the top's pins stand (doc/pins).
+if {[info exists core_width_held]} {
+    puts [format "core width %.3f um from the utilization, %.3f um held" $core_width $core_width_held]
+    set core_width $core_width_held
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
