@@ -49,6 +49,12 @@ Checks and measurements
      - four-state reset simulation, scan shift through every chain, gate-level activity for power
    * - ``make tile-eco-route-check``, ``make tile-eco-route-check-fault``
      - the tile ECO's route step (flow/scripts/tile_eco_route.tcl) on one added buffer in a copy of the routed tile (``ECO_ROUTE_INPUT`` names another database), which must end in one session with no marker and no router error and leave every other net's wires as they were, and the wire comparison's failing cases
+   * - ``make power-split``, ``make power-split-fault``
+     - standard-cell power of each load by level, unit and class from the same activity as ``make measure``, which must add up to power_ratio's totals, and its failing cases
+   * - ``make cell-causes``, ``make cell-causes-fault``, ``make hold-causes``
+     - the cells that each level's flow added after synthesis by cause, from the flow's own log lines, with the top's limit on hold buffers, its failing cases, and hold timing at FF behind every hold buffer tree
+   * - ``make pin-table``, ``make pin-table-fault``
+     - the top's hand-off LEF and the tile's abstract against release 1.1's outlines and pins (doc/pins, written by scripts/pin_table.py), and the check's failing cases
    * - ``make bench-symmetric-fault``
      - the testbench on release 1.0.1's RTL (the clamp of h taken out by tests/cases/h_symmetric/release_1_0_1_rtl.patch), which must fail each directed case of symmetric h at the beat that its script names, and the model's self-test with h let down to -128, which must fail
 

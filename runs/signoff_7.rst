@@ -1,0 +1,218 @@
+Release 1.2: first build from RTL
+=================================
+
+This is the first build of release 1.2, a new implementation of release 1.1's design with the hold buffers, the clock trees and the routing rules changed at their causes.
+It is one clean ``make signoff`` of commit b8e66d8 in a new checkout with an empty build folder, started at 05:46:44 UTC, at the thread counts of the Makefile (tile 14, top 11, top routes 14, three sign-off jobs).
+The flow of that commit has release 1.1's h clamp in its RTL (the sources of release 1.1 folded in at 1afa450) and the changes of runs/hold_fix_1.rst, runs/clock_power_1.rst and runs/router_markers_1.rst.
+The build is not the release build: a review of it (doc/design_review.rst, Implementation of release 1.2) found the tile's clock-pin slew over sign-off's limit and the SRAM clock step undoing its own moves, and both were fixed in the flow afterwards (commit 8eac026).
+
+Fixes and the figures they move
+-------------------------------
+
+The fixes were chosen from release 1.1's power split and cells by cause (runs/power_split_1.rst, runs/cell_causes_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - fix
+     - cause in release 1.1
+     - figure it is meant to move
+   * - scan chains stitched by clock gate (flow/scripts/global_place.tcl)
+     - 97% of the 5,557 hold buffers on the top's scan inputs, and 939 of the tile's 1,496, sat on steps between clock gates
+     - hold buffers and cells at both levels, full-load power of the SI buffers, which switch with the functional QN
+   * - SRAM clocks about 28 ps ahead of the mean register arrival (flow/scripts/engine_clock_tree.tcl)
+     - the SRAMs were clocked up to 85 ps after the mean, and 4,506 hold buffers sat at their inputs
+     - the top's hold buffers and cells
+   * - BUFx4f leaves and BUFx8 levels in both clock trees, BUFx12 root at the top (settings)
+     - the tree cells took 25.6 mW, 23% of full load, 49% of partial and most of idle
+     - full-load, partial and idle power in proportion
+   * - clock nets' routing rules at the layer's own spacing below the clock layers (flow/scripts/detail_route.tcl)
+     - a new router session read 254 markers on the released tile and stopped with DRT-1231 when unchanged nets were held fixed
+     - markers read by a later router session, the ECO route in one session
+
+Parts
+-----
+
+.. list-table:: Wall time of each part (build/signoff_times.txt)
+   :header-rows: 1
+
+   * - part
+     - time
+     - exit
+   * - tile to its tree stage and tree-stage views
+     - 556 s
+     - 0
+   * - tile to GDS, views and timing, beside the top's placement
+     - 1,420 s
+     - 0
+   * - top to placement
+     - 1,567 s
+     - 0
+   * - tile views from flat timing
+     - 817 s
+     - 0
+   * - tile sign-off
+     - 2,086 s
+     - 1 (clocks)
+   * - tile scan shift
+     - 260 s
+     - 0
+   * - top from the tree stage through its ECO round
+     - 5,551 s
+     - 2 (the ECO round's route was killed, below)
+   * - gate-level activity
+     - 934 s
+     - 0
+   * - measurements
+     - 1,161 s
+     - 2 (floorplan, flat timing, clock tree)
+
+The top's ECO round found nine launching registers and 56 cells to swap to R for hold and two clock leaves to resize, so it routed again.
+That route took up every wire of the top, as the flow's ECO route does, and was killed by the kernel for memory 42 minutes in, while a trial of a held-net ECO route (below) ran beside it at 22 GB.
+So the top has no final database after its ECO round, no GDS and no final timing reports, and every figure of the top below is that of its first final stage (6_final.odb before the round), which the build's measurements and its top sign-off read.
+
+The tile
+--------
+
+The tile of this build missed sign-off on clock-pin slew only: ``FAIL clocks 8 of 10``, 61.115 ps at ``u_control/multiplier_enable$_DFF_P_/CLK`` at TT against 60 ps, 2 of 2,795 pins, in both modes.
+Every other check passed (25), the bench and mutants among them.
+Its BUFx4f leaf drives 30 registers and the tile's flow, unlike the top's, repaired no clock slew (doc/design_review.rst, R23).
+Commit 8eac026 repairs the tile's clock pins to 55 ps at SS in its tree and global-route stages.
+The tile was built again with that commit from this build's placement, in the project's own build folder at 4 threads, and its sign-off (``signoff run signoff/lstm_tile.toml`` without ``--record``) passed 27 checks, ``clocks`` 10 of 10 and the ``placed_cells`` goal among them.
+Its only failure was ``record``, because a run without ``--record`` finds none of its figures in runs/signoff.csv, which holds release 1.1's.
+
+.. list-table:: The tile (flow's final reports at SS, hold at FF)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (runs/signoff_6.rst)
+     - 1.2, this build
+     - 1.2, clock slew repaired (8eac026)
+   * - placed cells
+     - 33,739
+     - 32,755
+     - 32,679
+   * - hold buffers, tree stage and global route
+     - 1,432 and 64
+     - 247 and 24
+     - 213 and 2
+   * - setup, hold WNS (ps)
+     - +19.8, +7.7
+     - +18.4, +7.1
+     - +23.3, +7.7
+   * - register arrival mean, spread (ps)
+     - 275.3, 36.3
+     - 281.4, 44.8
+     - 283.2, 39.2
+   * - worst clock-pin slew at TT (sign-off)
+     - 25.5 ps
+     - 61.1 ps
+     - within 60 ps (clocks PASS)
+   * - sign-off power figure (mW, TT)
+     - 6.587
+     - 6.4424
+     - 6.4412
+
+The top
+-------
+
+.. list-table:: The top's own cells and hold buffers
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - 1.2, this build
+     - release 1.2's target
+   * - synthesized cells
+     - 45,816
+     - 45,816
+     -
+   * - placed and routed cells
+     - 62,257
+     - 53,108 (first final stage)
+     - at most 55,000
+   * - hold buffers at the tree stage, global route, ECO round
+     - 10,908, 748, 0
+     - 2,110, 104, none counted (the round's route did not end)
+     - at most 5,828 in all
+   * - global route overflow
+     - 0
+     - 0
+     -
+   * - detailed route
+     - 2,859 s, 0 markers
+     - 3,266 s, 0 markers
+     -
+
+The SRAM clock step moved every SRAM up one to four levels of the register tree at the tree stage, and three of them ended later than their aim because later moves shifted them (R24 of the design review).
+The held-net ECO route was tried on a copy of the round's database at 4 threads, with the 55,761 routed nets held fixed and the round's 21 nets free: the first iteration left 112 markers (41 shorts and 12 spacing on M2 to M7), the second had 76 at half way, and it was stopped after 41 minutes to free memory, so it is unfinished.
+
+Measurements on the first final stage
+-------------------------------------
+
+The build's measurement scripts are those of commit b8e66d8, which had no full-load limit yet.
+
+.. list-table:: Power at TT from gate-level activity (scripts/power_ratio.tcl)
+   :header-rows: 1
+
+   * - load
+     - release 1.1
+     - 1.2, this build
+     - target
+   * - full load
+     - 110.86 mW
+     - 106.57 mW (internal 62.98, switching 43.09, leakage 0.50)
+     - at most 102.0 mW
+   * - partial load
+     - 41.46 mW, 37.4%
+     - 38.85 mW, 36.5%
+     - at most 40%
+   * - idle
+     - 8.03 mW, 7.2%
+     - 7.07 mW, 6.6%
+     - at most 15%
+
+.. list-table:: Other measurements
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - 1.2, this build
+   * - flat setup at SS, hold at FF
+     - 0.0, +2.0 ps
+     - 0.0, -5.1 ps (2 endpoints, scan inputs of ``g_column[0].u_bank_feeder``, before the ECO round)
+   * - insertion delay, skew at SS (flat)
+     - 566.0, 89.3 ps
+     - 566.5 ps, 158.7 ps from ``u_bank_7/u_ram/clk`` at 407.8 ps
+   * - tile registers inside the top
+     - 478.9 to 532.4 ps
+     - 472.7 to 540.3 ps, 48.9 ps in each tile
+   * - setup into the SRAMs at SS (path classes)
+     - not recorded
+     - 13.2 ps (``u_bank_2/u_ram/wd_in[75]``)
+   * - lockup latches borrowing
+     - 9 of 16, up to 100.5 ps
+     - 13 of 16, up to 107.3 ps
+   * - clock gating, SLVT share
+     - 97.4%, 3.6%
+     - 97.4%, 4.1%
+   * - starting utilization, channels
+     - 59.79% and 53.99%, up to 10.04 um
+     - 59.91% and 53.99%, up to 10.04 um
+
+The skew fails because u_bank_7's clock copy hangs on ``clknet_1_1_0_clk_regs``, the register tree's second level, four levels up from its leaf.
+At the tree stage the placement estimate put the pin at 503.1 ps, and routed it arrives at 407.8 ps: the long wire from that level to the copy beside the SRAM is far faster routed than estimated, and the registers as a whole arrive about 35 ps earlier routed than at the tree stage.
+The SRAM step therefore needs a bound that holds after routing, for example no move to a net whose driver lies far from the copy, or the SRAMs' arrivals checked against the earliest register after global route; this is open.
+
+The floorplan check failed ``scan_flops`` on 48 scan flip-flops whose ``scan_en`` reaches them through 65 or 66 buffers, deeper than the 64 nets that the check follows.
+A probe of the first final database traced every scan flip-flop's SE pin to the ``scan_en`` port, the deepest through 66 buffers, a chain that electrical repair built on the net's fanout; release 1.1's passed the same check.
+The chain is a defect of the build (its delay is about a nanosecond at SS), and its cause is open.
+
+Not run or not finished
+-----------------------
+
+* The top's ECO round, its final stage after the round, GDS and final timing reports, so the top's sign-off ran on the first final stage without a GDS.
+* The tile's ECO route check (``make tile-eco-route-check`` joined ``make signoff`` after this commit); it passed on this build's tile in runs/eco_route_1.rst.
+* The power split and the cells by cause joined ``make signoff`` after this commit; the power split was run by hand on this build (below).
+* ``signoff run --release``, ``make handoff`` and the hand-off comparisons, which wait for the release build.

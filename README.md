@@ -7,24 +7,21 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of releases 1.0.1 and 1.1, runs/signoff_5.rst and runs/signoff_6.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is signed off at both levels from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic), made as an ECO of twelve cells on the routed tile of release 1.0.1 (runs/tile_eco_1.rst). From release 1.2 on, that change is in the RTL, model and testbench, and `make signoff` builds the design from RTL as a new implementation with power and area recovered; release 1.2 is not yet built or signed off, so the figures below are release 1.1's.
+**Status: release 1.1 is signed off at both levels from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic). Its change is now in the RTL, model and testbench, and `make signoff` builds release 1.2 from RTL, a new implementation that recovers power and area. Release 1.2 is not yet signed off: its first build (commit b8e66d8, runs/signoff_7.rst) cut the top's hold buffers from 11,656 to 2,214 and its cells from 62,257 to 53,108, and full-load power from 110.9 to 106.6 mW, but missed the items listed under Open. The figures below are release 1.1's.
 
 ## Targets and measured results
 
-Release 1.1 figures come from runs/signoff_6.rst, the clean build of commit 2c2d256, whose ECO databases equal those of runs/tile_eco_1.rst; release 1.0.1's figures and each path class's worst slack are in runs/signoff_5.rst.
+Release 1.1 figures come from runs/signoff_6.rst, the clean build of commit 2c2d256; the ECO's own figures and the hand-off comparisons are in runs/tile_eco_1.rst and runs/handoff_eco_1.rst.
 
 | target | specification | measured (release 1.1) | run |
 |---|---|---|---|
 | step period, 8 layers, H = 32 | at most 2240 cycles | 2240 | runs/signoff_6.rst |
 | sign-off, tile and top | SIGNOFF PASS | PASS; `--release` PASS, 29 and 31 checks | runs/signoff_6.rst |
-| ECO of the tile | cells moved 0, removed 0, added at most 64, nets rerouted at most 200 | 0, 0, 12, 119; abstract equal to 1.0.1's | runs/tile_eco_1.rst |
-| top unchanged | cells added 0, nets rerouted 0 | 0, 0; ports, netlist, placement, tree, base layers and pins unchanged | runs/signoff_6.rst |
 | clean `make signoff` | within 6 h | 2 h 46 min, exit 0 (1.0.1: 2 h 28 min) | runs/signoff_6.rst |
 | bench runs on RTL | all pass, under 40 s | 12 of 12 at each level, 11.8 s and 12.6 s | runs/signoff_6.rst, runs/eco_bench_1.rst |
 | mutants caught, all and control | 26 of 30, 14 of 20 | tile 28 of 30, 15 of 20; top 27 of 30, 18 of 20 | runs/signoff_6.rst |
 | line and branch coverage | at least 90% | 100%, 100% at both levels | runs/eco_bench_1.rst |
 | routed setup, hold | 0 or better | tile +19.8, +4.2 ps; top 0.0, +2.0 ps in sign-off and flat through both levels | runs/signoff_6.rst |
-| touched paths of the ECO | 0 or better | setup at SS at least 352.6 ps, hold at FF at least 62.0 ps | runs/tile_eco_1.rst |
 | cells: tile, top's own, engine | about 24,000, 17,000, 209,000 (planned 31,768, 45,816, 299,960) | 33,739, 62,257, 332,169 placed and routed | runs/signoff_6.rst |
 | starting utilization, channels | 60% tile, 54% top; at most 12 um | 59.79%, 53.99%; 9.94 to 10.04 um | runs/signoff_6.rst |
 | insertion delay, skew | 595 ps, 100 ps | 566.0 ps, 89.3 ps at SS, flat | runs/signoff_6.rst |
@@ -36,8 +33,6 @@ Release 1.1 figures come from runs/signoff_6.rst, the clean build of commit 2c2d
 | static IR drop | 3% per rail, 2.4% top and 0.6% tile | top 0.802% VDD, 0.755% VSS on bump pads that can be drawn; tile 0.466%, 0.458% (estimates) | runs/signoff_6.rst, runs/bump_pads_1.rst |
 | four-state reset | no unknown control output | passes, 28 outputs in 4,803 cycles | runs/signoff_6.rst |
 | scan shift | all chains shift | 16 top chains, 2 tile chains | runs/signoff_6.rst |
-| tile views in the top's sign-off | no row optimistic beyond its stated margin | at most 3.6 ps at the inputs and 4.9 ps at the outputs, within 5.0 ps (10.5 ps on `scan_out`) | runs/signoff_6.rst, runs/handoff_eco_1.rst |
-| top Liberty and early Liberty against flat timing | never optimistic | 378 figures at SS, TT and FF, none optimistic; a parent's hold check with the pair 5.6 to 11.8 ps pessimistic | runs/signoff_6.rst, runs/handoff_eco_1.rst |
 | keep-out against the abstracts | as in doc/integration.rst | 77 of 77 items, both bump files | runs/signoff_6.rst |
 
 ## Releases
@@ -50,13 +45,24 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 
 ## Open
 
-- The top's mutant 27 (the weight feeder's `step_q` reset to 8) survives on the patched RTL, because the sign-off's proof that set it aside in release 1.0.1 runs out of time there. Worked through from the RTL, the count is read only after the first `sequence_open` clears it, so no test can see it (doc/verification.rst, Mutants that no test can reach).
-- A new detailed-router session reads 254 spacing markers (clock nets against the M1 and M2 rails) on the released tile, which the sign-off deck passes; holding unchanged nets fixed beyond its first repair iteration stops it with DRT-1231 on an untouched pin, so the ECO routes in rounds of two iterations and moved the wires of 72 unchanged nets. The cause inside the router is not known (runs/tile_eco_1.rst).
-- Release 1.0.1's sign-off read the flow's tile views, optimistic inside the top by up to 97.9 ps (setup, tile inputs) and 13.9 ps (hold, tile outputs) at SS; flat timing passes every such path (runs/tile_views_flat_1.rst). Release 1.1 reads views from flat timing.
-- The top's Liberty was compared with flat timing at 2.88, 10 and 46.08 fF in mode `func` only; between index points a table can read about 0.1 ps under flat (runs/handoff_loads_2.rst).
-- Release 1.0.1's drop used bump positions that 16 um pads cannot take (runs/keepout_1.rst); release 1.1 uses pads that can (runs/bump_pads_1.rst), not yet drawn in any layout, and the kit's GDS map has no Pad layer.
-- SLOTS stays 4, because the bench's workload runs four slots, so the tile stays above the requirements' 24,000 cells (doc/spec.rst, Size).
+Release 1.2, from its first build (runs/signoff_7.rst), with the fixes made since:
+
+- Full-load power is 106.6 mW against the target of 102.0 mW (partial 36.5%, idle 6.6%); the clock network is the largest share (runs/power_split_1.rst).
+- Flat skew was 158.7 ps: the SRAM clock step hung u_bank_7 four levels up the register tree, estimated at 503.1 ps at the tree stage and routed at 407.8 ps. The step needs a bound that holds after routing (open).
+- The tile's clock-pin slew was 61.1 ps at TT; the tile now repairs clock slew, and the rebuilt tile passed its sign-off checks.
+- The outlines were not release 1.1's, so every pin moved; they are now held in the settings, and the floorplans match doc/pins.
+- The top's ECO round did not finish (its route was killed for memory), so the top's hold (-5.1 ps flat at FF before the round) and its sign-off wait for the release build.
+- 48 scan flip-flops receive `scan_en` through up to 66 buffers of an electrical-repair chain (floorplan check fails); cause open.
+- The clean build of the release commit, `signoff run --release`, `make handoff` and the hand-off comparisons are not yet run for release 1.2.
+
+Also open:
+
+- The top's mutant 27 (the weight feeder's `step_q` reset to 8) survives, because the sign-off's proof runs out of time on the clamped RTL. Worked through from the RTL, the count is read only after the first `sequence_open` clears it (doc/verification.rst, Mutants that no test can reach).
+- Bump pads are not drawn in any layout, and the kit's GDS map has no Pad layer (runs/bump_pads_1.rst).
+- SLOTS stays 4, so the tile stays above the requirements' 24,000 cells (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
+
+The router markers of release 1.1's ECO are explained and removed: a new router session on the 1.2 tile reads none, and the ECO route step routes a scripted change in one session with every other net held fixed (runs/router_markers_1.rst, runs/eco_route_1.rst).
 
 ## Use
 
