@@ -201,9 +201,65 @@ The build's measurement scripts are those of commit b8e66d8, which had no full-l
      - 59.79% and 53.99%, up to 10.04 um
      - 59.91% and 53.99%, up to 10.04 um
 
+.. list-table:: Power split at full load (``make power-split`` at commit af9336c on this build's reports, by hand), against runs/power_split_1.rst
+   :header-rows: 1
+
+   * - part
+     - release 1.1
+     - 1.2, this build
+   * - top, eight tiles
+     - 23.65, 87.21 mW
+     - 21.39, 85.18 mW (the tiles' limit of 87.2137 mW passes)
+   * - tree cells, top and tiles
+     - 8.34, 17.30 mW
+     - 6.63, 16.01 mW
+   * - register clock pins
+     - 15.69 mW
+     - 15.78 mW
+   * - combinational logic
+     - 52.01 mW
+     - 51.59 mW
+   * - hold buffers
+     - 2.51 mW
+     - 1.45 mW
+   * - clock network share of full load, idle
+     - 37.9%, 90.4%
+     - 36.6%, 89.0%
+
+The tile's tree cells lost 7.4% of their power at full load, not the 13% that the probe of runs/clock_power_1.rst read, and the top's 20%, as the probe read.
+The 4.3 mW saved come from the trees (3.0 mW) and the hold buffers (1.1 mW); the 102.0 mW target needs 4.6 mW more, and the largest shares left are the tiles' combinational logic, the register clock pins and the tiles' trees.
+
+The top's sign-off (``signoff run signoff/lstm_engine.toml --record``, in the new checkout) ended ``SIGNOFF FAIL`` with 24 checks passed and drc, lvs, slack and levels failed: drc and lvs found no GDS, slack failed on the hold that the ECO round was to repair, and levels on the tile's failed sign-off.
+
+.. list-table:: SRAM clock pins at SS, flat through both levels on the first final stage (mean register arrival 529.3 ps, clock-tree measurement with the SRAM pins printed)
+   :header-rows: 1
+
+   * - SRAM
+     - tree stage, placement estimate
+     - routed
+   * - u_bank_7
+     - 503.1 ps
+     - 407.8 ps
+   * - u_bank_0
+     - 499.0 ps
+     - 412.4 ps
+   * - u_wbuf_0
+     - 523.5 ps
+     - 423.2 ps
+   * - u_bank_3, u_bank_2, u_bank_1
+     - 509.0, 511.5, 513.6 ps
+     - 423.3, 425.6, 426.5 ps
+   * - u_wbuf_1, u_bank_6
+     - 540.4, 545.0 ps
+     - 441.0, 447.0 ps
+   * - u_bank_5, u_bank_4
+     - 583.8, 585.4 ps
+     - 484.7, 485.1 ps
+
 The skew fails because u_bank_7's clock copy hangs on ``clknet_1_1_0_clk_regs``, the register tree's second level, four levels up from its leaf.
-At the tree stage the placement estimate put the pin at 503.1 ps, and routed it arrives at 407.8 ps: the long wire from that level to the copy beside the SRAM is far faster routed than estimated, and the registers as a whole arrive about 35 ps earlier routed than at the tree stage.
-The SRAM step therefore needs a bound that holds after routing, for example no move to a net whose driver lies far from the copy, or the SRAMs' arrivals checked against the earliest register after global route; this is open.
+Every SRAM arrives 86 to 100 ps earlier routed than the tree stage estimated, against about 35 ps for the registers as a whole, so the estimate of the SRAMs' branches, each from a net one to four levels up to a copy beside the SRAM, is far too slow.
+The step aims its SRAMs with that estimate, so all ten end 44 to 121 ps ahead of the mean, where 28 ps was meant.
+The SRAM step therefore needs an aim that holds after routing, for example judged at global route or corrected by the routed offset of the SRAM branches; this is open.
 
 The floorplan check failed ``scan_flops`` on 48 scan flip-flops whose ``scan_en`` reaches them through 65 or 66 buffers, deeper than the 64 nets that the check follows.
 A probe of the first final database traced every scan flip-flop's SE pin to the ``scan_en`` port, the deepest through 66 buffers, a chain that electrical repair built on the net's fanout; release 1.1's passed the same check.
@@ -214,5 +270,5 @@ Not run or not finished
 
 * The top's ECO round, its final stage after the round, GDS and final timing reports, so the top's sign-off ran on the first final stage without a GDS.
 * The tile's ECO route check (``make tile-eco-route-check`` joined ``make signoff`` after this commit); it passed on this build's tile in runs/eco_route_1.rst.
-* The power split and the cells by cause joined ``make signoff`` after this commit; the power split was run by hand on this build (below).
+* The power split and the cells by cause joined ``make signoff`` after this commit; the power split was run by hand on this build (above), and the cells by cause were not run, because the top's ECO stage has no database.
 * ``signoff run --release``, ``make handoff`` and the hand-off comparisons, which wait for the release build.
