@@ -618,3 +618,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0
      -
      - eco_route_1.rst
+   * - signoff_7
+     - both
+     - first build of release 1.2 (clean ``make signoff`` of b8e66d8): top 53,108 cells with 2,214 hold buffers (release 1.1: 62,257 and 11,656), tile 32,755; full load 106.6 mW; tile sign-off failed on clock-pin slew (fixed at 8eac026 and passed on the rebuilt tile), the top's ECO route killed for memory, flat skew 158.7 ps from SRAM clocks routed 86 to 100 ps earlier than estimated, outlines not release 1.1's (held at 1f0358c)
+     - 0.0 (top, flat), +18.4 (tile)
+     - 0.0
+     - -5.1 (top, flat, before the ECO round), +7.1 (tile)
+     - 0
+     - 0 (router)
+     - 4,237 (tile)
+     - signoff_7.rst
