@@ -259,7 +259,9 @@ The top's sign-off (``signoff run signoff/lstm_engine.toml --record``, in the ne
 The skew fails because u_bank_7's clock copy hangs on ``clknet_1_1_0_clk_regs``, the register tree's second level, four levels up from its leaf.
 Every SRAM arrives 86 to 100 ps earlier routed than the tree stage estimated, against about 35 ps for the registers as a whole, so the estimate of the SRAMs' branches, each from a net one to four levels up to a copy beside the SRAM, is far too slow.
 The step aims its SRAMs with that estimate, so all ten end 44 to 121 ps ahead of the mean, where 28 ps was meant.
-The SRAM step therefore needs an aim that holds after routing, for example judged at global route or corrected by the routed offset of the SRAM branches; this is open.
+The SRAM step therefore needs an aim that holds after routing; this is open.
+One correction was tried and taken back: with the tree stage aiming its SRAMs 58 ps later than the routed aim (tried on a copy of the flow, not kept), no SRAM moved on this build's placement and the tree stage's hold repair put in 7,299 hold buffers, against 1,631 without it, because hold repair works on the same slow estimate of the SRAM branches.
+So the estimate of those branches itself must be made to hold, or the SRAMs' arrivals judged with routed or global-route parasitics.
 
 The floorplan check failed ``scan_flops`` on 48 scan flip-flops whose ``scan_en`` reaches them through 65 or 66 buffers, deeper than the 64 nets that the check follows.
 A probe of the first final database traced every scan flip-flop's SE pin to the ``scan_en`` port, the deepest through 66 buffers, a chain that electrical repair built on the net's fanout; release 1.1's passed the same check.
