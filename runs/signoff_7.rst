@@ -267,6 +267,14 @@ The floorplan check failed ``scan_flops`` on 48 scan flip-flops whose ``scan_en`
 A probe of the first final database traced every scan flip-flop's SE pin to the ``scan_en`` port, the deepest through 66 buffers, a chain that electrical repair built on the net's fanout; release 1.1's passed the same check.
 The chain is a defect of the build (its delay is about a nanosecond at SS), and its cause is open.
 
+Tile tree stage in two sessions
+-------------------------------
+
+A second clean build, started from the commit with the held outlines, stopped at the tile's tree stage: after the tree's own edits (single-load buffers and port registers' delay buffers taken out, clock slew repaired), ``repair_design`` stopped with ``[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm``.
+It stopped the same way with the clock slew repair taken out, so the repair's resizing was not the cause.
+Written to a database after the tree's edits and read again in a new session, the same database was repaired with no error (581 hold buffers, register spread 37.8 ps at SS, 32,852 cells), so the tile's tree stage now ends by writing 5_1_cts_tree.odb and its repair runs in a session of its own (flow/scripts/clock_repair.tcl).
+The top's tree stage, which has not shown the error, is unchanged.
+
 Not run or not finished
 -----------------------
 

@@ -174,21 +174,10 @@ for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
 }
 
-# clock pin slew, then setup and hold repair against the tree
+# clock pin slew
 repair_clock_slew $clock_slew_limit -placement
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
-    -max_buffer_percent $hold_buffer_percent -verbose
-join_fences
-detailed_placement
-mirror_cells
-check_placement -verbose
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-estimate_parasitics -placement
-stage_report 5_1_cts
-write_db $build/5_1_cts.odb
+# Repair runs in a session of its own on the written tree. In one session with the tree's edits,
+# repair_design stopped on a pin that the network no longer knew (ORD-2018) on the tile of the
+# held outline, and on another edit of the tile's scan nets it crashed (runs/signoff_7.rst).
+write_db $build/5_1_cts_tree.odb
