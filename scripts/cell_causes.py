@@ -172,7 +172,11 @@ def stage_plan(level, build, eco):
             ("3_scan", "3_scan", [f"{logs}/3_scan.log"], None),
             ("4_global", "4_global", [f"{logs}/4_global.log"], None),
             ("4_place", "4_place", [f"{logs}/4_place.log"], None)]
-    if os.path.isfile(os.path.join(build, "5_1_cts_tree.odb")):
+    if os.path.isfile(os.path.join(logs, "5_1_cts_tree.log")):
+        # the tile's tree and its repair run in sessions of their own
+        plan += [("5_1_cts_tree", "5_1_cts_tree", [f"{logs}/5_1_cts_tree.log"], None),
+                 ("5_1_cts_repair", "5_1_cts", [f"{logs}/5_1_cts.log"], None)]
+    elif os.path.isfile(os.path.join(build, "5_1_cts_tree.odb")):
         plan += [("5_1_cts_tree", "5_1_cts_tree", [f"{logs}/5_1_cts.log"], "before"),
                  ("5_1_cts_repair", "5_1_cts", [f"{logs}/5_1_cts.log"], "after")]
     else:
