@@ -46,3 +46,9 @@ Release 1.1
 Release 1.1 saturates h to -127 to 127, as a functional ECO of twelve cells on the routed tile of release 1.0.1, with the frozen RTL and flow left as they are (runs/tile_eco_1.rst, runs/eco_bench_1.rst).
 It also carries four corrections of release 1.0.1: the top's sign-off reads tile views written from flat timing (runs/tile_views_flat_1.rst), the static drop runs on bump pads that can be drawn (runs/bump_pads_1.rst), the top is handed over with an early-delay Liberty at each corner (runs/handoff_early_1.rst), and the README is short.
 It was first built and signed off on a copy of the build of release 1.0.1 (runs/eco_signoff_1.rst, runs/handoff_eco_1.rst); its clean build is runs/signoff_6.rst, whose ECO databases and hand-off views are those of the copy.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's design from RTL, with the h clamp folded into the sources, to recover power and area.
+It is not yet released: its first build (runs/signoff_7.rst) met the cell and hold-buffer targets but missed the power target, the flat skew and the tile's clock-pin slew, and the fixes made since have not yet been built clean.

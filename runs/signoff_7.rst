@@ -282,3 +282,4 @@ Not run or not finished
 * The tile's ECO route check (``make tile-eco-route-check`` joined ``make signoff`` after this commit); it passed on this build's tile in runs/eco_route_1.rst.
 * The power split and the cells by cause joined ``make signoff`` after this commit; the power split was run by hand on this build (above), and the cells by cause were not run, because the top's ECO stage has no database.
 * ``signoff run --release``, ``make handoff`` and the hand-off comparisons, which wait for the release build.
+* A third clean build, of commit 99ccecd with every fix above but the SRAM aim, was started at 09:10 UTC and had not ended when this record was written.
