@@ -49,7 +49,7 @@ Release 1.2, from its first build (runs/signoff_7.rst), with the fixes made sinc
 
 - Full-load power is 106.6 mW against the target of 102.0 mW (partial 36.5%, idle 6.6%); the clock network is the largest share (runs/power_split_1.rst).
 - Flat skew was 158.7 ps: the SRAM clock step aims with placement estimates, and every SRAM arrived 86 to 100 ps earlier routed than estimated (u_bank_7 at 407.8 ps against a mean of 529.3 ps). The step needs an aim that holds after routing (open).
-- The tile's clock-pin slew was 61.1 ps at TT; the tile now repairs clock slew, and the rebuilt tile passed its sign-off checks.
+- The tile's clock-pin slew was 61.1 ps at TT; the tile now repairs clock slew, and the rebuilt tile passed every sign-off check but the record, which that run did not write.
 - The outlines were not release 1.1's, so every pin moved; they are now held in the settings, and the floorplans match doc/pins.
 - The top's ECO round did not finish (its route was killed for memory), so the top's hold (-5.1 ps flat at FF before the round) and its sign-off wait for the release build.
 - 48 scan flip-flops receive `scan_en` through up to 66 buffers of an electrical-repair chain (floorplan check fails); cause open.
