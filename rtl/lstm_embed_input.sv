@@ -103,9 +103,12 @@ module lstm_embed_input
   // sequence or ends a packet, because those change what the next beat
   // means. Inside a sequence a beat is accepted only after it has been seen
   // waiting for a cycle, so tready never rises for a configuration beat.
+  // The sequencer still reads idle in the cycle that registers the opening
+  // step beat, so a configuration beat waiting then is not made ready: it
+  // closes the new sequence instead.
   // The gate reset is released one cycle after the reset, which keeps tready
   // low until three cycles after the pin is sampled high.
-  assign want_config = engine_idle;
+  assign want_config = engine_idle & !load_beat;
   assign want_step = !configured_q | engine_idle | (!closed_q & !ring_ready_q & !in_use_q & !finishing_q & !(load_beat & step_complete));
   assign idle_ready = engine_idle & !load_beat & !(config_beat & last_q);
   assign taking = emb_tvalid & tready_q & (!emb_tuser[0] | emb_tlast);

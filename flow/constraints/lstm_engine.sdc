@@ -28,14 +28,10 @@ set_timing_derate -late 1.10 -cell_delay $srams
 if {$mode eq "func"} {
     # scan_en is held low in functional mode, so scan muxes pass D and clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # scan_en is held high in shift mode, so only the chains and the open clock gates are timed
-    set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode eq "flow"} {
-    # The flow leaves scan_en free, so that shift paths get hold repair. Paths from scan_en itself
-    # are waived: both sign-off modes hold it constant by case analysis, and it changes only with
-    # the clock stopped or several shift cycles ahead of a capture.
-    set_false_path -from [get_ports scan_en]
+    # The flow leaves scan_en free, as mode shift does, so that shift paths and scan_en get hold
+    # repair. Its setup is waived here because mode shift times it, against the 10 ns test clock.
+    set_false_path -setup -from [get_ports scan_en]
 
     # Setup into the scan flip-flops' SI is waived up to the detailed route. Timed there, the
     # scan_in ports showed misses of up to 121 ps that the routed top does not have
@@ -74,6 +70,10 @@ if {$mode eq "func"} {
         set_max_fanout 24 [current_design]
     }
 }
+
+# Mode shift leaves scan_en free, so that it is timed from its port to every SE and clock-gate test
+# pin at SS and FF against the 10 ns test clock, within the port's 3 ns input budget below. The
+# chains and the capture paths are timed there too.
 
 # drivers and loads
 # the abstract views are written without a driving cell, because write_timing_model adds it to every arc

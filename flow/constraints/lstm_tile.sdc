@@ -23,14 +23,15 @@ set_timing_derate -late 1.05 -net_delay
 if {$mode eq "func"} {
     # scan_en is held low in functional mode, so scan muxes pass D and clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # scan_en is held high in shift mode, so only the chains and the open clock gates are timed
-    set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode eq "flow"} {
-    # The flow leaves scan_en free, so that shift paths get hold repair. Its setup is waived here
-    # because it settles over several shift cycles before a capture and is timed in shift mode.
+    # The flow leaves scan_en free, as mode shift does, so that shift paths and scan_en get hold
+    # repair. Its setup is waived here because mode shift times it, against the 10 ns test clock.
     set_false_path -setup -from [get_ports scan_en]
 }
+# Mode shift leaves scan_en free, so that it is timed from its port to every SE and clock-gate test
+# pin at SS and FF against the 10 ns test clock, within the port's 3 ns input budget below. The
+# chains and the capture paths are timed there too.
+
 
 # drivers and loads
 # the abstract views are written without a driving cell, because write_timing_model adds it to every arc

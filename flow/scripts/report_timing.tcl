@@ -42,10 +42,8 @@ foreach line [split [read [open $setup_report]] \n] {
 }
 close $summary
 
-# Constraint holes fail the stage in functional mode. In shift mode OpenSTA passes no clock through an
-# ICG whose SE is held high, so registers behind gates are untimed here and are only counted.
-if {$mode eq "shift"} {
-    check_setup -unconstrained_endpoints
-} elseif {![check_setup -verbose]} {
+# Constraint holes fail the stage in every mode. Mode shift leaves scan_en free, so OpenSTA passes the
+# clock through every clock gate there too.
+if {![check_setup -verbose]} {
     error "check_setup found unconstrained points"
 }
