@@ -115,6 +115,7 @@ set clock_macro_pin clk
 # tolerance, which together stay inside the early registers' aim below
 set clock_sram_advance 28.0
 set clock_sram_tolerance 4.0
+set clock_sram_route_rounds 8
 # clock pin slew at SS that the tree and global-route stages repair to, for sign-off's 60 ps at TT
 set clock_slew_limit 55.0
 # electrical repair after the tree leaves the clock nets alone (repair_data_nets in lockup_clock.tcl)

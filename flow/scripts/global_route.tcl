@@ -38,6 +38,11 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_
 estimate_parasitics -global_routing
 stage_report 5_2_grt_initial
 
+# SRAM clock aim
+if {[info exists clock_sram_advance]} {
+    source flow/scripts/engine_sram_clock.tcl
+}
+
 # electrical and timing repair on routed parasitics
 repair_data_nets $slew_margin
 global_route -start_incremental
