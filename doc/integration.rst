@@ -811,7 +811,7 @@ Datapath registers, the embedding ring and the SRAMs are not cleared.
 The access in the first cycle after reset is a configuration beat on ``emb_``, which is accepted as soon as ``emb_tready`` rises.
 A weight beat offered in that cycle is discarded.
 Until a configuration packet has been applied, the engine accepts and discards all weight beats with ``wgt_tready`` high, which realigns a weight source that was not reset with it.
-A weight source must therefore finish any sequence it had started, through its ``wgt_tlast``, before the configuration packet is accepted.
+A weight source must therefore finish any sequence that it had started, through its ``wgt_tlast``, no later than the cycle after the one that accepts the packet's first beat, as the Interface document, section Reset, gives.
 
 ``make reset-x`` held ``rst_n`` low for the minimum 4 cycles in a four-state RTL simulation and sampled the 28 control outputs over 4,803 cycles from the cycle in which the reset takes effect, and none was unknown (runs/signoff_4.rst).
 

@@ -129,8 +129,10 @@ The engine frames steps by its own count of H/2 beats.
 ``emb_tlast`` is expected on the last beat of each step and is not checked.
 ``emb_tuser[1]`` is read on the last beat of a step, and marks that step as the last of its sequence.
 Values of inactive slots are accepted and replaced by zero.
-While the engine is idle, ``emb_tready`` is high except in the cycle after a step beat or the last beat of a packet.
+While the engine is idle, ``emb_tready`` is high except in the cycle after a step beat and in the cycle after the last beat of a packet.
+After a packet it also stays low in the second cycle after the last beat if no beat is offered in the first.
 Inside a sequence, step beats are accepted at most every second cycle, which loads a step in about H + 3 cycles of its H + 68 cycle window.
+After the step marked last, or a closure, step beats are not accepted until the engine is idle.
 
 The output stream carries the top layer's h of each sentence step in the same element-major order, H/2 beats a step.
 Values of inactive slots are zero.
@@ -194,7 +196,7 @@ Accepted beats enter an input buffer of two entries, and the engine frames a bea
 When the engine stops taking beats, for example because both weight buffers hold unread beats, up to two accepted beats wait in the input buffer.
 ``wgt_tready`` is low in the cycle after a beat with ``wgt_tlast`` is accepted, and it stays low until the engine has framed that beat.
 If the engine then takes further beats, which is the case where discarding ends at that beat in a sequence that is already open, ``wgt_tready`` rises in the cycle after the beat is framed.
-Otherwise it rises when the next sequence opens.
+Otherwise it rises in the second or third cycle after the cycle that accepts the step beat that opens the next sequence.
 During the discard after reset, ``wgt_tlast`` has no effect on ``wgt_tready``.
 
 Arithmetic
@@ -228,7 +230,7 @@ Values are in Q4.12 where marked, that is integers in units of 2^-12.
 ``sig`` and ``tnh`` are 32-segment piecewise-linear functions of a 16-bit Q4.12 input ``a``.
 The segment is ``n = (a >> 11) + 16`` (arithmetic shift, 0 to 31) and the offset is ``d = a mod 2048`` (0 to 2047).
 The result is ``base[n] + rne(slope[n] * d, 11)``.
-The tables hold, for x_n = -8 + n/2, ``base[n] = round(4096 F(x_n))`` and ``slope[n] = round(4096 F(x_n+1)) - base[n]``, rounded to nearest, ties to even, with F the logistic function or tanh.
+The tables hold, for x_n = -8 + n/2, ``base[n] = round(4096 F(x_n))`` and ``slope[n] = round(4096 F(x_(n+1))) - base[n]``, rounded to nearest, ties to even, with F the logistic function or tanh.
 The model generates them, and ``rtl/lstm_act_pkg.sv`` is its output.
 
 In the first step of a layer (global step l for layer l), h of the previous step and c_prev are zero.
@@ -255,7 +257,7 @@ Missing weight beats delay the step's work without changing its result.
 In steady state at full rate on every stream, a global step takes exactly H(2H + 4) + 64 cycles.
 
 After the sequence's last global step the engine drains.
-The drain ends when the outputs of all S steps of the sequence have been accepted on ``out_``, that is with the S-th beat of the sequence that carries ``out_tlast``, and the engine is then idle.
+The drain ends when the outputs of all S steps of the sequence have been accepted on ``out_``, that is with the S-th beat of the sequence that carries ``out_tlast``, and the engine is idle from the fourth cycle after that beat, or from the fifth cycle after the closing configuration beat appeared if that is later.
 The outputs of several steps can be pending when the drain starts.
 For example, with L = 1, S = 2 and ``out_tready`` low throughout global step 1, step 1 still runs, because only step 2 would have to wait for the output of step 0.
 
@@ -263,7 +265,7 @@ A configuration beat that appears on ``emb_`` while a sequence is open is not ac
 It closes the sequence after the last complete step received, which becomes step S - 1.
 A step of which only some beats were received is dropped.
 The engine then finishes the sequence, drains, becomes idle and accepts the packet.
-If no complete step was received (S = 0), no global step runs and no output is sent, and the engine becomes idle at once and accepts the packet.
+If no complete step was received (S = 0), no global step runs and no output is sent, and the engine is idle from the fifth cycle after the configuration beat appeared and accepts the packet.
 
 Ordering and contention
 -----------------------
@@ -284,7 +286,7 @@ Ordering and contention
    * - configuration beat in an open sequence
      - closes the sequence as described above, then the packet is accepted when the engine is idle
    * - configuration beat before the sequence's first complete step
-     - the partial step is dropped, no output is sent, and the packet is accepted at once
+     - the partial step is dropped, no output is sent, and the packet is accepted in the fifth cycle after it appears
    * - ``wgt_tlast`` early (before the last counted beat)
      - the remaining counted beats read as zero, and the next sequence starts at the beat after the ``wgt_tlast``
    * - ``wgt_tlast`` late (after the last counted beat)
@@ -311,9 +313,9 @@ After reset the engine is idle and not configured, and waits for a configuration
 
 After reset the engine accepts weight beats with ``wgt_tready`` high and discards them, whatever their ``wgt_tlast``, until a configuration packet has been applied.
 ``wgt_tready`` is low from the second cycle after the packet's first beat is accepted, so no weight beat is accepted after the cycle that accepts the last beat of a packet that is applied.
-If the packet is not applied, discarding resumes.
+If the packet is not applied, discarding resumes, with ``wgt_tready`` high from the third cycle after the packet's last beat.
 Once a packet has been applied, weight beats wait for a sequence to open.
-A weight source must therefore finish any sequence that it had started, through its ``wgt_tlast``, before the configuration packet is accepted, and must not offer the next sequence's beats before that.
+A weight source must therefore finish any sequence that it had started, through its ``wgt_tlast``, no later than the cycle after the one that accepts the packet's first beat, and must not offer the next sequence's beats before that.
 This realigns a weight source that was not reset with the engine without losing a sequence.
 
 The access in the first cycle after reset is a configuration beat on ``emb_``, which is accepted as soon as ``emb_tready`` rises.
