@@ -119,7 +119,7 @@ The same sessions time the earliest delay, and with ``-early`` the script writes
 It stops on a load of the form without figures and on figures at a load outside the index, and ``make handoff-liberty-fault`` must see it stop on both (tests/cases/handoff).
 The arcs carry no clock uncertainty.
 How the parent uses them is given under Liberty against flat timing.
-The SDC files contain the clock, its uncertainty, the propagated clock, the case analysis on ``scan_en``, the derates, the driving cell, the port loads and the port delays, and they can be read without the sign-off tool's SDC library.
+The SDC files contain the clock, its uncertainty, the propagated clock, the case analysis on ``scan_en`` in mode ``func``, the derates, the driving cell, the port loads and the port delays, and they can be read without the sign-off tool's SDC library.
 
 The top's views must be used with the tile views of the same build.
 The hand-off's tile Liberty files are written in the same way as the top's, so they differ from the flow's own (``build/lstm_tile/views``), which the top was built and signed off with and which the manifest lists among its sources.
@@ -324,12 +324,12 @@ Clock
 ``clk`` is the only clock, and its pin is at the south-west corner, beside the HBM3 controller that supplies it.
 It is taken from that controller at a quarter of its 4.8 Gb/s pin rate, so no port of the engine crosses a clock domain.
 
-=========  ======  ===========  =======================
+=========  ======  ===========  =================================
 mode       period  ``scan_en``  use
-=========  ======  ===========  =======================
+=========  ======  ===========  =================================
 ``func``   833 ps  held 0       mission mode at 1.2 GHz
-``shift``  10 ns   held 1       scan shift at 100 MHz
-=========  ======  ===========  =======================
+``shift``  10 ns   timed        scan shift and capture at 100 MHz
+=========  ======  ===========  =================================
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes.
 Timing uses 5% on-chip variation on cells and nets (early 0.95, late 1.05) and 10% on the SRAMs, whose models have a typical view only.
@@ -413,7 +413,7 @@ Each build picks the register nearest its own mean, so these names differ from t
    ``emb_``                   west                      335 ps          335 ps           3 ns
    ``out_``                   east                      375 ps          375 ps           3 ns
    ``rst_n``                  south-west corner         415 ps                           3 ns
-   ``scan_en``                west, south end           415 ps                           3 ns
+   ``scan_en``                west, south end           held at 0                        3 ns
    ``scan_in``, ``scan_out``  north, east of each tile  415 ps          415 ps           3 ns
    =========================  ========================  ==============  ===============  ====================
 
@@ -774,8 +774,8 @@ The engine uses full scan with the kit's SDFH scan flip-flops, swapped in and st
      - a chain with an odd number of flip-flops inverts the pattern between its ports (the even chains and chain 15)
    * - lockup latches
      - ``scan_lockup_0`` to ``scan_lockup_15``, DLLx1_ASAP7_75t_L, transparent while the clock is low
-   * - shift
-     - 100 MHz in mode ``shift``, ``scan_en`` high, 3 ns port budgets
+   * - shift and capture
+     - 100 MHz in mode ``shift``, 3 ns port budgets
    * - ports
      - ``scan_en`` on the west edge, ``scan_in`` and ``scan_out`` of chains 2t and 2t+1 on the north edge east of tile t
 
@@ -785,6 +785,11 @@ The latches hang on the tiles' trunk nets and are clocked 240.1 to 254.1 ps afte
 
 ``make scan-shift-engine`` shifted two seeds through all sixteen chains of the final netlists in 4,642 shift cycles and passed, and ``make scan-shift-tile`` passed on both tile chains in 2,860 shift cycles (runs/signoff_4.rst).
 The shift simulation checks the chains' order and polarity, not their timing.
+
+``scan_en`` must be driven from a flip-flop on ``clk`` in the chip's test controller, and it may change only in test mode, with ``clk`` at the 10 ns test period in the shift cycles and in the capture cycle that follows them.
+It must arrive at the engine's pin no earlier than the rising edge of ``clk`` and no later than 3 ns after it, measured from the mean clock arrival at the registers, which is the shift mode's port budget.
+Mode ``shift`` leaves ``scan_en`` free, so sign-off times it at SS and FF from the pin to the SE pin of every scan flip-flop and to the test enable of every clock gate within that cycle.
+The engine is not tested with an at-speed capture, and ``scan_en`` is held at 0 in mission mode.
 Sign-off timed mode ``shift`` with 4,483.7 ps of setup slack at SS and 2.0 ps of hold slack at FF on the same top.
 
 Reset
