@@ -273,8 +273,10 @@ if {$level eq "lstm_tile"} {
 }
 
 # scan
+# The depth bound only guards against a loop. Repair chains on scan_en ran 66 buffers deep on a
+# routed top, and their delay is judged by the timing of mode shift.
 proc driver_port {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} {
             return [[lindex [$net getBTerms] 0] getName]
         }
