@@ -60,7 +60,29 @@ bench-symmetric-fault:
 	  echo "$$case: fails on release 1.0.1's RTL, $$(grep -c '^error' $(SYMMETRIC_FAULT)/$$case.log) errors, first $$failure"; \
 	done
 
-ci: model-selftest compare-builds-fault bench-symmetric-fault pin-table-fault tile-eco-route-check-fault ci-function ci-flow ci-early
+# Configuration beat at an opening: the bench must fail the config run on the embedding input of
+# release 1.1, which made a configuration beat ready in the cycle that registers a sequence's opening
+# step beat (put back by a patch in tests/cases), with the line that the script names.
+CONFIG_FAULT = build/bench_config_fault
+
+.PHONY: bench-config-fault
+
+bench-config-fault:
+	@rm -rf $(CONFIG_FAULT); mkdir -p $(CONFIG_FAULT)
+	@cp -r rtl $(CONFIG_FAULT)/rtl
+	@patch -p1 -s -d $(CONFIG_FAULT) --no-backup-if-mismatch -r - < tests/cases/config/release_1_1_rtl.patch
+	@rtl=$$(python3 -c 'import json; print(" ".join("$(CONFIG_FAULT)/" + name for name in json.load(open("design.json"))["files"]))'); \
+	  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module lstm_engine_tb \
+	  --Mdir $(CONFIG_FAULT)/obj $$rtl sim/models/*.sv tb/lstm_engine_tb.sv \
+	  > $(CONFIG_FAULT)/build.log 2>&1 || { grep -E '^%Error' $(CONFIG_FAULT)/build.log | head -20; exit 1; }
+	@failure=$$(sed -n 's|^// failure on release 1.1: ||p' tests/cases/config/script.hex); \
+	  test -n "$$failure" || { echo "config: its script names no failure"; exit 1; }; \
+	  $(CONFIG_FAULT)/obj/Vlstm_engine_tb +test=config +period_ns=0.833 > $(CONFIG_FAULT)/config.log 2>&1; \
+	  grep -q '^BENCH FAIL' $(CONFIG_FAULT)/config.log && grep -qF "$$failure" $(CONFIG_FAULT)/config.log \
+	    || { echo "config: release 1.1's RTL did not fail with $$failure"; exit 1; }; \
+	  echo "config: fails on release 1.1's RTL, $$(grep -c '^error' $(CONFIG_FAULT)/config.log) errors, first $$(grep -m 1 '^error' $(CONFIG_FAULT)/config.log)"
+
+ci: model-selftest compare-builds-fault bench-symmetric-fault bench-config-fault pin-table-fault tile-eco-route-check-fault ci-function ci-flow ci-early
 
 # sign-off
 # A whole rebuild from a clean build folder to GDS, the top's ECO round included, then the sign-off

@@ -57,6 +57,8 @@ Checks and measurements
      - the top's hand-off LEF and the tile's abstract against release 1.1's outlines and pins (doc/pins, written by scripts/pin_table.py), and the check's failing cases
    * - ``make bench-symmetric-fault``
      - the testbench on release 1.0.1's RTL (the clamp of h taken out by tests/cases/h_symmetric/release_1_0_1_rtl.patch), which must fail each directed case of symmetric h at the beat that its script names, and the model's self-test with h let down to -128, which must fail
+   * - ``make bench-config-fault``
+     - the testbench on release 1.1's embedding input (put back by tests/cases/config/release_1_1_rtl.patch), whose ``config`` run must fail with the line that its script names
 
 Sign-off
 --------
@@ -101,5 +103,5 @@ Continuous integration
 ----------------------
 
 CI runs ``make ci``.
-It runs the model's self-test, the failing cases of the build comparison, ``make bench-symmetric-fault``, ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and ``signoff run --early`` on both levels.
+It runs the model's self-test, the failing cases of the build comparison, ``make bench-symmetric-fault``, ``make bench-config-fault``, ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and ``signoff run --early`` on both levels.
 The layouts and every gate-level and layout check are left to ``make signoff``.

@@ -198,6 +198,7 @@ class Run:
         self.weights_floor = 0
         self.failure = None
         self.frozen_failure = None
+        self.release_failure = None
 
     def new_epoch(self):
         return {"embedding": [], "weights": [], "segments": [], "offered": []}
@@ -287,7 +288,8 @@ class Run:
 
     def sequence(self, steps, weight_seed, embedding_seed, sent=None, partial=0, mark_last=True,
                  bias_shift=14, extreme=False, early_tlast=None, short=False, junk=0,
-                 no_weights=False, weights_after=0, craft=(), pauses=(), hidden_targets=None):
+                 no_weights=False, weights_after=0, craft=(), pauses=(), hidden_targets=None,
+                 opening_delay=0):
         config = self.held
         hidden = config.hidden
         layers = config.layers
@@ -352,12 +354,14 @@ class Run:
             (steps << 32) | (layers << 16) | hidden,
             (partial << 16) | sent,
             (junk << 32) | (NO_EARLY_TLAST if early_tlast is None else early_tlast),
-            weights_after,
+            (opening_delay << 32) | weights_after,
         ]
         period = config.unit_beats() + 64
         self.cycles += (steps + layers) * period * 2 * self.slowdown + 4000
         comment = (f"sequence {segment}: {sent} of {steps} steps, {partial} partial beats, "
                    f"L={layers}, H={hidden}, {expected_count} output beats")
+        if opening_delay:
+            comment += f", first weight beat in cycle {opening_delay} after the opening step beat"
         return self.command(words, comment)
 
     # control
@@ -422,6 +426,9 @@ class Run:
                 handle.write(f"// failure: {self.failure}\n")
             if self.frozen_failure:
                 handle.write(f"// failure on release 1.0.1: {self.frozen_failure}\n")
+            if self.release_failure:
+                release, line = self.release_failure
+                handle.write(f"// failure on release {release}: {line}\n")
             for ordinal, (words, comment) in enumerate(self.words):
                 handle.write(f"// {ordinal}: {comment}\n")
                 for value in words:
@@ -602,6 +609,17 @@ def configuration():
     for index, (acc, h) in enumerate([(0, 12), (2, 10), (6, 9), (15, 3), (14, 1)]):
         run.config(1, 0xF, 32, [acc], [h], decoys=[1, 2, 4, 0, 3][index], limit=IDLE_LIMIT)
         run.sequence(1, weight_seed=0x1710 + index, embedding_seed=0x2710 + index, craft="top")
+
+    # A packet offered in the cycle after the step beat that opens a sequence
+    # must wait for the closure, so the weight beat offered two cycles later
+    # is taken before the packet and flushed with its block. Release 1.1 took
+    # the packet's first beat at once and that weight beat after it.
+    opened = len(run.segments)
+    run.release_failure = ("1.1", f"weight beat of sequence {opened} accepted after a configuration beat")
+    run.sequence(1, weight_seed=0x1715, embedding_seed=0x2715, sent=0, partial=1, mark_last=False,
+                 opening_delay=3)
+    run.config(1, 0xF, 32, [3], [4], limit=IDLE_LIMIT)
+    run.sequence(1, weight_seed=0x1716, embedding_seed=0x2716)
     return run
 
 

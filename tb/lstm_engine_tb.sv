@@ -546,10 +546,12 @@ module lstm_engine_tb;
     int early;
     int junk;
     int bias_shift;
+    int opening_delay;
     bit extreme;
     head = script[address];
     extreme = head[FLAG_EXTREME_WEIGHTS];
     bias_shift = int'(head[31:24]);
+    opening_delay = int'(script[address + 5][63:32]);
     weight_seed = script[address + 1][31:0];
     hidden = int'(script[address + 2][15:0]);
     layers = int'(script[address + 2][23:16]);
@@ -560,6 +562,12 @@ module lstm_engine_tb;
     step_length = hidden * unit_length;
     total = (steps + layers - 1) * step_length;
     if (head[FLAG_SHORT_STREAM]) total = early + 1;
+
+    // first beat held until the given cycle after the opening step beat
+    if (opening_delay != 0) begin
+      while (!segment_opened[weight_segment] && !weight_aborted()) tick();
+      weight_idle(opening_delay - 1);
+    end
 
     for (int index = 0; index < total; index++) begin
       int offset;
@@ -748,6 +756,9 @@ module lstm_engine_tb;
   bit     early_emb_tvalid;
   bit     early_wgt_tvalid;
   bit     output_waiting;
+  bit     packet_taken;
+  bit     block_open;
+  bit     block_kept;
   logic [63:0] waiting_data;
   logic   waiting_last;
 
@@ -850,6 +861,9 @@ module lstm_engine_tb;
         segment_beat = 0;
         output_waiting = 1'b0;
       end
+      packet_taken = 1'b0;
+      block_open = 1'b0;
+      block_kept = 1'b0;
       quiet_cycles = 0;
       if (emb_tready || wgt_tready) error("tready high while the engine is in reset");
       if (out_tvalid) error("out_tvalid high while the engine is in reset");
@@ -873,6 +887,24 @@ module lstm_engine_tb;
         error($sformatf("weight beat of sequence %0d accepted before the sequence opened",
                         weight_segment));
       if (embedding_fire && embedding_opens) segment_opened[embedding_segment] = 1'b1;
+
+      // Once a configuration beat has been accepted, the engine may take weight beats only to
+      // discard the rest of a block that it had started before that beat, until a sequence opens.
+      if (weight_fire && packet_taken && !block_kept)
+        error($sformatf("weight beat of sequence %0d accepted after a configuration beat, before the next sequence opened",
+                        weight_segment));
+      if (weight_fire) begin
+        block_open = !wgt_tlast;
+        if (wgt_tlast) block_kept = 1'b0;
+      end
+      if (embedding_fire && emb_tuser[0] && !packet_taken) begin
+        packet_taken = 1'b1;
+        block_kept = block_open;
+      end
+      if (embedding_fire && embedding_opens) begin
+        packet_taken = 1'b0;
+        block_kept = 1'b0;
+      end
 
       if (config_limit != 0 && emb_tvalid && !embedding_fire && segment >= released) begin
         config_waited++;

@@ -68,6 +68,6 @@ The router markers of release 1.1's ECO are explained and removed: a new router 
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME` and the tools listed in doc/build.rst, which describes every make target. `make signoff` builds both levels from RTL in a clean build folder and signs them off with the project's scripts (hours, outside CI). `make handoff` then writes the hand-off views to build/handoff.
 
-CI checks the model, both levels' RTL with bench, coverage and mutants, the bench against release 1.0.1's h, the tile flow through placement and the early sign-off runs, and leaves the layouts and every gate-level and layout check to `make signoff`. Its test command is:
+CI checks the model, both levels' RTL with bench, coverage and mutants, the bench against release 1.0.1's h and release 1.1's handling of a configuration beat at a sequence's opening, the tile flow through placement and the early sign-off runs, and leaves the layouts and every gate-level and layout check to `make signoff`. Its test command is:
 
     make ci
