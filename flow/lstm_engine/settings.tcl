@@ -58,6 +58,8 @@ set max_routing_layer M7
 # scan
 set scan_chains 16
 set scan_column_width 20.0
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 20
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # placement

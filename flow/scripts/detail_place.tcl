@@ -7,6 +7,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(FLOW_DONT_USE)
 
+if {[info exists scan_enable_fanout]} {
+    source flow/scripts/scan_enable_tree.tcl
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
