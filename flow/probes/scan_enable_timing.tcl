@@ -24,4 +24,4 @@ foreach point [get_property $path points] {
         incr buffers
     }
 }
-puts "latest path: [get_property $path endpoint], slack [format %.1f [get_property $path slack]] ps, $buffers buffers"
+puts "latest path: [get_full_name [get_property $path endpoint]], slack [format %.1f [get_property $path slack]] ps, $buffers buffers"
