@@ -65,3 +65,20 @@ for {set round 0} {1} {incr round} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+
+# The incremental routes above leave the estimator's database callbacks registered, so the clock
+# nets that repair_data_nets then holds would invalidate their parasitics and stop repair_design
+# with EST-0104. One repair here, with the clock nets held and the parasitics estimated again after
+# holding them, ends with those callbacks released.
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+foreach net $held {
+    $net setDoNotTouch 0
+}
