@@ -14,8 +14,14 @@ proc sram_clock_aim {} {
     dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
         lappend times [sta::time_sta_ui [dict get $scenes slow]]
     }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $::clock_sram_advance}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $::clock_sram_advance - $::sram_route_advance}]
 }
+
+# The flow repairs hold at the banks' inputs with 15 ps more uncertainty than sign-off up to this
+# stage, and with the SRAMs at the tree stage's aim on these parasitics its hold repair put over a
+# thousand buffers at their inputs (runs/sram_clock_1.rst). The aim here is 12 ps further ahead,
+# which keeps the SRAMs within about 80 ps of the latest register.
+set sram_route_advance 12.0
 
 set block [ord::get_db_block]
 set sram_pins {}
