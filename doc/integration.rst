@@ -25,11 +25,14 @@ What release 1.2 changes
 ------------------------
 
 Release 1.2 is a new implementation of release 1.1's design, built again from the RTL with the change of release 1.1 in it, to recover power and area.
-The function, the outline, the pins (names, layers and positions) and the supply straps are those of release 1.1, and ``make pin-table`` checks the top's LEF and the tile's abstract against tables written from release 1.1's (doc/pins).
-The changes are in the flow only:
+The outline, the pins (names, layers and positions) and the supply straps are those of release 1.1, and ``make pin-table`` checks the top's LEF and the tile's abstract against tables written from release 1.1's (doc/pins).
+One function changes: a configuration beat offered in the cycle after the step beat that opens a sequence is no longer accepted in the next cycle, while the sequence is open, but closes the sequence as the Interface document, section Sequences and the wavefront, gives, so that every weight beat accepted before the packet is flushed with its block and none is accepted after it.
+Mode ``shift`` now times ``scan_en`` from its pin, and the Scan section below gives the rule for driving it.
+The other changes are in the flow:
 
 * each scan chain is stitched with the flip-flops of one clock gate in a row, so the chains keep their lengths and polarities but not their order of flip-flops,
-* each SRAM is clocked about 28 ps ahead of the mean register arrival at SS, which removes most hold buffers at its inputs,
+* ``scan_en`` reaches its loads at the top through a buffer tree of at most 20 loads a buffer,
+* each SRAM is clocked ahead of the mean register arrival at SS, aimed again on global-route parasitics, which removes most hold buffers at its inputs,
 * the clock trees use BUFx4f leaves and BUFx8 levels in place of BUFx12 and BUFx16f,
 * the routing rules of the clock nets keep the layer's own spacing below the clock layers, so that a later router session, an ECO's for example, reads the routed layout as the first session left it (runs/router_markers_1.rst, runs/eco_route_1.rst).
 
