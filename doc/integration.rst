@@ -793,6 +793,7 @@ The shift simulation checks the chains' order and polarity, not their timing.
 It must arrive at the engine's pin no earlier than the rising edge of ``clk`` and no later than 3 ns after it, measured from the mean clock arrival at the registers, which is the shift mode's port budget.
 Mode ``shift`` leaves ``scan_en`` free, so sign-off times it at SS and FF from the pin to the SE pin of every scan flip-flop and to the test enable of every clock gate within that cycle.
 The engine is not tested with an at-speed capture, and ``scan_en`` is held at 0 in mission mode.
+On the tile of release 1.2's clean build the latest of its 2,836 SE pins is 39 buffers behind the pin, with 4,793.1 ps of setup slack at SS and 23.8 ps of hold slack at FF, and the top's placement had +4,191.1 ps of setup slack from ``scan_en`` at SS (runs/signoff_8.rst, runs/scan_enable_1.rst).
 Sign-off timed mode ``shift`` with 4,483.7 ps of setup slack at SS and 2.0 ps of hold slack at FF on the same top.
 
 Reset

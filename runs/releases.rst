@@ -51,4 +51,6 @@ Release 1.2
 -----------
 
 Release 1.2 is a new implementation of release 1.1's design from RTL, with the h clamp folded into the sources, to recover power and area.
-It is not yet released: its first build (runs/signoff_7.rst) met the cell and hold-buffer targets but missed the power target, the flat skew and the tile's clock-pin slew, and the fixes made since have not yet been built clean.
+It is not yet released: its first build (runs/signoff_7.rst) met the cell and hold-buffer targets but missed the power target, the flat skew and the tile's clock-pin slew.
+Its second clean build (runs/signoff_8.rst) carries two defects of release 1.1 mended, a configuration beat taken in the cycle after a sequence's opening step beat and ``scan_en`` timed in no mode, with the SRAM clocks aimed again at global route.
+That build signed the tile off, and its top had 56,623 cells at global route against the goal of 55,000.

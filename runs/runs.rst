@@ -628,3 +628,33 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0 (router)
      - 4,237 (tile)
      - signoff_7.rst
+   * - scan_enable_1
+     - lstm_engine
+     - placement of a clean build of 086c766 in mode ``shift`` with ``scan_en`` free: a 66-buffer fanout-repair chain missed the 10 ns cycle from ``scan_en`` by 892.5 ps; with the top's ``scan_en`` tree (758 buffers in 3 levels, commit 54262eb) the worst shift path had +4,191.1 ps
+     - -892.5 (shift), then +4,191.1 (shift)
+     - -156,792.2 (shift), then 0.0
+     - +20.2 (SS)
+     -
+     -
+     -
+     - scan_enable_1.rst
+   * - sram_clock_1
+     - lstm_engine
+     - global route of the same build's top: SRAM clocks 98 to 105 ps earlier than the tree stage's estimate; the global-route step stopped the stage's repair with EST-0104 twice and ``insert_buffer`` crashed (signal 8) before the form that repairs first and edits after; on the tree stage's aim hold repair put in 1,094 buffers at the SRAM inputs before it was stopped, so the aim is 12 ps further ahead
+     -
+     -
+     - -17.0 (FF, SRAM inputs, when stopped)
+     - 0
+     -
+     -
+     - sram_clock_1.rst
+   * - signoff_8
+     - both
+     - clean ``make signoff`` of 0e91708 (release 1.2 with the configuration beat mended and ``scan_en`` timed): tile SIGNOFF PASS with 32,985 cells; top 56,623 cells at global route with 2,035 and 1,623 hold buffers, over its goal of 55,000
+     - +22.4 (tile), 0.0 (top, global route)
+     - 0.0
+     - +4.4 (tile), +1.5 (top, global route)
+     - 0 (top)
+     -
+     - 4,271 (tile), 8,700 (top, global route)
+     - signoff_8.rst

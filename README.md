@@ -7,7 +7,12 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of releases 1.0.1 and 1.1, runs/signoff_5.rst and runs/signoff_6.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is signed off at both levels from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** Release 1.1 saturates h to -127 to 127 (doc/interface.rst, Arithmetic). Its change is now in the RTL, model and testbench, and `make signoff` builds release 1.2 from RTL, a new implementation that recovers power and area. Release 1.2 is not yet signed off: its first build (commit b8e66d8, runs/signoff_7.rst) cut the top's hold buffers from 11,656 to 2,214 and its cells from 62,257 to 53,108, and full-load power from 110.9 to 106.6 mW, but missed the items listed under Open. The figures below are release 1.1's.
+**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with release 1.1's h clamp folded in and two defects mended. Its clean build of commit 0e91708 (runs/signoff_8.rst) signed the tile off (SIGNOFF PASS, 26 checks, 32,985 cells); the top routed to 0 markers, and its ECO round and sign-off had not finished when these figures were taken. The table below gives release 1.1's figures.
+
+Release 1.2 mends two defects of release 1.1:
+
+- A configuration beat offered in the cycle after the step beat that opens a sequence was accepted while the sequence was open, so a weight block could be taken and discarded. It now closes the sequence (doc/interface.rst, Sequences and the wavefront), and the config run checks that no weight beat is accepted after a packet's first beat until a sequence opens.
+- `scan_en` was held constant in both sign-off modes, so no path from it was timed. Mode `shift` now times it at SS and FF at both levels, and the top feeds it through a buffer tree in place of a 66-buffer repair chain (runs/scan_enable_1.rst, doc/integration.rst, Scan).
 
 ## Targets and measured results
 
@@ -42,27 +47,24 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 - 1.0: commit 15d1667, one clean `make signoff` from 17523c7 (runs/signoff_3.rst), SIGNOFF PASS and `--release` PASS at both levels.
 - 1.0.1: commit e2f7741 for the flow, 77517e6 for the hand-off, one clean `make signoff` of e2f7741 (runs/signoff_5.rst), with the same verdicts. It corrects the hand-off of 1.0 with the design frozen.
 - 1.1: commit 2c2d256, symmetric h as an ECO on the routed tile of 1.0.1, with tile views from flat timing in the top's sign-off, bump pads that can be drawn and an early-delay Liberty. One clean `make signoff` of 2c2d256 (runs/signoff_6.rst), SIGNOFF PASS and `--release` PASS at both levels; its `make signoff` builds 1.0.1 and then the ECO in build/eco, and `make eco-run ECO_TARGETS=handoff` writes its hand-off.
+- 1.2: not yet released; builds of b8e66d8 and 0e91708 (runs/signoff_7.rst, runs/signoff_8.rst).
 
 ## Open
 
-Release 1.2, from its first build (runs/signoff_7.rst), with the fixes made since:
+Release 1.2, from its clean build (runs/signoff_8.rst):
 
-- Full-load power is 106.6 mW against the target of 102.0 mW (partial 36.5%, idle 6.6%); the clock network is the largest share (runs/power_split_1.rst).
-- Flat skew was 158.7 ps: the SRAM clock step aims with placement estimates, and every SRAM arrived 86 to 100 ps earlier routed than estimated (u_bank_7 at 407.8 ps against a mean of 529.3 ps). The step needs an aim that holds after routing (open).
-- The tile's clock-pin slew was 61.1 ps at TT; the tile now repairs clock slew, and the rebuilt tile passed every sign-off check but the record, which that run did not write.
-- The outlines were not release 1.1's, so every pin moved; they are now held in the settings, and the floorplans match doc/pins.
-- The top's ECO round did not finish (its route was killed for memory), so the top's hold (-5.1 ps flat at FF before the round) and its sign-off wait for the release build.
-- 48 scan flip-flops receive `scan_en` through up to 66 buffers of an electrical-repair chain (floorplan check fails); cause open.
-- The clean build of the release commit, `signoff run --release`, `make handoff` and the hand-off comparisons are not yet run for release 1.2.
+- The top of release 1.2 has no sign-off verdict yet: its ECO round, final stage, sign-off, power and flat clock measurements were still to run (runs/signoff_8.rst). Before the round its routed hold was -8.7 ps at FF on a scan input.
+- Whether the SRAM clock aim taken again at global route (runs/sram_clock_1.rst) keeps the flat skew within 100 ps after routing is not yet measured.
+- The top has 56,623 placed cells at global route against the goal of 55,000 (signoff/pending): 3,658 hold buffers and the 758 buffers of the `scan_en` tree. The flow's 15 ps of extra hold uncertainty at the banks before routing is the next cause to remove.
+- Full-load power was 106.6 mW against the target of 102.0 mW in the first build (runs/signoff_7.rst, runs/power_split_1.rst).
+- `signoff run --release`, `make handoff` and the hand-off comparisons are not yet run for release 1.2.
 
 Also open:
 
-- The top's mutant 27 (the weight feeder's `step_q` reset to 8) survives, because the sign-off's proof runs out of time on the clamped RTL. Worked through from the RTL, the count is read only after the first `sequence_open` clears it (doc/verification.rst, Mutants that no test can reach).
+- The top's mutant 27 (the weight feeder's `step_q` reset to 8) survives, because the sign-off's proof runs out of time on the clamped RTL (doc/verification.rst, Mutants that no test can reach).
 - Bump pads are not drawn in any layout, and the kit's GDS map has no Pad layer (runs/bump_pads_1.rst).
 - SLOTS stays 4, so the tile stays above the requirements' 24,000 cells (doc/spec.rst, Size).
-- The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates (doc/integration.rst, Estimates from the SRAM models).
-
-The router markers of release 1.1's ECO are explained and removed: a new router session on the 1.2 tile reads none, and the ECO route step routes a scripted change in one session with every other net held fixed (runs/router_markers_1.rst, runs/eco_route_1.rst).
+- The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates.
 
 ## Use
 
