@@ -133,6 +133,9 @@ set min_clock_layer M5
 # route had 8,007 endpoints to repair on routed estimates and had not ended after an hour.
 set hold_margin 5.0
 set hold_buffer_percent 40
+# Hold repair at the tree stage and global route may use the kit's hold delay cells
+# (flow/scripts/hold_repair.tcl), in the R flavour for their leakage.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route
 set route_hold_margin 5.0

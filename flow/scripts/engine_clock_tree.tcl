@@ -6,6 +6,7 @@ source flow/scripts/stage_report.tcl
 source flow/scripts/fences.tcl
 source flow/scripts/lockup_clock.tcl
 source flow/scripts/mirror.tcl
+source flow/scripts/hold_repair.tcl
 
 read_db $build/4_place.odb
 source flow/scripts/scenes.tcl
@@ -568,8 +569,9 @@ for {set round 0} {$round < 5} {incr round} {
 repair_clock_slew $clock_slew_limit -placement
 repair_data_nets $slew_margin
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose
+repair_hold_with_delay_cells $hold_margin
 legalize repair
 mirror_cells
 check_placement -verbose

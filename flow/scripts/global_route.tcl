@@ -2,6 +2,7 @@ source flow/scripts/session.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/fences.tcl
 source flow/scripts/lockup_clock.tcl
+source flow/scripts/hold_repair.tcl
 
 read_db $build/5_1_cts.odb
 # The SRAM pin channels have no rows, so a hold buffer that repair puts at an SRAM pin needs a
@@ -52,8 +53,14 @@ if {[info exists clock_slew_limit]} {
 legalize_route repair_design
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -repair_tns 100 \
-    -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose
+if {[info exists hold_delay_cells]} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+        -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose
+    repair_hold_with_delay_cells $route_hold_margin
+} else {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -repair_tns 100 \
+        -max_buffer_percent $hold_buffer_percent -skip_gate_cloning -verbose
+}
 
 # The hold buffers and the nets rebuffered for setup load some drivers past the slew limit again
 # (22 pins at the end of the stage on the top of runs/engine_cts_6.rst), so the electrical repair
