@@ -92,3 +92,53 @@ for {set pass 1} {$pass <= $clock_sram_route_rounds} {incr pass} {
     estimate_parasitics -global_routing
     set short [sram_report "pass $pass, $inserted delay buffers"]
 }
+
+# A whole buffer puts some SRAMs well past the aim: at the first global route of runs/signoff_9.rst
+# one more buffer took u_bank_5 from 4.3 ps short of the aim to 17.6 ps past it, and its inputs and
+# the bank feeder in front of them then took 289 of the stage's 981 hold cells. The flavours of BUFx4f share one footprint, and L and SL are
+# about a fifth and a third faster than R at SS in the kit's Liberty, so an SRAM past the aim by more
+# than the tolerance has its own delay buffers swapped, one at a time, to the fastest flavour that
+# leaves it no earlier than the aim less the tolerance. A swap moves no cell and no wire.
+proc sram_trim {} {
+    global sram_pins clock_macro_pin clock_sram_tolerance clock_delay_buffers
+    set block [ord::get_db_block]
+    set slow_master [[ord::get_db] findMaster [lindex $clock_delay_buffers 0]]
+    set faster {}
+    foreach flavour {SL L} {
+        lappend faster [[ord::get_db] findMaster [regsub {_R$} [lindex $clock_delay_buffers 0] _$flavour]]
+    }
+    set aim [sram_clock_aim]
+    set swapped 0
+    foreach pin $sram_pins {
+        set index [lsearch $sram_pins $pin]
+        set name [[$pin getInst] getName]
+        set sta_pin [sta::find_pin $name/$clock_macro_pin]
+        set arrival [sram_arrival_ps $sta_pin]
+        set buffers {}
+        foreach inst [$block getInsts] {
+            if {[regexp "^clock_sram_delay_\\d+_${index}_\\d+\$" [$inst getName]] && [$inst getMaster] eq $slow_master} {
+                lappend buffers [$inst getName] $inst
+            }
+        }
+        foreach {buffer_name buffer} [lsort -stride 2 -index 0 $buffers] {
+            if {$arrival - $aim <= $clock_sram_tolerance} {
+                break
+            }
+            foreach master $faster {
+                $buffer swapMaster $master
+                sta::worst_slack_cmd max
+                set trial [sram_arrival_ps $sta_pin]
+                if {$trial >= $aim - $clock_sram_tolerance} {
+                    set arrival $trial
+                    incr swapped
+                    break
+                }
+                $buffer swapMaster $slow_master
+            }
+        }
+    }
+    return $swapped
+}
+set swapped [sram_trim]
+sram_report "after $swapped delay buffers swapped to a faster flavour"
+

@@ -25,11 +25,14 @@ proc repair_hold_with_delay_cells {margin} {
     puts "hold repair: hold cells added by master: $added"
 }
 
-# the repair's cells are named hold*
+# The repair names its cells hold and a number, behind the hierarchical prefix of the module that it
+# puts them in. With the delay cells, RSZ-0032 reported fewer than the repair added (285 where the
+# database gained 981 HB4xp67 at the first global route of runs/signoff_9.rst), so the cells are
+# counted here by name.
 proc hold_cells_by_master {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match hold* [$inst getName]]} {
+        if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
             dict incr masters [[$inst getMaster] getName]
         }
     }
