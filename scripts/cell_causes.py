@@ -55,6 +55,11 @@ RULES = [
     ("tap", r"TAP-0005\] Inserted (\d+) tapcells", lambda m: {"tap": int(m[1])}),
 ]
 
+# The flow's own count of the hold cells that one repair added, by name, where it lets the repair use
+# delay cells (flow/scripts/hold_repair.tcl). With delay cells RSZ-0032 reported fewer than the
+# database gained, so in a stage that prints this line it replaces RSZ-0032.
+HOLD_REPAIR = re.compile(r"^hold repair: hold cells added by master: ?(.*)$")
+
 PORT_REGISTER = re.compile(r"^port register \S+ ([-0-9.]+) ps after the mean, delay buffers (\d+)")
 
 # Flow-built cells that no log line counts, by the names that the flow gives them.
@@ -145,6 +150,17 @@ def parse_log(lines):
                 groups[group] += 1
                 for cause, value in action(match).items():
                     causes[cause] += value
+    # Hold cells by the flow's own count, where the stage prints it.
+    repairs = [HOLD_REPAIR.search(line) for line in lines]
+    repairs = [match for match in repairs if match]
+    if repairs:
+        causes["hold"] = 0
+        for match in repairs:
+            fields = match[1].split()
+            if len(fields) % 2 or not all(count.lstrip("-").isdigit() for count in fields[1::2]):
+                raise Failure(f"unparsed hold repair line: {match[0]}")
+            causes["hold"] += sum(int(count) for count in fields[1::2])
+        groups["hold"] += len(repairs)
     # Port registers: every line but the one that ends the loop took one delay buffer out.
     ports = [PORT_REGISTER.search(line) for line in lines]
     ports = [match for match in ports if match]
