@@ -95,25 +95,26 @@ for {set pass 1} {$pass <= $clock_sram_route_rounds} {incr pass} {
 
 # A whole buffer puts some SRAMs well past the aim: at the first global route of runs/signoff_9.rst
 # one more buffer took u_bank_5 from 4.3 ps short of the aim to 17.6 ps past it, and its inputs and
-# the bank feeder in front of them then took 289 of the stage's 981 hold cells. The flavours of BUFx4f share one footprint, and L and SL are
-# about a fifth and a third faster than R at SS in the kit's Liberty, so an SRAM past the aim by more
-# than the tolerance has its own delay buffers swapped, one at a time, to the fastest flavour that
-# leaves it no earlier than the aim less the tolerance. A swap moves no cell and no wire.
+# the bank feeder in front of them then took 289 of the stage's 981 hold cells. The flavours of
+# BUFx4f share one footprint, and in the kit's Liberty at SS L is about a fifth and SL about a third
+# faster than R, so a swap takes about 4.5 or 7.3 ps off a 21.5 ps delay buffer and moves no cell
+# and no wire. An SRAM past the aim by more than the tolerance has its own delay buffers swapped, one
+# at a time, to the faster flavour whose expected gain leaves it no earlier than the aim less the
+# tolerance. A swap drops the estimated parasitics of the nets at the cell, so the design's
+# parasitics are estimated again before the SRAMs are read, and an SRAM that the swaps took past
+# the early side of the tolerance gets its last swap back.
+set sram_flavour_gain {SL 7.3 L 4.5}
+
 proc sram_trim {} {
-    global sram_pins clock_macro_pin clock_sram_tolerance clock_delay_buffers
+    global sram_pins clock_macro_pin clock_sram_tolerance clock_delay_buffers sram_flavour_gain
     set block [ord::get_db_block]
     set slow_master [[ord::get_db] findMaster [lindex $clock_delay_buffers 0]]
-    set faster {}
-    foreach flavour {SL L} {
-        lappend faster [[ord::get_db] findMaster [regsub {_R$} [lindex $clock_delay_buffers 0] _$flavour]]
-    }
     set aim [sram_clock_aim]
-    set swapped 0
+    set swaps {}
     foreach pin $sram_pins {
         set index [lsearch $sram_pins $pin]
         set name [[$pin getInst] getName]
-        set sta_pin [sta::find_pin $name/$clock_macro_pin]
-        set arrival [sram_arrival_ps $sta_pin]
+        set late [expr {[sram_arrival_ps [sta::find_pin $name/$clock_macro_pin]] - $aim}]
         set buffers {}
         foreach inst [$block getInsts] {
             if {[regexp "^clock_sram_delay_\\d+_${index}_\\d+\$" [$inst getName]] && [$inst getMaster] eq $slow_master} {
@@ -121,24 +122,33 @@ proc sram_trim {} {
             }
         }
         foreach {buffer_name buffer} [lsort -stride 2 -index 0 $buffers] {
-            if {$arrival - $aim <= $clock_sram_tolerance} {
+            if {$late <= $clock_sram_tolerance} {
                 break
             }
-            foreach master $faster {
-                $buffer swapMaster $master
-                sta::worst_slack_cmd max
-                set trial [sram_arrival_ps $sta_pin]
-                if {$trial >= $aim - $clock_sram_tolerance} {
-                    set arrival $trial
-                    incr swapped
+            foreach {flavour gain} $sram_flavour_gain {
+                if {$late - $gain >= -$clock_sram_tolerance} {
+                    $buffer swapMaster [[ord::get_db] findMaster [regsub {_R$} [lindex $clock_delay_buffers 0] _$flavour]]
+                    set late [expr {$late - $gain}]
+                    dict set swaps $pin $buffer
                     break
                 }
-                $buffer swapMaster $slow_master
             }
         }
     }
-    return $swapped
+    return $swaps
 }
-set swapped [sram_trim]
-sram_report "after $swapped delay buffers swapped to a faster flavour"
-
+set swaps [sram_trim]
+estimate_parasitics -global_routing
+set short [sram_report "after [dict size $swaps] SRAMs' delay buffers swapped to a faster flavour"]
+set undone 0
+foreach entry $short {
+    lassign $entry pin gap
+    if {$gap > $clock_sram_tolerance && [dict exists $swaps $pin]} {
+        [dict get $swaps $pin] swapMaster [[ord::get_db] findMaster [lindex $clock_delay_buffers 0]]
+        incr undone
+    }
+}
+if {$undone} {
+    estimate_parasitics -global_routing
+    sram_report "after $undone swaps taken back"
+}
