@@ -100,9 +100,10 @@ for {set pass 1} {$pass <= $clock_sram_route_rounds} {incr pass} {
 # faster than R, so a swap takes about 4.5 or 7.3 ps off a 21.5 ps delay buffer and moves no cell
 # and no wire. An SRAM past the aim by more than the tolerance has its own delay buffers swapped, one
 # at a time, to the faster flavour whose expected gain leaves it no earlier than the aim less the
-# tolerance. A swap drops the estimated parasitics of the nets at the cell, so the design's
-# parasitics are estimated again before the SRAMs are read, and an SRAM that the swaps took past
-# the early side of the tolerance gets its last swap back.
+# tolerance. As for the insertions above, the stage's electrical repair runs before the swaps, or
+# the next repair stops with EST-0104. A swap drops the estimated parasitics of the nets at the
+# cell, so the design's parasitics are estimated again before the SRAMs are read, and an SRAM that
+# the swaps took past the early side of the tolerance gets its last swap back.
 set sram_flavour_gain {SL 7.3 L 4.5}
 
 proc sram_trim {} {
@@ -137,9 +138,11 @@ proc sram_trim {} {
     }
     return $swaps
 }
+repair_data_nets $slew_margin
 set swaps [sram_trim]
 estimate_parasitics -global_routing
 set short [sram_report "after [dict size $swaps] SRAMs' delay buffers swapped to a faster flavour"]
+repair_data_nets $slew_margin
 set undone 0
 foreach entry $short {
     lassign $entry pin gap
