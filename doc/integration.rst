@@ -33,6 +33,7 @@ The other changes are in the flow:
 * each scan chain is stitched with the flip-flops of one clock gate in a row, so the chains keep their lengths and polarities but not their order of flip-flops,
 * ``scan_en`` reaches its loads at the top through a buffer tree of at most 20 loads a buffer,
 * each SRAM is clocked ahead of the mean register arrival at SS, aimed again on global-route parasitics, which removes most hold buffers at its inputs,
+* the top's hold repair may use the kit's HB delay cells, so the top's netlist has HB4xp67 cells of the R flavour in place of strings of BUFx2 hold buffers,
 * the clock trees use BUFx4f leaves and BUFx8 levels in place of BUFx12 and BUFx16f,
 * the routing rules of the clock nets keep the layer's own spacing below the clock layers, so that a later router session, an ECO's for example, reads the routed layout as the first session left it (runs/router_markers_1.rst, runs/eco_route_1.rst).
 

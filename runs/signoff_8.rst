@@ -135,6 +135,16 @@ The ECO round swapped 4 slew drivers to SL and 13 launching registers and 6 cell
 Not run or not finished
 -----------------------
 
-When this record was written at 20:20 UTC, the top's ECO route was running, so the top has no final database after the round, no GDS and no sign-off verdict from this build, and these parts had not run: the top's sign-off, gate-level activity and power, the measurements (flat timing, insertion delay and flat skew with the SRAMs aimed at global route), the power split, the cells by cause, the top's scan shift, the four-state reset and the layout picture.
+The session that ran this build ended at its time limit during the top's ECO route, which killed the route.
+In the next session the round was started again from the same final stage with the same commands (``make -o build/lstm_engine/6_final.odb engine-eco`` at 11 and 14 threads); its 5_4_eco stage repeated, and its route was stopped after 45 minutes, at 30% of its first iteration with 11,560 markers, to give the cores to the build of runs/signoff_9.rst, which supersedes this one.
+So the top of this build has no database after the ECO round, no GDS and no sign-off verdict, and its gate-level activity and power, the power split, the cells by cause, the top's scan shift, the four-state reset and the layout picture were not run.
 ``signoff run --release``, ``make handoff`` and the hand-off comparisons were not run.
-The top's scan_en figures after routing, and whether the SRAM aim at global route holds after routing, are therefore not known.
+
+Two figures were read from the first final stage (before the ECO round), by hand, in the build's checkout:
+
+* ``make measure-clock-tree`` (flat timing through both levels at SS, extracted parasitics), with flow/probes/late_clock_sinks.tcl for the latest sinks, ended ``FAIL clock_tree: insertion 631.5 ps, skew 133.5 ps at SS``.
+  The latest sink is ``u_weight_feeder/g_read_field[1].field_q[25]$_DFF_P_/CLK`` at 631.5 ps (early 550.2 ps) and the earliest ``u_tile_6/u_input/previous[18]$_DFF_P_/CLK`` at 498.0 ps; 3,277 of the 36,631 sinks arrive after 595 ps, the latest ones all on the weight feeder's read-field registers behind the ``clock_pad_1_*`` leaf buffers.
+  The tiles' registers arrive at 498.0 to 557.4 ps (42.1 ps in each tile), and the first build of release 1.2 read 472.7 to 540.3 ps and an insertion delay of 566.5 ps (runs/signoff_7.rst).
+  So the top's register tree of this build is late against the insertion target and against the tiles, and not only its SRAMs; the cause is not yet found.
+* The SRAM clock pins, read in the flow's own session on the extracted final stage (the same probe), arrive 26.8 to 45.1 ps ahead of the mean register arrival (539.2 ps, the mean of early and late at SS), so the aim of 40 ps taken at global route held within about 13 ps; the earliest sink of the flat measurement is a tile register, not an SRAM.
+  The worst hold slack at any SRAM input, with sign-off's uncertainty, is +3.3 ps (``u_bank_3``), where global route's repair, with its 15 ps of extra uncertainty at the banks and its 5 ps margin, left at least 20 ps on the same terms; routing still spends most of that extra uncertainty (flow/probes/sram_clock_hold.tcl on ``6_final.odb`` and its SPEF).
