@@ -650,7 +650,7 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - sram_clock_1.rst
    * - signoff_8
      - both
-     - clean ``make signoff`` of 0e91708 (release 1.2 with the configuration beat mended and ``scan_en`` timed): tile SIGNOFF PASS with 32,985 cells; top 56,623 cells at global route with 2,035 and 1,623 hold buffers, over its goal of 55,000
+     - clean ``make signoff`` of 0e91708 (release 1.2 with the configuration beat mended and ``scan_en`` timed): tile SIGNOFF PASS with 32,985 cells; top 56,623 cells at global route with 2,035 and 1,623 hold buffers, over its goal of 55,000; its ECO route never finished (killed at two session ends); its first final stage fails the flat insertion delay and skew (631.5 ps, 133.5 ps)
      - +22.4 (tile), 0.0 (top, global route)
      - 0.0
      - +4.4 (tile), +1.5 (top, global route)
@@ -658,3 +658,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      -
      - 4,271 (tile), 8,700 (top, global route)
      - signoff_8.rst
+   * - signoff_9
+     - lstm_engine
+     - the top of 0e91708's build again from its tree stage, with HB delay cells for hold repair (tree stage and global route of 4988577, the rest of 122f717): 55,033 cells with 2,054 hold cells (56,623 and 3,658 before); routed to 0 markers, ECO round by flavour swaps; sign-off fails on one port register's clock (51.4 ps ahead of the mean, limit 41.65 ps); flat insertion delay 630.4 ps and skew 131.2 ps against 595 and 100; full load 108.0 mW
+     - 0.0 (flat), -6.2 (global route)
+     - 0.0
+     - +2.7 (flow), +1.3 (flat), -1.9 (before the ECO round)
+     - 0
+     - 0 (router)
+     - 8,645 (top)
+     - signoff_9.rst

@@ -5,18 +5,18 @@ Eight copies of one hardened tile, `lstm_tile`, each run one layer for four sent
 The top, `lstm_engine`, holds the two 256x256 weight buffers, the eight 256x128 state banks, the stream interfaces, the sequencer and the embedding ring.
 The specification is doc/spec.rst, the port-level interface doc/interface.rst, the integration manual doc/integration.rst, the review result doc/design_review.rst and the build doc/build.rst.
 
-![routed top of releases 1.0.1 and 1.1, runs/signoff_5.rst and runs/signoff_6.rst: cell density of the top's own cells, the weight_read fence and the clock trunk (make layout-picture)](runs/engine_layout_4.png)
+![routed top of releases 1.0.1 and 1.1 (runs/signoff_5.rst, runs/signoff_6.rst): cell density, weight_read fence and clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with release 1.1's h clamp folded in and two defects mended. Its clean build of commit 0e91708 (runs/signoff_8.rst) signed the tile off (SIGNOFF PASS, 26 checks, 32,985 cells); the top routed to 0 markers, and its ECO round and sign-off had not finished when these figures were taken. The table below gives release 1.1's figures.
+**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst). Its top, built again from the tree stage on that build's placement with hold delay cells (runs/signoff_9.rst, commits 4988577 and 122f717, not a clean build), routes clean with setup 0.0 ps and hold +2.7 ps, but `SIGNOFF FAIL` on one port register's clock (below). The table below gives release 1.1's figures.
 
 Release 1.2 mends two defects of release 1.1:
 
-- A configuration beat offered in the cycle after the step beat that opens a sequence was accepted while the sequence was open, so a weight block could be taken and discarded. It now closes the sequence (doc/interface.rst, Sequences and the wavefront), and the config run checks that no weight beat is accepted after a packet's first beat until a sequence opens.
-- `scan_en` was held constant in both sign-off modes, so no path from it was timed. Mode `shift` now times it at SS and FF at both levels, and the top feeds it through a buffer tree in place of a 66-buffer repair chain (runs/scan_enable_1.rst, doc/integration.rst, Scan).
+- A configuration beat offered in the cycle after the step beat that opens a sequence was accepted while the sequence was open. It now closes the sequence (doc/interface.rst, Sequences and the wavefront), and the config run checks it.
+- `scan_en` was timed in no sign-off mode. Mode `shift` now times it at SS and FF at both levels, and the top feeds it through a buffer tree (runs/scan_enable_1.rst, doc/integration.rst, Scan).
 
 ## Targets and measured results
 
-Release 1.1 figures come from runs/signoff_6.rst, the clean build of commit 2c2d256; the ECO's own figures and the hand-off comparisons are in runs/tile_eco_1.rst and runs/handoff_eco_1.rst.
+Release 1.1 figures come from runs/signoff_6.rst, the clean build of commit 2c2d256 (ECO and hand-off: runs/tile_eco_1.rst, runs/handoff_eco_1.rst).
 
 | target | specification | measured (release 1.1) | run |
 |---|---|---|---|
@@ -47,29 +47,30 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 - 1.0: commit 15d1667, one clean `make signoff` from 17523c7 (runs/signoff_3.rst), SIGNOFF PASS and `--release` PASS at both levels.
 - 1.0.1: commit e2f7741 for the flow, 77517e6 for the hand-off, one clean `make signoff` of e2f7741 (runs/signoff_5.rst), with the same verdicts. It corrects the hand-off of 1.0 with the design frozen.
 - 1.1: commit 2c2d256, symmetric h as an ECO on the routed tile of 1.0.1, with tile views from flat timing in the top's sign-off, bump pads that can be drawn and an early-delay Liberty. One clean `make signoff` of 2c2d256 (runs/signoff_6.rst), SIGNOFF PASS and `--release` PASS at both levels; its `make signoff` builds 1.0.1 and then the ECO in build/eco, and `make eco-run ECO_TARGETS=handoff` writes its hand-off.
-- 1.2: not yet released; builds of b8e66d8 and 0e91708 (runs/signoff_7.rst, runs/signoff_8.rst).
+- 1.2: not yet released; builds of b8e66d8 and 0e91708 and a top built again with 4988577 (runs/signoff_7.rst, runs/signoff_8.rst, runs/signoff_9.rst).
 
 ## Open
 
-Release 1.2, from its clean build (runs/signoff_8.rst):
+Release 1.2 (runs/signoff_9.rst, runs/signoff_8.rst):
 
-- The top of release 1.2 has no sign-off verdict yet: its ECO round, final stage, sign-off, power and flat clock measurements were still to run (runs/signoff_8.rst). Before the round its routed hold was -8.7 ps at FF on a scan input.
-- Whether the SRAM clock aim taken again at global route (runs/sram_clock_1.rst) keeps the flat skew within 100 ps after routing is not yet measured.
-- The top has 56,623 placed cells at global route against the goal of 55,000 (signoff/pending): 3,658 hold buffers and the 758 buffers of the `scan_en` tree. The flow's 15 ps of extra hold uncertainty at the banks before routing is the next cause to remove.
-- Full-load power was 106.6 mW against the target of 102.0 mW in the first build (runs/signoff_7.rst, runs/power_split_1.rst).
-- `signoff run --release`, `make handoff` and the hand-off comparisons are not yet run for release 1.2.
+- The top's sign-off fails on `clocks`: one port register, `g_column[5].u_bank_feeder/cprev[61]`, is clocked 51.4 ps ahead of the mean against 41.65 ps. The tree stage's early-register step stops after five rounds with registers 44 ps ahead.
+- Flat insertion delay and skew are 630.4 ps and 131.2 ps at SS against 595 and 100 (631.5 and 133.5 in runs/signoff_8.rst): the top's tree reaches the weight feeder's read fields 73 ps after the latest tile register, for a cause not yet found.
+- The top has 55,033 placed cells against the goal of 55,000 (signoff/pending), 2,054 of them hold cells (3,658 before the delay cells). SRAM clocks up to 17.6 ps past their aim at global route cost the most; a trim by flavour was tried and stopped the stage (EST-0104).
+- Full-load power is 108.0 mW against 102.0 mW.
+- The cells by cause fail at placement: the `scan_en` tree's buffers are not in its rules (gap 433).
+- No clean `make signoff` of the flow commit, `--release` or hand-off for release 1.2 yet.
 
 Also open:
 
 - The top's mutant 27 (the weight feeder's `step_q` reset to 8) survives, because the sign-off's proof runs out of time on the clamped RTL (doc/verification.rst, Mutants that no test can reach).
 - Bump pads are not drawn in any layout, and the kit's GDS map has no Pad layer (runs/bump_pads_1.rst).
 - SLOTS stays 4, so the tile stays above the requirements' 24,000 cells (doc/spec.rst, Size).
-- The SRAMs have typical-only models and no layout, so their power, the static drop and the timing into and out of them are estimates.
+- The SRAMs have typical-only models and no layout, so their power, drop and timing are estimates.
 
 ## Use
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME` and the tools listed in doc/build.rst, which describes every make target. `make signoff` builds both levels from RTL in a clean build folder and signs them off with the project's scripts (hours, outside CI). `make handoff` then writes the hand-off views to build/handoff.
 
-CI checks the model, both levels' RTL with bench, coverage and mutants, the bench against release 1.0.1's h and release 1.1's handling of a configuration beat at a sequence's opening, the tile flow through placement and the early sign-off runs, and leaves the layouts and every gate-level and layout check to `make signoff`. Its test command is:
+CI checks the model, both levels' RTL with bench, coverage and mutants, the bench against release 1.0.1's h and release 1.1's configuration-beat fault, the tile flow through placement and the early sign-off runs, and leaves the layouts and every gate-level and layout check to `make signoff`. Its test command is:
 
     make ci
