@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of releases 1.0.1 and 1.1 (runs/signoff_5.rst, runs/signoff_6.rst): cell density, weight_read fence and clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst). Its top, built again from the tree stage on that build's placement with hold delay cells (runs/signoff_9.rst, commits 4988577 and 122f717, not a clean build), routes clean with setup 0.0 ps and hold +2.7 ps, but `SIGNOFF FAIL` on one port register's clock (below). The table below gives release 1.1's figures.
+**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst). Its top, built again from the tree stage on that build's placement with hold delay cells (runs/signoff_9.rst, commits 4988577 and 122f717, not a clean build), routes clean with setup 0.0 ps and hold +2.7 ps, but its sign-off ends `SIGNOFF FAIL` on one port register's clock (below). The table below gives release 1.1's figures.
 
 Release 1.2 mends two defects of release 1.1:
 
