@@ -159,6 +159,17 @@ set eco_buffer_hold_margin 0.0
 # runs/engine_route_5.rst), so 58 ps at SS is about 55 ps at TT, against sign-off's 60; the tree and
 # global-route stages keep 55 ps at SS on estimates. Data pins are repaired to their Liberty limits.
 set eco_clock_slew_limit 58.0
+# Port registers more than this ahead of the mean arrival at the routed top's ECO round get their
+# branch's clock buffers swapped to R (eco.tcl), 9.65 ps inside sign-off's 41.65 ps; a BUFx12 at
+# 0.8 fF gave 10.5 ps at SS from SL to R on the routed top of runs/signoff_9.rst, so 8 ps is counted
+# for each swap.
+set eco_clock_port_early_aim 32.0
+set eco_clock_flavour_gain 8.0
+# Hold cells whose routed hold slack at FF and SS exceeds their delay by this much are taken out in
+# the routed round, at most this many (eco.tcl). Sign-off read the worst hold at +2.7 ps on the top
+# of runs/signoff_9.rst, and the joined nets are timed without their wires, so 10 ps is kept.
+set eco_trim_hold_margin 10.0
+set eco_trim_limit 200
 set eco_slew_margin 0
 
 # routing

@@ -28,6 +28,296 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
 }
 
+# Port registers that the tree left well ahead of the mean arrival get their clock delayed by
+# flavour: the clock buffers of the branch that feeds them are swapped to the slowest flavour (R),
+# the one nearest the registers first, until the estimated delay covers what they are ahead of the
+# aim. In runs/signoff_9.rst the tree stage's last round left g_column[5].u_bank_feeder/cprev[61]
+# 51.4 ps ahead at sign-off (limit 41.65), behind a chain of R delay buffers fed by an SL buffer of
+# the bank feeder's gated tree. A buffer is swapped only when every clock pin under it is a
+# flip-flop's, none is later than the mean by then, every setup path that starts under it keeps the
+# setup margin plus the delay, and every hold path that ends under it and starts elsewhere keeps
+# the hold margin plus the delay; paths between two flip-flops under it keep their slack. The
+# choice is made on the extracted parasitics before any other swap of the round, and applied after
+# them, since a swapped cell's nets lose their parasitics in this session.
+proc port_registers {} {
+    set registers {}
+    set ends {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 10000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend ends [[$path pin] instance]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend ends [[lindex [[$path path] pins] 0] instance]
+    }
+    foreach instance $ends {
+        if {$instance eq "NULL"} {
+            continue
+        }
+        set db_inst [sta::sta_to_db_inst $instance]
+        if {$db_inst ne "NULL"} {
+            dict set registers [$db_inst getName] $db_inst
+        }
+    }
+    return $registers
+}
+
+# clock pins under a clock buffer's output, through buffers and clock gates
+proc clock_sinks {inst} {
+    set sinks {}
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+            lappend sinks {*}[clock_sinks $load]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc early_port_clock_swaps {aim gain setup_margin hold_margin} {
+    set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    # clock pins by the database's names
+    set ahead {}
+    set times {}
+    dict for {pin scenes} $arrivals {
+        set time [sta::time_sta_ui [dict get $scenes slow]]
+        lappend times $time
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL"} {
+            dict set ahead [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $time
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {name time} $ahead {
+        dict set ahead $name [expr {$mean - $time}]
+    }
+    set ports [port_registers]
+    set swaps {}
+    set delayed {}
+    dict for {register db_inst} $ports {
+        set iterm [$db_inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $ahead $register/CLK]} {
+            continue
+        }
+        set need [expr {[dict get $ahead $register/CLK] - $aim}]
+        if {[dict exists $delayed $register]} {
+            set need [expr {$need - [dict get $delayed $register]}]
+        }
+        if {$need <= 0} {
+            continue
+        }
+        # up the branch, nearest the register first, to the first buffer that cannot be taken
+        for {set level 0} {$need > 0 && $level < 8} {incr level} {
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                break
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set iterm [$inst findITerm CLK]
+                continue
+            }
+            if {![regexp {^(BUF[^_]*_ASAP7_75t_)(L|SL|R)$} $master -> stem flavour]} {
+                break
+            }
+            set iterm [$inst findITerm A]
+            if {$flavour eq "R" || [dict exists $swaps [$inst getName]]} {
+                continue
+            }
+            set sinks [clock_sinks $inst]
+            set names [lmap sink $sinks {[$sink getInst] getName}]
+            set under [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
+            set taken 1
+            foreach sink $sinks name $names {
+                set sink_master [[$sink getInst] getMaster]
+                set sink_pin $name/[[$sink getMTerm] getName]
+                set was 0.0
+                if {[dict exists $delayed $name]} {
+                    set was [dict get $delayed $name]
+                }
+                if {![regexp {^(DFF|SDF)} [$sink_master getName]] || ![dict exists $ahead $sink_pin]
+                    || [dict get $ahead $sink_pin] - $was - $gain < 0} {
+                    set taken 0
+                    set reason "$sink_pin is no flip-flop's clock pin or would end after the mean"
+                    break
+                }
+                set cell [sta::find_instance $name]
+                foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                    set slack [get_property $out slack_max]
+                    if {$slack ne "INF" && $slack < $setup_margin + $was + $gain} {
+                        set taken 0
+                        set reason "setup slack [format %.1f $slack] ps at [get_full_name $out]"
+                    }
+                }
+                foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+                    if {[sta::is_clock $data] || [get_property $data slack_min] eq "INF"
+                        || [get_property $data slack_min] >= $hold_margin + $was + $gain} {
+                        continue
+                    }
+                    set paths [find_timing_paths -to $data -path_delay min -group_path_count 10 -endpoint_path_count 10]
+                    foreach path $paths {
+                        set start [get_property $path startpoint]
+                        set outside 1
+                        if {![$start is_top_level_port]} {
+                            set start_inst [sta::sta_to_db_inst [$start instance]]
+                            set outside [expr {$start_inst eq "NULL" || ![dict exists $under [$start_inst getName]]}]
+                        }
+                        if {$outside && [get_property $path slack] < $hold_margin + $was + $gain} {
+                            set taken 0
+                            set reason "hold slack [format %.1f [get_property $path slack]] ps at [get_full_name $data]"
+                        }
+                    }
+                    if {[llength $paths] == 10} {
+                        set taken 0
+                        set reason "ten or more hold paths under the margin at [get_full_name $data]"
+                    }
+                }
+                if {!$taken} {
+                    break
+                }
+            }
+            if {!$taken} {
+                puts "eco: clock buffer [$inst getName] kept for $register: $reason"
+                break
+            }
+            dict set swaps [$inst getName] ${stem}R
+            foreach name $names {
+                set was 0.0
+                if {[dict exists $delayed $name]} {
+                    set was [dict get $delayed $name]
+                }
+                dict set delayed $name [expr {$was + $gain}]
+            }
+            set need [expr {$need - $gain}]
+        }
+        if {$need > 0} {
+            puts [format "eco: port register %s stays %.1f ps ahead of the aim" $register $need]
+        }
+    }
+    puts [format "eco: mean clock arrival %.1f ps, %d clock buffers to R for %d early port registers" \
+        $mean [dict size $swaps] [dict size $delayed]]
+    return $swaps
+}
+
+set early_clock_swaps {}
+if {[info exists eco_clock_port_early_aim]} {
+    set early_clock_swaps [early_port_clock_swaps $eco_clock_port_early_aim $eco_clock_flavour_gain \
+        $setup_margin $eco_hold_margin]
+}
+
+# Hold cells that the routed hold slack no longer needs are taken out. The tree and global-route
+# stages repair hold on estimated parasitics, with 15 ps more uncertainty at the SRAM banks, and the
+# routed top of runs/signoff_9.rst then had 888 of its 2,054 hold cells on paths whose hold slack at
+# FF and SS exceeded the cell's own delay. A cell is taken out, its loads joined to its input net,
+# only while the hold slack through it at both corners, less its delay, keeps the margin; the
+# timing is read again after each removal, with the joined net's wire left out, which makes its
+# hold slack smaller than the routed one will be. Taking a cell out can only shorten its paths, but
+# its loads move to the driver of its input, so that driver's own setup slack must keep the setup
+# margin plus the cost counted for a flavour swap. Cells are taken in order of surplus, largest
+# first.
+proc take_out_hold_cells {hold_margin setup_margin setup_cost limit} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![regexp {(^|/)hold[0-9]+$} [$inst getName]] || ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set surplus [hold_cell_surplus $inst]
+        if {$surplus ne "" && $surplus >= $hold_margin} {
+            lappend candidates [list $surplus [$inst getName]]
+        }
+    }
+    set removed {}
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        if {[llength $removed] >= $limit} {
+            break
+        }
+        set inst [$block findInst [lindex $candidate 1]]
+        set surplus [hold_cell_surplus $inst]
+        if {$surplus eq "" || $surplus < $hold_margin} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set driver_slack [get_property $driver_pin slack_max]
+        if {$driver_slack ne "INF" && $driver_slack < $setup_margin + $setup_cost} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength [$output getBTerms]] || ![llength $loads]} {
+            continue
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        dict set removed [lindex $candidate 1] [$input getName]
+    }
+    puts "eco: [llength $candidates] hold cells with hold slack beyond their delay, [dict size $removed] taken out"
+    return $removed
+}
+
+# hold slack through a hold cell less its delay on that path, the worse of FF and SS; empty when a
+# path is not timed
+proc hold_cell_surplus {inst} {
+    set cell [sta::find_instance [$inst getName]]
+    set y [get_pins -of_objects $cell -filter "direction == output"]
+    set a [get_pins -of_objects $cell -filter "direction == input"]
+    set result {}
+    foreach scene {slow fast} {
+        set paths [find_timing_paths -through $y -path_delay min -scenes $scene]
+        if {![llength $paths]} {
+            return {}
+        }
+        set path [lindex $paths 0]
+        set at_a ""
+        set at_y ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {$pin eq $a} {
+                set at_a [get_property $point arrival]
+            } elseif {$pin eq $y} {
+                set at_y [get_property $point arrival]
+            }
+        }
+        if {$at_a eq "" || $at_y eq ""} {
+            return {}
+        }
+        lappend result [expr {[get_property $path slack] - ($at_y - $at_a)}]
+    }
+    return [tcl::mathfunc::min {*}$result]
+}
+
 # Hold first by flavour: the launching register of a path under the margin at FF or SS is swapped to
 # the slowest flavour (R), when its slowest setup path keeps the setup margin plus what the swap
 # costs. Most misses on the routed top are scan shift paths from one flip-flop's QN straight into
@@ -239,6 +529,11 @@ if {[info exists eco_flavour_hold_cost] && [sta::time_sta_ui [sta::worst_slack_c
     swap_path_flavour_for_setup $eco_hold_margin $eco_flavour_hold_cost
 }
 
+dict for {name master} $early_clock_swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    puts "eco: clock buffer $name swapped to $master"
+}
+
 # After a round whose cells were routed, the new wires move hold by a few picoseconds, and a second
 # round mends that by flavour swaps alone, since any new cell would need another route.
 if {[info exists ::env(ECO_SWAPS_ONLY)]} {
@@ -249,6 +544,11 @@ if {[info exists ::env(ECO_SWAPS_ONLY)]} {
 }
 
 global_route -start_incremental
+
+set removed_hold {}
+if {[info exists eco_trim_hold_margin]} {
+    set removed_hold [take_out_hold_cells $eco_trim_hold_margin $setup_margin $eco_flavour_setup_cost $eco_trim_limit]
+}
 
 # Clock pin slew on the extracted wires first, so that the timing repair sees the new clock
 # buffers: the routed top of runs/engine_route_4.rst had 10 clock pins over sign-off's 60 ps at TT
@@ -348,6 +648,13 @@ check_placement -verbose
 # detailed router found no access point on the scan-enable pins of two untouched flip-flops next
 # to new hold buffers and stopped (DRT-1231, runs/engine_route_2.rst).
 set touched $reclocked
+# the input net of each hold cell taken out now reaches that cell's loads
+dict for {name net_name} $removed_hold {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+        dict set touched $net_name $net
+    }
+}
 set changed {}
 set buckets {}
 set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -419,10 +726,17 @@ puts "eco: $unrouted more nets without wires after the global route, routed with
 
 # A round that added and moved nothing needs no routing, which costs about as much as the first
 # route; flavour swaps keep every pin.
-file delete $build/5_4_eco.odb $build/5_4_eco_preroute.odb
+file delete $build/5_4_eco.odb $build/5_4_eco_preroute.odb $build/5_4_eco_incremental
 if {![llength $changed] && ![dict size $touched]} {
     puts "eco: no cell added or moved, the routed wires stand (flavour swaps need none)"
     write_db $build/5_4_eco.odb
 } else {
+    # A round that only took cells out or swapped flavours leaves every pin where it was, so the
+    # detailed router keeps the routed wires and routes only the nets without them; the stops on
+    # untouched pins (DRT-1231) came after new cells beside flip-flops (eco_route.tcl).
+    if {![llength $changed]} {
+        close [open $build/5_4_eco_incremental w]
+        puts "eco: no cell added or moved, so the detailed route keeps the routed wires"
+    }
     write_db $build/5_4_eco_preroute.odb
 }

@@ -4,21 +4,31 @@ read_db $build/5_4_eco_preroute.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# The round's nets are routed again from their guides with every other net's wires taken up as
-# well. Routed incrementally, with the unchanged wires in place, the detailed router stopped on
-# pins that the round never touched (DRT-1231) in every ECO route of this top, after 25 to 60
-# minutes: on SE and SI pins of u_embed_ring's flip-flops in runs/engine_route_2.rst,
+# A round that added or moved cells has its nets routed again from their guides with every other
+# net's wires taken up as well. Routed incrementally, with the unchanged wires in place, the
+# detailed router stopped on pins that the round never touched (DRT-1231) in every such ECO route
+# of this top, after 25 to 60 minutes: on SE and SI pins of u_embed_ring's flip-flops in runs/engine_route_2.rst,
 # runs/engine_route_4.rst and runs/engine_route_5.rst, and in both attempts of runs/signoff_2.rst
 # (the second after the wires within 2 um of the first attempt's pins were taken up). A whole
 # detailed route of the top from its guides has ended clean every time, in about 35 minutes.
 set taken 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
+if {[file exists $build/5_4_eco_incremental]} {
+    set open 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            incr open
+        }
     }
+    puts "eco: the round added and moved no cell; routed wires kept, $open nets without wires routed"
+} else {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    puts "eco: wires of $taken nets taken up, every net routed from its guides"
 }
-puts "eco: wires of $taken nets taken up, every net routed from its guides"
 
 detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
