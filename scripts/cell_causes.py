@@ -12,6 +12,7 @@ CAUSES = [
     ("placement", "timing-driven placement buffers"),
     ("swept", "unloaded cells swept after stitching"),
     ("scan", "scan lockup latches and scan-out buffers"),
+    ("scan_enable", "scan_en buffer tree, less the repair buffers that it replaced"),
     ("electrical", "electrical repair buffers"),
     ("timing", "setup repair buffers"),
     ("tree", "clock tree buffers and inverters"),
@@ -32,6 +33,7 @@ RULES = [
     ("timing", r"RSZ-0040\] Inserted (\d+) buffers\.", lambda m: {"timing": int(m[1])}),
     ("timing", r"RSZ-0045\] Inserted (\d+) buffers, \d+ to split loads", lambda m: {"timing": int(m[1])}),
     ("timing", r"RSZ-0041\] Removed (\d+) buffers", lambda m: {"timing": -int(m[1])}),
+    ("timing", r"RSZ-0059\] Removed (\d+) buffers", lambda m: {"timing": -int(m[1])}),
     ("timing", r"RSZ-0049\] Cloned (\d+) instances", lambda m: {"timing": int(m[1])}),
     ("hold", r"RSZ-0032\] Inserted (\d+) hold buffers", lambda m: {"hold": int(m[1])}),
     ("hold", r"RSZ-0033\] No hold violations found", lambda m: {"hold": 0}),
@@ -49,7 +51,12 @@ RULES = [
     ("tree", r"^single-load clock buffer \S+ taken out", lambda m: {"tree": -1}),
     ("tree", r"^\S+: clocked beside \S+", lambda m: {"tree": 1}),
     ("tree", r"^trunk round \d+: .* short ([-0-9.]+) ps", lambda m: {"tree": 1 if float(m[1]) >= 5.0 else 0}),
-    ("eco", r"^eco: (\d+) cells added", lambda m: {"eco": int(m[1])}),
+    # the net change of the round: cells added less the hold cells that it took out
+    ("eco", r"^eco: (-?\d+) cells added", lambda m: {"eco": int(m[1])}),
+    # the top's scan_en tree (flow/scripts/scan_enable_tree.tcl) takes the repair's buffers off the
+    # net and feeds its loads through a tree of its own
+    ("scan_enable", r"^scan_en: (\d+) buffers taken out, \d+ loads fed by (\d+) buffers in \d+ levels",
+     lambda m: {"scan_enable": int(m[2]) - int(m[1])}),
     ("filler", r"DPL-0001\] Placed (\d+) filler instances", lambda m: {"filler": int(m[1])}),
     ("tap", r"TAP-0004\] Inserted (\d+) endcaps", lambda m: {"tap": int(m[1])}),
     ("tap", r"TAP-0005\] Inserted (\d+) tapcells", lambda m: {"tap": int(m[1])}),

@@ -1,0 +1,2 @@
+# log 4_place.log
+/^scan_en: [0-9]* buffers taken out/d
