@@ -533,7 +533,11 @@ proc early_registers {port_registers} {
     return $early
 }
 
-for {set round 0} {$round < 5} {incr round} {
+# Each round delays the leaves whose registers are ahead of their aim by one buffer. Five rounds
+# ended with registers still 44.0 ps ahead in runs/signoff_9.rst, so the rounds go on until none
+# is. The repairs after them moved that build's g_column[5].u_bank_feeder/cprev[48] to 50.2 ps
+# ahead by the stage's end, which this stage leaves to the routed top's ECO round (eco.tcl).
+for {set round 0} {$round < 12} {incr round} {
     set early [early_registers $port_registers]
     if {![dict size $early]} {
         break
