@@ -170,6 +170,12 @@ set eco_clock_flavour_gain 8.0
 # of runs/signoff_9.rst, and the joined nets are timed without their wires, so 10 ps is kept.
 set eco_trim_hold_margin 10.0
 set eco_trim_limit 200
+# A cell is taken out only where its driver then feeds at most this many loads, none further than
+# this in um, so that the electrical repair has nothing to buffer (the SDC's fanout limit is 24).
+set eco_trim_fanout 16
+set eco_trim_reach 25.0
+# a routed round with no more new or moved cells than this keeps the routed wires (eco_route.tcl)
+set eco_incremental_cells 10
 set eco_slew_margin 0
 
 # routing

@@ -233,7 +233,22 @@ if {[info exists eco_clock_port_early_aim]} {
 # its loads move to the driver of its input, so that driver's own setup slack must keep the setup
 # margin plus the cost counted for a flavour swap. Cells are taken in order of surplus, largest
 # first.
-proc take_out_hold_cells {hold_margin setup_margin setup_cost limit} {
+# the largest distance in um from a driver's cell to a load's cell, between their centres
+proc span {driver loads} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$driver getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set far 0.0
+    foreach load $loads {
+        set other [[$load getInst] getBBox]
+        set distance [expr {abs(([$other xMin] + [$other xMax]) / 2.0 - $x) + abs(([$other yMin] + [$other yMax]) / 2.0 - $y)}]
+        set far [expr {max($far, $distance / $dbu)}]
+    }
+    return $far
+}
+
+proc take_out_hold_cells {hold_margin setup_margin setup_cost limit fanout reach} {
     set block [ord::get_db_block]
     set candidates {}
     foreach inst [$block getInsts] {
@@ -275,6 +290,12 @@ proc take_out_hold_cells {hold_margin setup_margin setup_cost limit} {
         if {[llength [$output getBTerms]] || ![llength $loads]} {
             continue
         }
+        # The joined net stays within a fanout and a reach that leave the electrical repair after
+        # this step nothing to buffer on it, since a new cell costs a route.
+        set others [expr {[llength [$input getITerms]] - 2}]
+        if {$others + [llength $loads] > $fanout || [span $driver $loads] > $reach} {
+            continue
+        }
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $input
@@ -283,7 +304,7 @@ proc take_out_hold_cells {hold_margin setup_margin setup_cost limit} {
         odb::dbNet_destroy $output
         dict set removed [lindex $candidate 1] [$input getName]
     }
-    puts "eco: [llength $candidates] hold cells with hold slack beyond their delay, [dict size $removed] taken out"
+    puts "eco: [llength $candidates] hold cells with hold slack beyond their delay by the margin, [dict size $removed] taken out"
     return $removed
 }
 
@@ -547,7 +568,8 @@ global_route -start_incremental
 
 set removed_hold {}
 if {[info exists eco_trim_hold_margin]} {
-    set removed_hold [take_out_hold_cells $eco_trim_hold_margin $setup_margin $eco_flavour_setup_cost $eco_trim_limit]
+    set removed_hold [take_out_hold_cells $eco_trim_hold_margin $setup_margin $eco_flavour_setup_cost $eco_trim_limit \
+        $eco_trim_fanout $eco_trim_reach]
 }
 
 # Clock pin slew on the extracted wires first, so that the timing repair sees the new clock
@@ -731,12 +753,17 @@ if {![llength $changed] && ![dict size $touched]} {
     puts "eco: no cell added or moved, the routed wires stand (flavour swaps need none)"
     write_db $build/5_4_eco.odb
 } else {
-    # A round that only took cells out or swapped flavours leaves every pin where it was, so the
-    # detailed router keeps the routed wires and routes only the nets without them; the stops on
-    # untouched pins (DRT-1231) came after new cells beside flip-flops (eco_route.tcl).
-    if {![llength $changed]} {
+    # A round that took cells out, swapped flavours and added or moved no more than a few cells
+    # has the detailed router keep the routed wires and route only the nets without them. The
+    # stops on untouched pins (DRT-1231) came in rounds with hundreds of new hold buffers beside
+    # flip-flops, and eco_route.tcl routes the whole top from its guides should one come.
+    set incremental_cells 0
+    if {[info exists eco_incremental_cells]} {
+        set incremental_cells $eco_incremental_cells
+    }
+    if {[llength $changed] <= $incremental_cells} {
         close [open $build/5_4_eco_incremental w]
-        puts "eco: no cell added or moved, so the detailed route keeps the routed wires"
+        puts "eco: [llength $changed] cells added or moved, so the detailed route keeps the routed wires"
     }
     write_db $build/5_4_eco_preroute.odb
 }

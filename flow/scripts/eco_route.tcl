@@ -11,16 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # runs/engine_route_4.rst and runs/engine_route_5.rst, and in both attempts of runs/signoff_2.rst
 # (the second after the wires within 2 um of the first attempt's pins were taken up). A whole
 # detailed route of the top from its guides has ended clean every time, in about 35 minutes.
-set taken 0
-if {[file exists $build/5_4_eco_incremental]} {
-    set open 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-            incr open
-        }
-    }
-    puts "eco: the round added and moved no cell; routed wires kept, $open nets without wires routed"
-} else {
+proc take_up_wires {block} {
+    set taken 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -30,7 +22,24 @@ if {[file exists $build/5_4_eco_incremental]} {
     puts "eco: wires of $taken nets taken up, every net routed from its guides"
 }
 
-detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set route_args [list -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+if {[file exists $build/5_4_eco_incremental]} {
+    set open 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            incr open
+        }
+    }
+    puts "eco: few or no cells added or moved; routed wires kept, $open nets without wires routed"
+    if {[catch {detailed_route {*}$route_args} message]} {
+        puts "eco: the incremental detailed route stopped ($message)"
+        take_up_wires $block
+        detailed_route {*}$route_args
+    }
+} else {
+    take_up_wires $block
+    detailed_route {*}$route_args
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
