@@ -28,7 +28,7 @@ Flow
    * - ``make tile-views-flat``
      - the tile's Liberty at each corner from flat timing of the routed tile, which the top's sign-off reads
    * - ``make engine-eco``
-     - the top's ECO round on its routed database (flow/scripts/eco.tcl), a detailed route when the round changed any cell, then the final stage, GDS and timing again
+     - the top's ECO round on its routed database (flow/scripts/eco.tcl): flavour swaps (SL buffers of early port registers' clock branches to R, drivers over their slew limit, hold and setup), hold cells that the routed slack no longer needs taken out, repairs, then a detailed route when the round changed any cell (keeping the routed wires when it added or moved at most 10 cells, from the guides otherwise), the final stage, a second round by flavour swaps alone after a route, GDS and timing again
 
 The committed pictures are runs/engine_layout_4.png and a detail around ``u_tile_4`` with each cell's outline, runs/engine_layout_4_detail.png.
 

@@ -23,20 +23,57 @@ proc take_up_wires {block} {
 }
 
 set route_args [list -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
-if {[file exists $build/5_4_eco_incremental]} {
+
+# markers that the router left in its report
+proc route_markers {report} {
+    set markers 0
+    set drc [open $report]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $drc
+    return $markers
+}
+
+# A round with few or no new or moved cells routes only the nets that lost their wires, with every
+# other net held fixed, as the tile's ECO does (tile_eco_route.tcl); left free, the router took the
+# whole top up again. The route stage has set the clock rules to the layer's own width and spacing
+# below the clock layers, so the held clock stubs read no markers (runs/router_markers_1.rst).
+set incremental [file exists $build/5_4_eco_incremental]
+if {$incremental} {
+    set held {}
     set open 0
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            $net setWireType FIXED
+            lappend held $net
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr open
         }
     }
-    puts "eco: few or no cells added or moved; routed wires kept, $open nets without wires routed"
-    if {[catch {detailed_route {*}$route_args} message]} {
-        puts "eco: the incremental detailed route stopped ($message)"
-        take_up_wires $block
-        detailed_route {*}$route_args
+    puts "eco: few or no cells added or moved; $open nets without wires routed, [llength $held] nets held fixed"
+    set start [clock seconds]
+    set stopped [catch {detailed_route {*}$route_args} message]
+    foreach net $held {
+        $net setWireType ROUTED
     }
-} else {
+    if {$stopped} {
+        puts "eco: the detailed route with the other nets held stopped after [expr {[clock seconds] - $start}] s ($message)"
+        set incremental 0
+    } else {
+        set markers [route_markers $build/reports/5_4_eco_drc.rpt]
+        puts "eco: detailed route with the other nets held, [expr {[clock seconds] - $start}] s, $markers markers"
+        if {$markers} {
+            set incremental 0
+        }
+    }
+}
+if {!$incremental} {
     take_up_wires $block
     detailed_route {*}$route_args
 }
