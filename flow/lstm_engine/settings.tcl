@@ -167,9 +167,10 @@ set eco_clock_port_early_aim 32.0
 set eco_clock_flavour_gain 8.0
 # Hold cells whose routed hold slack at FF and SS exceeds their delay by this much are taken out in
 # the routed round, at most this many (eco.tcl). Sign-off read the worst hold at +2.7 ps on the top
-# of runs/signoff_9.rst, and the joined nets are timed without their wires, so 10 ps is kept.
+# of runs/signoff_9.rst, and the joined nets are timed without their wires, so 10 ps is kept. The
+# round of runs/signoff_10.rst took 100 out of 566 such cells.
 set eco_trim_hold_margin 10.0
-set eco_trim_limit 200
+set eco_trim_limit 100
 # A cell is taken out only where its driver then feeds at most this many loads, none further than
 # this in um, so that the electrical repair has nothing to buffer (the SDC's fanout limit is 24).
 set eco_trim_fanout 16

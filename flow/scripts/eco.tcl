@@ -262,7 +262,7 @@ proc take_out_hold_cells {hold_margin setup_margin setup_cost limit fanout reach
     }
     set removed {}
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-        if {[llength $removed] >= $limit} {
+        if {[dict size $removed] >= $limit} {
             break
         }
         set inst [$block findInst [lindex $candidate 1]]
