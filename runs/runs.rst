@@ -668,3 +668,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0 (router)
      - 8,645 (top)
      - signoff_9.rst
+   * - signoff_10
+     - lstm_engine
+     - the ECO round on a copy of signoff_9's routed top (build A): two SL clock buffers of ``g_column[5]``'s ``cprev`` branch swapped to R; every port register within 36.2 ps of the mean (limit 41.65); sign-off OPEN, only placed_cells open (55,033); the tile's ``--release`` PASS
+     - 0.0
+     - 0.0
+     - +2.7 (flow and sign-off), +1.8 (flat)
+     - 0
+     - 0 (sign-off)
+     - 8,645 (top)
+     - signoff_10.rst

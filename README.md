@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of releases 1.0.1 and 1.1 (runs/signoff_5.rst, runs/signoff_6.rst): cell density, weight_read fence and clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst). Its top, built again from the tree stage on that build's placement with hold delay cells (runs/signoff_9.rst, commits 4988577 and 122f717, not a clean build), routes clean with setup 0.0 ps and hold +2.7 ps, but its sign-off ends `SIGNOFF FAIL` on one port register's clock (below). The table below gives release 1.1's figures.
+**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst), and passes `--release` (28 checks, runs/signoff_10.rst). Its top is not signed off: built on copies of that build's placement and tile (runs/signoff_9.rst) and taken through the ECO round's flavour swaps of commit d6b7b0d (runs/signoff_10.rst, not a clean build), it ends `SIGNOFF OPEN`, with every check passing and only the goal of 55,000 placed cells open (55,033). The table below gives release 1.1's figures.
 
 Release 1.2 mends two defects of release 1.1:
 
@@ -47,18 +47,17 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 - 1.0: commit 15d1667, one clean `make signoff` from 17523c7 (runs/signoff_3.rst), SIGNOFF PASS and `--release` PASS at both levels.
 - 1.0.1: commit e2f7741 for the flow, 77517e6 for the hand-off, one clean `make signoff` of e2f7741 (runs/signoff_5.rst), with the same verdicts. It corrects the hand-off of 1.0 with the design frozen.
 - 1.1: commit 2c2d256, symmetric h as an ECO on the routed tile of 1.0.1, with tile views from flat timing in the top's sign-off, bump pads that can be drawn and an early-delay Liberty. One clean `make signoff` of 2c2d256 (runs/signoff_6.rst), SIGNOFF PASS and `--release` PASS at both levels; its `make signoff` builds 1.0.1 and then the ECO in build/eco, and `make eco-run ECO_TARGETS=handoff` writes its hand-off.
-- 1.2: not yet released; builds of b8e66d8 and 0e91708 and a top built again with 4988577 (runs/signoff_7.rst, runs/signoff_8.rst, runs/signoff_9.rst).
+- 1.2: not yet released; builds of b8e66d8 and 0e91708, a top built again with 4988577 and its ECO round (runs/signoff_7.rst to runs/signoff_10.rst).
 
 ## Open
 
-Release 1.2 (runs/signoff_9.rst, runs/signoff_8.rst):
+Release 1.2 (runs/signoff_10.rst, runs/signoff_9.rst, runs/signoff_8.rst):
 
-- The top's sign-off fails on `clocks`: one port register, `g_column[5].u_bank_feeder/cprev[61]`, is clocked 51.4 ps ahead of the mean against 41.65 ps. The tree stage's early-register step stops after five rounds with registers 44 ps ahead.
-- Flat insertion delay and skew are 630.4 ps and 131.2 ps at SS against 595 and 100 (631.5 and 133.5 in runs/signoff_8.rst): the top's tree reaches the weight feeder's read fields 73 ps after the latest tile register, for a cause not yet found.
-- The top has 55,033 placed cells against the goal of 55,000 (signoff/pending), 2,054 of them hold cells (3,658 before the delay cells). SRAM clocks up to 17.6 ps past their aim at global route cost the most; a trim by flavour was tried and stopped the stage (EST-0104).
+- The top has 55,033 placed cells against the goal of 55,000 (signoff/pending), 2,054 of them hold cells. The ECO round's step that takes out hold cells whose routed slack no longer needs them took 100 out on a copy of the top, and that build had not finished its route when runs/signoff_10.rst was written.
+- Flat insertion delay and skew are 630.4 ps and 131.2 ps at SS against 595 and 100: the top's tree reaches the weight feeder's read fields 73 ps after the latest tile register, for a cause not yet found.
 - Full-load power is 108.0 mW against 102.0 mW.
-- The cells by cause fail at placement: the `scan_en` tree's buffers are not in its rules (gap 433).
-- No clean `make signoff` of the flow commit, `--release` or hand-off for release 1.2 yet.
+- The cells by cause fail at the top's tree stage, whose log in these builds comes from commit 4988577 and counts only the hold cells without a module prefix.
+- No clean `make signoff` of the flow commit, top `--release` or hand-off for release 1.2 yet.
 
 Also open:
 
