@@ -62,15 +62,28 @@ The cells by cause fail at the tree stage: ``the log counts 863 hold cells, the 
 Build B
 -------
 
-Not yet finished when this record was written.
+The round made the same two clock swaps, then took out 100 of the 566 hold cells whose routed hold slack exceeded their delay by 10 ps at FF and SS, and its electrical repair added two buffers before ``u_bank_7``'s ``wd_in[2]``: 54,935 cells, 103 nets to route.
+With those nets routed and the other 57,506 held fixed (6 threads, beside the sign-off of build A and then the clean build below, reniced below them for its last 35 minutes), the detailed route took 7,629 s: 57 markers after its first iteration, 0 after its second.
+Each iteration swept the whole top, so holding the other nets saves no time against a route from the guides (6,748 s at 14 threads in runs/signoff_9.rst); it keeps every other wire as it was.
+The round by swaps alone after it changed nothing, and the final stage read setup 0.0 ps at SS and hold +2.8 ps at FF (+4.4 ps at SS), with 54,935 cells.
+
+Its sign-off was started at commit 9bdcb72 in a checkout of its own; its result is not part of this record.
 
 The tile's release run
 ----------------------
 
 ``signoff run signoff/lstm_tile.toml --release -j 3`` in the main checkout at commit 8d68ba5, on the tile of the clean build of 0e91708: ``SIGNOFF PASS lstm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` in 3,119 s.
 
+The clean build
+---------------
+
+A clean ``make signoff`` of commit ead3dfb, whose flow is that of c154769, was started at 05:38 UTC in a checkout of its own.
+Its tile's tree stage took 1,188 s; it had not ended when this record was written, and at the pace of runs/signoff_8.rst and of the routes above it needs about seven and a half hours.
+
 Not run or not finished
 -----------------------
 
 * Neither build is a clean ``make signoff``, and no build has the tree stage of commit 8d68ba5.
 * The top's ``signoff run --release`` was not run on build A, whose goal is open.
+* ``make cell-causes-fault`` fails on build A: the logs of its tree stage stop every case that edits a later stage at the tree stage's hold count, so those cases miss their expected lines. The new case that drops the ``scan_en`` line from the placement log was run alone on build A and failed as it must (``FAIL lstm_engine 4_place: the logged causes add 1131 cells, the database 1570 (49762 against 48192); gap 439``).
+* A ``--release`` run of the tile started in build B's checkout, which has no ``../shared/lock``, was stopped after a few seconds and run again in the main checkout.

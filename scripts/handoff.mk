@@ -45,10 +45,11 @@ echo "$(1)_$(2) $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/runtime.txt
 endef
 
 # Loads of each level's form (write_timing_model's index), counted from the smallest. The tile's
-# forms join two indices, 0.72 to 46.08 fF and 1.44 to 92.16 fF. handoff_liberty.tcl stops when a
-# load of the form has no session or a session no load.
+# forms join two indices, 0.72 to 46.08 fF and 1.44 to 92.16 fF. The top's of release 1.2 join
+# 1.44 to 92.16 fF and, at the odd scan_out ports that a tile's scan_out drives, 5.76 to 368.64 fF.
+# handoff_liberty.tcl stops when a load of the form has no session or a session no load.
 HANDOFF_LOAD_POINTS_lstm_tile = 1 2 3 4 5 6 7 8
-HANDOFF_LOAD_POINTS_lstm_engine = 1 2 3 4 5 6 7
+HANDOFF_LOAD_POINTS_lstm_engine = 1 2 3 4 5 6 7 8 9
 
 # The Liberty of each corner is written from the form and figures of its session at the budgets'
 # 10 fF and from one session at each load of the form's index, in which the outputs are timed with
