@@ -56,5 +56,5 @@ Its second clean build (runs/signoff_8.rst) carries two defects of release 1.1 m
 That build signed the tile off, and its top had 56,623 cells at global route against the goal of 55,000; its first final stage missed the flat insertion delay and skew (631.5 and 133.5 ps against 595 and 100).
 The top was then built again from its tree stage on that build's placement, with the kit's HB delay cells allowed in hold repair (runs/signoff_9.rst, not a clean build): 55,033 cells with 2,054 hold cells, routed clean, setup 0.0 ps and hold +2.7 ps, and flat timing passes through both levels.
 Its sign-off failed on one port register clocked 51.4 ps ahead of the mean (limit 41.65 ps).
-The ECO round's clock swaps on a copy of that top (runs/signoff_10.rst) brought every port register within the limit, and its sign-off ends ``SIGNOFF OPEN`` with only the goal of 55,000 placed cells open (55,033); the tile passes ``--release``.
+The ECO round's clock swaps on a copy of that top (runs/signoff_10.rst) brought every port register within the limit, and its sign-off ends ``SIGNOFF OPEN`` with only the goal of 55,000 placed cells open (55,033); the whole round on another copy took 100 hold cells out and met the goal (54,935), with every check passing and a ``SIGNOFF FAIL`` only on the pending row that it left unneeded; the tile passes ``--release``.
 The flat insertion delay and skew (630.4 and 131.2 ps) and the power target (108.0 mW against 102.0) are missed, and no clean ``make signoff`` of the flow commit has ended, so release 1.1 stays the signed-off release.

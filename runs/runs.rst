@@ -678,3 +678,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0 (sign-off)
      - 8,645 (top)
      - signoff_10.rst
+   * - signoff_10 B
+     - lstm_engine
+     - the whole ECO round on another copy: the same clock swaps, 100 hold cells taken out, 2 buffers at ``u_bank_7``; 103 nets routed with the rest held (7,629 s, 0 markers); 54,935 cells, goal met; sign-off FAIL only on the placed_cells pending row, every other check passing
+     - 0.0
+     - 0.0
+     - +2.8
+     - 0
+     - 0 (sign-off)
+     - 8,635 (top)
+     - signoff_10.rst

@@ -67,7 +67,20 @@ With those nets routed and the other 57,506 held fixed (6 threads, beside the si
 Each iteration swept the whole top, so holding the other nets saves no time against a route from the guides (6,748 s at 14 threads in runs/signoff_9.rst); it keeps every other wire as it was.
 The round by swaps alone after it changed nothing, and the final stage read setup 0.0 ps at SS and hold +2.8 ps at FF (+4.4 ps at SS), with 54,935 cells.
 
-Its sign-off was started at commit 9bdcb72 in a checkout of its own; its result is not part of this record.
+Its sign-off (``signoff run signoff/lstm_engine.toml --record -j 11`` at commit 9bdcb72, in a checkout of its own under /work, beside the clean build below at a lower priority) ended ``SIGNOFF FAIL lstm_engine (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record`` in 5,884 s.
+Every check but goals passed, drc, lvs, ir, slack (setup 0.0 ps, hold +2.8 ps at FF) and clocks (port registers within 36.2 ps of the mean) among them, and the goal itself was met: ``placed_cells 54935 (at most 55000)``.
+The one failing item is the pending row: ``nothing fails under the pending row lstm_engine:goals:placed_cells: remove the row``.
+The row is removed from signoff/pending after this run, so no run has yet read the top without it; ``signoff run --only goals`` cannot stand in, since it measures no figure (``this run measured no figure placed_cells``).
+The project's own scripts were not run on build B. The run wrote its figures to runs/signoff.csv (cell area 8,634.45 um2, hold slack +2.8 ps).
+
+Hand-off of build A
+-------------------
+
+``make handoff`` at commit 9bdcb72 stopped at the top's slow Liberty: ``no outputs timed at 184.32001 fF``, because release 1.2's form joins a second load index (5.76 to 368.64 fF) at the odd ``scan_out`` ports that a tile drives.
+With the top timed at nine loads (commit f030130) it wrote the 27 files of build/handoff in 3,462 s (``make -j 2``), the manifest naming f030130.
+``make handoff-compare`` then failed in 2,163 s: ``FAIL handoff_compare: 378 figures compared (234 of late files, 144 of early files), 90 optimistic, 90 faults``, with the input setup figures 3.1 to 3.2 ps optimistic at SS and TT (``emb_tlast``, ``emb_tvalid``, ``out_tready``, ``rst_n``, ``wgt_tlast`` and more) and ``emb_tlast`` hold 3.9 ps optimistic at TT and 46.08 fF.
+The cause was not read in this run.
+``make handoff-keepout`` passed: ``PASS keepout_check: 77 items``.
 
 The tile's release run
 ----------------------
@@ -84,6 +97,7 @@ Not run or not finished
 -----------------------
 
 * Neither build is a clean ``make signoff``, and no build has the tree stage of commit 8d68ba5.
+* No sign-off of build B has run without the placed_cells pending row, and the top's ``--release`` was not run on it.
 * The top's ``signoff run --release`` was not run on build A, whose goal is open.
 * ``make cell-causes-fault`` fails on build A: the logs of its tree stage stop every case that edits a later stage at the tree stage's hold count, so those cases miss their expected lines. The new case that drops the ``scan_en`` line from the placement log was run alone on build A and failed as it must (``FAIL lstm_engine 4_place: the logged causes add 1131 cells, the database 1570 (49762 against 48192); gap 439``).
 * A ``--release`` run of the tile started in build B's checkout, which has no ``../shared/lock``, was stopped after a few seconds and run again in the main checkout.

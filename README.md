@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of releases 1.0.1 and 1.1 (runs/signoff_5.rst, runs/signoff_6.rst): cell density, weight_read fence and clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst), and passes `--release` (28 checks, runs/signoff_10.rst). Its top is not signed off: built on copies of that build's placement and tile (runs/signoff_9.rst) and taken through the ECO round's flavour swaps of commit d6b7b0d (runs/signoff_10.rst, not a clean build), it ends `SIGNOFF OPEN`, with every check passing and only the goal of 55,000 placed cells open (55,033). The table below gives release 1.1's figures.
+**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst), and passes `--release` (28 checks, runs/signoff_10.rst). Its top is not signed off: built on copies of that build's placement and tile (runs/signoff_9.rst) and taken through the ECO round's flavour swaps of commit d6b7b0d (runs/signoff_10.rst, not a clean build), it ends `SIGNOFF OPEN`, with every check passing and only the goal of 55,000 placed cells open (55,033). The whole ECO round on another copy, which also takes out 100 hold cells that the routed slack no longer needs, meets that goal (54,935) and passes every check, but its sign-off ends `SIGNOFF FAIL` on the pending row that the goal then no longer needed, since removed. The table below gives release 1.1's figures.
 
 Release 1.2 mends two defects of release 1.1:
 
@@ -53,11 +53,12 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 
 Release 1.2 (runs/signoff_10.rst, runs/signoff_9.rst, runs/signoff_8.rst):
 
-- The top has 55,033 placed cells against the goal of 55,000 (signoff/pending), 2,054 of them hold cells. The ECO round's step that takes out hold cells whose routed slack no longer needs them took 100 out on a copy of the top, and that build had not finished its route when runs/signoff_10.rst was written.
+- No sign-off of the top has run without the placed_cells row: build B of runs/signoff_10.rst meets the goal (54,935) with every check passing, and failed only on that row.
+- The hand-off comparison of build A fails: 90 of 378 figures of the top's Liberty are optimistic, inputs' setup by 3.1 to 3.2 ps at SS and TT (runs/signoff_10.rst); the cause is not read.
 - Flat insertion delay and skew are 630.4 ps and 131.2 ps at SS against 595 and 100: the top's tree reaches the weight feeder's read fields 73 ps after the latest tile register, for a cause not yet found.
 - Full-load power is 108.0 mW against 102.0 mW.
 - The cells by cause fail at the top's tree stage, whose log in these builds comes from commit 4988577 and counts only the hold cells without a module prefix.
-- No clean `make signoff` of the flow commit, top `--release` or hand-off for release 1.2 yet.
+- No clean `make signoff` of the flow commit and no top `--release` for release 1.2 yet; a clean `make signoff` of ead3dfb was started in runs/signoff_10.rst and takes longer than one session.
 
 Also open:
 
