@@ -83,7 +83,9 @@ Hand-off
 
 The hand-off target is ``make handoff`` on a build folder that ``make signoff`` filled.
 It writes build/handoff with a manifest that names the commit.
-``make handoff-compare`` sets the top's Liberty against flat timing and fails where it is optimistic beyond the output hold margins that ``make handoff`` derives for the build, and ``make handoff-keepout`` checks the abstracts against the keep-out.
+``make handoff-compare`` sets the top's Liberty against flat timing and fails where it is optimistic, and ``make handoff-keepout`` checks the abstracts against the keep-out.
+Both sides count from the clk pin, whose time each flat session takes as the Liberty's figures do: the earliest arrival among the clk port's loads, or the latest for the earliest clock-to-output delays.
+A path's own ``clk (in)`` line is not that time, because it holds the arrival at the path's own first clock load: on the top of release 1.2, clk drives clock_trunk_0 and wire9680, and the wire to wire9680 is 3.1 ps longer at SS, so that counting from each path's own load made 90 of 378 figures read as optimistic by 3.1 to 3.9 ps (runs/handoff_compare_1.rst).
 The integration notes for the owner who places the engine are doc/integration.rst.
 
 .. list-table::

@@ -273,6 +273,7 @@ handoff-parent-fault: $(HANDOFF_PARENT)/flat_SS.txt $(call handoff_top_liberty,S
 	@echo "handoff_parent_compare failed on the late file read as the minimum library, as it must"
 
 # The comparison must fail on a port that the Liberty lacks, on a report line that it cannot read,
+# on a report without the clk pin's references or with one later than a path's own clk load,
 # on an arc shifted to be optimistic, and on an arc optimistic only above 10 fF, which the
 # comparison at 10 fF alone passes. The early file must fail where it is too late only above
 # 10 fF, and the late file must fail where it is given as the early one.
@@ -289,6 +290,14 @@ handoff-compare-fault: $(call handoff_top_liberty,SS) $(HANDOFF_COMPARE)/ports_S
 	  test $$? -ne 0 && grep -q "^FAIL paths SS: cannot parse" $(HANDOFF_COMPARE)/fault/garbled_line.txt \
 	  || { cat $(HANDOFF_COMPARE)/fault/garbled_line.txt; echo "handoff_compare missed the garbled line"; exit 1; }
 	@grep -h "^FAIL paths SS" $(HANDOFF_COMPARE)/fault/garbled_line.txt
+	@tclsh scripts/handoff_compare.tcl SS $< $(HANDOFF_FAULT_CASES)/no_clock_reference.rpt > $(HANDOFF_COMPARE)/fault/no_clock_reference.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "^FAIL paths SS: .* where a clock_reference line belongs" $(HANDOFF_COMPARE)/fault/no_clock_reference.txt \
+	  || { cat $(HANDOFF_COMPARE)/fault/no_clock_reference.txt; echo "handoff_compare missed the report without a clock reference"; exit 1; }
+	@grep -h "^FAIL paths SS" $(HANDOFF_COMPARE)/fault/no_clock_reference.txt
+	@tclsh scripts/handoff_compare.tcl SS $< $(HANDOFF_FAULT_CASES)/late_clock_reference.rpt > $(HANDOFF_COMPARE)/fault/late_clock_reference.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "^FAIL paths SS: .* lies beyond the setup reference" $(HANDOFF_COMPARE)/fault/late_clock_reference.txt \
+	  || { cat $(HANDOFF_COMPARE)/fault/late_clock_reference.txt; echo "handoff_compare missed the clock reference after a path's own clk load"; exit 1; }
+	@grep -h "^FAIL paths SS" $(HANDOFF_COMPARE)/fault/late_clock_reference.txt
 	@awk -f $(HANDOFF_FAULT_CASES)/shifted_arc.awk $< > $(HANDOFF_COMPARE)/fault/shifted_arc.lib
 	@! cmp -s $< $(HANDOFF_COMPARE)/fault/shifted_arc.lib || { echo "shifted_arc.awk changed nothing"; exit 1; }
 	@tclsh scripts/handoff_compare.tcl SS $(HANDOFF_COMPARE)/fault/shifted_arc.lib \

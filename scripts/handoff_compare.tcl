@@ -156,8 +156,11 @@ proc liberty_figure {pins units bit check edge load} {
 # flat paths
 # Every line of a report_checks path is recognised, or the report is rejected. The clock is
 # expanded, so that the delay of the driving cell on clk, which the flow's SDC sets and the
-# Liberty leaves out, can be taken off: figures count from the clk pin, as in the Liberty.
-proc path_figure {lines check} {
+# Liberty leaves out, can be taken off: figures count from the clk pin, as in the Liberty. The
+# report's clock_reference line of each check gives the pin's time after the edge, as the
+# Liberty's figures take it (scripts/handoff_ports.tcl). A path's own 'clk (in)' line is not used
+# for it, since it includes the wire from the pin to that path's first clock load.
+proc path_figure {lines check reference} {
     set start ""
     set end ""
     set section data
@@ -218,14 +221,24 @@ proc path_figure {lines check} {
     if {$arrival eq "" || $edge(data) eq "" || $clock_pin(data) eq ""} {
         error "path from $start has no data arrival or no expanded launch clock"
     }
+    # The reference is the earliest clk load (the latest for output_min), so no path's own clk
+    # load may come before it (after it, for output_min): that would be a reference of another
+    # side or another session.
+    set section [expr {$check in {output output_min} ? "data" : "required"}]
+    if {$clock_pin($section) ne "" && $edge($section) ne ""} {
+        set own [expr {$clock_pin($section) - [lindex $edge($section) 1]}]
+        if {$check eq "output_min" ? $own > $reference + 0.001 : $own < $reference - 0.001} {
+            error "path from $start: its clk load at [format %.3f $own] lies beyond the $check reference $reference"
+        }
+    }
     if {$check in {output output_min}} {
-        return [list [expr {$arrival - $clock_pin(data)}] [lindex $edge(data) 0] $end]
+        return [list [expr {$arrival - [lindex $edge(data) 1] - $reference}] [lindex $edge(data) 0] $end]
     }
     if {$port_time eq "" || $margin eq "" || $edge(required) eq "" || $clock_pin(required) eq ""} {
         error "path from $start lacks an input delay, a check or an expanded capture clock"
     }
     set data [expr {$arrival - $port_time}]
-    set capture [expr {$last_pin(required) - $clock_pin(required)}]
+    set capture [expr {$last_pin(required) - [lindex $edge(required) 1] - $reference}]
     if {$check eq "setup"} {
         return [list [expr {$data - $capture + $margin}] [lindex $edge(required) 0] $start]
     }
@@ -244,11 +257,24 @@ proc read_paths {path corner} {
     if {![regexp -line {^time_unit (\S+)$} $text -> unit] || abs($unit - 1e-12) > 1e-15} {
         error "$path is not in picoseconds"
     }
+    # the clk pin's time for each check, as lines 3 to 6
+    set references {}
+    foreach line [lrange [split $text \n] 2 5] {
+        if {![regexp {^clock_reference (setup|hold|output|output_min) (-?[0-9.]+)$} $line -> check time]} {
+            error "$path: '$line' where a clock_reference line belongs"
+        }
+        dict set references $check $time
+    }
+    foreach check {setup hold output output_min} {
+        if {![dict exists $references $check]} {
+            error "$path has no clock_reference for $check"
+        }
+    }
 
     set groups {}
     set current ""
     set lines {}
-    foreach line [concat [lrange [split $text \n] 2 end] [list "group end"]] {
+    foreach line [concat [lrange [split $text \n] 6 end] [list "group end"]] {
         if {![string match "group *" $line]} {
             if {$current eq ""} {
                 if {[string trim $line] ne ""} {
@@ -275,7 +301,7 @@ proc read_paths {path corner} {
                     set trimmed [string trim $entry]
                     if {[string match "Startpoint:*" $trimmed]} {
                         if {[llength $path_lines]} {
-                            set figure [path_figure $path_lines $check]
+                            set figure [path_figure $path_lines $check [dict get $references $check]]
                             if {$worst eq "" || ($check eq "output_min" ? [lindex $figure 0] < [lindex $worst 0]
                                                  : [lindex $figure 0] > [lindex $worst 0])} {
                                 set worst $figure

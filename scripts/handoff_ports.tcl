@@ -37,6 +37,22 @@ proc append_line {text} {
 append_line "corner $corner"
 append_line "time_unit [sta::unit_scale time]"
 
+# clock reference
+# The Liberty's figures count from the clk pin, for which port_figures.tcl takes the earliest
+# arrival among the clk port's loads (the latest, for the earliest clock-to-output delays). A
+# path's own 'clk (in)' line holds the arrival at its own first load, which includes the wire from
+# the pin to that load: on the top of release 1.2 that wire is 3.1 ps longer to wire9680 than to
+# clock_trunk_0 at SS. The comparison counts from these references instead, one for each check.
+set clock_port [get_ports clk]
+foreach {check side pick} {setup min min hold max min output max min output_min min max} {
+    set time [figures_port_time $clock_port rise $side $pick]
+    if {$time eq ""} {
+        result 0 clock_reference "no $side arrival at the loads of clk"
+        finish handoff_ports_$corner "no clock reference"
+    }
+    append_line [format "clock_reference %s %.3f" $check $time]
+}
+
 # ports by bus
 set groups {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
