@@ -31,7 +31,7 @@ The port's own arrival is 0.0 at both sides: OpenSTA carries the budgets' BUFx2 
   Only the top's registers are behind ``wire9680``; the outputs launched in the tiles (``scan_out``) read 0.0 ps before the change.
 
 The Liberty was right and the comparison wrong: the wire from the clk pin to ``wire9680`` lies inside the top, and a parent that clocks the pin sees it.
-Release 1.1 had no such branch at the port (378 figures, none optimistic in runs/handoff_eco_1.rst).
+Release 1.1's comparison found no optimistic figure (runs/handoff_eco_1.rst); the loads of its clk port were not read for this record.
 
 Change
 ------
