@@ -55,7 +55,7 @@ Release 1.2 (runs/signoff_10.rst, runs/signoff_9.rst, runs/signoff_8.rst):
 
 - No sign-off of the top has run without the placed_cells row: build B of runs/signoff_10.rst meets the goal (54,935) with every check passing, and failed only on that row.
 - The hand-off of release 1.2 is not yet written from a build that is signed off. On build A's hand-off, the comparison now passes (378 figures, none optimistic, runs/handoff_compare_1.rst): its 90 optimistic figures came from the comparison, which counted each path from its own first clock load and left out the 3.1 ps of wire from the clk pin to the top's register tree.
-- Flat insertion delay and skew are 630.4 ps and 131.2 ps at SS against 595 and 100: the top's tree reaches the weight feeder's read fields 73 ps after the latest tile register, for a cause not yet found.
+- Flat insertion delay and skew are 630.4 ps and 131.2 ps at SS against 595 and 100 (build A of runs/signoff_10.rst). The top's own registers are clocked at a mean of 575.3 ps, about 45 ps after the tile registers, and 1,145 of them after 599 ps; the tree stage can only delay the register tree, which was already past its aim at its first round (runs/clock_skew_1.rst).
 - Full-load power is 108.0 mW against 102.0 mW.
 - The cells by cause fail at the top's tree stage, whose log in these builds comes from commit 4988577 and counts only the hold cells without a module prefix.
 - No clean `make signoff` of the flow commit and no top `--release` for release 1.2 yet; a clean `make signoff` of ead3dfb was started in runs/signoff_10.rst and takes longer than one session.
