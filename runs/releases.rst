@@ -57,4 +57,6 @@ That build signed the tile off, and its top had 56,623 cells at global route aga
 The top was then built again from its tree stage on that build's placement, with the kit's HB delay cells allowed in hold repair (runs/signoff_9.rst, not a clean build): 55,033 cells with 2,054 hold cells, routed clean, setup 0.0 ps and hold +2.7 ps, and flat timing passes through both levels.
 Its sign-off failed on one port register clocked 51.4 ps ahead of the mean (limit 41.65 ps).
 The ECO round's clock swaps on a copy of that top (runs/signoff_10.rst) brought every port register within the limit, and its sign-off ends ``SIGNOFF OPEN`` with only the goal of 55,000 placed cells open (55,033); the whole round on another copy took 100 hold cells out and met the goal (54,935), with every check passing and a ``SIGNOFF FAIL`` only on the pending row that it left unneeded; the tile passes ``--release``.
-The flat insertion delay and skew (630.4 and 131.2 ps) and the power target (108.0 mW against 102.0) are missed, and no clean ``make signoff`` of the flow commit has ended, so release 1.1 stays the signed-off release.
+That copy's top then passed ``signoff run --release`` (30 checks) with no pending row, and its hand-off was written with the comparison and keep-out checks passing (runs/signoff_11.rst); the comparison's earlier optimism was its own (runs/handoff_compare_1.rst).
+A clean ``make signoff`` of ead3dfb built the flow to the top's final database (54,930 cells, setup 0.0 ps, hold +2.1 ps) over three sessions' runs; its sign-off had not ended when runs/signoff_11.rst was written.
+The flat insertion delay and skew (630.4 and 131.2 ps, runs/clock_skew_1.rst) and the power target (108.0 mW against 102.0) are missed, and no clean ``make signoff`` of the flow commit has ended, so release 1.1 stays the signed-off release.

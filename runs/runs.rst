@@ -688,3 +688,23 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0 (sign-off)
      - 8,635 (top)
      - signoff_10.rst
+   * - signoff_11 B
+     - lstm_engine
+     - ``signoff run --release`` on build B of signoff_10 with no pending row: SIGNOFF PASS, 30 checks, 54,935 cells; its hand-off written, comparison 378 figures with none optimistic, keep-out 77 items
+     - 0.0
+     - 0.0
+     - +2.8
+     - 0
+     - 0 (sign-off)
+     - 8,635 (top)
+     - signoff_11.rst
+   * - signoff_11 clean
+     - lstm_engine
+     - clean ``make signoff`` of ead3dfb, resumed twice from its stamps: the flow to the top's final database; ECO round took 100 of 609 qualifying hold cells out and routed 103 nets with the rest held (3,339 s, 0 markers); 54,930 cells; sign-off not ended
+     - 0.0
+     - 0.0
+     - +2.1 (flow)
+     - 0
+     - 0 (router)
+     - not read
+     - signoff_11.rst

@@ -7,7 +7,7 @@ The specification is doc/spec.rst, the port-level interface doc/interface.rst, t
 
 ![routed top of releases 1.0.1 and 1.1 (runs/signoff_5.rst, runs/signoff_6.rst): cell density, weight_read fence and clock trunk (make layout-picture)](runs/engine_layout_4.png)
 
-**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst), and passes `--release` (28 checks, runs/signoff_10.rst). Its top is not signed off: built on copies of that build's placement and tile (runs/signoff_9.rst) and taken through the ECO round's flavour swaps of commit d6b7b0d (runs/signoff_10.rst, not a clean build), it ends `SIGNOFF OPEN`, with every check passing and only the goal of 55,000 placed cells open (55,033). The whole ECO round on another copy, which also takes out 100 hold cells that the routed slack no longer needs, meets that goal (54,935) and passes every check, but its sign-off ends `SIGNOFF FAIL` on the pending row that the goal then no longer needed, since removed. The table below gives release 1.1's figures.
+**Status: release 1.1 is the signed-off release, from a clean `make signoff` of commit 2c2d256 (runs/signoff_6.rst).** `make signoff` now builds release 1.2 from RTL, a new implementation meant to recover power and area, with two defects mended. Its tile is signed off (SIGNOFF PASS, 26 checks, 32,985 cells) in the clean build of commit 0e91708 (runs/signoff_8.rst), and passes `--release` (28 checks, runs/signoff_10.rst). Its top passes `signoff run --release` (SIGNOFF PASS, 30 checks, 54,935 cells) on build B of runs/signoff_10.rst, which is not a clean build but a copy of runs/signoff_9.rst's build taken through the ECO round (runs/signoff_11.rst); that build's hand-off is written and its comparison and keep-out checks pass. A clean `make signoff` of commit ead3dfb has built the whole flow to the top's final database (54,930 cells, setup 0.0 ps, hold +2.1 ps), and its sign-off had not ended at commit time (runs/signoff_11.rst). Release 1.2 still misses the insertion delay, skew and power targets (Open, below). The table below gives release 1.1's figures.
 
 Release 1.2 mends two defects of release 1.1:
 
@@ -47,18 +47,17 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 - 1.0: commit 15d1667, one clean `make signoff` from 17523c7 (runs/signoff_3.rst), SIGNOFF PASS and `--release` PASS at both levels.
 - 1.0.1: commit e2f7741 for the flow, 77517e6 for the hand-off, one clean `make signoff` of e2f7741 (runs/signoff_5.rst), with the same verdicts. It corrects the hand-off of 1.0 with the design frozen.
 - 1.1: commit 2c2d256, symmetric h as an ECO on the routed tile of 1.0.1, with tile views from flat timing in the top's sign-off, bump pads that can be drawn and an early-delay Liberty. One clean `make signoff` of 2c2d256 (runs/signoff_6.rst), SIGNOFF PASS and `--release` PASS at both levels; its `make signoff` builds 1.0.1 and then the ECO in build/eco, and `make eco-run ECO_TARGETS=handoff` writes its hand-off.
-- 1.2: not yet released; builds of b8e66d8 and 0e91708, a top built again with 4988577 and its ECO round (runs/signoff_7.rst to runs/signoff_10.rst).
+- 1.2: not yet released; builds of b8e66d8 and 0e91708, a top built again with 4988577 and its ECO round (runs/signoff_7.rst to runs/signoff_11.rst); the top of build B passes `--release`, the clean build of ead3dfb is not yet signed off.
 
 ## Open
 
-Release 1.2 (runs/signoff_10.rst, runs/signoff_9.rst, runs/signoff_8.rst):
+Release 1.2 (runs/signoff_11.rst, runs/signoff_10.rst, runs/signoff_9.rst, runs/signoff_8.rst):
 
-- No sign-off of the top has run without the placed_cells row: build B of runs/signoff_10.rst meets the goal (54,935) with every check passing, and failed only on that row.
-- The hand-off of release 1.2 is not yet written from a build that is signed off. On build A's hand-off, the comparison now passes (378 figures, none optimistic, runs/handoff_compare_1.rst): its 90 optimistic figures came from the comparison, which counted each path from its own first clock load and left out the 3.1 ps of wire from the clk pin to the top's register tree.
+- The top is signed off only on build B, a copy of an earlier build with the ECO round, not on a clean build. The clean `make signoff` of ead3dfb takes longer than one session; its flow has ended (runs/signoff_11.rst), and its top's sign-off, the project's scripts and the release runs on it are still to come.
 - Flat insertion delay and skew are 630.4 ps and 131.2 ps at SS against 595 and 100 (build A of runs/signoff_10.rst). The top's own registers are clocked at a mean of 575.3 ps, about 45 ps after the tile registers, and 1,145 of them after 599 ps; the tree stage can only delay the register tree, which was already past its aim at its first round (runs/clock_skew_1.rst).
-- Full-load power is 108.0 mW against 102.0 mW.
-- The cells by cause fail at the top's tree stage, whose log in these builds comes from commit 4988577 and counts only the hold cells without a module prefix.
-- No clean `make signoff` of the flow commit and no top `--release` for release 1.2 yet; a clean `make signoff` of ead3dfb was started in runs/signoff_10.rst and takes longer than one session.
+- Full-load power is 108.0 mW against 102.0 mW (build A of runs/signoff_10.rst).
+- The cells by cause fail at the top's tree stage on builds A and B, whose log comes from commit 4988577 and counts only the hold cells without a module prefix.
+- The project's scripts have not yet ended on build B; build A's figures stand for it.
 
 Also open:
 
