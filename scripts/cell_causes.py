@@ -51,6 +51,9 @@ RULES = [
     ("tree", r"^single-load clock buffer \S+ taken out", lambda m: {"tree": -1}),
     ("tree", r"^\S+: clocked beside \S+", lambda m: {"tree": 1}),
     ("tree", r"^trunk round \d+: .* short ([-0-9.]+) ps", lambda m: {"tree": 1 if float(m[1]) >= 5.0 else 0}),
+    # the SRAM clock step at global route (flow/scripts/engine_sram_clock.tcl) reports the delay
+    # buffers of each pass
+    ("tree", r"^sram pass \d+, (\d+) delay buffers:", lambda m: {"tree": int(m[1])}),
     # the net change of the round: cells added less the hold cells that it took out
     ("eco", r"^eco: (-?\d+) cells added", lambda m: {"eco": int(m[1])}),
     # the top's scan_en tree (flow/scripts/scan_enable_tree.tcl) takes the repair's buffers off the
