@@ -55,7 +55,7 @@ RULES = [
     # buffers of each pass
     ("tree", r"^sram pass \d+, (\d+) delay buffers:", lambda m: {"tree": int(m[1])}),
     # the net change of the round: cells added less the hold cells that it took out
-    ("eco", r"^eco: (-?\d+) cells added", lambda m: {"eco": int(m[1])}),
+    ("eco", r"^eco: (-?\d+) cells added, \d+ nets rerouted", lambda m: {"eco": int(m[1])}),
     # the top's scan_en tree (flow/scripts/scan_enable_tree.tcl) takes the repair's buffers off the
     # net and feeds its loads through a tree of its own
     ("scan_enable", r"^scan_en: (\d+) buffers taken out, \d+ loads fed by (\d+) buffers in \d+ levels",
@@ -247,6 +247,9 @@ def account(level, build, eco, lists):
                 raise Failure(f"{level} {stage}: no '{TREE_SPLIT}' line in {logs[0]}")
             lines = lines[:marks[0] + 1] if part == "before" else lines[marks[0] + 1:]
         causes, groups = parse_log(lines)
+        if stage == "5_4_eco" and groups["eco"]:
+            # the round's line gives its net change, the buffers of its electrical repair included
+            causes = collections.Counter({"eco": causes["eco"]})
         for group in REQUIRED.get(stage, []):
             if not groups[group]:
                 raise Failure(f"{level} {stage}: no {group} line in {', '.join(logs)}")
