@@ -70,6 +70,9 @@ RULES = [
 # database gained, so in a stage that prints this line it replaces RSZ-0032.
 HOLD_REPAIR = re.compile(r"^hold repair: hold cells added by master: ?(.*)$")
 
+# hold cells that the routed ECO round took out (flow/scripts/eco.tcl)
+ECO_TRIM = re.compile(r"^eco: \d+ hold cells with hold slack beyond their delay by the margin, (\d+) taken out")
+
 PORT_REGISTER = re.compile(r"^port register \S+ ([-0-9.]+) ps after the mean, delay buffers (\d+)")
 
 # Flow-built cells that no log line counts, by the names that the flow gives them.
@@ -248,8 +251,14 @@ def account(level, build, eco, lists):
             lines = lines[:marks[0] + 1] if part == "before" else lines[marks[0] + 1:]
         causes, groups = parse_log(lines)
         if stage == "5_4_eco" and groups["eco"]:
-            # the round's line gives its net change, the buffers of its electrical repair included
-            causes = collections.Counter({"eco": causes["eco"]})
+            # The round's line gives its net change, the buffers of its electrical repair and the
+            # hold cells that it took out included; those hold cells are counted off the hold cause.
+            trimmed = 0
+            for line in lines:
+                match = ECO_TRIM.search(line)
+                if match:
+                    trimmed += int(match[1])
+            causes = collections.Counter({"eco": causes["eco"] + trimmed, "hold": -trimmed})
         for group in REQUIRED.get(stage, []):
             if not groups[group]:
                 raise Failure(f"{level} {stage}: no {group} line in {', '.join(logs)}")
@@ -272,6 +281,9 @@ def account(level, build, eco, lists):
                 notes.append(f"{level} {stage}: {count} {text} counted by name in the database")
         for cause, pattern in NAME_CHECKS:
             count = sum(1 for name in added if pattern.match(leaf(name)))
+            if stage == "5_4_eco":
+                # the round takes hold cells out, so its count is net
+                count -= sum(1 for name in removed if pattern.match(leaf(name)))
             if not first and count != causes[cause]:
                 raise Failure(f"{level} {stage}: the log counts {causes[cause]} {cause} cells, "
                               f"the database added {count} by name")
