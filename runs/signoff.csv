@@ -4,18 +4,18 @@ lstm_engine,bench_idle_start_ns,178
 lstm_engine,bench_steady_end_ns,30129
 lstm_engine,bench_steady_start_ns,17052
 lstm_engine,bench_step_cycles,2240
-lstm_engine,cell_area_um2,8634.45
+lstm_engine,cell_area_um2,8633.63
 lstm_engine,core_area_um2,146832
 lstm_engine,die_area_um2,153720
 lstm_engine,excepted_endpoints,0
 lstm_engine,exceptions,1
-lstm_engine,hold_slack_ns,0.002756
+lstm_engine,hold_slack_ns,0.002147
 lstm_engine,period_ns,0.833
-lstm_engine,power_mw,175.513
+lstm_engine,power_mw,175.546
 lstm_engine,setup_slack_ns,0
 lstm_engine,synth_cells,46560
 lstm_engine,timed_endpoints,77498
-lstm_engine,wire_length_um,684181
+lstm_engine,wire_length_um,683786
 lstm_engine_eco,bench_idle_end_ns,6850
 lstm_engine_eco,bench_idle_start_ns,178
 lstm_engine_eco,bench_steady_end_ns,30129
