@@ -24,6 +24,10 @@ No tag is kept in the repository, and the tag of release 1.0 was made only in a 
      - 2c2d256 for the flow, the patches in eco/ and the hand-off scripts
      - runs/signoff_6.rst, one clean ``make signoff`` of 2c2d256: release 1.0.1 rebuilt byte for byte, then the ECO of the tile in the patched copy build/eco; ``make eco-run ECO_TARGETS=handoff`` on that build
      - SIGNOFF PASS ``lstm_tile_eco`` 27, ``lstm_engine_eco`` 29 checks (lock not applicable in the new checkout); ``--release`` PASS 29 and 31 checks
+   * - 1.2
+     - 4ba9d4e for the flow; the hand-off scripts of dda0f60 (manifest ``dda0f60-dirty``, README edits only)
+     - runs/signoff_12.rst, one clean ``make signoff`` of 4ba9d4e; ``make handoff`` on that build
+     - SIGNOFF PASS tile 27, top 29 checks; ``--release`` PASS tile 28, top 30 checks; hand-off comparison 378 figures, none optimistic; keep-out 77 items; not signed off: the clock-tree and power scripts fail
 
 Release 1.0.1
 -------------
@@ -58,5 +62,7 @@ The top was then built again from its tree stage on that build's placement, with
 Its sign-off failed on one port register clocked 51.4 ps ahead of the mean (limit 41.65 ps).
 The ECO round's clock swaps on a copy of that top (runs/signoff_10.rst) brought every port register within the limit, and its sign-off ends ``SIGNOFF OPEN`` with only the goal of 55,000 placed cells open (55,033); the whole round on another copy took 100 hold cells out and met the goal (54,935), with every check passing and a ``SIGNOFF FAIL`` only on the pending row that it left unneeded; the tile passes ``--release``.
 That copy's top then passed ``signoff run --release`` (30 checks) with no pending row, and its hand-off was written with the comparison and keep-out checks passing (runs/signoff_11.rst); the comparison's earlier optimism was its own (runs/handoff_compare_1.rst).
-A clean ``make signoff`` of ead3dfb built the flow to the top's final database (54,930 cells, setup 0.0 ps, hold +2.1 ps) over three sessions' runs; its sign-off had not ended when runs/signoff_11.rst was written.
-The flat insertion delay and skew (630.4 and 131.2 ps, runs/clock_skew_1.rst) and the power target (108.0 mW against 102.0) are missed, and no clean ``make signoff`` of the flow commit has ended, so release 1.1 stays the signed-off release.
+A clean ``make signoff`` of ead3dfb built the flow to the top's final database (54,930 cells, setup 0.0 ps, hold +2.1 ps) over three sessions' runs; its sign-off did not end (runs/signoff_11.rst).
+One clean ``make signoff`` of 4ba9d4e, whose flow is that of ead3dfb, then ran uninterrupted in 3 h 58 min and repeated that top (runs/signoff_12.rst): SIGNOFF PASS at both levels (27 and 29 checks), with the project's clock-tree and power scripts failing, at 627.9 ps of insertion delay and 130.1 ps of skew against 595 and 100, and 108.06 mW at full load against 102.0.
+So release 1.2 is commit 4ba9d4e for the flow and is not signed off; its misses stand in signoff/pending.
+On that build ``signoff run --release`` passed at both levels (28 and 30 checks), and the hand-off was written with its comparison and keep-out checks passing.

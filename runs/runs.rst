@@ -708,3 +708,23 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0 (router)
      - not read
      - signoff_11.rst
+   * - register_trunk_1
+     - lstm_engine
+     - global route (branch ``register-trunk``, on the placement of signoff_12): the register tree fed from the port by two BUFx12f repeaters in place of four wire buffers, the tile trunk delayed when the registers are past their aim, offset 228 ps; registers' mean and latest arrival 537.9 and 586.6 ps at the tree stage (clean build 581.1 and 630.3), 557.7 and 603.5 ps at global route (599.6 and 644.4); 55,201 cells at global route (+173), overflow 0; not routed
+     - -2.7
+     - -4.0
+     - +0.9
+     - 0
+     - not run
+     - 8,662 (top)
+     - register_trunk_1.rst
+   * - signoff_12
+     - both
+     - clean ``make signoff`` of 4ba9d4e in 3 h 58 min on a new machine: tile SIGNOFF PASS (27 checks, 32,985 cells), top SIGNOFF PASS (29 checks, 54,930 cells); flat timing, path classes, scan shift, reset, activity, gating, SLVT, floorplan pass; clock tree FAIL (627.9 ps, 130.1 ps), power FAIL (108.06 mW); cells by cause FAIL in the build, PASS at 0164e5a
+     - 0.0
+     - 0.0
+     - +2.1
+     - 0
+     - 0 (sign-off)
+     - 8,634 (top)
+     - signoff_12.rst
