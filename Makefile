@@ -82,7 +82,30 @@ bench-config-fault:
 	    || { echo "config: release 1.1's RTL did not fail with $$failure"; exit 1; }; \
 	  echo "config: fails on release 1.1's RTL, $$(grep -c '^error' $(CONFIG_FAULT)/config.log) errors, first $$(grep -m 1 '^error' $(CONFIG_FAULT)/config.log)"
 
-ci: model-selftest compare-builds-fault bench-symmetric-fault bench-config-fault pin-table-fault tile-eco-route-check-fault ci-function ci-flow ci-early
+# Idle cycles inside a configuration packet: the bench must fail the config_gaps run on the
+# embedding input with the one-line fault of tests/cases/config_gaps/fault_rtl.patch, which clears
+# the packet beat count in every cycle without an accepted beat in place of on a step beat, with
+# the line that the script names.
+GAP_FAULT = build/bench_gap_fault
+
+.PHONY: bench-gap-fault
+
+bench-gap-fault:
+	@rm -rf $(GAP_FAULT); mkdir -p $(GAP_FAULT)
+	@cp -r rtl $(GAP_FAULT)/rtl
+	@patch -p1 -s -d $(GAP_FAULT) --no-backup-if-mismatch -r - < tests/cases/config_gaps/fault_rtl.patch
+	@rtl=$$(python3 -c 'import json; print(" ".join("$(GAP_FAULT)/" + name for name in json.load(open("design.json"))["files"]))'); \
+	  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module lstm_engine_tb \
+	  --Mdir $(GAP_FAULT)/obj $$rtl sim/models/*.sv tb/lstm_engine_tb.sv \
+	  > $(GAP_FAULT)/build.log 2>&1 || { grep -E '^%Error' $(GAP_FAULT)/build.log | head -20; exit 1; }
+	@failure=$$(sed -n 's|^// failure on fault_rtl.patch: ||p' tests/cases/config_gaps/script.hex); \
+	  test -n "$$failure" || { echo "config_gaps: its script names no failure"; exit 1; }; \
+	  $(GAP_FAULT)/obj/Vlstm_engine_tb +test=config_gaps +period_ns=0.833 > $(GAP_FAULT)/config_gaps.log 2>&1; \
+	  grep -q '^BENCH FAIL' $(GAP_FAULT)/config_gaps.log && grep -m 1 '^error' $(GAP_FAULT)/config_gaps.log | grep -qF "$$failure" \
+	    || { echo "config_gaps: the faulty RTL did not fail first with $$failure"; exit 1; }; \
+	  echo "config_gaps: fails on the faulty RTL, $$(grep -c '^error' $(GAP_FAULT)/config_gaps.log) errors, first $$(grep -m 1 '^error' $(GAP_FAULT)/config_gaps.log)"
+
+ci: model-selftest compare-builds-fault bench-symmetric-fault bench-config-fault bench-gap-fault pin-table-fault tile-eco-route-check-fault ci-function ci-flow ci-early
 
 # sign-off
 # A whole rebuild from a clean build folder to GDS, the top's ECO round included, then the sign-off

@@ -42,7 +42,7 @@ Checks and measurements
    * - command
      - what it does
    * - ``make bench``
-     - builds the testbench with Verilator, runs its twelve runs and checks that its three bad cases fail
+     - builds the testbench with Verilator, runs its thirteen runs and checks that its three bad cases fail
    * - ``make measure``, ``make measure-fault``
      - the project's measurements (flat timing, worst slack by path class, insertion and skew, power ratios, gating, SLVT share, floorplan) and their failing cases
    * - ``make reset-x``, ``make scan-shift-tile``, ``make scan-shift-engine``, ``make gate-activity``
@@ -59,6 +59,8 @@ Checks and measurements
      - the testbench on release 1.0.1's RTL (the clamp of h taken out by tests/cases/h_symmetric/release_1_0_1_rtl.patch), which must fail each directed case of symmetric h at the beat that its script names, and the model's self-test with h let down to -128, which must fail
    * - ``make bench-config-fault``
      - the testbench on release 1.1's embedding input (put back by tests/cases/config/release_1_1_rtl.patch), whose ``config`` run must fail with the line that its script names
+   * - ``make bench-gap-fault``
+     - the testbench on an embedding input that clears its packet beat count in every cycle without an accepted beat in place of on a step beat (tests/cases/config_gaps/fault_rtl.patch), whose ``config_gaps`` run must fail first with the line that its script names
 
 Sign-off
 --------
@@ -105,5 +107,5 @@ Continuous integration
 ----------------------
 
 CI runs ``make ci``.
-It runs the model's self-test, the failing cases of the build comparison, ``make bench-symmetric-fault``, ``make bench-config-fault``, ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and ``signoff run --early`` on both levels.
+It runs the model's self-test, the failing cases of the build comparison, ``make bench-symmetric-fault``, ``make bench-config-fault``, ``make bench-gap-fault``, ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, the tile flow through placement with the floorplan check (and its rejected bad case), the top's synthesis, and ``signoff run --early`` on both levels.
 The layouts and every gate-level and layout check are left to ``make signoff``.

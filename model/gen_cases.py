@@ -41,6 +41,11 @@ IDLE_LIMIT = 32
 # wait before a packet closes a sequence, longer than a global step at H = 32
 LATE_CLOSE = 3000
 
+# The bench's seed when a run names none. The testbench draws the idle cycles before each
+# embedding beat from it, and the generator draws them in the same way to say where they fall.
+BENCH_SEED = 1
+EMBEDDING_GAP_LANE = 1
+
 
 def word(opcode, value=0):
     return (opcode << 56) | value
@@ -199,6 +204,13 @@ class Run:
         self.failure = None
         self.frozen_failure = None
         self.release_failure = None
+        self.patch_failure = None
+        # idle cycles before embedding beats, drawn as the testbench draws them at BENCH_SEED;
+        # this holds only while no reset cuts a beat short
+        self.embedding_gap = 0
+        self.gap_random = model.Xorshift(BENCH_SEED, EMBEDDING_GAP_LANE)
+        self.gap_comments = False
+        self.packets = {}
 
     def new_epoch(self):
         return {"embedding": [], "weights": [], "segments": [], "offered": []}
@@ -209,6 +221,17 @@ class Run:
         return self.ordinal - 1
 
     # embedding stream
+
+    def idle_draws(self, count):
+        """Idle cycles before each of the next count embedding beats: the testbench draws
+        again while a draw's low byte is below the policy's chance, one idle cycle each."""
+        idle = []
+        for _ in range(count):
+            cycles = 0
+            while self.embedding_gap and (self.gap_random.next() & 0xFF) < self.embedding_gap:
+                cycles += 1
+            idle.append(cycles)
+        return idle
 
     def config(self, layers, slot_mask, hidden, acc_shift, h_shift, extra=0, beats=None,
                decoys=0, limit=0):
@@ -221,8 +244,11 @@ class Run:
                                  [(shift + 3) % 16 for shift in h_shift]).beats()
             beats += [decoy[index % 2] for index in range(decoys)]
         epoch = self.epochs[-1]
+        start = len(epoch["embedding"])
         for index, data in enumerate(beats):
             epoch["embedding"].append((data, 1, int(index == len(beats) - 1)))
+        idle = self.idle_draws(len(beats))
+        self.packets[self.ordinal] = (len(self.epochs) - 1, start, len(epoch["embedding"]), idle)
         applied = model.parse_config(beats)
         if applied is not None:
             self.held = applied
@@ -233,11 +259,14 @@ class Run:
         comment = f"configuration {applied!r}" if applied else "configuration, discarded"
         if limit:
             comment += f", accepted within {limit} cycles of the last output"
+        if self.gap_comments:
+            comment += f", idle cycles before its beats at seed {BENCH_SEED}: {idle}"
         return self.command([word(OP_CONFIG, (limit << 32) | len(beats))] + beats, comment)
 
     def step_beats(self, count, seed):
         generator = model.Xorshift(seed, model.LOOSE_LANE)
         epoch = self.epochs[-1]
+        self.idle_draws(count)
         for _ in range(count):
             low = generator.next()
             high = generator.next()
@@ -310,6 +339,7 @@ class Run:
         # embedding beats
         count = sent * hidden // 2 + partial
         data = model.embedding_beats(embedding_seed, count, extreme)
+        self.idle_draws(count)
         for index, beat in enumerate(data):
             step, position = divmod(index, hidden // 2)
             last_step = mark_last and step == sent - 1 and index < sent * hidden // 2
@@ -393,6 +423,7 @@ class Run:
                output_stall=0):
         value = (output_stall << 40) | (embedding_gap << 32) | (longest_gap << 24)
         value |= (step_gap << 16) | (unit_gap << 8) | weight_gap
+        self.embedding_gap = embedding_gap
         self.slowdown = 3 if weight_gap or unit_gap or step_gap or output_stall else 1
         return self.command([word(OP_POLICY, value)], "stall policy")
 
@@ -429,6 +460,8 @@ class Run:
             if self.release_failure:
                 release, line = self.release_failure
                 handle.write(f"// failure on release {release}: {line}\n")
+            if self.patch_failure:
+                handle.write(f"// failure on fault_rtl.patch: {self.patch_failure}\n")
             for ordinal, (words, comment) in enumerate(self.words):
                 handle.write(f"// {ordinal}: {comment}\n")
                 for value in words:
@@ -621,6 +654,80 @@ def configuration():
     run.config(1, 0xF, 32, [3], [4], limit=IDLE_LIMIT)
     run.sequence(1, weight_seed=0x1716, embedding_seed=0x2716)
     return run
+
+
+# Idle cycles inside configuration packets. A packet is a run of beats with emb_tuser[0] = 1 that
+# ends with emb_tlast (Interface document, Configuration packet), and emb_tvalid may be low
+# between its beats, as anywhere on an AXI4-Stream. The policy puts idle cycles before an
+# embedding beat with a chance of GAP_CHANCE in 256, again after each idle cycle. Every packet
+# sent under it must have idle cycles before at least one beat after its first at BENCH_SEED.
+GAP_CHANCE = 192
+
+
+def configuration_gaps():
+    run = Run("config_gaps")
+    run.gap_comments = True
+    run.config(2, 0xF, 32, [3, 3], [4, 5])
+    run.sequence(2, weight_seed=0x1C01, embedding_seed=0x2C01)
+    run.policy(embedding_gap=GAP_CHANCE)
+
+    # The same L and H with other shifts: were the packet lost, the next sequence would run with
+    # the same framing and differ only in its values.
+    lost = run.config(2, 0xF, 32, [5, 2], [3, 6])
+    run.sequence(2, weight_seed=0x1C02, embedding_seed=0x2C02, craft="top")
+
+    # a packet with beats after the second, then one that closes an open sequence and carries
+    # beats that would form a legal packet of their own
+    run.config(1, 0x5, 40, [4], [5], extra=2)
+    run.sequence(3, weight_seed=0x1C03, embedding_seed=0x2C03, mark_last=False)
+    run.config(3, 0xB, 32, [2, 3, 4], [4, 5, 4], decoys=3)
+    run.sequence(2, weight_seed=0x1C04, embedding_seed=0x2C04, craft="top")
+
+    # an illegal H, so the packet is discarded and the configuration above stays
+    run.config(0, 0, 0, [], [], beats=[0x24_F3, 0x3333, 0x5A5A])
+    run.sequence(1, weight_seed=0x1C05, embedding_seed=0x2C05)
+
+    # After a reset the engine discards weight beats until a packet is applied, and a packet in
+    # progress pauses the discarding. The reset comes when the embedding source reaches it.
+    run.wait(100, idle_first=True)
+    run.reset(run.ordinal, 0, 4)
+    run.config(2, 0x9, 32, [3, 4], [5, 4], extra=1)
+    run.sequence(2, weight_seed=0x1C06, embedding_seed=0x2C06, craft="top")
+
+    for ordinal, (_, start, stop, idle) in run.packets.items():
+        if ordinal >= lost and stop - start > 1 and not any(idle[1:]):
+            raise RuntimeError(f"config_gaps: packet of command {ordinal} has no idle cycle "
+                               f"inside it at seed {BENCH_SEED}: {idle}")
+    if run.packets[lost][3][1] == 0:
+        raise RuntimeError("config_gaps: no idle cycle before beat 1 of the packet after the policy")
+    run.patch_failure = lost_packet_failure(run, lost)
+    return run
+
+
+def lost_packet_failure(run, ordinal):
+    """The first error line of a run in which the packet sent as the given command is discarded.
+
+    tests/cases/config_gaps/fault_rtl.patch makes the embedding input clear its packet beat count
+    in every cycle without an accepted beat, so beat 1 of a two-beat packet with idle cycles
+    before it is taken as beat 0, and the packet ends with one beat and is discarded."""
+    epoch_index, start, stop, _ = run.packets[ordinal]
+    epoch = run.epochs[epoch_index]
+    kept = epoch["embedding"]
+    correct = run.expected(statistics=False)
+    epoch["embedding"] = kept[:start] + kept[stop:]
+    try:
+        faulty = run.expected(statistics=False)
+    finally:
+        epoch["embedding"] = kept
+    position = 0
+    for segment, count in enumerate(run.segments):
+        for beat in range(count):
+            (data, last), (seen, seen_last) = correct[position], faulty[position]
+            if (data, last) != (seen, seen_last):
+                return (f"sequence {segment} beat {beat}: expected {data:016x} last {int(last)}, "
+                        f"seen {seen:016x} last {int(seen_last)}")
+            position += 1
+    raise RuntimeError("config_gaps: the lost packet changes no output beat")
 
 
 def wgt_tlast():
@@ -825,7 +932,7 @@ def bad_order():
 
 
 RUNS = [workload, partial, idle, hidden_256, odd_hidden, stalls, backpressure, configuration,
-        wgt_tlast, reset, bad_idle, bad_stall, bad_order]
+        wgt_tlast, reset, configuration_gaps, bad_idle, bad_stall, bad_order]
 RUNS += [lambda case=case: symmetric_run(case) for case in SYMMETRIC_CASES]
 
 

@@ -27,6 +27,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain enters its tile through a lockup latch, because the tile's registers are clocked later than the top's"
 
+# Idle cycles inside configuration packets (doc/verification.rst, Runs). The design's bench holds
+# the twelve runs that a bench may have, so this run is a second bench of the same testbench.
+[[extra_bench]]
+top = "lstm_engine_tb"
+files = ["tb/lstm_engine_tb.sv"]
+plusargs = ["+test=config_gaps"]
+
 [[macro]]
 name = "lstm_tile"
 lef = "build/lstm_tile/views/lstm_tile.lef"

@@ -26,7 +26,7 @@ bad=
 if [ $# -eq 0 ]; then
   set -- "+test=workload" "+test=partial" "+test=idle" "+test=h256" "+test=odd" \
          "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=backpressure" "+test=config" \
-         "+test=tlast" "+test=reset +seed=1" "+test=reset +seed=2"
+         "+test=tlast" "+test=reset +seed=1" "+test=reset +seed=2" "+test=config_gaps"
   bad="bad_idle bad_stall bad_order"
 fi
 

@@ -61,6 +61,7 @@ Release 1.2 (runs/signoff_12.rst, runs/clock_skew_1.rst, runs/register_trunk_1.r
 Also open:
 
 - The top's mutant 27 (the weight feeder's `step_q` reset to 8) survives, because the sign-off's proof runs out of time on the clamped RTL (doc/verification.rst, Mutants that no test can reach).
+- The embedding input's clear of the packet beat count on a step beat is tested by no run: the testbench cannot send configuration beats without `emb_tlast` cut short by a step beat, and the model would join such beats to the next packet where the RTL starts a new one. With that clear taken out, all thirteen runs still pass (doc/verification.rst, Testbench; runs/bench_gaps_1.rst).
 - Bump pads are not drawn in any layout, and the kit's GDS map has no Pad layer (runs/bump_pads_1.rst).
 - SLOTS stays 4, so the tile stays above the requirements' 24,000 cells (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, drop and timing are estimates.
@@ -69,6 +70,6 @@ Also open:
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME` and the tools listed in doc/build.rst, which describes every make target. `make signoff` builds both levels from RTL in a clean build folder and signs them off with the project's scripts (hours, outside CI). `make handoff` then writes the hand-off views to build/handoff.
 
-CI checks the model, both levels' RTL with bench, coverage and mutants, the bench against release 1.0.1's h and release 1.1's configuration-beat fault, the tile flow through placement and the early sign-off runs, and leaves the layouts and every gate-level and layout check to `make signoff`. Its test command is:
+CI checks the model, both levels' RTL with bench, coverage and mutants, the bench against release 1.0.1's h, release 1.1's configuration-beat fault and an embedding input that loses packets with idle cycles inside them, the tile flow through placement and the early sign-off runs, and leaves the layouts and every gate-level and layout check to `make signoff`. Its test command is:
 
     make ci
