@@ -728,3 +728,13 @@ Overflow and DRC counts are empty until global and detailed routing are run.
      - 0 (sign-off)
      - 8,634 (top)
      - signoff_12.rst
+   * - bench_gaps_1
+     - lstm_engine
+     - RTL bench only: the run ``config_gaps`` (idle cycles inside configuration packets) passes at seeds 1 to 3 in 48,174 cycles at seed 1, and its first error on the embedding input with line 177's fault is the line its script names; ``signoff run --only lock,design,bench,coverage,mutants`` PASS at both levels with it as the top's extra bench (mutants 27 of 30 and 18 of 20 at the top); the clear on a step beat, taken out alone, passes all thirteen runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_gaps_1.rst

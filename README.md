@@ -61,7 +61,7 @@ Release 1.2 (runs/signoff_12.rst, runs/clock_skew_1.rst, runs/register_trunk_1.r
 Also open:
 
 - The top's mutant 27 (the weight feeder's `step_q` reset to 8) survives, because the sign-off's proof runs out of time on the clamped RTL (doc/verification.rst, Mutants that no test can reach).
-- The embedding input's clear of the packet beat count on a step beat is tested by no run: the testbench cannot send configuration beats without `emb_tlast` cut short by a step beat, and the model would join such beats to the next packet where the RTL starts a new one. With that clear taken out, all thirteen runs still pass (doc/verification.rst, Testbench; runs/bench_gaps_1.rst).
+- The embedding input's clear of the packet beat count on a step beat is tested by no run: the testbench cannot send configuration beats without `emb_tlast` cut short by a step beat, and the model would join such beats to the next packet where the RTL starts a new one. With that clear taken out, all thirteen runs still pass (doc/verification.rst, Testbench; runs/bench_gaps_1.rst, on commit 3f6cdc4, which adds the run `config_gaps` and changes no RTL).
 - Bump pads are not drawn in any layout, and the kit's GDS map has no Pad layer (runs/bump_pads_1.rst).
 - SLOTS stays 4, so the tile stays above the requirements' 24,000 cells (doc/spec.rst, Size).
 - The SRAMs have typical-only models and no layout, so their power, drop and timing are estimates.
