@@ -57,6 +57,12 @@ On the unchanged RTL, with ``sim/run_bench.sh``:
 
 That is the line that the generator computed with the model, the packet of command 3 left out.
 
+In a clone of the commit with the patch replaced by one that changes only a comment of the embedding input, the target failed as it must:
+
+::
+
+   config_gaps: the faulty RTL did not fail first with sequence 1 beat 0: expected ecececec00000000 last 0, seen f0f0f0f0fffffe00 last 0
+
 Sign-off function checks
 ------------------------
 
