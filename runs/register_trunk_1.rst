@@ -2,7 +2,7 @@ Register trunk: the top's register tree fed from the clk port by repeaters
 =========================================================================
 
 runs/clock_skew_1.rst found the top's registers clocked about 45 ps after the tile registers, 1,145 of them after 599 ps, and four wire buffers of the tree builder's repair (``wire9680`` to ``wire9677``) between the clk port at (5, 0) um and the register tree's root at (251, 83) um.
-The changes are on the branch ``register-trunk`` (commit b4a402f), not in release 1.2's flow, whose clean build (runs/signoff_12.rst) ran beside this one.
+The changes were made on the branch ``register-trunk`` (commit b4a402f), whose commits never landed and are not in this repository; they are not in release 1.2's flow, whose clean build (runs/signoff_12.rst) ran beside this one.
 This run tries the faster register tree that it named, with the tile trunk delayed where the registers are past their aim, and judges it at the tree stage and at global route against that clean build of commit 4ba9d4e.
 
 Changes

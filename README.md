@@ -54,7 +54,7 @@ A release is named by its commit, and no tag is kept in the repository. Each rel
 
 Release 1.2 (runs/signoff_12.rst, runs/clock_skew_1.rst, runs/register_trunk_1.rst):
 
-- Flat insertion delay and skew are 627.9 ps and 130.1 ps at SS against 595 and 100. The top's own registers are clocked about 45 ps after the tile registers, because four wire buffers of the tree builder's repair stand between the clk port and the register tree's root, and the tree stage can only delay the register tree, which is already past its aim at its first round (runs/clock_skew_1.rst). A register trunk from the port in their place, with the tile trunk delayed where the registers are past their aim, brought the registers' mean and latest arrival 43 ps earlier at the tree stage and 41 ps earlier at global route, for 173 more cells at global route (runs/register_trunk_1.rst). It is held on the branch `register-trunk`, not in this release's flow, and has not been routed.
+- Flat insertion delay and skew are 627.9 ps and 130.1 ps at SS against 595 and 100. The top's own registers are clocked about 45 ps after the tile registers, because four wire buffers of the tree builder's repair stand between the clk port and the register tree's root, and the tree stage can only delay the register tree, which is already past its aim at its first round (runs/clock_skew_1.rst). A register trunk from the port in their place, with the tile trunk delayed where the registers are past their aim, brought the registers' mean and latest arrival 43 ps earlier at the tree stage and 41 ps earlier at global route, for 173 more cells at global route (runs/register_trunk_1.rst). Its commits (branch `register-trunk`, b4a402f) never landed and are not in this repository; runs/register_trunk_1.rst describes the changes, which are not in this release's flow and have not been routed.
 - Full-load power is 108.06 mW against 102.0 mW; the clock network takes 37.0% of it, and the tree stage's leaf rounds alone put 1,355 delay buffers on the register tree (751 and 604 in its two rounds).
 - The hand-off's manifest names `commit dda0f60-dirty`: it was written while this README was being edited in the same checkout, though no hand-off script changed after dda0f60 (runs/signoff_12.rst).
 
